@@ -179,7 +179,7 @@ Reset
 counted from the first edge at which it is sampled low (edge ``e``) or high again (edge ``f``).
 
 * The ready and acknowledge outputs (``seg_ready``, ``lnk_ready``, ``sch_grant_ready``,
-  ``reg_ack``) are 0 after edge ``e+2``.
+  ``reg_ack``) and ``frm_valid`` and ``frm_last`` are 0 after edge ``e+2``.
 * All other registers take their reset values at every edge from ``e+3`` to ``f+2``.
 * The ready outputs may rise again after edge ``f+4``, not earlier.
 * ``rst_n`` must be low for at least 4 edges. That clears every register. Memory contents are not
@@ -211,15 +211,15 @@ consecutive cycles or with gaps. The sideband is taken with beat 0 and ignored o
   reset. It is 0 between cells while the buffer has no cell to reserve for the next cell.
 * The slice takes at most one cell every two cycles, which the two-beat cell gives by itself, so
   ``seg_ready`` does not fall at full rate.
-* The stamp of a cell is the value of the time counter (``TIME``) at the edge that took its beat 1.
-  The time counter counts edges modulo 2^16.
+* The stamp of a cell is the value of the time counter (``TIME``) as sampled at the edge that took
+  its beat 1, before that edge's increment. The time counter counts edges modulo 2^16.
 * A beat with ``seg_last`` 1 taken where beat 0 was expected is a one-beat cell. It is dropped and
   counts once in ``DROP_FRAMING``.
 * A beat with ``seg_last`` 0 taken where beat 1 was expected starts an over-long cell. The cell is
   dropped and counts once in ``DROP_FRAMING``, and every beat up to and including the next one with
-  ``seg_last`` 1 is discarded.
+  ``seg_last`` 1 is discarded. It counts only there, even if its destination is down.
 * A cell whose destination is down at the edge that takes its beat 0, or at the edge that takes its
-  beat 1, is dropped and counts in ``DROP_DOWN``. "Down at edge t" means that a down event was taken
+  beat 1, is dropped and counts once in ``DROP_DOWN``. "Down at edge t" means that a down event was taken
   at an edge before ``t`` and no up event for that destination since.
 * Every other cell is queued at the tail of queue ``{seg_dest, seg_class}`` and counts in
   ``CELLS_IN``.
@@ -231,8 +231,9 @@ Queue status
 
 * Ingress to status: after the edge that takes beat 1 of a cell for an empty queue ``q``,
   ``sch_nonempty[q]`` is 1 at an edge at most 7 cycles later, without contention.
-* It falls at most 4 cycles after the edge that takes the grant that takes the queue's last cell,
-  and at the latest when a flush of the queue ends.
+* It falls at most 2 cycles after the launch of the grant that takes the queue's last cell, and at
+  the latest when a flush of the queue ends. Without contention a grant launches at most 2 cycles
+  after it is taken.
 
 Grants and egress
 -----------------
@@ -245,10 +246,11 @@ holds up to two grants. ``sch_grant_ready`` is 0 while both places are full.
   Cells leave in the order of their grants. ``CELLS_OUT`` counts sent cells.
 * A grant that finds the queue empty is dropped. It counts in ``GRANT_EMPTY``, nothing is sent, and
   its credit is returned.
-* A grant for queue ``q`` finds a cell if ``q`` holds a cell that no earlier grant took and whose beat
-  1 was taken at least 7 cycles before the grant. It finds the queue empty if every cell of ``q``
-  whose beat 1 was taken before the grant has been taken by earlier grants. Between the two, either
-  outcome may occur; the order is free.
+* A grant is judged when it launches, not when it is taken. A grant for queue ``q`` finds a cell if
+  ``q`` holds a cell that no earlier grant took and whose beat 1 was taken at least 7 cycles before
+  the grant was taken. It finds the queue empty if every cell of ``q`` whose beat 1 was taken before
+  its launch has been taken by earlier grants. Between the two, either outcome may occur, so a grant
+  that waits for a credit may take a cell that arrived after the grant; the order is free.
 * A cell is sent as two beats in consecutive cycles, beat 0 first, with ``frm_valid`` 1 on both and
   ``frm_last`` 1 on beat 1. ``frm_dest``, ``frm_class``, ``frm_len``, ``frm_tag``, ``frm_stamp``
   and ``frm_error`` are valid and equal on both beats, and are those of the cell itself.
@@ -273,14 +275,15 @@ Link events and flushes
 
 * An event with ``lnk_up`` 0 marks the destination down from the edge after the one that takes it,
   and starts a flush of both its queues. ``lnk_ready`` is 0 from the edge after the event until the
-  flush ends, at most 32 cycles after the event was taken.
+  flush ends, and is 1 again at most 32 cycles after the event was taken.
 * A flush removes every cell of the destination whose beat 1 was taken at or before the edge that
   took the event. These cells are freed, not sent, and count in ``CELLS_FLUSHED``. A cell of the
   destination whose beat 1 comes later is dropped at beat 1 (see Ingress), so a cell never waits
   for its beat 1 while the flush runs.
-* A grant for the destination taken before the down event is served or dropped as in Grants. A
-  grant taken after the event and before ``lnk_ready`` rises may be served or dropped; the order is
-  free. A grant taken after ``lnk_ready`` rises, while the destination is still down, is dropped.
+* A grant for the destination that launched before the down event is served or dropped as in
+  Grants. A grant that the slice still holds at the event, or that is taken after it and before
+  ``lnk_ready`` rises, may be served or dropped; the order is free. A grant taken after
+  ``lnk_ready`` rises, while the destination is still down, is dropped.
 * An event with ``lnk_up`` 1 marks the destination up from the edge after the one that takes it. It
   starts no flush. A down event for a destination that is already down flushes again.
 * A flush and an allocation can meet on the last free cell. Both complete, and the free list stays
@@ -290,7 +293,8 @@ Age summaries
 -------------
 
 Each queue has a 4-bit age. With ``s`` = ``CONTROL.age_shift``, an age tick is every edge at which
-the time counter reaches a multiple of 2^s. When a cell becomes the head of its queue, the queue's
+the time counter reaches a multiple of 2^s. A write of ``age_shift`` takes effect for ticks one edge
+after the write. When a cell becomes the head of its queue, the queue's
 age is loaded with ``min(15, (T >> s) - (stamp >> s))`` computed modulo 2^(16-s), where ``T`` is the
 time counter. Each tick then adds one, holding at 15. A head older than 65,536 cycles when it
 becomes the head aliases to a younger age.
@@ -308,7 +312,7 @@ Registers
 
 A request is taken at an edge where ``reg_req`` is 1, ``reg_ack`` is 0 and no request is open. The
 requester holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it samples ``reg_ack`` 1, which
-comes for exactly one cycle at most 4 cycles after the request was taken. The next request can be
+comes for exactly one cycle at most 4 cycles after the request was taken (2 in this design). The next request can be
 taken at the edge after the one that samples ``reg_ack``. Writes to read-only registers and to
 unused addresses are acknowledged and ignored. Unused addresses read 0.
 
@@ -339,7 +343,7 @@ unused addresses are acknowledged and ignored. Unused addresses read 0.
      - ``FREE_LIST``
      - RO
      - 0
-     - bits 10:0 cells on the free list
+     - bits 10:0 cells on the free list, including up to two cells fetched ahead for allocation
    * - 0x04
      - ``TIME``
      - RO
@@ -421,12 +425,19 @@ Errors
 Each 64-bit word of a cell (word ``w`` is cell bits ``64w+63`` to ``64w``) is protected by 8 check
 bits of a (72,64) Hsiao code.
 
+The check bits of word ``w`` are bits ``8w+7`` to ``8w`` of the cell's 64 check bits. The code's
+data columns are the 56 columns of weight 3 in ascending order for data bits 0 to 55, then the eight
+rotations of 0x1F for bits 56 to 63.
+
 * A word with one error is corrected, and counts once in ``ECC_CORRECTED``.
 * A word with two errors is sent as stored, counts once in ``ECC_UNCORRECTABLE``, and sets
   ``frm_error`` for the cell.
-* A descriptor word with wrong parity counts once in ``DESC_PARITY`` and sets ``frm_error`` for
-  that cell. A descriptor is read only when its cell becomes the head behind a dequeued cell, so a
-  cell that entered an empty queue never shows a descriptor parity error.
+* Three or more errors in one word are outside the code. They may be miscorrected or counted as
+  corrected.
+* A descriptor word with wrong parity sets ``frm_error`` for that cell and counts once in
+  ``DESC_PARITY`` when the cell is sent. A descriptor is read only when its cell becomes the head
+  behind a dequeued cell, so a cell that entered an empty queue never shows a descriptor parity
+  error, and a bad head that is flushed is not counted.
 
 Memories
 --------
