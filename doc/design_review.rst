@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported faults they could
+show. A second round of cases came later from a reading of the plan, without runs. Each row below
+gives the failing case, its severity, the fix, and the testbench run or layout run that covers it.
+Run names are those of the testbench (see Verification, Runs) and of the flow stages (see Runs).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Queue q holds A and B. A grant reads queue state at edge 1 and writes at 7. Cell C for q reads
+       at 2 and writes tail C at 4. The write at 7 stores tail B, so C leaks.
+     - serious
+     - One merged in-flight entry per queue, updated in read order. Every queue-state write stores
+       the entry's current word.
+     - ``samequeue`` (last beat one and three edges before G1, counts 1 and 2), the conservation
+       check at the end of every run, the pipeline model
+   * - R2
+     - q holds A, B, C with grants at 0 and 2. The second dequeue has head B at 4, but B's
+       descriptor arrives at 6, so B leaves with A's sideband.
+     - serious
+     - Each dequeue carries its own cell's stamp, length and tag in its own pipeline registers
+       (see S1).
+     - ``samequeue`` (grant spacings of one, two and three slots, every sideband field compared)
+   * - R3
+     - Two credits, q holds one cell, grants at 0 and 2. The second is dropped but its credit is
+       never returned, and egress stops for good.
+     - serious
+     - A launch reserves a credit and a dropped grant returns it.
+     - ``credits`` (framer depths 1 and 2, repeated grants to one-cell and flushed queues, count
+       back to its start when idle)
+   * - R4
+     - A reset of the slice alone forgets down destinations, and credits restart while old credits
+       are still returning.
+     - serious
+     - Interface rules: the link monitor replays down destinations after reset, credits are 0 until
+       written, a cut cell leaves without ``frm_last``.
+     - ``resets`` (one destination down, cells held in the framer model)
+   * - R5
+     - ``rst_n`` falls just before an edge with ``seg_valid`` and ``seg_ready`` high. The segmenter
+       counts the beat as taken while the ingress loads its reset values.
+     - serious
+     - Reset synchronised on both edges. Ready and acknowledge flops enter reset one edge before the
+       logic and leave it one edge after.
+     - ``resets`` (``rst_n`` at each phase of a beat, a grant, a link event and a register access,
+       with an assertion that no handshake completes while the logic behind it is in reset)
+   * - R6
+     - Beat 0 of X for d is taken at 200 and d goes down at 201. The flush waits for X, whose beat 1
+       can be held off while the buffer is full of cells for d.
+     - serious
+     - The down bit is checked again at beat 1, the flush waits a fixed number of edges, and the
+       cell is reserved at beat 0.
+     - ``flush`` (buffer full of cells for d, down between the beats, 1,000 cycles before beat 1)
+   * - R7
+     - M6 and M8 both run east-west, so without M7 straps the grid falls apart into pieces.
+     - serious
+     - Narrow M7 straps on tracks the block keeps, with a via cut pitch the deck accepts.
+     - placement stage (unconnected supply fails the flow), sign-off grid and ir, the floorplan check
+       (no block M7 shape on a reserved track)
+   * - R8
+     - The macro Liberty already charges about 2.4 mW for each clock pin, and four register files
+       beside control form one hot spot.
+     - serious
+     - Each macro clock pin behind an access-enabled clock gate. The configuration adds only the
+       positive difference to the requirements' figure. Register files in two pairs over different
+       bump cells.
+     - power report on the netlist with the workload's activity, sign-off power and ir per rail
+   * - R9
+     - Only M6 runs east-west over the macros, so a read chain along the row overflows the bank
+       channels.
+     - serious
+     - The read chain merges in the logic strip, and each station's outputs rise once.
+     - global route of the placed floorplan, overflow per layer, zero required
+   * - R10
+     - Rows under 14 um beside a macro get no tap, and a 9 um channel breaks the 30 um tap rule.
+     - minor
+     - 14 um station channels, or taps placed in every channel row by script.
+     - ``--early`` on the placed layout, the floorplan check of channel widths
+   * - R11
+     - Check and descriptor macros turned R90 put their M4 stripes parallel to the M5 grid.
+     - minor
+     - R0 and MY only, stacks of banks 0 and 1, and of 2 and 3, face each other.
+     - floorplan check of orientations, sign-off macros and grid
+   * - R12
+     - The plan's flop total was about 7,000, not 6,000, and the grant path left out the early
+       macro clock.
+     - minor
+     - Figures corrected.
+     - first synthesis (flop count in Runs), the grant path in the bus plan's slack table
+   * - R13
+     - Full-rate cells of one queue read and write one queue-state word on one edge.
+     - minor
+     - The register-file model returns unknown for written bits, and entries are kept until the
+       write is visible.
+     - ``samequeue`` and ``workload`` on that model
+   * - R14
+     - A reload landed late on a refilled queue, and the summary counted empty queues.
+     - minor
+     - Reloads apply in dequeue order unless the queue was flushed or refilled, and the summary
+       uses non-empty queues only (see S4).
+     - ``age`` against the reference model
+   * - R15
+     - The planned link bypass could never be selected.
+     - minor
+     - Removed.
+     - ``samequeue`` at full rate against the reference model
+   * - R16
+     - With a large ``age_shift`` a head older than the stamp range reads young.
+     - minor
+     - ``age_shift`` at most 12, and the aliasing is stated in the interface.
+     - ``age`` (credits held for 70,000 cycles)
+   * - R17
+     - A counter behind a clock gate enabled by its increment keeps its value through reset.
+     - minor
+     - The reset is ORed into every gate's enable.
+     - four-state reset simulation, ``resets`` (counters read right after reset)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - q holds only A. A's dequeue reads at t1 and leaves q empty. B's enqueue reads at t2 and the
+       entry takes B as head at t3. At t5 the dequeue takes its sideband from the entry, so A
+       leaves with B's stamp, length and tag.
+     - serious
+     - Each dequeue loads its own sideband at G2, from the entry or from the previous same-queue
+       dequeue's descriptor read. Enqueues never change it.
+     - ``samequeue`` (the enqueue one edge after the dequeue's read, count 1)
+   * - S2
+     - q holds A, B, C. D1 reads at t1, an enqueue of q at t2, D2 at t3. The rule "previous step
+       was a dequeue" picks the entry, which still shows A, so A is sent and freed twice.
+     - serious
+     - A dequeue takes the link output exactly when a dequeue of the same queue in the preceding R
+       phase left cells behind, whatever came in between.
+     - ``samequeue`` (dequeue, enqueue, dequeue in consecutive phases), conservation check
+   * - S3
+     - Four links share one word. An enqueue writes link 4 while a pop reads link 5 of the same
+       word on one edge, and the value read is used.
+     - serious
+     - Valid reads of mask-protected bits during a same-word write are a stated memory
+       requirement. The model returns unknown for written bits only.
+     - ``workload`` and ``samequeue`` on that model
+   * - S4
+     - Q is granted every slot with a young backlog. Every reload is discarded as stale, so the
+       summary stays at 15 for about 800 cycles.
+     - minor
+     - Reloads apply in dequeue order, cancelled only by a flush or a refill of an emptied queue.
+     - ``age`` (consecutive grants to one queue with a young backlog)

@@ -1,0 +1,49 @@
+include = "signoff/voq_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/voq_slice/synth/voq_slice.v"
+def = "build/voq_slice/final/voq_slice.def"
+gds = "build/voq_slice/final/voq_slice.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/voq_slice.sdc"]
+vars = { VOQ_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voq_slice.sdc"]
+vars = { VOQ_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters only the four-flop reset synchroniser"
