@@ -6,6 +6,9 @@ port is sampled or driven by a register on the rising edge of ``clk``. Below, "e
 edge of ``clk``, and a transfer on a valid/ready interface happens at the edge where both are 1.
 Counts of cycles are counts of edges from the edge that takes a transfer.
 
+Every bound below counts cycles from the edge that takes a transfer to the edge at which the
+neighbour samples the result. A "change after edge t" is seen by the neighbour at edge ``t+1``.
+
 The queue id is ``{dest[6:0], class}``, so queue ``q`` is destination ``q >> 1``, class ``q & 1``.
 ``NUM_DEST`` is 128 in this release, which gives 256 queues. The buffer holds 1,024 cells of 64 bytes.
 
@@ -255,8 +258,9 @@ holds up to two grants. ``sch_grant_ready`` is 0 while both places are full.
   ``frm_last`` 1 on beat 1. ``frm_dest``, ``frm_class``, ``frm_len``, ``frm_tag``, ``frm_stamp``
   and ``frm_error`` are valid and equal on both beats, and are those of the cell itself.
 * Grant to egress: the first beat is sampled by the framer at most 10 cycles after the edge that
-  took the grant, without contention (a credit is free, no other grant is waiting, and the cell
-  was queued at least 7 cycles earlier).
+  took the grant, without contention. Without contention means that a credit is free, no other
+  grant is held or was taken in the 8 cycles before, no flush is in progress or was started in the 8
+  cycles before, and the cell was queued at least 7 cycles earlier.
 * There is no back-pressure from the framer. The framer returns one ``frm_credit`` pulse for each
   cell whose space it frees.
 
@@ -274,8 +278,10 @@ Link events and flushes
 -----------------------
 
 * An event with ``lnk_up`` 0 marks the destination down from the edge after the one that takes it,
-  and starts a flush of both its queues. ``lnk_ready`` is 0 from the edge after the event until the
-  flush ends, and is 1 again at most 32 cycles after the event was taken.
+  and starts a flush of both its queues. ``lnk_ready`` is sampled 0 from the second edge after the
+  event until the flush ends, and is sampled 1 again at most 32 cycles after the event was taken. A
+  second event may be taken on the edge right after the first, and its flush also ends before
+  ``lnk_ready`` is sampled 1 again.
 * A flush removes every cell of the destination whose beat 1 was taken at or before the edge that
   took the event. These cells are freed, not sent, and count in ``CELLS_FLUSHED``. A cell of the
   destination whose beat 1 comes later is dropped at beat 1 (see Ingress), so a cell never waits
@@ -303,9 +309,14 @@ Reloads from dequeues apply in dequeue order. A reload is cancelled only when th
 flushed or has become empty and taken a new head from an enqueue since the dequeue.
 
 The summary of a destination is 0 when neither of its queues holds a cell, else one plus the larger
-age of its non-empty queues, at most 15. ``sch_age_valid`` is 1 from the edge after reset ends,
-and the groups follow in the order 0, 1, ..., 7, 0, one a cycle. The summary sent at an edge
-reflects the queues' cells and ages of an edge at most 16 cycles earlier.
+age of its non-empty queues, at most 15. ``sch_age_valid`` is sampled 1 from edge ``f+4`` after a
+reset, the first group is group 0, and the groups follow in the order 0, 1, ..., 7, 0, one a
+cycle.
+
+The summary is computed from the slice's own view of each queue, which lags the ports. For 16 cycles
+after a grant is taken, a summary may still show the dequeued head's age, ticking, and for 7 cycles
+after a cell's beat 1 is taken, a summary may still show its queue as empty. Outside these windows the
+summary sampled at an edge equals the definition above at that edge.
 
 Registers
 ---------
@@ -314,7 +325,10 @@ A request is taken at an edge where ``reg_req`` is 1, ``reg_ack`` is 0 and no re
 requester holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it samples ``reg_ack`` 1, which
 comes for exactly one cycle at most 4 cycles after the request was taken (2 in this design). The next request can be
 taken at the edge after the one that samples ``reg_ack``. Writes to read-only registers and to
-unused addresses are acknowledged and ignored. Unused addresses read 0.
+unused addresses are acknowledged and ignored. Unused addresses and unused bits of defined
+registers read 0, and writes to unused bits are ignored. A write takes effect at the edge after the
+one that takes the request. After a reset, a request held by the requester is taken at the earliest
+at edge ``f+3``.
 
 .. list-table::
    :header-rows: 1
@@ -410,14 +424,22 @@ unused addresses are acknowledged and ignored. Unused addresses read 0.
      - 0
      - down bits of destinations 32k to 32k+31
 
-Counters are 32 bits and wrap. A read returns the value at the edge that takes the request, without
-an increment made on that same edge, which shows in the next read.
+A read returns the value that the register holds at the edge after the one that takes the request.
+For ``TIME`` this is the count sampled at that edge, before its increment.
+
+Counters are 32 bits and wrap. A read excludes an increment made on the edge at which it samples the
+counter, which shows in the next read. A counter includes an event in every read taken 16 cycles or
+more after the edge at which the event is seen at the ports (the edge that takes beat 1 for ingress
+counters, the edge that samples beat 0 for egress and error counters, the launch of the grant for
+``GRANT_EMPTY``, the end of the flush for ``CELLS_FLUSHED``), and in no read taken 4 cycles or more
+before that edge. After 16 cycles without a transfer at any port, every counter is exact.
 
 ``ECC_INJECT`` holds bits 8:0 ``bit``, bit 9 ``double``, bit 10 ``parity`` and bit 31 ``armed``.
-While ``armed`` is 1, the next cell written to the buffer is stored with cell data bit ``bit``
+While ``armed`` is 1, the next cell that is queued (counted in ``CELLS_IN``) and whose beat 1 is
+taken after the write took effect is stored with cell data bit ``bit``
 inverted (bit ``b`` is byte ``b >> 3`` of the cell), with bit ``bit ^ 1`` inverted too when
 ``double`` is 1, and with its descriptor parity inverted when ``parity`` is 1. ``armed`` then
-clears. The check bits are those of the data as received.
+clears. Dropped cells leave it armed. The check bits are those of the data as received.
 
 Errors
 ------
