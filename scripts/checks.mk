@@ -1,0 +1,181 @@
+ifndef CHECK_LAYOUT_TOOL
+include tools/checks.mk
+endif
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+CHECKS_BUILD := build/checks
+CHECKS_LAYOUTS := build/voq_slice
+CHECKS_MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+CHECKS_RTL := $(sort $(wildcard rtl/*.sv))
+
+# LAYOUT STAGES
+# A check takes the latest of its stages that exists, unless its variable names a database.
+checks_latest = $(firstword $(foreach stage,$(1),$(wildcard $(CHECKS_LAYOUTS)/$(stage)/voq_slice.odb)))
+SLVT_LAYOUT ?= $(call checks_latest,final route cts groute place)
+SCAN_LAYOUT ?= $(call checks_latest,final route cts groute place)
+BUS_LAYOUT ?= $(call checks_latest,final route cts groute place)
+CLOCK_LAYOUT ?= $(call checks_latest,final route cts)
+SCAN_NETLIST ?=
+POWER_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
+RESET_X_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
+
+.PHONY: checks reset-x reset-x-fault slvt-share slvt-share-fault power-estimate power-estimate-fault \
+	scan-shift scan-shift-fault bus-plan bus-plan-fault clock-report clock-report-fault
+
+checks: reset-x slvt-share scan-shift bus-plan
+
+# A fault target passes when its check fails on the bad input with the message given, and fails
+# when the check passes or stops for another reason.
+define checks_expect_failure
+	@mkdir -p $(dir $(1))
+	@if $(2) > $(1) 2>&1; then \
+		tail -20 $(1); echo "the check passed a bad input"; exit 1; \
+	elif grep -q -e '$(3)' $(1); then \
+		grep -e '$(3)' $(1) | head -5; echo "the check rejected the bad input, as it must"; \
+	else \
+		tail -20 $(1); echo "the check stopped for another reason than the bad input"; exit 1; \
+	fi
+endef
+
+# CELL MODELS
+# Gate-level runs take the cells' functions from the kit's Liberty files. Clock gates have none
+# there, so every size of clock gate in a netlist gets the project's model under its own name.
+CHECKS_LIBERTY := $(sort $(foreach vt,LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
+
+$(CHECKS_BUILD)/cells/cells.v: $(CHECKS_LIBERTY)
+	@mkdir -p $(@D)
+	@test -n "$(CHECKS_LIBERTY)" || { echo "no Liberty files of the kit in $(FLOW_HOME)"; exit 1; }
+	TMPDIR=/tmp yosys -q -l $(@D)/yosys.log \
+		-p "$(foreach file,$^,read_liberty -ignore_miss_func $(file);) write_verilog -noattr $@"
+
+checks_clock_gates = grep -o '\bICGx[0-9a-z]*_ASAP7_75t_[A-Z]*\b' $(1) | sort -u | \
+	grep -v '^ICGx1_ASAP7_75t_L$$' | while read master; do \
+		sed "s/ICGx1_ASAP7_75t_L/$$master/" macros/ICGx1_ASAP7_75t_L.sv; \
+	done > $(2)
+
+# RESET-X
+# The four-state reset run on the RTL and on the synthesized netlist.
+RESET_X_DIR := $(CHECKS_BUILD)/reset_x
+
+reset-x: $(CHECKS_BUILD)/cells/cells.v
+	@mkdir -p $(RESET_X_DIR)
+	$(call check_simulate,reset_x_tb) $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) tests/reset_x_tb.sv \
+		> $(RESET_X_DIR)/rtl.log 2>&1 || { tail -30 $(RESET_X_DIR)/rtl.log; exit 1; }
+	@grep "^reset-x" $(RESET_X_DIR)/rtl.log
+	@test -f $(RESET_X_NETLIST) || { echo "no netlist $(RESET_X_NETLIST)"; exit 1; }
+	@$(call checks_clock_gates,$(RESET_X_NETLIST),$(RESET_X_DIR)/clock_gates.v)
+	$(call check_simulate,reset_x_tb) $< $(RESET_X_DIR)/clock_gates.v $(CHECKS_MACRO_MODELS) \
+		$(RESET_X_NETLIST) tests/reset_x_tb.sv \
+		> $(RESET_X_DIR)/netlist.log 2>&1 || { tail -30 $(RESET_X_DIR)/netlist.log; exit 1; }
+	@grep "^reset-x" $(RESET_X_DIR)/netlist.log
+
+# The RTL with one reset taken out, from the patch among the test cases.
+reset-x-fault:
+	@rm -rf $(RESET_X_DIR)/fault
+	@mkdir -p $(RESET_X_DIR)/fault
+	@cp -r rtl $(RESET_X_DIR)/fault/
+	patch -s -p1 -d $(RESET_X_DIR)/fault < tests/cases/reset_x_lost_reset.patch
+	$(call checks_expect_failure,$(RESET_X_DIR)/fault/run.log,\
+		$(call check_simulate,reset_x_tb) $(CHECKS_MACRO_MODELS) $(RESET_X_DIR)/fault/rtl/*.sv \
+		tests/reset_x_tb.sv,control outputs unknown after reset)
+
+# SLVT SHARE
+SLVT_DIR := $(CHECKS_BUILD)/slvt
+
+slvt-share:
+	CHECK_LAYOUT=$(SLVT_LAYOUT) CHECK_OUT=$(SLVT_DIR) $(CHECK_LAYOUT_TOOL) scripts/slvt_share.tcl
+
+slvt-share-fault:
+	$(call checks_expect_failure,$(SLVT_DIR)/fault.log,\
+		CHECK_LAYOUT=$(SLVT_LAYOUT) CHECK_OUT=$(SLVT_DIR)/fault CHECK_CASE=tests/cases/slvt_share_excess.tcl \
+		$(CHECK_LAYOUT_TOOL) scripts/slvt_share.tcl,above the specification)
+
+# POWER ESTIMATE
+# The workload runs first on the RTL to find its measured window, then on the netlist, whose
+# activity in that window is written for the power report.
+POWER_DIR := $(CHECKS_BUILD)/power
+
+$(POWER_DIR)/window.txt: $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) tb/bench.f $(shell cat tb/bench.f)
+	@mkdir -p $(@D)
+	-$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) -f tb/bench.f +test=workload \
+		> $(@D)/workload_rtl.log 2>&1
+	@grep -h "^BENCH\|^summary" $(@D)/workload_rtl.log || true
+	python3 scripts/workload_window.py $(@D)/workload_rtl.log $@
+
+$(POWER_DIR)/workload.saif: $(POWER_DIR)/window.txt $(CHECKS_BUILD)/cells/cells.v $(POWER_NETLIST)
+	@$(call checks_clock_gates,$(POWER_NETLIST),$(@D)/clock_gates.v)
+	-$(call check_simulate,voq_tb) $(CHECKS_BUILD)/cells/cells.v $(@D)/clock_gates.v $(CHECKS_MACRO_MODELS) \
+		$(POWER_NETLIST) -f tb/bench.f +test=workload \
+		$(call check_activity,$@.new,$(word 1,$(file <$<)),$(word 2,$(file <$<))) \
+		> $(@D)/workload_netlist.log 2>&1
+	python3 scripts/workload_window.py $(@D)/workload_netlist.log $(@D)/window_netlist.txt \
+		$(@D)/workload_rtl.log
+	mv $@.new $@
+
+power-estimate: $(POWER_DIR)/workload.saif
+	CHECK_NETLIST=$(POWER_NETLIST) CHECK_ACTIVITY=$< CHECK_OUT=$(POWER_DIR) \
+		$(CHECK_LAYOUT_TOOL) scripts/power_estimate.tcl
+
+# Activity written for the RTL's hierarchy does not fit the flat netlist.
+power-estimate-fault:
+	$(call checks_expect_failure,$(POWER_DIR)/fault.log,\
+		CHECK_NETLIST=$(POWER_NETLIST) CHECK_ACTIVITY=tests/cases/power_rtl_activity.saif \
+		CHECK_OUT=$(POWER_DIR)/fault $(CHECK_LAYOUT_TOOL) scripts/power_estimate.tcl,macro pins have no activity)
+
+# SCAN SHIFT
+# The netlist is written from the layout, unless SCAN_NETLIST names one. Chains are traced in it,
+# and the shift run checks every chain against its trace.
+SCAN_DIR := $(CHECKS_BUILD)/scan
+
+define checks_scan_shift
+	@mkdir -p $(1)
+	$(if $(and $(SCAN_NETLIST),$(if $(2),,yes)),\
+		cp $(SCAN_NETLIST) $(1)/voq_slice.v,\
+		CHECK_LAYOUT=$(SCAN_LAYOUT) CHECK_OUT=$(1) CHECK_NETLIST_NAME=voq_slice.v CHECK_CASE=$(2) \
+		$(CHECK_LAYOUT_TOOL) scripts/write_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; })
+	python3 scripts/scan_chains.py $(1)/voq_slice.v --models $(CHECKS_BUILD)/cells/cells.v \
+		$(CHECKS_MACRO_MODELS) --table $(1)/chains.txt --plusargs $(1)/chains.f
+	@$(call checks_clock_gates,$(1)/voq_slice.v,$(1)/clock_gates.v)
+endef
+
+scan-shift: $(CHECKS_BUILD)/cells/cells.v
+	$(call checks_scan_shift,$(SCAN_DIR),)
+	$(call check_simulate,scan_shift_tb) $< $(SCAN_DIR)/clock_gates.v $(CHECKS_MACRO_MODELS) \
+		$(SCAN_DIR)/voq_slice.v tests/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f \
+		> $(SCAN_DIR)/shift.log 2>&1 || { tail -30 $(SCAN_DIR)/shift.log; exit 1; }
+	@grep "^chain\|PASS" $(SCAN_DIR)/shift.log
+
+# The netlist of the layout with one flop of chain 5 cut off from the scan enable.
+scan-shift-fault: $(CHECKS_BUILD)/cells/cells.v
+	$(call checks_scan_shift,$(SCAN_DIR)/fault,tests/cases/scan_chain_broken.tcl)
+	$(call checks_expect_failure,$(SCAN_DIR)/fault/shift.log,\
+		$(call check_simulate,scan_shift_tb) $< $(SCAN_DIR)/fault/clock_gates.v $(CHECKS_MACRO_MODELS) \
+		$(SCAN_DIR)/fault/voq_slice.v tests/scan_shift_tb.sv -f $(SCAN_DIR)/fault/chains.f,\
+		bits left the chains wrong)
+
+# BUS PLAN
+# The table is a generated document, committed with this generator.
+BUS_DIR := $(CHECKS_BUILD)/bus_plan
+BUS_PLAN := doc/bus_plan_table.rst
+
+bus-plan:
+	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL) scripts/bus_plan.tcl
+	cp $(BUS_DIR)/bus_plan.rst $(BUS_PLAN)
+
+bus-plan-fault:
+	$(call checks_expect_failure,$(BUS_DIR)/fault.log,\
+		CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR)/fault CHECK_CASE=tests/cases/bus_plan_cut.tcl \
+		$(CHECK_LAYOUT_TOOL) scripts/bus_plan.tcl,cannot be traced)
+
+# CLOCK REPORT
+CLOCK_DIR := $(CHECKS_BUILD)/clock
+
+clock-report:
+	CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_OUT=$(CLOCK_DIR) $(CHECK_LAYOUT_TOOL) scripts/clock_report.tcl
+
+clock-report-fault:
+	$(call checks_expect_failure,$(CLOCK_DIR)/fault.log,\
+		CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_OUT=$(CLOCK_DIR)/fault CHECK_CASE=tests/cases/clock_tree_removed.tcl \
+		$(CHECK_LAYOUT_TOOL) scripts/clock_report.tcl,no clock tree)

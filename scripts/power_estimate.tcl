@@ -1,0 +1,113 @@
+source flow/voq_slice/config.tcl
+
+# TYPICAL CORNER
+# Power is estimated at the typical corner of the cells the flow uses. The SRAM views are typical.
+foreach vt $vt_flavours {
+    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*]] {
+        read_liberty $file
+    }
+}
+foreach master $sram_masters {
+    read_liberty $lib_dir/$master.lib
+}
+
+file mkdir $::env(CHECK_OUT)
+set netlist $::env(CHECK_NETLIST)
+set activity $::env(CHECK_ACTIVITY)
+foreach file [list $netlist $activity] {
+    if {![file exists $file]} {
+        error "no file $file"
+    }
+}
+read_verilog $netlist
+link_design $design
+set ::env(VOQ_MODE) func
+read_sdc constraints/$design.sdc
+
+# ACTIVITY
+# The workload's activity is read for the whole netlist. Every macro pin must have it, since the
+# macro figures below are the purpose of this estimate.
+read_saif -scope voq_tb/dut $activity
+report_activity_annotation
+
+set macros [get_cells -filter "is_memory == true || ref_name =~ fake*"]
+if {[llength $macros] == 0} {
+    error "the netlist has no macros"
+}
+set missing {}
+foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro] {
+        if {[lindex [get_property $pin activity] 2] ne "saif"} {
+            lappend missing [get_full_name $pin]
+        }
+    }
+}
+if {[llength $missing]} {
+    error "[llength $missing] macro pins have no activity from $activity, such as [lrange $missing 0 4]"
+}
+
+report_power
+
+# ESTIMATES
+# Figures for IR analysis in the specification, in mW: 4 for a 256x256 macro, 1.5 for any other.
+set estimate_mw(fakeram7_256x256) 4.0
+set default_estimate_mw 1.5
+
+# MACRO POWER
+set corner [sta::cmd_corner]
+set rows {}
+set named {}
+foreach cell $macros {
+    lappend named [list [get_full_name $cell] $cell]
+}
+foreach pair [lsort -index 0 $named] {
+    lassign $pair macro cell
+    set master [get_property $cell ref_name]
+    lassign [sta::instance_power $cell $corner] internal switching leakage total
+    set power_mw [expr {1000.0 * $total}]
+    if {[info exists estimate_mw($master)]} {
+        set estimate $estimate_mw($master)
+    } else {
+        set estimate $default_estimate_mw
+    }
+    lappend rows [list $macro $master $power_mw $estimate]
+    lappend by_master($master) $power_mw
+    set estimate_of($master) $estimate
+}
+
+set report [open [file join $::env(CHECK_OUT) macro_power.txt] w]
+set design_total [lindex [sta::design_power $corner] 3]
+puts $report [format "design power at the typical corner: %.2f mW" [expr {1000.0 * $design_total}]]
+puts $report ""
+puts $report [format "%-28s %-20s %10s %10s %s" instance macro liberty_mw estimate_mw above]
+foreach row $rows {
+    lassign $row macro master power_mw estimate
+    set above [expr {$power_mw > $estimate ? "yes" : ""}]
+    puts $report [format "%-28s %-20s %10.3f %10.1f %s" $macro $master $power_mw $estimate $above]
+}
+
+# MACRO_MW
+# One figure is added to every instance of a macro. It is taken from the instance with the least
+# Liberty power, so that every instance reaches at least the estimate, and instances with more
+# activity then stand above it. What the busiest instance lacks is listed beside it.
+puts $report ""
+puts $report [format "%-20s %6s %10s %10s %10s %10s %14s" macro count min_mw max_mw estimate_mw macro_mw \
+    busiest_short]
+set toml [open [file join $::env(CHECK_OUT) macro_mw.toml] w]
+puts $toml {[power]}
+foreach master [lsort [array names by_master]] {
+    set powers [lsort -real $by_master($master)]
+    set least [lindex $powers 0]
+    set most [lindex $powers end]
+    set added [expr {max(0.0, $estimate_of($master) - $least)}]
+    set busiest_short [expr {max(0.0, $estimate_of($master) - $most)}]
+    puts $report [format "%-20s %6d %10.3f %10.3f %10.1f %10.3f %14.3f" $master [llength $powers] $least \
+        $most $estimate_of($master) $added $busiest_short]
+    puts $toml [format "macro_mw.%s = %.3f" $master $added]
+}
+close $toml
+close $report
+
+set channel [open [file join $::env(CHECK_OUT) macro_power.txt]]
+puts [read $channel]
+close $channel
