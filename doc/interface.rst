@@ -236,7 +236,8 @@ Queue status
   ``sch_nonempty[q]`` is 1 at an edge at most 7 cycles later, without contention.
 * It falls at most 2 cycles after the launch of the grant that takes the queue's last cell, and at
   the latest when a flush of the queue ends. Without contention a grant launches at most 2 cycles
-  after it is taken.
+  after it is taken. A grant that waits launches at the latest when its cell's beat 0 is sampled,
+  and a grant that is dropped launches at most 8 cycles after it receives a credit.
 
 Grants and egress
 -----------------
@@ -313,10 +314,17 @@ age of its non-empty queues, at most 15. ``sch_age_valid`` is sampled 1 from edg
 reset, the first group is group 0, and the groups follow in the order 0, 1, ..., 7, 0, one a
 cycle.
 
-The summary is computed from the slice's own view of each queue, which lags the ports. For 16 cycles
-after a grant is taken, a summary may still show the dequeued head's age, ticking, and for 7 cycles
-after a cell's beat 1 is taken, a summary may still show its queue as empty. Outside these windows the
-summary sampled at an edge equals the definition above at that edge.
+The summary is computed from the slice's own view of each queue, which lags the ports by one edge
+and more around dequeues, new cells and flushes:
+
+* For 16 cycles after a grant is taken, or after it launches when it had to wait, a summary may still
+  show the dequeued head's age, ticking. A waiting grant launches at the latest when its cell's beat 0
+  is sampled.
+* For 7 cycles after a cell's beat 1 is taken, a summary may still show its queue as empty.
+* From a down event until 16 cycles after its flush ends, a summary may still show the destination's
+  cells and ages.
+
+Outside these windows the summary sampled at edge ``t`` equals the definition above at edge ``t-1``.
 
 Registers
 ---------
@@ -436,7 +444,7 @@ before that edge. After 16 cycles without a transfer at any port, every counter 
 
 ``ECC_INJECT`` holds bits 8:0 ``bit``, bit 9 ``double``, bit 10 ``parity`` and bit 31 ``armed``.
 While ``armed`` is 1, the next cell that is queued (counted in ``CELLS_IN``) and whose beat 1 is
-taken after the write took effect is stored with cell data bit ``bit``
+taken at or after the edge at which the write takes effect is stored with cell data bit ``bit``
 inverted (bit ``b`` is byte ``b >> 3`` of the cell), with bit ``bit ^ 1`` inverted too when
 ``double`` is 1, and with its descriptor parity inverted when ``parity`` is 1. ``armed`` then
 clears. Dropped cells leave it armed. The check bits are those of the data as received.
