@@ -237,7 +237,7 @@ Queue status
 * It falls at most 2 cycles after the launch of the grant that takes the queue's last cell, and at
   the latest when a flush of the queue ends. Without contention a grant launches at most 2 cycles
   after it is taken. A grant that waits launches at the latest when its cell's beat 0 is sampled,
-  and a grant that is dropped launches at most 8 cycles after it receives a credit.
+  and every grant launches at most 16 cycles after a credit is free for it.
 
 Grants and egress
 -----------------
