@@ -1,0 +1,66 @@
+ifndef LAYOUT
+include tools/tools.mk
+endif
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_DESIGN := voq_slice
+FLOW_BUILD := build/$(FLOW_DESIGN)
+FLOW_SCRIPTS := flow/$(FLOW_DESIGN)
+FLOW_STAGES := floorplan pdn scan place groute cts route
+FLOW_COMMON := $(FLOW_SCRIPTS)/config.tcl $(FLOW_SCRIPTS)/setup.tcl flow/lib/stage.tcl \
+	constraints/$(FLOW_DESIGN).sdc tools/tools.mk tools/layout_stage.tcl
+
+# STAGE INPUTS
+# A stage runs again when the content of one of its inputs changes, the previous stage's result included.
+synth_inputs := $(sort $(wildcard rtl/*.sv)) constraints/$(FLOW_DESIGN).sdc $(FLOW_SCRIPTS)/config.tcl \
+	tools/synth.tcl tools/tools.mk
+floorplan_inputs := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_COMMON)
+pdn_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_COMMON)
+scan_inputs := $(FLOW_BUILD)/pdn/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/scan.tcl flow/lib/scan.tcl $(FLOW_COMMON)
+place_inputs := $(FLOW_BUILD)/scan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/place.tcl flow/lib/scan.tcl $(FLOW_COMMON)
+groute_inputs := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/groute.tcl $(FLOW_COMMON)
+cts_inputs := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_COMMON)
+route_inputs := $(FLOW_BUILD)/cts/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_COMMON)
+
+# The hash file is rewritten only when the hashes differ, so its date moves only with the content.
+define flow_hash_rule
+$(FLOW_BUILD)/$(1)/inputs.sha256: $$($(1)_inputs) flow-force
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach stage,synth $(FLOW_STAGES),$(eval $(call flow_hash_rule,$(stage))))
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth/$(FLOW_DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha256
+	@echo "synthesis: $(FLOW_BUILD)/synth/log.txt"
+	@$(SYNTHESIS) > $(FLOW_BUILD)/synth/log.txt 2>&1 || { tail -30 $(FLOW_BUILD)/synth/log.txt; exit 1; }
+	@cat $(FLOW_BUILD)/synth/summary.txt
+
+# LAYOUT STAGES
+define flow_stage_rule
+$(FLOW_BUILD)/$(1)/$(FLOW_DESIGN).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
+	@echo "$(1): $(FLOW_BUILD)/$(1)/log.txt"
+	@STAGE_SCRIPT=$(FLOW_SCRIPTS)/$(1).tcl $(LAYOUT) > $(FLOW_BUILD)/$(1)/log.txt 2>&1 || \
+		{ tail -40 $(FLOW_BUILD)/$(1)/log.txt; exit 1; }
+	@test -f $(FLOW_BUILD)/$(1)/figures.txt && cat $(FLOW_BUILD)/$(1)/figures.txt || true
+endef
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rule,$(stage))))
+
+.PHONY: synth $(FLOW_STAGES) check-floorplan check-floorplan-fault flow-force
+synth: $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
+$(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage)/$(FLOW_DESIGN).odb))
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/place/$(FLOW_DESIGN).def
+
+# The check must reject the faulty floorplan kept among the test cases.
+check-floorplan-fault:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_fault.def > $(FLOW_BUILD)/floorplan_fault.txt 2>&1; then \
+		cat $(FLOW_BUILD)/floorplan_fault.txt; echo "the floorplan check passed a faulty floorplan"; exit 1; \
+	else \
+		cat $(FLOW_BUILD)/floorplan_fault.txt; echo "the floorplan check rejected the faulty floorplan, as it must"; \
+	fi

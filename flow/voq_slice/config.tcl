@@ -1,0 +1,46 @@
+set design voq_slice
+set build_dir build/voq_slice
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# LIBRARIES
+# LVT comes first, so flops and clock buffers are LVT. SLVT is allowed for up to a quarter of the cells.
+set vt_flavours {LVT SLVT}
+set sram_masters {fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+
+foreach corner {SS FF} {
+    set files {}
+    foreach vt $vt_flavours {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+
+    # The SRAM views are typical only and serve both corners. They come last, since the first file
+    # sets the time unit.
+    foreach master $sram_masters {
+        lappend files $lib_dir/$master.lib
+    }
+    set liberty_files($corner) $files
+}
+
+set lef_files [list $lef_dir/asap7_tech_1x_201209.lef]
+lappend lef_files $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+lappend lef_files $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach master $sram_masters {
+    lappend lef_files $lef_dir/$master.lef
+}
+
+# CELLS KEPT OUT
+# DFFHQx4 has no scan twin. SDF cells come in by the scan swap only.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+set threads 6

@@ -1,0 +1,321 @@
+source flow/voq_slice/setup.tcl
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_verilog $build_dir/synth/$design.v
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACROS BY ROLE
+# Flat synthesis may escape the hierarchical names or change the divider, so the role comes from the
+# name pattern and is held against the master.
+set role_master {
+    data_a fakeram7_256x256
+    data_b fakeram7_256x256
+    check fakeram_256x64
+    desc fakeram7_256x32
+    link fakeregfile_128x64
+    qstate fakeregfile_128x64
+}
+set macros [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set bank_pattern {u_bank\[?([0-3])\]?\W+u_(data_a|data_b|check|desc)\W+u_ram$}
+    set table_pattern {u_(link|qstate)\[?([01])\]?\W+u_ram$}
+    if {![regexp $bank_pattern $name -> index role] && ![regexp $table_pattern $name -> role index]} {
+        error "macro $name ([$master getName]) has no place in the floorplan"
+    }
+    if {[$master getName] ne [dict get $role_master $role]} {
+        error "macro $name is a [$master getName], expected [dict get $role_master $role]"
+    }
+    if {[dict exists $macros $role$index]} {
+        error "macros [[dict get $macros $role$index] getName] and $name both match $role$index"
+    }
+    dict set macros $role$index $inst
+}
+if {[dict size $macros] != 20} {
+    error "found [dict size $macros] macros, expected 20: [dict keys $macros]"
+}
+
+# MACRO ROW
+# The bank macros stand in one row along the south edge, bank 0 at the west. Every macro faces the
+# channel beside it, which gives its orientation, since the pins of a macro are on its west edge in R0.
+set site_width [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.270 * $dbu)}]
+set channel_width [dict create station [expr {round(14.0 * $dbu)}] shared [expr {round(7.0 * $dbu)}]]
+set row_plan {
+    data_a0 station data_b0 stack0 shared stack1 data_a1 station data_b1
+    data_a2 station data_b2 stack2 shared stack3 data_a3 station data_b3
+}
+
+proc snap_up {value grid} {
+    expr {(($value + $grid - 1) / $grid) * $grid}
+}
+
+proc microns {value} {
+    global dbu
+    format %.3f [expr {double($value) / $dbu}]
+}
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    list [$master getWidth] [$master getHeight]
+}
+
+# The die leaves a margin of 1.08 um around the core, which keeps the rails inside it and the rows on
+# the M1 to M3 tracks.
+set margin [expr {round(1.08 * $dbu)}]
+set placements {}
+set pockets {}
+set x $margin
+for {set i 0} {$i < [llength $row_plan]} {incr i} {
+    set item [lindex $row_plan $i]
+    if {[dict exists $channel_width $item]} {
+        set x [snap_up [expr {$x + [dict get $channel_width $item]}] $site_width]
+        continue
+    }
+
+    set east [lindex $row_plan [expr {$i + 1}]]
+    set west [lindex $row_plan [expr {$i - 1}]]
+    if {[dict exists $channel_width $east]} {
+        set orient MY
+    } elseif {$i > 0 && [dict exists $channel_width $west]} {
+        set orient R0
+    } else {
+        error "$item has no channel beside it"
+    }
+
+    if {[string match stack* $item]} {
+        # The check macro stands on the descriptor macro, both flush with the channel side, with six M4
+        # tracks between them so that the pins at their facing corners can be reached.
+        set bank [string index $item end]
+        set check [dict get $macros check$bank]
+        set desc [dict get $macros desc$bank]
+        lassign [master_size $check] check_width check_height
+        lassign [master_size $desc] desc_width desc_height
+        set stack_gap [expr {round(0.288 * $dbu)}]
+        set width [expr {max($check_width, $desc_width)}]
+        if {$orient eq "MY"} {
+            lappend placements $desc [expr {$x + $width - $desc_width}] $margin MY
+            lappend placements $check [expr {$x + $width - $check_width}] [expr {$margin + $desc_height + $stack_gap}] MY
+            set pocket [list $x $margin [expr {$x + $width - $desc_width}] [expr {$margin + $desc_height}]]
+        } else {
+            lappend placements $desc $x $margin R0
+            lappend placements $check $x [expr {$margin + $desc_height + $stack_gap}] R0
+            set pocket [list [expr {$x + $desc_width}] $margin [expr {$x + $width}] [expr {$margin + $desc_height}]]
+        }
+        lappend pockets $pocket
+    } else {
+        set inst [dict get $macros $item]
+        set width [lindex [master_size $inst] 0]
+        lappend placements $inst $x $margin $orient
+    }
+    # Macros back to back touch, since a gap under the spacing rule between their obstructions is a
+    # violation. A channel starts the next macro on the site grid.
+    set x [expr {$x + $width}]
+}
+set row_top [expr {$margin + max([lindex [master_size [dict get $macros data_a0]] 1],
+    [lindex [master_size [dict get $macros check0]] 1] + [lindex [master_size [dict get $macros desc0]] 1] + $stack_gap)}]
+
+# OUTLINE
+# The core is exactly as wide as the macro row, so every macro is flush with the core or another macro.
+# Its height is the trial outline's 165 um, rounded up to whole rows.
+set core_right [snap_up $x $site_width]
+set core_top [expr {$margin + [snap_up [expr {round(165.0 * $dbu)}] $row_height]}]
+set core [list $margin $margin $core_right $core_top]
+set die [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]]
+initialize_floorplan -die_area [lmap value $die {expr {double($value) / $dbu}}] \
+    -core_area [lmap value $core {expr {double($value) / $dbu}}] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+apply_settings
+
+# REGISTER FILES
+# The link and queue-state macros stand in two back-to-back pairs against the north edge, one each side
+# of the control logic, 100 um apart so that they draw from different bumps of the 50 um grid.
+set centre [expr {$margin + (($core_right - $margin) / 2 / $site_width) * $site_width}]
+set pair_offset [expr {round(50.0 * $dbu)}]
+foreach {pair middle} [list link [expr {$centre - $pair_offset}] qstate [expr {$centre + $pair_offset}]] {
+    set west [dict get $macros ${pair}0]
+    set east [dict get $macros ${pair}1]
+    lassign [master_size $west] width height
+    set y [expr {$core_top - $height}]
+    lappend placements $west [expr {$middle - $width}] $y R0
+    lappend placements $east $middle $y MY
+}
+
+# The macro pins are short M4 stubs at the macro edge, which the router reaches only on an M4 track. Each
+# macro moves by less than one track pitch, up in the south row and down at the north edge, so that its
+# pins lie on the tracks.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $m4_tracks 0]
+set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
+proc pin_offset {master} {
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                return [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    error "[$master getName] has no signal pin"
+}
+foreach {inst x y orient} $placements {
+    set offset [expr {(($y + [pin_offset [$inst getMaster]] - $track_origin) % $track_pitch + $track_pitch) % $track_pitch}]
+    if {$offset && $y < $core_top / 2} {
+        set y [expr {$y + $track_pitch - $offset}]
+    } elseif {$offset} {
+        set y [expr {$y - $offset}]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+# BANK REGIONS
+# Each bank's own cells, its stations and clock gates, stay over the bank: in its channels and in the
+# lowest 25 um of the strip above it. The read data then leave a bank once, from its station. Other
+# cells may share the region. Without it the placer spread the stations over the whole die, and global
+# routing overflowed ten times as much along the macro row.
+set strip_share [expr {round(25.0 * $dbu)}]
+set row_boxes {}
+foreach {inst x y orient} $placements {
+    if {$y == $margin} {
+        lappend row_boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+for {set bank 0} {$bank < 4} {incr bank} {
+    set x0 $core_right
+    set x1 $margin
+    foreach role {data_a data_b check desc} {
+        set box [[dict get $macros $role$bank] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+    }
+    set west $margin
+    set east $core_right
+    foreach span $row_boxes {
+        lassign $span left right
+        if {$right <= $x0} {
+            set west [expr {max($west, $right)}]
+        }
+        if {$left >= $x1} {
+            set east [expr {min($east, $left)}]
+        }
+    }
+    set region [odb::dbRegion_create $block bank$bank]
+    odb::dbBox_create $region $west $margin $east [expr {$row_top + $strip_share}]
+    set group [odb::dbGroup_create $region bank$bank]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [regexp "^u_bank$bank\\W" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "bank $bank region: [microns $west] to [microns $east] um, $members cells"
+}
+
+# KEEP-OUTS
+# Rows stop 1.08 um from every macro. The pocket beside each descriptor macro is closed to cells, and
+# the shared channels are kept free for the check and descriptor pins, though repair may still use them.
+set halo 1.08
+foreach pocket $pockets {
+    odb::dbBlockage_create $block {*}$pocket
+}
+for {set i 0} {$i < [llength $row_plan]} {incr i} {
+    if {[lindex $row_plan $i] ne "shared"} {
+        continue
+    }
+    set west_edge [[[dict get $macros check[string index [lindex $row_plan [expr {$i - 1}]] end]] getBBox] xMax]
+    set east_edge [[[dict get $macros check[string index [lindex $row_plan [expr {$i + 1}]] end]] getBBox] xMin]
+    set blockage [odb::dbBlockage_create $block $west_edge $margin $east_edge $row_top]
+    $blockage setSoft
+}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo
+
+# The pockets beside the descriptor macros lose their row pieces and the end caps on them.
+proc inside {box area} {
+    lassign $area x0 y0 x1 y1
+    expr {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1}
+}
+foreach pocket $pockets {
+    foreach row [$block getRows] {
+        if {[inside [$row getBBox] $pocket]} {
+            odb::dbRow_destroy $row
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tap_master && [inside [$inst getBBox] $pocket]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+# Rows in channels under 14 um get no tap from tapcell, so every row without one gets a tap at each end.
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set tap [[ord::get_db] findMaster $tap_master]
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set covered 0
+    if {[dict exists $taps_by_row [$box yMin]]} {
+        foreach span [dict get $taps_by_row [$box yMin]] {
+            if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+                set covered 1
+            }
+        }
+    }
+    if {$covered} {
+        continue
+    }
+    foreach x [list [$box xMin] [expr {[$box xMax] - [$tap getWidth]}]] {
+        set inst [odb::dbInst_create $block $tap channel_tap_[incr added]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+    }
+}
+puts "taps added in channel rows: $added"
+
+# MACRO CHECK
+set boxes {}
+foreach inst [dict values $macros] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY}} {
+        error "macro $name is turned [$inst getOrient], only R0 and MY keep its grid stripes across M5"
+    }
+    if {[$box xMin] < $margin || [$box yMin] < $margin || [$box xMax] > $core_right || [$box yMax] > $core_top} {
+        error "macro $name lies outside the core"
+    }
+    foreach {other other_box} $boxes {
+        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+            && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+            error "macros $name and $other overlap"
+        }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+save_stage floorplan
+report_stage floorplan

@@ -1,0 +1,415 @@
+#!/usr/bin/env python3
+import glob
+import os
+import re
+import sys
+
+# TARGETS
+UTILISATION_PCT = (45.0, 55.0)
+HALO_UM = 1.08
+STATION_UM = 14.0
+SHARED_UM = 7.0
+CHAINS = 16
+ROUTING_LAYERS = ("M2", "M7")
+RESERVED_EVERY = 3
+MACRO_ORIENTATIONS = {"N", "FN"}
+SYNCHRONISER = re.compile(r"u_reset_sync\W")
+PIN_EDGES = {
+    "seg_": "west",
+    "lnk_": "west",
+    "frm_": "east",
+    "sch_": "north",
+    "reg_": "south",
+    "scan_": "south",
+    "clk": "south",
+    "rst_n": "south",
+}
+
+# The macro row from west to east, as gaps between its columns: a station channel, a shared channel,
+# or none where two macros stand back to back.
+ROW_GAPS = ["station", None, "shared", None, "station", None, "station", None, "shared", None, "station"]
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+# SETTINGS
+def read_settings(path):
+    settings = {}
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def check_settings(root):
+    config = read_settings(os.path.join(root, "flow/voq_slice/config.tcl"))
+    layers = (config.get("min_routing_layer"), config.get("max_routing_layer"))
+    if layers != ROUTING_LAYERS:
+        fail(f"settings: signal routing layers are {layers[0]}-{layers[1]}, expected M2-M7")
+
+    floorplan = open(os.path.join(root, "flow/voq_slice/floorplan.tcl")).read()
+    halo = re.search(r"set halo ([\d.]+)", floorplan)
+    if not halo or abs(float(halo.group(1)) - HALO_UM) > 1e-6:
+        fail(f"settings: macro halo is {halo.group(1) if halo else 'not set'}, expected {HALO_UM}")
+    for kind, width in (("station", STATION_UM), ("shared", SHARED_UM)):
+        found = re.search(kind + r" \[expr \{round\(([\d.]+) \* \$dbu\)\}\]", floorplan)
+        if not found or float(found.group(1)) < width:
+            fail(f"settings: {kind} channel is {found.group(1) if found else 'not set'} um, expected {width}")
+    if not re.search(r"stitch_scan_chains %d " % CHAINS, open(os.path.join(root, "flow/voq_slice/place.tcl")).read()):
+        fail(f"settings: placement does not stitch {CHAINS} chains")
+
+
+# LIBRARY SIZES
+def read_sizes():
+    sizes = {}
+    types = {}
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and len(words) >= 2 and words[0] == "CLASS":
+                types[name] = " ".join(words[1:]).rstrip(" ;")
+    if not sizes:
+        sys.exit(f"no LEF found in {lef_dir}")
+    return sizes, types
+
+
+# DEF
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "specials": [], "tracks": {}}
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if rows:
+        x0 = min(int(row[0]) for row in rows)
+        y0 = min(int(row[1]) for row in rows)
+        x1 = max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows)
+        y1 = max(int(row[1]) for row in rows)
+        design["rows"] = (x0, y0, x1, y1)
+
+    for axis, start, count, step, layer in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        design["tracks"][(layer, axis)] = (int(start), int(count), int(step))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            design["components"][name] = (master, int(x), int(y), orient)
+        elif entry.strip().startswith("-"):
+            words = entry.split()
+            design["components"][words[1]] = (words[2], None, None, None)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            name = re.search(r"-\s+(\S+)", entry)
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            if name:
+                design["pins"][name.group(1)] = (
+                    (int(place.group(1)), int(place.group(2))) if place else None,
+                    layer.group(1) if layer else None)
+
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            kind = re.search(r"-\s+(PLACEMENT|LAYER\s+\S+)", entry)
+            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if kind and rect:
+                design["blockages"].append((kind.group(1).split()[-1], "SOFT" in entry,
+                                            tuple(int(value) for value in rect.groups())))
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            net = re.search(r"-\s+(\S+)", entry)
+            for layer, width, x0, y0, x1, y1 in re.findall(
+                    r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)",
+                    entry):
+                design["specials"].append((net.group(1) if net else "", layer, int(width), int(x0), int(y0),
+                                           int(x0) if x1 == "*" else int(x1), int(y0) if y1 == "*" else int(y1)))
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if not name:
+                continue
+            terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+            layers = re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry)
+            design["nets"][name.group(1)] = (terms, layers)
+    return design
+
+
+def um(value, units):
+    return value / units
+
+
+def box_of(component, sizes, units):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+# CHECKS
+def check_design(design, sizes, types):
+    units = design["units"]
+    die = design["die"]
+    core = design.get("rows")
+    if core is None:
+        fail("design: no rows")
+        return
+    row_height = round(0.27 * units)
+    core = (core[0], core[1], core[2], core[3] + row_height)
+
+    macros = {}
+    cells = {}
+    for name, component in design["components"].items():
+        master = component[0]
+        if master not in sizes:
+            fail(f"design: {name} is a {master}, which no LEF has")
+            continue
+        if component[1] is None:
+            fail(f"design: {name} is not placed")
+            continue
+        if types.get(master, "").startswith("BLOCK"):
+            macros[name] = component
+        else:
+            cells[name] = component
+
+    # Utilisation
+    area = sum(sizes[component[0]][0] * sizes[component[0]][1] for component in design["components"].values()
+               if component[0] in sizes)
+    core_area = um(core[2] - core[0], units) * um(core[3] - core[1], units)
+    utilisation = 100.0 * area / core_area
+    print(f"utilisation {utilisation:.1f}% of {core_area:.0f} um2")
+    if not UTILISATION_PCT[0] <= utilisation <= UTILISATION_PCT[1]:
+        fail(f"utilisation: {utilisation:.1f}%, expected {UTILISATION_PCT[0]} to {UTILISATION_PCT[1]}%")
+
+    # Macros
+    boxes = {}
+    for name, component in macros.items():
+        if component[3] not in MACRO_ORIENTATIONS:
+            fail(f"macro {name}: orientation {component[3]}, only R0 (N) and MY (FN) are allowed")
+        box = box_of(component, sizes, units)
+        boxes[name] = box
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            fail(f"macro {name}: outside the core")
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a = boxes[first]
+            b = boxes[second]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                fail(f"macros {first} and {second} overlap")
+
+    # Channels of the macro row
+    row_top = max((box[3] for box in boxes.values() if box[1] < core[1] + units), default=core[1])
+    row = sorted((box for box in boxes.values() if box[1] < row_top), key=lambda box: box[0])
+    columns = []
+    for box in row:
+        if columns and box[0] < columns[-1][1]:
+            columns[-1][1] = max(columns[-1][1], box[2])
+        else:
+            columns.append([box[0], box[2]])
+    gaps = [um(columns[i + 1][0] - columns[i][1], units) for i in range(len(columns) - 1)]
+    print("row gaps " + " ".join(f"{gap:.2f}" for gap in gaps))
+    if len(gaps) != len(ROW_GAPS):
+        fail(f"macro row: {len(columns)} columns, expected {len(ROW_GAPS) + 1}")
+    else:
+        for index, (gap, kind) in enumerate(zip(gaps, ROW_GAPS)):
+            least = {"station": STATION_UM, "shared": SHARED_UM, None: 0.0}[kind]
+            if gap < least - 1e-6 or gap > least + 0.1:
+                fail(f"macro row: gap {index} is {gap:.3f} um, expected {least} um ({kind or 'back to back'})")
+
+    # Keep-outs
+    halo = round(HALO_UM * units) - 1
+    keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes.values()]
+    keepouts += [rect for kind, soft, rect in design["blockages"] if kind == "PLACEMENT" and not soft]
+    for name, component in cells.items():
+        if types.get(component[0], "") == "CORE WELLTAP":
+            continue
+        box = box_of(component, sizes, units)
+        for area_box in keepouts:
+            if box[0] < area_box[2] and area_box[0] < box[2] and box[1] < area_box[3] and area_box[1] < box[3]:
+                fail(f"keep-out: cell {name} at ({um(box[0], units):.2f}, {um(box[1], units):.2f})")
+                break
+
+    # Pins
+    for name, (place, layer) in design["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        edge = next((edge for prefix, edge in PIN_EDGES.items() if name.startswith(prefix)), None)
+        if edge is None:
+            fail(f"pin {name}: no edge planned for it")
+            continue
+        if place is None:
+            fail(f"pin {name}: not placed")
+            continue
+        x, y = place
+        found = {die[0]: "west", die[2]: "east"}.get(x) or {die[1]: "south", die[3]: "north"}.get(y)
+        if found is None:
+            distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+            found = min(distances, key=distances.get)
+        if found != edge:
+            fail(f"pin {name}: on the {found} edge, expected {edge}")
+        elif edge in ("west", "east") and y < row_top:
+            fail(f"pin {name}: beside the macro row")
+        if layer is not None and layer not in ("M4", "M5"):
+            fail(f"pin {name}: on {layer}")
+
+    # Routing layers and the reserved M7 tracks
+    low = int(ROUTING_LAYERS[0][1:])
+    high = int(ROUTING_LAYERS[1][1:])
+    for name, (terms, layers) in design["nets"].items():
+        for layer in layers:
+            if not low <= int(layer[1:]) <= high:
+                fail(f"net {name}: routed on {layer}")
+                break
+    tracks = design["tracks"].get(("M7", "X"))
+    if tracks is None:
+        fail("M7: no track grid")
+    else:
+        start, count, step = tracks
+        reserved = [start + index * step for index in range(0, count, RESERVED_EVERY)]
+        covered = set()
+        for kind, soft, rect in design["blockages"]:
+            if kind == "M7":
+                centre = (rect[0] + rect[2]) // 2
+                if (centre - start) % (RESERVED_EVERY * step) == 0 and rect[1] <= core[1] and rect[3] >= core[3]:
+                    covered.add(centre)
+        missing = [x for x in reserved if x not in covered]
+        if missing:
+            fail(f"M7: {len(missing)} of {len(reserved)} reserved tracks have no obstruction, "
+                 f"first at {um(missing[0], units):.3f} um")
+        for net, layer, width, x0, y0, x1, y1 in design["specials"]:
+            if layer != "M7":
+                continue
+            half = width // 2
+            left = min(x0, x1) - half if x0 == x1 else min(x0, x1)
+            right = max(x0, x1) + half if x0 == x1 else max(x0, x1)
+            first = max(0, (left - start + step - 1) // step)
+            last = (right - start) // step
+            hits = [index for index in range(first, last + 1)
+                    if index % RESERVED_EVERY == 0 and left - half < start + index * step < right + half]
+            if hits:
+                fail(f"M7: {net} strap at {um(left, units):.3f} um covers reserved track {hits[0]}")
+                break
+        print(f"M7: {len(reserved)} reserved tracks of {count}")
+    for net, layer, width, x0, y0, x1, y1 in design["specials"]:
+        if net not in ("VDD", "VSS"):
+            fail(f"special net {net} on {layer}")
+
+
+def check_chains(design):
+    nets = design["nets"]
+    components = design["components"]
+    scan = {name for name, component in components.items() if component[0].startswith("SDFH")}
+    repeaters = {name for name, component in components.items() if re.match(r"(BUF|INV|HB|CKINV)", component[0])}
+    plain = [name for name, component in components.items()
+             if re.match(r"(DFF|DHL|DLL)", component[0]) and not SYNCHRONISER.search(name)]
+    if plain:
+        fail(f"scan: {len(plain)} flops are not scan flops, first {plain[0]}")
+    for name in scan:
+        if SYNCHRONISER.search(name):
+            fail(f"scan: synchroniser flop {name} is a scan flop")
+
+    # Repair may put buffers and inverters into a chain, so a step follows them to the next SI pin.
+    pin_net = {}
+    loads = {}
+    output_net = {}
+    for net, (terms, layers) in nets.items():
+        for inst, pin in terms:
+            if inst == "PIN":
+                pin_net[pin.replace("\\", "")] = net
+                loads.setdefault(net, []).append(("PIN", pin.replace("\\", "")))
+            elif (inst in scan and pin == "QN") or (inst in repeaters and pin == "Y"):
+                output_net[inst] = net
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    def reach(net):
+        flops = []
+        ports = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    ports.append(pin)
+                elif inst in scan and pin == "SI":
+                    flops.append(inst)
+                elif inst in repeaters and inst in output_net:
+                    pending.append(output_net[inst])
+        return flops, ports
+
+    lengths = []
+    seen = set()
+    for chain in range(CHAINS):
+        start = pin_net.get(f"scan_in[{chain}]")
+        end = f"scan_out[{chain}]"
+        if start is None or end not in pin_net:
+            fail(f"scan: chain {chain} has no scan_in or scan_out net")
+            continue
+        net = start
+        length = 0
+        while True:
+            flops, ports = reach(net)
+            if end in ports and not flops:
+                break
+            if len(flops) != 1:
+                fail(f"scan: chain {chain} breaks after {length} flops ({len(flops)} SI pins after net {net})")
+                break
+            flop = flops[0]
+            if flop in seen:
+                fail(f"scan: chain {chain} runs into {flop} a second time")
+                break
+            seen.add(flop)
+            length += 1
+            net = output_net.get(flop)
+        lengths.append(length)
+    print("scan chains " + " ".join(str(length) for length in lengths))
+    if len(seen) != len(scan):
+        fail(f"scan: {len(scan) - len(seen)} of {len(scan)} scan flops are in no chain")
+    if lengths and max(lengths) - min(lengths) > 1:
+        fail(f"scan: chains of {min(lengths)} to {max(lengths)} flops are not balanced")
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: check_floorplan.py DEF")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    sizes, types = read_sizes()
+    design = read_def(sys.argv[1])
+    check_settings(root)
+    check_design(design, sizes, types)
+    check_chains(design)
+    for message in failures:
+        print("FAIL " + message)
+    if failures:
+        print(f"floorplan check: {len(failures)} failures")
+        sys.exit(1)
+    print("floorplan check: pass")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Runs the landing checks one after another and counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+step function make signoff-function
+step place make place
+step equivalence make equiv-place
+step early make signoff-early
+step floorplan make check-floorplan
+step floorplan-fault make check-floorplan-fault
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
