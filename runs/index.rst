@@ -1,0 +1,41 @@
+Runs
+====
+
+One row a run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV and the specification's uncertainty, from the layout flow's own timing unless the row says
+sign-off. Overflow is global-route overflow in tracks. Area is standard-cell area without macros,
+taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `01 first placement <01_first_placement.rst>`_
+     - 794472c
+     - groute
+     - -44.3
+     - -238.8
+     - -2.0
+     - 2,091
+     - n/a
+     - 36,697
+     - 5,636
+   * - `02 first clock tree <02_first_clock_tree.rst>`_
+     - 794472c
+     - cts
+     - +34.2
+     - 0
+     - +5.0 (FF)
+     - n/a
+     - n/a
+     - 40,098
+     - 5,974
