@@ -186,7 +186,8 @@ counted from the first edge at which it is sampled low (edge ``e``) or high agai
 * All other registers take their reset values at every edge from ``e+3`` to ``f+2``.
 * The ready outputs may rise again after edge ``f+4``, not earlier.
 * ``rst_n`` must be low for at least 4 edges. That clears every register. Memory contents are not
-  cleared, and nothing in the slice reads a memory word that was not written since the reset.
+  cleared, and the slice uses no value read from a memory word that was not written since the
+  reset.
 
 So no transfer completes on an edge at which the logic behind its port takes reset values. A
 transfer taken at ``e+1`` or ``e+2`` is lost with the rest of the state.
@@ -300,8 +301,9 @@ Age summaries
 -------------
 
 Each queue has a 4-bit age. With ``s`` = ``CONTROL.age_shift``, an age tick is every edge at which
-the time counter reaches a multiple of 2^s. A write of ``age_shift`` takes effect for ticks one edge
-after the write. When a cell becomes the head of its queue, the queue's
+the time counter reaches a multiple of 2^s. After a write of ``age_shift`` takes effect, reloads use
+the new value from the next edge and ticks from the edge after that. The reload uses the time counter
+after the increment of the reload edge, and a tick on the reload edge counts once. When a cell becomes the head of its queue, the queue's
 age is loaded with ``min(15, (T >> s) - (stamp >> s))`` computed modulo 2^(16-s), where ``T`` is the
 time counter. Each tick then adds one, holding at 15. A head older than 65,536 cycles when it
 becomes the head aliases to a younger age.

@@ -90,17 +90,8 @@ module voq_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      credits_write <= 1'b0;
-    end else begin
-      credits_write <= write_strobe && request_address == 8'h02;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    credits_value <= request_data[5:0];
-  end
+  assign credits_write = write_strobe && request_address == 8'h02;
+  assign credits_value = request_data[5:0];
 
   // ERROR INJECTION
   // A write on the edge that takes an armed injection wins, so software can arm the next one.
