@@ -167,3 +167,69 @@ Second round
      - minor
      - Reloads apply in dequeue order, cancelled only by a flush or a refill of an emptied queue.
      - ``age`` (consecutive grants to one queue with a young backlog)
+
+Third round
+-----------
+
+The plan as built (decode after the cell register, allocation from a two-cell prefetch, flushes that
+write no queue state, queue-state reads skipped when the bitmap or an entry answers) was reviewed in
+the same way. Each case was then run against the RTL in a directed simulation at the exact edge
+alignment. None of the first five was a fault of the RTL, whose rules were stated less precisely in the
+plan than in the code. The plan now states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - q holds only c. The dequeue that empties q reads a stale next pointer at G3, and writes it and
+       a stale descriptor into the entry at G4 and G6, over the head that an enqueue set at I3.
+     - serious
+     - None needed. G3 to G6 act only when the dequeue left cells behind, and an enqueue that gives
+       the emptied queue a new head cancels them. The plan now says so.
+     - ``samequeue`` (enqueue merging on each edge from G2 to G6 of the emptying dequeue)
+   * - T2
+     - The enqueue's I2 falls on the G2 of the dequeue that takes the last cell, so the enqueue
+       appends behind a cell that is already free.
+     - serious
+     - None needed. Emptiness is decided at I3 from the merged entry, and an empty queue gets a whole
+       head word without a link write.
+     - ``samequeue`` (I2 on G2 with count 1)
+   * - T3
+     - A cell passes the beat-1 check on the down event's edge and merges on the flush's read edge,
+       so the flush judges the queue empty and the cell leaks.
+     - serious
+     - None needed. The flush read sees a merge on the same edge. The first read is at least 4 edges
+       after the event, one edge more than the latest merge needs.
+     - ``flush`` (beat 1 on the event's edge at both phases)
+   * - T4
+     - A dequeue launched on the R edge before the flush step has its next pointer only on the link
+       output, and a flush that takes the head from the entry splices a self-loop.
+     - serious
+     - None needed. A flush step takes its head by the dequeue rule.
+     - ``flush`` (grant held at the event, launch two edges before the flush read)
+   * - T5
+     - The entry stays live after a flush and answers a later launch with a freed cell.
+     - serious
+     - None needed. A flush that hits the entry sets its count to 0, so a later launch is dropped.
+     - ``flush`` (second grant held at the event), conservation check
+   * - T6
+     - A flush takes two R slots and delays an unrelated grant by 4 cycles, past the 10-cycle bound.
+     - minor
+     - The interface excludes a flush from "without contention".
+     - ``latency`` (no flush in the measured window)
+   * - T7
+     - Link reads return lanes never written since reset.
+     - minor
+     - The interface says that no value from such a word is used.
+     - four-state reset simulation, ``workload`` with the unknown-lane model
+
+The review also found seven places where two readers would build different behaviour: the sideband
+bypass, the age edges, a reservation at beat 0 for a dropped cell, counter timing, the injected cell,
+a dequeue cut by a flush and the first register request after reset. The interface specification now
+states each of them as built.
