@@ -145,8 +145,16 @@ Dequeue loop
 
 Sideband
   Each dequeue carries the stamp, length, tag and parity flag of its own cell in its own pipeline
-  registers. They are loaded at G2 from the entry, or from the preceding same-queue dequeue's
-  descriptor read while that read is still outstanding. Enqueues never change them.
+  registers. Enqueues never change them. The fields come from the same-queue dequeue four edges
+  earlier when that one left cells behind and was not cancelled. Otherwise, when the head was
+  forwarded from the link output, they are loaded at G4 from the earlier dequeue's descriptor read.
+  Otherwise they come from the entry at G2.
+
+Emptying dequeue
+  A dequeue reads the next pointer at G3, writes the head at G4, reads the new head's descriptor at G5
+  and writes its fields at G6 only when it left cells behind. An enqueue that gives the emptied queue a
+  new head cancels these steps and the age reload. An enqueue decides at I3, from the merged entry,
+  whether the queue is empty. An empty queue gets a whole head word and no link write.
 
 Link reads
   Every link read comes at least one edge after the link write it depends on, so the link macro is
@@ -270,7 +278,10 @@ Free list and flush
   splice. The two class queues take consecutive slots, and ``lnk_ready`` is 1 again at most 10 edges
   after the event.
 * A flush writes no queue state. The bitmap marks the word invalid, and in-flight dequeues of the
-  queue are cancelled, with their head updates and age reloads.
+  queue are cancelled, with their head updates and age reloads. A dequeue launched at or before two
+  edges ahead of the flush read still sends its cell.
+* The flush read sees an enqueue that merges on the same edge, takes its head by the dequeue rule,
+  and sets the count of an entry it hits to 0, so a grant that launches after it is dropped.
 
 Word layouts
 ------------
