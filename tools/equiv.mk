@@ -1,0 +1,107 @@
+ifndef FLOW_BUILD
+include flow/flow.mk
+endif
+ifndef CHECK_LAYOUT_TOOL
+include tools/checks.mk
+endif
+
+# PLACED NETLIST AGAINST THE RTL
+EQUIV_DIR := build/equiv
+EQUIV_LAYOUT := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb
+EQUIV_STAGES := $(FLOW_BUILD)/synth/stages
+EQUIV_RTL := $(sort $(wildcard rtl/*.sv))
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 300
+EQUIV_FAULT_CASE := tests/cases/equiv_gate_changed.tcl
+
+# Slow corner libraries of synthesis
+EQUIV_LIBERTY = $(shell echo 'source $(FLOW_SCRIPTS)/config.tcl; puts $$liberty_files(SS)' | tclsh)
+
+equiv_comma := ,
+equiv_space := $(subst ,, )
+
+.PHONY: equiv-place equiv-place-fault equiv-force
+
+# REFERENCE
+# The scan outputs are tied low in the RTL and carry the chains in the layout, so both sides drop them.
+# The reference and the job are written afresh for every run, since a proof against a stale reference
+# would pass unseen.
+$(EQUIV_DIR)/reference/reference.v: equiv-force
+	@mkdir -p $(@D)
+	@test -n "$(strip $(EQUIV_LIBERTY))" || { echo "no libraries from $(FLOW_SCRIPTS)/config.tcl"; exit 1; }
+	gatesyn ref --top $(FLOW_DESIGN) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
+		--threads $(EQUIV_THREADS) --findings $(@D)/findings.txt -o $@ \
+		$(filter %_pkg.sv,$(EQUIV_RTL)) $(filter-out %_pkg.sv,$(EQUIV_RTL)) \
+		> $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; rm -f $@; exit 1; }
+
+# JOB
+# Registers are matched by behaviour (mode replace). Many registers of the reference are words with
+# generated names, and a one-to-one pairing left them without a partner and gave no answer. The
+# netlist must agree for every value of an x in the RTL (golden_x free), and nothing may be dropped
+# or guessed. The inner netlists of synthesis only guide the search.
+define equiv_job
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/$(FLOW_DESIGN).v', 'inputs/reference.v.boxes']
+verilog_design1_top: '$(FLOW_DESIGN)'
+verilog_design2_top: '$(FLOW_DESIGN)'
+liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBERTY)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+no_guess: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['$(realpath $(EQUIV_STAGES))']
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+# Make expands the whole recipe before it runs, so the file is written ahead of the test and goes
+# again when the test fails.
+$(EQUIV_DIR)/job.yaml: equiv-force | $(EQUIV_DIR)
+	$(file >$@,$(equiv_job))
+	@test -d $(EQUIV_STAGES) || { echo "no inner netlists of synthesis in $(EQUIV_STAGES)"; rm -f $@; exit 1; }
+
+$(EQUIV_DIR):
+	mkdir -p $@
+
+equiv-force:
+
+# RUN
+# $(1) is the run's folder and $(2) a test case that changes the layout before the netlist is written.
+# The checker refuses inputs in its working folder or behind a symbolic link (build/ is one), so it
+# works in the real path of the folder, with the netlist and the reference one folder below.
+define equiv_run
+	@rm -rf $(1)
+	@mkdir -p $(1)/inputs
+	CHECK_LAYOUT=$(EQUIV_LAYOUT) CHECK_OUT=$(1)/inputs CHECK_NETLIST_NAME=layout.v CHECK_CASE=$(2) \
+		$(CHECK_LAYOUT_TOOL) scripts/write_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;$$/ wire \1 scan_out;/' \
+		$(1)/inputs/layout.v > $(1)/inputs/$(FLOW_DESIGN).v
+	@grep -q '^ wire \[[0-9]*:0\] scan_out;$$' $(1)/inputs/$(FLOW_DESIGN).v || \
+		{ echo "scan_out was not taken off the netlist"; exit 1; }
+	cp $(EQUIV_DIR)/reference/reference.v $(EQUIV_DIR)/reference/reference.v.boxes $(1)/inputs/
+	cp $(EQUIV_DIR)/job.yaml $(1)/job.yaml
+	cd "$$(realpath $(1))" && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@grep -h "Verdict\|Found difference" $(1)/run.log || tail -20 $(1)/run.log
+endef
+
+# Only exit 0 is a proof. Exit 2 is no answer within the budget, which can hide a real fault.
+equiv-place: $(EQUIV_LAYOUT) $(EQUIV_DIR)/reference/reference.v $(EQUIV_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_DIR)/place,)
+	@test "$$(cat $(EQUIV_DIR)/place/status)" = 0 || \
+		{ echo "the placed netlist is not proved equal to the RTL (exit $$(cat $(EQUIV_DIR)/place/status))"; exit 1; }
+
+# The same run on a netlist with one gate changed must end in a difference (exit 1), and fails on a
+# proof or on any other end.
+equiv-place-fault: $(EQUIV_LAYOUT) $(EQUIV_DIR)/reference/reference.v $(EQUIV_DIR)/job.yaml $(EQUIV_FAULT_CASE)
+	$(call equiv_run,$(EQUIV_DIR)/fault,$(EQUIV_FAULT_CASE))
+	@grep -h "changed from" $(EQUIV_DIR)/fault/netlist.log
+	@case "$$(cat $(EQUIV_DIR)/fault/status)" in \
+		1) echo "the check found the changed gate, as it must";; \
+		0) echo "the check proved a netlist with a changed gate"; exit 1;; \
+		*) echo "the check stopped for another reason than the changed gate (exit $$(cat $(EQUIV_DIR)/fault/status))"; exit 1;; \
+	esac
