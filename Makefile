@@ -26,3 +26,4 @@ signoff-early: $(FLOW_BUILD)/place/$(DESIGN).odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_THREADS) --out build/signoff/early
 
 include scripts/checks.mk
+include model/model.mk

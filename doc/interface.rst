@@ -217,7 +217,8 @@ consecutive cycles or with gaps. The sideband is taken with beat 0 and ignored o
   ``seg_ready`` does not fall at full rate.
 * The stamp of a cell is the value of the time counter (``TIME``) as sampled at the edge that took
   its beat 1, before that edge's increment. The time counter counts edges modulo 2^16.
-* A beat with ``seg_last`` 1 taken where beat 0 was expected is a one-beat cell. It is dropped and
+* A beat with ``seg_last`` 1 taken where beat 0 was expected is a one-beat cell. The first beat
+  after a reset is expected to be a beat 0. It is dropped and
   counts once in ``DROP_FRAMING``.
 * A beat with ``seg_last`` 0 taken where beat 1 was expected starts an over-long cell. The cell is
   dropped and counts once in ``DROP_FRAMING``, and every beat up to and including the next one with
@@ -270,7 +271,9 @@ Credits
 -------
 
 The credit count is 0 after reset. Software writes ``CREDITS`` with the framer's depth in cells
-once the framer is empty. From then on the count falls by one at each launch and rises by one at
+once the framer holds no cell and owes no credit. A credit pulse during reset or before that write
+is lost, and the framer returns no credit for a cell cut by reset. From then on the count falls by
+one at each launch and rises by one at
 each ``frm_credit`` pulse and at each dropped grant. Two of these on one edge add up. A write of
 ``CREDITS`` on an edge that also launches or returns a credit sets the written value, and the launch
 or return of that edge is lost, so software writes it only while egress is idle. The count is 6 bits

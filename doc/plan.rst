@@ -145,10 +145,11 @@ Dequeue loop
 
 Sideband
   Each dequeue carries the stamp, length, tag and parity flag of its own cell in its own pipeline
-  registers. Enqueues never change them. The fields come from the same-queue dequeue four edges
-  earlier when that one left cells behind and was not cancelled. Otherwise, when the head was
-  forwarded from the link output, they are loaded at G4 from the earlier dequeue's descriptor read.
-  Otherwise they come from the entry at G2.
+  registers. Enqueues never change them. When the head was forwarded from the link output, the
+  fields are loaded at G4 from the preceding dequeue's descriptor read. Otherwise they come from the
+  same-queue dequeue four edges earlier, when that one left cells behind, was not cancelled and no
+  other step of the queue came between. Otherwise they come from the entry at G2. The G4 load takes
+  precedence, so a third dequeue in consecutive slots never takes the first one's descriptor.
 
 Emptying dequeue
   A dequeue reads the next pointer at G3, writes the head at G4, reads the new head's descriptor at G5
