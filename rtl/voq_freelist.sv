@@ -202,8 +202,7 @@ module voq_freelist (
     link_wen   = 2'b00;
     link_waddr = write_cell[8:2];
     link_wdata = {4{6'd0, write_next}};
-    link_wmask = '0;
-    link_wmask[16*write_cell[1:0] +: 16] = 16'hffff;
+    link_wmask = 64'hffff << (16 * write_cell[1:0]);
     if (link_write_valid || append_link) begin
       link_wen[write_cell[9]] = 1'b1;
     end
