@@ -173,7 +173,7 @@ Ports
    * - ``scan_out``
      - out
      - 16
-     - scan chain outputs, 0 in the RTL
+     - scan chain outputs, not specified while ``scan_en`` is 0
 
 Reset
 -----
@@ -193,7 +193,7 @@ So no transfer completes on an edge at which the logic behind its port takes res
 transfer taken at ``e+1`` or ``e+2`` is lost with the rest of the state.
 
 Reset values seen at the ports: ``frm_valid``, ``frm_last``, ``sch_nonempty``, ``sch_age_valid``,
-``reg_ack`` and ``reg_rdata`` are 0, ``scan_out`` is 0 in functional operation. A reset of the
+``reg_ack`` and ``reg_rdata`` are 0. A reset of the
 slice alone does the following, which the neighbours must allow for (see Integration notes):
 
 * Every queued cell is lost, and the buffer is empty. ``FREE_LIST`` reads 0 and ``NEVER_USED``

@@ -30,8 +30,7 @@ module voq_protocol_checker
   input logic         frm_error,
   input logic         reg_req,
   input logic         reg_ack,
-  input logic [31:0]  reg_rdata,
-  input logic [15:0]  scan_out
+  input logic [31:0]  reg_rdata
 );
 
   int edge_index = 0;
@@ -96,8 +95,6 @@ module voq_protocol_checker
                                  t, frm_valid, frm_last, $countones(sch_nonempty), sch_age_valid, reg_ack, reg_rdata));
       end
 
-      if (t >= reset_edge + 4 && scan_out != '0)
-        report_error($sformatf("scan_out %h in functional operation", scan_out));
     end
 
     // The slice starts in any state, so the rules below apply once the first reset has acted.

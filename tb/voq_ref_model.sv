@@ -21,9 +21,11 @@ package voq_ref_model;
   localparam int CONTENTION_WINDOW = 8;
   localparam int STATUS_RISE_LIMIT = 7;
   localparam int STATUS_FALL_LIMIT = 4;      // grant to fall without contention
+  localparam int LAUNCH_FALL_LIMIT = 2;      // launch to fall
   localparam int EGRESS_LIMIT = 10;
   localparam int FLUSH_LIMIT = 32;
-  localparam int SHADOW_LIMIT = 16;          // old head's age may show after a grant
+  localparam int SHADOW_LIMIT = 16;          // old head's age may show after a grant or a flush
+  localparam int CREDIT_LAUNCH_LIMIT = 16;   // credit free to launch
   localparam int YOUNG_LIMIT = 7;            // a new cell's queue may show empty
   localparam int ACK_LIMIT = 4;
   localparam int COUNTER_INCLUDED = 16;      // an event is in every read this many edges later
@@ -45,8 +47,10 @@ package voq_ref_model;
   localparam logic [7:0] ADDRESS_NEVER_USED = 8'h06;
   localparam logic [7:0] ADDRESS_CELLS_IN = 8'h08;
   localparam logic [7:0] ADDRESS_CELLS_OUT = 8'h09;
+  localparam logic [7:0] ADDRESS_DROP_DOWN = 8'h0A;
   localparam logic [7:0] ADDRESS_DROP_FRAMING = 8'h0B;
   localparam logic [7:0] ADDRESS_GRANT_EMPTY = 8'h0C;
+  localparam logic [7:0] ADDRESS_CELLS_FLUSHED = 8'h0F;
   localparam logic [7:0] ADDRESS_DESC_PARITY = 8'h10;
   localparam logic [7:0] ADDRESS_DOWN0 = 8'h14;
 
@@ -155,8 +159,19 @@ package voq_ref_model;
     grant_kind_t kind;
     bit uncontended;           // its launch and the status fall are bounded from the grant
     int credit_edge;           // edge from which it holds a credit, NEVER while it waits
+    bit may_drop;              // held at a down event, so served or dropped
+    int serial;
     cell_t queued_cell;
   } grant_t;
+
+  // An age that a summary may still show after a dequeue or a flush, until the sample edge given.
+  typedef struct {
+    int age;
+    int last_edge;
+    int owner;                 // grant serial, or FLUSH_OWNER
+  } shadow_t;
+
+  localparam int FLUSH_OWNER = -1;
 
   typedef struct {
     logic [511:0] data;
@@ -192,6 +207,8 @@ package voq_ref_model;
     int contended_grants [NUM_QUEUES];
     int status_deadline [NUM_QUEUES];     // sample edge from which an empty queue must read 0
     bit flush_waiting [NUM_QUEUES];
+    cell_t pending_flush [NUM_QUEUES][$]; // flushed cells that a grant held at the event may still take
+    int grant_serial_count;
 
     // DOWN TABLE
     bit [NUM_DEST-1:0] down;
@@ -213,8 +230,7 @@ package voq_ref_model;
     // AGES
     int age [NUM_QUEUES];
     int loaded_edge [NUM_QUEUES];
-    int shadow_age [NUM_QUEUES][$];
-    int shadow_until [NUM_QUEUES][$];
+    shadow_t shadows [NUM_QUEUES][$];
     int summary [NUM_DEST];
     bit summary_dirty [NUM_DEST];
     int summary_recheck_until [NUM_DEST];
@@ -225,6 +241,7 @@ package voq_ref_model;
     int frames_checked;
     int open_served;
     int open_dropped;
+    int flushed_grants;
 
     function new();
       reset(0);
@@ -240,8 +257,8 @@ package voq_ref_model;
         flush_waiting[q] = 0;
         age[q] = 0;
         loaded_edge[q] = -1;
-        shadow_age[q].delete();
-        shadow_until[q].delete();
+        shadows[q].delete();
+        pending_flush[q].delete();
       end
       grants.delete();
       nonempty = '0;
@@ -291,6 +308,18 @@ package voq_ref_model;
       difference = ((int'(time_at(edge_number)) >> shift) - (int'(cells[queue_id][0].stamp) >> shift)) & span_mask;
       age[queue_id] = difference > 15 ? 15 : difference;
       loaded_edge[queue_id] = edge_number;
+      summary_dirty[queue_id >> 1] = 1;
+    endfunction
+
+    function void add_shadow(int queue_id, int until_edge, int owner);
+      shadows[queue_id].push_back('{age: age[queue_id], last_edge: until_edge, owner: owner});
+      summary_dirty[queue_id >> 1] = 1;
+    endfunction
+
+    function void close_shadow(int queue_id, int owner, int until_edge);
+      foreach (shadows[queue_id][i])
+        if (shadows[queue_id][i].owner == owner && shadows[queue_id][i].last_edge == NEVER)
+          shadows[queue_id][i].last_edge = until_edge;
       summary_dirty[queue_id >> 1] = 1;
     endfunction
 
@@ -373,15 +402,21 @@ package voq_ref_model;
       entry.edge_number = edge_number;
       entry.uncontended = uncontended && credits >= 1;
       entry.credit_edge = NEVER;
+      entry.may_drop = 0;
+      entry.serial = grant_serial_count++;
       if (credits > 0) begin
         credits--;
         entry.credit_edge = edge_number;
       end
       if (cells[queue_id].size() > 0 && cells[queue_id][0].arrival <= edge_number - GRANT_FINDS_AFTER) begin
         entry.kind = GRANT_SERVE;
-        if (!entry.uncontended)
+        if (entry.uncontended) begin
+          entry.queued_cell = take_head(queue_id, edge_number + SHADOW_LIMIT, edge_number + STATUS_FALL_LIMIT,
+                                        entry.serial);
+        end else begin
           contended_grants[queue_id]++;
-        entry.queued_cell = take_head(queue_id, edge_number, !entry.uncontended);
+          entry.queued_cell = take_head(queue_id, NEVER, NEVER, entry.serial);
+        end
       end else if (cells[queue_id].size() > 0 || !entry.uncontended) begin
         entry.kind = GRANT_OPEN;
         open_grant(queue_id);
@@ -417,31 +452,44 @@ package voq_ref_model;
       end
     endfunction
 
-    // The slice may show the old head's age, still ticking, for SHADOW_LIMIT edges after a grant.
-    function cell_t take_head(int queue_id, int edge_number, bit contended);
+    // The slice may show the old head's age, still ticking, up to the sample edge shadow_until, and
+    // the status bit may stay 1 up to fall_deadline. A contended grant gives both once its cell shows.
+    function cell_t take_head(int queue_id, int shadow_until, int fall_deadline, int owner);
       cell_t head;
-      shadow_age[queue_id].push_back(age[queue_id]);
-      shadow_until[queue_id].push_back(edge_number + SHADOW_LIMIT + 1);
-      recheck(queue_id >> 1, edge_number + SHADOW_LIMIT + 1);
+      add_shadow(queue_id, shadow_until, owner);
       head = cells[queue_id].pop_front();
       if (cells[queue_id].size() == 0) begin
-        queue_emptied(queue_id, contended ? NEVER : edge_number + STATUS_FALL_LIMIT);
+        queue_emptied(queue_id, fall_deadline);
       end else begin
         cells[queue_id][0].descriptor_read = 1;
         if (cells[queue_id][0].parity_flip)
           counter[COUNT_DESC_PARITY]++;
-        load_age(queue_id, edge_number);
+        load_age(queue_id, current_edge);
       end
-      if (contended)
-        summary_exempt_until[queue_id >> 1] = NEVER;
       return head;
     endfunction
 
-    function void close_open_grant(int queue_id, int edge_number);
+    // The summary of a destination with an open grant is not checked, since the bench cannot tell
+    // whether the grant took a cell until the egress shows it.
+    function void close_open_grant(int queue_id, int exempt_until);
       open_grants[queue_id]--;
-      if (open_grants[queue_id + 1 - 2 * (queue_id & 1)] == 0 && open_grants[queue_id] == 0
-          && contended_grants[queue_id & ~1] == 0 && contended_grants[queue_id | 1] == 0)
-        summary_exempt_until[queue_id >> 1] = edge_number + SHADOW_LIMIT + 2;
+      if (open_grants[queue_id & ~1] == 0 && open_grants[queue_id | 1] == 0)
+        summary_exempt_until[queue_id >> 1] = exempt_until;
+      release_pending(queue_id);
+    endfunction
+
+    function bit may_drop_pending(int queue_id);
+      foreach (grants[i])
+        if (grants[i].queue_id == queue_id && grants[i].may_drop)
+          return 1;
+      return 0;
+    endfunction
+
+    // Flushed cells stay available until the flush has ended and every grant that could take one
+    // is settled.
+    function void release_pending(int queue_id);
+      if (!flush_waiting[queue_id] && open_grants[queue_id] == 0 && !may_drop_pending(queue_id))
+        pending_flush[queue_id].delete();
     endfunction
 
     // Called when an open grant has shown no cell for long enough, or a later grant's cell leaves.
@@ -449,10 +497,25 @@ package voq_ref_model;
       grant_t entry;
       entry = grants[index];
       grants.delete(index);
-      close_open_grant(entry.queue_id, edge_number);
+      close_open_grant(entry.queue_id, edge_number + 1);
       counter[COUNT_GRANT_EMPTY]++;
       open_dropped++;
       return_credit(edge_number);
+    endfunction
+
+    // A grant held at a down event that the slice dropped. Its cell was flushed.
+    function void drop_flushed_grant(int index, int edge_number);
+      grant_t entry;
+      entry = grants[index];
+      grants.delete(index);
+      counter[COUNT_CELLS_FLUSHED]++;
+      counter[COUNT_GRANT_EMPTY]++;
+      flushed_grants++;
+      close_shadow(entry.queue_id, entry.serial, edge_number);
+      if (!entry.uncontended)
+        contended_grants[entry.queue_id]--;
+      return_credit(edge_number);
+      release_pending(entry.queue_id);
     endfunction
 
     // EGRESS
@@ -474,20 +537,34 @@ package voq_ref_model;
           drop_open_grant(i, edge_number);
           continue;
         end
+        if (entry.kind == GRANT_SERVE && entry.may_drop
+            && (entry.queue_id != frame_queue || !frame_is(frame, entry.queued_cell))) begin
+          drop_flushed_grant(i, edge_number);
+          continue;
+        end
         grants.delete(i);
         if (entry.kind == GRANT_OPEN) begin
-          close_open_grant(entry.queue_id, edge_number);
+          // A grant taken up to the end of a flush may still take a flushed cell.
+          close_open_grant(entry.queue_id, frame.first_edge + SHADOW_LIMIT + 1);
           open_served++;
-          if (cells[entry.queue_id].size() == 0) begin
+          if (pending_flush[frame_queue].size() > 0 && frame_is(frame, pending_flush[frame_queue][0])) begin
+            entry.queued_cell = pending_flush[frame_queue].pop_front();
+            counter[COUNT_CELLS_FLUSHED]--;
+            release_pending(frame_queue);
+          end else if (cells[entry.queue_id].size() == 0) begin
             report_error($sformatf("cell for %s sent for an open grant, but the model holds none",
                                    queue_name(frame_queue)));
             return;
+          end else begin
+            entry.queued_cell = take_head(entry.queue_id, frame.first_edge + SHADOW_LIMIT,
+                                          frame.first_edge + LAUNCH_FALL_LIMIT, entry.serial);
           end
-          entry.queued_cell = take_head(entry.queue_id, edge_number, 0);
         end
         compare_frame(frame, entry);
         if (entry.kind == GRANT_SERVE && !entry.uncontended)
-          contended_grant_served(entry.queue_id, frame.first_edge);
+          contended_grant_served(entry, frame.first_edge);
+        if (entry.may_drop)
+          release_pending(entry.queue_id);
         matched = 1;
         served = entry;
         return;
@@ -495,17 +572,29 @@ package voq_ref_model;
       report_error($sformatf("cell for %s sent without a grant that finds it", queue_name(frame_queue)));
     endfunction
 
+    function logic [511:0] expected_data_of(cell_t queued_cell);
+      logic [511:0] expected_data;
+      expected_data = queued_cell.data;
+      if (queued_cell.flip_bit >= 0 && queued_cell.flip_double) begin
+        expected_data[queued_cell.flip_bit] = ~expected_data[queued_cell.flip_bit];
+        expected_data[queued_cell.flip_bit ^ 1] = ~expected_data[queued_cell.flip_bit ^ 1];
+      end
+      return expected_data;
+    endfunction
+
+    function bit frame_is(frame_t frame, cell_t queued_cell);
+      return frame.data === expected_data_of(queued_cell) && frame.stamp === queued_cell.stamp;
+    endfunction
+
     function void compare_frame(frame_t frame, grant_t entry);
       logic [511:0] expected_data;
       logic expected_error;
       cell_t queued_cell;
       queued_cell = entry.queued_cell;
-      expected_data = queued_cell.data;
+      expected_data = expected_data_of(queued_cell);
       expected_error = 0;
       if (queued_cell.flip_bit >= 0) begin
         if (queued_cell.flip_double) begin
-          expected_data[queued_cell.flip_bit] = ~expected_data[queued_cell.flip_bit];
-          expected_data[queued_cell.flip_bit ^ 1] = ~expected_data[queued_cell.flip_bit ^ 1];
           expected_error = 1;
           counter[COUNT_ECC_UNCORRECTABLE]++;
         end else begin
@@ -561,20 +650,24 @@ package voq_ref_model;
       settle_credits(edge_number);
     endfunction
 
-    // A contended grant launched no later than the edge that sampled its cell's beat 0.
-    function void contended_grant_served(int queue_id, int edge_number);
+    // A contended grant launched no later than the edge that sampled its cell's beat 0, so the
+    // status bit is 0 two cycles after that and the old head's age shows for 16 cycles.
+    function void contended_grant_served(grant_t entry, int beat_zero_edge);
+      int queue_id;
+      queue_id = entry.queue_id;
+      close_shadow(queue_id, entry.serial, beat_zero_edge + SHADOW_LIMIT);
       contended_grants[queue_id]--;
       if (contended_grants[queue_id] > 0)
         return;
       if (cells[queue_id].size() == 0 && status_deadline[queue_id] == NEVER && !flush_waiting[queue_id])
-        status_deadline[queue_id] = edge_number;
-      if (summary_exempt_until[queue_id >> 1] == NEVER && !flush_waiting[queue_id & ~1] && !flush_waiting[queue_id | 1]
-          && open_grants[queue_id & ~1] == 0 && open_grants[queue_id | 1] == 0)
-        summary_exempt_until[queue_id >> 1] = edge_number + SHADOW_LIMIT + 2;
+        status_deadline[queue_id] = beat_zero_edge + LAUNCH_FALL_LIMIT;
     endfunction
 
     // LINK EVENTS AND FLUSHES
-    function void link_event(int dest, bit up);
+    // A flush removes the cells at the event. A grant held at the event may still be served, and
+    // one taken before the flush ends may take a flushed cell. Until 16 cycles after the flush ends
+    // the summary may still show the flushed heads' ages.
+    function void link_event(int dest, bit up, int edge_number);
       if (up) begin
         down[dest] = 0;
         return;
@@ -585,21 +678,30 @@ package voq_ref_model;
         queue_id = 2 * dest + c;
         if (open_grants[queue_id] > 0)
           report_error($sformatf("bench: down event for %s with an open grant", queue_name(queue_id)));
+        if (nonempty[queue_id])
+          add_shadow(queue_id, NEVER, FLUSH_OWNER);
         counter[COUNT_CELLS_FLUSHED] += cells[queue_id].size();
+        pending_flush[queue_id] = cells[queue_id];
         cells[queue_id].delete();
         flush_waiting[queue_id] = 1;
         queue_emptied(queue_id, NEVER);
       end
-      summary_exempt_until[dest] = NEVER;
+      foreach (grants[i])
+        if ((grants[i].queue_id >> 1) == dest && grants[i].kind == GRANT_SERVE
+            && !(grants[i].uncontended && grants[i].edge_number + LAUNCH_LIMIT < edge_number))
+          grants[i].may_drop = 1;
     endfunction
 
     function void flush_ended(int dest, int edge_number);
       for (int c = 0; c < 2; c++) begin
-        flush_waiting[2 * dest + c] = 0;
-        if (cells[2 * dest + c].size() == 0)
-          status_deadline[2 * dest + c] = edge_number;
+        int queue_id;
+        queue_id = 2 * dest + c;
+        flush_waiting[queue_id] = 0;
+        if (cells[queue_id].size() == 0)
+          status_deadline[queue_id] = edge_number;
+        close_shadow(queue_id, FLUSH_OWNER, edge_number + SHADOW_LIMIT);
+        release_pending(queue_id);
       end
-      summary_exempt_until[dest] = edge_number + SHADOW_LIMIT + 2;
     endfunction
 
     // REGISTER WRITES
@@ -679,7 +781,8 @@ package voq_ref_model;
         summary_recheck_until[dest] = until_edge;
     endfunction
 
-    // Called once an edge, after the edge's events.
+    // Called once an edge, after the edge's events. The summary sampled at the next edge shows the
+    // state after this edge's events, so the windows are counted to that sample edge.
     function void end_of_edge(int edge_number);
       int mask;
       launches_passed(edge_number);
@@ -690,19 +793,20 @@ package voq_ref_model;
             age[q]++;
             summary_dirty[q >> 1] = 1;
           end
-          for (int i = 0; i < shadow_age[q].size(); i++)
-            if (shadow_age[q][i] < 15)
-              shadow_age[q][i]++;
+          foreach (shadows[q][i])
+            if (shadows[q][i].age < 15)
+              shadows[q][i].age++;
         end
       end
       for (int d = 0; d < NUM_DEST; d++) begin
-        if (summary_dirty[d] || edge_number <= summary_recheck_until[d]) begin
+        if (summary_dirty[d] || edge_number + 1 <= summary_recheck_until[d]
+            || shadows[2 * d].size() > 0 || shadows[2 * d + 1].size() > 0) begin
           logic [15:0] values;
           summary_dirty[d] = 0;
           summary[d] = current_summary(d);
-          values = allowed_summaries(d, edge_number);
+          values = allowed_summaries(d, edge_number + 1);
           if (values != summary_history[d][$].values) begin
-            summary_history[d].push_back('{start: edge_number, values: values});
+            summary_history[d].push_back('{start: edge_number + 1, values: values});
             while (summary_history[d].size() > 2 && summary_history[d][1].start < edge_number - 4 * SHADOW_LIMIT)
               void'(summary_history[d].pop_front());
           end
@@ -722,27 +826,26 @@ package voq_ref_model;
       return oldest + 1 > 15 ? 15 : oldest + 1;
     endfunction
 
-    // Each queue may show its present state, a shadow of a recent grant, or no cells while its head
-    // is younger than YOUNG_LIMIT. The summary may combine any of these.
-    function logic [15:0] allowed_summaries(int dest, int edge_number);
+    // Each queue may show its present state, a shadow of a recent grant or flush, or no cells while
+    // its head is younger than YOUNG_LIMIT at the sample edge. The summary may combine any of these.
+    function logic [15:0] allowed_summaries(int dest, int sample_edge);
       int options [2][$];
       logic [15:0] values;
       for (int c = 0; c < 2; c++) begin
         int queue_id;
         queue_id = 2 * dest + c;
-        while (shadow_until[queue_id].size() > 0 && shadow_until[queue_id][0] <= edge_number) begin
-          void'(shadow_until[queue_id].pop_front());
-          void'(shadow_age[queue_id].pop_front());
-        end
+        for (int i = shadows[queue_id].size() - 1; i >= 0; i--)
+          if (shadows[queue_id][i].last_edge < sample_edge)
+            shadows[queue_id].delete(i);
         if (nonempty[queue_id]) begin
           options[c].push_back(age[queue_id]);
-          if (cells[queue_id][0].arrival >= edge_number - YOUNG_LIMIT)
+          if (cells[queue_id][0].arrival >= sample_edge - YOUNG_LIMIT)
             options[c].push_back(-1);
         end else begin
           options[c].push_back(-1);
         end
-        for (int i = 0; i < shadow_age[queue_id].size(); i++)
-          options[c].push_back(shadow_age[queue_id][i]);
+        foreach (shadows[queue_id][i])
+          options[c].push_back(shadows[queue_id][i].age);
       end
       values = '0;
       for (int i = 0; i < options[0].size(); i++) begin
@@ -758,17 +861,26 @@ package voq_ref_model;
       return values;
     endfunction
 
-    // Outside its windows the summary sampled at an edge is the one that the model gives for that
-    // edge, after the edge's events.
-    function bit summary_allowed(int dest, int value);
-      return summary_history[dest][$].values[value];
+    // Outside its windows the summary sampled at an edge is the one that the model gives after the
+    // events of the edge before.
+    function int summary_step(int dest, int sample_edge);
+      for (int i = summary_history[dest].size() - 1; i > 0; i--)
+        if (summary_history[dest][i].start <= sample_edge)
+          return i;
+      return 0;
+    endfunction
+
+    function bit summary_allowed(int dest, int value, int sample_edge);
+      return summary_history[dest][summary_step(dest, sample_edge)].values[value];
     endfunction
 
     // Edges back to the last model state that allowed the value, for the message.
-    function int summary_lag(int dest, int value, int edge_number);
-      for (int i = summary_history[dest].size() - 1; i >= 0; i--)
+    function int summary_lag(int dest, int value, int sample_edge);
+      int step;
+      step = summary_step(dest, sample_edge);
+      for (int i = step; i >= 0; i--)
         if (summary_history[dest][i].values[value])
-          return i == summary_history[dest].size() - 1 ? 0 : edge_number - summary_history[dest][i + 1].start + 1;
+          return i == step ? 0 : sample_edge - summary_history[dest][i + 1].start + 1;
       return -1;
     endfunction
 

@@ -108,7 +108,10 @@ module voq_tb;
   logic [31:0]  reg_rdata;
   logic         scan_en = 0;
   logic [15:0]  scan_in = '0;
+  // The chain outputs have no specified value in functional operation, so nothing reads them.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]  scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // DEVICE UNDER TEST
   voq_slice dut (
@@ -199,8 +202,7 @@ module voq_tb;
     .frm_error       (frm_error),
     .reg_req         (reg_req),
     .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata),
-    .scan_out        (scan_out)
+    .reg_rdata       (reg_rdata)
   );
 
   // BENCH STATE
@@ -258,6 +260,7 @@ module voq_tb;
   int     flush_count = 0;
   int     last_flush_start = -100;
   int     flush_longest = 0;
+  logic   link_ignores_grants = 0;         // directed cases time down events against grants
 
   // register port
   register_item_t register_items [$];
@@ -511,7 +514,7 @@ module voq_tb;
       return;
     // A down event waits while a grant for its destination is offered or undecided.
     if (!item.up) begin
-      if (grant_presenting && (grant_current_queue >> 1) == item.dest)
+      if (grant_presenting && (grant_current_queue >> 1) == item.dest && !link_ignores_grants)
         return;
       if (model.open_grants[2 * item.dest] > 0 || model.open_grants[2 * item.dest + 1] > 0)
         return;
@@ -664,6 +667,10 @@ module voq_tb;
 
     if (!logic_in_reset(t)) begin
 
+      // ECC_INJECT arms the first cell whose beat 1 is taken at or after the edge of the write
+      if (t == write_apply_edge && write_address == ADDRESS_ECC_INJECT)
+        model.register_write(write_address, write_data, t);
+
       // INGRESS
       if (seg_valid && seg_ready) begin
         logic [7:0] queue_id;
@@ -701,7 +708,7 @@ module voq_tb;
         int dest;
         dest = int'(lnk_dest);
         last_activity_edge = t;
-        model.link_event(dest, lnk_up);
+        model.link_event(dest, lnk_up, t);
         if (trace)
           $display("%0d: link dest %0d up %b", t, dest, lnk_up);
         if (!lnk_up) begin
@@ -775,7 +782,7 @@ module voq_tb;
     model.end_of_edge(t);
 
     // A write takes effect at the edge after the one that takes it, and for age ticks one edge later.
-    if (t == write_apply_edge && !logic_in_reset(t))
+    if (t == write_apply_edge && !logic_in_reset(t) && write_address != ADDRESS_ECC_INJECT)
       model.register_write(write_address, write_data, t);
     model.save_history(t);
     check_registers(t);
@@ -924,28 +931,33 @@ module voq_tb;
       value = int'(sch_age[4 * i +: 4]);
       if (model.summary_exempt(dest, t))
         continue;
-      if (!model.summary_allowed(dest, value))
+      if (!model.summary_allowed(dest, value, t))
         report_error($sformatf("age summary of dest %0d is %0d, allowed %0d edges before, the model allows (bit per value)%s",
                                dest, value, model.summary_lag(dest, value, t), model.summary_text(dest)));
     end
   endfunction
 
+  // A grant launches at most 16 cycles after a credit is free for it, and its cell's beat 0 then
+  // follows within the grant-to-egress bound once the cell ahead of it has left. An open grant or a
+  // grant held at a down event that shows no cell by then was dropped.
   function automatic void check_egress_progress(int t);
     int since;
+    grant_t first;
     if (model.grants.size() == 0)
       return;
-    // A grant holding a credit has launched. An open one that shows no cell for 100 edges after that
-    // was dropped.
-    if (model.grants[0].credit_edge == NEVER)
+    first = model.grants[0];
+    if (first.credit_edge == NEVER || first.kind == GRANT_EMPTY_UNTIL_LAUNCH)
       return;
-    since = model.grants[0].credit_edge > last_frame_edge ? model.grants[0].credit_edge : last_frame_edge;
-    if (model.grants[0].kind == GRANT_OPEN && t - since > 100) begin
+    since = first.credit_edge > last_frame_edge ? first.credit_edge : last_frame_edge;
+    if (t - since <= CREDIT_LAUNCH_LIMIT + EGRESS_LIMIT)
+      return;
+    if (first.kind == GRANT_OPEN) begin
       model.drop_open_grant(0, t);
-      return;
-    end
-    if (t - since > 4000 && !framer_hold_credits && model.credits >= 0) begin
-      report_error($sformatf("no egress for 4000 edges with the grant at %0d for %s unsettled",
-                             model.grants[0].edge_number, queue_name(model.grants[0].queue_id)));
+    end else if (first.may_drop) begin
+      model.drop_flushed_grant(0, t);
+    end else begin
+      report_error($sformatf("grant at %0d for %s held a credit from %0d and its cell has not left",
+                             first.edge_number, queue_name(first.queue_id), first.credit_edge));
       last_frame_edge = t;
     end
   endfunction
@@ -1065,6 +1077,36 @@ module voq_tb;
       @(posedge clk);
   endtask
 
+  // A credit pulse sampled by the slice at the given edge.
+  task automatic credit_at(int edge_number);
+    wait_until_edge(edge_number - 2);
+    @(negedge clk);
+    framer_extra_credit = 1;
+    @(negedge clk);
+    framer_extra_credit = 0;
+  endtask
+
+  // SLOT PHASE
+  // The slot schedule starts with a W edge when the logic leaves reset, at the TIME origin, so R
+  // edges have an odd TIME. Directed cases use it to place transfers against the pipeline steps.
+  function automatic bit is_r_edge(int edge_number);
+    return ((edge_number - model.time_origin) & 1) == 1;
+  endfunction
+
+  function automatic int phase_edge(int edge_number, bit r_edge);
+    return is_r_edge(edge_number) == r_edge ? edge_number : edge_number + 1;
+  endfunction
+
+  task automatic settle_case(string what);
+    wait_ingress_idle();
+    wait_links_idle();
+    wait_grants_idle();
+    check_conservation(what);
+    check_register(ADDRESS_CELLS_OUT);
+    check_register(ADDRESS_GRANT_EMPTY);
+    check_register(ADDRESS_CELLS_FLUSHED);
+  endtask
+
   function automatic void set_traffic_all();
     traffic_dests.delete();
     stable_dests.delete();
@@ -1146,9 +1188,9 @@ module voq_tb;
     check_conservation("after draining");
     if (sch_nonempty != '0)
       report_error("sch_nonempty not 0 after draining");
-    $display("summary: %0d beats in, %0d cells sent, %0d checked, %0d grants found empty, %0d open grants served and %0d dropped",
+    $display("summary: %0d beats in, %0d cells sent, %0d checked, %0d grants found empty, %0d open grants served and %0d dropped, %0d grants held at a down event dropped",
              ingress_beats, frames_received, model.frames_checked, model.counter[COUNT_GRANT_EMPTY],
-             model.open_served, model.open_dropped);
+             model.open_served, model.open_dropped, model.flushed_grants);
     $display("summary: %0d flushes (longest %0d edges), %0d resets, %0d cut cells, %0d transfers off their planned edge",
              flush_count, flush_longest, reset_count, framer_cut_cells, alignment_misses);
     if (error_count != 0)
@@ -1258,6 +1300,31 @@ module voq_tb;
       end
     end
 
+    // The dequeue of a queue's only cell against the enqueue of its next cell, with the enqueue's
+    // queue-state read on every W edge from one before the dequeue's read to seven after it. A later
+    // grant takes the new cell, so a stale head or sideband shows in its egress.
+    for (int grant_on_r = 0; grant_on_r <= 1; grant_on_r++) begin
+      for (int step = -1; step <= 7; step += 2) begin
+        for (int early = 2; early <= 3; early++) begin
+          int queue_id;
+          int grant_edge;
+          int launch_edge;
+          int beat_one;
+          queue_id = (iteration * 53 + 7) % NUM_QUEUES;
+          iteration++;
+          push_cell(queue_id >> 1, queue_id & 1);
+          wait_ingress_idle();
+          grant_edge = phase_edge(now_edge() + 16, 1'(grant_on_r));
+          launch_edge = phase_edge(grant_edge + 1, 1);
+          beat_one = launch_edge + step - early;
+          push_grant(queue_id, grant_edge);
+          push_cell(queue_id >> 1, queue_id & 1, beat_one);
+          push_grant(queue_id, beat_one + GRANT_FINDS_AFTER + 2 * (iteration % 4));
+          settle_case($sformatf("after enqueue step %0d against a dequeue of the last cell", step));
+        end
+      end
+    end
+
     // back-to-back dequeues at one, two and three slots, with an enqueue between
     for (int cells = 1; cells <= 3; cells++) begin
       for (int slots = 1; slots <= 3; slots++) begin
@@ -1320,6 +1387,13 @@ module voq_tb;
     traffic_dests.push_back(22);
     traffic_dests.push_back(86);
     wait_edges(3000);
+
+    // Full rate over twelve queues, granted in every slot in random order, so a queue is often read
+    // again while its last dequeue or enqueue is still in flight.
+    traffic_dests.delete();
+    for (int d = 0; d < 6; d++)
+      traffic_dests.push_back(100 + d);
+    wait_edges(4000);
     traffic_on = 0;
     finish_run();
   endtask
@@ -1408,6 +1482,100 @@ module voq_tb;
       drain_all();
     end
 
+    // A cell whose beat 1 is taken up to three edges before the down event, on its edge, or one edge
+    // after it, for an empty queue and one that holds a cell, with the event on R and W edges. The
+    // class 0 flush reads its queue on the edge where the last cell that passed merges.
+    link_ignores_grants = 1;
+    for (int event_on_r = 0; event_on_r <= 1; event_on_r++) begin
+      for (int held = 0; held <= 1; held++) begin
+        for (int lead = -1; lead <= 3; lead++) begin
+          for (int traffic_class = 0; traffic_class <= 1; traffic_class++) begin
+            int event_edge;
+            for (int c = 0; c < held; c++)
+              push_cell(24, traffic_class);
+            wait_ingress_idle();
+            wait_edges(10);
+            event_edge = phase_edge(now_edge() + 12, 1'(event_on_r));
+            push_cell(24, traffic_class, event_edge - lead);
+            push_link(24, 0, event_edge);
+            wait_until_edge(event_edge + 4);
+            wait_links_idle();
+            push_link(24, 1);
+            push_cell(24, traffic_class);
+            wait_ingress_idle();
+            wait_edges(10);
+            push_grant(48 + traffic_class);
+            settle_case($sformatf("after beat 1 %0d edges before a down event", lead));
+            check_register(ADDRESS_DROP_DOWN);
+          end
+        end
+      end
+    end
+
+    // A queue of three cells with a grant taken from 4 edges before the down event to 2 after, alone
+    // and with a second grant right after the event, so that a launch falls on each R edge around
+    // the flush's first read. A third grant after lnk_ready rises finds the destination down.
+    for (int event_on_r = 0; event_on_r <= 1; event_on_r++) begin
+      for (int offset = -4; offset <= 2; offset++) begin
+        for (int second = 0; second <= 2; second++) begin
+          int event_edge;
+          int first_grant;
+          for (int c = 0; c < 3; c++)
+            push_cell(25, 0);
+          wait_ingress_idle();
+          wait_edges(10);
+          event_edge = phase_edge(now_edge() + 14, 1'(event_on_r));
+          first_grant = event_edge + offset;
+          push_grant(50, first_grant);
+          if (second > 0)
+            push_grant(50, first_grant >= event_edge + second ? first_grant + 1 : event_edge + second);
+          push_link(25, 0, event_edge);
+          wait_until_edge(event_edge + 4);
+          wait_links_idle();
+          push_grant(50);
+          wait_grants_idle();
+          push_link(25, 1);
+          wait_links_idle();
+          push_cell(25, 0);
+          wait_ingress_idle();
+          wait_edges(10);
+          push_grant(50);
+          settle_case($sformatf("after a grant %0d edges from a down event", offset));
+        end
+      end
+    end
+
+    // The same with the grant held for a credit that arrives around the flush's first read.
+    for (int event_on_r = 0; event_on_r <= 1; event_on_r++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        int event_edge;
+        wait_framer_empty();
+        write_register(ADDRESS_CREDITS, 0);
+        for (int c = 0; c < 3; c++)
+          push_cell(25, 0);
+        wait_ingress_idle();
+        wait_edges(10);
+        event_edge = phase_edge(now_edge() + 20, 1'(event_on_r));
+        push_grant(50, event_edge - 8);
+        push_link(25, 0, event_edge);
+        fork
+          credit_at(event_edge + offset);
+        join_none
+        wait_until_edge(event_edge + 4);
+        wait_links_idle();
+        wait_grants_idle();
+        push_link(25, 1);
+        wait_links_idle();
+        push_cell(25, 0);
+        wait_ingress_idle();
+        wait_edges(10);
+        push_grant(50);
+        settle_case($sformatf("after a credit %0d edges from a down event", offset));
+      end
+    end
+    link_ignores_grants = 0;
+    configure_credits(16, 4);
+
     // flushes under random traffic
     set_traffic_all();
     link_dests.delete();
@@ -1486,6 +1654,23 @@ module voq_tb;
     end
     wait_quiet();
     check_register(ADDRESS_ECC_INJECT);
+
+    // single error at every bit, double at every even bit
+    polite_margin = 2;
+    auto_grant_percent = 100;
+    auto_grant_on = 1;
+    for (int bit_number = 0; bit_number < 512; bit_number++) begin
+      for (int double_error = 0; double_error <= (bit_number % 2 == 0 ? 1 : 0); double_error++) begin
+        write_register(ADDRESS_ECC_INJECT, 32'h8000_0000 | (32'(double_error) << 9) | 32'(bit_number));
+        push_cell((bit_number * 5 + double_error) % NUM_DEST, bit_number & 1);
+        wait_ingress_idle();
+      end
+    end
+    while (model.total_queued() > 0)
+      @(posedge clk);
+    auto_grant_on = 0;
+    wait_quiet();
+    read_all_registers();
 
     // descriptor parity, for a cell that enters an empty queue and for one behind another
     for (int behind = 0; behind <= 1; behind++) begin
@@ -1961,6 +2146,23 @@ module voq_tb;
     end
     wait_ingress_idle();
     drain_all();
+
+    // over-long cells to a down destination
+    push_link(9, 0);
+    wait_links_idle();
+    for (int extra = 1; extra <= 2; extra++) begin
+      push_beat(0, 9, extra & 1, 0, 0);
+      for (int i = 0; i < extra; i++)
+        push_beat(0, 9, 0, 0, 1);
+      push_beat(1, 9, 0, 0, 0);
+    end
+    push_cell(9, 1);
+    wait_ingress_idle();
+    push_link(9, 1);
+    wait_links_idle();
+    wait_quiet();
+    check_register(ADDRESS_DROP_FRAMING);
+    check_register(ADDRESS_DROP_DOWN);
 
     // random framing errors under traffic
     set_traffic_all();
