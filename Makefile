@@ -20,7 +20,7 @@ ci:
 
 # SIGN-OFF GROUPS
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 signoff-early: $(FLOW_BUILD)/place/$(DESIGN).odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_THREADS) --out build/signoff/early
