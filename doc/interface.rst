@@ -272,7 +272,7 @@ Credits
 
 The credit count is 0 after reset. Software writes ``CREDITS`` with the framer's depth in cells
 once the framer holds no cell and owes no credit. A credit pulse during reset or before that write
-is lost, and the framer returns no credit for a cell cut by reset. From then on the count falls by
+is lost. From then on the count falls by
 one at each launch and rises by one at
 each ``frm_credit`` pulse and at each dropped grant. Two of these on one edge add up. A write of
 ``CREDITS`` on an edge that also launches or returns a credit sets the written value, and the launch

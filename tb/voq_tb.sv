@@ -612,7 +612,10 @@ module voq_tb;
     end
     if (trace && frm_valid && !frm_last)
       $display("%0d: beat 0 to the framer, dest %0d class %0d", t, frm_dest, frm_class);
-    if (frm_valid && !frm_last) begin
+    if (reset_count < 1 || (reset_count == 1 && t < reset_edge + 3)) begin
+      // Until the first reset has cleared the egress registers they hold the random start state.
+      frame_open = 0;
+    end else if (frm_valid && !frm_last) begin
       frame_open = 1;
       frame_current.data[255:0] = frm_data;
       frame_current.dest = frm_dest;
