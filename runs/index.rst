@@ -39,3 +39,13 @@ taps and fill.
      - n/a
      - 40,098
      - 5,974
+   * - `03 first sign-off <03_first_signoff.rst>`_
+     - 794472c
+     - sign-off (dirty route)
+     - +98.5
+     - 0
+     - -4.9 (FF)
+     - n/a
+     - 733
+     - n/a
+     - 6,227
