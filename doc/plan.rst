@@ -299,3 +299,172 @@ Word layouts
      - stamp 15:0, length 22:16, tag 30:23, parity 31 (even over the word)
    * - link
      - lane ``l`` holds the next cell in bits ``16l+9`` to ``16l``
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1d1b477, with ``NUM_DEST`` at 128 and the outline below. The first
+synthesis gave 30,720 cells, and 128 destinations is the upper end of the accepted range, so the
+destination count stays at 128. Later RTL changes need a reason from a report, a review or a failing
+test, and their own design review when they change the architecture.
+
+Floorplan
+---------
+
+The 16 bank macros form one row along the south edge, bank 0 at the west. Every macro faces the
+channel beside it, so its pins (on its west edge in R0) open into that channel. From west to east:
+
+* data 0A (MY), station channel 0, data 0B (R0), check and descriptor stack 0 (MY), shared channel,
+  stack 1 (R0), data 1A (MY), station channel 1, data 1B (R0)
+* data 2A (MY), station channel 2, data 2B (R0), stack 2 (MY), shared channel, stack 3 (R0), data 3A
+  (MY), station channel 3, data 3B (R0)
+
+A stack is the check macro on top of the descriptor macro, 84 um together, the height of a data
+macro. Only R0 and MY are used, because R90 would turn the macros' M4 supply stripes parallel to the
+M5 grid.
+
+.. list-table:: Row width
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Width (um)
+   * - ``fakeram7_256x256``
+     - 8
+     - 8 x 33.25 = 266.0
+   * - stack (``fakeram_256x64`` over ``fakeram7_256x32``)
+     - 4
+     - 4 x 16.72 = 66.9
+   * - station channel
+     - 4
+     - 4 x 14 = 56
+   * - shared channel
+     - 2
+     - 2 x 7 = 14
+   * - row
+     -
+     - 402.9
+
+The station channels are 14 um wide, so tap rows in them are long enough for the kit's tap rule.
+The shared channels carry only the check and descriptor pins and are closed to cells by a soft
+blockage.
+
+The core is as wide as the row, 402.9 um, and 165.2 um tall, 2.44 times as wide as it is tall.
+
+.. list-table:: Area at RTL freeze (run 04)
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 20 macros
+     - 27,681
+   * - standard cells and taps after the clock tree
+     - about 6,400
+   * - core
+     - 66,583
+   * - utilisation
+     - about 51%
+
+The macros alone fill 41.6% of the core, so the outline follows from the macro row and the 50%
+target: the row fixes the width, and a height of 165 um leaves the logic strip of 81 um above the
+row for about 6,000 um2 of cells, repeaters and the tree. The planned 48,000 cells were an estimate
+before synthesis. Synthesis gives about 31,000 cells, and layout brings this to about 43,000 with
+repeaters, hold buffers and the tree, before taps and fill. We correct the planned size to these
+figures and pad nothing.
+
+Logic strip
+  Ingress and the write register stand at the west, queue control in the middle under the north
+  pins, and the read-chain end, decode and egress at the east. The register port logic sits over the
+  centre of the row.
+
+Register files
+  The link pair and the queue-state pair stand back to back against the north edge, 78 um either side
+  of the centre, so each pair draws from a different 50 um bump cell and neither stands in the
+  repeater blocks of a channel.
+
+Pins
+  Every interface keeps its plan's edge, ordered by name and then bit.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Edge
+       - Layer
+       - Interfaces
+     * - west
+       - M4
+       - ``seg_``, then ``lnk_``
+     * - east
+       - M4
+       - ``frm_``
+     * - north
+       - M5
+       - ``sch_``
+     * - south
+       - M5
+       - ``reg_``, ``clk``, ``rst_n``, ``scan_``, over the two centre macros
+
+M7 reservation
+  One M7 track in three is kept free for the top level across the whole block, 2,110 of 6,330 tracks.
+  The router sees them as M7 obstructions on the track grid, which a script finds by query. The
+  block's own M7 power straps sit on the two tracks after a reserved one.
+
+Long buses
+----------
+
+The write bus has 608 bits (512 data, 64 check, 32 descriptor) from the write register at the west to
+all four banks in one cycle. The read chain has 576 bits from the four bank stations to the egress cell
+register at the east in one cycle. Over the macros only M6 runs east-west, and the pin escapes of every
+channel need it, so neither bus may run along the row.
+
+* Each bank's write nets drop into the bank's channel once, through one repeater per net placed in a
+  block above the channel. The blocks put each net's repeater at the same place in every bank, so
+  the trunk runs straight along the strip.
+* The bank stations stand in the same blocks, between the repeater rows, so each station's outputs
+  rise once and merge along the strip.
+* Global routing keeps signal wires off M2, M4 and M6 over the backs of the data macros, so that M6
+  there stays for the pin escapes.
+
+The bus plan lists each bus over 100 um with its stations, layers, repeaters and post-route slack
+per segment.
+
+Clock
+-----
+
+* The clock enters at the south centre. The tree is built with wire resistance estimated on M5 and
+  BUFx4 to BUFx12 buffers, with a skew bound of 30 ps.
+* The macro clock gates hang on a branch that arrives about 50 ps before the register tree, so the
+  macros' 50 ps input hold is met with few buffers. A macro read path gains the same 50 ps and a
+  macro write path pays it.
+* Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+   * - M1, M2
+     - rails along the rows
+   * - M5
+     - straps 0.12 um wide every 5.4 um, and every 2.7 um over the macros
+   * - M6
+     - straps 0.288 um wide every 5.4 um
+   * - M7
+     - narrow straps on two kept tracks after every 28th reserved track, joining M6 to M8
+   * - M8
+     - straps 1.6 um wide every 25 um
+   * - M9
+     - straps 1.6 um wide every 50 um for each rail, the rails 25 um apart
+
+M6 and M8 both run east-west, so only the M7 straps join them. Vias from M6 up keep a cut pitch that
+the rule deck accepts. Static drop is judged with the chip's bumps as feed points, one per rail on a 50
+um grid on M9, the rails offset by 25 um.
+
+Each macro is taken at the requirements' power, 4 mW for a 256x256 macro and 1.5 mW for each other.
+The sign-off configuration adds to every macro of a kind the difference between that figure and the
+Liberty power of the least busy macro of the kind at the workload, so that every macro reaches the
+figure and the busy ones lie above it. At the workload, ``u_bank0.u_check``, ``u_bank0.u_desc``,
+``u_qstate0`` and ``u_qstate1`` are already above 1.5 mW by their Liberty alone.
