@@ -8,6 +8,7 @@ SIGNOFF_THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/finish.mk
 include tools/equiv.mk
 
 .PHONY: all ci signoff signoff-function signoff-early signoff-full
