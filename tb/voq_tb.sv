@@ -804,7 +804,7 @@ module voq_tb;
     drive_register(t);
   end
 
-  // MONITOR HELPERS
+  // MONITOR FUNCTIONS
   function automatic void frame_served(grant_t served);
     if (!served.uncontended || served.kind != GRANT_SERVE)
       return;
@@ -972,7 +972,7 @@ module voq_tb;
     if (edge_count >= edge_limit)
       finish_failed($sformatf("watchdog at %0d edges", edge_limit));
 
-  // TEST HELPERS
+  // TEST FUNCTIONS
   function automatic void note(string text);
     $display("edge %0d: %s", now_edge(), text);
   endfunction
