@@ -98,12 +98,14 @@ signoff/$(FLOW_DESIGN).power.toml: $(FINAL_DIR)/$(FLOW_DESIGN).odb $(FINISH_MACR
 # Every stage is rebuilt as far as its inputs changed, then the sign-off command and the project's own
 # checks run. All of them run even after a failure, and the target fails if any of them failed. The
 # sign-off command has a line of its own, so that make -n does not start it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_CHECKS := scan-shift reset-x slvt-share bus-plan clock-report
+SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 
 signoff: $(FINAL_DIR)/$(FLOW_DESIGN).gds signoff/$(FLOW_DESIGN).power.toml
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/$(FLOW_DESIGN) || echo sign-off >> $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(FLOW_DESIGN) || echo sign-off >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
 	done
