@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 FLOW_DESIGN := voq_slice
 FLOW_BUILD := build/$(FLOW_DESIGN)
 FLOW_SCRIPTS := flow/$(FLOW_DESIGN)
-FLOW_STAGES := floorplan pdn scan place groute cts route
+FLOW_STAGES := floorplan pdn scan place groute cts route eco
 FLOW_COMMON := $(FLOW_SCRIPTS)/config.tcl $(FLOW_SCRIPTS)/setup.tcl flow/lib/stage.tcl \
 	constraints/$(FLOW_DESIGN).sdc tools/tools.mk tools/layout_stage.tcl
 
@@ -16,12 +16,14 @@ FLOW_COMMON := $(FLOW_SCRIPTS)/config.tcl $(FLOW_SCRIPTS)/setup.tcl flow/lib/sta
 synth_inputs := $(sort $(wildcard rtl/*.sv)) constraints/$(FLOW_DESIGN).sdc $(FLOW_SCRIPTS)/config.tcl \
 	tools/synth.tcl tools/tools.mk
 floorplan_inputs := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_COMMON)
-pdn_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_COMMON)
+pdn_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/pdn.tcl flow/lib/bus.tcl $(FLOW_COMMON)
 scan_inputs := $(FLOW_BUILD)/pdn/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/scan.tcl flow/lib/scan.tcl $(FLOW_COMMON)
-place_inputs := $(FLOW_BUILD)/scan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/place.tcl flow/lib/scan.tcl $(FLOW_COMMON)
-groute_inputs := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/groute.tcl $(FLOW_COMMON)
-cts_inputs := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_COMMON)
-route_inputs := $(FLOW_BUILD)/cts/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/route.tcl $(FLOW_COMMON)
+place_inputs := $(FLOW_BUILD)/scan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/place.tcl flow/lib/scan.tcl flow/lib/bus.tcl \
+	$(FLOW_COMMON)
+groute_inputs := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/groute.tcl flow/lib/bus.tcl $(FLOW_COMMON)
+cts_inputs := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/cts.tcl flow/lib/scan.tcl $(FLOW_COMMON)
+route_inputs := $(FLOW_BUILD)/cts/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/route.tcl flow/lib/bus.tcl $(FLOW_COMMON)
+eco_inputs := $(FLOW_BUILD)/route/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/eco.tcl flow/lib/bus.tcl $(FLOW_COMMON)
 
 # The hash file is rewritten only when the hashes differ, so its date moves only with the content.
 define flow_hash_rule

@@ -178,8 +178,10 @@ def check_design(design, sizes, types):
     if core is None:
         fail("design: no rows")
         return
-    row_height = round(0.27 * units)
-    core = (core[0], core[1], core[2], core[3] + row_height)
+    # The channels have no rows, so the core is the die less the margin that the rows keep from its
+    # west edge, on every side.
+    margin = core[0] - die[0]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
 
     macros = {}
     cells = {}

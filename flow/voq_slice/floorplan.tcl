@@ -58,11 +58,6 @@ proc snap_up {value grid} {
     expr {(($value + $grid - 1) / $grid) * $grid}
 }
 
-proc microns {value} {
-    global dbu
-    format %.3f [expr {double($value) / $dbu}]
-}
-
 proc master_size {inst} {
     set master [$inst getMaster]
     list [$master getWidth] [$master getHeight]
@@ -137,9 +132,10 @@ apply_settings
 
 # REGISTER FILES
 # The link and queue-state macros stand in two back-to-back pairs against the north edge, one each side
-# of the control logic, 100 um apart so that they draw from different bumps of the 50 um grid.
+# of the control logic, 156 um apart so that they draw from different bumps of the 50 um grid. Each
+# pair stands between the write bus repeaters of a shared channel and those of a station channel.
 set centre [expr {$margin + (($core_right - $margin) / 2 / $site_width) * $site_width}]
-set pair_offset [expr {round(50.0 * $dbu)}]
+set pair_offset [expr {round(78.0 * $dbu)}]
 foreach {pair middle} [list link [expr {$centre - $pair_offset}] qstate [expr {$centre + $pair_offset}]] {
     set west [dict get $macros ${pair}0]
     set east [dict get $macros ${pair}1]
@@ -180,64 +176,45 @@ foreach {inst x y orient} $placements {
     $inst setPlacementStatus FIRM
 }
 
-# BANK REGIONS
-# Each bank's own cells, its stations and clock gates, stay over the bank: in its channels and in the
-# lowest 25 um of the strip above it. The read data then leave a bank once, from its station. Other
-# cells may share the region. Without it the placer spread the stations over the whole die, and global
-# routing overflowed ten times as much along the macro row.
-set strip_share [expr {round(25.0 * $dbu)}]
-set row_boxes {}
-foreach {inst x y orient} $placements {
-    if {$y == $margin} {
-        lappend row_boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-    }
-}
-for {set bank 0} {$bank < 4} {incr bank} {
-    set x0 $core_right
-    set x1 $margin
-    foreach role {data_a data_b check desc} {
-        set box [[dict get $macros $role$bank] getBBox]
-        set x0 [expr {min($x0, [$box xMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-    }
-    set west $margin
-    set east $core_right
-    foreach span $row_boxes {
-        lassign $span left right
-        if {$right <= $x0} {
-            set west [expr {max($west, $right)}]
-        }
-        if {$left >= $x1} {
-            set east [expr {min($east, $left)}]
-        }
-    }
-    set region [odb::dbRegion_create $block bank$bank]
-    odb::dbBox_create $region $west $margin $east [expr {$row_top + $strip_share}]
-    set group [odb::dbGroup_create $region bank$bank]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] && [regexp "^u_bank$bank\\W" [$inst getName]]} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    puts "bank $bank region: [microns $west] to [microns $east] um, $members cells"
-}
-
 # KEEP-OUTS
-# Rows stop 1.08 um from every macro. The pocket beside each descriptor macro is closed to cells, and
-# the shared channels are kept free for the check and descriptor pins, though repair may still use them.
+# Rows stop 1.08 um from every macro. The pocket beside each descriptor macro and every channel are
+# closed to cells: the channels carry the pin escapes, and the read stations and the repeaters stand
+# in the strip above them. Cells in a station channel, where repair had moved the descriptor read
+# logic, drew the descriptor read data along the foot of the row.
 set halo 1.08
 foreach pocket $pockets {
     odb::dbBlockage_create $block {*}$pocket
 }
+set channels {}
 for {set i 0} {$i < [llength $row_plan]} {incr i} {
-    if {[lindex $row_plan $i] ne "shared"} {
+    if {[lindex $row_plan $i] ni {station shared}} {
         continue
     }
-    set west_edge [[[dict get $macros check[string index [lindex $row_plan [expr {$i - 1}]] end]] getBBox] xMax]
-    set east_edge [[[dict get $macros check[string index [lindex $row_plan [expr {$i + 1}]] end]] getBBox] xMin]
-    set blockage [odb::dbBlockage_create $block $west_edge $margin $east_edge $row_top]
+    set west [lindex $row_plan [expr {$i - 1}]]
+    set east [lindex $row_plan [expr {$i + 1}]]
+    if {[lindex $row_plan $i] eq "shared"} {
+        set west check[string index $west end]
+        set east check[string index $east end]
+    }
+    lappend channels [list [[[dict get $macros $west] getBBox] xMax] $margin \
+        [[[dict get $macros $east] getBBox] xMin] $row_top]
+}
+
+# The register files have 212 pins on one edge, three M4 tracks apart, beside the ends of their own M4
+# supply stripes. Among cells the router reached some of them from above and touched the stripes, so
+# the placer keeps cells 4 um from that edge, where the pins are reached on M4 from the side. The
+# blockage is soft, since the rows' end caps stand in it.
+set pin_clearance [expr {round(4.0 * $dbu)}]
+foreach role {link0 link1 qstate0 qstate1} {
+    set box [[dict get $macros $role] getBBox]
+    if {[[dict get $macros $role] getOrient] eq "R0"} {
+        set x0 [expr {[$box xMin] - $pin_clearance}]
+        set x1 [$box xMin]
+    } else {
+        set x0 [$box xMax]
+        set x1 [expr {[$box xMax] + $pin_clearance}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
     $blockage setSoft
 }
 
@@ -246,12 +223,12 @@ set tap_master TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo -halo_width_y $halo
 
-# The pockets beside the descriptor macros lose their row pieces and the end caps on them.
+# The pockets and the channels lose their row pieces and the taps on them.
 proc inside {box area} {
     lassign $area x0 y0 x1 y1
     expr {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1}
 }
-foreach pocket $pockets {
+foreach pocket [concat $pockets $channels] {
     foreach row [$block getRows] {
         if {[inside [$row getBBox] $pocket]} {
             odb::dbRow_destroy $row
@@ -264,7 +241,8 @@ foreach pocket $pockets {
     }
 }
 
-# Rows in channels under 14 um get no tap from tapcell, so every row without one gets a tap at each end.
+# Rows under 14 um beside a macro get no tap from tapcell, so every row without one gets a tap at each
+# end.
 set taps_by_row [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $tap_master} {

@@ -1,4 +1,5 @@
 source flow/voq_slice/setup.tcl
+source flow/lib/bus.tcl
 open_stage floorplan
 
 set block [ord::get_db_block]
@@ -169,6 +170,24 @@ set_io_pin_constraint -pin_names [ports_with_prefix frm_] -region right:$strip_b
 set_io_pin_constraint -pin_names [ports_with_prefix sch_] \
     -region top:[expr {$middle - 100}]-[expr {$middle + 100}] -group -order
 place_pins -hor_layers M4 -ver_layers M5
+
+# REGISTER FILE PINS
+# The register files' pins lie within 0.024 um of the ends of their own M4 stripes, and an M5 track
+# passes just inside each pin edge. A via dropped on a pin from that track touches a stripe, so M5 is
+# closed over the first 0.1 um of the pin edge, and the pins are reached on M4 from the side.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_margin [expr {round(0.1 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [lsearch [row_macros] $inst] >= 0} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $pin_margin}] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $pin_margin}] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
 
 # SUPPLY CHECK
 check_supplies

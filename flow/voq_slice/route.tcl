@@ -1,9 +1,16 @@
 source flow/voq_slice/setup.tcl
+source flow/lib/bus.tcl
 set ::clock_tree_built 1
 open_stage cts
 
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
 # GLOBAL ROUTE AND REPAIR
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# Capacities and the row guard are those of the global route stage.
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+guard_macro_row {M2 M4 M6} [expr {round(27.0 * $dbu)}] [expr {round(10.0 * $dbu)}]
 global_route -congestion_report_file $build_dir/route/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
@@ -19,4 +26,7 @@ detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer $min_r
     -top_routing_layer $max_routing_layer
 check_supplies
 save_stage route
+
+# The figures come from the extracted wires, after the database is written.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage route

@@ -1,0 +1,97 @@
+source flow/voq_slice/setup.tcl
+source flow/lib/bus.tcl
+set ::clock_tree_built 1
+open_stage route
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# EXTRACTION
+# The routed wires are extracted with the kit's rules, so the repair sees the parasitics that sign-off
+# will see, not the estimates of global routing.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# STATE BEFORE REPAIR
+# Each cell's master and place, and each net's pins, so that only what the repair changed is placed
+# and routed again.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+    lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# The incremental global route keeps to the capacities and the row guard of the first.
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+guard_macro_row {M2 M4 M6} [expr {round(27.0 * $dbu)}] [expr {round(10.0 * $dbu)}]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 2
+repair_timing -setup
+
+# Cells that the repair left alone stay where they are while the new and resized ones are legalised.
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The wires of every net whose pins changed, or whose cells moved, are routed again.
+set moved [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]
+        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        dict set moved $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+    foreach term [$net getITerms] {
+        if {[dict exists $moved [[$term getInst] getName]]} {
+            set changed 1
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "cells changed or moved: [dict size $moved], nets routed again: $rerouted"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/eco/drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+global_connect
+check_supplies
+save_stage eco
+
+# RESULT
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators
