@@ -86,8 +86,9 @@ First round
    * - R10
      - Rows under 14 um beside a macro get no tap, and a 9 um channel breaks the 30 um tap rule.
      - minor
-     - 14 um station channels, or taps placed in every channel row by script.
-     - ``--early`` on the placed layout, the floorplan check of channel widths
+     - The channels carry no rows at all, so no cell needs a tap there. Station channels stay 14 um
+       wide for the pin escapes.
+     - ``--early`` on the placed layout (taps), the floorplan check of channel widths
    * - R11
      - Check and descriptor macros turned R90 put their M4 stripes parallel to the M5 grid.
      - minor

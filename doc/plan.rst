@@ -345,9 +345,9 @@ M5 grid.
      -
      - 402.9
 
-The station channels are 14 um wide, so tap rows in them are long enough for the kit's tap rule.
-The shared channels carry only the check and descriptor pins and are closed to cells by a soft
-blockage.
+The channels carry no rows, so no cell or tap stands in them. They hold the macros' pin escapes and
+the drops of the buses, and an early layout in which repair had moved logic into a station channel
+overflowed there. Without rows, the kit's tap rule has no short row beside a macro to fail on.
 
 The core is as wide as the row, 402.9 um, and 165.2 um tall, 2.44 times as wide as it is tall.
 
