@@ -49,3 +49,13 @@ taps and fill.
      - 733
      - n/a
      - 6,227
+   * - `04 congestion and route <04_congestion_and_route.rst>`_
+     - ee3ef74
+     - eco
+     - +110.2
+     - 0
+     - +8.5 (FF)
+     - 24
+     - 0
+     - 45,711
+     - 6,503
