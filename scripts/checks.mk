@@ -50,7 +50,7 @@ $(CHECKS_BUILD)/cells/cells.v: $(CHECKS_LIBERTY)
 	TMPDIR=/tmp yosys -q -l $(@D)/yosys.log \
 		-p "$(foreach file,$^,read_liberty -ignore_miss_func $(file);) write_verilog -noattr $@"
 
-checks_clock_gates = grep -o '\bICGx[0-9a-z]*_ASAP7_75t_[A-Z]*\b' $(1) | sort -u | \
+checks_clock_gates = grep -o '\bICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]*\b' $(1) | sort -u | \
 	grep -v '^ICGx1_ASAP7_75t_L$$' | while read master; do \
 		sed "s/ICGx1_ASAP7_75t_L/$$master/" macros/ICGx1_ASAP7_75t_L.sv; \
 	done > $(2)
@@ -135,9 +135,9 @@ define checks_scan_shift
 		cp $(SCAN_NETLIST) $(1)/voq_slice.v,\
 		CHECK_LAYOUT=$(SCAN_LAYOUT) CHECK_OUT=$(1) CHECK_NETLIST_NAME=voq_slice.v CHECK_CASE=$(2) \
 		$(CHECK_LAYOUT_TOOL) scripts/write_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; })
-	python3 scripts/scan_chains.py $(1)/voq_slice.v --models $(CHECKS_BUILD)/cells/cells.v \
-		$(CHECKS_MACRO_MODELS) --table $(1)/chains.txt --plusargs $(1)/chains.f
 	@$(call checks_clock_gates,$(1)/voq_slice.v,$(1)/clock_gates.v)
+	python3 scripts/scan_chains.py $(1)/voq_slice.v --models $(CHECKS_BUILD)/cells/cells.v \
+		$(1)/clock_gates.v $(CHECKS_MACRO_MODELS) --table $(1)/chains.txt --plusargs $(1)/chains.f
 endef
 
 scan-shift: $(CHECKS_BUILD)/cells/cells.v
