@@ -34,8 +34,14 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $strap_spacing -pi
 
 # M8 and M9 carry power only. The M9 straps lie under the bump grid of 50 um per rail, with VDD at
 # 12.78 um from the die's west edge and every 50 um from there, and VSS 25 um east of each.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 11.7 -starts_with POWER
+# The M8 straps repeat with the M6 straps, every 5.4 um a rail, because the narrow M7 straps between
+# them are the weak link of the grid: with M8 every 25 um the M7 runs reached 12.5 um, and cells right
+# under a bump already saw 41 mV of drop on VSS.
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 0.6 -starts_with POWER
+# The M9 straps are 6 um wide, since the top of the die lies 28 um from the nearest VDD bump row and
+# a 1.6 um strap left 3.2% of drop there. The bump feed points of the sign-off configuration are
+# taken from the strap centres.
+add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 19.0 -pitch 50.0 -offset 9.5 -starts_with POWER
 
 # Vias from M6 up keep the cut pitch that the rule deck accepts.
 add_pdn_connect -grid core -layers {M1 M2}
