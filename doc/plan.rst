@@ -455,12 +455,14 @@ Power grid
    * - M7
      - narrow straps on two kept tracks after every 28th reserved track, joining M6 to M8
    * - M8
-     - straps 1.6 um wide every 25 um
+     - straps 1.2 um wide every 5.4 um for each rail, with the M6 straps
    * - M9
-     - straps 1.6 um wide every 50 um for each rail, the rails 25 um apart
+     - straps 6 um wide every 50 um for each rail, the rails 25 um apart
 
-M6 and M8 both run east-west, so only the M7 straps join them. Vias from M6 up keep a cut pitch that
-the rule deck accepts. Static drop is judged with the chip's bumps as feed points, one per rail on a 50
+M6 and M8 both run east-west, so only the M7 straps join them. They are as narrow as an M7 track, so
+M8 repeats with M6 and no M7 run is longer than 2.7 um. Vias from M6 up keep a cut pitch that the rule
+deck accepts. Run 05 gives the derivation: with M8 every 25 um and M9 1.6 um wide, the drop was 5.96%
+on VDD and 10.85% on VSS, against 3%. Static drop is judged with the chip's bumps as feed points, one per rail on a 50
 um grid on M9, the rails offset by 25 um.
 
 Each macro is taken at the requirements' power, 4 mW for a 256x256 macro and 1.5 mW for each other.

@@ -59,3 +59,13 @@ taps and fill.
      - 0
      - 45,711
      - 6,503
+   * - `05 static drop <05_static_drop.rst>`_
+     - 6b5ffbb
+     - sign-off power and ir
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 46,089
+     - n/a
