@@ -69,3 +69,13 @@ taps and fill.
      - n/a
      - 46,089
      - n/a
+   * - `06 final sign-off <06_final_signoff.rst>`_
+     - 6b5ffbb
+     - sign-off
+     - +98.2
+     - 0
+     - +8.0
+     - 24
+     - 0 (router), 15 (deck)
+     - 46,089
+     - 6,584
