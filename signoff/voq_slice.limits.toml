@@ -92,3 +92,10 @@ max = 10
 [[goal]]
 figure = "bench_max_ingress_to_status_cycles"
 max = 7
+
+# OUTLINE AT RTL FREEZE
+# 50% utilisation: 27,681 um2 of macros and about 6,600 um2 of cells and taps over a core of 2.44:1,
+# with its 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 70000
