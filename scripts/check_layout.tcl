@@ -100,7 +100,8 @@ proc load_parasitics {layout} {
         return "extracted ([file tail $spef])"
     }
     if {[layout_routed]} {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        # Without -for_timing the extraction reaches the database only, and the timer would see no wire.
+        extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
         return "extracted from the routed wires"
     }
     estimate_parasitics -placement
