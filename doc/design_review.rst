@@ -229,6 +229,17 @@ plan than in the code. The plan now states them.
      - minor
      - The interface says that no value from such a word is used.
      - four-state reset simulation, ``workload`` with the unknown-lane model
+   * - T8
+     - The in-flight table of the queue-state pipeline had eight entries, and entries 5 to 7 were never
+       taken: a mutant that changed a tag bit of entry 6 survived every run of the bench (run 06,
+       mutant 20). That is logic that serves no function.
+     - minor
+     - The table has five entries, its bound: at most four entries are live in a cycle, and a merging
+       step needs one more, since the entry that expires on its merge edge still counts as live. The
+       plan states the bound (Hazards, "In-flight table size").
+     - bench assertion ``voq_table_checker`` (a free entry exists whenever a step takes one; live
+       entries never exceed five), the pipeline model's invariant on the entries held, and the bench
+       runs failing on a copy of the RTL with four entries
 
 The review also found seven places where two readers would build different behaviour: the sideband
 bypass, the age edges, a reservation at beat 0 for a dropped cell, counter timing, the injected cell,

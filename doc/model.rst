@@ -38,8 +38,8 @@ Results
      - 2 queues, 4 cells
      - 1,222,924
      - 3,812,903
-     - 206 s
-     - no error, 12 covers reached
+     - 208 s
+     - no error, 13 covers reached
 
 About half of the pipeline run is the drain property, which rumur proves
 after exploring on one thread.
@@ -95,6 +95,14 @@ flush runs G1 to G7. Its state is as follows:
 A reference queue per queue and an owner per cell are kept beside the design
 and checked against it on every edge.
 
+The model keeps one entry per queue, so its two queues cannot fill the
+in-flight table. The table is checked by a count instead. After every edge the
+model counts the entries that its steps hold as if each step had a queue of its
+own: a dequeue from G2 for 6 edges, an enqueue from I3 for 2 edges, and the step
+that merges on the next edge. A step that finds its queue's entry takes no
+other, so the count bounds the entries in use. An invariant holds it to the
+table's five entries, and a cover shows that all five are taken.
+
 A value the design must not use is held as unknown, and every use is checked.
 The following are unknown:
 
@@ -124,6 +132,8 @@ It leaves out:
 - link words other than the one that holds all four cells
 - a pop-side collision whose read value is used, which needs a fifth cell (see
   below)
+- the table's hit logic and its choice of a free entry, since the model keeps
+  one entry per queue and bounds the table by the count above
 
 A reset of the slice at any edge sets every register the model holds to its
 reset value and leaves every macro word unknown. That is the model's start
@@ -181,6 +191,9 @@ the model finds no error. The specification should state them.
 - **Entry lifetime.** An entry is kept while any step of its queue is in
   flight, and for two edges after its last write. The model also passes with
   zero or one edge, so two has margin.
+- **In-flight table size.** The table holds five entries: three for dequeues,
+  one for an enqueue, and one for the step that merges on the edge where an
+  entry expires. With four entries the invariant fails (see below).
 - **Dropped cell.** A cell dropped at its last beat leaves its reserved cell
   for the next cell.
 - **Link macro.** A read of a link word on the edge that writes another entry
@@ -269,6 +282,14 @@ plus two, and each grant is sampled at G1 minus one.
        above the framer's space.
      - The framer drops the cut cell without a credit, and the next cell takes
        its place.
+   * - in-flight table size
+     - Dequeues of queues p, q and r have G1 = ``t``, ``t + 2`` and ``t + 4``.
+       Cells for queues s and u have I2 = ``t + 3`` and ``t + 5``.
+     - Four table entries: the enqueue for u merges at ``t + 6`` while four
+       entries are live, and takes a live one. The model's trace is 9 edges
+       from reset.
+     - Every step takes a free entry, and every cell leaves with its own
+       sideband.
 
 The testbench should also cover the collisions the model reaches without
 error. Each has a cover in the model.
@@ -282,6 +303,8 @@ error. Each has a cover in the model.
   enqueue and a dequeue.
 - A flush whose F1 comes one slot after a dequeue of the same queue that left
   cells.
+- Five steps of five queues holding table entries at once, in the alignment of
+  the table-size case.
 - A last beat whose beat 0 was taken before a reset of the slice, and a down
   report waiting at ``lnk_ready`` through that reset. The monitor's repeat of
   the report must follow.

@@ -138,6 +138,16 @@ Same queue, writes out of order
   write stores the entry's current word. A later read of the same queue takes the entry, which is
   kept until two edges after its last write.
 
+In-flight table size
+  A step takes a free entry when it merges (I3 or G2) and its queue has no live entry. The entry
+  lives 2 edges from an enqueue's merge and 6 from a dequeue's, so it answers every read up to the
+  edge of its queue-state write. Dequeues merge on W edges and enqueues on R edges, one step an edge,
+  so at most four entries are live in any cycle: the dequeues whose G2 was 0, 2 and 4 edges back, and
+  the enqueue whose I3 was 0 or 1 edge back. Steps of one queue share its entry, and flushes and
+  dropped grants take none, which only lowers the count. The free entry is chosen in the merge cycle,
+  while the entry that expires on the merge edge is still live, so the table needs a fifth entry. It
+  has five (Design review, row T8).
+
 Dequeue loop
   Two dequeues of one queue one slot apart need the next pointer within two cycles. A dequeue takes
   the link macro output as its head exactly when a dequeue of the same queue on the preceding R edge

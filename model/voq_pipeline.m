@@ -12,6 +12,9 @@ const
   SECOND_QUEUE_CELLS: 1;        -- cells the other queue may hold
   LAST_DEQUEUE_STAGE: 6;        -- G1 to G7
   LAST_ENQUEUE_STAGE: 2;        -- I2 to I4
+  TABLE_ENTRIES: 5;             -- entries of the in-flight table
+  LIFE_ENQUEUE: 2;              -- edges a table entry lives from I3
+  LIFE_DEQUEUE: 6;              -- edges a table entry lives from G2
   UNKNOWN_POINTER: CELLS;
   NONE: QUEUES;
 
@@ -27,6 +30,7 @@ type
   dequeue_stage_t: 0..LAST_DEQUEUE_STAGE;
   enqueue_stage_t: 0..LAST_ENQUEUE_STAGE;
   owner_t: enum { NEVER_USED, FREE, RESERVED, QUEUED, DEQUEUED, FLUSHED };
+  table_count_t: 0..LAST_DEQUEUE_STAGE + LAST_ENQUEUE_STAGE + 2;
 
   word_t: record
     head: pointer_t;
@@ -1195,6 +1199,42 @@ invariant "age follows the head in dequeue order"
   forall queue: queue_t do
     AgeMatches(queue)
   end;
+
+-- IN-FLIGHT TABLE
+
+-- Table entries held in the cycle after the edge, counted as if each step had a
+-- queue of its own, because a step that finds its queue's entry takes no other.
+-- A step at stage 0 merges on the next edge and takes an entry that is free now,
+-- since an entry that expires on that edge is not yet free.
+function TableEntries(): table_count_t;
+var
+  total: table_count_t;
+begin
+  total := 0;
+  for stage := 0 to LIFE_DEQUEUE do
+    alias op: design.dequeue[stage] do
+      if op.valid & !op.flush then
+        if stage > 0 then
+          total := total + 1;
+        elsif op.expected != UNKNOWN_POINTER then
+          total := total + 1;
+        endif;
+      endif;
+    end;
+  end;
+  for stage := 0 to LIFE_ENQUEUE do
+    if design.enqueue[stage].valid then
+      total := total + 1;
+    endif;
+  end;
+  return total;
+end;
+
+invariant "every merge finds a free table entry"
+  TableEntries() <= TABLE_ENTRIES;
+
+cover "every table entry taken"
+  TableEntries() = TABLE_ENTRIES;
 
 -- DEADLOCK
 

@@ -67,7 +67,11 @@ module voq_queue_ctrl #(
   output logic [2*NUM_DEST-1:0] nonempty
 );
 
-  localparam int ENTRIES = 8;
+  // At most three dequeue entries and one enqueue entry are live in a cycle, and a step
+  // cannot take the entry that expires on its own merge edge, so five entries are enough
+  // (Design review, row T8).
+  localparam int ENTRIES = 5;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   // Life of a table entry in edges after its last update. A queue-state word written
   // on edge t reads as unknown at t, so the entry must still answer the read of that
@@ -176,23 +180,23 @@ module voq_queue_ctrl #(
     read_hit  <= read_covered || (same_now && table_touch);
   end
 
-  logic [ENTRIES-1:0] hit_vector;
-  logic               hit;
-  logic [2:0]         hit_index;
-  logic [2:0]         free_index;
-  logic [2:0]         step_index;
-  logic [9:0]         table_head;
-  logic [9:0]         table_tail;
-  logic [10:0]        table_count;
-  logic [15:0]        table_stamp;
-  logic [6:0]         table_length;
-  logic [7:0]         table_tag;
-  logic               table_desc_error;
+  logic [ENTRIES-1:0]    hit_vector;
+  logic                  hit;
+  logic [INDEX_BITS-1:0] hit_index;
+  logic [INDEX_BITS-1:0] free_index;
+  logic [INDEX_BITS-1:0] step_index;
+  logic [9:0]            table_head;
+  logic [9:0]            table_tail;
+  logic [10:0]           table_count;
+  logic [15:0]           table_stamp;
+  logic [6:0]            table_length;
+  logic [7:0]            table_tag;
+  logic                  table_desc_error;
 
   always_comb begin
     hit_vector       = '0;
-    hit_index        = 3'd0;
-    free_index       = 3'd0;
+    hit_index        = '0;
+    free_index       = '0;
     table_head       = '0;
     table_tail       = '0;
     table_count      = '0;
@@ -202,13 +206,13 @@ module voq_queue_ctrl #(
     table_desc_error = 1'b0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (entry_timer[i] == 3'd0) begin
-        free_index = 3'(i);
+        free_index = INDEX_BITS'(i);
       end
     end
     for (int i = 0; i < ENTRIES; i++) begin
       hit_vector[i] = (entry_timer[i] != 3'd0) && (read_free[i] ? read_same : read_match[i]);
       if (hit_vector[i]) begin
-        hit_index        = hit_index | 3'(i);
+        hit_index        = hit_index | INDEX_BITS'(i);
         table_head       = table_head | entry_head[i];
         table_tail       = table_tail | entry_tail[i];
         table_count      = table_count | entry_count[i];
@@ -252,50 +256,50 @@ module voq_queue_ctrl #(
   // DEQUEUE PIPELINE REGISTERS
   // Stage n holds the step between edges Gn and Gn+1. Steps enter at R edges, so in
   // a W-phase cycle stages 3 and 5 are busy, and in an R-phase cycle stages 2, 4 and 6.
-  logic        deq2_valid;
-  logic [7:0]  deq2_queue;
-  logic [9:0]  deq2_cell;
-  logic        deq2_left;
-  logic [2:0]  deq2_index;
-  logic        deq2_late;
-  logic        deq2_cancel;
-  logic [15:0] deq2_stamp;
-  logic [6:0]  deq2_length;
-  logic [7:0]  deq2_tag;
-  logic        deq2_desc_error;
+  logic                  deq2_valid;
+  logic [7:0]            deq2_queue;
+  logic [9:0]            deq2_cell;
+  logic                  deq2_left;
+  logic [INDEX_BITS-1:0] deq2_index;
+  logic                  deq2_late;
+  logic                  deq2_cancel;
+  logic [15:0]           deq2_stamp;
+  logic [6:0]            deq2_length;
+  logic [7:0]            deq2_tag;
+  logic                  deq2_desc_error;
 
-  logic        deq3_valid;
-  logic [7:0]  deq3_queue;
-  logic        deq3_left;
-  logic [2:0]  deq3_index;
-  logic        deq3_late;
-  logic        deq3_cancel;
-  logic [15:0] deq3_stamp;
-  logic [6:0]  deq3_length;
-  logic [7:0]  deq3_tag;
-  logic        deq3_desc_error;
+  logic                  deq3_valid;
+  logic [7:0]            deq3_queue;
+  logic                  deq3_left;
+  logic [INDEX_BITS-1:0] deq3_index;
+  logic                  deq3_late;
+  logic                  deq3_cancel;
+  logic [15:0]           deq3_stamp;
+  logic [6:0]            deq3_length;
+  logic [7:0]            deq3_tag;
+  logic                  deq3_desc_error;
 
-  logic        deq4_valid;
-  logic [7:0]  deq4_queue;
-  logic        deq4_left;
-  logic [2:0]  deq4_index;
-  logic        deq4_cancel;
-  logic [9:0]  deq4_head;
-  logic [15:0] deq4_stamp;
-  logic [6:0]  deq4_length;
-  logic [7:0]  deq4_tag;
-  logic        deq4_desc_error;
+  logic                  deq4_valid;
+  logic [7:0]            deq4_queue;
+  logic                  deq4_left;
+  logic [INDEX_BITS-1:0] deq4_index;
+  logic                  deq4_cancel;
+  logic [9:0]            deq4_head;
+  logic [15:0]           deq4_stamp;
+  logic [6:0]            deq4_length;
+  logic [7:0]            deq4_tag;
+  logic                  deq4_desc_error;
 
-  logic        deq5_valid;
-  logic [7:0]  deq5_queue;
-  logic        deq5_left;
-  logic [2:0]  deq5_index;
-  logic        deq5_cancel;
-  logic [1:0]  deq5_bank;
+  logic                  deq5_valid;
+  logic [7:0]            deq5_queue;
+  logic                  deq5_left;
+  logic [INDEX_BITS-1:0] deq5_index;
+  logic                  deq5_cancel;
+  logic [1:0]            deq5_bank;
 
-  logic        deq6_valid;
-  logic [7:0]  deq6_queue;
-  logic [2:0]  deq6_index;
+  logic                  deq6_valid;
+  logic [7:0]            deq6_queue;
+  logic [INDEX_BITS-1:0] deq6_index;
 
   // DESCRIPTOR READ RESULT, IN THE CYCLE AFTER G5
   logic [31:0] desc_word;
@@ -398,7 +402,7 @@ module voq_queue_ctrl #(
     for (int i = 0; i < ENTRIES; i++) begin
       if (reset) begin
         entry_timer[i] <= 3'd0;
-      end else if (table_touch && (step_index == 3'(i)) && (entry_timer[i] <= touch_life)) begin
+      end else if (table_touch && (step_index == INDEX_BITS'(i)) && (entry_timer[i] <= touch_life)) begin
         entry_timer[i] <= touch_life;
       end else if (entry_timer[i] != 3'd0) begin
         entry_timer[i] <= entry_timer[i] - 3'd1;
@@ -408,7 +412,7 @@ module voq_queue_ctrl #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (table_write_all && (step_index == 3'(i))) begin
+      if (table_write_all && (step_index == INDEX_BITS'(i))) begin
         entry_queue[i]      <= step_queue;
         entry_head[i]       <= new_head;
         entry_tail[i]       <= new_tail;
@@ -417,13 +421,13 @@ module voq_queue_ctrl #(
         entry_length[i]     <= new_length;
         entry_tag[i]        <= new_tag;
         entry_desc_error[i] <= new_desc_error;
-      end else if (table_write_count && (step_index == 3'(i))) begin
+      end else if (table_write_count && (step_index == INDEX_BITS'(i))) begin
         entry_count[i] <= new_count;
       end
-      if (head_update && (deq3_index == 3'(i))) begin
+      if (head_update && (deq3_index == INDEX_BITS'(i))) begin
         entry_head[i] <= next_cell;
       end
-      if (desc_update && (deq5_index == 3'(i))) begin
+      if (desc_update && (deq5_index == INDEX_BITS'(i))) begin
         entry_stamp[i]      <= desc_stamp;
         entry_length[i]     <= desc_length;
         entry_tag[i]        <= desc_tag;
@@ -581,12 +585,12 @@ module voq_queue_ctrl #(
   assign cells_flushed = splice_valid ? splice_count : 11'd0;
 
   // ENQUEUE LINK AND STATE WRITE
-  logic       enq3_valid;
-  logic       enq3_link;
-  logic [7:0] enq3_queue;
-  logic [2:0] enq3_index;
-  logic [9:0] enq3_tail;
-  logic [9:0] enq3_cell;
+  logic                  enq3_valid;
+  logic                  enq3_link;
+  logic [7:0]            enq3_queue;
+  logic [INDEX_BITS-1:0] enq3_index;
+  logic [9:0]            enq3_tail;
+  logic [9:0]            enq3_cell;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -610,9 +614,9 @@ module voq_queue_ctrl #(
 
   // Every write stores the entry's current word, so steps finishing out of order
   // never undo a younger step of the same queue.
-  logic       write_valid;
-  logic [7:0] write_queue;
-  logic [2:0] write_index;
+  logic                  write_valid;
+  logic [7:0]            write_queue;
+  logic [INDEX_BITS-1:0] write_index;
 
   assign write_valid = write_phase ? enq3_valid : deq6_valid;
   assign write_queue = write_phase ? enq3_queue : deq6_queue;
