@@ -154,3 +154,304 @@ proc stitch_scan_chains {count scan_in scan_out} {
         puts "scan chain $chain: [llength $band] flops"
     }
 }
+
+# The net behind the input port and its buffers that feeds the first scan input of a chain.
+proc chain_head_net {port} {
+    set net [port_net $port]
+    while {1} {
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        foreach term $loads {
+            set inst [$term getInst]
+            if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+                return $net
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "port $port reaches no scan input through buffers"
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            error "port $port reaches no scan input through buffers"
+        }
+        set net [term_net $inst Y]
+    }
+}
+
+# The pin that takes the end of a chain: the output port, or the input of the buffers in front of it.
+proc chain_tail_term {port} {
+    set term [[ord::get_db_block] findBTerm $port]
+    if {$term eq "NULL"} {
+        error "the design has no port $port"
+    }
+    set net [$term getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "port $port is driven by no scan flop"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $term
+        }
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+            error "port $port is driven by [$inst getName], not by a scan flop"
+        }
+        if {$loads > 1} {
+            return $term
+        }
+        set term [$inst findITerm A]
+        set net [$term getNet]
+    }
+}
+
+# The leaf nets of the clock tree in depth-first order from the root, the branches of each net taken in
+# rising order of the mean key of the flops below them. Keys maps each leaf net to the keys of its
+# flops, and only branches that lead to these leaves are taken.
+proc clock_tree_leaf_order {root parents keys} {
+    set sums [dict create]
+    set counts [dict create]
+    set children [dict create]
+    dict for {leaf values} $keys {
+        set sum [tcl::mathop::+ {*}$values]
+        set net $leaf
+        while {1} {
+            dict incr counts $net [llength $values]
+            if {[dict exists $sums $net]} {
+                dict set sums $net [expr {[dict get $sums $net] + $sum}]
+            } else {
+                dict set sums $net $sum
+            }
+            if {$net eq $root} {
+                break
+            }
+            set parent [dict get $parents $net]
+            if {![dict exists $children $parent] || $net ni [dict get $children $parent]} {
+                dict lappend children $parent $net
+            }
+            set net $parent
+        }
+    }
+
+    set order {}
+    set stack [list $root]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lreplace $stack end end]
+        if {[dict exists $keys $net]} {
+            lappend order $net
+        }
+        if {![dict exists $children $net]} {
+            continue
+        }
+        set branches {}
+        foreach child [dict get $children $net] {
+            lappend branches [list [expr {double([dict get $sums $child]) / [dict get $counts $child]}] $child]
+        }
+        foreach branch [lsort -real -decreasing -index 0 $branches] {
+            lappend stack [lindex $branch 1]
+        }
+    }
+    return $order
+}
+
+# The chains are stitched again once the clock tree stands. A shift path from one clock leaf to another
+# can capture later than it launches, and hold repair then pads the scan input. The wider the part of
+# the tree that the two flops do not share, the larger the miss, since the derates act on that part.
+# The chains therefore follow the clock tree: the leaves are cut, in depth-first order of the tree from
+# west to east, into runs of equal flop count, one chain a run. Each chain then takes its own leaves
+# again in the order of the tree, going north through the western half of its area and coming south
+# through the eastern half, so it starts and ends near the scan ports on the south edge. Within a leaf
+# the flops follow in falling order of clock arrival: each next flop is the nearest of those that
+# arrive within the margin (in ps) of the latest one left. The reset synchroniser has no scan flops, so
+# it stays out of the chains.
+proc restitch_scan_chains_by_leaf {count scan_in scan_out {margin 2.0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # SCAN FLOPS AND THEIR CLOCK TREE
+    set flops {}
+    set parents [dict create]
+    set root {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock [term_net $inst CLK]
+        if {$clock eq "NULL"} {
+            error "scan flop [$inst getName] has no clock"
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        lappend flops [list $x $y $arrival $inst [$clock getName]]
+
+        set net $clock
+        while {![dict exists $parents [$net getName]] && [$net getName] ne $root} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                if {$root ne "" && $root ne [$net getName]} {
+                    error "the scan flops hang on two clock roots, $root and [$net getName]"
+                }
+                set root [$net getName]
+                break
+            }
+            set cell [$driver getInst]
+            set input [$cell findITerm CLK]
+            if {$input eq "NULL"} {
+                set input [$cell findITerm A]
+            }
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                error "clock cell [$cell getName] has no clock input"
+            }
+            dict set parents [$net getName] [[$input getNet] getName]
+            set net [$input getNet]
+        }
+    }
+    set total [llength $flops]
+    if {$total < $count} {
+        error "$total scan flops for $count chains"
+    }
+
+    # CHAIN ENDS
+    # The ports keep their buffers, so the ends are found before any scan input moves.
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend heads [chain_head_net "$scan_in\[$chain\]"]
+        lappend tails [chain_tail_term "$scan_out\[$chain\]"]
+    }
+
+    # RUNS OF THE TREE
+    # A leaf on the edge of two runs is split by x.
+    set leaves [dict create]
+    foreach flop $flops {
+        dict lappend leaves [lindex $flop 4] $flop
+    }
+    set keys [dict create]
+    dict for {leaf members} $leaves {
+        dict set keys $leaf [lmap flop $members {lindex $flop 0}]
+    }
+    set sequence {}
+    foreach leaf [clock_tree_leaf_order $root $parents $keys] {
+        lappend sequence {*}[lsort -integer -index 0 [dict get $leaves $leaf]]
+    }
+
+    set old_nets {}
+    set first 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set last [expr {($chain + 1) * $total / $count}]
+        set run [lrange $sequence $first [expr {$last - 1}]]
+        set first $last
+
+        # Leaves of the chain, north through the western half and south through the eastern half
+        set parts [dict create]
+        foreach flop $run {
+            dict lappend parts [lindex $flop 4] $flop
+        }
+        set middle [lindex [lsort -integer [lmap flop $run {lindex $flop 0}]] [expr {[llength $run] / 2}]]
+        set heights [lsort -integer [lmap flop $run {lindex $flop 1}]]
+        set bottom [lindex $heights 0]
+        set top [lindex $heights end]
+        set keys [dict create]
+        dict for {leaf members} $parts {
+            foreach flop $members {
+                lassign $flop x y
+                dict lappend keys $leaf [expr {$x < $middle ? $y - $bottom : 2 * $top - $bottom - $y}]
+            }
+        }
+        set route [clock_tree_leaf_order $root $parents $keys]
+
+        # Flops of each leaf by falling clock arrival, the nearest first within the margin
+        set order {}
+        set head [lindex $heads $chain]
+        set driver [$head getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] here_x here_y
+        } else {
+            lassign [lindex $run 0] here_x here_y
+        }
+        foreach leaf $route {
+            set left [lsort -real -decreasing -index 2 [dict get $parts $leaf]]
+            while {[llength $left]} {
+                set latest [lindex $left 0 2]
+                set best 0
+                set best_distance {}
+                for {set index 0} {$index < [llength $left]} {incr index} {
+                    lassign [lindex $left $index] x y arrival
+                    if {$arrival < $latest - $margin} {
+                        break
+                    }
+                    set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                }
+                set flop [lindex $left $best]
+                set left [lreplace $left $best $best]
+                lassign $flop here_x here_y
+                lappend order $flop
+            }
+        }
+
+        # STITCH
+        set previous $head
+        set previous_leaf {}
+        set previous_x {}
+        set leaf_changes 0
+        set length 0
+        foreach flop $order {
+            lassign $flop x y arrival inst leaf
+            set term [$inst findITerm SI]
+            set old [$term getNet]
+            if {$old ne "NULL"} {
+                lappend old_nets [$old getName]
+                $term disconnect
+            }
+            $term connect $previous
+            set previous [term_net $inst QN]
+            if {$previous eq "NULL"} {
+                error "scan flop [$inst getName] drives nothing"
+            }
+            if {$previous_x ne ""} {
+                set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
+                if {$leaf ne $previous_leaf} {
+                    incr leaf_changes
+                }
+            }
+            set previous_leaf $leaf
+            set previous_x $x
+            set previous_y $y
+        }
+        set tail [lindex $tails $chain]
+        set old [$tail getNet]
+        if {$old ne $previous} {
+            lappend old_nets [$old getName]
+            $tail disconnect
+            $tail connect $previous
+        }
+        puts [format "scan chain %d: %d flops, %d leaves, %d leaf changes, %.0f um between flops" $chain \
+            [llength $order] [dict size $parts] $leaf_changes [expr {double($length) / $dbu}]]
+    }
+
+    # A buffer that fed a scan input alone is left without a load, and goes.
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            remove_unloaded $net
+        }
+    }
+}
