@@ -467,13 +467,17 @@ Power grid
    * - M8
      - straps 1.2 um wide every 5.4 um for each rail, with the M6 straps
    * - M9
-     - straps 6 um wide every 50 um for each rail, the rails 25 um apart
+     - three straps 1.8 um wide and 4.4 um apart under each bump column, every 50 um for each rail,
+       the rails 25 um apart
 
 M6 and M8 both run east-west, so only the M7 straps join them. They are as narrow as an M7 track, so
 M8 repeats with M6 and no M7 run is longer than 2.7 um. Vias from M6 up keep a cut pitch that the rule
 deck accepts. Run 05 gives the derivation: with M8 every 25 um and M9 1.6 um wide, the drop was 5.96%
 on VDD and 10.85% on VSS, against 3%. Static drop is judged with the chip's bumps as feed points, one per rail on a 50
-um grid on M9, the rails offset by 25 um.
+um grid on M9, the rails offset by 25 um; a bump feeds each of the three straps of its rail under its
+pad. A single 6 um strap for each rail brought the drop to 1.69% and 1.33% (run 06) but broke the
+deck's 2 um maximum M9 width (M9.W.5); the three 1.8 um straps, 1 um or more apart as M9.S.8 wants,
+gave 1.91% and 1.32% with M9.W.5 clean (run 07).
 
 Each macro is taken at the requirements' power, 4 mW for a 256x256 macro and 1.5 mW for each other.
 The sign-off configuration adds to every macro of a kind the difference between that figure and the

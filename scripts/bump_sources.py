@@ -58,9 +58,10 @@ def straps(def_path):
 
 # BUMP GRID
 def bumps(die, found):
-    """Place one bump per rail every 50 um along x and y, VSS 25 um from VDD in both, each on a strap.
+    """Place one bump per rail every 50 um along x and y, VSS 25 um from VDD in both.
 
-    The straps set the columns. The rows are centred on the die, VDD a quarter pitch below the
+    Each bump feeds the straps of its rail that lie under its pad, one point on each strap's centre,
+    so the straps set the columns. The rows are centred on the die, VDD a quarter pitch below the
     middle and VSS a quarter pitch above it, so both rails get the same number of rows.
     """
     middle = (die[1] + die[3]) / 2
@@ -114,7 +115,7 @@ def main():
         "",
         "# BUMPS",
         f"# One bump per rail every {BUMP_PITCH_UM:g} um, VSS {RAIL_OFFSET_UM:g} um east and north of VDD,",
-        f"# each on its rail's {LAYER} strap.",
+        f"# each feeding every {LAYER} strap of its rail under its pad, one point on each strap's centre.",
     ]
     for rail in RAILS:
         lines.append(f"sources.{rail} = [")
@@ -133,7 +134,7 @@ def main():
     with open(output_path, "w") as output:
         output.write("\n".join(lines) + "\n")
     for rail in RAILS:
-        print(f"{rail}: {len(points[rail])} bumps on {LAYER}")
+        print(f"{rail}: {len(points[rail])} feed points on {LAYER}")
 
 
 if __name__ == "__main__":

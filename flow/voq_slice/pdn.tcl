@@ -38,10 +38,19 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $strap_spacing -pi
 # them are the weak link of the grid: with M8 every 25 um the M7 runs reached 12.5 um, and cells right
 # under a bump already saw 41 mV of drop on VSS.
 add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 0.6 -starts_with POWER
-# The M9 straps are 6 um wide, since the top of the die lies 28 um from the nearest VDD bump row and
-# a 1.6 um strap left 3.2% of drop there. The bump feed points of the sign-off configuration are
-# taken from the strap centres.
-add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 19.0 -pitch 50.0 -offset 9.5 -starts_with POWER
+# Under each bump column a rail has three M9 straps of 1.8 um, 4.4 um apart centre to centre, around
+# the centre where a single strap of 6 um stood. The rule deck allows M9 at most 2 um wide (M9.W.5) and
+# wants 1 um between long M9 edges (M9.S.8); the grid generator dropped the middle strap of a rail when
+# the straps stood 3.0 or 3.8 um apart, and kept all three at 4.4. The three straps carry 5.4 um of
+# metal, against the 6 um that brought the top of the die, 28 um from the nearest VDD bump row, within
+# the drop limit; a single 1.6 um strap left 3.2% there. They span 10.6 um, within a bump's pad.
+# The bump feed points of the sign-off configuration are taken from the strap centres.
+foreach {net centre} {VDD 9.5 VSS 34.5} {
+    foreach shift {-4.4 0.0 4.4} {
+        add_pdn_stripe -grid core -layer M9 -width 1.8 -pitch 50.0 -offset [expr {$centre + $shift}] \
+            -nets $net
+    }
+}
 
 # Vias from M6 up keep the cut pitch that the rule deck accepts.
 add_pdn_connect -grid core -layers {M1 M2}
