@@ -108,3 +108,11 @@ proc report_stage {stage} {
     }
     close $channel
 }
+
+# Hold repair alone may use the delay cells.
+proc repair_hold {margin} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $hold_cells
+}

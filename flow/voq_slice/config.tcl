@@ -38,6 +38,12 @@ foreach master $sram_masters {
 # DFFHQx4 has no scan twin. SDF cells come in by the scan swap only.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*}
 
+# HOLD CELLS
+# Hold repair may use the kit's delay cells HB1xp67 to HB4xp67 in LVT, which the pattern above keeps out
+# of all else. Their delay tables rise with load and slew at SS, TT and FF alike, and HB4xp67 gives
+# twice the delay of a BUFx2 at the fast corner (34 against 16 ps) for the area of a BUFx4.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7

@@ -37,7 +37,7 @@ foreach {layer adjustment} $routing_adjustments {
 guard_macro_row {M2 M4 M6} [expr {round(27.0 * $dbu)}] [expr {round(10.0 * $dbu)}]
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 2
+repair_hold 2
 repair_timing -setup
 
 # Cells that the repair left alone stay where they are while the new and resized ones are legalised.

@@ -15,7 +15,7 @@ global_route -congestion_report_file $build_dir/route/congestion.rpt -allow_cong
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_hold 5
 repair_timing -setup
 detailed_placement
 global_route -end_incremental
