@@ -19,21 +19,31 @@ estimate_parasitics -placement
 # where the clock arrives about 50 ps before the mean of the registers. Read paths gain that time and
 # write paths pay it. The tree builder balances the gates with the registers and cannot be told
 # otherwise. Each gate is therefore tried on every net up its path in the tree, directly and through a
-# buffer of its own beside it, and kept where its macro's clock comes closest to the lead, not more
-# than half the lead beyond it, and where the slew at the gate and at the buffer stays within the
-# limit. A net far up the tree may be far away, and its wire slow.
+# buffer of its own in each of three sizes, and kept where its macro's clock comes closest to
+# the lead, within the window of 30 to 70 ps before the register mean, and where the slew at the gate
+# and at the buffer stays within the tree's own limit of 52 ps. A net far up the tree may be far away, and its wire slow:
+# with a BUFx4 alone, five gates found no feed in the window in run 06 and stayed on their leaves, 4 to
+# 11 ps before the mean (extracted, SS). The placement estimates here came within 3 ps of the extracted
+# register mean of that run.
 set macro_lead 50.0
-set macro_slew_limit 45.0
-set macro_branch_buffer BUFx4_ASAP7_75t_L
-set register_arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend register_arrivals [get_property $pin arrival_max_rise]
+
+# The placement estimates of run 08 came within 10 ps of the extracted arrival at most macro clock pins,
+# but overstated the wire from a gate in the strip to a descriptor macro's clock pin, 40 um down the
+# macro row, by 28 to 30 ps, and understated that to a queue-state register file's pins at the north
+# edge by 4 to 12 ps. The branch aims those macros so much later and earlier.
+set macro_estimate_error {{u_bank\d\.u_desc\.} 28.0 {u_qstate\d\.} -8.0}
+set macro_window {30.0 70.0}
+set macro_slew_limit 52.0
+set macro_branch_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+proc register_mean {} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
     }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set target [expr {$register_mean - $macro_lead}]
-puts [format "register clock arrival at SS: mean %.1f ps, macro target %.1f ps" $register_mean $target]
 
 proc macro_clock_arrival {gate} {
     set late 0.0
@@ -57,88 +67,189 @@ proc pin_slew {term} {
     get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max_rise
 }
 
+# A branch buffer stands on the way from the driver of its feed net to its gate, halfway or a quarter of
+# the way, so that neither wire is long. The placement is legalised after repair.
+proc branch_point {net gate fraction} {
+    lassign [$gate getLocation] x1 y1
+    # A net that a port drives has no driving cell: the buffer then stands on the gate.
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return [list $x1 $y1]
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+}
+
+# A net may feed a macro gate only if buffers alone lead up from it to the clock port: a net behind
+# another clock gate carries that gate's enable.
+proc ungated_clock_net {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# The nets of the built tree, by the place of their driving buffer.
+proc nearby_clock_nets {gate reach count skip} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$gate getLocation] x y
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match clknet_* [$net getName]] || [lsearch -exact $skip $net] >= 0 || ![ungated_clock_net $net]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {hypot($dx - $x, $dy - $y) / $dbu}]
+        if {$distance <= $reach} {
+            lappend found [list $distance $net]
+        }
+    }
+    lmap item [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $item 1}
+}
+
 set macro_gates {}
 foreach gate [$block getInsts] {
     if {[regexp {^ICG} [[$gate getMaster] getName]] && [macro_clock_arrival $gate] > 0.0} {
         lappend macro_gates $gate
     }
 }
-set branch_master [[ord::get_db] findMaster $macro_branch_buffer]
+set branch_masters [lmap name $macro_branch_buffers {[ord::get_db] findMaster $name}]
+lassign $macro_window window_near window_far
 set branches 0
-foreach gate $macro_gates {
-    set name [$gate getName]
-    set clock_term [$gate findITerm CLK]
-    set leaf [$clock_term getNet]
-    set start [macro_clock_arrival $gate]
-    set candidates {}
-    set net $leaf
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        lappend candidates $net
-    }
-
-    # The buffer stands on the gate until the placement is legalised.
-    set buffer [odb::dbInst_create $block $branch_master macro_branch_[incr branches]]
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    set branch_net [odb::dbNet_create $block macro_branch_net_$branches]
-    [$buffer findITerm Y] connect $branch_net
-    set buffer_input [$buffer findITerm A]
-
-    set best [list $leaf direct]
-    set best_error [expr {abs($start - $target)}]
-    foreach net $candidates {
-        foreach way {direct buffered} {
-            $clock_term disconnect
-            if {[$buffer_input getNet] ne "NULL"} {
-                $buffer_input disconnect
-            }
-            if {$way eq "direct"} {
-                $clock_term connect $net
-            } else {
-                $buffer_input connect $net
-                $clock_term connect $branch_net
-            }
-            estimate_parasitics -placement
-            set slew [pin_slew $clock_term]
-            if {$way eq "buffered"} {
-                set slew [expr {max($slew, [pin_slew $buffer_input])}]
-            }
-            set arrival [macro_clock_arrival $gate]
-            set error [expr {abs($arrival - $target)}]
-            if {$slew <= $macro_slew_limit && $arrival >= $target - $macro_lead / 2 && $error < $best_error} {
-                set best [list $net $way]
-                set best_error $error
-            }
-        }
-    }
-
-    lassign $best net way
-    $clock_term disconnect
-    if {[$buffer_input getNet] ne "NULL"} {
-        $buffer_input disconnect
-    }
-    if {$way eq "direct"} {
-        $clock_term connect $net
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $branch_net
-    } else {
-        $buffer_input connect $net
-        $clock_term connect $branch_net
-    }
-    if {$net ne $leaf} {
-        remove_unloaded $leaf
-    }
+# Each gate that is moved adds load to its new net and changes the clock of the gates already placed
+# on the branch, so two more passes take every gate again with the others in their places.
+foreach pass {1 2 3} {
     estimate_parasitics -placement
-    puts [format "%s: macro clock from %.1f to %.1f ps, fed from %s %s" $name $start \
-        [macro_clock_arrival $gate] [$net getName] $way]
+    set register_mean [register_mean]
+    set target [expr {$register_mean - $macro_lead}]
+    puts [format "pass %d: register clock arrival at SS: mean %.1f ps, macro target %.1f ps" $pass $register_mean $target]
+    foreach gate $macro_gates {
+        set name [$gate getName]
+        set clock_term [$gate findITerm CLK]
+        set leaf [$clock_term getNet]
+        set start [macro_clock_arrival $gate]
+        set gate_error 0.0
+        foreach {pattern error} $macro_estimate_error {
+            if {[regexp $pattern $name]} {
+                set gate_error $error
+            }
+        }
+        set gate_target [expr {$target + $gate_error}]
+        set candidates {}
+        set net $leaf
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            lappend candidates $net
+        }
+
+        set buffer [odb::dbInst_create $block [lindex $branch_masters 0] macro_branch_[incr branches]]
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        set branch_net [odb::dbNet_create $block macro_branch_net_$branches]
+        [$buffer findITerm Y] connect $branch_net
+        set buffer_input [$buffer findITerm A]
+
+        set best [list $leaf direct 0.0]
+        set best_error [expr {abs($start - $gate_target)}]
+        set best_lead [expr {$register_mean - $start + $gate_error}]
+        set tried {}
+        foreach round {path nearby} {
+            if {$round eq "nearby"} {
+                # A gate that its own path cannot bring into the window tries the tree's nets that are driven
+                # within 150 um of it as well, nearest first.
+                if {$best_lead >= $window_near && $best_lead <= $window_far} {
+                    break
+                }
+                set candidates [nearby_clock_nets $gate 150.0 12 $tried]
+            }
+            foreach net $candidates {
+                lappend tried $net
+                set ways [list [list direct 0.0]]
+                foreach master $branch_masters {
+                    lappend ways [list $master 0.5] [list $master 0.25]
+                }
+                foreach way_place $ways {
+                    lassign $way_place way fraction
+                    $clock_term disconnect
+                    if {[$buffer_input getNet] ne "NULL"} {
+                        $buffer_input disconnect
+                    }
+                    if {$way eq "direct"} {
+                        $clock_term connect $net
+                    } else {
+                        $buffer swapMaster $way
+                        $buffer setLocation {*}[branch_point $net $gate $fraction]
+                        $buffer_input connect $net
+                        $clock_term connect $branch_net
+                    }
+                    estimate_parasitics -placement
+                    set slew [pin_slew $clock_term]
+                    if {$way ne "direct"} {
+                        set slew [expr {max($slew, [pin_slew $buffer_input])}]
+                    }
+                    set arrival [macro_clock_arrival $gate]
+                    set error [expr {abs($arrival - $gate_target)}]
+                    set lead [expr {$register_mean - $arrival + $gate_error}]
+                    if {$slew <= $macro_slew_limit && $lead <= $window_far && $error < $best_error} {
+                        set best [list $net $way $fraction]
+                        set best_error $error
+                        set best_lead $lead
+                    }
+                }
+            }
+        }
+
+        lassign $best net way fraction
+        $clock_term disconnect
+        if {[$buffer_input getNet] ne "NULL"} {
+            $buffer_input disconnect
+        }
+        if {$way eq "direct"} {
+            $clock_term connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $branch_net
+            set how direct
+        } else {
+            $buffer swapMaster $way
+            $buffer setLocation {*}[branch_point $net $gate $fraction]
+            $buffer_input connect $net
+            $clock_term connect $branch_net
+            set how "through [$way getName]"
+        }
+        if {$net ne $leaf} {
+            remove_unloaded $leaf
+        }
+        estimate_parasitics -placement
+        set arrival [macro_clock_arrival $gate]
+        set lead [expr {$register_mean - $arrival + $gate_error}]
+        set verdict [expr {$lead >= $window_near && $lead <= $window_far ? "in the window" : "OUTSIDE the window"}]
+        puts [format "pass %d, %s: macro clock from %.1f to %.1f ps, %.1f ps before the register mean once corrected for the estimate, %s, fed from %s %s" \
+            $pass $name $start $arrival $lead $verdict [$net getName] $how]
+    }
 }
 global_connect
 report_clock_skew
+
+# SCAN CHAINS
+# The chains were stitched by location before the tree. They are stitched again along the tree, leaf by
+# leaf and each leaf in falling clock arrival, so that few shift paths need hold cells.
+estimate_parasitics -placement
+restitch_scan_chains_by_leaf 16 scan_in scan_out
 
 # REPAIR
 # The port budgets count from the mean arrival at the registers, so the constraints are read again
@@ -148,7 +259,7 @@ set ::clock_tree_built 1
 apply_settings
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 5
+repair_hold 5
 repair_timing -setup
 detailed_placement
 check_placement
