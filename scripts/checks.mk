@@ -21,7 +21,7 @@ POWER_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
 RESET_X_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
 
 .PHONY: checks reset-x reset-x-fault slvt-share slvt-share-fault power-estimate power-estimate-fault \
-	scan-shift scan-shift-fault bus-plan bus-plan-fault clock-report clock-report-fault
+	scan-shift scan-shift-fault bus-plan bus-plan-fault clock-report clock-report-fault clock-report-window-fault
 
 checks: reset-x slvt-share scan-shift bus-plan
 
@@ -179,3 +179,9 @@ clock-report-fault:
 	$(call checks_expect_failure,$(CLOCK_DIR)/fault.log,\
 		CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_OUT=$(CLOCK_DIR)/fault CHECK_CASE=tests/cases/clock_tree_removed.tcl \
 		$(CHECK_LAYOUT_TOOL) scripts/clock_report.tcl,no clock tree)
+
+# A macro clock pin that comes after the register mean must fail the plan's window.
+clock-report-window-fault:
+	$(call checks_expect_failure,$(CLOCK_DIR)/window_fault.log,\
+		CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_OUT=$(CLOCK_DIR)/window_fault CHECK_CASE=tests/cases/macro_clock_late.tcl \
+		$(CHECK_LAYOUT_TOOL) scripts/clock_report.tcl,outside the plan.s window)

@@ -90,6 +90,21 @@ foreach cell [get_cells -filter "is_sequential == true"] {
 }
 set all_row [list "every register" [llength $all_pins] {*}[arrivals $all_pins]]
 
+# MACRO CLOCK LEAD
+# The plan (Clock) puts every macro clock pin 30 to 70 ps before the mean late arrival at the registers.
+set macro_window {30.0 70.0}
+lassign [spread [lindex $all_row 3]] - - register_mean
+set lead_rows {}
+set outside {}
+foreach row $macro_rows {
+    lassign $row name count early late
+    set lead [expr {$register_mean - [lindex $late 0]}]
+    lappend lead_rows [list $name [lindex $late 0] $lead]
+    if {$lead < [lindex $macro_window 0] || $lead > [lindex $macro_window 1]} {
+        lappend outside [format "%s %.1f ps" [string map {`` ""} $name] $lead]
+    }
+}
+
 # REPORT
 proc table {channel first rows} {
     puts $channel ".. list-table::"
@@ -131,10 +146,37 @@ puts $channel "Macro clock pins"
 puts $channel "----------------"
 puts $channel ""
 table $channel Pin $macro_rows
+puts $channel "Macro clock lead"
+puts $channel "----------------"
+puts $channel ""
+puts $channel [format "Each macro clock pin's late arrival against the registers' mean late arrival of %.1f ps; the" \
+    $register_mean]
+puts $channel [format "plan's window is %.0f to %.0f ps before it." {*}$macro_window]
+puts $channel ""
+puts $channel ".. list-table::"
+puts $channel "   :header-rows: 1"
+puts $channel ""
+puts $channel "   * - Pin"
+puts $channel "     - Late arrival (ps)"
+puts $channel "     - Before the register mean (ps)"
+foreach row $lead_rows {
+    lassign $row name arrival lead
+    puts $channel "   * - $name"
+    puts $channel "     - [format %.1f $arrival]"
+    puts $channel "     - [format %.1f $lead]"
+}
+puts $channel ""
 close $channel
 
 foreach row [concat $rows [list $all_row] $macro_rows] {
     lassign $row name count early late
     puts [format "%-46s %5d  early %6.1f %6.1f %6.1f  late %6.1f %6.1f %6.1f" [string map {`` ""} $name] \
         $count {*}[spread $early] {*}[spread $late]]
+}
+foreach row $lead_rows {
+    lassign $row name arrival lead
+    puts [format "lead %-41s %6.1f ps before the register mean" [string map {`` ""} $name] $lead]
+}
+if {[llength $outside]} {
+    error "macro clock pins outside the plan's window of [lindex $macro_window 0] to [lindex $macro_window 1] ps: [join $outside {, }]"
 }

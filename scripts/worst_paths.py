@@ -40,15 +40,23 @@ def summary(block):
     clock_pins = re.findall(r"^.*\s(-?\d+\.\d+)\s+[\^v] (\S+/CLK|\S+/clk|\S+/[rw]clk) \(", block, re.M)
     # The data path runs from the launching clock pin to the data arrival line.
     data_part = block[:block.index("data arrival time")]
-    if clock_pins:
+    if "(input port" in start and "input external delay" in data_part:
+        data_part = data_part[data_part.index("input external delay"):]
+    elif clock_pins:
         data_part = data_part[data_part.index(clock_pins[0][1]):]
     steps = []
     for line in data_part.splitlines()[1:]:
         match = re.match(r"^\s*(?:\d+\s+)?(?:-?\d+\.\d+\s+)?(?:-?\d+\.\d+\s+)?(-?\d+\.\d+)\s+(-?\d+\.\d+) ([\^v]) (\S+) \((\S+)\)", line)
         if match:
             steps.append((float(match.group(1)), match.group(4), match.group(5)))
-    launch = clock_pins[0] if clock_pins else None
-    capture = clock_pins[1] if len(clock_pins) > 1 else None
+    from_port = "(input port" in start
+    if from_port:
+        # A path from an input port has no launching register: its data starts at the input delay.
+        launch = None
+        capture = clock_pins[-1] if len(clock_pins) > 1 else None
+    else:
+        launch = clock_pins[0] if clock_pins else None
+        capture = clock_pins[1] if len(clock_pins) > 1 else None
     lines = [f"  from {start}", f"  to   {end}", f"  group {group}"]
     if launch:
         lines.append(f"  launch clock at {launch[1]}: {float(launch[0]) * 1000:.1f} ps")
