@@ -131,16 +131,19 @@ source $platform_dir/openRoad/make_tracks.tcl
 apply_settings
 
 # REGISTER FILES
-# The link and queue-state macros stand in two back-to-back pairs against the north edge, one each side
-# of the control logic, 156 um apart so that they draw from different bumps of the 50 um grid. Each
-# pair stands between the write bus repeaters of a shared channel and those of a station channel.
+# The link and queue-state macros stand in two back-to-back pairs 10 um below the north edge, one each
+# side of the control logic, 156 um apart so that they draw from different bumps of the 50 um grid.
+# Each pair stands between the write bus repeaters of a shared channel and those of a station channel.
+# Against the edge, every wire that passes a pair had to go under it, and the global route's excesses
+# before detailed routing clustered there (35); 10 um of passage above brought them to 20, and 20 um,
+# which pushed the pair into the buses under it, to 58 (runs/08).
 set centre [expr {$margin + (($core_right - $margin) / 2 / $site_width) * $site_width}]
 set pair_offset [expr {round(78.0 * $dbu)}]
 foreach {pair middle} [list link [expr {$centre - $pair_offset}] qstate [expr {$centre + $pair_offset}]] {
     set west [dict get $macros ${pair}0]
     set east [dict get $macros ${pair}1]
     lassign [master_size $west] width height
-    set y [expr {$core_top - $height}]
+    set y [expr {$core_top - $height - round(10.0 * $dbu)}]
     lappend placements $west [expr {$middle - $width}] $y R0
     lappend placements $east $middle $y MY
 }

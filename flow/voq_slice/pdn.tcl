@@ -13,11 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails follow the rows. M5 and M6 straps cross the core. Over the macros the M5 straps are
-# those of the macro grids.
+# those of the macro grids. The VDD and VSS straps on M5 stand 2.7 um apart: side by side, the via
+# stacks from both rails' M2 rails to M5 fell into one column of global-routing cells every 5.4 um,
+# whose capacity on M4 they cut, and 50 of the 81 excesses of the global route before detailed routing
+# lay in one such column (runs/08).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M6 and M8 both run east-west, so narrow M7 straps join them. They lie on the two tracks that follow
@@ -202,6 +205,30 @@ foreach inst [$block getInsts] {
     } else {
         odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $pin_margin}] [$box yMin] [$box xMax] [$box yMax]
     }
+}
+
+# SOUTH MARGIN
+# The die's margin under the macro row is closed to wires on the horizontal layers, but for the span of
+# the south pins, so that no wire runs along the row under the macros from one channel to the next. The
+# global route took the descriptor read data of banks 0 and 1 that way, 30 wires over a margin
+# of 27 tracks. The global router's capacity adjustments do not reach outside the core, so the row
+# guard could not close it (runs/08).
+set pins_west [$die xMax]
+set pins_east [$die xMin]
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        set box [$pin getBBox]
+        if {[$box yMin] == [$die yMin]} {
+            set pins_west [expr {min($pins_west, [$box xMin])}]
+            set pins_east [expr {max($pins_east, [$box xMax])}]
+        }
+    }
+}
+set clearance [expr {round(1.0 * $dbu)}]
+foreach name {M2 M4 M6} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {$pins_west - $clearance}] [$core yMin]
+    odb::dbObstruction_create $block $layer [expr {$pins_east + $clearance}] [$die yMin] [$die xMax] [$core yMin]
 }
 
 # SUPPLY CHECK

@@ -42,9 +42,12 @@ foreach group [station_groups {station_(data|check)\W}] {
 }
 
 # GLOBAL PLACEMENT
-# Most of the core is macros, and the logic strip is far from full, so the density target only keeps
-# related logic together.
-global_placement -timing_driven -routability_driven -density 0.55
+# Most of the core is macros, and the logic strip is about a fifth full, so the density target only
+# keeps related logic together. At 0.55 the placer packed the age, register and descriptor logic at
+# the centre to that density, and the wires across it exceeded the tracks; 0.40 spread it and cut the
+# global route's excesses before detailed routing from 79 to 35. At 0.30 the logic spread so far that
+# the longer wires gave 179 (runs/08).
+global_placement -timing_driven -routability_driven -density 0.40
 save_stage global_place
 
 # The bus cells are legalised with the others. Repair keeps the repeaters as they are and may size the
