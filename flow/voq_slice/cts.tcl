@@ -27,11 +27,10 @@ estimate_parasitics -placement
 # register mean of that run.
 set macro_lead 50.0
 
-# The placement estimates of run 08 came within 10 ps of the extracted arrival at most macro clock pins,
-# but overstated the wire from a gate in the strip to a descriptor macro's clock pin, 40 um down the
-# macro row, by 28 to 30 ps, and understated that to a queue-state register file's pins at the north
-# edge by 4 to 12 ps. The branch aims those macros so much later and earlier.
-set macro_estimate_error {{u_bank\d\.u_desc\.} 28.0 {u_qstate\d\.} -8.0}
+# The placement estimates came within 7 ps of the extracted arrival at most macro clock pins, but
+# overstated the wire from a gate in the strip to a descriptor macro's clock pin, 40 um down the macro
+# row, by 19 to 30 ps (runs/08). The branch aims those macros 24 ps later.
+set macro_estimate_error {{u_bank\d\.u_desc\.} 24.0}
 set macro_window {30.0 70.0}
 set macro_slew_limit 52.0
 set macro_branch_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
