@@ -3,7 +3,12 @@ Integration notes
 
 The chip carries four ``voq_slice`` blocks, one for each 200G ingress pipe. Each block is flat, runs
 on one clock (``core_clk``, 900 MHz) and has one reset input. These notes say what the neighbours and
-the top level must do. The port behaviour itself is in the interface specification.
+the top level must do, and what the hand-off views hold. The port behaviour itself is in the
+interface specification.
+
+Unless a figure names another run, it comes from run 06 (``runs/06_final_signoff.rst``), whose final
+layout has the DEF SHA-256 ``60141a68cc39``. The grid is to change for the open DRC item in
+``signoff/pending``, so every layout figure here is to be measured again on the release layout.
 
 Neighbours
 ----------
@@ -38,24 +43,220 @@ Reset
 ``rst_n`` is asynchronous and is synchronised inside the block. It must be held low for at least four
 cycles of ``clk`` with the clock running. The ready outputs stay low until four edges after ``rst_n``
 is sampled high. The memories are not cleared, and the block never reads a word that was not written
-since the reset, so no initialisation pass is needed.
+since the reset, so no initialisation pass is needed. The wire from ``rst_n`` to the synchroniser is
+bounded to 1 ns in the constraints, and no other timing applies to it.
 
 Memories
 --------
 
-The link and queue-state memories are 1R1W register files with a bit write mask. The block needs a
-read of a word on the edge that writes the same word to return the stored value in the bits that the
-mask protects. The written bits may read as anything. Any replacement memory must keep this property.
+The link and queue-state memories are 1R1W register files with a bit write mask. A read of a word on
+the edge that writes the same word must return the stored value in every bit that the mask protects.
+The written bits may read as anything, and the block never uses them. Any replacement register file
+must keep this property.
+
+Scan
+----
+
+Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with
+``scan_en`` at 1. Each chain holds 482 flops. The scan flops (``SDFHx1``) have only an inverted output, so every
+flop inverts, and a pattern must give each flop the polarity of the inversions ahead of it on its
+chain. Counting the flops and the inverters between them, every chain passes an even number of
+inversions, so a bit leaves ``scan_out`` with the value it entered ``scan_in``. These figures come
+from ``make scan-shift`` on run 06's final layout, which traced all 16 chains in its netlist and
+shifted 257 bits through each without error.
+
+Power and static drop
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power at the workload, total
+     - 89.25 mW
+     - run 06, sign-off ``power``, ``test=workload``, mode ``func``, TT
+   * - of it in the 20 macros
+     - 64.3 mW
+     - run 06, as above
+   * - Static drop, VDD
+     - 1.69% (11.8 mV), at ``u_qstate0.u_ram``
+     - run 06, sign-off ``ir``
+   * - Static drop, VSS
+     - 1.33% (9.3 mV), at ``u_qstate0.u_ram``
+     - run 06, sign-off ``ir``
+
+Each macro's power is its typical-only Liberty power at the workload, raised to at least the
+requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro, as the plan's power grid
+section describes, so the power and drop figures are estimates. The drop is judged as that of a
+flat level against the whole 3% limit of each rail, with ideal supplies at the 24 bump points of
+``signoff/voq_slice.power.toml`` on the M9 straps. The top level counts its own drop, from the supply
+to those bumps, separately and on top of the block's.
+
+Clock
+-----
+
+The clock pin is at the centre of the south edge. The timing models give the clock insertion delay
+from the clock pin, as the earliest and the latest arrival at any register or macro clock pin, without
+derates. Sign-off gives the mean arrival at the port registers, with the 5% derates, from which the
+port budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, earliest (ps)
+     - Insertion, latest (ps)
+     - Mean arrival at the port registers (ps)
+   * - SS
+     - 198.2
+     - 301.9
+     - 294.0
+   * - TT
+     - 153.1
+     - 226.4
+     - 218.3
+   * - FF
+     - 127.1
+     - 183.1
+     - 174.9
+
+The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
+``clock_arrival_core_clk_func`` of run 06. The earliest arrivals are at the macro clock pins, which
+the plan puts on an early branch.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final layout into ``build/voq_slice/views/``. Each corner's
+timing model is written in a session of its own, from the functional constraints without their
+``set_driving_cell`` lines, since the clock port's driving cell would otherwise be counted into every
+arc of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``voq_slice.gds``
+     - the flow's merged GDS; the SRAM macros are empty cells, taken by their LEF
+   * - Netlist
+     - ``voq_slice.v``
+     - the final netlist, with scan, clock tree and repair buffers; taps and fill cells are left out
+   * - Abstract
+     - ``voq_slice.lef``
+     - committed as ``views/voq_slice.lef``
+   * - Timing models
+     - ``voq_slice_SS.lib``, ``voq_slice_TT.lib``, ``voq_slice_FF.lib``
+     - committed as ``views/voq_slice_{SS,TT,FF}.lib``
+   * - Parasitics
+     - ``voq_slice_SS.spef``, ``voq_slice_TT.spef``, ``voq_slice_FF.spef``
+     - the kit has one set of extraction rules, so the three differ only in name
+   * - Constraints
+     - ``voq_slice.sdc``
+     - functional mode, standalone, in ps and fF
+
+The abstract and the models carry at their head the generator and the SHA-256 of the final layout's
+DEF that they were made from. They contain no date or path, and three builds from run 06's layout into
+different folders gave identical files. ``make views-commit`` copies them into ``views/`` and renews
+the pin table below. Sign-off's ``rebuilt`` check compares the committed views with the built ones,
+so after every new final layout the views are committed again. The committed views are those of run
+06's layout. A run of that check alone, against one of the three builds, found all four equal.
+
+The abstract lists its pins by interface (``seg_``, ``lnk_``, ``frm_``, ``sch_``, ``reg_``, ``scan_``),
+then ``clk`` and ``rst_n``, then the supplies, each group in name and bit order, which is also its order
+along its edge. ``VDD`` and ``VSS`` are the M9 straps. M9 has no obstruction, since the straps are all
+of the block's M9 metal. M7 is obstructed except on the reserved tracks, and every other layer that
+the block uses is obstructed over the whole block.
+
+The constraints name the clock and its uncertainty, the derates, the functional mode's case
+analysis, each interface's port budgets, the driving cell of every input, the load of every output
+and the reset's bound. They source no other file. Each budget counts from the mean arrival of the
+clock at the block's registers, as in the table above. The derates on the SRAM macros name their
+Liberty cells, so they apply only where the block is timed flat with the SRAM views loaded.
+
+Pins
+----
+
+.. include:: pin_table.rst
+
+Timing model against the layout
+-------------------------------
+
+``make views-compare`` times the SS model as the top level will, inside a shell of the block's ports
+with the hand-off constraints, and the routed layout as sign-off times it, and compares the two at
+every port. It fails where one side times a port that the other does not, or where a figure differs
+by more than 10 ps. ``make views-compare-fault`` weakens the layout's clock root buffer after the
+model was written, and the comparison then fails by 42 ps. This is the output of ``make
+views-compare`` on run 06's final layout, with the views built from that layout:
+
+::
+
+    Port                 Edge  Figure                    Model   Layout   Diff.
+    seg_class            rise  setup                    -121.9   -121.5    -0.4
+    seg_valid            rise  setup                     155.9    159.7    -3.8
+    seg_ready            rise  clock to output, late     626.0    620.8    +5.2
+    lnk_dest[0]          rise  setup                      47.2     49.2    -2.0
+    lnk_dest[4]          fall  setup                      94.6     95.2    -0.6
+    lnk_ready            rise  clock to output, late     615.2    609.9    +5.3
+    frm_credit           rise  setup                     -60.3    -59.6    -0.7
+    frm_class            rise  clock to output, late     542.0    536.8    +5.2
+    frm_data[127]        rise  clock to output, late     643.4    637.9    +5.5
+    sch_grant_queue[0]   rise  setup                    -128.2   -124.3    -4.0
+    sch_grant_valid      rise  setup                      15.7     19.7    -4.0
+    sch_age[0]           rise  clock to output, late     476.0    470.6    +5.4
+    sch_nonempty[170]    rise  clock to output, late     552.8    547.7    +5.1
+    reg_addr[0]          rise  setup                    -128.2   -126.9    -1.3
+    reg_wdata[9]         fall  setup                    -120.1   -119.0    -1.1
+    reg_ack              rise  clock to output, late     511.2    506.8    +4.4
+    reg_rdata[19]        rise  clock to output, late     520.2    516.0    +4.2
+    scan_in[0]           rise  setup                     -36.2    -34.9    -1.3
+    scan_in[1]           rise  setup                     -18.3    -17.4    -0.9
+    scan_out[0]          rise  clock to output, late     689.2    684.2    +5.0
+    clk                  rise  insertion, earliest       214.2    210.1    +4.2
+    clk                  rise  insertion, latest         345.9    341.2    +4.7
+
+    Over every port         Edges  Mean |d|  Largest d  at
+    setup                     676       3.5       -4.0  seg_data[41] fall
+    hold                      676       4.3       +4.7  seg_data[41] fall
+    clock to output, late    1348       5.2       +5.5  frm_data[200] fall
+    clock to output, early   1348       3.8       +4.0  sch_age[56] rise
+    84 port figures are untimed on both sides.
+
+For each interface the table gives the first port in name order and the port with the largest
+layout figure. Times count from the clock edge at the input of the clock port's driving cell, with
+every port delay at 0, and setup and hold leave out the clock uncertainty. The 84 untimed figures
+are those of ``scan_en``, held at 0 in the functional mode, and of the unread ``reg_wdata[30:11]``.
+
+We draw these points from it for the top level:
+
+* The model's setup and hold carry the block's derates. Its clock to output and clock tree figures
+  carry none, and the top level's 5% derate on delays brings them to the layout's. A top that times
+  the model without derates sees clock to output about 5% early.
+* The model presents the clock input as one lumped capacitance of 11.5 fF. The clock port's driving
+  cell is therefore about 4 ps slower in front of the model than in front of the routed wire, which
+  makes the model up to 5.5 ps late at the outputs and 4.7 ps pessimistic for hold, and up to 4.0 ps
+  optimistic for setup at the inputs.
+* An output's model carries the capacitance of its wire inside the block, which the top level's
+  timer adds to the load. ``reg_rdata[19]`` has 22.1 fF there, since its output buffer stands far
+  from the pin.
+* ``rst_n`` is left out of the comparison. It is asynchronous, and the hand-off constraints bound it
+  by the 1 ns maximum delay alone. The model still gives it a setup arc to ``clk``, which is no
+  requirement of the block.
+
+Only the SS model was compared. The TT and FF models come from the same script in sessions of their
+own and were not compared with the layout.
 
 Top level
 ---------
 
-* The clock pin is at the centre of the south edge. The block's clock insertion delay and the
-  registers on its ports are given in the timing model.
 * One M7 track in three is left free across the whole block for buses that cross the slice. The
-  block's own M7 shapes lie only on the other tracks, and the abstract view leaves the reserved tracks
-  open.
+  block's own M7 shapes lie only on the other tracks, and the abstract leaves the reserved tracks
+  open. Their positions are in the pin table above.
 * M8 and M9 carry power only. The block's grid expects bumps on a 50 um grid on M9, one per rail,
-  with the two rails offset by 25 um.
-* Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with
-  ``scan_en`` at 1. The chains invert, since the scan flops have only an inverted output.
+  with the two rails offset by 25 um, over the M9 straps of the pin table.
+* The abstract was read back by OpenROAD's LEF reader. No top-level placement or routing has used it
+  yet.

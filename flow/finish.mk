@@ -3,7 +3,7 @@ include tools/finish.mk
 endif
 
 FINAL_DIR := $(FLOW_BUILD)/final
-VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_DIR ?= $(FLOW_BUILD)/views
 FINISH_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # FINISH
@@ -45,27 +45,122 @@ $(FINAL_DIR)/$(FLOW_DESIGN).gds: $(FINAL_DIR)/$(FLOW_DESIGN).def $(FINAL_DIR)/$(
 	@grep "ignored" $(FINAL_DIR)/gds_log.txt
 
 # VIEWS
-# Each corner has a session of its own.
+# Each corner has a session of its own, which writes the raw views under raw/. The hand-off views are
+# made from them by a script that orders the abstract's pins, heads every file with its source and
+# writes the constraints for integration. VIEWS_FROM may name another folder that holds a final
+# layout, and VIEWS_DIR another output folder.
 VIEWS_CORNERS := SS TT FF
-views_inputs := $(FINAL_DIR)/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/abstract.tcl \
+VIEWS_FROM ?= $(FINAL_DIR)
+VIEWS_COMMITTED := views
+views_layout := $(VIEWS_FROM)/$(FLOW_DESIGN).odb
+views_inputs := $(views_layout) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/abstract.tcl \
 	$(FLOW_SCRIPTS)/config.tcl constraints/$(FLOW_DESIGN).sdc tools/finish.mk
+views_raw_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(corner).lib)
+views_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib)
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(views_inputs)
+$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_%.lib: $(views_inputs)
 	@mkdir -p $(@D)
 	@echo "views $*: $(VIEWS_DIR)/log_$*.txt"
-	@VIEWS_CORNER=$* $(FINISH_LAYOUT) $(FLOW_SCRIPTS)/views.tcl > $(VIEWS_DIR)/log_$*.txt 2>&1 || \
+	@VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(views_layout) \
+		$(FINISH_LAYOUT) $(FLOW_SCRIPTS)/views.tcl > $(VIEWS_DIR)/log_$*.txt 2>&1 || \
 		{ grep -v RCX-0572 $(VIEWS_DIR)/log_$*.txt | tail -30; exit 1; }
 	@grep "^worst slack\|^abstract" $(VIEWS_DIR)/log_$*.txt
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib ;
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_%.lib ;
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).sdc: $(VIEWS_DIR)/$(FLOW_DESIGN)_SS.lib ;
+$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef $(VIEWS_DIR)/raw/$(FLOW_DESIGN).sdc: $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_SS.lib ;
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
+$(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).sdc $(views_libs) &: $(views_raw_libs) \
+		$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef $(VIEWS_DIR)/raw/$(FLOW_DESIGN).sdc $(VIEWS_FROM)/$(FLOW_DESIGN).def \
+		scripts/hand_off_views.py
+	python3 scripts/hand_off_views.py --raw $(VIEWS_DIR)/raw --layout $(VIEWS_FROM)/$(FLOW_DESIGN).def \
+		--out $(VIEWS_DIR)
+
+$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(VIEWS_FROM)/$(FLOW_DESIGN).gds
 	cp $< $@
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).v: $(FINAL_DIR)/$(FLOW_DESIGN).v
+$(VIEWS_DIR)/$(FLOW_DESIGN).v: $(VIEWS_FROM)/$(FLOW_DESIGN).v
 	cp $< $@
+
+# The abstract and the timing models are committed. views-commit copies the built ones there and
+# renews the pin table of the integration notes. Sign-off compares the committed views with the
+# built ones, so they are built before it runs.
+views-commit: $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(views_libs)
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(views_libs) $(VIEWS_COMMITTED)/
+	$(MAKE) --no-print-directory pin-table
+
+signoff: views
+
+# The abstract's checks must stop the views on a layout with an M7 wire over a reserved track, and on
+# one with signal metal on M9.
+VIEWS_ABSTRACT_FAULTS := abstract_reserved_track:"M7 metal over a reserved track" \
+	abstract_m9_signal:"other than the supply straps have M9 metal"
+
+views-abstract-fault: $(views_inputs)
+	@for fault in $(VIEWS_ABSTRACT_FAULTS); do \
+		case=$${fault%%:*}; message=$${fault#*:}; folder=$(VIEWS_DIR)/fault/$$case; mkdir -p $$folder; \
+		if VIEWS_CASE=tests/cases/$$case.tcl VIEWS_CORNER=SS VIEWS_DIR=$$folder VIEWS_DATABASE=$(views_layout) \
+				$(FINISH_LAYOUT) $(FLOW_SCRIPTS)/views.tcl > $$folder/log.txt 2>&1; then \
+			echo "$$case: the views passed a bad layout"; exit 1; \
+		elif grep -q "$$message" $$folder/log.txt; then \
+			grep "$$message" $$folder/log.txt; echo "$$case: the views stopped, as they must"; \
+		else \
+			tail -20 $$folder/log.txt; echo "$$case: the views stopped for another reason"; exit 1; \
+		fi; \
+	done
+
+# PIN TABLE
+# The integration notes include the table, which is generated from the committed abstract.
+pin-table:
+	python3 scripts/pin_table.py $(VIEWS_COMMITTED)/$(FLOW_DESIGN).lef doc/pin_table.rst
+
+# The generator must refuse an abstract whose pins are out of order along their edge.
+pin-table-fault:
+	@mkdir -p $(VIEWS_DIR)
+	@if python3 scripts/pin_table.py tests/cases/pin_order_swapped.lef $(VIEWS_DIR)/pin_table_fault.rst \
+			> $(VIEWS_DIR)/pin_table_fault.txt 2>&1; then \
+		cat $(VIEWS_DIR)/pin_table_fault.txt; echo "the pin table took pins out of order"; exit 1; \
+	elif grep -q "not in name and bit order" $(VIEWS_DIR)/pin_table_fault.txt; then \
+		cat $(VIEWS_DIR)/pin_table_fault.txt; echo "the pin table refused pins out of order, as it must"; \
+	else \
+		cat $(VIEWS_DIR)/pin_table_fault.txt; echo "the pin table stopped for another reason"; exit 1; \
+	fi
+
+# TIMING MODEL AGAINST LAYOUT
+# The slow corner's model is timed as the top level will time it, inside a shell of the block's
+# ports with the hand-off constraints, and the routed layout as sign-off times it. The comparison
+# fails where one side times a port figure that the other does not, or where the two differ by more
+# than the script's bound.
+VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
+views_compare_inputs := $(VIEWS_DIR)/$(FLOW_DESIGN)_SS.lib $(VIEWS_DIR)/$(FLOW_DESIGN)_SS.spef \
+	$(VIEWS_DIR)/$(FLOW_DESIGN).sdc scripts/timing_model_compare.tcl
+
+# $(1) is the output folder, $(2) a test case that changes the layout.
+views_compare = mkdir -p $(1) && \
+	COMPARE_SIDE=layout COMPARE_OUT=$(1) COMPARE_CASE=$(2) COMPARE_LAYOUT=$(views_layout) \
+		COMPARE_PARASITICS=$(VIEWS_DIR)/$(FLOW_DESIGN)_SS.spef \
+		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/layout.log 2>&1 && \
+	COMPARE_SIDE=model COMPARE_OUT=$(1) COMPARE_MODEL=$(VIEWS_DIR)/$(FLOW_DESIGN)_SS.lib \
+		COMPARE_CONSTRAINTS=$(VIEWS_DIR)/$(FLOW_DESIGN).sdc \
+		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/model.log 2>&1
+
+views-compare: $(views_compare_inputs)
+	@$(call views_compare,$(VIEWS_COMPARE_DIR),) || \
+		{ tail -20 $(VIEWS_COMPARE_DIR)/layout.log $(VIEWS_COMPARE_DIR)/model.log; exit 1; }
+	@cat $(VIEWS_COMPARE_DIR)/timing_model.txt
+
+# The layout's clock root is weakened after the model was written.
+views-compare-fault: $(views_compare_inputs)
+	@if $(call views_compare,$(VIEWS_COMPARE_DIR)/fault,tests/cases/timing_model_stale.tcl); then \
+		cat $(VIEWS_COMPARE_DIR)/fault/timing_model.txt; echo "the comparison passed a stale model"; exit 1; \
+	elif grep -q "differs from the layout" $(VIEWS_COMPARE_DIR)/fault/model.log; then \
+		grep "differs from the layout" $(VIEWS_COMPARE_DIR)/fault/model.log | head -3; \
+		echo "the comparison failed a stale model, as it must"; \
+	else \
+		tail -20 $(VIEWS_COMPARE_DIR)/fault/layout.log $(VIEWS_COMPARE_DIR)/fault/model.log; \
+		echo "the comparison stopped for another reason"; exit 1; \
+	fi
 
 # LAYOUT PICTURE
 # The README's picture is committed, and this rule draws it again from the latest DEF.
@@ -77,11 +172,12 @@ picture:
 		openroad -no_splash -threads 1 -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_log.txt 2>&1 || \
 		{ tail -20 $(FLOW_BUILD)/picture_log.txt; exit 1; }
 
-.PHONY: final gds views picture signoff
+.PHONY: final gds views views-commit views-abstract-fault pin-table pin-table-fault views-compare views-compare-fault \
+	picture signoff
 final: $(FINAL_DIR)/$(FLOW_DESIGN).odb
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
-views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib \
-	$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).spef) $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.lef .sdc .gds .v)
+views: $(views_libs) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).spef) \
+	$(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.lef .sdc .gds .v)
 
 # POWER SOURCES
 # The bump positions come from the final DEF and the macro figures from the power estimate. The

@@ -1,8 +1,3 @@
-# HAND-OFF CONSTRAINTS
-# The constraints are written as read here, with names resolved and without the driving cells, so
-# they match the timing models.
-write_sdc $views_dir/$design.sdc
-
 # ABSTRACT
 # The abstract blocks each layer that the block uses over the whole die. On M7 that would close the
 # tracks that the top level keeps for its own buses. The M7 obstruction is therefore replaced by one
@@ -39,7 +34,8 @@ if {$left < [$die xMax]} {
 }
 
 # CHECK
-# Every M7 wire, via and strap of the block must lie within these rectangles.
+# Every M7 wire, via and strap of the block must lie within these rectangles. M9 carries only the
+# supply straps, which are the abstract's supply pins.
 proc outside_runs {low high} {
     global runs
     set first 0
@@ -56,28 +52,32 @@ proc outside_runs {low high} {
     expr {$low < $run_low || $high > $run_high}
 }
 
-# The M7 metal of a via placed at x, cached by via.
+# The metal of a via placed at x on one layer, cached by via and layer.
 proc via_spans {via x layer} {
     global via_spans
-    if {![info exists via_spans($via)]} {
+    if {![info exists via_spans($via,$layer)]} {
         set spans {}
         foreach box [$via getBoxes] {
             if {[$box getTechLayer] eq $layer} {
                 lappend spans [list [$box xMin] [$box xMax]]
             }
         }
-        set via_spans($via) $spans
+        set via_spans($via,$layer) $spans
     }
-    lmap span $via_spans($via) {
+    lmap span $via_spans($via,$layer) {
         list [expr {$x + [lindex $span 0]}] [expr {$x + [lindex $span 1]}]
     }
 }
 
+set m9 [[ord::get_db_tech] findLayer M9]
+set supplies {VDD VSS}
 set exposed {}
+set above {}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     set spans {}
+    set supply [expr {[$net getName] in $supplies && [$net isSpecial]}]
     if {[set wire [$net getWire]] ne "NULL"} {
         $iterator begin $wire
         while {[$iterator next $shape]} {
@@ -87,8 +87,13 @@ foreach net [$block getNets] {
                     set via [$shape getVia]
                 }
                 lappend spans {*}[via_spans $via [lindex [$shape getViaXY] 0] $m7]
+                if {[llength [via_spans $via 0 $m9]]} {
+                    lappend above [$net getName]
+                }
             } elseif {[$shape getTechLayer] eq $m7} {
                 lappend spans [list [$shape xMin] [$shape xMax]]
+            } elseif {[$shape getTechLayer] eq $m9} {
+                lappend above [$net getName]
             }
         }
     }
@@ -100,8 +105,13 @@ foreach net [$block getNets] {
                     set via [$box getBlockVia]
                 }
                 lappend spans {*}[via_spans $via [lindex [$box getViaXY] 0] $m7]
+                if {!$supply && [llength [via_spans $via 0 $m9]]} {
+                    lappend above [$net getName]
+                }
             } elseif {[$box getTechLayer] eq $m7} {
                 lappend spans [list [$box xMin] [$box xMax]]
+            } elseif {!$supply && [$box getTechLayer] eq $m9} {
+                lappend above [$net getName]
             }
         }
     }
@@ -115,6 +125,22 @@ foreach net [$block getNets] {
 if {[llength $exposed]} {
     error "[llength $exposed] nets have M7 metal over a reserved track, such as [lrange $exposed 0 4]"
 }
+set above [lsort -unique $above]
+if {[llength $above]} {
+    error "[llength $above] nets other than the supply straps have M9 metal, such as [lrange $above 0 4]"
+}
+foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m9} {
+        error "the block has an M9 obstruction at [[$obstruction getBBox] ll]"
+    }
+}
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] eq $m9} {
+            error "cell [$master getName] has an M9 obstruction"
+        }
+    }
+}
 
 # LEF
 set dbu [$block getDbUnitsPerMicron]
@@ -127,7 +153,9 @@ foreach run $runs {
         [expr {double($high) / $dbu}] [expr {$bottom + $height}]]
 }
 
-set whole $views_dir/$design.whole.lef
+# The M7 obstruction of the whole die is replaced by the runs, and the M9 obstruction is dropped,
+# since the supply pins cover all the block's M9 metal.
+set whole $raw_dir/$design.whole.lef
 write_abstract_lef -bloat_occupied_layers $whole
 set channel [open $whole]
 set lines [split [read $channel] \n]
@@ -136,10 +164,15 @@ set abstract {}
 set layer ""
 set in_obstruction 0
 set replaced 0
+set dropped 0
 foreach line $lines {
     if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        if {$in_obstruction && $layer eq "M9"} {
+            incr dropped
+            continue
+        }
         lappend abstract $line
-        if {$layer eq "M7" && $in_obstruction} {
+        if {$in_obstruction && $layer eq "M7"} {
             lappend abstract {*}$rectangles
             incr replaced
         }
@@ -151,15 +184,15 @@ foreach line $lines {
         set in_obstruction 0
         set layer ""
     }
-    if {$in_obstruction && $layer eq "M7" && [regexp {^\s*RECT\M} $line]} {
+    if {$in_obstruction && $layer in {M7 M9} && [regexp {^\s*RECT\M} $line]} {
         continue
     }
     lappend abstract $line
 }
-if {$replaced != 1} {
-    error "$whole has $replaced M7 obstructions, expected one"
+if {$replaced != 1 || $dropped != 1} {
+    error "$whole has $replaced M7 and $dropped M9 obstructions, expected one each"
 }
-set channel [open $views_dir/$design.lef w]
+set channel [open $raw_dir/$design.lef w]
 puts -nonewline $channel [join $abstract \n]
 close $channel
 file delete $whole

@@ -7,8 +7,9 @@ set corner $::env(VIEWS_CORNER)
 if {$corner ni {SS TT FF}} {
     error "VIEWS_CORNER is '$corner', expected SS, TT or FF"
 }
-set views_dir $build_dir/views
-file mkdir $views_dir
+set views_dir $::env(VIEWS_DIR)
+set raw_dir $views_dir/raw
+file mkdir $raw_dir
 
 # LIBRARIES
 # Each corner's views are written in a session of their own. With several corners loaded, every
@@ -16,8 +17,14 @@ file mkdir $views_dir
 foreach file $liberty_files(SS) {
     read_liberty [string map [list _SS_ _${corner}_] $file]
 }
-read_db $build_dir/final/$design.odb
+read_db $::env(VIEWS_DATABASE)
 set block [ord::get_db_block]
+
+# A test case may change the layout, to show that the abstract's checks then stop the views.
+if {[info exists ::env(VIEWS_CASE)] && $::env(VIEWS_CASE) ne ""} {
+    puts "test case: $::env(VIEWS_CASE)"
+    source $::env(VIEWS_CASE)
+}
 
 # PARASITICS
 # The kit has one set of extraction rules, so the three SPEF files differ only in their name. Shorts
@@ -34,7 +41,7 @@ read_spef $views_dir/${design}_$corner.spef
 set channel [open constraints/$design.sdc]
 set lines [split [read $channel] \n]
 close $channel
-set channel [open $views_dir/${design}_$corner.input.sdc w]
+set channel [open $raw_dir/${design}_$corner.input.sdc w]
 foreach line $lines {
     if {![regexp {^\s*set_driving_cell\M} $line]} {
         puts $channel $line
@@ -44,15 +51,19 @@ close $channel
 
 set ::env(VOQ_MODE) func
 set ::clock_tree_built 1
-read_sdc $views_dir/${design}_$corner.input.sdc
+read_sdc $raw_dir/${design}_$corner.input.sdc
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $raw_dir/${design}_$corner.lib
 report_worst_slack -max
 report_worst_slack -min
 
-# The slow corner's session also writes the constraints and the abstract.
+# The slow corner's session also writes the abstract and the constraints for integration. Those name
+# the driving cells, so the functional constraints are read again in full and written with every
+# name resolved.
 if {$corner eq "SS"} {
     source flow/voq_slice/abstract.tcl
+    read_sdc constraints/$design.sdc
+    write_sdc $raw_dir/$design.sdc
 }
