@@ -1,9 +1,14 @@
 Bus plan
 ========
 
-Every bus of the slice that runs more than 100 um is listed here with its stations, layers and
-repeaters. The buses were planned from the data flow, and the table at the end is generated from the
-routed layout, with the post-route slack of each segment at the slow corner.
+The wide buses of the slice join the logic strip to the macro row below it. The write bus takes each
+cell from the write register at the west end of the strip to the macros of all four banks. The read
+chain brings a bank's read data up from its macros to the bank station in the strip, and along the
+strip to the egress cell register at the east end. Narrower buses carry the bank addresses, the
+descriptor reads and the register-file accesses of queue control. This note plans their layers,
+repeaters and stations from the wire and the repeater at SS, and compares the plan with the routed
+layout. The table at the end is generated from the routed layout and lists every segment longer
+than 100 um.
 
 Planned buses
 -------------
@@ -18,35 +23,255 @@ Planned buses
      - Layers
      - Repeaters
    * - write bus
-     - 608
+     - 608 to each bank
      - write register at the west end of the strip, to the data, check and descriptor macros of all
        four banks
-     - one cycle, write register to macro pins at the W edge
-     - M4 and M6 along the strip, down the bank's channel on M3 and M5, into the pins on M4
-     - one buffer per net and bank, in a block above the bank's channel, at the same place in every
-       bank
+     - one cycle, from the write register at I1 to the macro pins on the W edge
+     - M4 and M6 along the strip, down to the macro pins in the bank's channel on M3 and M5, and on
+       M5 and M7 over the macros
+     - one BUFx4 per net and channel, in a block above the channel, at the same place in every bank,
+       and along the trunk at most every 160 um of M4 or 200 um of M6
    * - read chain
-     - 576
-     - bank stations, to the egress cell register at the east end of the strip
-     - one cycle, station register at G4 to cell register at G5
-     - up the channel to the station, then M4 and M6 along the strip
-     - the stations stand in the repeater blocks, and the chain merges bank by bank on its way east
-   * - grant to queue-state address
-     - 8
-     - grant buffer in the strip, to the queue-state register files
-     - one cycle, launch to the G1 read
-     - M4 to M6
+     - 576 from each bank
+     - bank macros, to the bank station, to the egress cell register at the east end of the strip
+     - two cycles, macro at G3 to station at G4, station to cell register at G5
+     - up from the macro pins as the write bus comes down, then M4 and M6 along the strip
+     - the stations stand in the repeater blocks, and the chain merges bank by bank on its way east,
+       with repeaters at the spacing of the write bus
+   * - bank address
+     - 8 to each macro
+     - write index of ingress and read cells of queue control, to the address pins of the 16 bank
+       macros
+     - one cycle
+     - as the write bus
+     - as repair places them
+   * - descriptor read
+     - 32 from each bank
+     - descriptor macros, to the dequeue steps of queue control
+     - one cycle, from the descriptor read to the dequeue step's registers
+     - up as the read chain, then M4 and M6
+     - as repair places them
+   * - queue-state and link read address
+     - 7 to each file
+     - grant, ingress, flush and free list, to the four register files
+     - one cycle
+     - M4 to M7
+     - as repair places them
+   * - queue-state and link read data
+     - 64 from each file
+     - the four register files, to queue control and the free list
+     - one cycle
+     - M4 to M7
      - as repair places them
    * - queue-state and link write
      - about 150
-     - queue control, to the four register files
+     - queue control and the free list, to the four register files
      - one cycle, entry to the write edge
-     - M4 to M6
+     - M4 to M7
      - as repair places them
 
-The write bus and the read chain cross most of the die with M7 a third short, so they run in the
-logic strip and never along the macro row, where only M6 runs east-west and the channels' pin escapes
-need it. Both latencies are fixed by the grant pipeline, so no station is added on the read side.
+The write bus and the read chain cross most of the die with M7 a third short, so their trunks run in
+the logic strip and never along the macro row, where only M6 runs east-west and the pin escapes of
+the channels need it. Both latencies are fixed by the grant pipeline, so no station is added on the
+read side.
+
+Wire and repeater at SS
+-----------------------
+
+The kit has one set of extraction rules, so a wire has the same resistance and capacitance at every
+corner, and only the cells slow down at SS. We take both from the extraction rules that the layout
+flow and its checks use: the resistance from the layer's RESOVER table, and the capacitance from the
+table of a wire between the layers below and above it (M3 and M5 for M4, M5 and M7 for M6), with
+neighbours on both sides at the minimum spacing, as inside a bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width and spacing (um)
+     - r (ohm/um)
+     - c (fF/um)
+     - c, coupling to each neighbour and to the planes (fF/um)
+   * - M4
+     - 0.024, 0.024
+     - 18.0
+     - 0.224
+     - 0.093, 0.038
+   * - M6
+     - 0.032, 0.032
+     - 11.9
+     - 0.217
+     - 0.091, 0.036
+
+The flow's estimates (the kit's ``set_layer_rc`` values) are within 20% of these, at 20.3 and 11.9
+ohm/um and 0.189 and 0.176 fF/um. The extraction of the routed layout of run 06 gives 0.205 and
+0.214 fF/um, close to the rules, and 21 and 15 ohm/um, as the median over the single-load bus nets
+that run at least 40 um and mostly (over 80%) on M4 or on M6. There the vias and the short jogs on
+other layers add resistance.
+
+The repeater is BUFx4_ASAP7_75t_L, the cell of the planned write-bus repeaters. Its SS Liberty
+(0.63 V, 100 C) gives, at an input slew of 40 ps and loads between 23 and 46 fF, a drive resistance
+R_d of 1.14 kohm (1.29 rising, 0.99 falling) and an intrinsic delay t_0 of 38 ps. Pin A loads
+C_in = 0.53 fF. A repeater that drives a length l of wire to the next repeater then takes
+
+.. math::
+
+   t(l) = t_0 + R_d (c l + C_{in}) + r l (0.38 c l + 0.69 C_{in})
+
+where 0.38 r c l^2 is the 50% delay of a distributed wire. The delay per um, t(l)/l, is least at
+
+.. math::
+
+   l_{opt} = \sqrt{\frac{t_0 + R_d C_{in}}{0.38 r c}}
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - l_opt (um)
+     - Stage delay at l_opt (ps)
+     - Load at l_opt (fF)
+     - Delay per um at l_opt (ps/um)
+     - at 100 um
+     - at 300 um
+   * - M4
+     - 159
+     - 119
+     - 36
+     - 0.75
+     - 0.80
+     - 0.85
+   * - M6
+     - 199
+     - 128
+     - 44
+     - 0.64
+     - 0.74
+     - 0.67
+
+The minimum is flat, so the plan places a repeater at most every 160 um of M4 or 200 um of M6 and
+takes 0.64 to 0.75 ps/um for a bus that uses both. At l_opt the repeater drives 36 to 44 fF, and
+its output slew is about 110 to 135 ps, well inside the Liberty's 320 ps. The trunk of a write bit
+carries the repeaters of all four banks over up to 400 um. Unrepeated, that is about 90 fF, which
+would take the slew of a BUFx4 to about 270 ps, so the trunk needs repeaters at the spacing above
+as well.
+
+Stations
+--------
+
+A station is needed only where a segment cannot cross in one cycle. The write bus has the 1,111 ps
+period less 35 ps of uncertainty, the macros' 50 ps setup, the early branch of the macro clocks (50
+ps in the plan, up to 70 ps in the layout) and about 95 ps for the write register's clock-to-output
+and the inverter behind it. That leaves about 860 ps, or 1.1 mm of repeated wire at 0.75 ps/um with
+the 5% late derate, nearly three times the die width of 403 um. The read chain from the station to
+the cell register has the period less 35 ps of uncertainty, 16 ps of setup, about 35 ps of skew to
+the cell register, 120 ps for the station's clock-to-output and 115 ps for the merge gates, which
+leaves about 790 ps, or 1.0 mm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Reach in one cycle (um)
+     - Longest routed bit (um)
+     - Stations between the ends
+   * - write register to macro
+     - about 1,100
+     - 537
+     - none
+   * - bank station to cell register
+     - about 1,000
+     - 279
+     - none
+
+So every segment crosses in one cycle from the register at one end to the register or macro at
+the other, and the bus plan adds no station. The grant pipeline has room for one more station on
+each path, as the slice plan's section on pipelines and latency shows, and it stays unused.
+
+Plan against the routed layout
+------------------------------
+
+The figures below come from the routed layout of run 06. The summary at the head of the generated
+table gives them for each bus, and the other figures come from the same wires.
+
+Timing
+  The worst setup slack at SS is 286 ps on the write bus (bank 3, data B), 622 ps on the read chain
+  and 226 ps on the descriptor read (the parity check of bank 1). The other buses have at least
+  187 ps, the least on the frame data to the east pins. The worst hold slack at FF is 18 ps, on the
+  write bus to bank 0, where the write register stands next to the repeater block. Paths that start
+  or end at a macro rest on the macros' typical timing views, so their slacks are estimates.
+
+Repeaters
+  The flow places the planned BUFx4, one per write net and channel, so every bit of the write bus
+  passes exactly one of them. Besides them, 3.1 buffers and inverters stand on each write bit's
+  path, 7,527 in all and most of them INVx1 and INVx2. They are the inverter behind the inverted
+  output of each scan flop of the write register, and the cells that repair added. The longest
+  wire between two cells of a write bit is 95 to 183 um in each segment, inside the planned
+  spacing. The delay per um is higher than planned. Bit 7 to bank 3's data A macro runs 427 um in
+  440 ps from the register's output to the macro pin, 1.03 ps/um against 0.64 to 0.75, since the
+  small inverters stand at uneven places (0, 0, 32, 95, 229, 277 and 333 um from the register) and
+  the trunk carries the repeaters of all banks. The 286 ps of slack leaves this as it is. The read
+  chain has no planned repeaters, and 1.3 buffers and inverters stand on each of its 4,096 bit
+  paths, 5,425 in all and mostly BUFx2 and INVx1. The wires from a macro up to its station carry no
+  repeater and run up to 118 um.
+
+Layers
+  The trunks are where the plan put them. The write bus has 56% of its wire on M4 and M6, and the
+  read chain from the stations 75%. The router differs from the first plan in two places.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Bus (wire per bit summed over the bits)
+       - M2
+       - M3
+       - M4
+       - M5
+       - M6
+       - M7
+     * - write bus (611 mm)
+       - 10%
+       - 6%
+       - 30%
+       - 14%
+       - 26%
+       - 13%
+     * - read chain, station to cell register (268 mm)
+       - 13%
+       - 5%
+       - 39%
+       - 4%
+       - 36%
+       - 2%
+     * - read chain, macro to station (261 mm)
+       - 1%
+       - 12%
+       - 3%
+       - 64%
+       - 5%
+       - 16%
+
+  * The vertical runs were planned on M3 and M5, down the channels. Of the write bus's 205 mm of
+    vertical wire, summed over the bits, M5 carries 88 mm, M7 81 mm and M3 37 mm. In the strip, M7
+    is the least used layer of the die, with 13% of its capacity used in the final global route
+    against 24% on M5, which is likely why the router takes it for long vertical runs. Below the top
+    of the macro row, the write bus runs 46 mm over the macros and 38 mm in the channels, and the
+    read chain from the macros up to the stations runs 97 mm over the macros (76 mm of it on M5) and
+    62 mm in the channels. A station channel is 14 um wide, which gives about 390 M3, 290 M5 and 145
+    free M7 tracks, some 830 in all, against the 1,046 signal pins of the two data macros that face
+    it. The vertical wire therefore spills over the macros, which block only M1 to M4, on M5 and on
+    M7, where two tracks in three are free. The plan now counts M5 and M7, over the macros as well
+    as in the channels, as the layers of the drops.
+  * M2 carries 10% of the write bus and 13% of the read chain, nearly all of it in the strip, in
+    pieces of 2 to 50 um. M4 is the busiest layer of the die in the final global route, with 41% of
+    its capacity used against 31% on M2 and 28% on M6, which is likely why the router keeps short
+    horizontal hops next to the cells on M2 rather than climbing to M4 or M6. The slacks above show
+    no cost that matters.
+
+We ran ``make bus-plan`` and ``make bus-plan-fault`` on the routed layout of run 06. The wire and
+repeater figures above are a hand calculation from the kit's rules and Liberty, not a simulation of
+a repeated line, and the slacks come from the project's own timing sessions, which extract and time
+as sign-off does, not from a sign-off report.
 
 Generated table
 ---------------

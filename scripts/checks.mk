@@ -14,7 +14,7 @@ CHECKS_RTL := $(sort $(wildcard rtl/*.sv))
 checks_latest = $(firstword $(foreach stage,$(1),$(wildcard $(CHECKS_LAYOUTS)/$(stage)/voq_slice.odb)))
 SLVT_LAYOUT ?= $(call checks_latest,final route cts groute place)
 SCAN_LAYOUT ?= $(call checks_latest,final route cts groute place)
-BUS_LAYOUT ?= $(call checks_latest,final route cts groute place)
+BUS_LAYOUT ?= $(call checks_latest,final eco route)
 CLOCK_LAYOUT ?= $(call checks_latest,final route cts)
 SCAN_NETLIST ?=
 POWER_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
@@ -156,12 +156,17 @@ scan-shift-fault: $(CHECKS_BUILD)/cells/cells.v
 		bits left the chains wrong)
 
 # BUS PLAN
-# The table is a generated document, committed with this generator.
+# The table is a generated document, committed with its generator. It needs a routed layout. Setup is
+# timed at SS and hold at FF, each in a session of its own, and a third step writes the table.
 BUS_DIR := $(CHECKS_BUILD)/bus_plan
 BUS_PLAN := doc/bus_plan_table.rst
 
 bus-plan:
+	@test -n "$(BUS_LAYOUT)" || { echo "no routed layout under $(CHECKS_LAYOUTS), so the bus plan cannot be measured"; exit 1; }
+	@rm -f $(BUS_DIR)/segments_ss.tcl $(BUS_DIR)/hold_ff.tcl $(BUS_DIR)/bus_plan.rst
 	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL) scripts/bus_plan.tcl
+	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL) scripts/bus_hold.tcl
+	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) tclsh scripts/bus_table.tcl
 	cp $(BUS_DIR)/bus_plan.rst $(BUS_PLAN)
 
 bus-plan-fault:
