@@ -24,6 +24,9 @@ Testbench
      - port rules that need no model, among them the reset edges
    * - ``tb/voq_tb.sv``
      - top level ``voq_tb``: clock, reset, drivers, monitor, scoreboard and the runs
+   * - ``tb/voq_table_checker.sv``
+     - checker of the in-flight table, bound into ``voq_queue_ctrl``, which only ``make table-bound``
+       compiles
    * - ``tb/bench.f``
      - the bench's file list, after the RTL and the memory models
 
@@ -105,6 +108,7 @@ Checks
   ``FREE_LIST`` + ``NEVER_USED`` + cells queued in the model = 1,024, with ``CREDITS`` back at its
   written value.
 * A watchdog ends a run that passes its edge limit.
+* In-flight table, in the runs of ``make table-bound`` only, as described below.
 
 Every bound is counted, as in the specification, from the edge that takes a transfer to the edge at
 which the bench samples the result. A grant is uncontended when the model has a free credit, no grant
@@ -192,6 +196,45 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
      - Random traffic, link events, framing errors, grants to empty queues and register reads together.
      -
 
+In-flight table
+---------------
+
+The queue-state pipeline keeps at most four live entries in its in-flight table in any cycle, and a
+step that merges without a live entry of its queue takes a fifth (Huckaback-VOQ slice plan, Hazards,
+In-flight table size). ``tb/voq_table_checker.sv`` holds the RTL to this. A ``bind`` places it in
+every ``voq_queue_ctrl``, where it reads ``entry_timer``, ``table_touch`` and ``hit`` by name. From
+the first reset edge on, at every rising edge outside reset, it reports a mismatch when
+
+* more than four entries have a timer other than zero, or
+* a step touches the table without a hit while no entry has a zero timer.
+
+The sign-off bench must not look inside the design, and its design check fails on the ``bind``
+(``bench/inside``). The checker is therefore not in the bench's file list, and the gate-level runs
+have no such module to bind to. ``make table-bound`` runs the twelve runs again with the checker,
+in the four-state simulator and in Verilator, built with the options that sign-off uses for the
+bench. A run passes only when it prints the checker's start line and ends with ``BENCH PASS``.
+
+``make table-bound-fault`` runs the workload on two patched copies of the RTL and expects the
+checker's report on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - First report
+   * - ``tests/cases/table_entry_short.patch``
+     - four entries
+     - edge 623, a step that misses the table finds no free entry, 4 of 4 live
+   * - ``tests/cases/table_life_long.patch``
+     - dequeue entries live 7 edges instead of 6
+     - edge 625, 5 live entries
+
+Both simulators pass the twelve runs with the checker on the present RTL. The four-entry copy also
+fails the workload, ``samequeue`` and ``mixed`` runs in Verilator with the same report. With the
+bound lowered to three in a scratch copy of the checker, the workload reports four live entries at
+edge 623, so the bound of four is reached.
+
 Readings of the specification
 -----------------------------
 
@@ -212,9 +255,13 @@ Where the specification leaves a point open we apply the reading below.
 Results
 -------
 
-The figures below come from the sign-off run ``--only lock,design,bench,coverage,mutants -j 4`` on the
-present RTL and this bench. Lock, design, bench and coverage pass, and the twelve runs also pass in the
-four-state simulator.
+The figures below come from the sign-off run
+``signoff run signoff/voq_slice.toml --only lock,design,bench,coverage,mutants --out build/tb-rerun/signoff -j 4``
+on commit 53d4793 with uncommitted changes. The tree then held the table checker and its two fault
+cases as new files, which that run does not read. Lock, design, bench, coverage and mutants pass. The ``latency`` run prints the maxima over its 48 cells as ``FIGURE grant_to_egress_cycles``
+and ``FIGURE ingress_to_status_cycles`` (``bench/run.test=latency.log`` of that run). ``make
+table-bound`` on the same tree gives the same two figures in the four-state simulator and in
+Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -238,22 +285,16 @@ four-state simulator.
      - 10 cycles
      - 32
    * - twelve runs together
-     - 4.9 s
+     - 4.8 s
      - 40 s
    * - lines covered
-     - 634 of 634 (100%)
+     - 633 of 633 (100%)
      - 90%
    * - branches covered
      - 299 of 299 (100%)
      - 90%
 
-The mutants check does not run on the present RTL. It simulates the RTL as Yosys reads it, and with
-no mutant on, eleven of the twelve runs fail there. Yosys turns the free list's link write mask
-(``link_wmask[16*write_cell[1:0] +: 16] = 16'hffff``) into a part-select with a negative index,
-which Verilator reads as a wrong mask, so link writes are lost. The RTL itself passes in Verilator,
-and the four-state simulator passes the netlist that the check builds. With the mask written as a
-shift (``64'hffff << (16 * write_cell[1:0])``, the same function), the same check on a copy of the
-repository gives:
+The mutants of the same run:
 
 .. list-table::
    :header-rows: 1
@@ -262,20 +303,24 @@ repository gives:
      - Caught
      - Bar
    * - all modules
-     - 29 of 30 (2 more set aside by the check's RAM rule)
+     - 30 of 30, 2 of them by a hang (2 more set aside by the check's RAM rule and redrawn)
      - 26 of 30
    * - control logic
-     - 19 of 20 (1 proved equivalent)
+     - 19 of 20, 1 of them by a hang (1 more proved equivalent and redrawn)
      - 14 of 20
+
+The one survivor, number 93, holds ``station_enable`` of bank 1 at 1 (``rtl/voq_bank.sv``).
 
 Weaknesses
 ----------
 
-* The two survivors cannot be caught at the ports. One is a tag bit of entry 6 of the queue
-  control's in-flight table. An enqueue keeps its entry for 2 edges and a dequeue for 6, with one
-  step an edge, so at most four entries are ever live and entries 5, 6 and 7 are never taken. The
-  other holds the clock gate of bank 1's station open. The station loads zero on every edge without
-  a read, so the extra loads change nothing but power.
+* The survivor cannot be caught at the ports. With the clock gate of bank 1's station held open,
+  the station is clocked on every edge. Without a read it loads zero, and it already holds zero then,
+  because the gate opens on the edge after every load (``station_full``) and on reset. Every
+  register of the slice therefore takes the same value on every edge as with the gate working, and
+  only the clock activity, and so the power, differs.
+* The table checker does not run in sign-off's bench, coverage, mutants or gate-level runs, only in
+  ``make table-bound``.
 * The summary of a destination with an open grant is not checked until 16 cycles after the grant is
   settled.
 * The specification gives no bound from a launch to its beat 0. We use the grant-to-egress bound,

@@ -184,3 +184,52 @@ clock-report-fault:
 	$(call checks_expect_failure,$(CLOCK_DIR)/fault.log,\
 		CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_OUT=$(CLOCK_DIR)/fault CHECK_CASE=tests/cases/clock_tree_removed.tcl \
 		$(CHECK_LAYOUT_TOOL) scripts/clock_report.tcl,no clock tree)
+
+# IN-FLIGHT TABLE BOUND
+# The bench's runs with a checker bound into the queue-state pipeline, which holds its in-flight table
+# to the specification's bound. The sign-off bench may not look inside the design, so these runs stand
+# beside it, in the four-state simulator and in Verilator, which sign-off builds the bench with.
+.PHONY: table-bound table-bound-fault
+
+TABLE_DIR := $(CHECKS_BUILD)/table_bound
+TABLE_BENCH := $(shell cat tb/bench.f) tb/voq_table_checker.sv
+TABLE_RUNS := $(shell sed -n 's/^ *"+test=\([a-z]*\)",*$$/\1/p' design.json)
+
+# A run passes when the checker announced itself and the bench passed.
+define table_judge
+	grep -q "^table checker at" $(1) && grep -q "^BENCH PASS" $(1) && echo "$(2): BENCH PASS" || \
+		{ grep "^MISMATCH\|^BENCH\|rror" $(1) | head -10; echo "$(2): failed, see $(1)"; exit 1; }
+endef
+
+table-bound:
+	@test -n "$(TABLE_RUNS)" || { echo "no runs found in design.json"; exit 1; }
+	@rm -rf $(TABLE_DIR)/four_state $(TABLE_DIR)/verilator
+	@mkdir -p $(TABLE_DIR)/four_state $(TABLE_DIR)/verilator
+	@for run in $(TABLE_RUNS); do \
+		$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) $(TABLE_BENCH) +test=$$run \
+			> $(TABLE_DIR)/four_state/$$run.log 2>&1; \
+		$(call table_judge,$(TABLE_DIR)/four_state/$$run.log,four-state $$run); \
+	done
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique --top-module voq_tb -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+		--Mdir $(TABLE_DIR)/verilator/obj -o bench $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) $(TABLE_BENCH) \
+		> $(TABLE_DIR)/verilator/build.log 2>&1 || { tail -30 $(TABLE_DIR)/verilator/build.log; exit 1; }
+	@for run in $(TABLE_RUNS); do \
+		$(TABLE_DIR)/verilator/obj/bench +verilator+seed+1 +test=$$run > $(TABLE_DIR)/verilator/$$run.log 2>&1; \
+		$(call table_judge,$(TABLE_DIR)/verilator/$$run.log,verilator $$run); \
+	done
+
+# Two copies of the RTL: one with the table an entry short of the bound, and one whose dequeue entries
+# live an edge longer, so that five are live at once.
+table-bound-fault:
+	@rm -rf $(TABLE_DIR)/fault
+	@for case in table_entry_short table_life_long; do \
+		mkdir -p $(TABLE_DIR)/fault/$$case && cp -r rtl $(TABLE_DIR)/fault/$$case/ && \
+		patch -s -p1 -d $(TABLE_DIR)/fault/$$case < tests/cases/$$case.patch || exit 1; \
+	done
+	$(call checks_expect_failure,$(TABLE_DIR)/fault/table_entry_short/run.log,\
+		$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(TABLE_DIR)/fault/table_entry_short/rtl/*.sv \
+		$(TABLE_BENCH) +test=workload,finds no free entry)
+	$(call checks_expect_failure,$(TABLE_DIR)/fault/table_life_long/run.log,\
+		$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(TABLE_DIR)/fault/table_life_long/rtl/*.sv \
+		$(TABLE_BENCH) +test=workload,live entries in the in-flight table)
