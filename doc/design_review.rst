@@ -237,9 +237,10 @@ plan than in the code. The plan now states them.
      - The table has five entries, its bound: at most four entries are live in a cycle, and a merging
        step needs one more, since the entry that expires on its merge edge still counts as live. The
        plan states the bound (Hazards, "In-flight table size").
-     - bench assertion ``voq_table_checker`` (a free entry exists whenever a step takes one; live
-       entries never exceed five), the pipeline model's invariant on the entries held, and the bench
-       runs failing on a copy of the RTL with four entries
+     - ``make table-bound``: the bench's 12 runs with the checker ``tb/voq_table_checker.sv`` bound
+       into the pipeline (never more than four entries live, and a free entry whenever a step takes
+       one), which fails on a copy with four entries and on one whose entries live an edge longer;
+       the pipeline model's invariant on the entries held
 
 The review also found seven places where two readers would build different behaviour: the sideband
 bypass, the age edges, a reservation at beat 0 for a dropped cell, counter timing, the injected cell,

@@ -23,6 +23,8 @@ step() {
 }
 
 step function make signoff-function
+step table-bound make table-bound
+step table-bound-fault make table-bound-fault
 step place make place
 step equivalence make equiv-place
 step early make signoff-early
