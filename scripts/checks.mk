@@ -14,7 +14,7 @@ CHECKS_RTL := $(sort $(wildcard rtl/*.sv))
 checks_latest = $(firstword $(foreach stage,$(1),$(wildcard $(CHECKS_LAYOUTS)/$(stage)/voq_slice.odb)))
 SLVT_LAYOUT ?= $(call checks_latest,final route cts groute place)
 SCAN_LAYOUT ?= $(call checks_latest,final route cts groute place)
-BUS_LAYOUT ?= $(call checks_latest,final route cts groute place)
+BUS_LAYOUT ?= $(call checks_latest,final eco route)
 CLOCK_LAYOUT ?= $(call checks_latest,final route cts)
 SCAN_NETLIST ?=
 POWER_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
@@ -156,12 +156,17 @@ scan-shift-fault: $(CHECKS_BUILD)/cells/cells.v
 		bits left the chains wrong)
 
 # BUS PLAN
-# The table is a generated document, committed with this generator.
+# The table is a generated document, committed with its generator. It needs a routed layout. Setup is
+# timed at SS and hold at FF, each in a session of its own, and a third step writes the table.
 BUS_DIR := $(CHECKS_BUILD)/bus_plan
 BUS_PLAN := doc/bus_plan_table.rst
 
 bus-plan:
+	@test -n "$(BUS_LAYOUT)" || { echo "no routed layout under $(CHECKS_LAYOUTS), so the bus plan cannot be measured"; exit 1; }
+	@rm -f $(BUS_DIR)/segments_ss.tcl $(BUS_DIR)/hold_ff.tcl $(BUS_DIR)/bus_plan.rst
 	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL) scripts/bus_plan.tcl
+	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL) scripts/bus_hold.tcl
+	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) tclsh scripts/bus_table.tcl
 	cp $(BUS_DIR)/bus_plan.rst $(BUS_PLAN)
 
 bus-plan-fault:
@@ -185,3 +190,52 @@ clock-report-window-fault:
 	$(call checks_expect_failure,$(CLOCK_DIR)/window_fault.log,\
 		CHECK_LAYOUT=$(CLOCK_LAYOUT) CHECK_OUT=$(CLOCK_DIR)/window_fault CHECK_CASE=tests/cases/macro_clock_late.tcl \
 		$(CHECK_LAYOUT_TOOL) scripts/clock_report.tcl,outside the plan.s window)
+
+# IN-FLIGHT TABLE BOUND
+# The bench's runs with a checker bound into the queue-state pipeline, which holds its in-flight table
+# to the specification's bound. The sign-off bench may not look inside the design, so these runs stand
+# beside it, in the four-state simulator and in Verilator, which sign-off builds the bench with.
+.PHONY: table-bound table-bound-fault
+
+TABLE_DIR := $(CHECKS_BUILD)/table_bound
+TABLE_BENCH := $(shell cat tb/bench.f) tb/voq_table_checker.sv
+TABLE_RUNS := $(shell sed -n 's/^ *"+test=\([a-z]*\)",*$$/\1/p' design.json)
+
+# A run passes when the checker announced itself and the bench passed.
+define table_judge
+	grep -q "^table checker at" $(1) && grep -q "^BENCH PASS" $(1) && echo "$(2): BENCH PASS" || \
+		{ grep "^MISMATCH\|^BENCH\|rror" $(1) | head -10; echo "$(2): failed, see $(1)"; exit 1; }
+endef
+
+table-bound:
+	@test -n "$(TABLE_RUNS)" || { echo "no runs found in design.json"; exit 1; }
+	@rm -rf $(TABLE_DIR)/four_state $(TABLE_DIR)/verilator
+	@mkdir -p $(TABLE_DIR)/four_state $(TABLE_DIR)/verilator
+	@for run in $(TABLE_RUNS); do \
+		$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) $(TABLE_BENCH) +test=$$run \
+			> $(TABLE_DIR)/four_state/$$run.log 2>&1; \
+		$(call table_judge,$(TABLE_DIR)/four_state/$$run.log,four-state $$run); \
+	done
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique --top-module voq_tb -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+		--Mdir $(TABLE_DIR)/verilator/obj -o bench $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) $(TABLE_BENCH) \
+		> $(TABLE_DIR)/verilator/build.log 2>&1 || { tail -30 $(TABLE_DIR)/verilator/build.log; exit 1; }
+	@for run in $(TABLE_RUNS); do \
+		$(TABLE_DIR)/verilator/obj/bench +verilator+seed+1 +test=$$run > $(TABLE_DIR)/verilator/$$run.log 2>&1; \
+		$(call table_judge,$(TABLE_DIR)/verilator/$$run.log,verilator $$run); \
+	done
+
+# Two copies of the RTL: one with the table an entry short of the bound, and one whose dequeue entries
+# live an edge longer, so that five are live at once.
+table-bound-fault:
+	@rm -rf $(TABLE_DIR)/fault
+	@for case in table_entry_short table_life_long; do \
+		mkdir -p $(TABLE_DIR)/fault/$$case && cp -r rtl $(TABLE_DIR)/fault/$$case/ && \
+		patch -s -p1 -d $(TABLE_DIR)/fault/$$case < tests/cases/$$case.patch || exit 1; \
+	done
+	$(call checks_expect_failure,$(TABLE_DIR)/fault/table_entry_short/run.log,\
+		$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(TABLE_DIR)/fault/table_entry_short/rtl/*.sv \
+		$(TABLE_BENCH) +test=workload,finds no free entry)
+	$(call checks_expect_failure,$(TABLE_DIR)/fault/table_life_long/run.log,\
+		$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(TABLE_DIR)/fault/table_life_long/rtl/*.sv \
+		$(TABLE_BENCH) +test=workload,live entries in the in-flight table)
