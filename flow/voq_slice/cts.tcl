@@ -95,8 +95,10 @@ proc ungated_clock_net {net} {
     return 0
 }
 
-# The nets of the built tree, by the place of their driving buffer.
-proc nearby_clock_nets {gate reach count skip} {
+# The ungated nets of the built tree whose driving buffer stands within reach of a gate, the count of
+# them whose clock, with a gate's delay of about 30 ps or a branch buffer's and a gate's of about 65 ps
+# on top, comes nearest the target.
+proc nearby_clock_nets {gate reach count skip target} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$gate getLocation] x y
     set found {}
@@ -109,10 +111,13 @@ proc nearby_clock_nets {gate reach count skip} {
             continue
         }
         lassign [[$driver getInst] getLocation] dx dy
-        set distance [expr {hypot($dx - $x, $dy - $y) / $dbu}]
-        if {$distance <= $reach} {
-            lappend found [list $distance $net]
+        if {hypot($dx - $x, $dy - $y) / $dbu > $reach} {
+            continue
         }
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set arrival [get_property $pin arrival_max_rise]
+        set miss [expr {min(abs($arrival + 30.0 - $target), abs($arrival + 65.0 - $target))}]
+        lappend found [list $miss $net]
     }
     lmap item [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $item 1}
 }
@@ -174,7 +179,7 @@ foreach pass {1 2 3} {
                 if {$best_lead >= $window_near && $best_lead <= $window_far} {
                     break
                 }
-                set candidates [nearby_clock_nets $gate 150.0 12 $tried]
+                set candidates [nearby_clock_nets $gate 150.0 12 $tried $gate_target]
             }
             foreach net $candidates {
                 lappend tried $net
