@@ -216,8 +216,11 @@ Clocks, reset and modes
 * Clock gates (``ICGx1``) with their test enable tied to ``scan_en`` sit on every macro clock pin and
   on the wide registers: the write register, bank stations, cell register and counters.
 * Full scan has 16 balanced chains. Flops are swapped to scan flops after the floorplan and
-  stitched by location after global placement. The scan flops have only an inverted output, so the
-  chains invert.
+  stitched by location after global placement. Once the clock tree stands, the chains are stitched
+  again along it: leaf by leaf, depth first through the tree, each leaf in falling clock arrival, so
+  that a shift path's capture clock comes no later than its launch and few shift paths need hold
+  cells (18 in the layout of runs/08, against 2,979 in run 06). The scan flops have only an inverted
+  output, so the chains invert.
 
 Pipelines and latency
 ---------------------
@@ -385,12 +388,16 @@ figures and pad nothing.
 Logic strip
   Ingress and the write register stand at the west, queue control in the middle under the north
   pins, and the read-chain end, decode and egress at the east. The register port logic sits over the
-  centre of the row.
+  centre of the row. The strip is about a fifth full; the placer's density target of 0.40 spreads the
+  logic at the centre, which at 0.55 crowded the wires across it. The die's margin under the macro
+  row is closed to M2, M4 and M6 but for the south pins, so no wire runs along the row under the
+  macros.
 
 Register files
-  The link pair and the queue-state pair stand back to back against the north edge, 78 um either side
-  of the centre, so each pair draws from a different 50 um bump cell and neither stands in the
-  repeater blocks of a channel.
+  The link pair and the queue-state pair stand back to back 10 um below the north edge, 78 um either
+  side of the centre, so each pair draws from a different 50 um bump cell and neither stands in the
+  repeater blocks of a channel. The 10 um above each pair let wires pass it; against the edge they
+  all went under it and crowded the global route there (runs/08).
 
 Pins
   Every interface keeps its plan's edge, ordered by name and then bit.
@@ -445,7 +452,13 @@ Clock
   BUFx4 to BUFx12 buffers, with a skew bound of 30 ps.
 * The macro clock gates hang on a branch that arrives about 50 ps before the register tree, so the
   macros' 50 ps input hold is met with few buffers. A macro read path gains the same 50 ps and a
-  macro write path pays it.
+  macro write path pays it. Every macro clock pin lies within the window of 30 to 70 ps before the
+  registers' mean late arrival at SS, extracted; the clock report lists each pin's lead and fails
+  outside the window. The branch is chosen on placement estimates, which overstate the clock wire
+  to a descriptor macro 40 um down the row by 19 to 30 ps, so the branch aims those macros 24 ps
+  later.
+* Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and nothing else may. The hold cells
+  of the layout number about 1,500 (aim: under 2,000), by share in runs/08.
 * Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar.
 
 Power grid
@@ -459,7 +472,8 @@ Power grid
    * - M1, M2
      - rails along the rows
    * - M5
-     - straps 0.12 um wide every 5.4 um, and every 2.7 um over the macros
+     - straps 0.12 um wide every 5.4 um for each rail, VSS 2.7 um from VDD, and every 2.7 um over
+       the macros
    * - M6
      - straps 0.288 um wide every 5.4 um
    * - M7

@@ -79,3 +79,23 @@ taps and fill.
      - 0 (router), 15 (deck)
      - 46,089
      - 6,584
+   * - `07 three M9 straps a rail <07_m9_split.rst>`_
+     - 390bd7d
+     - sign-off drc, ir and grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (deck)
+     - 46,089
+     - n/a
+   * - `08 closure trials <08_closure_trials.rst>`_
+     - 390bd7d to 919b079
+     - eco, flow's own timing
+     - +97.2
+     - 0
+     - +9.0 (FF)
+     - 16 (9 at the global-route stage)
+     - 0 (router)
+     - 41,168
+     - n/a

@@ -131,13 +131,25 @@ def supply_rows(pins):
         layers = {shape[0] for shape in shapes}
         widths = {round(shape[3] - shape[1], 3) for shape in shapes}
         centres = [(shape[1] + shape[3]) / 2 for shape in shapes]
-        pitches = {round(b - a, 3) for a, b in zip(centres, centres[1:])}
+        steps = [round(b - a, 3) for a, b in zip(centres, centres[1:])]
+        pitches = set(steps)
         spans = {(shape[2], shape[4]) for shape in shapes}
-        if len(layers) != 1 or len(widths) != 1 or len(pitches) > 1 or len(spans) != 1:
+        if len(layers) != 1 or len(widths) != 1 or len(pitches) > 2 or len(spans) != 1:
             fail(f"the {name} straps are not alike: layers {layers}, widths {widths}, pitches {pitches}")
+        if len(pitches) == 2:
+            # Straps in groups: the small step within a group, the large one between groups, in a
+            # pattern that repeats.
+            small, large = sorted(pitches)
+            group = steps.index(large) + 1
+            pattern = [small] * (group - 1) + [large]
+            if any(step != pattern[i % group] for i, step in enumerate(steps)):
+                fail(f"the {name} straps do not repeat in groups: steps {steps[:8]}")
+            placement = (f"{centres[0]:.3f} to {centres[-1]:.3f}, in groups of {group} {small:.3f} apart, "
+                         f"a group every {(group - 1) * small + large:.3f}")
+        else:
+            placement = f"{centres[0]:.3f} to {centres[-1]:.3f}, every {pitches.pop() if pitches else 0:.3f}"
         y0, y1 = spans.pop()
-        rows.append([f"``{name}``", layers.pop(), str(len(shapes)), f"{widths.pop():.3f}",
-                     f"{centres[0]:.3f} to {centres[-1]:.3f}, every {pitches.pop() if pitches else 0:.3f}",
+        rows.append([f"``{name}``", layers.pop(), str(len(shapes)), f"{widths.pop():.3f}", placement,
                      f"{y0:.3f} to {y1:.3f}"])
     return rows
 
