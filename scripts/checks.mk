@@ -21,7 +21,8 @@ POWER_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
 RESET_X_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
 
 .PHONY: checks reset-x reset-x-fault slvt-share slvt-share-fault power-estimate power-estimate-fault \
-	scan-shift scan-shift-fault bus-plan bus-plan-fault clock-report clock-report-fault clock-report-window-fault
+	scan-shift scan-shift-fault bus-plan bus-plan-fault bus-summary clock-report clock-report-fault \
+	clock-report-window-fault
 
 checks: reset-x slvt-share scan-shift bus-plan
 
@@ -173,6 +174,13 @@ bus-plan-fault:
 	$(call checks_expect_failure,$(BUS_DIR)/fault.log,\
 		CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR)/fault CHECK_CASE=tests/cases/bus_plan_cut.tcl \
 		$(CHECK_LAYOUT_TOOL) scripts/bus_plan.tcl,cannot be traced)
+
+# The figures that the bus plan's notes quote, measured again on the layout of the table. It takes the
+# hold slacks from the last bus-plan run, which must have been on the same layout.
+bus-summary:
+	@test -n "$(BUS_LAYOUT)" || { echo "no routed layout under $(CHECKS_LAYOUTS), so the bus plan cannot be measured"; exit 1; }
+	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR)/summary BUS_HOLD=$(BUS_DIR)/hold_ff.tcl \
+		$(CHECK_LAYOUT_TOOL) scripts/bus_summary.tcl
 
 # CLOCK REPORT
 CLOCK_DIR := $(CHECKS_BUILD)/clock
