@@ -6,6 +6,31 @@ check_simulate = poppy sim --timescale 1ns/1ps --seed 1 --top $(1)
 # The run is cut at the end of the window.
 check_activity = --activity $(1) --activity-scope voq_tb.dut --activity-from $(2) -timeout $(3)
 
+# Run with delays from SDF: $(1) top, $(2) delay set (min or max), $(3) SDF file, $(4) list of
+# violations. Wire delays to the dut's output ports are annotated too. Timing checks only report and
+# leave the exit status alone, so the summary below counts them.
+check_simulate_sdf = $(call check_simulate,$(1)) --threads 4 --build-threads 4 \
+	-sdf $(2):voq_tb.dut=$(3) -sdf_port_wires -tchk_report $(4)
+
+# The annotation and timing-check figures of such a run, as patterns for scripts/latency_sdf.py.
+check_sdf_summary = \
+	--pattern 'sdf_cells=^\[sdf\] .*: cells [0-9]+/([0-9]+) matched' \
+	--pattern 'sdf_cells_matched=^\[sdf\] .*: cells ([0-9]+)/[0-9]+ matched' \
+	--pattern 'sdf_cells_not_found=^\[sdf\] .*: cells [0-9]+/[0-9]+ matched \(([0-9]+) not found' \
+	--pattern 'sdf_cell_type_mismatches=^\[sdf\] .* not found, ([0-9]+) CELLTYPE mismatch' \
+	--pattern 'path_delays=^\[sdf\] .*; IOPATH ([0-9]+) \(' \
+	--pattern 'path_delays_applied=^\[sdf\] .*; IOPATH [0-9]+ \(([0-9]+) applied\)' \
+	--pattern 'wire_delays=^\[sdf\] .*; INTERCONNECT/PORT ([0-9]+) \(' \
+	--pattern 'wire_delays_applied=^\[sdf\] .*; INTERCONNECT/PORT [0-9]+ \(([0-9]+) applied,' \
+	--pattern 'wire_delays_unresolved=^\[sdf\] .*; INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, ([0-9]+) unresolved\)' \
+	--pattern 'timing_checks=^\[sdf\] .*; TIMINGCHECK ([0-9]+) \(' \
+	--pattern 'timing_checks_applied=^\[sdf\] .*; TIMINGCHECK [0-9]+ \(([0-9]+) applied\)' \
+	--pattern 'skipped=^\[sdf\] .*; skipped constructs ([0-9]+);' \
+	--pattern 'parse_errors=^\[sdf\] .*; parse errors ([0-9]+);' \
+	--pattern 'macros=^\[sdf\] .*; macro shells: [0-9]+/([0-9]+) matched' \
+	--pattern 'macros_matched=^\[sdf\] .*; macro shells: ([0-9]+)/[0-9]+ matched' \
+	--pattern 'violations=^\[tchk\] timing checks .*: ([0-9]+) violation'
+
 # LAYOUT TOOL
 # Runs a Tcl script of the checks and exits with its status.
 CHECK_LAYOUT_TOOL := laypnr -no_splash -exit
