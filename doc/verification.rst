@@ -235,6 +235,69 @@ fails the workload, ``samequeue`` and ``mixed`` runs in Verilator with the same 
 bound lowered to three in a scratch copy of the checker, the workload reports four live entries at
 edge 623, so the bound of four is reached.
 
+Latency with delays
+-------------------
+
+``make latency-sdf`` runs the ``latency`` run on the final netlist with the delays of the routed
+layout, once with the max delays at SS and once with the min delays at FF for hold. It rests on:
+
+* the final netlist and database of the layout (``build/voq_slice/final``, or the folder that
+  ``SDF_LAYOUT_DIR`` names),
+* an SDF of each corner, which ``scripts/write_sdf.tcl`` writes from the wires extracted from the
+  routed database, the functional constraints and the propagated clock tree,
+* the kit's Verilog cell models with their timing blocks, which ``scripts/timed_cell_models.py``
+  writes under the LVT and SLVT names into the build folder,
+* the memory models in ``macros/``, which the simulator times at their pins from the SDF.
+
+A corner fails when the bench fails, when either latency figure is missing, on any timing-check
+violation, and when the SDF leaves out an instance of the netlist or the simulator leaves an SDF
+cell, macro, path delay or timing check of it unapplied. The timing checks only report and do not
+change the run, so ``scripts/latency_sdf.py`` counts them from the log. Tie cells have no delays
+and are left out of the SDF. Wire delays to output ports below 0.5 ps round to nothing at the
+bench's 1 ps resolution and are the only delays that may stay unapplied.
+
+``make latency-sdf-fault`` writes the SS delays with ``tests/cases/latency_sdf_late_stamp.tcl``, which
+raises the setup time of bit 0 of the stamp counter to 900 ps. The bench passes with both figures,
+and the run must fail on its timing checks alone.
+
+On the final layout built from the tree to which the run was added (41,196 instances, 20 of them
+macros) both corners pass, and the target takes 49 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Grant to first egress beat
+     - Last ingress beat to non-empty status
+     - Timing-check violations
+   * - SS, max delays
+     - 8 cycles
+     - 5 cycles
+     - 0 of 321,778 checks
+   * - FF, min delays
+     - 8 cycles
+     - 5 cycles
+     - 0 of 321,778 checks
+   * - SS, with the fault case
+     - 8 cycles
+     - 5 cycles
+     - 895, all at the stamp counter's bit 0
+
+The run does not cover the following.
+
+* Only the ``latency`` run with seed 1 is run with delays, in the functional mode. Scan shift and
+  the other runs are not.
+* The SDF holds the delays without the constraints' 5% OCV derate and clock uncertainty, so the run
+  has more margin than sign-off's timing, which remains the measure of slack.
+* The memory macros have typical timing views only, so their delays and checks in the SDF are
+  estimates at both corners.
+* The cells' negative setup and hold limits are modelled by the simulator with delayed copies of the
+  clock and data, which several checks of a cell share. At SS it reports about 36,000 of 91,000 such
+  checks as looser than their own limit and 7,484 that it cannot place, so a violation of a few
+  picoseconds there can pass unseen.
+* Delays between two outputs of a cell (the carry to sum arc of the full adders) are not written,
+  since the models have no such path. The models time the sum from the inputs directly.
+
 Readings of the specification
 -----------------------------
 

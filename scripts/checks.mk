@@ -247,3 +247,55 @@ table-bound-fault:
 	$(call checks_expect_failure,$(TABLE_DIR)/fault/table_life_long/run.log,\
 		$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(TABLE_DIR)/fault/table_life_long/rtl/*.sv \
 		$(TABLE_BENCH) +test=workload,live entries in the in-flight table)
+
+# LATENCY WITH DELAYS
+# The latency run on the final netlist with the SDF of its routed layout, the max delays at SS and the
+# min delays at FF for hold. SDF_LAYOUT_DIR may name another folder with a final database and netlist.
+.PHONY: latency-sdf latency-sdf-corner latency-sdf-fault
+
+SDF_LAYOUT_DIR ?= $(CHECKS_LAYOUTS)/final
+SDF_DIR := $(CHECKS_BUILD)/latency_sdf
+SDF_MACROS := $(basename $(notdir $(wildcard macros/fake*.sv)))
+SDF_DELAYS_SS := max
+SDF_DELAYS_FF := min
+SDF_CORNER ?= SS
+SDF_OUT ?= $(SDF_DIR)
+SDF_CASE ?=
+
+# One corner into SDF_OUT, with a test case SDF_CASE that changes the layout's timing before the SDF
+# is written.
+latency-sdf-corner:
+	@test -f $(SDF_LAYOUT_DIR)/voq_slice.odb -a -f $(SDF_LAYOUT_DIR)/voq_slice.v || \
+		{ echo "no final layout and netlist in $(SDF_LAYOUT_DIR)"; exit 1; }
+	@mkdir -p $(SDF_OUT)
+	@rm -f $(addprefix $(SDF_OUT)/,voq_slice_$(SDF_CORNER).sdf latency_$(SDF_CORNER).log status_$(SDF_CORNER).txt \
+		violations_$(SDF_CORNER).txt)
+	python3 scripts/timed_cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(SDF_OUT)/cells.v \
+		--netlist $(SDF_LAYOUT_DIR)/voq_slice.v --macros $(SDF_MACROS)
+	CHECK_LAYOUT=$(SDF_LAYOUT_DIR)/voq_slice.odb CHECK_CORNER=$(SDF_CORNER) CHECK_OUT=$(SDF_OUT) CHECK_CASE=$(SDF_CASE) \
+		$(CHECK_LAYOUT_TOOL) scripts/write_sdf.tcl > $(SDF_OUT)/sdf_$(SDF_CORNER).log 2>&1 || \
+		{ tail -20 $(SDF_OUT)/sdf_$(SDF_CORNER).log; exit 1; }
+	@grep "^parasitics\|^worst slack\|^test case" $(SDF_OUT)/sdf_$(SDF_CORNER).log
+	$(call check_simulate_sdf,voq_tb,$(SDF_DELAYS_$(SDF_CORNER)),$(SDF_OUT)/voq_slice_$(SDF_CORNER).sdf,\
+		$(SDF_OUT)/violations_$(SDF_CORNER).txt) $(SDF_OUT)/cells.v $(addprefix macros/,$(addsuffix .sv,$(SDF_MACROS))) \
+		$(SDF_LAYOUT_DIR)/voq_slice.v -f tb/bench.f +test=latency > $(SDF_OUT)/latency_$(SDF_CORNER).log 2>&1; \
+		echo $$? > $(SDF_OUT)/status_$(SDF_CORNER).txt
+	@python3 scripts/latency_sdf.py --label "$(SDF_CORNER) $(SDF_DELAYS_$(SDF_CORNER))" \
+		--log $(SDF_OUT)/latency_$(SDF_CORNER).log --status $$(cat $(SDF_OUT)/status_$(SDF_CORNER).txt) \
+		--sdf $(SDF_OUT)/voq_slice_$(SDF_CORNER).sdf --netlist $(SDF_LAYOUT_DIR)/voq_slice.v \
+		--models $(SDF_OUT)/cells.v --macros $(SDF_MACROS) $(check_sdf_summary) || \
+		{ head -4 $(SDF_OUT)/violations_$(SDF_CORNER).txt 2>/dev/null; exit 1; }
+
+latency-sdf:
+	@failed=; \
+	for corner in SS FF; do \
+		$(MAKE) --no-print-directory latency-sdf-corner SDF_CORNER=$$corner SDF_OUT=$(SDF_DIR) SDF_CASE= || \
+			failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "latency-sdf failed at$$failed"; exit 1; fi
+
+# The setup time of one flop that toggles on every edge is raised in the SS delays to most of a period.
+latency-sdf-fault:
+	$(call checks_expect_failure,$(SDF_DIR)/fault/run.log,\
+		$(MAKE) --no-print-directory latency-sdf-corner SDF_CORNER=SS SDF_OUT=$(SDF_DIR)/fault \
+		SDF_CASE=tests/cases/latency_sdf_late_stamp.tcl,timing check violations)
