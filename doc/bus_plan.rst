@@ -192,8 +192,8 @@ Plan against the routed layout
 ------------------------------
 
 The figures of this section, and the extracted wire and the longest bits above, come from the routed
-layout built from commit 919b079, whose final DEF has the SHA-256 530220b4913d (database
-10851320a97b, the layout of the generated table). The summary at the head of the table gives the
+layout built from commit 5d4fc96, whose final DEF has the SHA-256 9b73df4c71b7 (database
+b720c2b5861b, the layout of the generated table). The summary at the head of the table gives the
 figures of each bus. ``make bus-summary`` (scripts/bus_summary.tcl) measures the other figures on
 the same wires and in the same timing sessions, and takes the hold slacks from ``make bus-plan``, so
 both are renewed together on a new layout. The layers' use in the global route is the router's own
@@ -202,17 +202,17 @@ report at the route stage, and the macro clock leads come from the clock report.
 Timing
   The worst setup slack at SS is 284 ps on the write bus (bank 3, data B), 616 ps on the read chain
   and 253 ps on the descriptor read (the parity check of bank 1). The other buses have at least
-  175 ps, the least on the frame data to the east pins. The worst hold slack at FF is 18 ps, on the
-  write bus to bank 0 (data B). That is the shortest segment of the bus, 85 um a bit on average,
-  since bank 0 lies at the west end with the write register. Paths that start or end at a macro rest
+  175 ps, the least on the frame data to the east pins. The worst hold slack at FF is 18.5 ps, from
+  the register port's address pins to its request register; on the write bus it is 20.8 ps, on the
+  descriptor write to bank 1. Paths that start or end at a macro rest
   on the macros' typical timing views, so their slacks are estimates.
 
 Repeaters
   The flow places the planned BUFx4, one per write net and channel, so every bit of the write bus
   passes exactly one of them. Besides them, 3.2 buffers and inverters stand on each write bit's
-  path. Counted once each, they are 3,455 cells, most of them INVx2 (1,304) and INVx1 (976). They
+  path. Counted once each, they are 3,456 cells, most of them INVx2 (1,304) and INVx1 (976). They
   are the inverter behind the inverted output of each scan flop of the write register, and the
-  cells that repair added, among them 76 of the delay cells (HB1xp67) that hold repair may use. The
+  cells that repair added, among them 77 of the delay cells (HB1xp67) that hold repair may use. The
   longest wire between two cells of a write bit is 95 to 166 um in each segment, inside the planned
   spacing.
 

@@ -76,8 +76,20 @@ every full run. Trial 0 is the layout with the five-entry table, the delay cells
      - 81
      - 58
      - no
+   * - 10
+     - trial 7, the placer's routability target at 0.9 of capacity in place of 1.0
+     - 21
+     - 14
+     - no, no clear gain
+   * - 11
+     - trial 7, the queue-state pair 60 um east of the centre in place of 78, into its logic
+     - 190
+     - not run
+     - no
 
-The kept changes (trials 1, 4, 5 and 7) are commit a19b03b. The remaining excesses lie west of and under the queue-state pair, where the
+The kept changes (trials 1, 4, 5 and 7) are commit a19b03b. The layout of the last run, with every
+change of this record, ends the global-route stage with 9 excesses and the route stage's global route
+with 16 tracks on 15 edges. The remaining excesses lie west of and under the queue-state pair, where the
 egress read data (``u_egress.frm_data``, ``u_egress.stored_data``, the bank 2 read stations) cross the
 queue-state logic on their way to the framer pins on the east edge.
 

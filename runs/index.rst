@@ -99,3 +99,13 @@ taps and fill.
      - 0 (router)
      - 41,168
      - n/a
+   * - `09 first clean run <09_first_clean_run.rst>`_
+     - a31486b
+     - sign-off, clean clone
+     - +109.2
+     - 0
+     - +9.0
+     - 16 (9 at the global-route stage)
+     - 0
+     - 41,168
+     - 6,032
