@@ -6,9 +6,9 @@ on one clock (``core_clk``, 900 MHz) and has one reset input. These notes say wh
 the top level must do, and what the hand-off views hold. The port behaviour itself is in the
 interface specification.
 
-Unless a figure names another run, it comes from run 06 (``runs/06_final_signoff.rst``), whose final
-layout has the DEF SHA-256 ``60141a68cc39``. The grid is to change for the open DRC item in
-``signoff/pending``, so every layout figure here is to be measured again on the release layout.
+Unless a figure names another run, it comes from run 10 (``runs/10_release_quality.rst``), a clean
+run of the layout whose final DEF has the SHA-256 ``9b73df4c71b7``, or from the own checks and views
+of that layout.
 
 Neighbours
 ----------
@@ -61,9 +61,10 @@ Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 
 ``scan_en`` at 1. Each chain holds 482 flops. The scan flops (``SDFHx1``) have only an inverted output, so every
 flop inverts, and a pattern must give each flop the polarity of the inversions ahead of it on its
 chain. Counting the flops and the inverters between them, every chain passes an even number of
-inversions, so a bit leaves ``scan_out`` with the value it entered ``scan_in``. These figures come
-from ``make scan-shift`` on run 06's final layout, which traced all 16 chains in its netlist and
-shifted 257 bits through each without error.
+inversions, so a bit leaves ``scan_out`` with the value it entered ``scan_in``. The chains are
+stitched again along the clock tree once it stands, so their order follows the tree's leaves, not
+the floorplan. These figures come from ``make scan-shift`` on run 10's final layout, which traced
+all 16 chains in its netlist and shifted 257 bits through each without error.
 
 Power and static drop
 ---------------------
@@ -75,23 +76,24 @@ Power and static drop
      - Value
      - Source
    * - Power at the workload, total
-     - 89.25 mW
-     - run 06, sign-off ``power``, ``test=workload``, mode ``func``, TT
+     - 88.0 mW
+     - run 10, sign-off ``power``, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
      - 64.3 mW
-     - run 06, as above
+     - run 10, as above
    * - Static drop, VDD
-     - 1.69% (11.8 mV), at ``u_qstate0.u_ram``
-     - run 06, sign-off ``ir``
+     - 1.49% (10.4 mV), beside the link pair; 10.1 mV at ``u_qstate0.u_ram``
+     - run 10, sign-off ``ir``
    * - Static drop, VSS
-     - 1.33% (9.3 mV), at ``u_qstate0.u_ram``
-     - run 06, sign-off ``ir``
+     - 1.28% (9.0 mV), at ``u_bank0.u_desc.u_ram``
+     - run 10, sign-off ``ir``
 
 Each macro's power is its typical-only Liberty power at the workload, raised to at least the
 requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro, as the plan's power grid
 section describes, so the power and drop figures are estimates. The drop is judged as that of a
-flat level against the whole 3% limit of each rail, with ideal supplies at the 24 bump points of
-``signoff/voq_slice.power.toml`` on the M9 straps. The top level counts its own drop, from the supply
+flat level against the whole 3% limit of each rail, with ideal supplies at the bumps of
+``signoff/voq_slice.power.toml``: 24 bumps a rail, each feeding the three M9 straps of its rail under
+its pad, 72 points a rail. The top level counts its own drop, from the supply
 to those bumps, separately and on top of the block's.
 
 Clock
@@ -110,21 +112,21 @@ port budgets count.
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 198.2
-     - 301.9
-     - 294.0
+     - 222.0
+     - 315.7
+     - 305.2
    * - TT
-     - 153.1
-     - 226.4
-     - 218.3
+     - 167.8
+     - 236.4
+     - 226.9
    * - FF
-     - 127.1
-     - 183.1
-     - 174.9
+     - 136.6
+     - 190.9
+     - 182.1
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
-``clock_arrival_core_clk_func`` of run 06. The earliest arrivals are at the macro clock pins, which
-the plan puts on an early branch.
+``clock_arrival_core_clk_func`` of run 10. The earliest arrivals are at the macro clock pins, which
+the plan puts on a branch 30 to 70 ps ahead of the register mean (38.7 to 57.6 ps at SS in run 10).
 
 Hand-off views
 --------------
@@ -190,40 +192,42 @@ Timing model against the layout
 with the hand-off constraints, and the routed layout as sign-off times it, and compares the two at
 every port. It fails where one side times a port that the other does not, or where a figure differs
 by more than 10 ps. ``make views-compare-fault`` weakens the layout's clock root buffer after the
-model was written, and the comparison then fails by 42 ps. This is the output of ``make
-views-compare`` on run 06's final layout, with the views built from that layout:
+model was written, and the comparison then fails by 42 ps (run 06's layout). This is the output of
+``make views-compare`` on run 10's final layout, with the views built from that layout:
 
 ::
 
     Port                 Edge  Figure                    Model   Layout   Diff.
-    seg_class            rise  setup                    -121.9   -121.5    -0.4
-    seg_valid            rise  setup                     155.9    159.7    -3.8
-    seg_ready            rise  clock to output, late     626.0    620.8    +5.2
-    lnk_dest[0]          rise  setup                      47.2     49.2    -2.0
-    lnk_dest[4]          fall  setup                      94.6     95.2    -0.6
-    lnk_ready            rise  clock to output, late     615.2    609.9    +5.3
-    frm_credit           rise  setup                     -60.3    -59.6    -0.7
-    frm_class            rise  clock to output, late     542.0    536.8    +5.2
-    frm_data[127]        rise  clock to output, late     643.4    637.9    +5.5
-    sch_grant_queue[0]   rise  setup                    -128.2   -124.3    -4.0
-    sch_grant_valid      rise  setup                      15.7     19.7    -4.0
-    sch_age[0]           rise  clock to output, late     476.0    470.6    +5.4
-    sch_nonempty[170]    rise  clock to output, late     552.8    547.7    +5.1
-    reg_addr[0]          rise  setup                    -128.2   -126.9    -1.3
-    reg_wdata[9]         fall  setup                    -120.1   -119.0    -1.1
-    reg_ack              rise  clock to output, late     511.2    506.8    +4.4
-    reg_rdata[19]        rise  clock to output, late     520.2    516.0    +4.2
-    scan_in[0]           rise  setup                     -36.2    -34.9    -1.3
-    scan_in[1]           rise  setup                     -18.3    -17.4    -0.9
-    scan_out[0]          rise  clock to output, late     689.2    684.2    +5.0
-    clk                  rise  insertion, earliest       214.2    210.1    +4.2
-    clk                  rise  insertion, latest         345.9    341.2    +4.7
+    seg_class            rise  setup                     -98.8    -96.9    -1.9
+    seg_dest[0]          rise  setup                     191.9    196.0    -4.1
+    seg_ready            rise  clock to output, late     721.5    715.5    +6.0
+    lnk_dest[0]          rise  setup                      43.1     41.2    +1.9
+    lnk_valid            rise  setup                      48.2     52.2    -3.9
+    lnk_ready            rise  clock to output, late     638.1    632.5    +5.6
+    lnk_ready            fall  clock to output, late     638.5    633.2    +5.3
+    frm_credit           rise  setup                     -99.4    -97.4    -2.0
+    frm_class            rise  clock to output, late     543.1    537.8    +5.3
+    frm_data[226]        rise  clock to output, late     639.0    633.7    +5.3
+    sch_grant_queue[0]   rise  setup                     -86.6    -82.5    -4.1
+    sch_grant_valid      rise  setup                      47.6     51.6    -4.0
+    sch_age[0]           rise  clock to output, late     575.7    570.2    +5.5
+    sch_nonempty[195]    rise  clock to output, late     618.4    613.0    +5.4
+    reg_addr[0]          rise  setup                    -126.0   -125.7    -0.4
+    reg_req              rise  setup                     -98.9    -97.4    -1.5
+    reg_ack              rise  clock to output, late     533.7    529.1    +4.6
+    reg_rdata[27]        rise  clock to output, late     607.1    602.1    +5.0
+    scan_in[0]           rise  setup                     -78.4    -77.3    -1.1
+    scan_in[2]           rise  setup                       1.3      3.5    -2.3
+    scan_out[0]          rise  clock to output, late     638.3    633.1    +5.2
+    scan_out[15]         rise  clock to output, late     675.8    671.1    +4.7
+    clk                  rise  insertion, earliest       238.9    234.5    +4.3
+    clk                  rise  insertion, latest         362.7    357.9    +4.8
 
     Over every port         Edges  Mean |d|  Largest d  at
-    setup                     676       3.5       -4.0  seg_data[41] fall
-    hold                      676       4.3       +4.7  seg_data[41] fall
-    clock to output, late    1348       5.2       +5.5  frm_data[200] fall
-    clock to output, early   1348       3.8       +4.0  sch_age[56] rise
+    setup                     676       3.7       +4.6  seg_last fall
+    hold                      676       4.4       +4.8  seg_data[69] rise
+    clock to output, late    1348       5.4       +6.0  seg_ready rise
+    clock to output, early   1348       4.0       +4.2  sch_nonempty[52] fall
     84 port figures are untimed on both sides.
 
 For each interface the table gives the first port in name order and the port with the largest
@@ -236,13 +240,12 @@ We draw these points from it for the top level:
 * The model's setup and hold carry the block's derates. Its clock to output and clock tree figures
   carry none, and the top level's 5% derate on delays brings them to the layout's. A top that times
   the model without derates sees clock to output about 5% early.
-* The model presents the clock input as one lumped capacitance of 11.5 fF. The clock port's driving
-  cell is therefore about 4 ps slower in front of the model than in front of the routed wire, which
-  makes the model up to 5.5 ps late at the outputs and 4.7 ps pessimistic for hold, and up to 4.0 ps
-  optimistic for setup at the inputs.
+* The model presents the clock input as one lumped capacitance. The clock port's driving cell is
+  therefore about 4 ps slower in front of the model than in front of the routed wire, which makes the
+  model up to 6.0 ps late at the outputs and 4.8 ps pessimistic for hold, and within 4.6 ps of the
+  layout for setup at the inputs.
 * An output's model carries the capacitance of its wire inside the block, which the top level's
-  timer adds to the load. ``reg_rdata[19]`` has 22.1 fF there, since its output buffer stands far
-  from the pin.
+  timer adds to the load.
 * ``rst_n`` is left out of the comparison. It is asynchronous, and the hand-off constraints bound it
   by the 1 ns maximum delay alone. The model still gives it a setup arc to ``clk``, which is no
   requirement of the block.

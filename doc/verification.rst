@@ -388,3 +388,9 @@ Weaknesses
   settled.
 * The specification gives no bound from a launch to its beat 0. We use the grant-to-egress bound,
   so a late launch is seen only as a cell more than 26 cycles after its credit.
+* The equivalence check of the placed netlist in CI (``make equiv-place``) takes an x of the RTL as
+  any value that serves (``golden_x: dont_care`` in ``tools/equiv.mk``). The five-entry in-flight
+  table is read with a 3-bit index, and an index of 5 to 7, which the table's bound excludes but a
+  power-up state can hold, reads x in the RTL. With the stricter setting the check found no register
+  relation within 900 s. Sign-off's ``rtl`` check, which compares the final netlist with the RTL by
+  proof and over random cycles, passed in runs 09 and 10.

@@ -109,3 +109,13 @@ taps and fill.
      - 0
      - 41,168
      - 6,032
+   * - `10 release-quality run <10_release_quality.rst>`_
+     - 837b81f
+     - sign-off, clean clone, SIGNOFF PASS
+     - +102.0
+     - 0
+     - +9.0
+     - 16 (9 at the global-route stage)
+     - 0
+     - 41,176
+     - 6,033

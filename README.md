@@ -8,75 +8,111 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: not signed off.** The figures below come from run 06, `make signoff SIGNOFF_FLAGS=--record`
-on commit 6b5ffbb (`runs/06_final_signoff.rst`). The release run, `make signoff` on a clean checkout of ee3ef74 (run 05),
-passed every group but static drop. Commit 6b5ffbb fixed the drop in the grid above M6, and run
-06 then passed every group but DRC, where the new M9 straps are wider than the deck allows.
+**Status: signed off (SIGNOFF PASS), with one own item open.** The figures below come from run 10, `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of commit 837b81f with an empty `build/` (`runs/10_release_quality.rst`, recorded in
+`runs/signoff.csv`). The global route still leaves 16 one-track excesses where detailed routing starts, which the flow's own rule counts against the layout (see Open).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | +98.2 ps, `func` and `shift` | 06 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.0 ps | 06 |
-| Port budgets (segmenter 450 ps, framer 550, scheduler 600, link and register port 500) | as written in the SDC | sdc and slack checks pass | 06 |
-| Ingress and egress throughput | 230 Gb/s each way | 230.4 and 230.4 Gb/s | 06, testbench `workload` |
-| Grant to first egress beat, without contention | at most 10 cycles | 8 cycles, RTL and final netlist | 06, `latency` in bench and gatesim |
-| Last ingress beat to non-empty status, without contention | at most 7 cycles | 5 cycles, RTL and final netlist | 06, `latency` in bench and gatesim |
-| Modes | `func`, and `shift` at 100 MHz | both timed at SS and FF | 06 |
-| Full scan | 16 chains | 16 chains of 482 flops, shift simulation clean | 06, `make scan-shift` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | +102.0 ps, `func` and `shift` | 10 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.0 (FF) ps | 10 |
+| Port budgets (segmenter 450 ps, framer 550, scheduler 600, link and register port 500) | as written in the SDC | sdc and slack checks pass | 10 |
+| Ingress and egress throughput | 230 Gb/s each way | 230.4 and 230.4 Gb/s | 10, testbench `workload` |
+| Grant to first egress beat, without contention | at most 10 cycles | 8 cycles: RTL, final netlist, and the final netlist with SDF delays at SS and FF | 10, `latency` in bench, gatesim and `make latency-sdf` |
+| Last ingress beat to non-empty status, without contention | at most 7 cycles | 5 cycles, as above | 10 |
+| Modes | `func`, and `shift` at 100 MHz | both timed at SS and FF | 10 |
+| Full scan | 16 chains | 16 chains of 482 flops, restitched along the clock tree, shift simulation clean | 10, `make scan-shift` |
 | Clock gating | on macros and wide registers | every macro clock pin and the wide registers gated | RTL |
-| Clock-pin slew at TT | at most 60 ps (sign-off bar) | 38.4 ps | 06 |
-| SLVT share | at most 25% of cells | 1.2% | 06, `make slvt-share` |
-| Static IR drop per rail | at most 3% | VDD 1.69%, VSS 1.33% | 06 |
-| Utilisation at RTL freeze | 50% | 51.5% of the 66,583 um2 core (sign-off reports 105% of the rows' 32,639 um2, since the macro row has no rows) | flow, eco stage |
-| Size | about 48,000 cells planned | 30,637 synthesised, 46,089 placed after ECO, without taps and fill | 06 |
-| DRC and LVS | kit deck, no class beyond a stock block's | LVS clean; DRC 15 markers of M9.W.5 (open) | 06 |
-| Power at the workload | estimate | 89.2 mW, 64.3 mW of it in macros | 06 |
+| Macro clock branch (plan) | every macro clock pin 30 to 70 ps before the register mean at SS | all 24, 38.7 to 57.6 ps | 10, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps (sign-off bar) | 39.0 ps | 10 |
+| SLVT share | at most 25% of cells | 0.95% | 10, `make slvt-share` |
+| Static IR drop per rail | at most 3% | VDD 1.49%, VSS 1.28% | 10 |
+| Die area (outline at RTL freeze) | at most 70,000 um2 | 67,815 um2 | 10 |
+| Utilisation at RTL freeze | 50% | about 51% of the core less its margin (sign-off reads 104% of the rows alone) | flow, eco stage |
+| Size | about 48,000 cells planned | 28,933 synthesised, 41,176 placed after ECO, without taps and fill | 10 |
+| Hold cells (aim) | fewer than 2,000 | 1,547 (scan 19, macro 136, seg_data 340, other 1,052) | 10, `scripts/hold_shares.py` |
+| Global-route excesses where detailed routing starts (flow rule) | 0 | 16 tracks on 15 edges; 9 at the global-route stage (open) | 10, route stage |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC and LVS clean | 10 |
+| Power at the workload | estimate | 88.0 mW, 64.3 mW of it in macros | 10 |
 
 ## What is closed and what is open
 
-Closed, as measured in runs 05 and 06:
+Closed, as measured in run 10 unless another run is named:
 
-* The RTL of all units at full size (128 destinations, 20 macros), frozen at 1d1b477, with the
-  interface specification, the plan, the review table of three rounds and two Murphi models.
-* The testbench's 12 runs pass on the RTL and, in sign-off's gate-level runs, on the synthesised and
-  the final netlist from random starts. Coverage is 100% of lines and branches, and mutants 29 of 30
-  and 19 of 20.
-* Timing in both modes at SS and FF, clocks, electrical rules, routing, LVS, static drop,
-  equivalence, crossings and the latency and throughput goals all pass in sign-off. DRC passed in
-  the release run, before the last grid change.
-* The own checks (scan shift through all 16 chains, four-state reset, SLVT share, bus plan, clock
-  report) run in `make signoff` and fail on their bad inputs in `tests/cases/`.
-* CI (`make ci`) passes from a clean checkout in about 10 minutes.
+* SIGNOFF PASS for `voq_slice` from one `make signoff` on a clean checkout of 837b81f with an empty
+  `build/`, with every own check passing (run 10). Issue by issue of this session:
+  * Grid: each 6 um M9 strap became three 1.8 um straps 4.4 um apart (the deck's maximum width is
+    2 um); DRC clean, static drop 1.49% and 1.28% (runs 07 and 10).
+  * Hold cells: 1,547 (aim under 2,000), against 5,041 in run 06. The scan chains are stitched
+    again along the clock tree (scan-input share 2,979 to 19), hold repair may use the kit's delay
+    cells, and the macro clocks lead the registers (runs 08, 10).
+  * Macro clock: all 24 macro clock pins 38.7 to 57.6 ps before the register mean at SS, inside the
+    plan's window of 30 to 70 ps; the clock report lists each and fails outside the window. Run 06's
+    report had timed the layout without wires, which the own checks now correct.
+  * Logic without function: the in-flight table of `voq_queue_ctrl` has five entries, its bound
+    (design review row T8, plan Hazards), held by `make table-bound` in the bench's runs and by the
+    pipeline model's invariant; mutants 30 of 30 and 19 of 20, coverage 100%.
+  * Worst setup and hold paths are quoted in runs 06, 09 and 10.
+* The RTL at full size, the testbench's 12 runs on RTL and netlists, the Murphi models, the interface
+  specification, the plan and the review table of four rounds.
+* Hand-off views: GDS, netlist, LEF with the project's pin order, Liberty at SS, TT and FF, SPEF and a
+  stand-alone SDC, the LEF and Liberty committed and shown equal to the rebuilt ones in every run;
+  the SS model within 6.0 ps of the routed layout at every port (`make views-compare`).
+* Bus plan per segment with routed length by layer, repeaters and post-route slack
+  (`doc/bus_plan.rst`, `doc/bus_plan_table.rst`), from run 10's layout.
+* Latency measured on the RTL, on the final netlist, and on the final netlist with SDF delays from
+  the routed wires at SS and FF: 8 and 5 cycles against 10 and 7.
+* CI (`make ci`): {CI_NOTE}
 
 Open:
 
-* DRC, rule M9.W.5: the 6 um M9 straps of 6b5ffbb exceed the deck's 2 um maximum width, 15 markers
-  in run 06 (`signoff/pending`). Each strap is to be split into parallel straps of at most 2 um and
-  judged by drc and ir together. With 1.6 um M9 straps the VDD drop was 3.17% (run 05).
+* Global-route excesses: where detailed routing starts, 16 tracks on 15 gcell edges stand over the
+  adjusted capacity (9 at the global-route stage), each of one track with free tracks left, and
+  detailed routing is clean. The flow's rule asks for none. Four changes took them from 84 (runs/08);
+  the rest lie where the egress read data cross the queue-state logic west of and under the
+  queue-state pair. Listed in `signoff/pending` as an own item.
 
 Weaknesses found along the way, which no check fails:
 
-* Two mutants survive. One is a tag bit of entry 6 of the in-flight table in `voq_queue_ctrl`: at most
-  five entries are ever live, so entries 5 to 7 are never used, which is also logic that serves no
-  function. The other holds bank 1's station clock gate open, which only changes power.
-* Global routing ends with 24 one-track excesses beside the register files. Detailed routing is
-  clean, but the plan asked for none.
-* 9 of the 24 macro clock pins arrive after the register mean, by up to 44 ps, against the plan's 50 ps
-  early branch. About 4,600 hold buffers stand in the layout, 2,514 of them on scan inputs.
-* The macros' timing views are typical only, so macro paths, power and drop are estimates. Each
-  macro kind is raised to the requirements' power from its least busy instance at the workload, which
-  uses only the cells of banks 0 and 1.
-* The `rtl` check rests 343 of 27,022 compare points on random cycles rather than proof.
-* The planned 48,000 cells was an estimate. The design has 30,637 cells after synthesis and 45,711
+* The seg_data capture registers are clocked on average 4 ps after the register mean at FF, so their
+  340 hold cells follow from the input budget's minimum of 0; a port register tree clocked early
+  within the port skew was not built. Hold repair also sized some port buffers to delay cells, and
+  the worst setup path (+102 ps) runs through one.
+* The macro branch aims at the descriptor macros 24 ps later than at the others, a correction for the
+  placement estimate measured in two runs; a layout change that moves those wires can move it.
+* One mutant survives (bank 1's station clock gate held open), which changes power only and no port.
+* The macros' timing views are typical only, so macro paths, power and drop are estimates.
+* CI's equivalence check of the placed netlist takes an x of the RTL as any value (`golden_x:
+  dont_care`), since the five-entry table reads x at indices 5 to 7, which its bound excludes.
+* The `rtl` check rests some compare points on random cycles rather than proof.
+* The planned 48,000 cells was an estimate; the design has 28,933 cells after synthesis and 41,176
   after layout, and nothing was padded.
-* The pipeline model leaves out reset, credits and the grant buffer; `doc/model.rst` lists its cuts.
+* Sign-off's `utilisation_pct` reads 104% because it takes the core as the rows alone; the macro row
+  and channels carry no rows. Against the core less its margin the layout fills about 51%.
 * In a clean checkout without the locked folder beside it, sign-off's `lock` check has nothing to
-  compare. CI has the folder and runs the check.
-* The utilisation of 51.5% counts the core as the die less its 1.08 um margin. Sign-off's
-  `utilisation_pct` reads 105% because it takes the core as the rows alone, and the macro row and
-  channels carry no rows.
+  compare.
+
+## Hand-off views
+
+`make views` builds them from the final layout into `build/voq_slice/views/`; `make views-commit`
+copies the abstract and the timing models into `views/`, where they are committed, and renews the pin
+table of the integration notes. Every sign-off run compares the committed ones with the rebuilt ones
+(`[[rebuilt]]` in `signoff/voq_slice.toml`).
+
+| View | File | Committed |
+|---|---|---|
+| GDS, the macros as their abstracts as the flow merges them | `build/voq_slice/views/voq_slice.gds` | no |
+| Final netlist | `build/voq_slice/views/voq_slice.v` | no |
+| LEF abstract, pins by interface and edge, reserved M7 tracks open, supply pins on M9 | `views/voq_slice.lef` | yes |
+| Liberty timing models at SS, TT and FF, each written in a session of its own | `views/voq_slice_{SS,TT,FF}.lib` | yes |
+| SPEF at each corner | `build/voq_slice/views/voq_slice_{SS,TT,FF}.spef` | no |
+| Stand-alone SDC for integration | `build/voq_slice/views/voq_slice.sdc` | no |
+
+`doc/integration.rst` gives the pin table, the clock insertion delay at each corner, the static drop,
+the power, the reserved M7 tracks, the memory property a replacement register file must keep, scan
+and reset, and a comparison of the SS model with the routed layout's timing (`make views-compare`).
 
 ## Layout of the repository
 
@@ -84,29 +120,33 @@ Weaknesses found along the way, which no check fails:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `voq_slice` |
 | `macros/` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | reference model and self-checking testbench |
+| `tb/` | reference model, self-checking testbench and the in-flight table checker |
 | `model/` | Murphi models of the queue operations and the queue-state pipeline |
 | `constraints/` | one SDC for the modes `func` and `shift` |
 | `flow/` | layout scripts by stage: floorplan, grid, scan, placement, clock tree, routing, ECO, finishing, views |
-| `scripts/`, `tests/` | the project's own checks, and their bad inputs in `tests/cases/` |
+| `scripts/`, `tests/` | the project's own checks and reports, and their bad inputs in `tests/cases/` |
 | `signoff/` | sign-off configuration, locked limits, bump feed points and open items |
+| `views/` | the committed hand-off abstract and timing models |
 | `doc/` | plan, interface specification, integration notes, review table, bus plan, verification, models |
 | `runs/` | run table and run records |
-| `tools/` | tool command lines, synthesis script, versions and which tool runs each step |
+| `tools/` | tool command lines, synthesis script, versions and which tool runs each step (`tools/README.rst`) |
 
 ## Building
 
 The build needs the ASAP7 kit and the platform files under `$FLOW_HOME`, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, Yosys, KLayout, OpenROAD, Verilator,
-rumur for the models, and the sign-off command `signoff`, which is the project's sign-off. Only its
-SIGNOFF PASS counts as signed off. Results go to `build/`.
+rumur for the models, and the sign-off command `signoff`, which is the project's sign-off and a tool
+the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: testbench with coverage and mutants, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check with its bad input |
+| `make ci` | the landing checks: testbench with coverage and mutants, the table-bound check and its bad inputs, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check with its bad input |
 | `make eco` | the layout through detailed routing and the ECO stage |
-| `make signoff` | every stage to GDS, the sign-off command on the result, and the own checks |
-| `make views` | the hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC |
+| `make signoff` | every stage to GDS, the hand-off views, the sign-off command on the result, and the own checks (scan shift, four-state reset, SLVT share, bus plan, clock report, table bound, delay-annotated latency) |
+| `make views`, `make views-commit` | the hand-off views, and their committed copies |
+| `make views-compare` | the SS timing model against the routed layout's timing |
+| `make bus-plan`, `make bus-summary` | the bus-plan table and the figures of its notes |
+| `make latency-sdf` | the latency test on the final netlist with SDF delays at SS and FF |
 | `make model` | the Murphi models, outside CI |
 
 The test command is `make ci`, which `.ci/run` calls.
