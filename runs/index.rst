@@ -119,3 +119,13 @@ taps and fill.
      - 0
      - 41,176
      - 6,033
+   * - `11 release 1.0 <11_release_1_0.rst>`_
+     - 4fdb0e2
+     - sign-off --release, clean clone, SIGNOFF PASS
+     - +102.0
+     - 0
+     - +9.0
+     - 16 (9 at the global-route stage)
+     - 0
+     - 41,176
+     - 6,033

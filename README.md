@@ -8,9 +8,14 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: signed off (SIGNOFF PASS), with one own item open.** The figures below come from run 10, `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of commit 837b81f with an empty `build/` (`runs/10_release_quality.rst`, recorded in
-`runs/signoff.csv`). The global route still leaves 16 one-track excesses where detailed routing starts, which the flow's own rule counts against the layout (see Open).
+**Status: release 1.0, signed off (SIGNOFF PASS), with one own item open.** Release 1.0 is commit
+4fdb0e2: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an empty `build/` gave
+SIGNOFF PASS with the release bars and passed every own check (`runs/11_release_1_0.rst`). The figures
+below come from run 10, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 837b81f
+(`runs/10_release_quality.rst`, recorded in `runs/signoff.csv`); the layout is the same in both runs
+(final DEF SHA-256 9b73df4c71b7). Later commits change notes only. The global route still leaves 16
+one-track excesses where detailed routing starts, which the flow's own rule counts against the layout
+(see Open).
 
 ## Targets and results
 
@@ -64,7 +69,7 @@ Closed, as measured in run 10 unless another run is named:
   (`doc/bus_plan.rst`, `doc/bus_plan_table.rst`), from run 10's layout.
 * Latency measured on the RTL, on the final netlist, and on the final netlist with SDF delays from
   the routed wires at SS and FF: 8 and 5 cycles against 10 and 7.
-* CI (`make ci`): {CI_NOTE}
+* CI (`make ci`) passed, 8 steps of 8, on a clean clone of 4fdb0e2 in about 12 minutes.
 
 Open:
 
