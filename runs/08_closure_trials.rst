@@ -86,6 +86,16 @@ every full run. Trial 0 is the layout with the five-entry table, the delay cells
      - 190
      - not run
      - no
+   * - 12
+     - the layout of run 10, with cells kept 8 um from the register files' pin edges in place of 4
+     - 9
+     - 15
+     - no, no clear gain
+   * - 13
+     - the layout of run 10, with the global placer padding every cell by a site on each side
+     - 42
+     - 15
+     - no
 
 The kept changes (trials 1, 4, 5 and 7) are commit a19b03b. The layout of the last run, with every
 change of this record, ends the global-route stage with 9 excesses and the route stage's global route
