@@ -439,6 +439,10 @@ channel need it, so neither bus may run along the row.
   the trunk runs straight along the strip.
 * The bank stations stand in the same blocks, between the repeater rows, so each station's outputs
   rise once and merge along the strip.
+* Synthesis keeps the chain's links as nets of their own, so each bit merges bank by bank beside the
+  stations and the egress cell register stands at the east end. Merged into one gate per bit, the
+  links and the cell register were placed west of the queue-state pair, and bank 3's data crossed
+  the pair's column twice, once west to the merge and once east to the frame pins (runs/12).
 * Global routing keeps signal wires off M2, M4 and M6 over the backs of the data macros, so that M6
   there stays for the pin escapes.
 

@@ -12,8 +12,14 @@ module voq_read_chain (
   output logic [63:0] cell_check
 );
 
-  logic [575:0] link_1;
-  logic [575:0] link_2;
+  // Each link is kept as a net of its own, so that synthesis builds the chain link by link and
+  // placement puts each link beside its bank's station, with the egress cell register at the east
+  // end. Merged into one four-input gate per bit, the links were placed at the middle of their five
+  // pins, west of the queue-state pair, and pulled the cell register there: bank 3's data ran west
+  // past the pair and the cell ran back east, and the global route exceeded its capacity beside
+  // the pair (runs/12).
+  (* keep *) logic [575:0] link_1;
+  (* keep *) logic [575:0] link_2;
 
   // A station is zero unless its bank was read, so an OR merges them. The links run from bank 0
   // in the west to bank 3 in the east, in the order the bus is laid out along the strip.
