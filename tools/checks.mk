@@ -34,3 +34,11 @@ check_sdf_summary = \
 # LAYOUT TOOL
 # Runs a Tcl script of the checks and exits with its status.
 CHECK_LAYOUT_TOOL := laypnr -no_splash -exit
+
+# ROUTE START
+# Lines of the layout tool's stage logs that scripts/route_start.py reads: the end of any command,
+# the end of a global route, the start of detailed routing, and the count of gcell edges over their
+# adjusted capacity. The bad input of route-start-fault is an excerpt of such a log.
+route_start_patterns = --command '^\[INFO LPN-0001\] [a-z_]+:' --global '^\[INFO LPN-0001\] global_route:' \
+	--detailed '^\[INFO DRT-0194\]' --excess '^\[INFO GRT-9010\] ([0-9]+) gcell edges'
+ROUTE_START_FAULT_LOG := tools/cases/route_start_excess.log
