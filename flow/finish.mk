@@ -195,7 +195,7 @@ signoff/$(FLOW_DESIGN).power.toml: $(FINAL_DIR)/$(FLOW_DESIGN).odb $(FINISH_MACR
 # checks run. All of them run even after a failure, and the target fails if any of them failed. The
 # sign-off command has a line of its own, so that make -n does not start it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-SIGNOFF_CHECKS := scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf
+SIGNOFF_CHECKS := scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 

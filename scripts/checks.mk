@@ -299,3 +299,18 @@ latency-sdf-fault:
 	$(call checks_expect_failure,$(SDF_DIR)/fault/run.log,\
 		$(MAKE) --no-print-directory latency-sdf-corner SDF_CORNER=SS SDF_OUT=$(SDF_DIR)/fault \
 		SDF_CASE=tests/cases/latency_sdf_late_stamp.tcl,timing check violations)
+
+# ROUTE START
+# Every detailed route of the route and ECO stages starts from a global route in which no gcell edge
+# exceeds its adjusted capacity, the flow's rule.
+.PHONY: route-start route-start-fault
+ROUTE_START_DIR := $(CHECKS_BUILD)/route_start
+
+route-start:
+	python3 scripts/route_start.py $(route_start_patterns) $(CHECKS_LAYOUTS)/route/log.txt \
+		$(CHECKS_LAYOUTS)/eco/log.txt
+
+# The bad input is the route stage's log where detailed routing began with 15 edges over capacity.
+route-start-fault:
+	$(call checks_expect_failure,$(ROUTE_START_DIR)/fault.log,\
+		python3 scripts/route_start.py $(route_start_patterns) $(ROUTE_START_FAULT_LOG),over capacity where detailed)

@@ -30,6 +30,7 @@ step equivalence make equiv-place
 step early make signoff-early
 step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-fault
+step route-start-fault make route-start-fault
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Hold detailed routing to a global route without excesses.
+
+usage: route_start.py --command PATTERN --global PATTERN --detailed PATTERN --excess PATTERN LOG...
+
+The flow's rule is that detailed routing starts from a global route in which no gcell edge exceeds
+its adjusted capacity. In each stage log, every start of detailed routing is traced back to the last
+global route before it. The output of that global route runs from the end of the command before it to
+its own end. The check fails where that output reports excesses, and also where a log has no start of
+detailed routing, or no global route before one: a log that cannot be read this way is no pass.
+
+The patterns come from the layout tool's make include:
+  --command   the line that ends any command of the layout tool
+  --global    the line that ends a global route (a command line too)
+  --detailed  the line that starts detailed routing
+  --excess    the line that reports excesses, with the number of gcell edges as its first group
+"""
+import argparse
+import re
+import sys
+
+
+def check_log(path, patterns):
+    try:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+    except OSError as error:
+        return [f"{path}: {error.strerror}"], []
+    command, global_route, detailed, excess = patterns
+    problems = []
+    figures = []
+    ends = [index for index, line in enumerate(lines) if command.search(line)]
+    # A detailed route may tell its start more than once; its start is the first line after the
+    # command before it.
+    starts = {}
+    for index, line in enumerate(lines):
+        if detailed.search(line):
+            previous = [end for end in ends if end < index]
+            starts.setdefault(previous[-1] if previous else -1, index)
+    if not starts:
+        return [f"{path}: no start of detailed routing"], []
+    for start in starts.values():
+        routes = [index for index in ends if index < start and global_route.search(lines[index])]
+        if not routes:
+            problems.append(f"{path}:{start + 1}: no global route before detailed routing")
+            continue
+        last = routes[-1]
+        before = [index for index in ends if index < last]
+        first = before[-1] + 1 if before else 0
+        edges = 0
+        for line in lines[first:last]:
+            match = excess.search(line)
+            if match:
+                edges += int(match.group(1))
+        figures.append(f"{path}:{start + 1}: detailed routing starts from a global route with {edges} "
+                       f"gcell edges over capacity (lines {first + 1} to {last + 1})")
+        if edges:
+            problems.append(f"{path}:{start + 1}: {edges} gcell edges over capacity where detailed "
+                            f"routing starts")
+    return problems, figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--command", required=True)
+    parser.add_argument("--global", dest="global_route", required=True)
+    parser.add_argument("--detailed", required=True)
+    parser.add_argument("--excess", required=True)
+    parser.add_argument("logs", nargs="+")
+    args = parser.parse_args()
+    patterns = [re.compile(text) for text in (args.command, args.global_route, args.detailed, args.excess)]
+    if patterns[3].groups < 1:
+        sys.exit("route_start.py: the excess pattern needs a group for the number of edges")
+    failed = False
+    for path in args.logs:
+        problems, figures = check_log(path, patterns)
+        for line in figures:
+            print(line)
+        for line in problems:
+            print(f"FAIL {line}")
+            failed = True
+    if failed:
+        sys.exit(1)
+    print("route-start: every detailed route starts from a global route without excesses")
+
+
+if __name__ == "__main__":
+    main()
