@@ -439,10 +439,11 @@ channel need it, so neither bus may run along the row.
   the trunk runs straight along the strip.
 * The bank stations stand in the same blocks, between the repeater rows, so each station's outputs
   rise once and merge along the strip.
-* Synthesis keeps the chain's links as nets of their own, so each bit merges bank by bank beside the
-  stations and the egress cell register stands at the east end. Merged into one gate per bit, the
-  links and the cell register were placed west of the queue-state pair, and bank 3's data crossed
-  the pair's column twice, once west to the merge and once east to the frame pins (runs/12).
+* Synthesis keeps the chain's links as nets of their own, so each bit merges bank by bank and the
+  egress cell register stands at the east end. Merged into one gate per bit, the links stood at the
+  middle of their five pins, west of the queue-state pair, and drew the cell register there. The
+  45 um column beside and under the pair then held 6,783 cells against 3,926 with the links kept,
+  and the wires that pass the pair found too few tracks there (runs/12).
 * Global routing keeps signal wires off M2, M4 and M6 over the backs of the data macros, so that M6
   there stays for the pin escapes.
 

@@ -12,12 +12,11 @@ module voq_read_chain (
   output logic [63:0] cell_check
 );
 
-  // Each link is kept as a net of its own, so that synthesis builds the chain link by link and
-  // placement puts each link beside its bank's station, with the egress cell register at the east
-  // end. Merged into one four-input gate per bit, the links were placed at the middle of their five
-  // pins, west of the queue-state pair, and pulled the cell register there: bank 3's data ran west
-  // past the pair and the cell ran back east, and the global route exceeded its capacity beside
-  // the pair (runs/12).
+  // Each link is kept as a net of its own, so that synthesis builds the chain link by link and the
+  // egress cell register goes to the east end, as the plan has it. Merged into one four-input gate per
+  // bit, the links stood at the middle of their five pins, west of the queue-state pair, and drew the
+  // cell register there. The logic around the pair then left too few tracks for the wires that pass
+  // it, and the global route exceeded its capacity beside the pair (runs/12).
   (* keep *) logic [575:0] link_1;
   (* keep *) logic [575:0] link_2;
 
