@@ -37,8 +37,12 @@ CHECK_LAYOUT_TOOL := laypnr -no_splash -exit
 
 # ROUTE START
 # Lines of the layout tool's stage logs that scripts/route_start.py reads: the end of any command,
-# the end of a global route, the start of detailed routing, and the count of gcell edges over their
-# adjusted capacity. The bad input of route-start-fault is an excerpt of such a log.
+# the end of a global route, the start of detailed routing, the count of gcell edges over their
+# adjusted capacity, the warning that a route stored no such excess, any message of the global router,
+# and the one message of it that says nothing of excesses (the start of an incremental reroute). The
+# bad input of route-start-fault is an excerpt of such a log.
 route_start_patterns = --command '^\[INFO LPN-0001\] [a-z_]+:' --global '^\[INFO LPN-0001\] global_route:' \
-	--detailed '^\[INFO DRT-0194\]' --excess '^\[INFO GRT-9010\] ([0-9]+) gcell edges'
+	--detailed '^\[INFO DRT-0194\]' --excess '^\[INFO GRT-9010\] ([0-9]+) gcell edges' \
+	--clean '^\[WARNING GRT-1279\] This global route stored no congestion markers' \
+	--message '^\[[A-Z]+ GRT-[0-9]+\]' --known '^\[INFO GRT-0752\] Incremental routing'
 ROUTE_START_FAULT_LOG := tools/cases/route_start_excess.log
