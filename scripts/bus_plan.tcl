@@ -617,6 +617,10 @@ foreach output $macro_outputs {
             add_pair segments [dict get $covered $name] $object $station $pin
         } elseif {[regexp {/(SI|SE)$} $name]} {
             continue
+        } elseif {[string first / $name] >= 0 && [get_property $pin direction] eq "output"} {
+            # A cell's output that drives nothing ends the fanout, but no timed path: synthesis may
+            # use a full adder for its carry alone and leave its sum open.
+            continue
         } elseif {$start_bus ne "other" || [distance $output $pin] > $min_length_um / 2} {
             add_pair segments $start_bus $object $station $pin
         }
