@@ -129,3 +129,23 @@ taps and fill.
      - 0
      - 41,176
      - 6,033
+   * - `12 read-chain links kept <12_read_chain_links.rst>`_
+     - 05fb6cd to 50f973e
+     - route, flow's own timing
+     - +71.8
+     - 0
+     - +10.5 (FF)
+     - 0 (4 at the global-route stage)
+     - 0 (router)
+     - 40,696
+     - 6,005
+   * - `13 clean run of the kept links <13_clean_record.rst>`_
+     - 1e85c77
+     - sign-off, clean clone; failed rebuilt (views not yet committed) and the bus plan
+     - +81.8
+     - 0
+     - +10.3
+     - 0 (4 at the global-route stage)
+     - 0
+     - 40,696
+     - 6,005
