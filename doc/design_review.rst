@@ -241,6 +241,18 @@ plan than in the code. The plan now states them.
        into the pipeline (never more than four entries live, and a free entry whenever a step takes
        one), which fails on a copy with four entries and on one whose entries live an edge longer;
        the pipeline model's invariant on the entries held
+   * - T9
+     - Synthesis merged the read chain's three links of each bit into one four-input gate. The placer
+       put the gates, and the egress cell register with them, west of and under the queue-state
+       pair, and detailed routing started from a global route with gcell edges over capacity
+       beside the pair (15 in run 11). The plan has the chain merge bank by bank and the cell
+       register at the east end.
+     - minor
+     - The links are kept as nets in the RTL, so the chain merges bank by bank and the cell register
+       stands at the east end (runs/12). The plan says so (Long buses).
+     - ``make route-start`` in ``make signoff``: every detailed route of the route and ECO stages
+       starts from a global route without excess; ``make route-start-fault`` in CI fails on release
+       1.0's route log
 
 The review also found seven places where two readers would build different behaviour: the sideband
 bypass, the age edges, a reservation at beat 0 for a dropped cell, counter timing, the injected cell,

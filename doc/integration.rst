@@ -6,9 +6,11 @@ on one clock (``core_clk``, 900 MHz) and has one reset input. These notes say wh
 the top level must do, and what the hand-off views hold. The port behaviour itself is in the
 interface specification.
 
-Unless a figure names another run, it comes from run 10 (``runs/10_release_quality.rst``), a clean
-run of the layout whose final DEF has the SHA-256 ``9b73df4c71b7``, or from the own checks and views
-of that layout.
+Unless a figure names another run, it comes from run 13 (``runs/13_clean_record.rst``), a clean
+run of the layout whose final DEF has the SHA-256 ``51c6254d4b6b``, or from the own checks and views
+of that layout. Release 1.0 (run 11) had the layout ``9b73df4c71b7``; the new one keeps the read
+chain's links in synthesis, which moved the egress cell register to the east end (runs/12), and its
+``lnk_`` pins lie 7.1 um lower on the west edge.
 
 Neighbours
 ----------
@@ -58,13 +60,13 @@ Scan
 ----
 
 Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with
-``scan_en`` at 1. Each chain holds 482 flops. The scan flops (``SDFHx1``) have only an inverted output, so every
+``scan_en`` at 1. Each chain holds 467 or 468 flops, 7,484 in all. The scan flops (``SDFHx1``) have only an inverted output, so every
 flop inverts, and a pattern must give each flop the polarity of the inversions ahead of it on its
 chain. Counting the flops and the inverters between them, every chain passes an even number of
 inversions, so a bit leaves ``scan_out`` with the value it entered ``scan_in``. The chains are
 stitched again along the clock tree once it stands, so their order follows the tree's leaves, not
-the floorplan. These figures come from ``make scan-shift`` on run 10's final layout, which traced
-all 16 chains in its netlist and shifted 257 bits through each without error.
+the floorplan. These figures come from ``make scan-shift`` on run 13's final layout, which traced
+all 16 chains in its netlist and shifted 257 or 258 bits through each without error.
 
 Power and static drop
 ---------------------
@@ -76,17 +78,17 @@ Power and static drop
      - Value
      - Source
    * - Power at the workload, total
-     - 88.0 mW
-     - run 10, sign-off ``power``, ``test=workload``, mode ``func``, TT
+     - 88.6 mW
+     - run 13, sign-off ``power``, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
      - 64.3 mW
-     - run 10, as above
+     - run 13, as above
    * - Static drop, VDD
-     - 1.49% (10.4 mV), beside the link pair; 10.1 mV at ``u_qstate0.u_ram``
-     - run 10, sign-off ``ir``
+     - 1.43% (10.0 mV), at ``u_qstate0.u_ram``; 9.9 mV at ``u_qstate1.u_ram``
+     - run 13, sign-off ``ir``
    * - Static drop, VSS
      - 1.28% (9.0 mV), at ``u_bank0.u_desc.u_ram``
-     - run 10, sign-off ``ir``
+     - run 13, sign-off ``ir``
 
 Each macro's power is its typical-only Liberty power at the workload, raised to at least the
 requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro, as the plan's power grid
@@ -112,21 +114,21 @@ port budgets count.
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 222.0
-     - 315.7
-     - 305.2
+     - 211.3
+     - 304.1
+     - 297.7
    * - TT
-     - 167.8
-     - 236.4
-     - 226.9
+     - 164.5
+     - 229.4
+     - 221.3
    * - FF
-     - 136.6
-     - 190.9
-     - 182.1
+     - 136.8
+     - 186.0
+     - 177.3
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
-``clock_arrival_core_clk_func`` of run 10. The earliest arrivals are at the macro clock pins, which
-the plan puts on a branch 30 to 70 ps ahead of the register mean (38.7 to 57.6 ps at SS in run 10).
+``clock_arrival_core_clk_func`` of run 13. The earliest arrivals are at the macro clock pins, which
+the plan puts on a branch 30 to 70 ps ahead of the register mean (31.7 to 66.0 ps at SS in run 13).
 
 Hand-off views
 --------------
@@ -166,7 +168,8 @@ DEF that they were made from. They contain no date or path, and three builds fro
 different folders gave identical files. ``make views-commit`` copies them into ``views/`` and renews
 the pin table below. Sign-off's ``rebuilt`` check compares the committed views with the built ones,
 so after every new final layout the views are committed again. The committed views are those of run
-06's layout. A run of that check alone, against one of the three builds, found all four equal.
+13's layout. On run 06's layout a run of that check alone, against one of the three builds, found
+all four equal.
 
 The abstract lists its pins by interface (``seg_``, ``lnk_``, ``frm_``, ``sch_``, ``reg_``, ``scan_``),
 then ``clk`` and ``rst_n``, then the supplies, each group in name and bit order, which is also its order
@@ -193,41 +196,39 @@ with the hand-off constraints, and the routed layout as sign-off times it, and c
 every port. It fails where one side times a port that the other does not, or where a figure differs
 by more than 10 ps. ``make views-compare-fault`` weakens the layout's clock root buffer after the
 model was written, and the comparison then fails by 42 ps (run 06's layout). This is the output of
-``make views-compare`` on run 10's final layout, with the views built from that layout:
+``make views-compare`` on run 13's final layout, with the views built from that layout:
 
 ::
 
     Port                 Edge  Figure                    Model   Layout   Diff.
-    seg_class            rise  setup                     -98.8    -96.9    -1.9
-    seg_dest[0]          rise  setup                     191.9    196.0    -4.1
-    seg_ready            rise  clock to output, late     721.5    715.5    +6.0
-    lnk_dest[0]          rise  setup                      43.1     41.2    +1.9
-    lnk_valid            rise  setup                      48.2     52.2    -3.9
-    lnk_ready            rise  clock to output, late     638.1    632.5    +5.6
-    lnk_ready            fall  clock to output, late     638.5    633.2    +5.3
-    frm_credit           rise  setup                     -99.4    -97.4    -2.0
-    frm_class            rise  clock to output, late     543.1    537.8    +5.3
-    frm_data[226]        rise  clock to output, late     639.0    633.7    +5.3
-    sch_grant_queue[0]   rise  setup                     -86.6    -82.5    -4.1
-    sch_grant_valid      rise  setup                      47.6     51.6    -4.0
-    sch_age[0]           rise  clock to output, late     575.7    570.2    +5.5
-    sch_nonempty[195]    rise  clock to output, late     618.4    613.0    +5.4
-    reg_addr[0]          rise  setup                    -126.0   -125.7    -0.4
-    reg_req              rise  setup                     -98.9    -97.4    -1.5
-    reg_ack              rise  clock to output, late     533.7    529.1    +4.6
-    reg_rdata[27]        rise  clock to output, late     607.1    602.1    +5.0
-    scan_in[0]           rise  setup                     -78.4    -77.3    -1.1
-    scan_in[2]           rise  setup                       1.3      3.5    -2.3
-    scan_out[0]          rise  clock to output, late     638.3    633.1    +5.2
-    scan_out[15]         rise  clock to output, late     675.8    671.1    +4.7
-    clk                  rise  insertion, earliest       238.9    234.5    +4.3
-    clk                  rise  insertion, latest         362.7    357.9    +4.8
+    seg_class            rise  setup                     -64.1    -62.8    -1.3
+    seg_dest[3]          fall  setup                     222.2    221.5    +0.7
+    seg_ready            rise  clock to output, late     694.7    689.1    +5.6
+    lnk_dest[0]          rise  setup                      39.1     43.0    -3.9
+    lnk_valid            rise  setup                     102.3    106.3    -4.0
+    lnk_ready            rise  clock to output, late     591.5    586.1    +5.4
+    frm_credit           rise  setup                    -106.8   -105.9    -0.9
+    frm_class            rise  clock to output, late     537.3    532.1    +5.2
+    frm_data[63]         fall  clock to output, late     612.9    607.4    +5.5
+    sch_grant_queue[0]   rise  setup                     -86.0    -81.9    -4.1
+    sch_grant_valid      rise  setup                      41.3     45.4    -4.1
+    sch_age[0]           rise  clock to output, late     466.3    460.9    +5.4
+    sch_nonempty[248]    rise  clock to output, late     546.1    540.9    +5.1
+    reg_addr[0]          rise  setup                    -137.1   -136.1    -1.0
+    reg_req              rise  setup                     -90.7    -90.1    -0.6
+    reg_ack              rise  clock to output, late     572.0    567.3    +4.7
+    scan_in[0]           rise  setup                     -16.3    -15.1    -1.2
+    scan_in[1]           rise  setup                     -11.8    -10.7    -1.1
+    scan_out[0]          rise  clock to output, late     665.6    660.7    +5.0
+    scan_out[14]         fall  clock to output, late     681.8    676.9    +4.8
+    clk                  rise  insertion, earliest       227.8    223.6    +4.2
+    clk                  rise  insertion, latest         349.5    344.8    +4.7
 
     Over every port         Edges  Mean |d|  Largest d  at
-    setup                     676       3.7       +4.6  seg_last fall
-    hold                      676       4.4       +4.8  seg_data[69] rise
-    clock to output, late    1348       5.4       +6.0  seg_ready rise
-    clock to output, early   1348       4.0       +4.2  sch_nonempty[52] fall
+    setup                     676       3.7       +5.1  seg_dest[4] rise
+    hold                      676       4.3       +4.7  sch_grant_queue[6] fall
+    clock to output, late    1348       5.2       +5.8  seg_ready fall
+    clock to output, early   1348       3.9       +4.1  frm_data[176] fall
     84 port figures are untimed on both sides.
 
 For each interface the table gives the first port in name order and the port with the largest
@@ -242,7 +243,7 @@ We draw these points from it for the top level:
   the model without derates sees clock to output about 5% early.
 * The model presents the clock input as one lumped capacitance. The clock port's driving cell is
   therefore about 4 ps slower in front of the model than in front of the routed wire, which makes the
-  model up to 6.0 ps late at the outputs and 4.8 ps pessimistic for hold, and within 4.6 ps of the
+  model up to 5.8 ps late at the outputs and 4.7 ps pessimistic for hold, and within 5.1 ps of the
   layout for setup at the inputs.
 * An output's model carries the capacitance of its wire inside the block, which the top level's
   timer adds to the load.

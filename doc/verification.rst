@@ -374,6 +374,12 @@ The mutants of the same run:
 
 The one survivor, number 93, holds ``station_enable`` of bank 1 at 1 (``rtl/voq_bank.sv``).
 
+The read chain's links were then kept as nets (``rtl/voq_read_chain.sv``, runs/12), which changes
+no function. Sign-off's run 13 on commit 1e85c77 ran every check on that RTL: bench 12 of 12,
+lines 633 of 633 and branches 299 of 299 covered, mutants 30 of 30 and 19 of 20 with the same
+survivor, and the ``rtl`` check's proof and random runs of the final netlist without difference.
+``make table-bound`` passed in that run too.
+
 Weaknesses
 ----------
 

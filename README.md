@@ -8,83 +8,94 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 1.0, signed off (SIGNOFF PASS), with one own item open.** Release 1.0 is commit
-4fdb0e2: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an empty `build/` gave
-SIGNOFF PASS with the release bars and passed every own check (`runs/11_release_1_0.rst`). The figures
-below come from run 10, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 837b81f
-(`runs/10_release_quality.rst`, recorded in `runs/signoff.csv`); the layout is the same in both runs
-(final DEF SHA-256 9b73df4c71b7). Later commits change notes only. The global route still leaves 16
-one-track excesses where detailed routing starts, which the flow's own rule counts against the layout
-(see Open).
+**Status: release 1.0 (commit 4fdb0e2) is signed off (SIGNOFF PASS); its layout is replaced here,
+and the new layout's release run is to come.** Release 1.0 started detailed routing from a global
+route with 16 tracks over capacity on 15 gcell edges, against the flow's rule of none. The read
+chain's links are now kept in synthesis, which puts the egress cell register at the east end, and
+detailed routing starts without excess (`runs/12_read_chain_links.rst`). Run 13, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of 1e85c77 with an empty `build/`, passed every sign-off
+group but `rebuilt`, since the views in `views/` were still release 1.0's, and every own check but the
+bus plan, which stopped at an open full-adder output (`runs/13_clean_record.rst`). Both are mended in
+later commits. The figures below come from run 13 (final DEF SHA-256 51c6254d4b6b, recorded in
+`runs/signoff.csv`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | +102.0 ps, `func` and `shift` | 10 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.0 (FF) ps | 10 |
-| Port budgets (segmenter 450 ps, framer 550, scheduler 600, link and register port 500) | as written in the SDC | sdc and slack checks pass | 10 |
-| Ingress and egress throughput | 230 Gb/s each way | 230.4 and 230.4 Gb/s | 10, testbench `workload` |
-| Grant to first egress beat, without contention | at most 10 cycles | 8 cycles: RTL, final netlist, and the final netlist with SDF delays at SS and FF | 10, `latency` in bench, gatesim and `make latency-sdf` |
-| Last ingress beat to non-empty status, without contention | at most 7 cycles | 5 cycles, as above | 10 |
-| Modes | `func`, and `shift` at 100 MHz | both timed at SS and FF | 10 |
-| Full scan | 16 chains | 16 chains of 482 flops, restitched along the clock tree, shift simulation clean | 10, `make scan-shift` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | +81.8 ps, `func` and `shift` | 13 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.3 ps (FF) | 13 |
+| Port budgets (segmenter 450 ps, framer 550, scheduler 600, link and register port 500) | as written in the SDC | sdc and slack checks pass | 13 |
+| Ingress and egress throughput | 230 Gb/s each way | 230.4 and 230.4 Gb/s | 13, testbench `workload` |
+| Grant to first egress beat, without contention | at most 10 cycles | 8 cycles: RTL, final netlist, and the final netlist with SDF delays at SS and FF | 13, `latency` in bench, gatesim and `make latency-sdf` |
+| Last ingress beat to non-empty status, without contention | at most 7 cycles | 5 cycles, as above | 13 |
+| Modes | `func`, and `shift` at 100 MHz | both timed at SS and FF | 13 |
+| Full scan | 16 chains | 16 chains of 467 or 468 flops, restitched along the clock tree, shift simulation clean | 13, `make scan-shift` |
 | Clock gating | on macros and wide registers | every macro clock pin and the wide registers gated | RTL |
-| Macro clock branch (plan) | every macro clock pin 30 to 70 ps before the register mean at SS | all 24, 38.7 to 57.6 ps | 10, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps (sign-off bar) | 39.0 ps | 10 |
-| SLVT share | at most 25% of cells | 0.95% | 10, `make slvt-share` |
-| Static IR drop per rail | at most 3% | VDD 1.49%, VSS 1.28% | 10 |
-| Die area (outline at RTL freeze) | at most 70,000 um2 | 67,815 um2 | 10 |
+| Macro clock branch (plan) | every macro clock pin 30 to 70 ps before the register mean at SS | all 24, 31.7 to 66.0 ps | 13, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps (sign-off bar) | 28.9 ps | 13 |
+| SLVT share | at most 25% of cells | 0.93% | 13, `make slvt-share` |
+| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 1.28% | 13 |
+| Die area (outline at RTL freeze) | at most 70,000 um2 | 67,815 um2 | 13 |
 | Utilisation at RTL freeze | 50% | about 51% of the core less its margin (sign-off reads 104% of the rows alone) | flow, eco stage |
-| Size | about 48,000 cells planned | 28,933 synthesised, 41,176 placed after ECO, without taps and fill | 10 |
-| Hold cells (aim) | fewer than 2,000 | 1,547 (scan 19, macro 136, seg_data 340, other 1,052) | 10, `scripts/hold_shares.py` |
-| Global-route excesses where detailed routing starts (flow rule) | 0 | 16 tracks on 15 edges; 9 at the global-route stage (open) | 10, route stage |
-| DRC and LVS | kit deck, no class beyond a stock block's | DRC and LVS clean | 10 |
-| Power at the workload | estimate | 88.0 mW, 64.3 mW of it in macros | 10 |
+| Size | about 48,000 cells planned | 30,546 synthesised, 40,696 placed after ECO, without taps and fill | 13 |
+| Hold cells (aim) | fewer than 2,000 | 1,428 (scan 23, macro 4, seg_data 959, other 442) | 13, `scripts/hold_shares.py` |
+| Global-route excesses where detailed routing starts (flow rule) | 0 | 0 at the route stage and in both ECO rounds; 4 at the global-route stage, before the clock tree | 13, `make route-start` |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC and LVS clean | 13 |
+| Power at the workload | estimate | 88.6 mW, 64.3 mW of it in macros | 13 |
 
 ## What is closed and what is open
 
-Closed, as measured in run 10 unless another run is named:
+Closed, as measured in run 13 unless another run is named:
 
-* SIGNOFF PASS for `voq_slice` from one `make signoff` on a clean checkout of 837b81f with an empty
-  `build/`, with every own check passing (run 10). Issue by issue of this session:
-  * Grid: each 6 um M9 strap became three 1.8 um straps 4.4 um apart (the deck's maximum width is
-    2 um); DRC clean, static drop 1.49% and 1.28% (runs 07 and 10).
-  * Hold cells: 1,547 (aim under 2,000), against 5,041 in run 06. The scan chains are stitched
-    again along the clock tree (scan-input share 2,979 to 19), hold repair may use the kit's delay
-    cells, and the macro clocks lead the registers (runs 08, 10).
-  * Macro clock: all 24 macro clock pins 38.7 to 57.6 ps before the register mean at SS, inside the
-    plan's window of 30 to 70 ps; the clock report lists each and fails outside the window. Run 06's
-    report had timed the layout without wires, which the own checks now correct.
+* Global-route excesses: detailed routing starts from a global route without excess at the route
+  stage and in both ECO rounds, which `make route-start` holds in `make signoff` (its bad input,
+  release 1.0's route log, fails in CI). Synthesis had merged the read chain's three links of each
+  bit into one gate, which the placer put west of the queue-state pair with the egress cell register;
+  the logic there left too few tracks for the wires that pass the pair. With the links kept, the 45 um
+  column beside and under the pair holds 3,926 cells against 6,783 (run 12, trial 17; four other
+  trials in run 12 and thirteen in run 08 were not kept).
+* Every sign-off group but `rebuilt` passed on a clean clone of 1e85c77 (run 13); the views of that
+  layout are now committed, and the bus plan passes over a cell output that drives nothing.
+* From release 1.0 (runs 07 to 11), on the new layout again in run 13:
+  * Grid: three 1.8 um M9 straps a rail under each bump column; DRC clean, static drop 1.43% and
+    1.28%.
+  * Hold cells: 1,428 (aim under 2,000), against 5,041 in run 06. The scan chains are stitched
+    again along the clock tree (scan-input share 23), hold repair may use the kit's delay cells, and
+    the macro clocks lead the registers.
+  * Macro clock: all 24 macro clock pins 31.7 to 66.0 ps before the register mean at SS, inside the
+    plan's window of 30 to 70 ps; the clock report lists each and fails outside the window.
   * Logic without function: the in-flight table of `voq_queue_ctrl` has five entries, its bound
-    (design review row T8, plan Hazards), held by `make table-bound` in the bench's runs and by the
-    pipeline model's invariant; mutants 30 of 30 and 19 of 20, coverage 100%.
-  * Worst setup and hold paths are quoted in runs 06, 09 and 10.
+    (design review row T8, plan Hazards), held by `make table-bound`; mutants 30 of 30 and 19 of 20,
+    coverage 100%.
+  * Worst setup and hold paths are quoted in runs 06, 09, 10 and 13.
 * The RTL at full size, the testbench's 12 runs on RTL and netlists, the Murphi models, the interface
-  specification, the plan and the review table of four rounds.
+  specification, the plan and the review table.
 * Hand-off views: GDS, netlist, LEF with the project's pin order, Liberty at SS, TT and FF, SPEF and a
-  stand-alone SDC, the LEF and Liberty committed and shown equal to the rebuilt ones in every run;
-  the SS model within 6.0 ps of the routed layout at every port (`make views-compare`).
+  stand-alone SDC, the LEF and Liberty committed from run 13's layout; the SS model within 5.8 ps of
+  the routed layout at every port (`make views-compare`). The `lnk_` pins lie 7.1 um lower on the
+  west edge than in release 1.0.
 * Bus plan per segment with routed length by layer, repeaters and post-route slack
-  (`doc/bus_plan.rst`, `doc/bus_plan_table.rst`), from run 10's layout.
+  (`doc/bus_plan.rst`, `doc/bus_plan_table.rst`), from run 13's layout.
 * Latency measured on the RTL, on the final netlist, and on the final netlist with SDF delays from
   the routed wires at SS and FF: 8 and 5 cycles against 10 and 7.
-* CI (`make ci`) passed, 8 steps of 8, on a clean clone of 4fdb0e2 in about 12 minutes.
 
 Open:
 
-* Global-route excesses: where detailed routing starts, 16 tracks on 15 gcell edges stand over the
-  adjusted capacity (9 at the global-route stage), each of one track with free tracks left, and
-  detailed routing is clean. The flow's rule asks for none. Four changes took them from 84 (runs/08);
-  the rest lie where the egress read data cross the queue-state logic west of and under the
-  queue-state pair. Listed in `signoff/pending` as an own item.
+* The release run of this layout (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) has not
+  run yet.
 
 Weaknesses found along the way, which no check fails:
 
-* The seg_data capture registers are clocked on average 4 ps after the register mean at FF, so their
-  340 hold cells follow from the input budget's minimum of 0; a port register tree clocked early
-  within the port skew was not built. Hold repair also sized some port buffers to delay cells, and
-  the worst setup path (+102 ps) runs through one.
+* The seg_data capture registers are clocked about at the register mean, so their 959 hold cells
+  follow from the input budget's minimum of 0; the share moves between 340 and 1,213 from one tree to
+  the next. A branch that clocked the first beat's registers 25 ps early halved the share, but the
+  second beat's gate found no feed within the tree's slew limit and two bank 3 macro clocks left
+  their window, so it was not kept (run 13, trial 19). Hold repair also sized port buffers to delay
+  cells, and the worst setup path (+81.8 ps) runs through one.
+* The global-route stage, before the clock tree, still ends with 4 edges over capacity at the east
+  pin edge of the queue-state pair, whose east file's read data wrap round the pair to the queue
+  control west of it. Detailed routing does not start from that route.
 * The macro branch aims at the descriptor macros 24 ps later than at the others, a correction for the
   placement estimate measured in two runs; a layout change that moves those wires can move it.
 * One mutant survives (bank 1's station clock gate held open), which changes power only and no port.
@@ -92,7 +103,7 @@ Weaknesses found along the way, which no check fails:
 * CI's equivalence check of the placed netlist takes an x of the RTL as any value (`golden_x:
   dont_care`), since the five-entry table reads x at indices 5 to 7, which its bound excludes.
 * The `rtl` check rests some compare points on random cycles rather than proof.
-* The planned 48,000 cells was an estimate; the design has 28,933 cells after synthesis and 41,176
+* The planned 48,000 cells was an estimate; the design has 30,546 cells after synthesis and 40,696
   after layout, and nothing was padded.
 * Sign-off's `utilisation_pct` reads 104% because it takes the core as the rows alone; the macro row
   and channels carry no rows. Against the core less its margin the layout fills about 51%.
@@ -145,9 +156,9 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: testbench with coverage and mutants, the table-bound check and its bad inputs, the flow through placement, equivalence of the placed netlist, the early constraint check and the floorplan check with its bad input |
+| `make ci` | the landing checks: testbench with coverage and mutants, the table-bound check and its bad inputs, the flow through placement, equivalence of the placed netlist, the early constraint check, the floorplan check with its bad input, and the route-start check's bad input |
 | `make eco` | the layout through detailed routing and the ECO stage |
-| `make signoff` | every stage to GDS, the hand-off views, the sign-off command on the result, and the own checks (scan shift, four-state reset, SLVT share, bus plan, clock report, table bound, delay-annotated latency) |
+| `make signoff` | every stage to GDS, the hand-off views, the sign-off command on the result, and the own checks (scan shift, four-state reset, SLVT share, bus plan, clock report, table bound, delay-annotated latency, route start) |
 | `make views`, `make views-commit` | the hand-off views, and their committed copies |
 | `make views-compare` | the SS timing model against the routed layout's timing |
 | `make bus-plan`, `make bus-summary` | the bus-plan table and the figures of its notes |
