@@ -17,8 +17,9 @@ global-route stage. Read from the route stage's congestion report and the layout
   0.54 um, so these columns have the least horizontal capacity of the strip. They show where the
   demand first exceeds the capacity; they are not where it comes from. Trial 15 halved the columns,
   and the excesses moved into the next column.
-* Eleven of the 15 edges lay under and beside the queue-state pair (x 259 to 289 um, y 87 to 122 um)
-  and at its two lower corners, the rest at the foot of the strip near x 182 to 198 um. The pair
+* Ten of the 15 edges lay under and beside the queue-state pair (x 259 to 289 um, y 95 to 122 um)
+  and at its two lower corners, three at the foot of the strip near x 196 to 198 um, and two at
+  x 182 um. The pair
   closes M2 to M4 over 33.6 um of the strip's 82 um, so what passes it runs under it, over it on M6,
   or in the 10 um above it.
 * 1,294 nets longer than 40 um had pins on both sides of the pair's column (x 272.2 to 288.9 um).
