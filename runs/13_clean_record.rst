@@ -138,3 +138,28 @@ the paths from these registers to the write register had 27 ps of hold slack at 
   at 24.4 ps in the estimate.
 
 The change was reverted. The seg_data share stays a weakness.
+
+Trials 20 and 21, not kept: where hold repair pads the seg_data inputs
+----------------------------------------------------------------------
+
+Timed on the flow's extraction of the routed wires, the seg_data capture paths of this layout end
+with at least 34.8 ps of hold slack at FF: ``seg_data[0]`` to
+``first_data[0]`` passes the port buffer and four delay cells (HB3xp67 twice, HB1xp67 twice) for
+44.7 ps of slack, where about 48 ps of delay meets the hold time. Hold repair runs in the clock tree
+stage on placement estimates (500 of the 959 cells) and in the route stage on the global route's
+wires (459), and the cells it adds stay. Two trials in work trees from this layout, judged by the
+flow's ECO figures and by the same timing, with the constraints read after the extraction:
+
+* Trial 20: the route stage reads the constraints again once the global route's wires are estimated,
+  and each ECO round once the wires are extracted, so that the port budgets' reference pin is taken
+  on those wires. The route stage added 227 cells to the seg_data inputs in place of 459: 1,255 hold
+  cells in all (scan 25, macro 1, seg_data 727, other 502), setup +92.4 ps at SS and hold +10.2 ps at
+  FF by the flow. The capture paths still end with 24.8 ps or more at FF. In the extracted timing the
+  reference pin's arrival moved by only 2 ps (164.6 to 166.7 ps at FF, early derate included), so the
+  new reference alone does not explain the 232 cells; the cause was not traced further.
+* Trial 21: trial 20 without hold repair in the clock tree stage. The route stage then put 975 cells
+  on the seg_data inputs (1,406 in all), so its repair on the global route's wires pads these inputs
+  by itself.
+
+Neither went through sign-off, and neither is kept. The padding of 35 ps or more beyond the need at
+FF is listed as a weakness.

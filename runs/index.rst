@@ -149,3 +149,13 @@ taps and fill.
      - 0
      - 40,696
      - 6,005
+   * - `14 release 1.1 <14_release_1_1.rst>`_
+     - 439f06d
+     - sign-off --release, clean clone, SIGNOFF PASS
+     - +81.8
+     - 0
+     - +10.3
+     - 0 (4 at the global-route stage)
+     - 0
+     - 40,696
+     - 6,005

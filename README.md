@@ -8,16 +8,16 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 1.0 (commit 4fdb0e2) is signed off (SIGNOFF PASS); its layout is replaced here,
-and the new layout's release run is to come.** Release 1.0 started detailed routing from a global
-route with 16 tracks over capacity on 15 gcell edges, against the flow's rule of none. The read
-chain's links are now kept in synthesis, which puts the egress cell register at the east end, and
-detailed routing starts without excess (`runs/12_read_chain_links.rst`). Run 13, `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of 1e85c77 with an empty `build/`, passed every sign-off
-group but `rebuilt`, since the views in `views/` were still release 1.0's, and every own check but the
-bus plan, which stopped at an open full-adder output (`runs/13_clean_record.rst`). Both are mended in
-later commits. The figures below come from run 13 (final DEF SHA-256 51c6254d4b6b, recorded in
-`runs/signoff.csv`).
+**Status: release 1.1, signed off (SIGNOFF PASS), with no item open.** Release 1.1 is commit
+439f06d: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an empty `build/` gave
+SIGNOFF PASS with the release bars and passed every own check (`runs/14_release_1_1.rst`). It
+replaces release 1.0 (4fdb0e2), which started detailed routing from a global route with 16 tracks
+over capacity on 15 gcell edges, against the flow's rule of none. The read chain's links are now kept
+in synthesis, which puts the egress cell register at the east end, and every detailed route starts
+without excess (`runs/12_read_chain_links.rst`). The figures below come from run 13, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of 1e85c77 (`runs/13_clean_record.rst`, recorded in
+`runs/signoff.csv`), whose layout run 14 rebuilt exactly (final DEF SHA-256 51c6254d4b6b) with the
+same figures. Later commits change notes only.
 
 ## Targets and results
 
@@ -55,8 +55,12 @@ Closed, as measured in run 13 unless another run is named:
   the logic there left too few tracks for the wires that pass the pair. With the links kept, the 45 um
   column beside and under the pair holds 3,926 cells against 6,783 (run 12, trial 17; four other
   trials in run 12 and thirteen in run 08 were not kept).
-* Every sign-off group but `rebuilt` passed on a clean clone of 1e85c77 (run 13); the views of that
-  layout are now committed, and the bus plan passes over a cell output that drives nothing.
+* SIGNOFF PASS with the release bars for `voq_slice` from one `make signoff` on a clean checkout of
+  439f06d with an empty `build/`, with every own check passing (run 14). Run 13 had failed only
+  `rebuilt`, before the new layout's views were committed, and the bus plan, which now passes over a
+  cell output that drives nothing.
+* CI (`make ci` through `.ci/run`, empty `HOME`) passed 9 steps of 9 on a clean clone of 439f06d in
+  about 12 minutes.
 * From release 1.0 (runs 07 to 11), on the new layout again in run 13:
   * Grid: three 1.8 um M9 straps a rail under each bump column; DRC clean, static drop 1.43% and
     1.28%.
@@ -80,10 +84,7 @@ Closed, as measured in run 13 unless another run is named:
 * Latency measured on the RTL, on the final netlist, and on the final netlist with SDF delays from
   the routed wires at SS and FF: 8 and 5 cycles against 10 and 7.
 
-Open:
-
-* The release run of this layout (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) has not
-  run yet.
+Open: nothing. `signoff/pending` is empty and has been removed.
 
 Weaknesses found along the way, which no check fails:
 
@@ -91,8 +92,10 @@ Weaknesses found along the way, which no check fails:
   follow from the input budget's minimum of 0; the share moves between 340 and 1,213 from one tree to
   the next. A branch that clocked the first beat's registers 25 ps early halved the share, but the
   second beat's gate found no feed within the tree's slew limit and two bank 3 macro clocks left
-  their window, so it was not kept (run 13, trial 19). Hold repair also sized port buffers to delay
-  cells, and the worst setup path (+81.8 ps) runs through one.
+  their window, so it was not kept (run 13, trial 19). Hold repair before extraction also pads these
+  inputs 35 ps or more beyond their need at FF, and the estimate that misleads it was not found
+  (trials 20 and 21). It sized port buffers to delay cells too, and the worst setup path (+81.8 ps) runs
+  through one.
 * The global-route stage, before the clock tree, still ends with 4 edges over capacity at the east
   pin edge of the queue-state pair, whose east file's read data wrap round the pair to the queue
   control west of it. Detailed routing does not start from that route.
