@@ -163,3 +163,28 @@ flow's ECO figures and by the same timing, with the constraints read after the e
 
 Neither went through sign-off, and neither is kept. The padding of 35 ps or more beyond the need at
 FF is listed as a weakness.
+
+Trials 22 and 23, not kept: hold repair that pads only missing ends
+--------------------------------------------------------------------
+
+After release 1.1, in work trees from commit 2836773 (the layout of runs 13 and 14):
+
+* Trial 22: hold repair in the clock tree and route stages pads only the ends that miss its margin
+  (the layout tool's own option for that; by default it also keeps slack in hand at ends that meet
+  the margin narrowly), and the ECO on extracted wires repairs the rest. Hold cells fell from 1,428
+  to 889 (scan 11, macro 0, seg_data 597, other 281), the ECO adding 219 of them, and the flow's
+  setup slack at SS rose from +71.8 to +110.2 ps, hold at FF +10.2 ps. But detailed routing started
+  from a global route with one edge over capacity, on M6 over the west pin edge of the queue-state
+  pair (x 271.9 um, y 139.7 um, capacity 8), and ``make route-start`` failed on it.
+* In that layout's global route, 366 wires cross the pair's column (x = 280 um) within the pair's
+  height (y 122.7 to 156.3 um), all on M6, since the files close M2 to M4: 6.2 a gcell row on
+  average and 9 at most, against about 8 tracks. West of the pair (x = 265 um) 907 wires cross the
+  same height on M2, M4 and M6. The write bus to bank 3 and the read chain from bank 2 to bank 3 run
+  at every height of the strip, and both cross the pair's column.
+* Trial 23: trial 22 with the rows of the write-bus repeaters and the read stations kept out of the
+  register files' height, from 1 um under them to 1 um over them. The rows then crowd the rest of
+  the strip (17 rows of the write bus in 42 um), and the global route ended with 11 edges over
+  capacity at its stage and 141 where detailed routing starts.
+
+Neither is kept. The zero-excess start of run 13's layout has little room: M6 over the queue-state
+pair is close to full, and a change of the repair's padding moved one edge over.

@@ -99,6 +99,11 @@ Weaknesses found along the way, which no check fails:
 * The global-route stage, before the clock tree, still ends with 4 edges over capacity at the east
   pin edge of the queue-state pair, whose east file's read data wrap round the pair to the queue
   control west of it. Detailed routing does not start from that route.
+* The zero-excess start has little room. Over the queue-state pair only M6 runs east-west, and the
+  write bus and the read chain cross the pair's column at every height of the strip; in trial 22 that
+  M6 carried 6.2 of about 8 tracks a gcell row on average, and a change of hold repair's padding that
+  cut the hold cells to 889 started detailed routing with one edge over capacity there (run 13,
+  trials 22 and 23).
 * The macro branch aims at the descriptor macros 24 ps later than at the others, a correction for the
   placement estimate measured in two runs; a layout change that moves those wires can move it.
 * One mutant survives (bank 1's station clock gate held open), which changes power only and no port.
