@@ -5,7 +5,10 @@ endif
 export FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_DESIGN := voq_slice
+# The stage scripts take their results folder from FLOW_BUILD, so an ECO's layout can have a folder of its
+# own.
 FLOW_BUILD := build/$(FLOW_DESIGN)
+export FLOW_BUILD
 FLOW_SCRIPTS := flow/$(FLOW_DESIGN)
 FLOW_STAGES := floorplan pdn scan place groute cts route eco
 FLOW_COMMON := $(FLOW_SCRIPTS)/config.tcl $(FLOW_SCRIPTS)/setup.tcl flow/lib/stage.tcl \

@@ -5,7 +5,7 @@ endif
 export FLOW_HOME ?= /opt/orfs/flow
 
 CHECKS_BUILD := build/checks
-CHECKS_LAYOUTS := build/voq_slice
+CHECKS_LAYOUTS ?= $(FLOW_BUILD)
 CHECKS_MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 CHECKS_RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -302,13 +302,16 @@ latency-sdf-fault:
 
 # ROUTE START
 # Every detailed route of the route and ECO stages starts from a global route in which no gcell edge
-# exceeds its adjusted capacity, the flow's rule.
+# exceeds its adjusted capacity, the flow's rule. ROUTE_START_STAGES names the stages whose logs are
+# read.
 .PHONY: route-start route-start-fault
 ROUTE_START_DIR := $(CHECKS_BUILD)/route_start
 
+ROUTE_START_STAGES ?= route eco
+
 route-start:
-	python3 scripts/route_start.py $(route_start_patterns) $(CHECKS_LAYOUTS)/route/log.txt \
-		$(CHECKS_LAYOUTS)/eco/log.txt
+	python3 scripts/route_start.py $(route_start_patterns) \
+		$(foreach stage,$(ROUTE_START_STAGES),$(CHECKS_LAYOUTS)/$(stage)/log.txt)
 
 # The bad input is the route stage's log where detailed routing began with 15 edges over capacity.
 route-start-fault:

@@ -1,5 +1,6 @@
 set design voq_slice
-set build_dir build/voq_slice
+# Results go to build/voq_slice, or to the folder that FLOW_BUILD names, such as an ECO's.
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
