@@ -300,6 +300,21 @@ latency-sdf-fault:
 		$(MAKE) --no-print-directory latency-sdf-corner SDF_CORNER=SS SDF_OUT=$(SDF_DIR)/fault \
 		SDF_CASE=tests/cases/latency_sdf_late_stamp.tcl,timing check violations)
 
+# STRIP USAGE
+# The global route's usage of the logic strip where detailed routing starts, for the run records: for
+# each east-west layer, the tracks of a global-routing cell and the mean and largest count of nets whose
+# guide crosses a cell, over the strip and on M6 over each register file pair. It is a report and passes
+# whenever the database can be read.
+.PHONY: strip-usage
+STRIP_USAGE_DIR := $(CHECKS_BUILD)/strip_usage
+
+strip-usage:
+	@mkdir -p $(STRIP_USAGE_DIR)
+	USAGE_DATABASE=$(CHECKS_LAYOUTS)/groute_cts/voq_slice.odb USAGE_OUT=$(STRIP_USAGE_DIR)/usage.txt \
+		$(CHECK_LAYOUT_TOOL) scripts/strip_usage.tcl > $(STRIP_USAGE_DIR)/log.txt 2>&1 || \
+		{ tail -20 $(STRIP_USAGE_DIR)/log.txt; exit 1; }
+	@cat $(STRIP_USAGE_DIR)/usage.txt
+
 # ROUTE START
 # Every detailed route of the route and ECO stages starts from a global route in which no gcell edge
 # exceeds its adjusted capacity, the flow's rule. ROUTE_START_STAGES names the stages whose logs are
