@@ -216,6 +216,7 @@ package voq_ref_model;
     // REGISTERS AND COUNTERS
     int counter [NUM_COUNTERS];
     int age_shift;
+    int tick_shift;                       // age_shift as the ticks use it, one edge behind
     int credits;
     logic [31:0] ecc_inject;
     int time_origin;
@@ -269,6 +270,7 @@ package voq_ref_model;
         for (int i = 0; i < NUM_COUNTERS; i++)
           history[j][i] = 0;
       age_shift = AGE_SHIFT_RESET;
+      tick_shift = AGE_SHIFT_RESET;
       credits = 0;
       ecc_inject = '0;
       time_origin = edge_number;
@@ -786,7 +788,9 @@ package voq_ref_model;
     function void end_of_edge(int edge_number);
       int mask;
       launches_passed(edge_number);
-      mask = (1 << age_shift) - 1;
+      // A new age_shift reaches the ticks one edge after the reloads.
+      mask = (1 << tick_shift) - 1;
+      tick_shift = age_shift;
       if ((int'(time_at(edge_number)) & mask) == 0) begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
           if (nonempty[q] && age[q] < 15 && loaded_edge[q] != edge_number) begin
