@@ -19,6 +19,10 @@ all: groute
 ci:
 	bash scripts/ci.sh
 
+# SIGN-OFF
+# make signoff rebuilds the layout and signs it off with the project's checks.
+signoff: signoff-layout
+
 # SIGN-OFF GROUPS
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function

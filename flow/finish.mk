@@ -90,7 +90,7 @@ views-commit: $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(views_libs)
 	cp $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(views_libs) $(VIEWS_COMMITTED)/
 	$(MAKE) --no-print-directory pin-table
 
-signoff: views
+signoff-layout: views
 
 # The abstract's checks must stop the views on a layout with an M7 wire over a reserved track, and on
 # one with signal metal on M9.
@@ -173,7 +173,7 @@ picture:
 		{ tail -20 $(FLOW_BUILD)/picture_log.txt; exit 1; }
 
 .PHONY: final gds views views-commit views-abstract-fault pin-table pin-table-fault views-compare views-compare-fault \
-	picture signoff
+	picture signoff-layout
 final: $(FINAL_DIR)/$(FLOW_DESIGN).odb
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
 views: $(views_libs) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).spef) \
@@ -194,16 +194,20 @@ signoff/$(FLOW_DESIGN).power.toml: $(FINAL_DIR)/$(FLOW_DESIGN).odb $(FINISH_MACR
 # Every stage is rebuilt as far as its inputs changed, then the sign-off command and the project's own
 # checks run. All of them run even after a failure, and the target fails if any of them failed. The
 # sign-off command has a line of its own, so that make -n does not start it.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-SIGNOFF_CHECKS := scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. An ECO's layout passes its own
+# configuration, output folder and make call for the checks, and the base's power sources.
+SIGNOFF_CHECKS ?= scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
+SIGNOFF_OUT ?= build/signoff/$(FLOW_DESIGN)
+SIGNOFF_POWER ?= signoff/$(FLOW_DESIGN).power.toml
+SIGNOFF_CHECK_MAKE ?= $(MAKE) --no-print-directory
 
-signoff: $(FINAL_DIR)/$(FLOW_DESIGN).gds signoff/$(FLOW_DESIGN).power.toml
+signoff-layout: $(FINAL_DIR)/$(FLOW_DESIGN).gds $(SIGNOFF_POWER)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(FLOW_DESIGN) || echo sign-off >> $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+		$(SIGNOFF_CHECK_MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff passed"
