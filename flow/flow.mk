@@ -22,7 +22,7 @@ floorplan_inputs := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v $(FLOW_SCRIPTS)/floorpl
 pdn_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/pdn.tcl flow/lib/bus.tcl $(FLOW_COMMON)
 scan_inputs := $(FLOW_BUILD)/pdn/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/scan.tcl flow/lib/scan.tcl $(FLOW_COMMON)
 place_inputs := $(FLOW_BUILD)/scan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/place.tcl flow/lib/scan.tcl flow/lib/bus.tcl \
-	$(FLOW_COMMON)
+	flow/lib/spares.tcl $(FLOW_COMMON)
 groute_inputs := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/groute.tcl flow/lib/bus.tcl $(FLOW_COMMON)
 cts_inputs := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/cts.tcl flow/lib/scan.tcl $(FLOW_COMMON)
 route_inputs := $(FLOW_BUILD)/cts/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/route.tcl flow/lib/bus.tcl $(FLOW_COMMON)

@@ -128,8 +128,9 @@ proc block_spans {} {
 # Each member is {x y {channel inst ...}}, with the same channels in every member. Members go in
 # columns a pitch apart, from west to east by x and within a column from south to north by y. Their
 # rows are spread over the strip, shifted by the share offset of one row pitch, so that the rows of
-# other buses in the same blocks fall between them.
-proc place_in_blocks {members bottom top column_pitch offset} {
+# other buses in the same blocks fall between them. A band {y0 y1 density} takes rows at that density
+# against the rest of the strip.
+proc place_in_blocks {members bottom top column_pitch offset {band {}}} {
     set block [ord::get_db_block]
     set site [[lindex [$block getRows] 0] getSite]
     set row_height [$site getHeight]
@@ -146,13 +147,31 @@ proc place_in_blocks {members bottom top column_pitch offset} {
         set columns [expr {min($columns, ($x1 - $x0) / $column_pitch)}]
     }
     set rows [expr {($total + $columns - 1) / $columns}]
-    set pitch [expr {double($top - $bottom) / $rows}]
+
+    # Rows are spaced evenly in a measure of height that counts the band at its density.
+    if {[llength $band]} {
+        lassign $band band_bottom band_top density
+        set band_bottom [expr {max($band_bottom, $bottom)}]
+        set band_top [expr {min($band_top, $top)}]
+    } else {
+        lassign [list $bottom $bottom 1.0] band_bottom band_top density
+    }
+    set below [expr {$band_bottom - $bottom}]
+    set inside [expr {$density * ($band_top - $band_bottom)}]
+    set measure [expr {$below + $inside + $top - $band_top}]
+    set pitch [expr {double($measure) / $rows}]
 
     set slot 0
     foreach member $members {
         set column [expr {$slot / $rows}]
         set row [expr {$slot % $rows}]
-        set y [expr {$bottom + round(($row + $offset) * $pitch / $row_height) * $row_height}]
+        set height [expr {($row + $offset) * $pitch}]
+        if {$height > $below + $inside} {
+            set height [expr {$height - $inside + $band_top - $band_bottom}]
+        } elseif {$height > $below} {
+            set height [expr {$below + ($height - $below) / $density}]
+        }
+        set y [expr {$bottom + round($height / $row_height) * $row_height}]
         dict for {key inst} [lindex $member 2] {
             lassign [dict get $spans $key] x0 x1
             set width [[$inst getMaster] getWidth]

@@ -120,9 +120,12 @@ set row_top [expr {$margin + max([lindex [master_size [dict get $macros data_a0]
 
 # OUTLINE
 # The core is exactly as wide as the macro row, so every macro is flush with the core or another macro.
-# Its height is the trial outline's 165 um, rounded up to whole rows.
+# Its height was the trial outline's 165 um, rounded up to whole rows. Release 1.2 adds 19 rows
+# (5.13 um), the most that the specification's die area of 70,000 um2 allows, so that the bus rows
+# that the register files' height gives up have room under the files (run record Room over the
+# queue-state pair).
 set core_right [snap_up $x $site_width]
-set core_top [expr {$margin + [snap_up [expr {round(165.0 * $dbu)}] $row_height]}]
+set core_top [expr {$margin + [snap_up [expr {round(170.2 * $dbu)}] $row_height]}]
 set core [list $margin $margin $core_right $core_top]
 set die [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]]
 initialize_floorplan -die_area [lmap value $die {expr {double($value) / $dbu}}] \
