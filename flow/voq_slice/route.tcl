@@ -6,12 +6,17 @@ open_stage cts
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 # GLOBAL ROUTE AND REPAIR
-# Capacities and the row guard are those of the global route stage.
+# Capacities and the row guard are those of the global route stage. The route is not driven by timing.
+# Driven by it, the incremental route after the repair took three passes and left one gcell edge
+# beside the centre logic over capacity where detailed routing starts; without timing it took up to 50
+# and cleared it (run record Room over the queue-state pair). The repair here and the ECO rounds time
+# the wires as routed.
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 guard_macro_row {M2 M4 M6} [expr {round(27.0 * $dbu)}] [expr {round(10.0 * $dbu)}]
-global_route -congestion_report_file $build_dir/route/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build_dir/route/congestion.rpt -allow_congestion -verbose \
+    -critical_nets_percentage 0
 estimate_parasitics -global_routing
 
 global_route -start_incremental
