@@ -390,8 +390,18 @@ def check_chains(design):
             net = output_net.get(flop)
         lengths.append(length)
     print("scan chains " + " ".join(str(length) for length in lengths))
-    if len(seen) != len(scan):
-        fail(f"scan: {len(scan) - len(seen)} of {len(scan)} scan flops are in no chain")
+
+    # The spare flops are placed once the logic is, after the chains, and join them when the chains are
+    # stitched along the clock tree. Until then each has its scan input on its own output.
+    waiting = {name for name in scan - seen if name.startswith("spare_")}
+    for name in sorted(waiting):
+        si_net = next((net for net, (terms, layers) in nets.items() if (name, "SI") in terms), None)
+        if si_net is None or si_net != output_net.get(name):
+            fail(f"scan: spare flop {name} is in no chain and its scan input is not on its own output")
+    if waiting:
+        print(f"scan: {len(waiting)} spare flops wait for the chains along the clock tree")
+    if len(seen) + len(waiting) != len(scan):
+        fail(f"scan: {len(scan) - len(seen) - len(waiting)} of {len(scan)} scan flops are in no chain")
     if lengths and max(lengths) - min(lengths) > 1:
         fail(f"scan: chains of {min(lengths)} to {max(lengths)} flops are not balanced")
 
