@@ -254,6 +254,57 @@ plan than in the code. The plan now states them.
        starts from a global route without excess; ``make route-start-fault`` in CI fails on release
        1.0's route log
 
+Release 1.2: spare cells and the taller die
+-------------------------------------------
+
+The spare cells and the floorplan change of release 1.2 were reviewed by a reader who had no part in
+them and had only the requirements, the plan and the interface specification. The findings and what
+followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U5
+     - The plan bounds the distance from any point of the strip to a cluster centre at 52.3 um and let
+       an ECO take a spare within 55 um, but a cluster's cells lie up to 3.5 um from its centre, so a
+       change at a worst point whose spare of a kind sits at the cluster's far corner was refused.
+     - minor
+     - The ECO takes a spare within 56 um.
+     - ``make metal-eco-fault``, and the ECO stage's report of each spare's distance
+   * - U6
+     - A change that adds a register fed straight from a nearby register can miss hold at FF, and
+       the clusters hold none of the kit's delay cells, which the flow alone uses for hold repair.
+     - serious
+     - None in release 1.2: a new mix moves the base layout. An ECO mends hold with metal only, with a
+       cluster's buffer or a pair of its inverters as delay or a farther spare's wire. Listed as a
+       weakness.
+     - sign-off's hold slack on the ECO's layout
+   * - U7
+     - The plan's delay for a far spare put the whole wire on the spare, while the driver of the
+       change carries the way there and only the way back is the spare's.
+     - minor
+     - The plan budgets the two legs apart.
+     - none; the ECO's paths are timed at sign-off
+   * - U8
+     - Columns at 44.8 um put two lower clusters inside the repeater and station blocks of banks 1
+       and 2, where the rows are full.
+     - minor
+     - None needed: the clusters take the free sites nearest their centres once the bus cells and the
+       logic are placed, and every cluster's cells lie within 3.5 um of its centre.
+     - the placement stage's spare count and the placed layout
+   * - U9
+     - The plan's area paragraph, the strip height and the cell counts were those of the old
+       outline.
+     - wording
+     - The plan gives the release 1.2 outline beside the one at RTL freeze.
+     - none
+
 The review also found seven places where two readers would build different behaviour: the sideband
 bypass, the age edges, a reservation at beat 0 for a dropped cell, counter timing, the injected cell,
 a dequeue cut by a flush and the first register request after reset. The interface specification now

@@ -6,11 +6,12 @@ on one clock (``core_clk``, 900 MHz) and has one reset input. These notes say wh
 the top level must do, and what the hand-off views hold. The port behaviour itself is in the
 interface specification.
 
-Unless a figure names another run, it comes from run 13 (``runs/13_clean_record.rst``), a clean
-run of the layout whose final DEF has the SHA-256 ``51c6254d4b6b``, or from the own checks and views
-of that layout. Release 1.0 (run 11) had the layout ``9b73df4c71b7``; the new one keeps the read
-chain's links in synthesis, which moved the egress cell register to the east end (runs/12), and its
-``lnk_`` pins lie 7.1 um lower on the west edge.
+Unless a figure names another run, it comes from run 16 (``runs/16_base_with_spares.rst``), the
+recorded run of release 1.2's layout, whose final DEF has the SHA-256 ``877918febf07``, or from the own
+checks and views of that layout. Release 1.2 is 19 rows (5.13 um) taller than release 1.1, 405.108 by
+172.530 um, and carries spare cells for metal-only changes (see Spare cells below). Its pins keep
+their edges and orders; they move with the new outline. Release 1.1 (run 13) had the layout
+``51c6254d4b6b`` and release 1.0 (run 11) ``9b73df4c71b7``.
 
 Neighbours
 ----------
@@ -60,13 +61,22 @@ Scan
 ----
 
 Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with
-``scan_en`` at 1. Each chain holds 467 or 468 flops, 7,484 in all. The scan flops (``SDFHx1``) have only an inverted output, so every
-flop inverts, and a pattern must give each flop the polarity of the inversions ahead of it on its
+``scan_en`` at 1. Each chain holds 470 flops, 7,520 in all, the 36 spare flops among them. The scan
+flops (``SDFHx1``) have only an inverted output, so every flop inverts, and a pattern must give each flop the polarity of the inversions ahead of it on its
 chain. Counting the flops and the inverters between them, every chain passes an even number of
 inversions, so a bit leaves ``scan_out`` with the value it entered ``scan_in``. The chains are
 stitched again along the clock tree once it stands, so their order follows the tree's leaves, not
-the floorplan. These figures come from ``make scan-shift`` on run 13's final layout, which traced
-all 16 chains in its netlist and shifted 257 or 258 bits through each without error.
+the floorplan. These figures come from ``make scan-shift`` on run 16's final layout, which traced
+all 16 chains in its netlist and shifted bits through each without error.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries 504 spare cells in 18 clusters over the logic strip (plan, Spare
+cells), so that a functional change can be made in metal alone: the cells, their places, the pins
+and the outline stay as they are, so the abstract does too, and the timing models change. The spare gates drive nothing and their inputs are tied low. The 36 spare
+flops are on the clock tree and in the scan chains, with their data inputs tied low, so they shift
+like every other flop and capture 0 in the functional mode.
 
 Power and static drop
 ---------------------
@@ -78,17 +88,17 @@ Power and static drop
      - Value
      - Source
    * - Power at the workload, total
-     - 88.6 mW
-     - run 13, sign-off ``power``, ``test=workload``, mode ``func``, TT
+     - 88.5 mW
+     - run 16, sign-off ``power``, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
      - 64.3 mW
-     - run 13, as above
+     - run 16, as above
    * - Static drop, VDD
-     - 1.43% (10.0 mV), at ``u_qstate0.u_ram``; 9.9 mV at ``u_qstate1.u_ram``
-     - run 13, sign-off ``ir``
+     - 1.53% (10.7 mV), at ``u_qstate0.u_ram``
+     - run 16, sign-off ``ir``
    * - Static drop, VSS
-     - 1.28% (9.0 mV), at ``u_bank0.u_desc.u_ram``
-     - run 13, sign-off ``ir``
+     - 1.30% (9.1 mV), at ``u_bank0.u_desc.u_ram``
+     - run 16, sign-off ``ir``
 
 Each macro's power is its typical-only Liberty power at the workload, raised to at least the
 requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro, as the plan's power grid
@@ -114,21 +124,21 @@ port budgets count.
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 211.3
-     - 304.1
-     - 297.7
+     - 268.3
+     - 355.3
+     - 355.8
    * - TT
-     - 164.5
-     - 229.4
-     - 221.3
+     - 203.3
+     - 267.8
+     - 265.8
    * - FF
-     - 136.8
-     - 186.0
-     - 177.3
+     - 165.1
+     - 217.5
+     - 214.7
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
-``clock_arrival_core_clk_func`` of run 13. The earliest arrivals are at the macro clock pins, which
-the plan puts on a branch 30 to 70 ps ahead of the register mean (31.7 to 66.0 ps at SS in run 13).
+``clock_arrival_core_clk_func`` of run 16. The earliest arrivals are at the macro clock pins, which
+the plan puts on a branch 30 to 70 ps ahead of the register mean (46.9 to 62.3 ps at SS in run 16).
 
 Hand-off views
 --------------
@@ -168,7 +178,7 @@ DEF that they were made from. They contain no date or path, and three builds fro
 different folders gave identical files. ``make views-commit`` copies them into ``views/`` and renews
 the pin table below. Sign-off's ``rebuilt`` check compares the committed views with the built ones,
 so after every new final layout the views are committed again. The committed views are those of run
-13's layout. On run 06's layout a run of that check alone, against one of the three builds, found
+16's layout. On run 06's layout a run of that check alone, against one of the three builds, found
 all four equal.
 
 The abstract lists its pins by interface (``seg_``, ``lnk_``, ``frm_``, ``sch_``, ``reg_``, ``scan_``),
@@ -196,39 +206,44 @@ with the hand-off constraints, and the routed layout as sign-off times it, and c
 every port. It fails where one side times a port that the other does not, or where a figure differs
 by more than 10 ps. ``make views-compare-fault`` weakens the layout's clock root buffer after the
 model was written, and the comparison then fails by 42 ps (run 06's layout). This is the output of
-``make views-compare`` on run 13's final layout, with the views built from that layout:
+``make views-compare`` on run 16's final layout, with the views built from that layout. It fails:
+the model's setup at ``seg_dest[4]`` is 11.1 ps above the layout's and its hold 8.8 ps below, where
+run 13's layout gave at most 5.1 ps. There the model asks 11.1 ps more setup than the layout needs,
+which is safe, and 8.8 ps less hold, which is not: a top level that times ``seg_dest`` with the model
+keeps 9 ps more hold margin at these inputs. The cause was not traced. The listing:
 
 ::
 
     Port                 Edge  Figure                    Model   Layout   Diff.
-    seg_class            rise  setup                     -64.1    -62.8    -1.3
-    seg_dest[3]          fall  setup                     222.2    221.5    +0.7
-    seg_ready            rise  clock to output, late     694.7    689.1    +5.6
-    lnk_dest[0]          rise  setup                      39.1     43.0    -3.9
-    lnk_valid            rise  setup                     102.3    106.3    -4.0
-    lnk_ready            rise  clock to output, late     591.5    586.1    +5.4
-    frm_credit           rise  setup                    -106.8   -105.9    -0.9
-    frm_class            rise  clock to output, late     537.3    532.1    +5.2
-    frm_data[63]         fall  clock to output, late     612.9    607.4    +5.5
-    sch_grant_queue[0]   rise  setup                     -86.0    -81.9    -4.1
-    sch_grant_valid      rise  setup                      41.3     45.4    -4.1
-    sch_age[0]           rise  clock to output, late     466.3    460.9    +5.4
-    sch_nonempty[248]    rise  clock to output, late     546.1    540.9    +5.1
-    reg_addr[0]          rise  setup                    -137.1   -136.1    -1.0
-    reg_req              rise  setup                     -90.7    -90.1    -0.6
-    reg_ack              rise  clock to output, late     572.0    567.3    +4.7
-    scan_in[0]           rise  setup                     -16.3    -15.1    -1.2
-    scan_in[1]           rise  setup                     -11.8    -10.7    -1.1
-    scan_out[0]          rise  clock to output, late     665.6    660.7    +5.0
-    scan_out[14]         fall  clock to output, late     681.8    676.9    +4.8
-    clk                  rise  insertion, earliest       227.8    223.6    +4.2
-    clk                  rise  insertion, latest         349.5    344.8    +4.7
+    seg_class            rise  setup                    -135.5   -134.8    -0.7
+    seg_dest[0]          rise  setup                     117.4    120.5    -3.1
+    seg_ready            rise  clock to output, late     738.7    734.9    +3.8
+    lnk_dest[0]          rise  setup                     -52.4    -49.2    -3.2
+    lnk_dest[6]          rise  setup                       4.2      4.3    -0.0
+    lnk_ready            rise  clock to output, late     641.1    637.0    +4.1
+    frm_credit           rise  setup                    -141.7   -142.2    +0.5
+    frm_class            rise  clock to output, late     562.6    558.5    +4.1
+    frm_data[12]         fall  clock to output, late     654.9    650.6    +4.3
+    sch_grant_queue[0]   rise  setup                    -138.7   -135.5    -3.2
+    sch_grant_valid      rise  setup                     -38.7    -35.4    -3.2
+    sch_age[0]           rise  clock to output, late     584.2    579.9    +4.4
+    sch_nonempty[146]    rise  clock to output, late     600.8    596.4    +4.4
+    reg_addr[0]          rise  setup                    -173.1   -173.2    +0.1
+    reg_addr[2]          rise  setup                    -148.2   -149.1    +1.0
+    reg_ack              rise  clock to output, late     572.4    568.9    +3.5
+    reg_rdata[23]        rise  clock to output, late     617.8    614.1    +3.7
+    scan_in[0]           rise  setup                     -99.5    -99.3    -0.2
+    scan_in[1]           rise  setup                     -42.5    -42.3    -0.2
+    scan_out[0]          rise  clock to output, late     560.9    557.3    +3.6
+    scan_out[2]          rise  clock to output, late     731.1    727.9    +3.2
+    clk                  rise  insertion, earliest       281.5    278.1    +3.4
+    clk                  rise  insertion, latest         402.7    398.9    +3.8
 
     Over every port         Edges  Mean |d|  Largest d  at
-    setup                     676       3.7       +5.1  seg_dest[4] rise
-    hold                      676       4.3       +4.7  sch_grant_queue[6] fall
-    clock to output, late    1348       5.2       +5.8  seg_ready fall
-    clock to output, early   1348       3.9       +4.1  frm_data[176] fall
+    setup                     676       2.9      +11.1  seg_dest[4] rise
+    hold                      676       3.4       -8.8  seg_dest[4] rise
+    clock to output, late    1348       4.1       +4.4  frm_data[97] fall
+    clock to output, early   1348       3.0       +3.3  frm_data[20] fall
     84 port figures are untimed on both sides.
 
 For each interface the table gives the first port in name order and the port with the largest

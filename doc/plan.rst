@@ -362,7 +362,10 @@ The channels carry no rows, so no cell or tap stands in them. They hold the macr
 the drops of the buses, and an early layout in which repair had moved logic into a station channel
 overflowed there. Without rows, the kit's tap rule has no short row beside a macro to fail on.
 
-The core is as wide as the row, 402.9 um, and 165.2 um tall, 2.44 times as wide as it is tall.
+The core is as wide as the row, 402.9 um. It was 165.2 um tall up to release 1.1, 2.44 times as wide as
+it is tall. Release 1.2 adds 19 rows, 5.13 um, for the bus rows that the register files give up (see
+Register files below), which makes the core 170.4 um tall, 2.36 times as wide, and the die 405.1 by
+172.5 um, 69,893 um2, against the specification's 70,000.
 
 .. list-table:: Area at RTL freeze (run 04)
    :header-rows: 1
@@ -378,12 +381,13 @@ The core is as wide as the row, 402.9 um, and 165.2 um tall, 2.44 times as wide 
    * - utilisation
      - about 51%
 
-The macros alone fill 41.6% of the core, so the outline follows from the macro row and the 50%
-target: the row fixes the width, and a height of 165 um leaves the logic strip of 81 um above the
-row for about 6,000 um2 of cells, repeaters and the tree. The planned 48,000 cells were an estimate
-before synthesis. Synthesis gives about 31,000 cells, and layout brings this to about 43,000 with
-repeaters, hold buffers and the tree, before taps and fill. We correct the planned size to these
-figures and pad nothing.
+At RTL freeze the macros alone filled 41.6% of the core, so the outline follows from the macro row
+and the 50% target: the row fixes the width, and a height of 165 um leaves the logic strip of 81 um
+above the row for about 6,000 um2 of cells, repeaters and the tree. The planned 48,000 cells were an
+estimate before synthesis. Synthesis gives about 31,000 cells, and layout brings this to about 43,000
+with repeaters, hold buffers and the tree, before taps and fill. We correct the planned size to these
+figures and pad nothing. In release 1.2 the core is 68,642 um2, of which the macros fill 40.3%, and
+the strip above the row is 86 um tall.
 
 Logic strip
   Ingress and the write register stand at the west, queue control in the middle under the north
@@ -397,7 +401,13 @@ Register files
   The link pair and the queue-state pair stand back to back 10 um below the north edge, 78 um either
   side of the centre, so each pair draws from a different 50 um bump cell and neither stands in the
   repeater blocks of a channel. The 10 um above each pair let wires pass it; against the edge they
-  all went under it and crowded the global route there (runs/08).
+  all went under it and crowded the global route there (runs/08). Over the files M6 is the only
+  east-west layer, since they close M2 to M4, which gives their height of the strip about a quarter
+  of the east-west tracks of the rest. From release 1.2 the bus blocks therefore take rows there at a
+  quarter of their density, and the rest of the strip takes the rows given up. Where detailed routing
+  starts, M6 over the queue-state pair then carries 5.7 nets a global-routing cell of 9 tracks, against
+  7.1 in release 1.1, and over the link pair 3.9 against 6.9 (run record Room over the queue-state
+  pair).
 
 Pins
   Every interface keeps its plan's edge, ordered by name and then bit.
@@ -503,3 +513,67 @@ The sign-off configuration adds to every macro of a kind the difference between 
 Liberty power of the least busy macro of the kind at the workload, so that every macro reaches the
 figure and the busy ones lie above it. At the workload, ``u_bank0.u_check``, ``u_bank0.u_desc``,
 ``u_qstate0`` and ``u_qstate1`` are already above 1.5 mW by their Liberty alone.
+
+Spare cells
+-----------
+
+From release 1.2 the base layout carries spare cells, so that a functional change after hand-off can
+be made in metal alone. They stand in 18 clusters, nine columns 44.8 um apart across the strip, one row
+midway between the macro row and the register files (y 106.6 um) and one midway between the files and
+the north edge (y 166.4 um), so that no cluster stands at a file's pin edge. A script places them once
+the logic is placed, at the free sites nearest each centre, with one free site between cells, and fixes
+them, so the logic stands as it would without them. A cluster covers about 3 by 4 um.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Reason
+   * - ``SDFHx1``
+     - 2
+     - a change of one or two register bits, as a scan flop like every other register
+   * - ``INVx2``, ``AND2x2``
+     - 3 each
+     - a fifth and an eighth of the synthesised cells
+   * - ``OR2x2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - the next most used simple gates
+   * - ``AO21x1``, ``OA21x2``, ``AO22x1``, ``AOI22x1``, ``OAI21x1``, ``AO32x1``
+     - 1 each
+     - and-or gates, of which ``AO32`` alone is 6% of the synthesised cells
+   * - ``XNOR2x1``, ``AND3x1``, ``NOR3x1``
+     - 1 each
+     - wider gates
+   * - ``BUFx4``
+     - 1
+     - a long wire of a change
+   * - ``TIELOx1``
+     - 4
+     - each ties up to 16 inputs low
+
+The 18 clusters hold 504 cells, 1.65% of the 30,546 synthesised cells. Gate inputs are tied low, and
+gates and tie nets stand under dont_touch so that repair leaves them. The flops take D from a tie cell,
+their clock from the clock port's net before the tree is built, and the scan enable of the nearest
+scan flop, so the tree builder balances them with the other registers and the chains take them in when
+they are stitched along the tree. A used spare flop therefore keeps its clock and its place in its
+chain: an ECO changes no clock wire and no chain.
+
+Every point of the strip lies within 22.4 um east-west and 29.9 um north-south of a cluster centre,
+52.3 um together, and a cluster's cells lie within 3.5 um of its centre. An ECO takes a spare only
+within 56 um of the point where the change needs it, and stops with the name of the nearest spare
+otherwise. At the full reach a change adds two legs of up to 56 um of wire, about 9.5 fF each at the
+platform's 0.17 fF an um: the driver of the change carries the way to the spare, and the spare the
+way back. Into 9.5 fF the kit's SS tables give a NAND2x1 about 55 ps, against about 20 ps into a short
+wire, and a BUFx4 about 38 ps; both legs at full reach from gates of size 1 cost about 70 ps. A change
+on a path with less slack than that puts the cluster's buffer on a leg or takes a nearer spare. The
+clusters hold none of the kit's delay cells, so an ECO mends a hold miss with a buffer or a pair of
+inverters of the cluster, or a farther spare's wire.
+
+A change is made as follows. Its RTL and bench changes are a patch in eco/ that make applies to a copy
+of the sources. The copy is synthesised on its own, which gives equivalence its reference. A script in
+eco/ finds the nets of the change from the registers of the RTL by query, takes the nearest free spare
+of each kind, and rewires it. The ECO stage connects the spares on the base's final database, routes
+again only the nets that the change touched, with the global route started incrementally, and adds,
+removes, resizes and moves no cell. The ECO has its own sign-off configuration with a [frozen] table
+that holds the base layers, placement, pins, outline and clock tree to the base.

@@ -159,3 +159,23 @@ taps and fill.
      - 0
      - 40,696
      - 6,005
+   * - `15 room over the queue-state pair <15_room_over_the_queue_state_pair.rst>`_
+     - e84d872, trial work trees
+     - route, flow's own timing, thirteen trials
+     - +121.8 (trial M)
+     - 0
+     - n/a
+     - 0 (trial M; 1 to 40 in the others)
+     - n/a
+     - 41,659 (trial M)
+     - 6,125
+   * - `16 base with spare cells <16_base_with_spares.rst>`_
+     - 0850fc3
+     - sign-off, SIGNOFF PASS, every own check of make signoff passing
+     - +133.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 41,659
+     - 6,125

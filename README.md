@@ -8,102 +8,102 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 1.1, signed off (SIGNOFF PASS), with no item open.** Release 1.1 is commit
-439f06d: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it with an empty `build/` gave
-SIGNOFF PASS with the release bars and passed every own check (`runs/14_release_1_1.rst`). It
-replaces release 1.0 (4fdb0e2), which started detailed routing from a global route with 16 tracks
-over capacity on 15 gcell edges, against the flow's rule of none. The read chain's links are now kept
-in synthesis, which puts the egress cell register at the east end, and every detailed route starts
-without excess (`runs/12_read_chain_links.rst`). The figures below come from run 13, `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of 1e85c77 (`runs/13_clean_record.rst`, recorded in
-`runs/signoff.csv`), whose layout run 14 rebuilt exactly (final DEF SHA-256 51c6254d4b6b) with the
-same figures. Later commits change notes only.
+**Status: release 1.2, signed off (SIGNOFF PASS).** Release 1.2 is the base for metal-only changes:
+the RTL of release 1.1, with 504 spare cells in 18 clusters over the logic strip, and routing room
+over the register files. The die is 19 rows (5.13 um) taller, 405.108 by 172.530 um, and the bus
+rows take a quarter of their density over the files' height, where M6 alone runs east-west; where
+detailed routing starts, M6 over the queue-state pair carries 5.7 nets a global-routing cell of 9
+tracks, against 7.1 in release 1.1 (`runs/15_room_over_the_queue_state_pair.rst`). The figures
+below come from run 16, `make signoff SIGNOFF_FLAGS=--record` on the tree of commit 0850fc3,
+whose final DEF has the SHA-256 877918febf07 (`runs/16_base_with_spares.rst`, recorded in
+`runs/signoff.csv`): SIGNOFF PASS in 29 groups and every own check of `make signoff` passing. One
+own check outside `make signoff`, the timing model's comparison with the layout, misses its bound
+(see Open). Release 1.1 is commit 439f06d and release 1.0 4fdb0e2.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | +81.8 ps, `func` and `shift` | 13 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.3 ps (FF) | 13 |
-| Port budgets (segmenter 450 ps, framer 550, scheduler 600, link and register port 500) | as written in the SDC | sdc and slack checks pass | 13 |
-| Ingress and egress throughput | 230 Gb/s each way | 230.4 and 230.4 Gb/s | 13, testbench `workload` |
-| Grant to first egress beat, without contention | at most 10 cycles | 8 cycles: RTL, final netlist, and the final netlist with SDF delays at SS and FF | 13, `latency` in bench, gatesim and `make latency-sdf` |
-| Last ingress beat to non-empty status, without contention | at most 7 cycles | 5 cycles, as above | 13 |
-| Modes | `func`, and `shift` at 100 MHz | both timed at SS and FF | 13 |
-| Full scan | 16 chains | 16 chains of 467 or 468 flops, restitched along the clock tree, shift simulation clean | 13, `make scan-shift` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | +133.0 ps, `func` and `shift` | 16 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.5 ps (FF) | 16 |
+| Port budgets (segmenter 450 ps, framer 550, scheduler 600, link and register port 500) | as written in the SDC | sdc and slack checks pass | 16 |
+| Ingress and egress throughput | 230 Gb/s each way | 230.4 and 230.4 Gb/s | 16, testbench `workload` |
+| Grant to first egress beat, without contention | at most 10 cycles | 8 cycles: RTL, final netlist, and the final netlist with SDF delays at SS and FF | 16, `latency` in bench, gatesim and `make latency-sdf` |
+| Last ingress beat to non-empty status, without contention | at most 7 cycles | 5 cycles, as above | 16 |
+| Modes | `func`, and `shift` at 100 MHz | both timed at SS and FF | 16 |
+| Full scan | 16 chains | 16 chains of 470 flops, the 36 spare flops among them, restitched along the clock tree, shift simulation clean | 16, `make scan-shift` |
 | Clock gating | on macros and wide registers | every macro clock pin and the wide registers gated | RTL |
-| Macro clock branch (plan) | every macro clock pin 30 to 70 ps before the register mean at SS | all 24, 31.7 to 66.0 ps | 13, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps (sign-off bar) | 28.9 ps | 13 |
-| SLVT share | at most 25% of cells | 0.93% | 13, `make slvt-share` |
-| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 1.28% | 13 |
-| Die area (outline at RTL freeze) | at most 70,000 um2 | 67,815 um2 | 13 |
-| Utilisation at RTL freeze | 50% | about 51% of the core less its margin (sign-off reads 104% of the rows alone) | flow, eco stage |
-| Size | about 48,000 cells planned | 30,546 synthesised, 40,696 placed after ECO, without taps and fill | 13 |
-| Hold cells (aim) | fewer than 2,000 | 1,428 (scan 23, macro 4, seg_data 959, other 442) | 13, `scripts/hold_shares.py` |
-| Global-route excesses where detailed routing starts (flow rule) | 0 | 0 at the route stage and in both ECO rounds; 4 at the global-route stage, before the clock tree | 13, `make route-start` |
-| DRC and LVS | kit deck, no class beyond a stock block's | DRC and LVS clean | 13 |
-| Power at the workload | estimate | 88.6 mW, 64.3 mW of it in macros | 13 |
+| Macro clock branch (plan) | every macro clock pin 30 to 70 ps before the register mean at SS | all 24, 46.9 to 62.3 ps | 16, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps (sign-off bar) | 30.4 ps | 16 |
+| SLVT share | at most 25% of cells | 3.50% | 16, `make slvt-share` |
+| Static IR drop per rail | at most 3% | VDD 1.53%, VSS 1.30% | 16 |
+| Die area | at most 70,000 um2 | 69,893 um2, 19 rows taller than the outline at RTL freeze (67,815 um2) | 16 |
+| Utilisation at RTL freeze | 50% | about 49% of the core less its margin (sign-off reads 98% of the rows alone) | flow, eco stage |
+| Size | about 48,000 cells planned | 30,546 synthesised, 41,659 placed after ECO with 504 spare cells, without taps and fill | 16 |
+| Hold cells (aim) | fewer than 2,000 | 2,120, over the aim (scan 27, macro 12, seg_data 608, other 1,473) | 16, `scripts/hold_shares.py` |
+| Global-route excesses where detailed routing starts (flow rule) | 0 | 0 at the route stage and in both ECO rounds | 16, `make route-start` |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC and LVS clean | 16 |
+| Power at the workload | estimate | 88.5 mW, 64.3 mW of it in macros | 16 |
+| Spare cells for metal-only changes (plan) | about 1 to 2% of the logic cells, a cluster near every point of the strip | 504 cells, 1.65% of the synthesised cells; every point within 52.3 um of a cluster centre | 16, plan Spare cells |
+| M6 over the queue-state pair where detailed routing starts | room for a metal-only change | 5.7 nets a global-routing cell of 9 tracks, against 7.1 in release 1.1 | 16, `make strip-usage` |
 
 ## What is closed and what is open
 
-Closed, as measured in run 13 unless another run is named:
+Closed, as measured in run 16 unless another run is named:
 
-* Global-route excesses: detailed routing starts from a global route without excess at the route
-  stage and in both ECO rounds, which `make route-start` holds in `make signoff` (its bad input,
-  release 1.0's route log, fails in CI). Synthesis had merged the read chain's three links of each
-  bit into one gate, which the placer put west of the queue-state pair with the egress cell register;
-  the logic there left too few tracks for the wires that pass the pair. With the links kept, the 45 um
-  column beside and under the pair holds 3,926 cells against 6,783 (run 12, trial 17; four other
-  trials in run 12 and thirteen in run 08 were not kept).
-* SIGNOFF PASS with the release bars for `voq_slice` from one `make signoff` on a clean checkout of
-  439f06d with an empty `build/`, with every own check passing (run 14). Run 13 had failed only
-  `rebuilt`, before the new layout's views were committed, and the bus plan, which now passes over a
-  cell output that drives nothing.
-* CI (`make ci` through `.ci/run`, empty `HOME`) passed 9 steps of 9 on a clean clone of 439f06d in
-  about 12 minutes.
-* From release 1.0 (runs 07 to 11), on the new layout again in run 13:
-  * Grid: three 1.8 um M9 straps a rail under each bump column; DRC clean, static drop 1.43% and
-    1.28%.
-  * Hold cells: 1,428 (aim under 2,000), against 5,041 in run 06. The scan chains are stitched
-    again along the clock tree (scan-input share 23), hold repair may use the kit's delay cells, and
-    the macro clocks lead the registers.
-  * Macro clock: all 24 macro clock pins 31.7 to 66.0 ps before the register mean at SS, inside the
-    plan's window of 30 to 70 ps; the clock report lists each and fails outside the window.
-  * Logic without function: the in-flight table of `voq_queue_ctrl` has five entries, its bound
-    (design review row T8, plan Hazards), held by `make table-bound`; mutants 30 of 30 and 19 of 20,
-    coverage 100%.
-  * Worst setup and hold paths are quoted in runs 06, 09, 10 and 13.
-* The RTL at full size, the testbench's 12 runs on RTL and netlists, the Murphi models, the interface
+* Spare cells for metal-only changes: 18 clusters of two scan flops, 22 gates and four tie cells, in
+  nine columns, one row under the register files and one over them, placed by query once the logic
+  is placed (plan, Spare cells). The flops are on the clock tree and in the scan chains, so a used
+  spare keeps its clock and its chain. Sign-off's structure and equivalence checks pass with them and
+  list nothing on them.
+* Routing room over the register files: the bus rows take a quarter of their density over the files'
+  height and the die grows by 19 rows for the rows given up, within the specification's die area.
+  Where detailed routing starts, M6 over the queue-state pair carries 5.7 nets a global-routing cell
+  of 9 tracks, against 7.1 in release 1.1, and over the link pair 3.9 against 6.9 (`make
+  strip-usage`). Twelve trial layouts are recorded in run 15.
+* Global-route excesses: none where detailed routing starts, at the route stage and in both ECO
+  rounds (`make route-start`). The route stage's first global route is no longer driven by timing,
+  since the timing-driven one left one edge over capacity beside the centre logic (run 15, trial M).
+* SIGNOFF PASS for `voq_slice` in run 16, with every own check of `make signoff` passing: scan shift,
+  four-state reset, SLVT share, bus plan, clock report, table bound, delay-annotated latency and route
+  start.
+* From release 1.1 and before, on the new layout again: the grid and its drop, the macro clock branch,
+  the five-entry in-flight table held by `make table-bound`, mutants 30 of 30 and 19 of 20, coverage
+  100%, the testbench's 12 runs on RTL and netlists, the Murphi models, the interface
   specification, the plan and the review table.
-* Hand-off views: GDS, netlist, LEF with the project's pin order, Liberty at SS, TT and FF, SPEF and a
-  stand-alone SDC, the LEF and Liberty committed from run 13's layout; the SS model within 5.8 ps of
-  the routed layout at every port (`make views-compare`). The `lnk_` pins lie 7.1 um lower on the
-  west edge than in release 1.0.
+* Hand-off views from run 16's layout: GDS, netlist, LEF with the project's pin order, Liberty at SS,
+  TT and FF, SPEF and a stand-alone SDC; the LEF and Liberty are committed. The pins keep their edges
+  and orders and move with the taller outline.
 * Bus plan per segment with routed length by layer, repeaters and post-route slack
-  (`doc/bus_plan.rst`, `doc/bus_plan_table.rst`), from run 13's layout.
+  (`doc/bus_plan.rst`, `doc/bus_plan_table.rst`), from run 16's layout.
 * Latency measured on the RTL, on the final netlist, and on the final netlist with SDF delays from
   the routed wires at SS and FF: 8 and 5 cycles against 10 and 7.
 
-Open: nothing. `signoff/pending` is empty and has been removed.
+Open:
+
+* `make views-compare`, an own check outside `make signoff`, fails on run 16's layout: the SS model's
+  setup at `seg_dest[4]` is 11.1 ps above the layout's and its hold 8.8 ps below, against the
+  check's bound of 10 ps. The hold side is optimistic, so a top level keeps 9 ps more hold margin at
+  the `seg_dest` inputs (integration notes, Timing model against the layout). The cause was not traced.
+* Hold cells: 2,120 against the plan's aim of under 2,000 (1,428 in release 1.1). They come with the
+  route stage's global route not driven by timing: trial L of run 15, the same layout with that route
+  driven by timing, had 1,289 (other than scan, macros and seg_data 633, against 1,473). That trial
+  started detailed routing with one edge over capacity, against the flow's rule of none.
+
+`signoff/pending` is empty: the sign-off command itself passes everything.
 
 Weaknesses found along the way, which no check fails:
 
-* The seg_data capture registers are clocked about at the register mean, so their 959 hold cells
-  follow from the input budget's minimum of 0; the share moves between 340 and 1,213 from one tree to
-  the next. A branch that clocked the first beat's registers 25 ps early halved the share, but the
-  second beat's gate found no feed within the tree's slew limit and two bank 3 macro clocks left
-  their window, so it was not kept (run 13, trial 19). Hold repair before extraction also pads these
-  inputs 35 ps or more beyond their need at FF, and the estimate that misleads it was not found
-  (trials 20 and 21). It sized port buffers to delay cells too, and the worst setup path (+81.8 ps) runs
-  through one.
-* The global-route stage, before the clock tree, still ends with 4 edges over capacity at the east
-  pin edge of the queue-state pair, whose east file's read data wrap round the pair to the queue
-  control west of it. Detailed routing does not start from that route.
-* The zero-excess start has little room. Over the queue-state pair only M6 runs east-west, and the
-  write bus and the read chain cross the pair's column at every height of the strip; in trial 22 that
-  M6 carried 6.2 of about 8 tracks a gcell row on average, and a change of hold repair's padding that
-  cut the hold cells to 889 started detailed routing with one edge over capacity there (run 13,
-  trials 22 and 23).
+* The spare clusters hold none of the kit's delay cells, so a metal-only change mends a hold miss
+  with a cluster's buffer or inverters or a farther spare's wire (design review U6).
+* The outline is 19 rows taller than the one set at RTL freeze. The die area stays within the
+  specification's 70,000 um2, and the aspect ratio is 2.35 against "about 2.5".
+* The zero-excess start is fragile. In twelve trial layouts every change of the strip left one to
+  forty edges over capacity somewhere, and the kept layout reached none only with the route stage's
+  global route not driven by timing (run 15).
+* The seg_data capture registers are clocked about at the register mean, so their hold cells follow
+  from the input budget's minimum of 0 (608 here, 959 in release 1.1); hold repair before extraction
+  pads these inputs beyond their need at FF (run 13, trials 20 and 21).
 * The macro branch aims at the descriptor macros 24 ps later than at the others, a correction for the
   placement estimate measured in two runs; a layout change that moves those wires can move it.
 * One mutant survives (bank 1's station clock gate held open), which changes power only and no port.
@@ -111,10 +111,10 @@ Weaknesses found along the way, which no check fails:
 * CI's equivalence check of the placed netlist takes an x of the RTL as any value (`golden_x:
   dont_care`), since the five-entry table reads x at indices 5 to 7, which its bound excludes.
 * The `rtl` check rests some compare points on random cycles rather than proof.
-* The planned 48,000 cells was an estimate; the design has 30,546 cells after synthesis and 40,696
-  after layout, and nothing was padded.
-* Sign-off's `utilisation_pct` reads 104% because it takes the core as the rows alone; the macro row
-  and channels carry no rows. Against the core less its margin the layout fills about 51%.
+* The planned 48,000 cells was an estimate; the design has 30,546 cells after synthesis and 41,659
+  after layout with the spares, and nothing was padded.
+* Sign-off's `utilisation_pct` reads 98% because it takes the core as the rows alone; the macro row
+  and channels carry no rows. Against the core less its margin the layout fills about 49%.
 * In a clean checkout without the locked folder beside it, sign-off's `lock` check has nothing to
   compare.
 
@@ -170,6 +170,7 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 | `make views`, `make views-commit` | the hand-off views, and their committed copies |
 | `make views-compare` | the SS timing model against the routed layout's timing |
 | `make bus-plan`, `make bus-summary` | the bus-plan table and the figures of its notes |
+| `make strip-usage` | the global route's usage of the logic strip where detailed routing starts |
 | `make latency-sdf` | the latency test on the final netlist with SDF delays at SS and FF |
 | `make model` | the Murphi models, outside CI |
 
