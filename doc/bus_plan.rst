@@ -105,8 +105,9 @@ neighbours on both sides at the minimum spacing, as inside a bus.
 
 The flow's estimates (the kit's ``set_layer_rc`` values) are within 20% of these, at 20.3 and 11.9
 ohm/um and 0.189 and 0.176 fF/um. The extraction of the routed layout that the comparison below
-names gives 0.207 and 0.220 fF/um, close to the rules, and 22 and 16 ohm/um, as the median over the
-single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 599 and 494 nets.
+names gives 0.210 and 0.219 fF/um, close to the rules, and 22.0 and 15.4 ohm/um, as the median over
+the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 731 and 638
+nets.
 There the vias and the short jogs on other layers add resistance.
 
 The repeater is BUFx4_ASAP7_75t_L, the cell of the planned write-bus repeaters. Its SS Liberty
@@ -161,7 +162,7 @@ Stations
 
 A station is needed only where a segment cannot cross in one cycle. The write bus has the 1,111 ps
 period less 35 ps of uncertainty, the macros' 50 ps setup, the early branch of the macro clocks (50
-ps in the plan, 32 to 66 ps at the bank macros in the layout, by the clock report) and about 95 ps
+ps in the plan, 46.9 to 62.3 ps at the macros in the layout, by the clock report) and about 95 ps
 for the write register's clock-to-output and the inverter behind it. That leaves about 860 ps, or
 1.1 mm of repeated wire at 0.75 ps/um with the 5% late derate, nearly three times the die width of
 405 um. The read chain from the station to the cell register has the period less 35 ps of
@@ -177,11 +178,11 @@ clock-to-output and 115 ps for the merge gates, which leaves about 790 ps, or 1.
      - Stations between the ends
    * - write register to macro
      - about 1,100
-     - 511
+     - 515
      - none
    * - bank station to cell register
      - about 1,000
-     - 401
+     - 363
      - none
 
 So every segment crosses in one cycle from the register at one end to the register or macro at
@@ -191,51 +192,55 @@ each path, as the slice plan's section on pipelines and latency shows, and it st
 Plan against the routed layout
 ------------------------------
 
-The figures of this section, and the extracted wire and the longest bits above, come from the routed
-layout built from commit 1e85c77, whose final DEF has the SHA-256 51c6254d4b6b (database
-eb319dc78ba9, the layout of the generated table). The read chain's links are kept in synthesis
-there, so the egress cell register stands at the east end (runs/12). The summary at the head of the table gives the
-figures of each bus. ``make bus-summary`` (scripts/bus_summary.tcl) measures the other figures on
-the same wires and in the same timing sessions, and takes the hold slacks from ``make bus-plan``, so
-both are renewed together on a new layout. The layers' use in the global route is the router's own
-report at the route stage, and the macro clock leads come from the clock report.
+Unless a figure names another run, the figures of this section come from run 16, the routed layout
+built from commit 0850fc3, whose final DEF has the SHA-256 877918febf07 (database 2672aeae6df3, the
+layout of the generated table), as are the extracted wire, the macro clock leads and the longest
+bits in the sections above. The read chain's links are kept in synthesis, so the egress cell
+register stands at the east end (runs/12). The summary at the head of the table gives the figures of each bus. ``make bus-summary`` (scripts/bus_summary.tcl)
+measures the other figures on the same wires and in the same timing sessions, and takes the hold
+slacks from ``make bus-plan``, so both are renewed together on a new layout. The layers' use in the
+global route is the router's own report at the route stage, and the macro clock leads come from the
+clock report.
 
 Timing
-  The worst setup slack at SS is 236 ps on the write bus (bank 3, data B), 433 ps on the read chain
-  (bank 0's station, the farthest from the cell register) and 194 ps on the descriptor read (the
-  parity check of bank 1). The other buses have at least 201 ps, the least on the frame data to the
-  east pins. The worst hold slack at FF is 16.1 ps, on the read chain from bank 3's station to the
-  cell register beside it; from the register port's data pins to its request register it is 20.7
-  ps, and on the write bus 22.6 ps, to bank 0's data A macro. Paths that start or end at a macro rest
-  on the macros' typical timing views, so their slacks are estimates.
+  The worst setup slack at SS is 264 ps on the write bus (bank 3, data A), 380 ps on the read chain
+  (bank 0's station, the farthest from the cell register) and 259 ps on the descriptor read (the
+  parity check of bank 0). The other buses have at least 318 ps, the least on the register port's
+  read data to its pins. The worst hold slack at FF is 17.8 ps, on the read chain from bank 3's
+  station to the cell register beside it. From the register port's address pins to its request
+  register it is 21.6 ps, and on the write bus 29.7 ps, to bank 0's data B macro. Paths that start
+  or end at a macro rest on the macros' typical timing views, so their slacks are estimates.
 
 Repeaters
   The flow places the planned BUFx4, one per write net and channel, so every bit of the write bus
   passes exactly one of them. Besides them, 3.1 buffers and inverters stand on each write bit's
-  path. Counted once each, they are 3,294 cells, most of them INVx2 (1,303) and INVx1 (954). They
+  path. Counted once each, they are 3,192 cells, most of them INVx2 (1,303) and INVx1 (841). They
   are the inverter behind the inverted output of each scan flop of the write register, and the
-  cells that repair added, among them 4 of the delay cells (HB1xp67) that hold repair may use. The
-  longest wire between two cells of a write bit is 95 to 173 um in each segment, inside the planned
-  spacing.
+  cells that repair added. None of them is one of the delay cells (HB1xp67) that hold repair may
+  use, against 4 in run 13. The longest wire between two cells of a write bit is 104 to 157 um in
+  each segment, inside the planned spacing.
 
-  The delay per um is higher than planned. Over the 851 write bits longer than 300 um, the delay
-  from the register's output to the macro pin is 1.14 ps/um at the median and 0.72 to 1.72 ps/um in
-  all, against 0.64 to 0.75 in the plan. The slower half of these bits passes 6.7 repeaters each,
-  4.1 of them INVx1 or INVx2, and the faster half 5.0 and 2.4. The slowest, bit 155 to bank 3's
-  data A macro, runs 357 um in 615 ps through three INVx1, three INVx2 and an INVx6 between 1 and
-  262 um. The longest, bit 63 to the same macro, runs 511 um in 528 ps (1.03 ps/um) through INVx1 to
-  INVx3 and a BUFx2. So the bits that pass more of the small inverters are the slower ones, and the
-  trunk also carries the repeaters of all four banks. The 236 ps of slack leaves this as it is.
+  The delay per um is higher than planned. Over the 777 write bits longer than 300 um, the delay
+  from the register's output to the macro pin is 1.11 ps/um at the median and 0.68 to 1.63 ps/um in
+  all, against 0.64 to 0.75 in the plan. The slower half of these bits passes 6.4 repeaters each,
+  3.8 of them INVx1 or INVx2, and the faster half 5.1 and 2.6. The slowest per um, bit 238 to bank
+  3's data A macro, runs 334 um in 546 ps through an INVx1, three INVx2, an INVx11 and two BUFx2
+  between 5 and 253 um, and its planned BUFx4 at 315 um. The longest, bit 15 to the same macro,
+  runs 515 um in 482 ps (0.94 ps/um) through an INVx1, three INVx2 and an INVx6, and its BUFx4 at
+  377 um. So the bits that pass more of the small inverters are the slower ones, and the trunk also
+  carries the repeaters of all four banks. The 264 ps of slack leaves this as it is.
 
-  The read chain has no planned repeaters. From the stations to the cell register, 1.16 buffers and
-  inverters stand on each of its 2,304 bit paths, four stations of 576 bits, 1,991 cells counted
-  once, mostly INVx1 (1,059), BUFx2 (309) and INVx2 (214). Besides them each bit passes the chain's
-  three links. The wires from a macro up to its station carry no repeater, and a bit runs up to
-  178 um from the macro pin to its station.
+  The read chain has no planned repeaters. From the stations to the cell register, 1.22 buffers and
+  inverters stand on each of its 2,240 bit paths, 1,828 cells counted once, mostly INVx1 (823),
+  BUFx2 (474), INVx2 (201) and the delay cell HB1xp67 (171). The paths are the 576 bits of each
+  station, less bank 3's 64 check bits, which run under 100 um and are left out of the table.
+  Besides the repeaters, a bit passes three of the chain's links from the stations of banks 0 and
+  1, two from bank 2's and one from bank 3's. The wires from a macro up to its station carry no
+  repeater, and a bit runs up to 195 um from the macro pin to its station.
 
 Layers
-  The trunks are where the plan put them. The write bus has 55% of its wire on M4 and M6, and the
-  read chain from the stations 76%. The router differs from the first plan in two places.
+  The trunks are where the plan put them. The write bus has 56% of its wire on M4 and M6, and the
+  read chain from the stations 79%. The router differs from the first plan in two places.
 
   .. list-table::
      :header-rows: 1
@@ -247,50 +252,52 @@ Layers
        - M5
        - M6
        - M7
-     * - write bus (606 mm)
-       - 11%
-       - 6%
+     * - write bus (586 mm)
+       - 13%
+       - 5%
        - 30%
-       - 13%
-       - 26%
        - 14%
-     * - read chain, station to cell register (376 mm)
-       - 13%
-       - 6%
-       - 42%
-       - 3%
-       - 34%
+       - 26%
+       - 12%
+     * - read chain, station to cell register (365 mm)
+       - 14%
+       - 4%
+       - 41%
        - 2%
-     * - read chain, macro to station (260 mm)
+       - 38%
+       - 0%
+     * - read chain, macro to station (250 mm)
        - 1%
        - 13%
        - 3%
-       - 64%
+       - 65%
        - 5%
-       - 15%
+       - 13%
 
-  * The vertical runs were planned on M3 and M5, down the channels. Of the write bus's 201 mm of
-    vertical wire, summed over the bits, M7 carries 86 mm, M5 81 mm and M3 35 mm. M7 is the least
-    used layer of the die in the global route, with 13% of its capacity used against 24% on M5,
-    which is likely why the router takes it for long vertical runs. Below the top of the macro row,
-    the write bus runs 46 mm over the macros and 37 mm in the channels, and the read chain from the
-    macros up to the stations runs 96 mm over the macros (76 mm of it on M5) and 62 mm in the
-    channels. A station channel is 14 um wide. Clear of the power straps and the reserved M7 tracks,
-    it has about 381 M3, 277 M5 and 141 M7 tracks, some 800 in all, against the 1,046 signal pins
-    of the two data macros that face it. The vertical wire therefore spills over the macros, which
-    block only M1 to M4, onto M5 and M7, where 86% and 64% of the tracks are free. The plan counts
-    M5 and M7, over the macros as well as in the channels, as the layers of the drops.
-  * M2 carries 11% of the write bus and 13% of the read chain from the stations, against 16% and
-    16% in release 1.0 and 10% and 13% in run 06, and all of it lies in the strip. Of the M2 wire on
-    these nets, 46% is in pieces of 2 to 10 um and 34% in pieces of 10 to 50 um. M4 is the busiest
-    layer of the die in the global route, with 40% of its capacity used against 30% on M2 and 27% on
-    M6, which is likely why the router keeps short horizontal hops next to the cells on M2 rather
-    than climbing to M4 or M6. The slacks above show no cost that matters.
+  * The vertical runs were planned on M3 and M5, down the channels. Of the write bus's 181.2 mm of
+    vertical wire, summed over the bits, M5 carries 82.1 mm, M7 70.5 mm and M3 28.5 mm. M7 is the
+    least used layer of the die in the global route, with 11% of its capacity used against 21% on
+    M5, which is likely why the router takes it for long vertical runs. Below the top of the macro
+    row, the write bus runs 45 mm over the macros and 38 mm in the channels, and the read chain
+    from the macros up to the stations runs 93 mm over the macros (73 mm of it on M5) and 65 mm in
+    the channels. A station channel is 14 um wide. Clear of the power straps and the reserved M7
+    tracks, it has about 381 M3, 277 M5 and 141 M7 tracks, some 800 in all, against the 1,046
+    signal pins of the two data macros that face it. The vertical wire therefore spills over the
+    macros, which block only M1 to M4, onto M5 and M7, where 86% and 64% of the tracks are free.
+    The plan counts M5 and M7, over the macros as well as in the channels, as the layers of the
+    drops.
+  * M2 carries 13% of the write bus and 14% of the read chain from the stations, against 11% and
+    13% in run 13, 16% and 16% in release 1.0 and 10% and 13% in run 06, and all of it lies in the
+    strip. Of the M2 wire on these nets, 45% is in pieces of 2 to 10 um and 37% in pieces of 10 to
+    50 um. M4 is the busiest layer of the die in the global route, with 36% of its capacity used
+    against 29% on M2 and 24% on M6, which is likely why the router keeps short horizontal hops
+    next to the cells on M2 rather than climbing to M4 or M6. The slacks above show no cost that
+    matters.
 
-We ran ``make bus-plan``, ``make bus-plan-fault``, ``make bus-summary`` and the clock report on this
-layout. The wire and repeater figures of the plan are a hand calculation from the kit's rules and
-Liberty, not a simulation of a repeated line. The slacks come from the project's own timing
-sessions, which extract and time as sign-off does, and not from a sign-off report.
+We ran ``make bus-plan``, ``make bus-summary`` and the clock report on this layout. The wire and
+repeater figures of the plan are a hand calculation from the kit's rules and Liberty, not a
+simulation of a repeated line. The slacks come from the project's own timing sessions, which
+extract and time as sign-off does, and not from a sign-off report.
 
 Generated table
 ---------------
