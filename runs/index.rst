@@ -179,3 +179,13 @@ taps and fill.
      - 0
      - 41,659
      - 6,125
+   * - `17 release 1.2 <17_release_1_2.rst>`_
+     - c81ec9e
+     - sign-off --release, clean clone, SIGNOFF PASS
+     - +133.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 41,659
+     - 6,125

@@ -8,7 +8,10 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 1.2, signed off (SIGNOFF PASS).** Release 1.2 is the base for metal-only changes:
+**Status: release 1.2, signed off (SIGNOFF PASS).** Release 1.2 is commit c81ec9e: `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of it with an empty `build/` gave SIGNOFF PASS with the
+release bars and passed every own check of `make signoff` (`runs/17_release_1_2.rst`), and CI passed
+9 steps of 9. Later commits change notes only. Release 1.2 is the base for metal-only changes:
 the RTL of release 1.1, with 504 spare cells in 18 clusters over the logic strip, and routing room
 over the register files. The die is 19 rows (5.13 um) taller, 405.108 by 172.530 um, and the bus
 rows take a quarter of their density over the files' height, where M6 alone runs east-west; where
