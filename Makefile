@@ -19,10 +19,6 @@ all: groute
 ci:
 	bash scripts/ci.sh
 
-# SIGN-OFF
-# make signoff rebuilds the layout and signs it off with the project's checks.
-signoff: signoff-layout
-
 # SIGN-OFF GROUPS
 signoff-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
@@ -32,3 +28,4 @@ signoff-early: $(FLOW_BUILD)/place/$(DESIGN).odb
 
 include scripts/checks.mk
 include model/model.mk
+include eco/eco.mk

@@ -31,6 +31,9 @@ step early make signoff-early
 step floorplan make check-floorplan
 step floorplan-fault make check-floorplan-fault
 step route-start-fault make route-start-fault
+step eco-function make eco-function
+step metal-eco-fault make metal-eco-fault
+step eco-base-check-fault make eco-base-check-fault
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
