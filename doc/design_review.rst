@@ -305,6 +305,50 @@ followed:
      - The plan gives the release 1.2 outline beside the one at RTL freeze.
      - none
 
+Release 1.3: ingress pause
+--------------------------
+
+The same reader reviewed the specification of the ingress pause against the requirements and the
+plan. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Software pauses ingress while a cell's beat 0 was taken and its beat 1 comes 100 cycles later.
+       Every count then reads as drained, software resets, and the cell is cut: nothing at the
+       register port showed the open cell.
+     - serious
+     - ``CONTROL.ingress_busy`` (bit 5, read-only) reads 1 while a cell is open, and the drain
+       procedure of the integration notes waits for it to read 0.
+     - ``pause`` (drain with a beat 1 100 cycles late, busy during a discard), faults f and g
+   * - U2
+     - After a reset while paused, ingress opens at ``f+5`` and a new pause can close it at ``f+6``
+       at the earliest, while the specification let software believe it could keep ingress closed.
+     - minor
+     - The specification and the integration notes give the window, and a segmenter that must stay
+       quiet holds ``seg_valid`` at 0.
+     - ``pause`` (reset while paused)
+   * - U3
+     - The row for a pause during a flush said the held cell is always dropped at beat 1, against the
+       Ingress rules when its beat 1 comes on the event's edge or after an up event.
+     - minor
+     - The row follows the Ingress rules.
+     - ``pause`` (flush across a pause), ``flush``
+   * - U4
+     - The pause's wording left out the beats still taken at ``w`` and ``w+1``, gave the closed
+       window no end, and said that ``seg_ready`` falls after a beat 1 taken at ``w``.
+     - wording
+     - Reworded: beats at ``w`` and ``w+1`` are taken as without the pause, and ``seg_ready`` is 0
+       between cells from ``w+2`` until a clearing write takes effect.
+     - ``pause`` (every beat phase, and the end of the pause)
+
 The review also found seven places where two readers would build different behaviour: the sideband
 bypass, the age edges, a reservation at beat 0 for a dropped cell, counter timing, the injected cell,
 a dequeue cut by a flush and the first register request after reset. The interface specification now

@@ -38,7 +38,8 @@ Framer
 
 Software
   Writes ``CONTROL.age_shift`` (at most 12) and ``CREDITS`` after every reset. Counters wrap at 2^32 and
-  are read, not cleared.
+  are read, not cleared. From release 1.3 it drains the slice before a reset of the slice alone, as
+  below. A write of ``CONTROL`` carries ``age_shift`` and ``ingress_pause`` together.
 
 Reset
 -----
@@ -48,6 +49,22 @@ cycles of ``clk`` with the clock running. The ready outputs stay low until four 
 is sampled high. The memories are not cleared, and the block never reads a word that was not written
 since the reset, so no initialisation pass is needed. The wire from ``rst_n`` to the synchroniser is
 bounded to 1 ns in the constraints, and no other timing applies to it.
+
+A reset of the slice alone loses every queued cell and cuts a cell whose beat 1 has not come. From
+release 1.3 software drains the slice first, so that no cell is lost:
+
+#. Write ``CONTROL`` with ``ingress_pause`` set and the current ``age_shift``. From the second edge
+   after the write takes effect, the slice starts no new cell; a cell whose beat 0 was taken is
+   completed when its beat 1 comes.
+#. Read ``CONTROL`` until ``ingress_busy`` reads 0: no cell is then open, and none will start.
+#. Let the scheduler keep granting every queue whose ``sch_nonempty`` bit is 1, and the framer keep
+   returning credits. Read ``FREE_LIST`` and ``NEVER_USED`` until their sum is 1,024. Every cell is
+   then free; once every cell has been used since the last reset, ``FREE_LIST`` alone reads 1,024.
+#. Wait 16 cycles, which covers the egress of the last cell and makes every counter exact.
+   ``CELLS_IN`` then equals ``CELLS_OUT`` plus ``CELLS_FLUSHED``.
+#. Hold ``rst_n`` low for at least four cycles. The reset clears ``ingress_pause``, and ``seg_ready``
+   may rise from edge ``f+5``, before a new write of ``CONTROL`` can close ingress (from ``f+6``). A
+   segmenter that must stay quiet after the reset holds ``seg_valid`` at 0.
 
 Memories
 --------

@@ -229,6 +229,28 @@ consecutive cycles or with gaps. The sideband is taken with beat 0 and ignored o
 * Every other cell is queued at the tail of queue ``{seg_dest, seg_class}`` and counts in
   ``CELLS_IN``.
 
+From release 1.3, software can pause ingress with ``CONTROL.ingress_pause``. While the bit is 1 the
+slice starts no new cell after the edges given below. Everything else goes on: grants, egress,
+flushes, link events, credits and the register port. Below, edge ``w`` is the edge at which a write
+of ``CONTROL`` takes effect, the edge after the one that takes the request.
+
+* A beat that would be taken without the pause is still taken at ``w`` and ``w+1``, and its cell
+  proceeds as above. From edge ``w+2`` until a write that clears the bit takes effect, ``seg_ready``
+  is sampled 0 at every edge between cells, so no beat 0 is taken there.
+* A cell whose beat 0 was taken keeps ``seg_ready`` at 1 until its beat 1 is taken, so a pause never
+  splits a cell. Likewise an over-long cell is discarded up to and including its next beat with
+  ``seg_last`` 1.
+* After a write that clears the bit, ``seg_ready`` is sampled 1 again from edge ``w+2`` when the
+  buffer has a cell to reserve, so the first new beat 0 can be taken at ``w+2``.
+* A write of 1 while the bit is 1, or of 0 while it is 0, changes nothing at the port.
+* ``CONTROL.ingress_busy`` reads 1 while a cell is open: its beat 0 was taken and its beat 1 was not,
+  or an over-long cell is being discarded. With the pause in effect since ``w+2``, a read that returns
+  ``ingress_busy`` 0 means that no cell is open and none will start.
+* A reset clears ``ingress_pause``. After it, ``seg_ready`` rises as after any reset, from edge
+  ``f+5`` at the earliest, while a write of ``CONTROL`` takes effect at ``f+4`` at the earliest, so it
+  can close ingress only from ``f+6``. A segmenter that must stay quiet after a reset holds
+  ``seg_valid`` at 0.
+
 Queue status
 ------------
 
@@ -360,7 +382,8 @@ at edge ``f+3``.
      - ``CONTROL``
      - RW
      - 0x4
-     - bits 3:0 ``age_shift``; a write above 12 stores 12
+     - bits 3:0 ``age_shift``, a write above 12 stores 12; bit 4 ``ingress_pause``; bit 5
+       ``ingress_busy``, read-only (bits 4 and 5 from release 1.3)
    * - 0x02
      - ``CREDITS``
      - RW
@@ -510,3 +533,14 @@ Meeting requests
      - the read returns the old value
    * - any handshake on a reset edge
      - none completes while the logic behind it is in reset
+   * - ``CONTROL`` write that sets ``ingress_pause``, and beats at ``w`` and ``w+1``
+     - each beat that would be taken without the pause is taken, and its cell proceeds as in Ingress
+   * - pause that takes effect between beat 0 and beat 1 of a cell
+     - beat 1 is taken and the cell is queued or dropped as in Ingress; from ``w+2`` ``seg_ready`` is
+       sampled 0 between cells
+   * - pause while a flush runs for the destination of a cell whose beat 0 was taken
+     - beat 1 is taken; the cell is dropped at beat 1 if the destination is down at that edge,
+       otherwise queued, and flushed if its beat 1 was taken at or before the event's edge
+   * - reset while paused
+     - the reset clears ``ingress_pause``; a write of ``CONTROL`` taken after the reset closes ingress
+       from ``f+6`` at the earliest

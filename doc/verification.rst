@@ -158,7 +158,8 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
      - R6, T3, T4, T5
    * - ``full``
      - Fills all 1,024 cells with no grants and checks that the next cell is held off for 300 cycles,
-       then runs both ways with the buffer nearly full.
+       then runs both ways with the buffer nearly full. From release 1.3 these steps run inside
+       ``pause``, and ``full`` runs by hand only, since sign-off takes twelve runs at most.
      -
    * - ``ecc``
      - Single and double errors at word edges and random bits, a single error at each of the 512
@@ -195,6 +196,18 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
    * - ``mixed``
      - Random traffic, link events, framing errors, grants to empty queues and register reads together.
      -
+   * - ``pause``
+     - From release 1.3, on the patched sources. ``CONTROL`` read back with every ``age_shift`` and
+       bit 4 at 0 and 1, upper bits ignored, the reset value 0x4 after a reset while paused, and
+       ``ingress_busy`` during an open cell, a discard and at idle. A pause taking effect with the
+       segmenter idle, on a beat 0, right before one, between the beats and on a beat 1, each beat
+       checked against the edge that must take it, and the end of a pause at each phase. A flush
+       across a pause, with grants for other destinations served while paused. Drain and reset as the
+       integration notes give it, with a beat 1 that comes 100 cycles after the pause: all 1,024
+       cells used, ``FREE_LIST`` 1,024, cells out equal to cells in, traffic after the reset. The
+       steps of ``full``. Every edge of every run checks that ``seg_ready`` is 0 between cells from
+       ``w+2`` of a pause and 1 again from ``w+2`` of its end while the buffer has room.
+     - U1, U2, U3, U4
 
 In-flight table
 ---------------
