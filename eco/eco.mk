@@ -106,7 +106,7 @@ eco-base-check-fault: $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb
 # the base's check runs beside them.
 eco_make = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) \
 	FINISH_SOURCE=$(ECO_BUILD)/metal_eco/$(FLOW_DESIGN).odb CONFIG=$(ECO_CONFIG)
-eco_checks_make = $(MAKE) --no-print-directory -C $(ECO_SOURCE) FLOW_BUILD=build/$(FLOW_DESIGN) \
+eco_checks_make = CHECK_GIT_DIR=$(CURDIR) $(MAKE) --no-print-directory -C $(ECO_SOURCE) FLOW_BUILD=build/$(FLOW_DESIGN) \
 	CHECKS_LAYOUTS=$(CURDIR)/$(ECO_BUILD) ROUTE_START_STAGES=metal_eco ECO_BASE_DEF=$(CURDIR)/$(ECO_BASE_DEF)
 
 .PHONY: eco-source eco-synth metal-eco metal-eco-fault eco-base-check eco-base-record eco-base-check-fault \

@@ -70,11 +70,16 @@ proc layout_sources {layout} {
     return [list $sources [lsort -unique $rebuilt]]
 }
 
+# The repository is the current folder's, or the one that CHECK_GIT_DIR names, as for the checks of
+# an ECO that run in a patched copy of the sources.
+set git [list git -C [expr {[info exists ::env(CHECK_GIT_DIR)] ? $::env(CHECK_GIT_DIR) : "."}]]
+
 proc matching_commit {sources} {
+    global git
     set blob_hashes [dict create]
-    foreach commit [split [exec git log --format=%H -n 500] \n] {
+    foreach commit [split [exec {*}$git log --format=%H -n 500] \n] {
         set blobs [dict create]
-        foreach line [split [exec git ls-tree -r $commit] \n] {
+        foreach line [split [exec {*}$git ls-tree -r $commit] \n] {
             if {[regexp {^\S+ blob (\S+)\t(.*)$} $line -> blob path]} {
                 dict set blobs $path $blob
             }
@@ -87,7 +92,7 @@ proc matching_commit {sources} {
             }
             set blob [dict get $blobs $path]
             if {![dict exists $blob_hashes $blob]} {
-                dict set blob_hashes $blob [lindex [exec git cat-file blob $blob | sha256sum] 0]
+                dict set blob_hashes $blob [lindex [exec {*}$git cat-file blob $blob | sha256sum] 0]
             }
             if {[dict get $blob_hashes $blob] ne $hash} {
                 set match 0
@@ -95,7 +100,7 @@ proc matching_commit {sources} {
             }
         }
         if {$match} {
-            return [exec git log -1 --format=%h $commit]
+            return [exec {*}$git log -1 --format=%h $commit]
         }
     }
     return ""
@@ -109,13 +114,13 @@ if {$commit ne ""} {
 } else {
     set changed {}
     dict for {path hash} $sources {
-        if {[catch {exec git cat-file -e HEAD:$path}]
-                || [lindex [exec git show HEAD:$path | sha256sum] 0] ne $hash} {
+        if {[catch {exec {*}$git cat-file -e HEAD:$path}]
+                || [lindex [exec {*}$git show HEAD:$path | sha256sum] 0] ne $hash} {
             lappend changed $path
         }
     }
     set origin "No commit holds all of its [dict size $sources] recorded inputs, and these differ from\
-        [exec git log -1 --format=%h HEAD]: [join $changed {, }]."
+        [exec {*}$git log -1 --format=%h HEAD]: [join $changed {, }]."
 }
 if {[llength $rebuilt]} {
     append origin " The inputs of earlier stages are not known, since these were not found as the layout was\
