@@ -6,12 +6,16 @@ on one clock (``core_clk``, 900 MHz) and has one reset input. These notes say wh
 the top level must do, and what the hand-off views hold. The port behaviour itself is in the
 interface specification.
 
+Release 1.3 is a metal-only ECO on release 1.2's layout: ``CONTROL.ingress_pause`` and
+``ingress_busy`` on ten spare cells, with no cell, pin or outline changed. Its views are the ECO's
+(run 18, final DEF ``7b9834653536``); the abstract equals release 1.2's but for the DEF it names.
 Unless a figure names another run, it comes from run 16 (``runs/16_base_with_spares.rst``), the
 recorded run of release 1.2's layout, whose final DEF has the SHA-256 ``877918febf07``, or from the own
-checks and views of that layout. Release 1.2 is 19 rows (5.13 um) taller than release 1.1, 405.108 by
-172.530 um, and carries spare cells for metal-only changes (see Spare cells below). Its pins keep
-their edges and orders; they move with the new outline. Release 1.1 (run 13) had the layout
-``51c6254d4b6b`` and release 1.0 (run 11) ``9b73df4c71b7``.
+checks and views of that layout; run 18 gave the same drop, power and clock figures within a
+picosecond or a tenth of a milliwatt. Release 1.2 is 19 rows (5.13 um) taller than release 1.1,
+405.108 by 172.530 um, and carries spare cells for metal-only changes (see Spare cells below). Its
+pins keep their edges and orders; they move with the new outline. Release 1.1 (run 13) had the
+layout ``51c6254d4b6b`` and release 1.0 (run 11) ``9b73df4c71b7``.
 
 Neighbours
 ----------

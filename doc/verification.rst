@@ -393,6 +393,16 @@ lines 633 of 633 and branches 299 of 299 covered, mutants 30 of 30 and 19 of 20 
 survivor, and the ``rtl`` check's proof and random runs of the final netlist without difference.
 ``make table-bound`` passed in that run too.
 
+From release 1.3 the bench of the ECO's patched sources runs ``pause`` in place of ``full``. Sign-off's
+run 18 with ``signoff/voq_slice_eco.toml`` ran it on those sources: the twelve runs pass on the RTL
+and, in ``gatesim``, on the patched RTL's synthesis and the ECO's final netlist; 638 of 638 lines and
+302 of 302 branches are covered; the mutants are caught 30 of 30 and 19 of 20, with survivor 93 as
+above; and each of the seven faults of the new logic in ``tests/cases/pause_fault_*.patch`` fails the
+bench, six in ``pause`` and ``ingress_busy`` held at 0 in ``regs``. No mutant of that run fell on the
+new logic, so the faults stand for mutants there. Writing ``pause`` showed that the reference model
+switched its age ticks to a new ``age_shift`` one edge early; the model was mended in release 1.2,
+and no run had shown it, since every run changed the shift with the queues empty.
+
 Weaknesses
 ----------
 

@@ -189,3 +189,13 @@ taps and fill.
      - 0
      - 41,659
      - 6,125
+   * - `18 metal-only ECO, ingress pause <18_eco_ingress_pause.rst>`_
+     - f373e13
+     - sign-off of the ECO, every group but goals (nets routed again over a first bound)
+     - +101.0
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 41,659
+     - 6,125
