@@ -327,6 +327,8 @@ Where the specification leaves a point open we apply the reading below.
        a credit shows its cell within 26 cycles or was dropped.
    * - Summary of a destination with an open grant
      - Not checked, and for 16 cycles after the grant is settled.
+   * - ``ingress_busy`` around a one-beat cell (release 1.3)
+     - 0: the cell is dropped on the edge that takes it and is never open.
 
 Results
 -------
@@ -405,6 +407,16 @@ and no run had shown it, since every run changed the shift with the queues empty
 
 Weaknesses
 ----------
+
+* Release 1.3's drain case in ``pause`` drains with many cells still queued, so it does not show by
+  itself that the procedure would end before a late beat 1 without the poll of ``ingress_busy``. The
+  fault that holds ``ingress_busy`` at 0 fails ``regs``, not ``pause``. A later version of the case,
+  which lets grants bring the buffer down to 16 cells first, caught that fault in ``pause`` too, in
+  the bench author's own runs, but came after the patch was fixed for the release and is not in it.
+* ``FREE_LIST`` plus ``NEVER_USED`` reads 1,024 while a cell is open, since its reserved cell counts as
+  free, so the poll of ``ingress_busy`` alone keeps the drain from cutting it.
+* After a reset while paused the slice took the held cell at ``f+5`` in every case; the other allowed
+  outcome, the cell waiting until the pause clears, is accepted by the bench but never occurs.
 
 * The survivor cannot be caught at the ports. With the clock gate of bank 1's station held open,
   the station is clocked on every edge. Without a read it loads zero, and it already holds zero then,
