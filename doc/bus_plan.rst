@@ -192,10 +192,11 @@ each path, as the slice plan's section on pipelines and latency shows, and it st
 Plan against the routed layout
 ------------------------------
 
-Unless a figure names another run, the figures of this section come from run 16, the routed layout
-built from commit 0850fc3, whose final DEF has the SHA-256 877918febf07 (database 2672aeae6df3, the
-layout of the generated table), as are the extracted wire, the macro clock leads and the longest
-bits in the sections above. The read chain's links are kept in synthesis, so the egress cell
+Unless a figure names another run, the figures of this section come from run 16, release 1.2's
+routed layout, built from commit 0850fc3, whose final DEF has the SHA-256 877918febf07 (database
+2672aeae6df3). The generated table is that of release 1.3's layout, the ECO on it, from run 19; the
+ECO adds no bus, and the table's slacks lie within 0.2 ps of run 16's. From run 16 too are the
+extracted wire, the macro clock leads and the longest bits in the sections above. The read chain's links are kept in synthesis, so the egress cell
 register stands at the east end (runs/12). The summary at the head of the table gives the figures of each bus. ``make bus-summary`` (scripts/bus_summary.tcl)
 measures the other figures on the same wires and in the same timing sessions, and takes the hold
 slacks from ``make bus-plan``, so both are renewed together on a new layout. The layers' use in the

@@ -199,3 +199,13 @@ taps and fill.
      - 0
      - 41,659
      - 6,125
+   * - `19 release 1.3 <19_release_1_3.rst>`_
+     - 2b7880e
+     - sign-off --release of the ECO, clean clone, SIGNOFF PASS
+     - +101.0
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 41,659
+     - 6,125

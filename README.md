@@ -8,20 +8,21 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 1.3 (commit 2b7880e), signed off in run 18 but for the goal noted below; the
-release run on a clean clone is run 19.** Release 1.3 adds `CONTROL.ingress_pause` and
-`ingress_busy` (bits 4 and 5 of address 0x01) as a metal-only ECO on release 1.2's layout: ten spare
-cells of one cluster are wired by metal, and no cell is added, removed, resized or moved. The ECO's
-RTL and bench change is the patch `eco/ingress_pause.patch`, which make applies to a copy of the
-sources, so `rtl/` stays release 1.2's and `make` still builds the base; the ECO has its own
-sign-off configuration, `signoff/voq_slice_eco.toml`, with a `[frozen]` table and its own targets.
-The figures below come from run 18, `make signoff SIGNOFF_FLAGS=--record` on the tree of commit
-f373e13 (`runs/18_eco_ingress_pause.rst`): every group passed but goals, whose first bound on the
-nets routed again (27, the nets that the change touches) the router's moves of five neighbouring
-nets broke; commit ce95052 records that figure instead. Of the own checks the bus plan stopped in the
-ECO's copy of the sources, which commit 2b7880e mends; all others passed. The ECO's final DEF has the
-SHA-256 7b9834653536; its base, rebuilt from the sources, has release 1.2's, 877918febf07, which
-`make eco-base-check` holds.
+**Status: release 1.3 is current: commit 2b7880e, signed off in run 19.** `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty `build/`, gave SIGNOFF PASS
+for `voq_slice_eco` (32 groups, `frozen`, `faults` and `record` among them), and every own check
+passed (`runs/19_release_1_3.rst`). Later commits change notes only. Release 1.3 adds
+`CONTROL.ingress_pause` and `ingress_busy` (bits 4 and 5 of address 0x01) as a metal-only ECO on
+release 1.2's layout: ten spare cells of one cluster are wired by metal, and no cell is added,
+removed, resized or moved. The ECO's RTL and bench change is the patch `eco/ingress_pause.patch`,
+which make applies to a copy of the sources, so `rtl/` stays release 1.2's and `make` still builds
+the base; the ECO has its own sign-off configuration, `signoff/voq_slice_eco.toml`, with a
+`[frozen]` table and its own targets. The figures below come from run 18, `make signoff
+SIGNOFF_FLAGS=--record` on the tree of commit f373e13 (`runs/18_eco_ingress_pause.rst`), which run 19
+reproduced: the ECO's final DEF has the SHA-256 7b9834653536 in both, and its base, rebuilt from the
+sources, has release 1.2's, 877918febf07, which `make eco-base-check` holds. In run 18 the goals
+group failed on a first bound of 27 on the nets routed again, which the router's moves of five
+neighbouring nets broke; commit ce95052 records that figure, 32, without a bound.
 
 Release 1.2 is commit c81ec9e (run 17): the base with 504 spare cells in 18 clusters and routing
 room over the register files, on a die 19 rows taller. Release 1.1 is commit 439f06d and release 1.0
@@ -80,8 +81,9 @@ Closed, as measured in run 18 for the ECO and in run 16 for its base, unless ano
 * Hand-off views from the ECO's layout: GDS, netlist, LEF with the project's pin order (equal to
   release 1.2's but for the DEF it names), Liberty at SS, TT and FF, SPEF and a stand-alone SDC; the
   LEF and Liberty are committed in `views/`, and release 1.2's in `views/base/`.
-* Bus plan per segment from run 16's layout (`doc/bus_plan.rst`, `doc/bus_plan_table.rst`); the ECO
-  adds no bus.
+* Bus plan per segment: the notes from run 16's layout (`doc/bus_plan.rst`), the table from run 19's
+  ECO layout (`doc/bus_plan_table.rst`), whose slacks lie within 0.2 ps of run 16's; the ECO adds no
+  bus.
 
 Open:
 
