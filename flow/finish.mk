@@ -147,7 +147,7 @@ views_compare = mkdir -p $(1) && \
 
 views-compare: $(views_compare_inputs)
 	@$(call views_compare,$(VIEWS_COMPARE_DIR),) || \
-		{ tail -20 $(VIEWS_COMPARE_DIR)/layout.log $(VIEWS_COMPARE_DIR)/model.log; exit 1; }
+		{ tail -n 20 $(VIEWS_COMPARE_DIR)/layout.log $(VIEWS_COMPARE_DIR)/model.log; exit 1; }
 	@cat $(VIEWS_COMPARE_DIR)/timing_model.txt
 
 # The layout's clock root is weakened after the model was written.
@@ -158,7 +158,7 @@ views-compare-fault: $(views_compare_inputs)
 		grep "differs from the layout" $(VIEWS_COMPARE_DIR)/fault/model.log | head -3; \
 		echo "the comparison failed a stale model, as it must"; \
 	else \
-		tail -20 $(VIEWS_COMPARE_DIR)/fault/layout.log $(VIEWS_COMPARE_DIR)/fault/model.log; \
+		tail -n 20 $(VIEWS_COMPARE_DIR)/fault/layout.log $(VIEWS_COMPARE_DIR)/fault/model.log; \
 		echo "the comparison stopped for another reason"; exit 1; \
 	fi
 
