@@ -231,7 +231,17 @@ model was written, and the comparison then fails by 42 ps (run 06's layout). Thi
 the model's setup at ``seg_dest[4]`` is 11.1 ps above the layout's and its hold 8.8 ps below, where
 run 13's layout gave at most 5.1 ps. There the model asks 11.1 ps more setup than the layout needs,
 which is safe, and 8.8 ps less hold, which is not: a top level that times ``seg_dest`` with the model
-keeps 9 ps more hold margin at these inputs. The cause was not traced. The listing:
+keeps 9 ps more hold margin at these inputs. The comparison on release 1.3's layout (run 19's
+views) gives +11.2 and -8.8 ps at the same port.
+
+The cause lies in the route of that input. Its only load, an inverter, sits 105 um from the pin,
+and the router took the wire 83 um along M2, with M3 and M4 jogs, where the other long inputs of
+the west edge run on M6. The model gives the pin as a lumped 21.9 fF, so the top charges the
+driving cell with all of it (32.8 ps to the pin at SS), while in the layout the wire's resistance
+shields most of it (15.3 ps, then 45.5 ps along the wire). ``lnk_dest[3]``, the one other input
+routed so (82 um of M2, 20.6 fF), differs by +6.8 and -5.2 ps. These figures come from timing
+reports of both sides at SS, run beside ``make views-compare`` (runs/20). A route of these two nets
+on M6, a change of metal only, would remove the difference. The listing:
 
 ::
 

@@ -209,3 +209,13 @@ taps and fill.
      - 0
      - 41,659
      - 6,125
+   * - `20 timing model against the layout <20_views_compare_cause.rst>`_
+     - eb3fffc
+     - diagnosis of ``make views-compare`` on the layouts of runs 16 and 19
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -90,7 +90,9 @@ Open:
 * `make views-compare`, an own check outside `make signoff`, fails on run 16's layout: the SS model's
   setup at `seg_dest[4]` is 11.1 ps above the layout's and its hold 8.8 ps below, against the
   check's bound of 10 ps. The hold side is optimistic, so a top level keeps 9 ps more hold margin at
-  the `seg_dest` inputs (integration notes, Timing model against the layout). The cause was not traced.
+  the `seg_dest` inputs (integration notes, Timing model against the layout). Release 1.3's layout
+  gives +11.2 and -8.8 ps. The cause: that input's wire runs 83 um on M2, whose resistance shields
+  the driving cell from most of the 21.9 fF that the model gives the pin as a lumped load.
 * Hold cells: 2,120 against the plan's aim of under 2,000 (1,428 in release 1.1). They come with the
   route stage's global route not driven by timing: trial L of run 15, the same layout with that route
   driven by timing, had 1,289 (other than scan, macros and seg_data 633, against 1,473). That trial
