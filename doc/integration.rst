@@ -95,9 +95,10 @@ Spare cells
 
 From release 1.2 the block carries 504 spare cells in 18 clusters over the logic strip (plan, Spare
 cells), so that a functional change can be made in metal alone: the cells, their places, the pins
-and the outline stay as they are, so the abstract does too, and the timing models change. The spare gates drive nothing and their inputs are tied low. The 36 spare
-flops are on the clock tree and in the scan chains, with their data inputs tied low, so they shift
-like every other flop and capture 0 in the functional mode.
+and the outline stay as they are, so the abstract does too, and the timing models change. The spare
+gates drive nothing and their inputs are tied low. The 36 spare flops are on the clock tree and in
+the scan chains, with their data inputs tied low, so they shift like every other flop and capture 0
+in the functional mode.
 
 Power and static drop
 ---------------------
