@@ -1,42 +1,62 @@
 #!/usr/bin/env bash
-# Runs the landing checks one after another and counts them.
+# Runs the landing checks in two lanes side by side and counts them.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+# The ECO's bench, coverage and mutants take longest and share nothing with the base's steps but
+# the sources, so they run in a lane of their own. The thread counts are fixed, 15 in all, so that
+# runs repeat.
+BASE_THREADS=${CI_BASE_THREADS:-7}
+ECO_THREADS=${CI_ECO_THREADS:-8}
+LANE_DIR=build/ci
+mkdir -p $LANE_DIR
 
 step() {
-    local name=$1
-    shift
+    local lane=$1
+    local name=$2
+    shift 2
     echo "=== $name: $*"
     local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
         echo "=== $name passed in $((SECONDS - start)) s"
+        echo "passed $name" >> $LANE_DIR/$lane.result
     else
-        failed=$((failed + 1))
-        failures+=("$name")
         echo "=== $name FAILED in $((SECONDS - start)) s"
+        echo "failed $name" >> $LANE_DIR/$lane.result
     fi
 }
 
-step function make signoff-function
-step table-bound make table-bound
-step table-bound-fault make table-bound-fault
-step place make place
-step equivalence make equiv-place
-step early make signoff-early
-step floorplan make check-floorplan
-step floorplan-fault make check-floorplan-fault
-step route-start-fault make route-start-fault
-step eco-function make eco-function
-step metal-eco-fault make metal-eco-fault
-step eco-base-check-fault make eco-base-check-fault
+eco_lane() {
+    step eco eco-function make eco-function SIGNOFF_THREADS=$ECO_THREADS
+}
 
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
+base_lane() {
+    step base function make signoff-function SIGNOFF_THREADS=$BASE_THREADS
+    step base table-bound make table-bound
+    step base table-bound-fault make table-bound-fault
+    step base place make place
+    step base equivalence make equiv-place
+    step base early make signoff-early SIGNOFF_THREADS=$BASE_THREADS
+    step base floorplan make check-floorplan
+    step base floorplan-fault make check-floorplan-fault
+    step base route-start-fault make route-start-fault
+    step base metal-eco-fault make metal-eco-fault
+    step base eco-base-check-fault make eco-base-check-fault
+}
+
+rm -f $LANE_DIR/base.result $LANE_DIR/eco.result
+start=$SECONDS
+eco_lane > $LANE_DIR/eco.log 2>&1 &
+eco_pid=$!
+base_lane
+wait $eco_pid
+echo "=== the ECO lane's output follows ($LANE_DIR/eco.log)"
+cat $LANE_DIR/eco.log
+
+# A step that wrote no result did not run to its end, and counts as failed.
+expected=12
+passed=$(cat $LANE_DIR/base.result $LANE_DIR/eco.result 2>/dev/null | grep -c '^passed ')
+failed=$((expected - passed))
+grep -h '^failed ' $LANE_DIR/base.result $LANE_DIR/eco.result 2>/dev/null
+echo "ci: $passed passed, $failed failed, $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
