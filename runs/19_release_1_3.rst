@@ -40,7 +40,12 @@ added, removed, resized or moved, 32 nets routed again. ``record`` found them eq
 CI (``.ci/run`` with an empty ``HOME``) passed 12 steps of 12 on a clean clone of the same commit.
 Its steps took 1,559 s in all, with this run beside it on the same cores; the ECO's bench step
 alone took 879 s. That is over the 20 minutes that CI aims at; CI on release 1.2 alone took about
-10 minutes (run 17), and CI was not timed again on idle cores.
+10 minutes (run 17).
+
+After the run, CI on a clean clone of commit eb3fffc (notes only since 2b7880e), with idle cores,
+took 24.5 minutes, eco-function 837 s of it. Commit 7b8b441 runs that step in a lane beside the
+others, and CI on a clean clone of it passed 12 steps of 12 in 15.2 minutes (eco-function 907 s).
+CI's steps, not the release's sources or layout, changed.
 
 Not run here: ``make views-compare``, which fails on release 1.2's layout (run 16), and
 ``make signoff-base``, which run 17 ran for release 1.2.

@@ -197,4 +197,7 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 | `make latency-sdf` | the latency test on the final netlist with SDF delays at SS and FF |
 | `make model` | the Murphi models, outside CI |
 
-The test command is `make ci`, which `.ci/run` calls.
+The test command is `make ci`, which `.ci/run` calls. It runs the ECO's bench, coverage and mutants
+in a lane beside the other steps, at 8 and 7 threads; on a clean clone of commit 7b8b441 with idle
+cores, `.ci/run` passed 12 steps of 12 in 15.2 minutes, against 24.5 with the steps one after
+another (commit eb3fffc).
