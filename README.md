@@ -11,12 +11,13 @@ It is one flat ASAP7 block at 900 MHz.
 **Status: release 1.3 is current: commit 2b7880e, signed off in run 19.** `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty `build/`, gave SIGNOFF PASS
 for `voq_slice_eco` (32 groups, `frozen`, `faults` and `record` among them), and every own check
-passed (`runs/19_release_1_3.rst`). Later commits change notes, and the log output of a failing
-`make views-compare`, only. Release 1.3 adds `CONTROL.ingress_pause` and `ingress_busy` (bits 4 and
-5 of address 0x01) as a metal-only ECO on release 1.2's layout: ten spare cells of one cluster are
-wired by metal, and no cell is added, removed, resized or moved. The ECO's RTL and bench change is
-the patch `eco/ingress_pause.patch`, which make applies to a copy of the sources, so `rtl/` stays
-release 1.2's and `make` still builds the base; the ECO has its own sign-off configuration,
+passed (`runs/19_release_1_3.rst`). Later commits change notes, CI's runner (two lanes) and the log
+output of a failing `make views-compare`, and no source, layout script or sign-off configuration.
+Release 1.3 adds `CONTROL.ingress_pause` and `ingress_busy` (bits 4 and 5 of address 0x01) as a
+metal-only ECO on release 1.2's layout: ten spare cells of one cluster are wired by metal, and no
+cell is added, removed, resized or moved. The ECO's RTL and bench change is the patch
+`eco/ingress_pause.patch`, which make applies to a copy of the sources, so `rtl/` stays release
+1.2's and `make` still builds the base; the ECO has its own sign-off configuration,
 `signoff/voq_slice_eco.toml`, with a `[frozen]` table and its own targets. The figures below come
 from run 18, `make signoff SIGNOFF_FLAGS=--record` on the tree of commit f373e13
 (`runs/18_eco_ingress_pause.rst`), which run 19 reproduced: the ECO's final DEF has the SHA-256
