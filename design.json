@@ -52,14 +52,14 @@
       "+test=latency",
       "+test=samequeue",
       "+test=flush",
-      "+test=full",
       "+test=ecc",
       "+test=regs",
       "+test=resets",
       "+test=credits",
       "+test=framing",
       "+test=age",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=pause"
     ]
   },
   "spec": "doc/interface.rst",

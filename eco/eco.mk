@@ -1,9 +1,12 @@
 # METAL-ONLY ECO
-# The base layout is built from the sources as they stand. The ECO's RTL and bench changes are a patch
+# The base layout is built from the sources as they stand. An ECO's RTL and bench changes are a patch
 # that make applies to a copy of the sources, and its layout is a script on the base's final database
 # that wires spare cells. The ECO's results go to build/voq_slice_eco, as the base's go to
-# build/voq_slice, and its own sign-off configuration judges them.
-ECO_NAME := ingress_pause
+# build/voq_slice, and its own sign-off configuration judges them. A change names its patch and
+# script with ECO_NAME (eco/NAME.patch, eco/NAME.tcl) and brings signoff/voq_slice_eco.toml with its
+# [frozen] table. No ECO is open on the current base, so ECO_NAME is empty and make signoff signs off
+# the base.
+ECO_NAME ?=
 ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_CHANGE := eco/$(ECO_NAME).tcl
 ECO_SOURCE := build/eco/source
@@ -111,6 +114,9 @@ eco_checks_make = CHECK_GIT_DIR=$(CURDIR) $(MAKE) --no-print-directory -C $(ECO_
 
 .PHONY: eco-source eco-synth metal-eco metal-eco-fault eco-base-check eco-base-record eco-base-check-fault \
 	eco-final eco-views eco-views-commit eco-picture eco-function signoff signoff-base
+# make signoff signs off the current release: the ECO's layout while one is open, else the base.
+# make signoff-base signs off the base layout with its own configuration.
+ifneq ($(ECO_NAME),)
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_BUILD)/synth/$(FLOW_DESIGN).v
 metal-eco: $(ECO_BUILD)/metal_eco/$(FLOW_DESIGN).odb
@@ -123,17 +129,24 @@ eco-views-commit: eco-final
 eco-picture: eco-final
 	$(eco_make) picture
 
-# make signoff signs off the current release, the ECO's layout. make signoff-base signs off the base
-# layout with its own configuration.
-signoff: metal-eco eco-synth
-	$(eco_make) SIGNOFF_OUT=build/signoff/$(FLOW_DESIGN)_eco SIGNOFF_POWER= \
-		SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) eco-base-check" SIGNOFF_CHECK_MAKE="$(eco_checks_make)" signoff-layout
-
-signoff-base:
-	$(MAKE) --no-print-directory signoff-layout
-
 # The function groups of sign-off on the patched sources: the bench with the ECO's runs, coverage and
 # mutants.
 eco-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 		--out build/signoff/function_eco
+
+signoff: metal-eco eco-synth
+	$(eco_make) SIGNOFF_OUT=build/signoff/$(FLOW_DESIGN)_eco SIGNOFF_POWER= \
+		SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) eco-base-check" SIGNOFF_CHECK_MAKE="$(eco_checks_make)" signoff-layout
+else
+signoff: signoff-base
+
+eco-source eco-synth metal-eco eco-final eco-views eco-views-commit eco-picture eco-function: eco-none
+endif
+
+signoff-base:
+	$(MAKE) --no-print-directory signoff-layout
+
+.PHONY: eco-none
+eco-none:
+	@echo "no ECO is open: name its patch and script with ECO_NAME"; exit 1

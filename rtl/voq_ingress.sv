@@ -6,6 +6,7 @@ module voq_ingress #(
   input  logic                reset,
   input  logic                port_reset,
   input  logic                scan_en,
+  input  logic                ingress_pause,
 
   input  logic                seg_valid,
   output logic                seg_ready,
@@ -40,6 +41,7 @@ module voq_ingress #(
   output logic [7:0]          enqueue_queue,
   output logic [9:0]          enqueue_cell,
 
+  output logic                ingress_busy,
   output logic                cells_in,
   output logic                drop_down,
   output logic                drop_framing
@@ -98,8 +100,12 @@ module voq_ingress #(
     end
   end
 
+  // A cell is open from its beat 0 to its beat 1, and a discard up to its last beat.
+  assign ingress_busy = in_cell || discarding;
+
   // READY
-  // Between beats of a cell the port stays ready; between cells it needs a cell to reserve.
+  // Between beats of a cell the port stays ready; between cells it needs a cell to reserve, and no
+  // pause. A pause therefore never splits a cell.
   logic in_cell_next;
   logic discarding_next;
 
@@ -110,7 +116,7 @@ module voq_ingress #(
     if (port_reset) begin
       seg_ready <= 1'b0;
     end else begin
-      seg_ready <= in_cell_next || discarding_next || alloc_ready_next;
+      seg_ready <= in_cell_next || discarding_next || (alloc_ready_next && !ingress_pause);
     end
   end
 

@@ -14,6 +14,8 @@ module voq_regs (
   output logic reg_ack,
   output logic [31:0] reg_rdata,
   output logic [3:0] age_shift,
+  output logic ingress_pause,
+  input logic ingress_busy,
   output logic credits_write,
   output logic [5:0] credits_value,
   output logic inject_armed,
@@ -90,6 +92,14 @@ module voq_regs (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ingress_pause <= 1'b0;
+    end else if (write_strobe && request_address == 8'h01) begin
+      ingress_pause <= request_data[4];
+    end
+  end
+
   assign credits_write = write_strobe && request_address == 8'h02;
   assign credits_value = request_data[5:0];
 
@@ -155,7 +165,7 @@ module voq_regs (
   always_comb begin
     case (request_address)
       8'h00: read_value = IDENTIFICATION;
-      8'h01: read_value = 32'(age_shift);
+      8'h01: read_value = {26'd0, ingress_busy, ingress_pause, age_shift};
       8'h02: read_value = 32'(credits);
       8'h03: read_value = 32'(free_list);
       8'h04: read_value = 32'(time_count);

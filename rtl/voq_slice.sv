@@ -62,6 +62,8 @@ module voq_slice #(
   logic        core_reset;
   logic        port_reset;
   logic [3:0]  age_shift;
+  logic        ingress_pause;
+  logic        ingress_busy;
   logic [15:0] time_count;
   logic        write_phase;
   logic        age_tick;
@@ -119,6 +121,8 @@ module voq_slice #(
     .reg_ack             (reg_ack),
     .reg_rdata           (reg_rdata),
     .age_shift           (age_shift),
+    .ingress_pause       (ingress_pause),
+    .ingress_busy        (ingress_busy),
     .credits_write       (credits_write),
     .credits_value       (credits_value),
     .inject_armed        (inject_armed),
@@ -160,6 +164,7 @@ module voq_slice #(
     .reset            (core_reset),
     .port_reset       (port_reset),
     .scan_en          (scan_en),
+    .ingress_pause    (ingress_pause),
     .seg_valid        (seg_valid),
     .seg_ready        (seg_ready),
     .seg_data         (seg_data),
@@ -187,6 +192,7 @@ module voq_slice #(
     .enqueue_valid    (enqueue_valid),
     .enqueue_queue    (enqueue_queue),
     .enqueue_cell     (enqueue_cell),
+    .ingress_busy     (ingress_busy),
     .cells_in         (cells_in),
     .drop_down        (drop_down),
     .drop_framing     (drop_framing)

@@ -3,11 +3,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The ECO's bench, coverage and mutants take longest and share nothing with the base's steps but
-# the sources, so they run in a lane of their own. The thread counts are fixed, 15 in all, so that
-# runs repeat.
+# The bench, coverage and mutants take longest and share nothing with the layout steps but the
+# sources, so they run in a lane of their own. The thread counts are fixed, 15 in all, so that runs
+# repeat.
 BASE_THREADS=${CI_BASE_THREADS:-7}
-ECO_THREADS=${CI_ECO_THREADS:-8}
+FUNCTION_THREADS=${CI_FUNCTION_THREADS:-8}
 LANE_DIR=build/ci
 mkdir -p $LANE_DIR
 
@@ -26,12 +26,11 @@ step() {
     fi
 }
 
-eco_lane() {
-    step eco eco-function make eco-function SIGNOFF_THREADS=$ECO_THREADS
+function_lane() {
+    step function function make signoff-function SIGNOFF_THREADS=$FUNCTION_THREADS
 }
 
 base_lane() {
-    step base function make signoff-function SIGNOFF_THREADS=$BASE_THREADS
     step base table-bound make table-bound
     step base table-bound-fault make table-bound-fault
     step base place make place
@@ -44,19 +43,19 @@ base_lane() {
     step base eco-base-check-fault make eco-base-check-fault
 }
 
-rm -f $LANE_DIR/base.result $LANE_DIR/eco.result
+rm -f $LANE_DIR/base.result $LANE_DIR/function.result
 start=$SECONDS
-eco_lane > $LANE_DIR/eco.log 2>&1 &
-eco_pid=$!
+function_lane > $LANE_DIR/function.log 2>&1 &
+function_pid=$!
 base_lane
-wait $eco_pid
-echo "=== the ECO lane's output follows ($LANE_DIR/eco.log)"
-cat $LANE_DIR/eco.log
+wait $function_pid
+echo "=== the function lane's output follows ($LANE_DIR/function.log)"
+cat $LANE_DIR/function.log
 
 # A step that wrote no result did not run to its end, and counts as failed.
-expected=12
-passed=$(cat $LANE_DIR/base.result $LANE_DIR/eco.result 2>/dev/null | grep -c '^passed ')
+expected=11
+passed=$(cat $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null | grep -c '^passed ')
 failed=$((expected - passed))
-grep -h '^failed ' $LANE_DIR/base.result $LANE_DIR/eco.result 2>/dev/null
+grep -h '^failed ' $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null
 echo "ci: $passed passed, $failed failed, $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]

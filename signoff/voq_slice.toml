@@ -10,21 +10,69 @@ synth = "build/voq_slice/synth/voq_slice.v"
 def = "build/voq_slice/final/voq_slice.def"
 gds = "build/voq_slice/final/voq_slice.gds"
 
+# TARGETS OF THE POWER RECOVERY
+# Release 1.3, the ECO on release 1.2's layout, drew 24.229 mW less macros at the workload (runs/21)
+# and had 6,125 um2 of standard cells. Release 2.0 draws at most 90% of that and has no more cells.
+[[goal]]
+figure = "power_less_macros_mw"
+value = "power_mw - macro_power_mw"
+max = 21.806
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6125
+
+# FAULTS OF THE INGRESS PAUSE
+# Each puts a fault into the pause logic, and the bench must fail on it.
+[[fault]]
+name = "pause_ready_term"
+build = "patch -s -p1 < tests/cases/pause_fault_a_ready_term.patch"
+fails = "bench"
+
+[[fault]]
+name = "pause_inside_cell"
+build = "patch -s -p1 < tests/cases/pause_fault_b_inside_cell.patch"
+fails = "bench"
+
+[[fault]]
+name = "pause_reset_lost"
+build = "patch -s -p1 < tests/cases/pause_fault_c_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "pause_read_back"
+build = "patch -s -p1 < tests/cases/pause_fault_d_read_back.patch"
+fails = "bench"
+
+[[fault]]
+name = "pause_late_edge"
+build = "patch -s -p1 < tests/cases/pause_fault_e_late_edge.patch"
+fails = "bench"
+
+[[fault]]
+name = "busy_without_discard"
+build = "patch -s -p1 < tests/cases/pause_fault_f_busy_discard.patch"
+fails = "bench"
+
+[[fault]]
+name = "busy_stuck"
+build = "patch -s -p1 < tests/cases/pause_fault_g_busy_stuck.patch"
+fails = "bench"
+
 # HAND-OFF VIEWS
-# The committed abstract and timing models of the base layout, release 1.2, equal those that make
-# views builds from its final layout. The ECO's views stand in views/ itself.
+# The committed abstract and timing models equal those that make views builds from the final layout.
 [[rebuilt]]
-committed = "views/base/voq_slice.lef"
+committed = "views/voq_slice.lef"
 built = "build/voq_slice/views/voq_slice.lef"
 
 [[rebuilt]]
-committed = "views/base/voq_slice_SS.lib"
+committed = "views/voq_slice_SS.lib"
 built = "build/voq_slice/views/voq_slice_SS.lib"
 
 [[rebuilt]]
-committed = "views/base/voq_slice_TT.lib"
+committed = "views/voq_slice_TT.lib"
 built = "build/voq_slice/views/voq_slice_TT.lib"
 
 [[rebuilt]]
-committed = "views/base/voq_slice_FF.lib"
+committed = "views/voq_slice_FF.lib"
 built = "build/voq_slice/views/voq_slice_FF.lib"

@@ -31,6 +31,7 @@ package voq_ref_model;
   localparam int COUNTER_INCLUDED = 16;      // an event is in every read this many edges later
   localparam int COUNTER_EXCLUDED = 4;       // and in no read this many edges earlier
   localparam int QUIET_EDGES = 16;           // edges without a transfer after which counters are exact
+  localparam int PAUSE_DELAY = 2;            // a CONTROL write's effect to the first seg_ready sample that follows it
 
   // GRANT_EMPTY counts at the launch, CELLS_FLUSHED at the flush's end and DESC_PARITY at a
   // dequeue's descriptor read, none of which the model sees, so their reads under traffic are held
@@ -53,6 +54,9 @@ package voq_ref_model;
   localparam logic [7:0] ADDRESS_CELLS_FLUSHED = 8'h0F;
   localparam logic [7:0] ADDRESS_DESC_PARITY = 8'h10;
   localparam logic [7:0] ADDRESS_DOWN0 = 8'h14;
+
+  localparam logic [31:0] CONTROL_INGRESS_PAUSE = 32'h0000_0010;
+  localparam logic [31:0] CONTROL_INGRESS_BUSY = 32'h0000_0020;
 
   // COUNTER INDEX
   localparam int COUNT_CELLS_IN = 0;
@@ -217,6 +221,8 @@ package voq_ref_model;
     int counter [NUM_COUNTERS];
     int age_shift;
     int tick_shift;                       // age_shift as the ticks use it, one edge behind
+    bit ingress_pause;
+    bit pause_history [4];                // ingress_pause after each of the last edges
     int credits;
     logic [31:0] ecc_inject;
     int time_origin;
@@ -271,6 +277,9 @@ package voq_ref_model;
           history[j][i] = 0;
       age_shift = AGE_SHIFT_RESET;
       tick_shift = AGE_SHIFT_RESET;
+      ingress_pause = 0;
+      foreach (pause_history[i])
+        pause_history[i] = 0;
       credits = 0;
       ecc_inject = '0;
       time_origin = edge_number;
@@ -709,7 +718,10 @@ package voq_ref_model;
     // REGISTER WRITES
     function void register_write(logic [7:0] address, logic [31:0] data, int edge_number);
       case (address)
-        ADDRESS_CONTROL: age_shift = int'(data[3:0]) > AGE_SHIFT_MAX ? AGE_SHIFT_MAX : int'(data[3:0]);
+        ADDRESS_CONTROL: begin
+          age_shift = int'(data[3:0]) > AGE_SHIFT_MAX ? AGE_SHIFT_MAX : int'(data[3:0]);
+          ingress_pause = data[4];
+        end
         ADDRESS_CREDITS: begin
           credits = int'(data[5:0]);
           settle_credits(edge_number);
@@ -726,7 +738,7 @@ package voq_ref_model;
       kind = CHECK_EXACT;
       case (address)
         ADDRESS_ID: return ID_VALUE;
-        ADDRESS_CONTROL: return 32'(age_shift);
+        ADDRESS_CONTROL: return control_value();
         ADDRESS_CREDITS: begin
           kind = CHECK_QUIET;
           return 32'(credits);
@@ -756,6 +768,12 @@ package voq_ref_model;
       endcase
     endfunction
 
+    // ingress_busy is 1 while a cell is open, from its beat 0 to its beat 1 or through a discard.
+    function logic [31:0] control_value();
+      return 32'(age_shift) | (ingress_pause ? CONTROL_INGRESS_PAUSE : 32'd0)
+             | (ingress_state != 0 ? CONTROL_INGRESS_BUSY : 32'd0);
+    endfunction
+
     function int counter_window(logic [7:0] address);
       case (int'(address) - int'(ADDRESS_CELLS_IN))
         COUNT_GRANT_EMPTY, COUNT_CELLS_FLUSHED, COUNT_DESC_PARITY: return COUNTER_LAG - 1;
@@ -773,6 +791,15 @@ package voq_ref_model;
     function void save_history(int edge_number);
       for (int i = 0; i < NUM_COUNTERS; i++)
         history[edge_number % COUNTER_LAG][i] = counter[i];
+      pause_history[edge_number % 4] = ingress_pause;
+    endfunction
+
+    // PAUSE
+    // A pause set or cleared at edge w shows in seg_ready from the sample edge w+2 on.
+    function bit paused_at(int sample_edge);
+      if (sample_edge < PAUSE_DELAY)
+        return 0;
+      return pause_history[(sample_edge - PAUSE_DELAY) % 4];
     endfunction
 
     // AGE TICK AND SUMMARIES
