@@ -577,3 +577,62 @@ of each kind, and rewires it. The ECO stage connects the spares on the base's fi
 again only the nets that the change touched, with the global route started incrementally, and adds,
 removes, resizes and moves no cell. The ECO has its own sign-off configuration with a [frozen] table
 that holds the base layers, placement, pins, outline and clock tree to the base.
+
+Power
+-----
+
+Release 2.0 is a full-mask revision that recovers power and area on a new base, with the ingress
+pause in the sources. The goal is power less macros at the workload (``func``, TT) of at most 90% of
+release 1.3's 24.229 mW, that is 21.806 mW, with no more than release 1.3's 6,125 um2 of standard
+cells and at most 1,500 hold cells. The constraints stay as they are: the input minimum of 0, the
+uncertainties and the OCV are the specification's.
+
+The baseline (runs/21) splits the 24.229 mW as follows: synthesised logic 5.71 mW, placement and
+repair buffers 4.80, clock tree buffers 2.65, bus repeaters 2.60, flops 6.45 (2.31 of it in 1,763
+free-running flops), rebuilt logic 0.80, port buffers 0.51, hold cells 0.34, clock gates 0.13 and
+spare cells 0.04. The cells leak 0.06 mW at TT, so the threshold voltage has nothing to give.
+
+.. list-table:: Measures
+   :header-rows: 1
+
+   * - Measure
+     - Group it acts on
+     - Cause in the baseline
+     - Estimated gain
+   * - P1. Placement keeps none of its own repair passes
+     - placement and repair buffers, 4.80 mW
+     - the timing-driven placer keeps the buffers of two repair passes run while the cells are
+       still spread, 4,647 cells (9.6% of the cell area); repair after placement then sizes for the
+       placed wires
+     - 0.58 mW and 123 um2, measured at the clock-tree stage on a trial of the new sources against
+       the reference layout of the same sources (estimate from the workload's activity)
+   * - P2. The write bus is gated by bank
+     - bus repeaters, 2.60 mW
+     - each write drives all four banks' branches, 608 nets a bank, though one bank takes it; the
+       repeaters of the four branches draw 0.59 to 0.61 mW each, equally
+     - 1.5 mW: a branch is quiet unless its bank is written, and the workload writes banks 0 and 1
+       (the stations of banks 2 and 3 draw nothing). With writes spread over all banks, 1.9 mW
+   * - P3. Clock gates on free-running registers that load in some cycles only
+     - free flops, 2.31 mW
+     - a free flop with a quiet input draws 1.1 uW in its clock pin
+     - to be taken from the measured load duty of each register group
+   * - P4. Hold repair pads only what the extracted layout needs
+     - hold cells, 0.34 mW, 2,120 cells
+     - input minimum of 0 at the seg_data capture registers (714 cells), skew between the beat and
+       write gates' branches (613), early macro clocks at the egress registers (about 260), and
+       padding beyond the need: repair adds 1,437 cells on global routes with a margin of 5 ps
+     - 0.1 mW; the count is the aim here
+   * - P5. Repair gives slack beyond the target for area and power
+     - sizing of every cell
+     - setup slack of +101 ps at SS that no limit asks for
+     - 67 um2 in one trial; no power gain seen at the clock-tree stage
+
+Two groups are left alone. The spare flops draw 0.04 mW behind the free clock; a gate held off would
+save that but make an ECO that uses a spare flop change a clock wire. The bus repeaters along the
+trunk and the read chain carry every cell and keep their plan.
+
+With P2, each bank's write data pass an AND gate whose other input is a one-hot bank select,
+registered with the write register, in place of the branch repeater. The gates stand where the
+repeaters stood, in the block above each channel. A bank that is not written sees zeros on its data,
+check and descriptor pins, which it ignores since its write enable is low. The select changes only
+with the written bank, so its four nets of 608 loads each toggle rarely.

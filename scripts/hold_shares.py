@@ -10,7 +10,9 @@ buffer counts as
   macro     when it ends on a macro pin,
   seg_data  when the chain starts at the buffer of a seg_data input port, or at the port itself,
   other     otherwise.
-A chain that serves several shares counts under the first that applies, in that order.
+A chain that serves several shares counts under the first that applies, in that order. The other
+share is then split by where its chain starts: at another input port (by the port's prefix), or at a
+cell, by the first register that the chain serves (logic where it serves none).
 """
 import re
 import sys
@@ -92,19 +94,33 @@ def main():
         sys.exit(f"hold chain through {buffer} does not end")
 
     def port_of(driver):
+        # Back through port buffers, repair buffers and inverters to an input port, if the chain
+        # starts behind one.
         inst, pin = driver
-        if inst == "PIN":
-            return pin
-        # A port buffer: its input net carries the port.
-        net = nets_of[inst].get("A")
-        if net is None:
-            return None
-        for i, p in pins_of[net]:
-            if i == "PIN":
-                return p
+        for _ in range(100):
+            if inst == "PIN":
+                return pin
+            if not re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                return None
+            net = nets_of[inst].get("A")
+            if net is None:
+                return None
+            drivers = [(i, p) for i, p in pins_of[net] if i == "PIN" or (i != inst and p in OUTPUTS)]
+            if not drivers:
+                return None
+            inst, pin = drivers[0]
         return None
 
+    def register_of(served):
+        # The register's name without its bit index and the suffix that synthesis gives.
+        for inst, pin in served:
+            if re.match(r"(SDF|DFF)", masters.get(inst, "")):
+                name = inst.replace("\\", "")
+                return re.sub(r"(\[\d+\])+", "", name.split("$")[0])
+        return "logic"
+
     shares = Counter()
+    others = Counter()
     for buffer in hold:
         served = sinks(buffer)
         if any(pin == "SI" for _, pin in served):
@@ -114,11 +130,18 @@ def main():
         else:
             port = port_of(root(buffer))
             share = "seg_data" if port is not None and port.startswith("seg_data") else "other"
+            if share == "other":
+                if port is not None:
+                    others["port " + port.split("_")[0] + "_"] += 1
+                else:
+                    others["register " + register_of(served)] += 1
         shares[share] += 1
     total = sum(shares.values())
     print(f"hold buffers: {total}")
     for share in ("scan", "macro", "seg_data", "other"):
         print(f"  {share:9s} {shares[share]:6d}")
+    for key, count in sorted(others.items(), key=lambda item: -item[1]):
+        print(f"    other, {key:40s} {count:6d}")
 
 
 if __name__ == "__main__":
