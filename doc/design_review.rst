@@ -353,3 +353,83 @@ The review also found seven places where two readers would build different behav
 bypass, the age edges, a reservation at beat 0 for a dropped cell, counter timing, the injected cell,
 a dequeue cut by a flush and the first register request after reset. The interface specification now
 states each of them as built.
+
+Release 2.0: power recovery
+---------------------------
+
+The Power section of the plan was given, with the requirements and the baseline record (runs/21),
+to one reader who had no part in it, before any RTL change. The faults below were fixed in the plan
+before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A write to bank 3: the gate's select, registered with the write register at the west edge,
+       crosses 300 to 360 um and fans out to 608 gates, so it arrives after every data bit and the
+       write bus pays for its tree, against a macro clock 30 to 70 ps early.
+     - serious
+     - Each bank registers its own select with the write register's load, beside its gates.
+     - sign-off ``slack`` at SS, and the write bus rows of the bus plan's table
+   * - V2
+     - The plan counted one repeater per net and bank, 2,432, against 2,240 in the group. If a block
+       repeater fed the trunk onward, a write to bank 2 after one to bank 1 would store zeros, with
+       valid check bits.
+     - serious
+     - Counted from the DEF: 512 repeaters per bank drive that bank's pins alone and 96 per pair
+       drive the check and descriptor channel that two banks share (4 x 512 + 2 x 96). Every gate
+       drives one bank's pins only; in a shared channel the two banks' gates of a bit are two
+       members of the block there.
+     - the place stage's gate groups, and every bench run, which checks each cell's data, check bits
+       and descriptor at egress
+   * - V3
+     - Without padding, the causes left (inputs 795, gate skew 613, early macro clocks 260) hold more
+       than the cap of 1,500.
+     - serious
+     - P6 feeds the beat and write gates from one net of the tree, early within the input budget.
+     - ``make hold-cells`` on the final layout
+   * - V4
+     - Gains were measured against a reference whose figures the plan did not give, and no measure
+       gave its area.
+     - minor
+     - The plan gives run 22's figures; each measure's power, area and hold cells come from the
+       routed layout.
+     - runs/22 onward
+   * - V5
+     - Each bank change drives the old branch to zero and the new one up, so evenly spread writes save
+       1.35 mW, not 1.9 mW.
+     - minor
+     - The plan gives the gain as 1.8 - 0.6 p mW.
+     - sign-off ``power`` on the release layout
+   * - V6
+     - P3 had no figure, and gating the free list's head, tail and count would move the one-cycle
+       pop against splice onto a gate's enable.
+     - minor
+     - Figures from the measured duty; the free list, the step and lookup registers and the age
+       reload registers stay on the free clock; resets are in the gates' enables.
+     - the bench, coverage, equivalence and sign-off ``power``
+   * - V7
+     - Repair that spends slack for area would leave paths at +10 ps, where an ECO on a spare at
+       full reach costs 70 ps.
+     - minor
+     - Dropped: repair aims at the target slack only.
+     - sign-off ``slack``
+   * - V8
+     - A mutant that passes the write data to a bank unselected changes no port, since that bank's
+       write enable is low, so the bench cannot catch it.
+     - minor
+     - None in the bench, which is locked for this release. Listed as a weakness if sign-off's
+       mutant set takes that line.
+     - sign-off ``mutants``
+   * - V9
+     - Flops draw 6.65 mW, not 6.45; the Clock section still gave about 1,500 hold cells against an
+       aim of 2,000; P1 joined a cell count to an area that includes sizing.
+     - wording
+     - Corrected.
+     - none

@@ -472,8 +472,8 @@ Clock
   outside the window. The branch is chosen on placement estimates, which overstate the clock wire
   to a descriptor macro 40 um down the row by 19 to 30 ps, so the branch aims those macros 24 ps
   later.
-* Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and nothing else may. The hold cells
-  of the layout number about 1,500 (aim: under 2,000), by share in runs/08.
+* Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and nothing else may. From release
+  2.0 the layout has at most 1,500 hold cells; runs/21 gives their causes.
 * Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar.
 
 Power grid
@@ -588,9 +588,12 @@ cells and at most 1,500 hold cells. The constraints stay as they are: the input 
 uncertainties and the OCV are the specification's.
 
 The baseline (runs/21) splits the 24.229 mW as follows: synthesised logic 5.71 mW, placement and
-repair buffers 4.80, clock tree buffers 2.65, bus repeaters 2.60, flops 6.45 (2.31 of it in 1,763
+repair buffers 4.80, clock tree buffers 2.65, bus repeaters 2.60, flops 6.65 (2.31 of it in 1,763
 free-running flops), rebuilt logic 0.80, port buffers 0.51, hold cells 0.34, clock gates 0.13 and
-spare cells 0.04. The cells leak 0.06 mW at TT, so the threshold voltage has nothing to give.
+spare cells 0.04. The cells leak 0.06 mW at TT, so the threshold voltage has nothing to give. The
+new sources alone, laid out by the unchanged flow (run 22), draw 24.674 mW less macros, with
+6,227 um2 of cells, 1,652 hold cells and setup slack of +52 ps at sign-off; each measure below is
+measured against that layout, and the goal against release 1.3's figure.
 
 .. list-table:: Measures
    :header-rows: 1
@@ -598,41 +601,61 @@ spare cells 0.04. The cells leak 0.06 mW at TT, so the threshold voltage has not
    * - Measure
      - Group it acts on
      - Cause in the baseline
-     - Estimated gain
+     - Estimated gain and cost
    * - P1. Placement keeps none of its own repair passes
      - placement and repair buffers, 4.80 mW
-     - the timing-driven placer keeps the buffers of two repair passes run while the cells are
-       still spread, 4,647 cells (9.6% of the cell area); repair after placement then sizes for the
-       placed wires
-     - 0.58 mW and 123 um2, measured at the clock-tree stage on a trial of the new sources against
-       the reference layout of the same sources (estimate from the workload's activity)
+     - the timing-driven placer keeps what two repair passes add while the cells are still spread:
+       4,647 buffers, and with the sizes 399 um2 or 9.6% of the cell area; repair after placement
+       then sizes for the placed wires
+     - 0.58 mW and 113 um2 at the clock-tree stage, in a trial against run 22's flow on the same
+       sources (estimate from the workload's activity)
    * - P2. The write bus is gated by bank
      - bus repeaters, 2.60 mW
-     - each write drives all four banks' branches, 608 nets a bank, though one bank takes it; the
-       repeaters of the four branches draw 0.59 to 0.61 mW each, equally
-     - 1.5 mW: a branch is quiet unless its bank is written, and the workload writes banks 0 and 1
-       (the stations of banks 2 and 3 draw nothing). With writes spread over all banks, 1.9 mW
+     - each write drives all four banks' branches though one bank takes it: 512 repeaters drive one
+       bank's pins each and 96 drive the shared check and descriptor channel of two banks, and
+       each bank's branches draw 0.59 to 0.61 mW
+     - the gated branches draw about 0.6 (1 + p) mW, where p is the share of writes to another bank
+       than the last, so the gain is about 1.8 - 0.6 p mW: 1.6 mW at the workload (p about 0.28,
+       from the stations' power), 1.35 mW with writes spread evenly. The gates are smaller than the
+       repeaters they replace
    * - P3. Clock gates on free-running registers that load in some cycles only
      - free flops, 2.31 mW
-     - a free flop with a quiet input draws 1.1 uW in its clock pin
-     - to be taken from the measured load duty of each register group
+     - a free flop with a quiet input draws 1.1 uW in its clock pin; the load duty of each group was
+       counted in the workload on the RTL
+     - 1.1 mW, after about 40 gates at 4 uW: the in-flight table (0.22), the nonempty bitmap
+       (0.22), the age table's copy of it (0.22), the flush table (0.14), the register port
+       (0.09), the dequeue and splice pipeline (0.13); and 0.085 mW from 75 flops of the register
+       port whose inputs are constant
    * - P4. Hold repair pads only what the extracted layout needs
      - hold cells, 0.34 mW, 2,120 cells
-     - input minimum of 0 at the seg_data capture registers (714 cells), skew between the beat and
-       write gates' branches (613), early macro clocks at the egress registers (about 260), and
-       padding beyond the need: repair adds 1,437 cells on global routes with a margin of 5 ps
-     - 0.1 mW; the count is the aim here
-   * - P5. Repair gives slack beyond the target for area and power
-     - sizing of every cell
-     - setup slack of +101 ps at SS that no limit asks for
-     - 67 um2 in one trial; no power gain seen at the clock-tree stage
+     - padding beyond the need: repair adds 1,437 cells on global routes with a margin of 5 ps
+     - 0.1 mW; the count is the aim here, and it needs P6 as well
+
+P3 gates a register only where the gate replaces its load enable or an every-cycle load of an
+unchanged value. A register that must load during reset gets the reset in its gate's enable. An
+enable that comes late, from a macro's read data or a port, is left out or taken from an earlier
+term: the nonempty bitmap's gate does not see ``dequeue_left``, and the in-flight entries' gates
+open on any valid step at their index. The free list's head, tail, count and spare registers, the
+queue-state step and lookup registers and the age reload registers stay on the free clock: they load
+in most slots, and the first resolves a pop against a splice in one cycle.
+
+With P2, each bank's write data pass a gate whose other input is the bank's select, in place of the
+branch repeater. The select is registered in the bank with the write register's load, so it starts
+beside the bank's gates, and the gates stand where the repeaters stood, in the block above each
+channel. A bank that is not written sees zeros on its data, check and descriptor pins, which it
+ignores since its write enable is low. The gate's select arrives from a local register, and the
+data arrive as before, so the write bus keeps its timing; its slack is in the bus plan's table.
+
+P6 takes on the two larger causes of hold cells. The seg_data capture registers of both beats, and
+the write register that loads from them, are clocked through gates that are all fed from one net
+of the tree, so the beat and write branches leave no skew between them to pad. The input budget's
+minimum of 0 is met by clocking those gates early, within the room of the input budget
+(1,111 - 450 - 35 ps).
 
 Two groups are left alone. The spare flops draw 0.04 mW behind the free clock; a gate held off would
-save that but make an ECO that uses a spare flop change a clock wire. The bus repeaters along the
-trunk and the read chain carry every cell and keep their plan.
+save that, but an ECO that uses a spare flop would then change a clock wire. Repair does not give
+slack beyond the target for area: a change on a spare at full reach costs about 70 ps, so the
+slack stays for the next ECO.
 
-With P2, each bank's write data pass an AND gate whose other input is a one-hot bank select,
-registered with the write register, in place of the branch repeater. The gates stand where the
-repeaters stood, in the block above each channel. A bank that is not written sees zeros on its data,
-check and descriptor pins, which it ignores since its write enable is low. The select changes only
-with the written bank, so its four nets of 608 loads each toggle rarely.
+Together P1 to P4 come to about 3.4 mW against run 22, or 21.3 mW less macros, 88% of release
+1.3's figure. The margin is small, so each measure is measured on the routed layout.

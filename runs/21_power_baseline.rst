@@ -62,7 +62,7 @@ Four groups make up two thirds of the power less macros:
 * Clock tree buffers, 2.65 mW: 442 buffers of sizes 8 and 12 take 2.57 mW of it.
 * Bus repeaters, 2.60 mW in 2,240 BUFx4 cells. These are the bus plan's.
 
-Flops draw 6.45 mW. The gated flops of ingress, egress and bank 0 carry the workload's data and
+Flops draw 6.65 mW. The gated flops of ingress, egress and bank 0 carry the workload's data and
 toggle on most edges. The free-running flops number 1,763 and draw 2.31 mW, 1.265 mW of it in the
 944 flops of the queue controller. A flop with a quiet input draws about 1.1 uW in its clock pin: the
 36 spare flops, whose inputs are tied, draw 0.041 mW.
