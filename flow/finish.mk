@@ -196,7 +196,8 @@ signoff/$(FLOW_DESIGN).power.toml: $(FINAL_DIR)/$(FLOW_DESIGN).odb $(FINISH_MACR
 # sign-off command has a line of its own, so that make -n does not start it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. An ECO's layout passes its own
 # configuration, output folder and make call for the checks, and the base's power sources.
-SIGNOFF_CHECKS ?= scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start
+SIGNOFF_CHECKS ?= scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start \
+	hold-cells views-compare
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 SIGNOFF_OUT ?= build/signoff/$(FLOW_DESIGN)

@@ -315,6 +315,20 @@ strip-usage:
 		{ tail -20 $(STRIP_USAGE_DIR)/log.txt; exit 1; }
 	@cat $(STRIP_USAGE_DIR)/usage.txt
 
+# HOLD CELLS
+# The final layout has at most 1,500 hold buffers, the plan's bound, and the count by share is
+# printed with it. The bad input is the clock-tree stage's layout held to a bound of 100.
+.PHONY: hold-cells hold-cells-fault
+HOLD_CELLS_MAX ?= 1500
+HOLD_CELLS_DEF ?= $(CHECKS_LAYOUTS)/final/voq_slice.def
+
+hold-cells:
+	python3 scripts/hold_shares.py --max $(HOLD_CELLS_MAX) $(HOLD_CELLS_DEF)
+
+hold-cells-fault:
+	$(call checks_expect_failure,$(CHECKS_BUILD)/hold_cells/fault.log,\
+		python3 scripts/hold_shares.py --max 100 $(CHECKS_LAYOUTS)/cts/voq_slice.def,more than 100)
+
 # ROUTE START
 # Every detailed route of the route and ECO stages starts from a global route in which no gcell edge
 # exceeds its adjusted capacity, the flow's rule. ROUTE_START_STAGES names the stages whose logs are

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Count the hold buffers of a layout by the share of the design that they serve.
 
-usage: hold_shares.py LAYOUT.def
+usage: hold_shares.py [--max N] LAYOUT.def
+
+With --max, the count is also a check: it fails when the layout has more than N hold buffers.
 
 Hold buffers are the cells that hold repair names hold<N>. Each one is traced forward through other
 hold buffers to the pins that its chain serves, and back to the first cell ahead of the chain. A
@@ -42,9 +44,14 @@ OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 
 def main():
-    if len(sys.argv) != 2:
+    args = sys.argv[1:]
+    limit = None
+    if len(args) == 3 and args[0] == "--max":
+        limit = int(args[1])
+        args = args[2:]
+    if len(args) != 1:
         sys.exit(__doc__)
-    masters, pins_of = read_def(sys.argv[1])
+    masters, pins_of = read_def(args[0])
     nets_of = defaultdict(dict)
     for net, pins in pins_of.items():
         for inst, pin in pins:
@@ -142,6 +149,10 @@ def main():
         print(f"  {share:9s} {shares[share]:6d}")
     for key, count in sorted(others.items(), key=lambda item: -item[1]):
         print(f"    other, {key:40s} {count:6d}")
+    if limit is not None:
+        if total > limit:
+            sys.exit(f"FAIL {total} hold buffers, more than {limit}")
+        print(f"PASS {total} hold buffers, at most {limit}")
 
 
 if __name__ == "__main__":
