@@ -63,8 +63,10 @@ foreach group [station_groups {station_(data|check)\W}] {
 # keeps related logic together. At 0.55 the placer packed the age, register and descriptor logic at
 # the centre to that density, and the wires across it exceeded the tracks; 0.40 spread it and cut the
 # global route's excesses before detailed routing from 79 to 35. At 0.30 the logic spread so far that
-# the longer wires gave 179 (runs/08).
-global_placement -timing_driven -routability_driven -density 0.40
+# the longer wires gave 179 (runs/08). The placer keeps none of what its own repair passes add while the
+# cells are still spread: those buffers, 4,647 in release 1.3, drew a fifth of the power outside the
+# macros, and repair after placement sizes for the placed wires (runs/21, measure P1).
+global_placement -timing_driven -routability_driven -density 0.40 -keep_resize_below_overflow 0
 save_stage global_place
 
 # The bus cells are legalised with the others. Repair keeps the repeaters as they are and may size the
