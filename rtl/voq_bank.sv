@@ -4,6 +4,8 @@ module voq_bank (
   input logic reset,
   input logic scan_en,
   input logic write_enable,
+  input logic write_load,
+  input logic write_target,
   input logic [7:0] write_index,
   input logic [511:0] write_data,
   input logic [63:0] write_check,
@@ -29,12 +31,32 @@ module voq_bank (
   logic station_enable;
   logic station_clock;
 
+  logic write_select;
+
+  // Only the bank being written sees the write bus, so the branches of the other banks stay at zero.
+  // The gates stand where the branch repeaters of the bus plan stood, and synthesis keeps them. The
+  // select loads with the write register, here in the bank, so that it starts beside the gates.
+  (* keep *) logic [511:0] bank_write_data;
+  (* keep *) logic [63:0] bank_write_check;
+  (* keep *) logic [31:0] bank_write_desc;
+
   // MACRO ACCESS
   // Writes use W edges and reads R edges, so the two never meet on a port.
   assign cell_enable = write_enable || read_enable;
   assign cell_index = write_enable ? write_index : read_index;
   assign desc_enable = write_enable || desc_read_enable;
   assign desc_index = write_enable ? write_index : desc_read_index;
+
+  // WRITE GATES
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      write_select <= write_target;
+    end
+  end
+
+  assign bank_write_data = write_data & {512{write_select}};
+  assign bank_write_check = write_check & {64{write_select}};
+  assign bank_write_desc = write_desc & {32{write_select}};
 
   // DATA, CHECK AND DESCRIPTOR MACROS
   voq_sram_data u_data_a (
@@ -43,7 +65,7 @@ module voq_bank (
     .ce(cell_enable),
     .we(write_enable),
     .addr(cell_index),
-    .wdata(write_data[255:0]),
+    .wdata(bank_write_data[255:0]),
     .rdata(read_data_a)
   );
 
@@ -53,7 +75,7 @@ module voq_bank (
     .ce(cell_enable),
     .we(write_enable),
     .addr(cell_index),
-    .wdata(write_data[511:256]),
+    .wdata(bank_write_data[511:256]),
     .rdata(read_data_b)
   );
 
@@ -63,7 +85,7 @@ module voq_bank (
     .ce(cell_enable),
     .we(write_enable),
     .addr(cell_index),
-    .wdata(write_check),
+    .wdata(bank_write_check),
     .rdata(read_check)
   );
 
@@ -73,7 +95,7 @@ module voq_bank (
     .ce(desc_enable),
     .we(write_enable),
     .addr(desc_index),
-    .wdata(write_desc),
+    .wdata(bank_write_desc),
     .rdata(desc_read_data)
   );
 

@@ -33,6 +33,8 @@ module voq_ingress #(
 
   // WRITE BUS, SAMPLED AT A W EDGE
   output logic [3:0]          write_enable,
+  output logic                write_load,
+  output logic [3:0]          write_target,
   output logic [7:0]          write_index,
   output logic [511:0]        write_data,
   output logic [63:0]         write_check,
@@ -216,6 +218,10 @@ module voq_ingress #(
     enqueue_cell  <= cell_id;
     enqueue_queue <= {cell_dest, cell_class};
   end
+
+  // The banks register their own select with the write register's load.
+  assign write_load = committed;
+  assign write_target = 4'b0001 << cell_id[9:8];
 
   // A cell that commits on an R edge waits one edge in the register for the next W edge.
   always_ff @(posedge clk) begin

@@ -151,6 +151,8 @@ module voq_slice #(
   logic [9:0]   alloc_cell;
   logic         alloc_ready_next;
   logic [3:0]   write_enable;
+  logic         write_load;
+  logic [3:0]   write_target;
   logic [7:0]   write_index;
   logic [511:0] write_data;
   logic [63:0]  write_check;
@@ -185,6 +187,8 @@ module voq_slice #(
     .inject_parity    (inject_parity),
     .inject_taken     (inject_taken),
     .write_enable     (write_enable),
+    .write_load       (write_load),
+    .write_target     (write_target),
     .write_index      (write_index),
     .write_data       (write_data),
     .write_check      (write_check),
@@ -431,6 +435,8 @@ module voq_slice #(
     .reset            (core_reset),
     .scan_en          (scan_en),
     .write_enable     (write_enable[0]),
+    .write_load       (write_load),
+    .write_target     (write_target[0]),
     .write_index      (write_index),
     .write_data       (write_data),
     .write_check      (write_check),
@@ -449,6 +455,8 @@ module voq_slice #(
     .reset            (core_reset),
     .scan_en          (scan_en),
     .write_enable     (write_enable[1]),
+    .write_load       (write_load),
+    .write_target     (write_target[1]),
     .write_index      (write_index),
     .write_data       (write_data),
     .write_check      (write_check),
@@ -467,6 +475,8 @@ module voq_slice #(
     .reset            (core_reset),
     .scan_en          (scan_en),
     .write_enable     (write_enable[2]),
+    .write_load       (write_load),
+    .write_target     (write_target[2]),
     .write_index      (write_index),
     .write_data       (write_data),
     .write_check      (write_check),
@@ -485,6 +495,8 @@ module voq_slice #(
     .reset            (core_reset),
     .scan_en          (scan_en),
     .write_enable     (write_enable[3]),
+    .write_load       (write_load),
+    .write_target     (write_target[3]),
     .write_index      (write_index),
     .write_data       (write_data),
     .write_check      (write_check),

@@ -184,44 +184,91 @@ proc place_in_blocks {members bottom top column_pitch offset {band {}}} {
     return [list $columns $rows]
 }
 
-# WRITE BUS REPEATERS
-# Every net that writes macros at more than one channel gets one repeater a channel, which drives the
-# macro pins there. Without them the router runs the trunks along the foot of the strip, where every
-# bank's wires meet. Returns the groups of repeaters, one for each set of channels.
-proc insert_write_repeaters {master_name pin_pattern} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
+# WRITE BUS GATES
+# Each bank's write pins are driven by gates that pass the write bus only to the bank being written.
+# The gates of one bit, one a channel, stand together as a member of a group: the bit's trunk is the
+# gates' input net that reaches gates in more than one channel with the fewest gates, since the other
+# input, the bank's select, reaches every gate of its bank. Without them placed in the blocks, the router runs the trunks along the foot of the strip,
+# where every bank's wires meet. Returns the groups of gates, one for each set of channels.
+proc write_gate_groups {pin_pattern} {
     set channels [macro_channels]
 
+    set channel_of [dict create]
+    set sink_of [dict create]
+    dict for {macro span} $channels {
+        foreach term [$macro getITerms] {
+            if {![regexp $pin_pattern [[$term getMTerm] getName]]} {
+                continue
+            }
+            set net [$term getNet]
+            if {$net eq "NULL"} {
+                error "write pin [$macro getName]/[[$term getMTerm] getName] is on no net"
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] isBlock]} {
+                error "write pin [$macro getName]/[[$term getMTerm] getName] has no gate"
+            }
+            if {[dict exists $channel_of $driver]} {
+                error "gate [$driver getName] drives more than one write pin"
+            }
+            dict set channel_of $driver [lindex $span 0]
+            dict set sink_of $driver [$term getBBox]
+        }
+    }
+
+    set members [dict create]
+    dict for {gate key} $channel_of {
+        set trunk ""
+        set fewest 0
+        foreach term [$gate getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+                continue
+            }
+            set reached [dict create]
+            set gates 0
+            foreach load [[$term getNet] getITerms] {
+                set inst [$load getInst]
+                if {[dict exists $channel_of $inst]} {
+                    dict set reached [dict get $channel_of $inst] 1
+                    incr gates
+                }
+            }
+            if {[dict size $reached] > 1 && ($trunk eq "" || $gates < $fewest)} {
+                set trunk [[$term getNet] getName]
+                set fewest $gates
+            }
+        }
+        if {$trunk eq ""} {
+            error "gate [$gate getName] has no input that reaches another channel"
+        }
+        dict lappend members $trunk [list $key $gate]
+    }
+
+    # Where two banks share a channel, their gates of one bit are two members of the group there.
     set groups [dict create]
-    set count 0
-    foreach net [$block getNets] {
-        set sinks [dict create]
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[dict exists $channels $inst] && [regexp $pin_pattern [[$term getMTerm] getName]]} {
-                dict lappend sinks [lindex [dict get $channels $inst] 0] $term
+    dict for {trunk gates} $members {
+        set keys [lsort -integer -unique [lmap pair $gates {lindex $pair 0}]]
+        set first [dict get $sink_of [lindex [lsort -integer -index 0 $gates] 0 1]]
+        set rounds {}
+        foreach pair [lsort -integer -index 0 $gates] {
+            lassign $pair key gate
+            set round 0
+            while {$round < [llength $rounds] && [dict exists [lindex $rounds $round] $key]} {
+                incr round
             }
-        }
-        if {[dict size $sinks] < 2} {
-            continue
-        }
-        set keys [lsort -integer [dict keys $sinks]]
-        set first [[lindex [dict get $sinks [lindex $keys 0]] 0] getBBox]
-        set repeaters [dict create]
-        foreach key $keys {
-            set name "bus_repeater_[incr count]"
-            set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block "${name}_out"]
-            foreach term [dict get $sinks $key] {
-                $term disconnect
-                $term connect $output
+            if {$round == [llength $rounds]} {
+                lappend rounds [dict create]
             }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            dict set repeaters $key $buffer
+            lset rounds $round [dict merge [lindex $rounds $round] [dict create $key $gate]]
         }
-        dict lappend groups $keys [list [$first xMin] [$first yMin] $repeaters]
+        foreach round $rounds {
+            dict lappend groups $keys [list [$first xMin] [$first yMin] $round]
+        }
     }
     return [dict values $groups]
 }

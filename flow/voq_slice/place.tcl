@@ -8,10 +8,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # BUSES
-# The write bus repeaters and the read stations stand fixed during global placement, so the write
+# The write bus gates and the read stations stand fixed during global placement, so the write
 # register, the read chain and the logic around the blocks are placed around them. They span the strip
 # from 2 um over the macro row to 2 um under the north edge, in columns 1.5 um apart, the stations'
-# rows between the repeaters'.
+# rows between the gates'.
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_top 0
@@ -40,9 +40,9 @@ foreach inst [$block getInsts] {
 set bus_band [list $files_bottom $files_top 0.25]
 
 set bus_cells {}
-foreach group [insert_write_repeaters BUFx4_ASAP7_75t_L {^wd_in\[}] {
+foreach group [write_gate_groups {^wd_in\[}] {
     lassign [place_in_blocks $group $bottom $top $pitch 0.25 $bus_band] columns rows
-    puts "write bus repeaters: [llength $group] nets, [llength [dict keys [lindex $group 0 2]]] channels, $columns columns, $rows rows"
+    puts "write bus gates: [llength $group] nets, [llength [dict keys [lindex $group 0 2]]] channels, $columns columns, $rows rows"
     foreach member $group {
         lappend bus_cells {*}[dict values [lindex $member 2]]
     }
@@ -69,13 +69,8 @@ foreach group [station_groups {station_(data|check)\W}] {
 global_placement -timing_driven -routability_driven -density 0.40 -keep_resize_below_overflow 0
 save_stage global_place
 
-# The bus cells are legalised with the others. Repair keeps the repeaters as they are and may size the
-# stations.
-foreach inst $bus_cells {
-    $inst setPlacementStatus PLACED
-    set_dont_touch [$inst getName]
-}
-foreach inst $stations {
+# The bus cells are legalised with the others, and repair may size the write gates and the stations.
+foreach inst [concat $bus_cells $stations] {
     $inst setPlacementStatus PLACED
 }
 
