@@ -247,6 +247,134 @@ foreach pass {1 2 3} {
     }
 }
 global_connect
+
+# INGRESS BRANCH
+# The seg_data capture registers of both beats take inputs whose budget minimum is 0, so clocked at the
+# register mean every input needs the hold time and the uncertainty in delay cells. The write register
+# loads from them through one gate, and pads whatever skew the beat and write branches leave between
+# them. The three ingress gates are therefore each fed from the net up their path whose clock reaches
+# the gate's registers nearest 35 ps before the register mean at SS. The input budget leaves over
+# 500 ps for it, the write bus gains the time, and sign-off allows port registers 55 ps from the mean.
+set ingress_gates {u_ingress.u_first_gate.u_icg u_ingress.u_second_gate.u_icg u_ingress.u_write_gate.u_icg}
+set ingress_lead 35.0
+
+proc gate_register_arrival {gate} {
+    set arrivals {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {![$term isInputSignal]} {
+                continue
+            }
+            if {[regexp {^(DFF|SDF)} $master]} {
+                lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+            } elseif {[regexp {^(BUF|CKBUF)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        error "clock gate [$gate getName] clocks no register"
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set ingress_branches 0
+foreach pass {1} {
+    estimate_parasitics -placement
+    set register_mean [register_mean]
+    set target [expr {$register_mean - $ingress_lead}]
+    foreach name $ingress_gates {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} {
+            error "no ingress clock gate $name"
+        }
+        set clock_term [$gate findITerm CLK]
+        set leaf [$clock_term getNet]
+        set start [gate_register_arrival $gate]
+        set candidates [list $leaf]
+        set net $leaf
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            lappend candidates $net
+        }
+
+        set buffer [odb::dbInst_create $block [lindex $branch_masters 0] ingress_branch_[incr ingress_branches]]
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        set branch_net [odb::dbNet_create $block ingress_branch_net_$ingress_branches]
+        [$buffer findITerm Y] connect $branch_net
+        set buffer_input [$buffer findITerm A]
+
+        set best [list $leaf direct 0.0]
+        set best_error [expr {abs($start - $target)}]
+        foreach net $candidates {
+            set ways [list [list direct 0.0]]
+            foreach master $branch_masters {
+                lappend ways [list $master 0.5] [list $master 0.25]
+            }
+            foreach way_place $ways {
+                lassign $way_place way fraction
+                $clock_term disconnect
+                if {[$buffer_input getNet] ne "NULL"} {
+                    $buffer_input disconnect
+                }
+                if {$way eq "direct"} {
+                    $clock_term connect $net
+                } else {
+                    $buffer swapMaster $way
+                    $buffer setLocation {*}[branch_point $net $gate $fraction]
+                    $buffer_input connect $net
+                    $clock_term connect $branch_net
+                }
+                estimate_parasitics -placement
+                set slew [pin_slew $clock_term]
+                if {$way ne "direct"} {
+                    set slew [expr {max($slew, [pin_slew $buffer_input])}]
+                }
+                set arrival [gate_register_arrival $gate]
+                set error [expr {abs($arrival - $target)}]
+                if {$slew <= $macro_slew_limit && $error < $best_error} {
+                    set best [list $net $way $fraction]
+                    set best_error $error
+                }
+            }
+        }
+
+        lassign $best net way fraction
+        $clock_term disconnect
+        if {[$buffer_input getNet] ne "NULL"} {
+            $buffer_input disconnect
+        }
+        if {$way eq "direct"} {
+            $clock_term connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $branch_net
+            set how direct
+        } else {
+            $buffer swapMaster $way
+            $buffer setLocation {*}[branch_point $net $gate $fraction]
+            $buffer_input connect $net
+            $clock_term connect $branch_net
+            set how "through [$way getName]"
+        }
+        if {$net ne $leaf} {
+            remove_unloaded $leaf
+        }
+        estimate_parasitics -placement
+        set arrival [gate_register_arrival $gate]
+        puts [format "pass %d, %s: registers clocked from %.1f to %.1f ps, %.1f ps before the register mean, fed from %s %s" \
+            $pass $name $start $arrival [expr {$register_mean - $arrival}] [$net getName] $how]
+    }
+}
+global_connect
 report_clock_skew
 
 # SCAN CHAINS
