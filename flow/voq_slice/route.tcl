@@ -22,6 +22,54 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_hold 5
 repair_timing -setup
+
+# PORT STUBS
+# An input's first cell stands beside its pin, so that the port net is a short stub. The timing model
+# gives an input pin one lumped load. Where repair had taken out a port's buffer, the seg_dest[4]
+# input ran 83 um on M2 to its first gate, whose resistance shields the top's driving cell from most
+# of that load, and the model's setup and hold there lay 11 ps from the layout's (runs/20). An input
+# whose nearest cell stands farther than the reach gets a buffer at its pin, which later repair keeps.
+# Pins with no row within a few um, such as the register port's under the macro row, are left to the
+# channel that the floorplan gives them.
+set stub_reach [expr {round(15.0 * $dbu)}]
+set row_gap [expr {round(3.0 * $dbu)}]
+set rows [lmap row [[ord::get_db_block] getRows] {$row getBBox}]
+set stubs 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] eq "clk"} {
+        continue
+    }
+    set box [$port getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_distance inf
+    foreach row $rows {
+        set dx [expr {max(0, max([$row xMin] - $px, $px - [$row xMax]))}]
+        set dy [expr {max(0, max([$row yMin] - $py, $py - [$row yMax]))}]
+        set row_distance [expr {min($row_distance, $dx + $dy)}]
+    }
+    if {$row_distance > $row_gap} {
+        continue
+    }
+    set nearest inf
+    foreach term [$net getITerms] {
+        lassign [[$term getInst] getLocation] x y
+        set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
+    }
+    if {$nearest <= $stub_reach} {
+        continue
+    }
+    set stub [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+        -buffer_name port_stub -net_name port_stub_net]
+    set_dont_touch $stub
+    puts [format "port stub at %s: its nearest cell stood %.1f um from the pin" [$port getName] \
+        [expr {double($nearest) / $dbu}]]
+    incr stubs
+}
+puts "port stubs: $stubs inputs"
+
 detailed_placement
 global_route -end_incremental
 save_stage groute_cts
