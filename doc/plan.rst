@@ -652,10 +652,26 @@ of the tree, so the beat and write branches leave no skew between them to pad. T
 minimum of 0 is met by clocking those gates early, within the room of the input budget
 (1,111 - 450 - 35 ps).
 
+P8 acts on the read side in the same way. A bank's station loaded a cell and was clocked again on
+the next edge to clear it, since the read chain ORs the four stations and counted on the idle ones
+being zero. Each read so drove the chain, its repair buffers and the egress register's inputs to zero
+and back, and clocked the station twice. In the trial of P1, P2 and P6 the station outputs of bank 0
+drove 458 repair buffers that drew 1.15 mW, and the station flops 1.09 mW. The stations now hold
+their cells, and the read chain keeps a one-hot register of the station that loaded last, which
+masks the others. The egress cell register loads only when a cell arrives, at the edge after its
+station loaded, so it sees the same cell as before. With reads mostly from one bank, as in the
+workload, the chain changes only in the bits that differ between cells. The estimate is 0.3 mW for
+the station clocks (the clearing edges were half of bank 0's) and about half of the chain's
+switching, 0.5 to 0.8 mW in all.
+
+P7, repair priced by the workload's power, was tried and not kept: at the clock-tree stage it saved
+0.1 mW, for 56 um2 more cells, and the ECO rounds ended with a slew violation (runs/23).
+
 Two groups are left alone. The spare flops draw 0.04 mW behind the free clock; a gate held off would
 save that, but an ECO that uses a spare flop would then change a clock wire. Repair does not give
 slack beyond the target for area: a change on a spare at full reach costs about 70 ps, so the
 slack stays for the next ECO.
 
-Together P1 to P4 come to about 3.4 mW against run 22, or 21.3 mW less macros, 88% of release
-1.3's figure. The margin is small, so each measure is measured on the routed layout.
+Together P1 to P4 and P6 came to 2.1 mW against run 22 on the routed layout (22.55 mW less macros,
+runs/23), short of the goal, so P3 and P8 carry the rest: about 1.1 and 0.5 to 0.8 mW, or 20.7 to
+21.0 mW. Each measure is measured on the routed layout.

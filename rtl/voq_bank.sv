@@ -15,6 +15,7 @@ module voq_bank (
   input logic desc_read_enable,
   input logic [7:0] desc_read_index,
   output logic [31:0] desc_read_data,
+  output logic station_load,
   output logic [511:0] station_data,
   output logic [63:0] station_check
 );
@@ -27,7 +28,6 @@ module voq_bank (
   logic [255:0] read_data_b;
   logic [63:0] read_check;
   logic read_done;
-  logic station_full;
   logic station_enable;
   logic station_clock;
 
@@ -103,16 +103,15 @@ module voq_bank (
   always_ff @(posedge clk) begin
     if (reset) begin
       read_done <= 1'b0;
-      station_full <= 1'b0;
     end else begin
       read_done <= read_enable;
-      station_full <= read_done;
     end
   end
 
-  // The station holds a cell for one cycle only. It is clocked again on the next edge to clear
-  // it, because the read chain ORs the four stations and counts on the idle ones being zero.
-  assign station_enable = read_done || station_full || reset;
+  // The station holds a cell until its bank is read again. The read chain masks the stations that did
+  // not load last, so no station is cleared after its cell leaves.
+  assign station_load = read_done;
+  assign station_enable = read_done;
 
   voq_clock_gate u_station_gate (
     .clk(clk),
@@ -123,13 +122,8 @@ module voq_bank (
 
   // STATION
   always_ff @(posedge station_clock) begin
-    if (read_done && !reset) begin
-      station_data <= {read_data_b, read_data_a};
-      station_check <= read_check;
-    end else begin
-      station_data <= 512'd0;
-      station_check <= 64'd0;
-    end
+    station_data <= {read_data_b, read_data_a};
+    station_check <= read_check;
   end
 
 endmodule

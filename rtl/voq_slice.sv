@@ -427,6 +427,7 @@ module voq_slice #(
   );
 
   // BANKS
+  logic [3:0]   station_load;
   logic [511:0] station_data  [4];
   logic [63:0]  station_check [4];
 
@@ -446,6 +447,7 @@ module voq_slice #(
     .desc_read_enable (desc_read_enable[0]),
     .desc_read_index  (desc_read_index),
     .desc_read_data   (desc_read_data[0]),
+    .station_load     (station_load[0]),
     .station_data     (station_data[0]),
     .station_check    (station_check[0])
   );
@@ -466,6 +468,7 @@ module voq_slice #(
     .desc_read_enable (desc_read_enable[1]),
     .desc_read_index  (desc_read_index),
     .desc_read_data   (desc_read_data[1]),
+    .station_load     (station_load[1]),
     .station_data     (station_data[1]),
     .station_check    (station_check[1])
   );
@@ -486,6 +489,7 @@ module voq_slice #(
     .desc_read_enable (desc_read_enable[2]),
     .desc_read_index  (desc_read_index),
     .desc_read_data   (desc_read_data[2]),
+    .station_load     (station_load[2]),
     .station_data     (station_data[2]),
     .station_check    (station_check[2])
   );
@@ -506,6 +510,7 @@ module voq_slice #(
     .desc_read_enable (desc_read_enable[3]),
     .desc_read_index  (desc_read_index),
     .desc_read_data   (desc_read_data[3]),
+    .station_load     (station_load[3]),
     .station_data     (station_data[3]),
     .station_check    (station_check[3])
   );
@@ -515,6 +520,9 @@ module voq_slice #(
   logic [63:0]  cell_check;
 
   voq_read_chain u_read_chain (
+    .clk             (clk),
+    .reset           (core_reset),
+    .station_load    (station_load),
     .station_data_0  (station_data[0]),
     .station_data_1  (station_data[1]),
     .station_data_2  (station_data[2]),
