@@ -214,7 +214,8 @@ Clocks, reset and modes
   values on at least three edges, which clears every pipeline, since no state survives a single
   reset edge.
 * Clock gates (``ICGx1``) with their test enable tied to ``scan_en`` sit on every macro clock pin and
-  on the wide registers: the write register, bank stations, cell register and counters.
+  on the wide registers: the write register, bank stations, cell register, counters, and the register
+  port's request, read data and settings.
 * Full scan has 16 balanced chains. Flops are swapped to scan flops after the floorplan and
   stitched by location after global placement. Once the clock tree stands, the chains are stitched
   again along it: leaf by leaf, depth first through the tree, each leaf in falling clock arrival, so

@@ -262,7 +262,6 @@ module voq_queue_ctrl #(
   logic                  deq2_left;
   logic [INDEX_BITS-1:0] deq2_index;
   logic                  deq2_late;
-  logic                  deq2_cancel;
   logic [15:0]           deq2_stamp;
   logic [6:0]            deq2_length;
   logic [7:0]            deq2_tag;
@@ -461,7 +460,7 @@ module voq_queue_ctrl #(
   logic cancel_4;
 
   assign flush_cancel = flush_found;
-  assign cancel_2 = deq2_cancel || (enqueue_first && (deq2_queue == step_queue));
+  assign cancel_2 = enqueue_first && (deq2_queue == step_queue);
   assign cancel_3 = deq3_cancel || (flush_cancel && (deq3_queue == step_queue));
   assign cancel_4 = deq4_cancel || (enqueue_first && (deq4_queue == step_queue));
 
@@ -488,7 +487,6 @@ module voq_queue_ctrl #(
     deq2_left       <= dequeue_left;
     deq2_index      <= step_index;
     deq2_late       <= forward;
-    deq2_cancel     <= 1'b0;
     deq2_stamp      <= desc_bypass ? desc_stamp : merged_stamp;
     deq2_length     <= desc_bypass ? desc_length : merged_length;
     deq2_tag        <= desc_bypass ? desc_tag : merged_tag;

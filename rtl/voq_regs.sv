@@ -42,28 +42,43 @@ module voq_regs (
   localparam logic [31:0] IDENTIFICATION = 32'h564F_5101;
   localparam int COUNTERS = 9;
 
+  logic request_take;
   logic request_taken;
+  logic request_clock;
   logic request_write;
   logic [7:0] request_address;
   logic [10:0] request_data;
   logic request_arm;
   logic write_strobe;
+  logic response_enable;
+  logic response_clock;
   logic [31:0] read_value;
+  logic setting_enable;
+  logic setting_clock;
   logic [10:0] event_amount [COUNTERS];
   logic [31:0] counter [COUNTERS];
 
   // REQUEST
-  // A request is acted on one edge after it is taken. The requester holds address and data
-  // until the acknowledge, so they are sampled on every edge.
+  // A request is acted on one edge after it is taken, so address and data are sampled on the
+  // taking edge alone.
+  assign request_take = reg_req && !reg_ack && !request_taken;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       request_taken <= 1'b0;
     end else begin
-      request_taken <= reg_req && !reg_ack && !request_taken;
+      request_taken <= request_take;
     end
   end
 
-  always_ff @(posedge clk) begin
+  voq_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_take),
+    .test_enable(scan_en),
+    .gated_clock(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     request_write <= reg_write;
     request_address <= reg_addr;
     request_data <= reg_wdata[10:0];
@@ -73,7 +88,18 @@ module voq_regs (
   assign write_strobe = request_taken && request_write;
 
   // ACKNOWLEDGE AND READ DATA
-  always_ff @(posedge clk) begin
+  // Read data is zero outside the acknowledge cycle, so both registers can change only at a
+  // taken request, at the end of an acknowledge or in the port reset.
+  assign response_enable = port_reset || request_taken || reg_ack;
+
+  voq_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(response_enable),
+    .test_enable(scan_en),
+    .gated_clock(response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
     if (port_reset) begin
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
@@ -84,7 +110,16 @@ module voq_regs (
   end
 
   // CONFIGURATION
-  always_ff @(posedge clk) begin
+  assign setting_enable = reset || write_strobe || inject_taken;
+
+  voq_clock_gate u_setting_gate (
+    .clk(clk),
+    .enable(setting_enable),
+    .test_enable(scan_en),
+    .gated_clock(setting_clock)
+  );
+
+  always_ff @(posedge setting_clock) begin
     if (reset) begin
       age_shift <= 4'd4;
     end else if (write_strobe && request_address == 8'h01) begin
@@ -92,7 +127,7 @@ module voq_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clock) begin
     if (reset) begin
       ingress_pause <= 1'b0;
     end else if (write_strobe && request_address == 8'h01) begin
@@ -105,7 +140,7 @@ module voq_regs (
 
   // ERROR INJECTION
   // A write on the edge that takes an armed injection wins, so software can arm the next one.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clock) begin
     if (reset) begin
       inject_armed <= 1'b0;
       inject_bit <= 9'd0;
@@ -124,17 +159,37 @@ module voq_regs (
   // EVENT COUNTERS
   // Events are registered before they are counted. A read acts one edge after it is taken, so
   // this delay makes it return the count at the taking edge, without that edge's events.
+  logic cell_in_event;
+  logic cell_out_event;
+  logic drop_down_event;
+  logic drop_framing_event;
+  logic grant_empty_event;
+  logic [3:0] corrected_event;
+  logic [3:0] uncorrectable_event;
+  logic [10:0] flushed_event;
+  logic parity_event;
+
   always_ff @(posedge clk) begin
-    event_amount[0] <= 11'(cells_in);
-    event_amount[1] <= 11'(cells_out);
-    event_amount[2] <= 11'(drop_down);
-    event_amount[3] <= 11'(drop_framing);
-    event_amount[4] <= 11'(grant_empty);
-    event_amount[5] <= 11'(corrected_words);
-    event_amount[6] <= 11'(uncorrectable_words);
-    event_amount[7] <= cells_flushed;
-    event_amount[8] <= 11'(desc_parity);
+    cell_in_event <= cells_in;
+    cell_out_event <= cells_out;
+    drop_down_event <= drop_down;
+    drop_framing_event <= drop_framing;
+    grant_empty_event <= grant_empty;
+    corrected_event <= corrected_words;
+    uncorrectable_event <= uncorrectable_words;
+    flushed_event <= cells_flushed;
+    parity_event <= desc_parity;
   end
+
+  assign event_amount[0] = 11'(cell_in_event);
+  assign event_amount[1] = 11'(cell_out_event);
+  assign event_amount[2] = 11'(drop_down_event);
+  assign event_amount[3] = 11'(drop_framing_event);
+  assign event_amount[4] = 11'(grant_empty_event);
+  assign event_amount[5] = 11'(corrected_event);
+  assign event_amount[6] = 11'(uncorrectable_event);
+  assign event_amount[7] = flushed_event;
+  assign event_amount[8] = 11'(parity_event);
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic counter_enable;
