@@ -12,6 +12,7 @@ module voq_age #(
   input logic [7:0] reload_queue,
   input logic [15:0] reload_stamp,
   input logic [2*NUM_DEST-1:0] nonempty,
+  input logic [NUM_DEST/16-1:0] nonempty_loaded,
   output logic sch_age_valid,
   output logic [2:0] sch_age_group,
   output logic [63:0] sch_age
@@ -93,8 +94,24 @@ module voq_age #(
   // Occupancy is registered here and a pending reload is taken in place of its counter, so the
   // summary shows one consistent edge. A reload that comes with the rise of its nonempty bit is
   // then never shown late.
-  always_ff @(posedge clk) begin
-    occupied <= nonempty;
+  // A group of the bitmap changes only on an edge that its gate in the queue controller opened,
+  // so the copy loads one edge after each such edge and holds an equal value otherwise.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_occupied
+    logic occupied_clock;
+    logic [31:0] group_occupied;
+
+    voq_clock_gate u_gate (
+      .clk(clk),
+      .enable(nonempty_loaded[g]),
+      .test_enable(scan_en),
+      .gated_clock(occupied_clock)
+    );
+
+    always_ff @(posedge occupied_clock) begin
+      group_occupied <= nonempty[32*g +: 32];
+    end
+
+    assign occupied[32*g +: 32] = group_occupied;
   end
 
   always_comb begin

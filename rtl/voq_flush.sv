@@ -5,6 +5,7 @@ module voq_flush #(
   input  logic                clk,
   input  logic                reset,
   input  logic                port_reset,
+  input  logic                scan_en,
 
   input  logic                lnk_valid,
   output logic                lnk_ready,
@@ -33,10 +34,22 @@ module voq_flush #(
   assign start = take && !lnk_up;
 
   // DOWN TABLE
-  always_ff @(posedge clk) begin
+  // The gated registers below see an edge only in reset or when their enable holds, so their
+  // blocks need no hold branch.
+  logic down_clock;
+  logic sequence_clock;
+
+  voq_clock_gate u_down_gate (
+    .clk(clk),
+    .enable(reset || take),
+    .test_enable(scan_en),
+    .gated_clock(down_clock)
+  );
+
+  always_ff @(posedge down_clock) begin
     if (reset) begin
       down <= '0;
-    end else if (take) begin
+    end else begin
       for (int d = 0; d < NUM_DEST; d++) begin
         if (lnk_dest == 7'(d)) begin
           down[d] <= !lnk_up;
@@ -62,14 +75,21 @@ module voq_flush #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  voq_clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(reset || start || busy),
+    .test_enable(scan_en),
+    .gated_clock(sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock) begin
     if (reset || start) begin
       flush_dest  <= start ? lnk_dest : 7'd0;
       wait_count  <= '0;
       step_class  <= 1'b0;
       step_last   <= 1'b0;
       splice_wait <= 1'b0;
-    end else if (busy) begin
+    end else begin
       if (wait_count != 3'(WAIT_EDGES - 1)) begin
         wait_count <= wait_count + 3'd1;
       end

@@ -4,6 +4,7 @@ module voq_queue_ctrl #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  write_phase,
 
   // REQUESTS, ONE FOR EACH EDGE
@@ -64,7 +65,8 @@ module voq_queue_ctrl #(
   output logic                  reload_valid,
   output logic [7:0]            reload_queue,
   output logic [15:0]           reload_stamp,
-  output logic [2*NUM_DEST-1:0] nonempty
+  output logic [2*NUM_DEST-1:0] nonempty,
+  output logic [NUM_DEST/16-1:0] nonempty_loaded  // group loaded on the last edge
 );
 
   // At most three dequeue entries and one enqueue entry are live in a cycle, and a step
@@ -72,6 +74,7 @@ module voq_queue_ctrl #(
   // (Design review, row T8).
   localparam int ENTRIES = 5;
   localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int GROUPS = NUM_DEST / 16;
 
   // Life of a table entry in edges after its last update. A queue-state word written
   // on edge t reads as unknown at t, so the entry must still answer the read of that
@@ -80,6 +83,7 @@ module voq_queue_ctrl #(
   localparam logic [2:0] LIFE_DEQUEUE = 3'd6;
 
   // IN-FLIGHT TABLE
+  // The timers run on the free clock. Each entry's fields sit behind their own gate.
   logic [2:0]  entry_timer      [ENTRIES];
   logic [7:0]  entry_queue      [ENTRIES];
   logic [9:0]  entry_head       [ENTRIES];
@@ -150,10 +154,22 @@ module voq_queue_ctrl #(
     step_enqueue <= enqueue_valid;
     step_flush   <= flush_valid;
     step_queue   <= read_queue;
-    step_cell    <= enqueue_cell;
-    step_stamp   <= enqueue_desc[15:0];
-    step_length  <= enqueue_desc[22:16];
-    step_tag     <= enqueue_desc[30:23];
+  end
+
+  logic step_clock;
+
+  voq_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(enqueue_valid),
+    .test_enable(scan_en),
+    .gated_clock(step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
+    step_cell   <= enqueue_cell;
+    step_stamp  <= enqueue_desc[15:0];
+    step_length <= enqueue_desc[22:16];
+    step_tag    <= enqueue_desc[30:23];
   end
 
   // TABLE LOOKUP
@@ -409,46 +425,107 @@ module voq_queue_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (table_write_all && (step_index == INDEX_BITS'(i))) begin
-        entry_queue[i]      <= step_queue;
-        entry_head[i]       <= new_head;
-        entry_tail[i]       <= new_tail;
-        entry_count[i]      <= new_count;
-        entry_stamp[i]      <= new_stamp;
-        entry_length[i]     <= new_length;
-        entry_tag[i]        <= new_tag;
-        entry_desc_error[i] <= new_desc_error;
-      end else if (table_write_count && (step_index == INDEX_BITS'(i))) begin
-        entry_count[i] <= new_count;
+  // The gate opens for every valid step or stage that points at the entry, which is a little
+  // wider than its writes but leaves the late empty decision out of the enable.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        step_here;
+    logic        head_here;
+    logic        desc_here;
+    logic        entry_enable;
+    logic        entry_clock;
+    logic [7:0]  queue;
+    logic [9:0]  head;
+    logic [9:0]  tail;
+    logic [10:0] count;
+    logic [15:0] stamp;
+    logic [6:0]  length;
+    logic [7:0]  tag;
+    logic        desc_error_bit;
+
+    assign step_here    = step_index == INDEX_BITS'(i);
+    assign head_here    = deq3_index == INDEX_BITS'(i);
+    assign desc_here    = deq5_index == INDEX_BITS'(i);
+    assign entry_enable = (step_valid && step_here) || (deq3_valid && head_here) || (deq5_valid && desc_here);
+
+    voq_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_enable),
+      .test_enable(scan_en),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (table_write_all && step_here) begin
+        queue          <= step_queue;
+        head           <= new_head;
+        tail           <= new_tail;
+        count          <= new_count;
+        stamp          <= new_stamp;
+        length         <= new_length;
+        tag            <= new_tag;
+        desc_error_bit <= new_desc_error;
+      end else if (table_write_count && step_here) begin
+        count <= new_count;
       end
-      if (head_update && (deq3_index == INDEX_BITS'(i))) begin
-        entry_head[i] <= next_cell;
+      if (head_update && head_here) begin
+        head <= next_cell;
       end
-      if (desc_update && (deq5_index == INDEX_BITS'(i))) begin
-        entry_stamp[i]      <= desc_stamp;
-        entry_length[i]     <= desc_length;
-        entry_tag[i]        <= desc_tag;
-        entry_desc_error[i] <= desc_error;
+      if (desc_update && desc_here) begin
+        stamp          <= desc_stamp;
+        length         <= desc_length;
+        tag            <= desc_tag;
+        desc_error_bit <= desc_error;
       end
     end
+
+    assign entry_queue[i]      = queue;
+    assign entry_head[i]       = head;
+    assign entry_tail[i]       = tail;
+    assign entry_count[i]      = count;
+    assign entry_stamp[i]      = stamp;
+    assign entry_length[i]     = length;
+    assign entry_tag[i]        = tag;
+    assign entry_desc_error[i] = desc_error_bit;
   end
 
   // NON-EMPTY BITMAP
-  // Set at R edges by enqueues, cleared at W edges by dequeues and flushes.
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 2 * NUM_DEST; q++) begin
-      if (reset) begin
-        nonempty[q] <= 1'b0;
-      end else if (step_queue == 8'(q)) begin
-        if (enqueue_first) begin
-          nonempty[q] <= 1'b1;
-        end else if ((dequeue_found && !dequeue_left) || flush_found) begin
-          nonempty[q] <= 1'b0;
+  // Set at R edges by enqueues, cleared at W edges by dequeues and flushes. A group's gate
+  // opens for every dequeue of the group, because the count that decides the clear comes
+  // late from the queue-state memory.
+  logic [GROUPS-1:0] group_enable;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_nonempty
+    logic        group_clock;
+    logic [31:0] group_bits;
+
+    assign group_enable[g] = reset || (step_queue[7:5] == 3'(g) && (enqueue_first || dequeue_found || flush_found));
+
+    voq_clock_gate u_gate (
+      .clk(clk),
+      .enable(group_enable[g]),
+      .test_enable(scan_en),
+      .gated_clock(group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      for (int i = 0; i < 32; i++) begin
+        if (reset) begin
+          group_bits[i] <= 1'b0;
+        end else if (step_queue == 8'(32 * g + i)) begin
+          if (enqueue_first) begin
+            group_bits[i] <= 1'b1;
+          end else if ((dequeue_found && !dequeue_left) || flush_found) begin
+            group_bits[i] <= 1'b0;
+          end
         end
       end
     end
+
+    assign nonempty[32*g +: 32] = group_bits;
+  end
+
+  always_ff @(posedge clk) begin
+    nonempty_loaded <= group_enable;
   end
 
   // CANCELLED HEAD UPDATES
@@ -481,7 +558,32 @@ module voq_queue_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic deq2_clock;
+  logic deq3_clock;
+  logic deq4_clock;
+
+  voq_clock_gate u_deq2_gate (
+    .clk(clk),
+    .enable(step_dequeue),
+    .test_enable(scan_en),
+    .gated_clock(deq2_clock)
+  );
+
+  voq_clock_gate u_deq3_gate (
+    .clk(clk),
+    .enable(deq2_valid),
+    .test_enable(scan_en),
+    .gated_clock(deq3_clock)
+  );
+
+  voq_clock_gate u_deq4_gate (
+    .clk(clk),
+    .enable(deq3_valid),
+    .test_enable(scan_en),
+    .gated_clock(deq4_clock)
+  );
+
+  always_ff @(posedge deq2_clock) begin
     deq2_queue      <= step_queue;
     deq2_cell       <= step_head;
     deq2_left       <= dequeue_left;
@@ -491,7 +593,9 @@ module voq_queue_ctrl #(
     deq2_length     <= desc_bypass ? desc_length : merged_length;
     deq2_tag        <= desc_bypass ? desc_tag : merged_tag;
     deq2_desc_error <= desc_bypass ? desc_error : merged_desc_error;
+  end
 
+  always_ff @(posedge deq3_clock) begin
     deq3_queue      <= deq2_queue;
     deq3_left       <= deq2_left;
     deq3_index      <= deq2_index;
@@ -501,7 +605,9 @@ module voq_queue_ctrl #(
     deq3_length     <= deq2_length;
     deq3_tag        <= deq2_tag;
     deq3_desc_error <= deq2_desc_error;
+  end
 
+  always_ff @(posedge deq4_clock) begin
     // A step that took its head from the link output takes its sideband from the
     // descriptor read of the step before it, which lands in this cycle.
     deq4_queue      <= deq3_queue;
@@ -513,7 +619,9 @@ module voq_queue_ctrl #(
     deq4_length     <= deq3_late ? desc_length : deq3_length;
     deq4_tag        <= deq3_late ? desc_tag : deq3_tag;
     deq4_desc_error <= deq3_late ? desc_error : deq3_desc_error;
+  end
 
+  always_ff @(posedge clk) begin
     deq5_queue      <= deq4_queue;
     deq5_left       <= deq4_left;
     deq5_index      <= deq4_index;
@@ -574,7 +682,16 @@ module voq_queue_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic splice_clock;
+
+  voq_clock_gate u_splice_gate (
+    .clk(clk),
+    .enable(step_valid && step_flush),
+    .test_enable(scan_en),
+    .gated_clock(splice_clock)
+  );
+
+  always_ff @(posedge splice_clock) begin
     splice_head  <= step_head;
     splice_tail  <= merged_tail;
     splice_count <= merged_count;
@@ -598,7 +715,16 @@ module voq_queue_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic enq3_clock;
+
+  voq_clock_gate u_enq3_gate (
+    .clk(clk),
+    .enable(enqueue_done),
+    .test_enable(scan_en),
+    .gated_clock(enq3_clock)
+  );
+
+  always_ff @(posedge enq3_clock) begin
     enq3_link  <= !empty;
     enq3_queue <= step_queue;
     enq3_index <= step_index;

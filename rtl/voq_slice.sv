@@ -210,6 +210,7 @@ module voq_slice #(
     .clk         (clk),
     .reset       (core_reset),
     .port_reset  (port_reset),
+    .scan_en     (scan_en),
     .lnk_valid   (lnk_valid),
     .lnk_ready   (lnk_ready),
     .lnk_dest    (lnk_dest),
@@ -344,10 +345,12 @@ module voq_slice #(
   logic [7:0]   reload_queue;
   logic [15:0]  reload_stamp;
   logic [2*NUM_DEST-1:0] nonempty;
+  logic [NUM_DEST/16-1:0] nonempty_loaded;
 
   voq_queue_ctrl #(.NUM_DEST(NUM_DEST)) u_queue_ctrl (
     .clk               (clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .write_phase       (write_phase),
     .enqueue_valid     (enqueue_valid),
     .enqueue_queue     (enqueue_queue),
@@ -397,7 +400,8 @@ module voq_slice #(
     .reload_valid      (reload_valid),
     .reload_queue      (reload_queue),
     .reload_stamp      (reload_stamp),
-    .nonempty          (nonempty)
+    .nonempty          (nonempty),
+    .nonempty_loaded   (nonempty_loaded)
   );
 
   assign sch_nonempty = nonempty;
@@ -576,6 +580,7 @@ module voq_slice #(
     .reload_queue  (reload_queue),
     .reload_stamp  (reload_stamp),
     .nonempty      (nonempty),
+    .nonempty_loaded (nonempty_loaded),
     .sch_age_valid (sch_age_valid),
     .sch_age_group (sch_age_group),
     .sch_age       (sch_age)
