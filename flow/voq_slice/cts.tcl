@@ -251,12 +251,20 @@ global_connect
 # INGRESS BRANCH
 # The seg_data capture registers of both beats take inputs whose budget minimum is 0, so clocked at the
 # register mean every input needs the hold time and the uncertainty in delay cells. The write register
-# loads from them through one gate, and pads whatever skew the beat and write branches leave between
-# them. The three ingress gates are therefore each fed from the net up their path whose clock reaches
-# the gate's registers nearest 35 ps before the register mean at SS. The input budget leaves over
-# 500 ps for it, the write bus gains the time, and sign-off allows port registers 55 ps from the mean.
-set ingress_gates {u_ingress.u_first_gate.u_icg u_ingress.u_second_gate.u_icg u_ingress.u_write_gate.u_icg}
+# loads from them through one gate and pads whatever skew the beat and write branches leave between
+# them. Each beat gate is therefore fed from a net of the tree, up its path or driven within 150 um of
+# it, directly or through a branch buffer of its own, whose clock reaches its registers nearest 35 ps
+# before the register mean at SS. The write gate then aims 5 ps before the earlier of the beat
+# registers' clocks, so that the write register, which captures from both, adds no skew to pad. The
+# input budget leaves over 500 ps for the lead, and sign-off allows port registers 55 ps from the
+# mean. Unless the write registers end no more than 3 ps after the earlier beat registers and no more
+# than 50 ps before the mean, all three stay on their leaves: in a trial where only the second beat's
+# gate moved, 46 ps early, the write register's hold padding grew to 2,700 cells.
+set ingress_beat_gates {u_ingress.u_first_gate.u_icg u_ingress.u_second_gate.u_icg}
+set ingress_write_gate u_ingress.u_write_gate.u_icg
 set ingress_lead 35.0
+set ingress_lead_limit 50.0
+set ingress_write_late 3.0
 
 proc gate_register_arrival {gate} {
     set arrivals {}
@@ -282,99 +290,157 @@ proc gate_register_arrival {gate} {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-set ingress_branches 0
-foreach pass {1} {
-    estimate_parasitics -placement
-    set register_mean [register_mean]
-    set target [expr {$register_mean - $ingress_lead}]
-    foreach name $ingress_gates {
-        set gate [$block findInst $name]
-        if {$gate eq "NULL"} {
-            error "no ingress clock gate $name"
+# Feeds a gate from the net that brings its registers' clock nearest the target, and returns the
+# buffer it added, if any.
+proc feed_gate {gate target index} {
+    global branch_masters macro_slew_limit
+    set block [ord::get_db_block]
+    set clock_term [$gate findITerm CLK]
+    set leaf [$clock_term getNet]
+    set candidates {}
+    set net $leaf
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            break
         }
-        set clock_term [$gate findITerm CLK]
-        set leaf [$clock_term getNet]
-        set start [gate_register_arrival $gate]
-        set candidates [list $leaf]
-        set net $leaf
-        while {1} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-                break
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
-            lappend candidates $net
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend candidates $net
+    }
+    lappend candidates {*}[nearby_clock_nets $gate 150.0 8 [concat [list $leaf] $candidates] $target]
+
+    set buffer [odb::dbInst_create $block [lindex $branch_masters 0] ingress_branch_$index]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block ingress_branch_net_$index]
+    [$buffer findITerm Y] connect $branch_net
+    set buffer_input [$buffer findITerm A]
+
+    set best [list $leaf direct 0.0]
+    set best_error [expr {abs([gate_register_arrival $gate] - $target)}]
+    foreach net $candidates {
+        set ways [list [list direct 0.0]]
+        foreach master $branch_masters {
+            lappend ways [list $master 0.5] [list $master 0.25]
         }
-
-        set buffer [odb::dbInst_create $block [lindex $branch_masters 0] ingress_branch_[incr ingress_branches]]
-        $buffer setLocation {*}[$gate getLocation]
-        $buffer setPlacementStatus PLACED
-        set branch_net [odb::dbNet_create $block ingress_branch_net_$ingress_branches]
-        [$buffer findITerm Y] connect $branch_net
-        set buffer_input [$buffer findITerm A]
-
-        set best [list $leaf direct 0.0]
-        set best_error [expr {abs($start - $target)}]
-        foreach net $candidates {
-            set ways [list [list direct 0.0]]
-            foreach master $branch_masters {
-                lappend ways [list $master 0.5] [list $master 0.25]
+        foreach way_place $ways {
+            lassign $way_place way fraction
+            $clock_term disconnect
+            if {[$buffer_input getNet] ne "NULL"} {
+                $buffer_input disconnect
             }
-            foreach way_place $ways {
-                lassign $way_place way fraction
-                $clock_term disconnect
-                if {[$buffer_input getNet] ne "NULL"} {
-                    $buffer_input disconnect
-                }
-                if {$way eq "direct"} {
-                    $clock_term connect $net
-                } else {
-                    $buffer swapMaster $way
-                    $buffer setLocation {*}[branch_point $net $gate $fraction]
-                    $buffer_input connect $net
-                    $clock_term connect $branch_net
-                }
-                estimate_parasitics -placement
-                set slew [pin_slew $clock_term]
-                if {$way ne "direct"} {
-                    set slew [expr {max($slew, [pin_slew $buffer_input])}]
-                }
-                set arrival [gate_register_arrival $gate]
-                set error [expr {abs($arrival - $target)}]
-                if {$slew <= $macro_slew_limit && $error < $best_error} {
-                    set best [list $net $way $fraction]
-                    set best_error $error
-                }
+            if {$way eq "direct"} {
+                $clock_term connect $net
+            } else {
+                $buffer swapMaster $way
+                $buffer setLocation {*}[branch_point $net $gate $fraction]
+                $buffer_input connect $net
+                $clock_term connect $branch_net
+            }
+            estimate_parasitics -placement
+            set slew [pin_slew $clock_term]
+            if {$way ne "direct"} {
+                set slew [expr {max($slew, [pin_slew $buffer_input])}]
+            }
+            set error [expr {abs([gate_register_arrival $gate] - $target)}]
+            if {$slew <= $macro_slew_limit && $error < $best_error} {
+                set best [list $net $way $fraction]
+                set best_error $error
             }
         }
+    }
 
-        lassign $best net way fraction
-        $clock_term disconnect
-        if {[$buffer_input getNet] ne "NULL"} {
-            $buffer_input disconnect
-        }
-        if {$way eq "direct"} {
-            $clock_term connect $net
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $branch_net
-            set how direct
-        } else {
-            $buffer swapMaster $way
-            $buffer setLocation {*}[branch_point $net $gate $fraction]
-            $buffer_input connect $net
-            $clock_term connect $branch_net
-            set how "through [$way getName]"
-        }
-        if {$net ne $leaf} {
-            remove_unloaded $leaf
-        }
-        estimate_parasitics -placement
-        set arrival [gate_register_arrival $gate]
-        puts [format "pass %d, %s: registers clocked from %.1f to %.1f ps, %.1f ps before the register mean, fed from %s %s" \
-            $pass $name $start $arrival [expr {$register_mean - $arrival}] [$net getName] $how]
+    lassign $best net way fraction
+    $clock_term disconnect
+    if {[$buffer_input getNet] ne "NULL"} {
+        $buffer_input disconnect
+    }
+    if {$way eq "direct"} {
+        $clock_term connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch_net
+        set buffer ""
+    } else {
+        $buffer swapMaster $way
+        $buffer setLocation {*}[branch_point $net $gate $fraction]
+        $buffer_input connect $net
+        $clock_term connect $branch_net
+    }
+    return $buffer
+}
+
+set gates [lmap name [concat $ingress_beat_gates [list $ingress_write_gate]] {$block findInst $name}]
+if {"NULL" in $gates} {
+    error "an ingress clock gate is missing"
+}
+set leaves [lmap gate $gates {[$gate findITerm CLK] getNet}]
+estimate_parasitics -placement
+set register_mean [register_mean]
+set start [lmap gate $gates {gate_register_arrival $gate}]
+
+set added {}
+set index 0
+foreach gate [lrange $gates 0 end-1] {
+    set buffer [feed_gate $gate [expr {$register_mean - $ingress_lead}] [incr index]]
+    if {$buffer ne ""} {
+        lappend added $buffer
     }
 }
+estimate_parasitics -placement
+set beat_arrivals [lmap gate [lrange $gates 0 end-1] {gate_register_arrival $gate}]
+set earliest_beat [tcl::mathfunc::min {*}$beat_arrivals]
+set buffer [feed_gate [lindex $gates end] [expr {$earliest_beat - 5.0}] [incr index]]
+if {$buffer ne ""} {
+    lappend added $buffer
+}
+
+estimate_parasitics -placement
+set arrivals [lmap gate $gates {gate_register_arrival $gate}]
+set earliest_beat [tcl::mathfunc::min {*}[lrange $arrivals 0 end-1]]
+set write_arrival [lindex $arrivals end]
+set most_lead [expr {$register_mean - [tcl::mathfunc::min {*}$arrivals]}]
+if {$write_arrival > $earliest_beat + $ingress_write_late || $most_lead > $ingress_lead_limit} {
+    foreach gate $gates leaf $leaves {
+        set term [$gate findITerm CLK]
+        set feed [$term getNet]
+        $term disconnect
+        $term connect $leaf
+    }
+    set inputs {}
+    foreach buffer $added {
+        set output [[$buffer findITerm Y] getNet]
+        lappend inputs [[[$buffer findITerm A] getNet] getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    foreach name [lsort -unique $inputs] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            remove_unloaded $net
+        }
+    }
+    set how [format "left on their leaves, since the moves put the write registers %.1f ps after the earlier beat registers and the earliest %.1f ps before the mean" \
+        [expr {$write_arrival - $earliest_beat}] $most_lead]
+} else {
+    # A leaf that is removed may take an unloaded net above it along, so each is found again by name.
+    set names [lmap leaf $leaves {$leaf getName}]
+    foreach gate $gates name $names {
+        set leaf [$block findNet $name]
+        if {$leaf ne "NULL" && [[$gate findITerm CLK] getNet] ne $leaf} {
+            remove_unloaded $leaf
+        }
+    }
+    set how "moved"
+}
 global_connect
+estimate_parasitics -placement
+foreach gate $gates begin $start {
+    set arrival [gate_register_arrival $gate]
+    puts [format "%s: registers clocked from %.1f to %.1f ps, %.1f ps before the register mean %.1f, fed from %s" \
+        [$gate getName] $begin $arrival [expr {$register_mean - $arrival}] $register_mean \
+        [[[$gate findITerm CLK] getNet] getName]]
+}
+puts "ingress gates $how"
 report_clock_skew
 
 # SCAN CHAINS

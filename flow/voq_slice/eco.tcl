@@ -96,8 +96,18 @@ proc eco_round {round} {
     global_connect
 }
 
+# A third and a fourth round run only while slew, capacitance or fanout violations remain on the
+# routed wires: in the first trial of release 2.0, a hold cell of the second round drove its routed
+# wire to 412 ps against the limit of 320 ps.
 eco_round 1
 eco_round 2
+foreach round {3 4} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] == 0} {
+        break
+    }
+    eco_round $round
+}
 check_supplies
 save_stage eco
 
