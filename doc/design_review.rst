@@ -358,8 +358,10 @@ Release 2.0: power recovery
 ---------------------------
 
 The Power section of the plan was given, with the requirements and the baseline record (runs/21),
-to one reader who had no part in it, before any RTL change. The faults below were fixed in the plan
-before the RTL changed.
+to one reader who had no part in it, before any RTL change. The faults V1 to V9 were fixed in the
+plan before the RTL changed. Measure P8 came later, and a second reader with only the requirements
+and the plan reviewed it once its RTL stood in a trial (V10 to V14); the fixes are in the plan and in
+that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +435,34 @@ before the RTL changed.
      - wording
      - Corrected.
      - none
+   * - V10
+     - P8 as first written gave the mask register no place: kept beside the egress register, a mask
+       bit would run 360 um west to bank 0 and the cell 360 um back east in one cycle.
+     - serious
+     - Each mask bit drives only its own bank's gates, so its flop stands at that bank's station;
+       the chain's links stay kept nets.
+     - sign-off ``slack`` at SS, and the read chain rows of the bus plan's table
+   * - V11
+     - The plan's closing sum counted P3 in the routed trial and again on top of it.
+     - serious
+     - The trial held P1, P2 and P6; the sum now says so, with and without P3.
+     - runs/23
+   * - V12
+     - Reads alternating between banks 0 and 1 toggle bank 0's chain segment as often as the
+       clearing did, so the chain does not save half everywhere.
+     - minor
+     - The gain is given per segment from the run length of reads, and measured on the layout.
+     - sign-off ``power``
+   * - V13
+     - A mask that recorded a load after the fact would leave the cell register a cell behind and
+       send a cell twice; a one-hot reset value would select an unknown station after reset.
+     - wording
+     - The mask loads at the station's own load edge from the load enables and resets to zero; the
+       cell register keeps its own enable.
+     - the bench's runs ``reset`` and ``workload``, ``make reset-x``
+   * - V14
+     - The masks' area was not counted against the cap of 6,125 um2.
+     - minor
+     - The stations' clearing gates go; the net area is measured on the layout.
+     - sign-off ``goals`` (``cell_area_um2``)
+

@@ -658,12 +658,22 @@ the next edge to clear it, since the read chain ORs the four stations and counte
 being zero. Each read so drove the chain, its repair buffers and the egress register's inputs to zero
 and back, and clocked the station twice. In the trial of P1, P2 and P6 the station outputs of bank 0
 drove 458 repair buffers that drew 1.15 mW, and the station flops 1.09 mW. The stations now hold
-their cells, and the read chain keeps a one-hot register of the station that loaded last, which
-masks the others. The egress cell register loads only when a cell arrives, at the edge after its
-station loaded, so it sees the same cell as before. With reads mostly from one bank, as in the
-workload, the chain changes only in the bits that differ between cells. The estimate is 0.3 mW for
-the station clocks (the clearing edges were half of bank 0's) and about half of the chain's
-switching, 0.5 to 0.8 mW in all.
+their cells and need no reset. The read chain keeps a one-hot register of the station that loaded
+last: it loads at the edge where a station loads, from exactly the stations' load enables, and
+resets to zero, so after a reset every station is masked, including the unknown ones of the
+four-state run. Each bit drives only its own bank's mask gates, so its flop stands at that bank's
+station. The chain's links stay kept nets, one AND-OR merge a bank. The egress cell register still
+loads on its own enable from the dequeue pipeline, at the edge after its station loaded, so it sees
+the same cell as before; a mask that follows a load cannot make a cell leave twice.
+
+The gain is not half of the chain's switching everywhere. A change of the mask drives the chain
+segments between the two banks to zero or up from zero, as the clearing did, so a segment saves
+about 1/2 - 1/(2n) of its toggling, where n is the mean run of reads that keep the mask on or west of
+it. The station clocks save half their edges in every workload, about 0.3 mW, and the station flops'
+data half their toggles. The estimate for the workload, with reads mostly from bank 0 and random
+payloads, is 0.7 to 0.9 mW, and about 0.5 mW with reads spread over all banks. The cells that cleared
+the stations go (about 2,300 gates), and the masks add 2,304 and-or inputs, so the net area is
+measured on the layout.
 
 P7, repair priced by the workload's power, was tried and not kept: at the clock-tree stage it saved
 0.1 mW, for 56 um2 more cells, and the ECO rounds ended with a slew violation (runs/23).
@@ -673,6 +683,8 @@ save that, but an ECO that uses a spare flop would then change a clock wire. Rep
 slack beyond the target for area: a change on a spare at full reach costs about 70 ps, so the
 slack stays for the next ECO.
 
-Together P1 to P4 and P6 came to 2.1 mW against run 22 on the routed layout (22.55 mW less macros,
-runs/23), short of the goal, so P3 and P8 carry the rest: about 1.1 and 0.5 to 0.8 mW, or 20.7 to
-21.0 mW. Each measure is measured on the routed layout.
+P1, P2 and P6 together came to 2.1 mW against run 22 on the routed layout (22.55 mW less macros,
+runs/23), short of the goal by 0.75 mW. P3 and P8 carry the rest, about 1.1 and 0.7 to 0.9 mW, which
+gives 20.5 to 20.8 mW; without P3 the goal rests on P8 alone. P4, hold repair with no margin before
+extraction, was tried and not kept: it gave more hold cells, 2,136 against 1,652 (runs/23). Each
+measure is measured on the routed layout.
