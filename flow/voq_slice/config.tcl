@@ -53,6 +53,6 @@ set min_clock_layer M4
 # Global routing holds back a share of each layer for the detailed router: much on M2 and M3, where the
 # cells' pins are reached, little on the upper layers that carry the buses. The placer would read these
 # too, so only the routing stages set them.
-set routing_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+set routing_adjustments {M2 0.30 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.10}
 
 set threads 8
