@@ -133,26 +133,34 @@ pin-table-fault:
 # fails where one side times a port figure that the other does not, or where the two differ by more
 # than the script's bound.
 VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
-views_compare_inputs := $(VIEWS_DIR)/$(FLOW_DESIGN)_SS.lib $(VIEWS_DIR)/$(FLOW_DESIGN)_SS.spef \
+views_compare_inputs := $(views_libs) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).spef) \
 	$(VIEWS_DIR)/$(FLOW_DESIGN).sdc scripts/timing_model_compare.tcl
 
-# $(1) is the output folder, $(2) a test case that changes the layout.
+# $(1) is the output folder, $(2) a test case that changes the layout, $(3) the corner.
 views_compare = mkdir -p $(1) && \
-	COMPARE_SIDE=layout COMPARE_OUT=$(1) COMPARE_CASE=$(2) COMPARE_LAYOUT=$(views_layout) \
-		COMPARE_PARASITICS=$(VIEWS_DIR)/$(FLOW_DESIGN)_SS.spef \
+	COMPARE_SIDE=layout COMPARE_OUT=$(1) COMPARE_CASE=$(2) COMPARE_CORNER=$(3) COMPARE_LAYOUT=$(views_layout) \
+		COMPARE_PARASITICS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).spef \
 		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/layout.log 2>&1 && \
-	COMPARE_SIDE=model COMPARE_OUT=$(1) COMPARE_MODEL=$(VIEWS_DIR)/$(FLOW_DESIGN)_SS.lib \
+	COMPARE_SIDE=model COMPARE_OUT=$(1) COMPARE_CORNER=$(3) COMPARE_MODEL=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).lib \
 		COMPARE_CONSTRAINTS=$(VIEWS_DIR)/$(FLOW_DESIGN).sdc \
 		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/model.log 2>&1
 
+# Each corner's model against the layout at that corner. The models are of the functional mode, the
+# only one that a top level times against them.
 views-compare: $(views_compare_inputs)
-	@$(call views_compare,$(VIEWS_COMPARE_DIR),) || \
-		{ tail -n 20 $(VIEWS_COMPARE_DIR)/layout.log $(VIEWS_COMPARE_DIR)/model.log; exit 1; }
-	@cat $(VIEWS_COMPARE_DIR)/timing_model.txt
+	@failed=; for corner in $(VIEWS_CORNERS); do \
+		if $(call views_compare,$(VIEWS_COMPARE_DIR)/$$corner,,$$corner); then \
+			cat $(VIEWS_COMPARE_DIR)/$$corner/timing_model.txt; \
+		else \
+			tail -n 20 $(VIEWS_COMPARE_DIR)/$$corner/layout.log $(VIEWS_COMPARE_DIR)/$$corner/model.log; \
+			failed="$$failed $$corner"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-compare failed at$$failed"; exit 1; fi
 
 # The layout's clock root is weakened after the model was written.
 views-compare-fault: $(views_compare_inputs)
-	@if $(call views_compare,$(VIEWS_COMPARE_DIR)/fault,tests/cases/timing_model_stale.tcl); then \
+	@if $(call views_compare,$(VIEWS_COMPARE_DIR)/fault,tests/cases/timing_model_stale.tcl,SS); then \
 		cat $(VIEWS_COMPARE_DIR)/fault/timing_model.txt; echo "the comparison passed a stale model"; exit 1; \
 	elif grep -q "differs from the layout" $(VIEWS_COMPARE_DIR)/fault/model.log; then \
 		grep "differs from the layout" $(VIEWS_COMPARE_DIR)/fault/model.log | head -3; \

@@ -8,6 +8,10 @@ set side $::env(COMPARE_SIDE)
 if {$side ni {layout model}} {
     error "COMPARE_SIDE is '$side', expected layout or model"
 }
+set corner [expr {[info exists ::env(COMPARE_CORNER)] ? $::env(COMPARE_CORNER) : "SS"}]
+if {$corner ni {SS TT FF}} {
+    error "COMPARE_CORNER is '$corner', expected SS, TT or FF"
+}
 set out $::env(COMPARE_OUT)
 file mkdir $out
 set picoseconds 1e12
@@ -20,10 +24,10 @@ proc require {path} {
 }
 
 # LAYOUT SIDE
-# The routed layout is timed at SS with its extracted parasitics and the functional constraints, as
-# sign-off times it.
+# The routed layout is timed at the corner with its extracted parasitics and the functional
+# constraints, as sign-off times it. The kit's file names differ by corner only.
 foreach file $liberty_files(SS) {
-    read_liberty $file
+    read_liberty [string map [list _SS_ _${corner}_] $file]
 }
 if {$side eq "layout"} {
     read_db [require $::env(COMPARE_LAYOUT)]
@@ -271,7 +275,7 @@ foreach check {setup hold {clock to output, late} {clock to output, early}} {
 }
 lappend lines "$untimed port figures are untimed on both sides."
 lappend lines ""
-lappend lines "Times in ps at SS, from the clock edge at the input of the clock port's driving cell, with every"
+lappend lines "Times in ps at $corner, from the clock edge at the input of the clock port's driving cell, with every"
 lappend lines "port delay at 0. Setup and hold leave out the clock uncertainty. Model: the timing model in a"
 lappend lines "shell of the block's ports, with the hand-off constraints. Layout: the routed layout with its"
 lappend lines "extracted parasitics and the functional constraints. Diff.: model less layout."
