@@ -223,59 +223,54 @@ Pins
 Timing model against the layout
 -------------------------------
 
-``make views-compare`` times the SS model as the top level will, inside a shell of the block's ports
-with the hand-off constraints, and the routed layout as sign-off times it, and compares the two at
-every port. It fails where one side times a port that the other does not, or where a figure differs
-by more than 10 ps. ``make views-compare-fault`` weakens the layout's clock root buffer after the
-model was written, and the comparison then fails by 42 ps (run 06's layout). This is the output of
-``make views-compare`` on run 16's final layout, with the views built from that layout. It fails:
-the model's setup at ``seg_dest[4]`` is 11.1 ps above the layout's and its hold 8.8 ps below, where
-run 13's layout gave at most 5.1 ps. There the model asks 11.1 ps more setup than the layout needs,
-which is safe, and 8.8 ps less hold, which is not: a top level that times ``seg_dest`` with the model
-keeps 9 ps more hold margin at these inputs. The comparison on release 1.3's layout (run 19's
-views) gives +11.2 and -8.8 ps at the same port.
+``make views-compare`` times each corner's model (SS, TT and FF) as the top level will, inside a
+shell of the block's ports with the hand-off constraints, and the routed layout at the same corner as
+sign-off times it, and compares the two at every port. The models are of the functional mode, the
+only one that a top level times against them. It fails where one side times a port that the other
+does not, or where a figure differs by more than 10 ps, and it runs in ``make signoff``. ``make
+views-compare-fault`` weakens the layout's clock root buffer after the model was written, and the
+comparison then fails by 68 ps. On release 2.0's layout every port lies within 6.0 ps at SS, 5.3 ps
+at TT and 4.2 ps at FF.
 
-The cause lies in the route of that input. Its only load, an inverter, sits 105 um from the pin,
-and the router took the wire 83 um along M2, with M3 and M4 jogs, where the other long inputs of
-the west edge run on M6. The model gives the pin as a lumped 21.9 fF, so the top charges the
-driving cell with all of it (32.8 ps to the pin at SS), while in the layout the wire's resistance
-shields most of it (15.3 ps, then 45.5 ps along the wire). ``lnk_dest[3]``, the one other input
-routed so (82 um of M2, 20.6 fF), differs by +6.8 and -5.2 ps. These figures come from timing
-reports of both sides at SS, run beside ``make views-compare`` (runs/20). A route of these two nets
-on M6, a change of metal only, would remove the difference. The listing:
+Releases 1.2 and 1.3 failed this comparison at ``seg_dest[4]``, by +11.2 ps of setup and -8.8 ps of
+hold (runs/20). Repair had taken out that input's port buffer, and its only load stood 105 um in, at
+the end of 83 um of M2 whose resistance shielded the top's driving cell from most of the lumped
+21.9 fF that the model gives the pin. From release 2.0 the route stage puts a kept buffer at the pin
+of any input whose nearest cell stands more than 15 um from it. In release 2.0's layout no input
+beside a row had its nearest cell that far at the route stage, so none got one. The 9 ps of extra hold margin that the
+notes of release 1.3 advised at ``seg_dest`` is no longer needed. The SS listing:
 
 ::
 
     Port                 Edge  Figure                    Model   Layout   Diff.
-    seg_class            rise  setup                    -135.5   -134.8    -0.7
-    seg_dest[0]          rise  setup                     117.4    120.5    -3.1
-    seg_ready            rise  clock to output, late     738.7    734.9    +3.8
-    lnk_dest[0]          rise  setup                     -52.4    -49.2    -3.2
-    lnk_dest[6]          rise  setup                       4.2      4.3    -0.0
-    lnk_ready            rise  clock to output, late     641.1    637.0    +4.1
-    frm_credit           rise  setup                    -141.7   -142.2    +0.5
-    frm_class            rise  clock to output, late     562.6    558.5    +4.1
-    frm_data[12]         fall  clock to output, late     654.9    650.6    +4.3
-    sch_grant_queue[0]   rise  setup                    -138.7   -135.5    -3.2
-    sch_grant_valid      rise  setup                     -38.7    -35.4    -3.2
-    sch_age[0]           rise  clock to output, late     584.2    579.9    +4.4
-    sch_nonempty[146]    rise  clock to output, late     600.8    596.4    +4.4
-    reg_addr[0]          rise  setup                    -173.1   -173.2    +0.1
-    reg_addr[2]          rise  setup                    -148.2   -149.1    +1.0
-    reg_ack              rise  clock to output, late     572.4    568.9    +3.5
-    reg_rdata[23]        rise  clock to output, late     617.8    614.1    +3.7
-    scan_in[0]           rise  setup                     -99.5    -99.3    -0.2
-    scan_in[1]           rise  setup                     -42.5    -42.3    -0.2
-    scan_out[0]          rise  clock to output, late     560.9    557.3    +3.6
-    scan_out[2]          rise  clock to output, late     731.1    727.9    +3.2
-    clk                  rise  insertion, earliest       281.5    278.1    +3.4
-    clk                  rise  insertion, latest         402.7    398.9    +3.8
+    seg_class            rise  setup                    -138.9   -134.6    -4.3
+    seg_dest[1]          fall  setup                     158.6    162.8    -4.2
+    seg_ready            rise  clock to output, late     676.6    670.9    +5.6
+    lnk_dest[0]          rise  setup                      51.0     55.3    -4.3
+    lnk_dest[4]          fall  setup                      68.5     72.7    -4.2
+    lnk_ready            rise  clock to output, late     657.2    651.3    +5.9
+    frm_credit           rise  setup                    -119.2   -114.9    -4.3
+    frm_class            rise  clock to output, late     600.3    594.7    +5.6
+    frm_dest[4]          fall  clock to output, late     634.0    628.0    +6.0
+    sch_grant_queue[0]   rise  setup                    -142.5   -138.2    -4.3
+    sch_grant_valid      rise  setup                      24.5     28.8    -4.3
+    sch_age[0]           rise  clock to output, late     474.4    468.8    +5.6
+    sch_nonempty[204]    rise  clock to output, late     588.7    583.3    +5.4
+    reg_addr[0]          rise  setup                    -149.2   -148.7    -0.5
+    reg_req              rise  setup                     -85.3    -84.6    -0.7
+    reg_ack              rise  clock to output, late     549.8    544.6    +5.2
+    scan_in[0]           rise  setup                     -45.7    -43.6    -2.1
+    scan_in[1]           rise  setup                     -10.0     -8.6    -1.4
+    scan_out[0]          rise  clock to output, late     517.9    512.9    +5.0
+    scan_out[12]         rise  clock to output, late     726.1    721.1    +5.1
+    clk                  rise  insertion, earliest       249.9    245.5    +4.4
+    clk                  rise  insertion, latest         365.6    360.6    +5.0
 
     Over every port         Edges  Mean |d|  Largest d  at
-    setup                     676       2.9      +11.1  seg_dest[4] rise
-    hold                      676       3.4       -8.8  seg_dest[4] rise
-    clock to output, late    1348       4.1       +4.4  frm_data[97] fall
-    clock to output, early   1348       3.0       +3.3  frm_data[20] fall
+    setup                     676       4.0       -4.3  sch_grant_queue[3] rise
+    hold                      676       4.6       +5.0  seg_data[72] rise
+    clock to output, late    1348       5.5       +6.0  frm_tag[6] fall
+    clock to output, early   1348       4.1       +4.3  sch_nonempty[125] fall
     84 port figures are untimed on both sides.
 
 For each interface the table gives the first port in name order and the port with the largest
@@ -289,9 +284,9 @@ We draw these points from it for the top level:
   carry none, and the top level's 5% derate on delays brings them to the layout's. A top that times
   the model without derates sees clock to output about 5% early.
 * The model presents the clock input as one lumped capacitance. The clock port's driving cell is
-  therefore about 4 ps slower in front of the model than in front of the routed wire, which makes the
-  model up to 5.8 ps late at the outputs and 4.7 ps pessimistic for hold, and within 5.1 ps of the
-  layout for setup at the inputs.
+  therefore about 5 ps slower in front of the model than in front of the routed wire, which makes the
+  model up to 6.0 ps late at the outputs and 5.0 ps pessimistic for hold, and within 4.3 ps of the
+  layout for setup at the inputs (SS).
 * An output's model carries the capacitance of its wire inside the block, which the top level's
   timer adds to the load.
 * ``rst_n`` is left out of the comparison. It is asynchronous, and the hand-off constraints bound it

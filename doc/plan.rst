@@ -445,11 +445,13 @@ all four banks in one cycle. The read chain has 576 bits from the four bank stat
 register at the east in one cycle. Over the macros only M6 runs east-west, and the pin escapes of every
 channel need it, so neither bus may run along the row.
 
-* Each bank's write nets drop into the bank's channel once, through one repeater per net placed in a
-  block above the channel. The blocks put each net's repeater at the same place in every bank, so
-  the trunk runs straight along the strip.
-* The bank stations stand in the same blocks, between the repeater rows, so each station's outputs
-  rise once and merge along the strip.
+* Each bank's write nets drop into the bank's channel once, through one gate per net placed in a
+  block above the channel. The gate passes the bus only while its bank is selected (Power, P2), and
+  the blocks put each net's gate at the same place in every bank, so the trunk runs straight along
+  the strip.
+* The bank stations stand in the same blocks, between the gate rows, so each station's outputs
+  rise once and merge along the strip. A station holds its cell, and the chain masks every station
+  but the one that loaded last (Power, P8).
 * Synthesis keeps the chain's links as nets of their own, so each bit merges bank by bank and the
   egress cell register stands at the east end. Merged into one gate per bit, the links stood at the
   middle of their five pins, west of the queue-state pair, and drew the cell register there. The
@@ -473,6 +475,12 @@ Clock
   outside the window. The branch is chosen on placement estimates, which overstate the clock wire
   to a descriptor macro 40 um down the row by 19 to 30 ps, so the branch aims those macros 24 ps
   later.
+* The three ingress gates, of the two beat registers and the write register, are fed together from a
+  net of the tree, or through branch buffers of their own, so that their registers are clocked
+  about 40 ps before the register mean at SS, within the 55 ps that sign-off allows port registers.
+  The seg_data inputs then need few hold cells, and the write register captures no later than the
+  beat registers it loads from (Power, P6). Where the three cannot be moved together they stay on
+  their leaves.
 * Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and nothing else may. From release
   2.0 the layout has at most 1,500 hold cells; runs/21 gives their causes.
 * Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar.
@@ -553,7 +561,7 @@ them, so the logic stands as it would without them. A cluster covers about 3 by 
      - 4
      - each ties up to 16 inputs low
 
-The 18 clusters hold 504 cells, 1.65% of the 30,546 synthesised cells. Gate inputs are tied low, and
+The 18 clusters hold 504 cells, 1.67% of the 30,123 synthesised cells of release 2.0 (1.65% of the 30,546 of release 1.2). Gate inputs are tied low, and
 gates and tie nets stand under dont_touch so that repair leaves them. The flops take D from a tie cell,
 their clock from the clock port's net before the tree is built, and the scan enable of the nearest
 scan flop, so the tree builder balances them with the other registers and the chains take them in when
