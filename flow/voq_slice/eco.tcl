@@ -18,7 +18,7 @@ proc net_pins {net} {
 # a31486b four of them drove their wires to 325 to 334 ps against a limit of 320 ps at sign-off. A
 # second round repairs those on their routed wires. Sign-off read slews up to 4% above the flow's
 # extraction there, so slew and capacitance are repaired to 10% inside their limits.
-proc eco_round {round} {
+proc eco_round {round {repairs {design hold setup}}} {
     global block dbu platform_dir routing_adjustments build_dir min_routing_layer max_routing_layer
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     puts "eco round $round"
@@ -43,9 +43,15 @@ proc eco_round {round} {
     }
     guard_macro_row {M2 M4 M6} [expr {round(27.0 * $dbu)}] [expr {round(10.0 * $dbu)}]
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_hold 2
-    repair_timing -setup
+    if {"design" in $repairs} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+    if {"hold" in $repairs} {
+        repair_hold 2
+    }
+    if {"setup" in $repairs} {
+        repair_timing -setup
+    }
 
     # Cells that the repair left alone stay where they are while the new and resized ones are
     # legalised.
@@ -98,7 +104,8 @@ proc eco_round {round} {
 
 # A third and a fourth round run only while slew, capacitance or fanout violations remain on the
 # routed wires: in the first trial of release 2.0, a hold cell of the second round drove its routed
-# wire to 412 ps against the limit of 320 ps.
+# wire to 412 ps against the limit of 320 ps. They repair slew and capacitance alone, since new hold
+# cells would again be timed on estimated wires until routed.
 eco_round 1
 eco_round 2
 foreach round {3 4} {
@@ -106,7 +113,7 @@ foreach round {3 4} {
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] == 0} {
         break
     }
-    eco_round $round
+    eco_round $round design
 }
 check_supplies
 save_stage eco
