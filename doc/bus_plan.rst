@@ -29,15 +29,17 @@ Planned buses
      - one cycle, from the write register at I1 to the macro pins on the W edge
      - M4 and M6 along the strip, down to the macro pins in the bank's channel on M3 and M5, and on
        M5 and M7 over the macros
-     - one BUFx4 per net and channel, in a block above the channel, at the same place in every bank,
-       and along the trunk at most every 160 um of M4 or 200 um of M6
+     - one gate per net and bank, which passes the bus to its bank alone, in a block above the
+       channel, at the same place in every bank, and along the trunk a repeater at most every
+       160 um of M4 or 200 um of M6
    * - read chain
      - 576 from each bank
      - bank macros, to the bank station, to the egress cell register at the east end of the strip
      - two cycles, macro at G3 to station at G4, station to cell register at G5
      - up from the macro pins as the write bus comes down, then M4 and M6 along the strip
-     - the stations stand in the repeater blocks, and the chain merges bank by bank on its way east,
-       with repeaters at the spacing of the write bus
+     - the stations stand in the gate blocks and hold their cells, and the chain masks all but the
+       last loaded and merges bank by bank on its way east, with repeaters at the spacing of the
+       write bus
    * - bank address
      - 8 to each macro
      - write index of ingress and read cells of queue control, to the address pins of the 16 bank
@@ -110,7 +112,8 @@ the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or 
 nets.
 There the vias and the short jogs on other layers add resistance.
 
-The repeater is BUFx4_ASAP7_75t_L, the cell of the planned write-bus repeaters. Its SS Liberty
+The repeater is BUFx4_ASAP7_75t_L, the cell of the write bus's branch repeaters up to release 1.3 and
+a size that repair takes on the trunks. Its SS Liberty
 (0.63 V, 100 C) gives, at an input slew of 40 ps and loads between 23 and 46 fF, a drive resistance
 R_d of 1.14 kohm (1.29 rising, 0.99 falling) and an intrinsic delay t_0 of 38 ps. Pin A loads
 C_in = 0.53 fF. A repeater that drives a length l of wire to the next repeater then takes
@@ -153,7 +156,7 @@ where 0.38 r c l^2 is the 50% delay of a distributed wire. The delay per um, t(l
 The minimum is flat, so the plan places a repeater at most every 160 um of M4 or 200 um of M6 and
 takes 0.64 to 0.75 ps/um for a bus that uses both. At l_opt the repeater drives 36 to 44 fF, and
 its output slew is about 110 to 135 ps, well inside the Liberty's 320 ps. The trunk of a write bit
-carries the repeaters of all four banks over up to 400 um. Unrepeated, that is about 90 fF, which
+carries the gates of all four banks over up to 400 um. Unrepeated, that is about 90 fF, which
 would take the slew of a BUFx4 to about 270 ps, so the trunk needs repeaters at the spacing above
 as well.
 
@@ -162,7 +165,8 @@ Stations
 
 A station is needed only where a segment cannot cross in one cycle. The write bus has the 1,111 ps
 period less 35 ps of uncertainty, the macros' 50 ps setup, the early branch of the macro clocks (50
-ps in the plan, 46.9 to 62.3 ps at the macros in the layout, by the clock report) and about 95 ps
+ps in the plan, 25.0 to 48.7 ps at the macros in release 2.0's layout, by the clock report, with
+the write register itself clocked about 40 ps early) and about 95 ps
 for the write register's clock-to-output and the inverter behind it. That leaves about 860 ps, or
 1.1 mm of repeated wire at 0.75 ps/um with the 5% late derate, nearly three times the die width of
 405 um. The read chain from the station to the cell register has the period less 35 ps of
@@ -178,11 +182,11 @@ clock-to-output and 115 ps for the merge gates, which leaves about 790 ps, or 1.
      - Stations between the ends
    * - write register to macro
      - about 1,100
-     - 515
+     - 521
      - none
    * - bank station to cell register
      - about 1,000
-     - 363
+     - 373
      - none
 
 So every segment crosses in one cycle from the register at one end to the register or macro at
@@ -192,56 +196,47 @@ each path, as the slice plan's section on pipelines and latency shows, and it st
 Plan against the routed layout
 ------------------------------
 
-Unless a figure names another run, the figures of this section come from run 16, release 1.2's
-routed layout, built from commit 0850fc3, whose final DEF has the SHA-256 877918febf07 (database
-2672aeae6df3). The generated table is that of release 1.3's layout, the ECO on it, from run 19; the
-ECO adds no bus, and the table's slacks lie within 0.2 ps of run 16's. From run 16 too are the
-extracted wire, the macro clock leads and the longest bits in the sections above. The read chain's links are kept in synthesis, so the egress cell
-register stands at the east end (runs/12). The summary at the head of the table gives the figures of each bus. ``make bus-summary`` (scripts/bus_summary.tcl)
-measures the other figures on the same wires and in the same timing sessions, and takes the hold
-slacks from ``make bus-plan``, so both are renewed together on a new layout. The layers' use in the
-global route is the router's own report at the route stage, and the macro clock leads come from the
-clock report.
+From release 2.0 the write bus drops into each bank's channel through a gate, not a repeater: the
+gate passes the bus only while its bank is selected, from a select registered in the bank (plan,
+Power, P2). The gates stand in the blocks where the repeaters stood, one per net and bank, and the
+two banks that share a check and descriptor channel have a gate each there. The read stations hold
+their cells, and the read chain masks every station but the one that loaded last (P8), so the chain's
+links are and-or gates, still kept as nets of their own.
+
+The figures of this section come from run 24, release 2.0's routed layout (final DEF SHA-256
+87a478774eae). ``make bus-summary`` (scripts/bus_summary.tcl) measures them on the same wires and in
+the same timing sessions as ``make bus-plan``, whose table follows. The layers' use in the global
+route is the router's own report at the route stage.
 
 Timing
-  The worst setup slack at SS is 264 ps on the write bus (bank 3, data A), 380 ps on the read chain
-  (bank 0's station, the farthest from the cell register) and 259 ps on the descriptor read (the
-  parity check of bank 0). The other buses have at least 318 ps, the least on the register port's
-  read data to its pins. The worst hold slack at FF is 17.8 ps, on the read chain from bank 3's
-  station to the cell register beside it. From the register port's address pins to its request
-  register it is 21.6 ps, and on the write bus 29.7 ps, to bank 0's data B macro. Paths that start
-  or end at a macro rest on the macros' typical timing views, so their slacks are estimates.
+  The worst setup slack at SS is 321.6 ps on the write bus (to bank 3's data B macro), 479.3 ps on
+  the read chain from bank 0's station, the farthest from the cell register, and 729.4 ps from a
+  macro up to its station. The other buses have at least 344.9 ps. The worst hold slack at FF is
+  23.8 ps on the read chain from bank 3's station to the cell register beside it, 26.9 ps on the
+  write bus and 14.8 ps among the other buses, from the register port's address pins to its
+  request register. Paths that start or end at a macro rest on the macros' typical timing views, so
+  their slacks are estimates.
 
-Repeaters
-  The flow places the planned BUFx4, one per write net and channel, so every bit of the write bus
-  passes exactly one of them. Besides them, 3.1 buffers and inverters stand on each write bit's
-  path. Counted once each, they are 3,192 cells, most of them INVx2 (1,303) and INVx1 (841). They
-  are the inverter behind the inverted output of each scan flop of the write register, and the
-  cells that repair added. None of them is one of the delay cells (HB1xp67) that hold repair may
-  use, against 4 in run 13. The longest wire between two cells of a write bit is 104 to 157 um in
-  each segment, inside the planned spacing.
+Repeaters and gates
+  Every write bit passes its bank's gate (a NOR2 of the bit's inverted trunk and the inverted
+  select) and, besides it, 2.24 buffers and inverters, 2,292 cells counted once, most of them
+  BUFx3 (713), BUFx2 (399), BUFx4 (291) and BUFx8 (200), and 355 of the delay cells HB1 to HB4 that
+  hold repair may use. The longest wire between two cells of a write bit is 109 to 157 um in each
+  segment, inside the planned spacing. Over the 725 write bits longer than 300 um, the delay from
+  the register's output to the macro pin is 1.09 ps/um at the median and 0.79 to 1.82 ps/um in all,
+  against 0.64 to 0.75 in the plan. The slowest per um, bit 187 to bank 3's data A macro, runs 315
+  um in 572 ps through two BUFx2, four inverters and its gate at 293 um; the longest, bit 15 to the
+  same macro, runs 521 um in 461 ps (0.88 ps/um) through three buffers and its gate at 383 um. The
+  321.6 ps of slack leaves this as it is.
 
-  The delay per um is higher than planned. Over the 777 write bits longer than 300 um, the delay
-  from the register's output to the macro pin is 1.11 ps/um at the median and 0.68 to 1.63 ps/um in
-  all, against 0.64 to 0.75 in the plan. The slower half of these bits passes 6.4 repeaters each,
-  3.8 of them INVx1 or INVx2, and the faster half 5.1 and 2.6. The slowest per um, bit 238 to bank
-  3's data A macro, runs 334 um in 546 ps through an INVx1, three INVx2, an INVx11 and two BUFx2
-  between 5 and 253 um, and its planned BUFx4 at 315 um. The longest, bit 15 to the same macro,
-  runs 515 um in 482 ps (0.94 ps/um) through an INVx1, three INVx2 and an INVx6, and its BUFx4 at
-  377 um. So the bits that pass more of the small inverters are the slower ones, and the trunk also
-  carries the repeaters of all four banks. The 264 ps of slack leaves this as it is.
-
-  The read chain has no planned repeaters. From the stations to the cell register, 1.22 buffers and
-  inverters stand on each of its 2,240 bit paths, 1,828 cells counted once, mostly INVx1 (823),
-  BUFx2 (474), INVx2 (201) and the delay cell HB1xp67 (171). The paths are the 576 bits of each
-  station, less bank 3's 64 check bits, which run under 100 um and are left out of the table.
-  Besides the repeaters, a bit passes three of the chain's links from the stations of banks 0 and
-  1, two from bank 2's and one from bank 3's. The wires from a macro up to its station carry no
-  repeater, and a bit runs up to 195 um from the macro pin to its station.
+  The read chain from the stations passes 1.42 buffers and inverters a bit, 2,284 cells counted
+  once, mostly INVx1 (1,037), BUFx2 (548) and BUFx4 (465), and 45 delay cells. The wires from a
+  macro up to its station carry no repeater, and a bit runs up to 187 um from the macro pin to its
+  station.
 
 Layers
-  The trunks are where the plan put them. The write bus has 56% of its wire on M4 and M6, and the
-  read chain from the stations 79%. The router differs from the first plan in two places.
+  The trunks are where the plan put them. The write bus has 57% of its wire on M4 and M6, and the
+  read chain from the stations 80%.
 
   .. list-table::
      :header-rows: 1
@@ -253,51 +248,42 @@ Layers
        - M5
        - M6
        - M7
-     * - write bus (586 mm)
-       - 13%
+     * - write bus (567 mm)
+       - 9%
+       - 6%
+       - 25%
+       - 17%
+       - 32%
+       - 10%
+     * - read chain, station to cell register (366 mm)
+       - 9%
        - 5%
-       - 30%
-       - 14%
-       - 26%
-       - 12%
-     * - read chain, station to cell register (365 mm)
-       - 14%
-       - 4%
-       - 41%
-       - 2%
-       - 38%
+       - 42%
+       - 5%
+       - 39%
        - 0%
      * - read chain, macro to station (250 mm)
-       - 1%
-       - 13%
-       - 3%
-       - 65%
-       - 5%
-       - 13%
+       - 0%
+       - 12%
+       - 2%
+       - 68%
+       - 6%
+       - 12%
 
-  * The vertical runs were planned on M3 and M5, down the channels. Of the write bus's 181.2 mm of
-    vertical wire, summed over the bits, M5 carries 82.1 mm, M7 70.5 mm and M3 28.5 mm. M7 is the
-    least used layer of the die in the global route, with 11% of its capacity used against 21% on
-    M5, which is likely why the router takes it for long vertical runs. Below the top of the macro
-    row, the write bus runs 45 mm over the macros and 38 mm in the channels, and the read chain
-    from the macros up to the stations runs 93 mm over the macros (73 mm of it on M5) and 65 mm in
-    the channels. A station channel is 14 um wide. Clear of the power straps and the reserved M7
-    tracks, it has about 381 M3, 277 M5 and 141 M7 tracks, some 800 in all, against the 1,046
-    signal pins of the two data macros that face it. The vertical wire therefore spills over the
-    macros, which block only M1 to M4, onto M5 and M7, where 86% and 64% of the tracks are free.
-    The plan counts M5 and M7, over the macros as well as in the channels, as the layers of the
-    drops.
-  * M2 carries 13% of the write bus and 14% of the read chain from the stations, against 11% and
-    13% in run 13, 16% and 16% in release 1.0 and 10% and 13% in run 06, and all of it lies in the
-    strip. Of the M2 wire on these nets, 45% is in pieces of 2 to 10 um and 37% in pieces of 10 to
-    50 um. M4 is the busiest layer of the die in the global route, with 36% of its capacity used
-    against 29% on M2 and 24% on M6, which is likely why the router keeps short horizontal hops
-    next to the cells on M2 rather than climbing to M4 or M6. The slacks above show no cost that
-    matters.
+  * The vertical runs were planned on M3 and M5, down the channels. A station channel is 14 um
+    wide and has about 381 M3, 277 M5 and 141 M7 tracks clear of the straps and the reserved M7
+    tracks, some 800 in all, against the 1,046 signal pins of the two data macros that face it. The
+    vertical wire therefore spills over the macros, which block only M1 to M4, onto M5 and M7: the
+    write bus runs 41 mm over the macros and 39 mm in the channels, and the read chain from the
+    macros up to the stations 101 mm over the macros (77 mm of it on M5) and 59 mm in the channels.
+    Over the eight data macros 86% of the M5 tracks and 64% of the M7 tracks stay free.
+  * M2 carries 9% of the write bus and of the read chain from the stations, all of it in the strip,
+    in pieces of 2 to 10 um for half of it. The extracted wire of single-load bus nets of 40 um or
+    more reads 0.208 fF/um and 21.5 ohm/um on M4 and 0.234 fF/um and 14.9 ohm/um on M6 at the
+    median, close to the rules above.
 
-We ran ``make bus-plan``, ``make bus-summary`` and the clock report on this layout. The wire and
-repeater figures of the plan are a hand calculation from the kit's rules and Liberty, not a
-simulation of a repeated line. The slacks come from the project's own timing sessions, which
+The wire and repeater figures of the plan are a hand calculation from the kit's rules and Liberty,
+not a simulation of a repeated line. The slacks come from the project's own timing sessions, which
 extract and time as sign-off does, and not from a sign-off report.
 
 Generated table

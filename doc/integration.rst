@@ -6,16 +6,14 @@ on one clock (``core_clk``, 900 MHz) and has one reset input. These notes say wh
 the top level must do, and what the hand-off views hold. The port behaviour itself is in the
 interface specification.
 
-Release 1.3 is a metal-only ECO on release 1.2's layout: ``CONTROL.ingress_pause`` and
-``ingress_busy`` on ten spare cells, with no cell, pin or outline changed. Its views are the ECO's
-(run 18, final DEF ``7b9834653536``); the abstract equals release 1.2's but for the DEF it names.
-Unless a figure names another run, it comes from run 16 (``runs/16_base_with_spares.rst``), the
-recorded run of release 1.2's layout, whose final DEF has the SHA-256 ``877918febf07``, or from the own
-checks and views of that layout; run 18 gave the same drop, power and clock figures within a
-picosecond or a tenth of a milliwatt. Release 1.2 is 19 rows (5.13 um) taller than release 1.1,
-405.108 by 172.530 um, and carries spare cells for metal-only changes (see Spare cells below). Its
-pins keep their edges and orders; they move with the new outline. Release 1.1 (run 13) had the
-layout ``51c6254d4b6b`` and release 1.0 (run 11) ``9b73df4c71b7``.
+Release 2.0 is a new base with the ingress pause of release 1.3 in its sources and with the power
+and area of the layout recovered (plan, Power). Its pins keep release 1.2's edges and orders, and
+some groups lie up to about 2 um from their places in release 1.3 (pin table); the outline is
+release 1.2's, 405.108 by 172.530 um, and the timing models changed. Unless a figure
+names another run, it comes from run 24 (``runs/24_release_2_0_record.rst``), whose final DEF has the
+SHA-256 ``87a478774eae``, or from the own checks and views of that layout. Release 1.3 was the
+metal-only ECO on release 1.2's layout (run 18, ``7b9834653536``); release 1.2's base had
+``877918febf07``, release 1.1 (run 13) ``51c6254d4b6b`` and release 1.0 (run 11) ``9b73df4c71b7``.
 
 Neighbours
 ----------
@@ -82,12 +80,12 @@ Scan
 ----
 
 Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with
-``scan_en`` at 1. Each chain holds 470 flops, 7,520 in all, the 36 spare flops among them. The scan
+``scan_en`` at 1. Each chain holds 466 or 467 flops, 7,458 in all, the 36 spare flops among them. The scan
 flops (``SDFHx1``) have only an inverted output, so every flop inverts, and a pattern must give each flop the polarity of the inversions ahead of it on its
 chain. Counting the flops and the inverters between them, every chain passes an even number of
 inversions, so a bit leaves ``scan_out`` with the value it entered ``scan_in``. The chains are
 stitched again along the clock tree once it stands, so their order follows the tree's leaves, not
-the floorplan. These figures come from ``make scan-shift`` on run 16's final layout, which traced
+the floorplan. These figures come from ``make scan-shift`` on run 24's final layout, which traced
 all 16 chains in its netlist and shifted bits through each without error.
 
 Spare cells
@@ -110,17 +108,17 @@ Power and static drop
      - Value
      - Source
    * - Power at the workload, total
-     - 88.5 mW
-     - run 16, sign-off ``power``, ``test=workload``, mode ``func``, TT
+     - 81.6 mW
+     - run 24, sign-off ``power``, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
-     - 64.3 mW
-     - run 16, as above
+     - 64.4 mW
+     - run 24, as above
    * - Static drop, VDD
-     - 1.53% (10.7 mV), at ``u_qstate0.u_ram``
-     - run 16, sign-off ``ir``
+     - 1.42% (10.0 mV), at ``u_qstate0.u_ram``
+     - run 24, sign-off ``ir``
    * - Static drop, VSS
      - 1.30% (9.1 mV), at ``u_bank0.u_desc.u_ram``
-     - run 16, sign-off ``ir``
+     - run 24, sign-off ``ir``
 
 Each macro's power is its typical-only Liberty power at the workload, raised to at least the
 requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro, as the plan's power grid
@@ -146,21 +144,23 @@ port budgets count.
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 268.3
-     - 355.3
-     - 355.8
+     - 231.0
+     - 315.8
+     - 312.9
    * - TT
-     - 203.3
-     - 267.8
-     - 265.8
+     - 175.2
+     - 238.0
+     - 234.2
    * - FF
-     - 165.1
-     - 217.5
-     - 214.7
+     - 142.6
+     - 196.0
+     - 189.4
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
-``clock_arrival_core_clk_func`` of run 16. The earliest arrivals are at the macro clock pins, which
-the plan puts on a branch 30 to 70 ps ahead of the register mean (46.9 to 62.3 ps at SS in run 16).
+``clock_arrival_core_clk_func`` of run 24. The earliest arrivals are at the macro clock pins, which
+the plan puts on a branch 30 to 70 ps ahead of the register mean (25.0 to 48.7 ps at SS in run 24;
+two of bank 3's macros miss the window, see the README). The ingress beat and write registers are
+clocked about 40 ps ahead of the mean as well, so the seg_data inputs need few hold cells.
 
 Hand-off views
 --------------

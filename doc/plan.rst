@@ -695,4 +695,7 @@ P1, P2 and P6 together came to 2.1 mW against run 22 on the routed layout (22.55
 runs/23), short of the goal by 0.75 mW. P3 and P8 carry the rest, about 1.1 and 0.7 to 0.9 mW, which
 gives 20.5 to 20.8 mW; without P3 the goal rests on P8 alone. P4, hold repair with no margin before
 extraction, was tried and not kept: it gave more hold cells, 2,136 against 1,652 (runs/23). Each
-measure is measured on the routed layout.
+measure is measured on the routed layout. With all five kept measures, run 24's layout draws 17.18
+mW less macros, 70.9% of release 1.3's; P8 gave far more than its estimate, about 3.4 mW in the
+trials, since the clearing edge had driven the whole read chain, its buffers and the egress
+register's inputs on every read (runs/23).

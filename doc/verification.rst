@@ -197,7 +197,7 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
      - Random traffic, link events, framing errors, grants to empty queues and register reads together.
      -
    * - ``pause``
-     - From release 1.3, on the patched sources. ``CONTROL`` read back with every ``age_shift`` and
+     - From release 1.3. ``CONTROL`` read back with every ``age_shift`` and
        bit 4 at 0 and 1, upper bits ignored, the reset value 0x4 after a reset while paused, and
        ``ingress_busy`` during an open cell, a discard and at idle. A pause taking effect with the
        segmenter idle, on a beat 0, right before one, between the beats and on a beat 1, each beat
@@ -395,8 +395,8 @@ lines 633 of 633 and branches 299 of 299 covered, mutants 30 of 30 and 19 of 20 
 survivor, and the ``rtl`` check's proof and random runs of the final netlist without difference.
 ``make table-bound`` passed in that run too.
 
-From release 1.3 the bench of the ECO's patched sources runs ``pause`` in place of ``full``. Sign-off's
-run 18 with ``signoff/voq_slice_eco.toml`` ran it on those sources: the twelve runs pass on the RTL
+From release 1.3 the bench runs ``pause`` in place of ``full``. In release 1.3 it did so on the ECO's
+patched sources, and sign-off's run 18 with ``signoff/voq_slice_eco.toml`` ran it on those sources: the twelve runs pass on the RTL
 and, in ``gatesim``, on the patched RTL's synthesis and the ECO's final netlist; 638 of 638 lines and
 302 of 302 branches are covered; the mutants are caught 30 of 30 and 19 of 20, with survivor 93 as
 above; and each of the seven faults of the new logic in ``tests/cases/pause_fault_*.patch`` fails the
@@ -404,6 +404,19 @@ bench, six in ``pause`` and ``ingress_busy`` held at 0 in ``regs``. No mutant of
 new logic, so the faults stand for mutants there. Writing ``pause`` showed that the reference model
 switched its age ticks to a new ``age_shift`` one edge early; the model was mended in release 1.2,
 and no run had shown it, since every run changed the shift with the queues empty.
+
+From release 2.0 the pause is in the sources, and ``tb/`` is the locked bench, release 1.3's bench
+byte for byte; it did not change for release 2.0. The seven faults of the pause logic are in the main
+sign-off configuration and patch ``rtl/`` directly. The power measures changed the RTL in the banks,
+the read chain, ingress, the queue controller, the age table, the flush engine and the register port
+without changing what is seen at a port. Sign-off's run 24 on that RTL: the 15 runs pass on the RTL
+and, in ``gatesim``, on the synthesised and final netlists; 100% of lines and branches are covered;
+the mutants are caught 30 of 30 and 19 of 20; each of the seven faults of the pause fails the bench;
+equivalence and the ``rtl`` check pass. The control survivor is now number 110, the load condition
+of entry 4's descriptor error bit in the in-flight table held at 1 (``rtl/voq_queue_ctrl.sv`` line
+473). Since that register went behind a clock gate (power measure P3), the mutant makes it load in
+more cycles, which no run of the bench shows at a port, and the bench is locked for this release,
+so no case was added for it. Run 24 did not report release 1.3's survivor 93 among its survivors.
 
 Weaknesses
 ----------
@@ -418,11 +431,10 @@ Weaknesses
 * After a reset while paused the slice took the held cell at ``f+5`` in every case; the other allowed
   outcome, the cell waiting until the pause clears, is accepted by the bench but never occurs.
 
-* The survivor cannot be caught at the ports. With the clock gate of bank 1's station held open,
-  the station is clocked on every edge. Without a read it loads zero, and it already holds zero then,
-  because the gate opens on the edge after every load (``station_full``) and on reset. Every
-  register of the slice therefore takes the same value on every edge as with the gate working, and
-  only the clock activity, and so the power, differs.
+* Release 2.0's survivor is not caught by the locked bench. With the load condition of entry 4's
+  descriptor error bit held at 1, the bit loads on every edge on which its entry's gate opens, and
+  no run shows a difference at a port. Whether any input sequence can show one was not analysed. In
+  release 1.3 the survivor was bank 1's station gate held open, which changed power only.
 * The table checker does not run in sign-off's bench, coverage, mutants or gate-level runs, only in
   ``make table-bound``.
 * The summary of a destination with an open grant is not checked until 16 cycles after the grant is

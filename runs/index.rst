@@ -219,3 +219,43 @@ taps and fill.
      - n/a
      - n/a
      - n/a
+   * - `21 power baseline of release 1.3 <21_power_baseline.rst>`_
+     - 2b7880e
+     - sign-off power group on release 1.3's layout
+     - +101.0
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 41,659
+     - 6,125
+   * - `22 new sources on the old flow <22_new_sources_reference.rst>`_
+     - cac47af
+     - sign-off power and slack groups
+     - +52.2
+     - 0
+     - +10.1 (FF)
+     - 14 edges
+     - n/a
+     - 43,251
+     - 6,227
+   * - `23 power measures, trial by trial <23_power_trials.rst>`_
+     - 7d23aee to 158c5f1, work trees
+     - final, flow's own timing, fourteen trials
+     - +55.0 to +114.4
+     - 0
+     - n/a
+     - 0 to 2 edges
+     - n/a
+     - 37,870 to 42,326
+     - 5,821 to 6,185
+   * - `24 release 2.0 candidate, recorded <24_release_2_0_record.rst>`_
+     - 3c43f18
+     - sign-off --record, SIGNOFF PASS; own clock report failed
+     - +73.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 37,870
+     - 5,821
