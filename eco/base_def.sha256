@@ -1,1 +1,1 @@
-877918febf07315861e965f77cc93b7daa14a75f2467b20c84903361740b6425  final DEF of release 1.2, written by make eco-base-record
+87a478774eae6b243fb8cba4847dd6d3c2b31470e137954f19b40e4f879cec53  final DEF of the released base, written by make eco-base-record

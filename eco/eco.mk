@@ -84,8 +84,8 @@ metal-eco-fault: $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb
 		STAGE_SCRIPT=$(FLOW_SCRIPTS)/metal_eco.tcl $(LAYOUT),no free spare .* lies within)
 
 # BASE
-# The base that make builds must be release 1.2's, byte for byte, since the ECO was made on it.
-# eco/base_def.sha256 holds the SHA-256 of release 1.2's final DEF, written by make eco-base-record
+# The base that make builds must be the released base, byte for byte, since an ECO is made on it.
+# eco/base_def.sha256 holds the SHA-256 of that base's final DEF, written by make eco-base-record
 # from the release run's layout.
 ECO_BASE_SHA256 := eco/base_def.sha256
 
@@ -95,7 +95,7 @@ eco-base-check:
 		{ echo "the base layout is not the one that the ECO was made on"; exit 1; }
 
 eco-base-record: $(ECO_BASE_DEF)
-	echo "$$(sha256sum $(ECO_BASE_DEF) | cut -d' ' -f1)  final DEF of release 1.2, written by make eco-base-record" \
+	echo "$$(sha256sum $(ECO_BASE_DEF) | cut -d' ' -f1)  final DEF of the released base, written by make eco-base-record" \
 		> $(ECO_BASE_SHA256)
 
 # The placed layout's DEF, which is not the base's final one, must fail the comparison.

@@ -259,3 +259,13 @@ taps and fill.
      - 0
      - 37,870
      - 5,821
+   * - `25 release 2.0 <25_release_2_0.rst>`_
+     - a92a949
+     - sign-off --release, clean clone, SIGNOFF PASS; own clock report failed
+     - +73.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 37,870
+     - 5,821
