@@ -333,16 +333,26 @@ hold-cells-fault:
 # Every detailed route of the route and ECO stages starts from a global route in which no gcell edge
 # exceeds its adjusted capacity, the flow's rule. ROUTE_START_STAGES names the stages whose logs are
 # read.
-.PHONY: route-start route-start-fault
+# The stage scripts state after each global route whether the layout holds any congestion marker
+# (report_route_markers in flow/lib/stage.tcl); the check reads their statement that it holds none.
+.PHONY: route-start route-start-fault route-start-silent-fault
 ROUTE_START_DIR := $(CHECKS_BUILD)/route_start
 
 ROUTE_START_STAGES ?= route eco
+route_start_statement := --statement '^global route markers: none$$'
 
 route-start:
-	python3 scripts/route_start.py $(route_start_patterns) \
+	python3 scripts/route_start.py $(route_start_patterns) $(route_start_statement) \
 		$(foreach stage,$(ROUTE_START_STAGES),$(CHECKS_LAYOUTS)/$(stage)/log.txt)
 
 # The bad input is the route stage's log where detailed routing began with 15 edges over capacity.
 route-start-fault:
 	$(call checks_expect_failure,$(ROUTE_START_DIR)/fault.log,\
-		python3 scripts/route_start.py $(route_start_patterns) $(ROUTE_START_FAULT_LOG),over capacity where detailed)
+		python3 scripts/route_start.py $(route_start_patterns) $(route_start_statement) $(ROUTE_START_FAULT_LOG),over capacity where detailed)
+
+# The bad input is a route stage's log whose global routes left no excess and no marker, written before
+# the flow stated the markers: the router says nothing there, and the check must not take that for a
+# pass.
+route-start-silent-fault:
+	$(call checks_expect_failure,$(ROUTE_START_DIR)/silent_fault.log,\
+		python3 scripts/route_start.py $(route_start_patterns) $(route_start_statement) $(ROUTE_START_SILENT_LOG),says neither its excesses)

@@ -116,3 +116,16 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
     set_dont_use $hold_cells
 }
+
+# The global router reports the gcell edges that a route leaves over capacity, and says nothing of a
+# route that leaves none unless an earlier route's congestion markers remain. After each global route,
+# the flow states what the database holds: no congestion marker at all means that no global route of
+# this layout has left an excess. The route-start check reads the statement.
+proc report_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category eq "NULL" || [$category getMarkerCount] == 0} {
+        puts "global route markers: none"
+    } else {
+        puts "global route markers: [$category getMarkerCount]"
+    }
+}

@@ -97,6 +97,7 @@ proc eco_round {round {repairs {design hold setup}}} {
     }
     puts "round $round: cells changed or moved: [dict size $moved], nets routed again: $rerouted"
     global_route -end_incremental
+    report_route_markers
     detailed_route -output_drc $build_dir/eco/drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer
     global_connect

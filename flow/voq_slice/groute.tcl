@@ -18,6 +18,7 @@ foreach {layer adjustment} $routing_adjustments {
 guard_macro_row {M2 M4 M6} [expr {round(27.0 * $dbu)}] [expr {round(10.0 * $dbu)}]
 global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion -verbose \
     -skip_large_fanout_nets 100
+report_route_markers
 
 estimate_parasitics -global_routing
 save_stage groute

@@ -57,6 +57,7 @@ foreach net $eco_touched {
 }
 puts "nets routed again: $rerouted"
 global_route -end_incremental
+report_route_markers
 detailed_route -output_drc $build_dir/metal_eco/drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer
 check_supplies

@@ -17,6 +17,7 @@ foreach {layer adjustment} $routing_adjustments {
 guard_macro_row {M2 M4 M6} [expr {round(27.0 * $dbu)}] [expr {round(10.0 * $dbu)}]
 global_route -congestion_report_file $build_dir/route/congestion.rpt -allow_congestion -verbose \
     -critical_nets_percentage 0
+report_route_markers
 estimate_parasitics -global_routing
 
 global_route -start_incremental
@@ -72,6 +73,7 @@ puts "port stubs: $stubs inputs"
 
 detailed_placement
 global_route -end_incremental
+report_route_markers
 save_stage groute_cts
 
 # DETAILED ROUTE
