@@ -32,6 +32,7 @@ set macro_lead 50.0
 # row, by 19 to 30 ps (runs/08). The branch aims those macros 24 ps later.
 set macro_estimate_error {{u_bank\d\.u_desc\.} 24.0}
 set macro_window {30.0 70.0}
+set macro_search_band 10.0
 set macro_slew_limit 52.0
 set macro_branch_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 proc register_mean {} {
@@ -98,12 +99,21 @@ proc ungated_clock_net {net} {
 # The ungated nets of the built tree whose driving buffer stands within reach of a gate, the count of
 # them whose clock, with a gate's delay of about 30 ps or a branch buffer's and a gate's of about 65 ps
 # on top, comes nearest the target.
-proc nearby_clock_nets {gate reach count skip target} {
+proc nearby_clock_nets {gate reach count skip target {patterns {clknet_*}}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$gate getLocation] x y
     set found {}
     foreach net [[ord::get_db_block] getNets] {
-        if {![string match clknet_* [$net getName]] || [lsearch -exact $skip $net] >= 0 || ![ungated_clock_net $net]} {
+        set known 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$net getName]]} {
+                set known 1
+            }
+        }
+        if {!$known} {
+            continue
+        }
+        if {[lsearch -exact $skip $net] >= 0 || ![ungated_clock_net $net]} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -122,6 +132,90 @@ proc nearby_clock_nets {gate reach count skip target} {
     lmap item [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $item 1}
 }
 
+# The ingress branch below clocks the registers behind its gates 35 to 40 ps before the register mean
+# that it reads, and so lowers the mean that the macro window counts from: by about 6 ps in runs/24,
+# where two of bank 3's macros ended 25.0 and 29.2 ps before the mean. The macro branch therefore aims
+# at the mean that the ingress branch is expected to leave. If the ingress gates stay on their leaves,
+# the macros end about 6 ps earlier than aimed, still inside the window.
+set ingress_beat_gates {u_ingress.u_first_gate.u_icg u_ingress.u_second_gate.u_icg}
+set ingress_write_gate u_ingress.u_write_gate.u_icg
+set ingress_lead 35.0
+set ingress_write_aim 5.0
+
+proc gate_register_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {![$term isInputSignal]} {
+                continue
+            }
+            if {[regexp {^(DFF|SDF)} $master]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            } elseif {[regexp {^(BUF|CKBUF)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc forecast_register_mean {} {
+    global ingress_beat_gates ingress_write_gate ingress_lead ingress_write_aim
+    set block [ord::get_db_block]
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr count
+        }
+    }
+    set mean [register_mean]
+    set shift 0.0
+    foreach name [concat $ingress_beat_gates [list $ingress_write_gate]] {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} {
+            error "ingress clock gate $name is missing"
+        }
+        set lead [expr {$name eq $ingress_write_gate ? $ingress_lead + $ingress_write_aim : $ingress_lead}]
+        foreach pin [gate_register_pins $gate] {
+            set shift [expr {$shift + [get_property $pin arrival_max_rise] - ($mean - $lead)}]
+        }
+    }
+    list $mean [expr {$mean - $shift / $count}]
+}
+
+# Connects the gate of the macro branch loop to a feed net: directly, through the branch buffer at a
+# fraction of the way, or through a chain of the first buffer and the branch buffer.
+proc connect_macro_feed {net kind master fraction} {
+    upvar clock_term clock_term buffer buffer buffer_input buffer_input first first first_input first_input \
+        branch_net branch_net chain_net chain_net gate gate
+    $clock_term disconnect
+    foreach term [list $buffer_input $first_input] {
+        if {[$term getNet] ne "NULL"} {
+            $term disconnect
+        }
+    }
+    if {$kind eq "direct"} {
+        $clock_term connect $net
+    } elseif {$kind eq "single"} {
+        $buffer swapMaster $master
+        $buffer setLocation {*}[branch_point $net $gate $fraction]
+        $buffer_input connect $net
+        $clock_term connect $branch_net
+    } else {
+        $first swapMaster $master
+        $buffer swapMaster $master
+        $first setLocation {*}[branch_point $net $gate 0.333]
+        $buffer setLocation {*}[branch_point $net $gate 0.667]
+        $first_input connect $net
+        $buffer_input connect $chain_net
+        $clock_term connect $branch_net
+    }
+}
+
 set macro_gates {}
 foreach gate [$block getInsts] {
     if {[regexp {^ICG} [[$gate getMaster] getName]] && [macro_clock_arrival $gate] > 0.0} {
@@ -135,9 +229,10 @@ set branches 0
 # on the branch, so two more passes take every gate again with the others in their places.
 foreach pass {1 2 3} {
     estimate_parasitics -placement
-    set register_mean [register_mean]
+    lassign [forecast_register_mean] measured_mean register_mean
     set target [expr {$register_mean - $macro_lead}]
-    puts [format "pass %d: register clock arrival at SS: mean %.1f ps, macro target %.1f ps" $pass $register_mean $target]
+    puts [format "pass %d: register clock arrival at SS: mean %.1f ps, %.1f ps once the ingress branch is built, macro target %.1f ps" \
+        $pass $measured_mean $register_mean $target]
     foreach gate $macro_gates {
         set name [$gate getName]
         set clock_term [$gate findITerm CLK]
@@ -167,50 +262,74 @@ foreach pass {1 2 3} {
         set branch_net [odb::dbNet_create $block macro_branch_net_$branches]
         [$buffer findITerm Y] connect $branch_net
         set buffer_input [$buffer findITerm A]
+        # A chain's first buffer drives the branch buffer.
+        set first [odb::dbInst_create $block [lindex $branch_masters 0] macro_branch_${branches}_first]
+        $first setLocation {*}[$gate getLocation]
+        $first setPlacementStatus PLACED
+        set chain_net [odb::dbNet_create $block macro_branch_net_${branches}_first]
+        [$first findITerm Y] connect $chain_net
+        set first_input [$first findITerm A]
 
-        set best [list $leaf direct 0.0]
+        set best [list $leaf direct {} 0.0]
         set best_error [expr {abs($start - $gate_target)}]
         set best_lead [expr {$register_mean - $start + $gate_error}]
         set tried {}
-        foreach round {path nearby} {
-            if {$round eq "nearby"} {
-                # A gate that its own path cannot bring into the window tries the tree's nets that are driven
-                # within 150 um of it as well, nearest first.
-                if {$best_lead >= $window_near && $best_lead <= $window_far} {
-                    break
+        foreach round {path nearby chain} {
+            if {$round ne "path" && abs($best_lead - $macro_lead) <= $macro_search_band} {
+                break
+            }
+            set ways {}
+            if {$round eq "path"} {
+                set ways [list [list direct {} 0.0]]
+                foreach master $branch_masters {
+                    lappend ways [list single $master 0.5] [list single $master 0.25]
                 }
-                set candidates [nearby_clock_nets $gate 150.0 12 $tried $gate_target]
+            } elseif {$round eq "nearby"} {
+                # A gate that its own path cannot bring within 10 ps of the aimed lead tries the tree's nets
+                # that are driven within 150 um of it as well, the other gates' branch nets among them,
+                # nearest first. In runs/24, bank 3's data macros found 34.3 and 38.3 ps on their paths,
+                # which left them 4 ps or more from the window's edge, and lost 9 ps to the ingress branch
+                # and extraction.
+                set candidates [nearby_clock_nets $gate 150.0 12 [concat $tried [list $leaf $branch_net $chain_net]] \
+                    $gate_target {clknet_* macro_branch_net_*}]
+                set ways [list [list direct {} 0.0]]
+                foreach master $branch_masters {
+                    lappend ways [list single $master 0.5] [list single $master 0.25]
+                }
+            } else {
+                # A gate that neither finds tries its own path again through a chain of two buffers, a third
+                # and two thirds of the way from the driver, which reaches nets further up the tree within
+                # the slew limit. On the clock tree stage's database of the first trial, bank 3's data macros
+                # came 46 and 49 ps before the mean from the tree's second level through two BUFx12, and
+                # no nearer than 33 ps on one buffer or none.
+                set candidates $tried
+                foreach master [lrange $branch_masters 1 end] {
+                    lappend ways [list chain $master 0.0]
+                }
             }
             foreach net $candidates {
-                lappend tried $net
-                set ways [list [list direct 0.0]]
-                foreach master $branch_masters {
-                    lappend ways [list $master 0.5] [list $master 0.25]
+                if {$net eq $chain_net || $net eq $branch_net} {
+                    continue
                 }
-                foreach way_place $ways {
-                    lassign $way_place way fraction
-                    $clock_term disconnect
-                    if {[$buffer_input getNet] ne "NULL"} {
-                        $buffer_input disconnect
-                    }
-                    if {$way eq "direct"} {
-                        $clock_term connect $net
-                    } else {
-                        $buffer swapMaster $way
-                        $buffer setLocation {*}[branch_point $net $gate $fraction]
-                        $buffer_input connect $net
-                        $clock_term connect $branch_net
-                    }
+                if {$round ne "chain"} {
+                    lappend tried $net
+                }
+                foreach way $ways {
+                    lassign $way kind master fraction
+                    connect_macro_feed $net $kind $master $fraction
                     estimate_parasitics -placement
                     set slew [pin_slew $clock_term]
-                    if {$way ne "direct"} {
+                    if {$kind ne "direct"} {
                         set slew [expr {max($slew, [pin_slew $buffer_input])}]
+                    }
+                    if {$kind eq "chain"} {
+                        set slew [expr {max($slew, [pin_slew $first_input])}]
                     }
                     set arrival [macro_clock_arrival $gate]
                     set error [expr {abs($arrival - $gate_target)}]
                     set lead [expr {$register_mean - $arrival + $gate_error}]
                     if {$slew <= $macro_slew_limit && $lead <= $window_far && $error < $best_error} {
-                        set best [list $net $way $fraction]
+                        set best [list $net $kind $master $fraction]
                         set best_error $error
                         set best_lead $lead
                     }
@@ -218,22 +337,20 @@ foreach pass {1 2 3} {
             }
         }
 
-        lassign $best net way fraction
-        $clock_term disconnect
-        if {[$buffer_input getNet] ne "NULL"} {
-            $buffer_input disconnect
+        lassign $best net kind master fraction
+        connect_macro_feed $net $kind $master $fraction
+        if {$kind ne "chain"} {
+            odb::dbInst_destroy $first
+            odb::dbNet_destroy $chain_net
         }
-        if {$way eq "direct"} {
-            $clock_term connect $net
+        if {$kind eq "direct"} {
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $branch_net
             set how direct
+        } elseif {$kind eq "single"} {
+            set how "through [$master getName]"
         } else {
-            $buffer swapMaster $way
-            $buffer setLocation {*}[branch_point $net $gate $fraction]
-            $buffer_input connect $net
-            $clock_term connect $branch_net
-            set how "through [$way getName]"
+            set how "through two [$master getName]"
         }
         if {$net ne $leaf} {
             remove_unloaded $leaf
@@ -260,9 +377,6 @@ global_connect
 # mean. Unless the write registers end no more than 3 ps after the earlier beat registers and no more
 # than 50 ps before the mean, all three stay on their leaves: in a trial where only the second beat's
 # gate moved, 46 ps early, the write register's hold padding grew to 2,700 cells.
-set ingress_beat_gates {u_ingress.u_first_gate.u_icg u_ingress.u_second_gate.u_icg}
-set ingress_write_gate u_ingress.u_write_gate.u_icg
-set ingress_lead 35.0
 set ingress_lead_limit 50.0
 set ingress_write_late 3.0
 
@@ -389,7 +503,7 @@ foreach gate [lrange $gates 0 end-1] {
 estimate_parasitics -placement
 set beat_arrivals [lmap gate [lrange $gates 0 end-1] {gate_register_arrival $gate}]
 set earliest_beat [tcl::mathfunc::min {*}$beat_arrivals]
-set buffer [feed_gate [lindex $gates end] [expr {$earliest_beat - 5.0}] [incr index]]
+set buffer [feed_gate [lindex $gates end] [expr {$earliest_beat - $ingress_write_aim}] [incr index]]
 if {$buffer ne ""} {
     lappend added $buffer
 }
