@@ -107,8 +107,8 @@ neighbours on both sides at the minimum spacing, as inside a bus.
 
 The flow's estimates (the kit's ``set_layer_rc`` values) are within 20% of these, at 20.3 and 11.9
 ohm/um and 0.189 and 0.176 fF/um. The extraction of the routed layout that the comparison below
-names gives 0.210 and 0.219 fF/um, close to the rules, and 22.0 and 15.4 ohm/um, as the median over
-the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 731 and 638
+names gives 0.212 and 0.239 fF/um, close to the rules, and 21.6 and 14.9 ohm/um, as the median over
+the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 399 and 655
 nets.
 There the vias and the short jogs on other layers add resistance.
 
@@ -165,7 +165,7 @@ Stations
 
 A station is needed only where a segment cannot cross in one cycle. The write bus has the 1,111 ps
 period less 35 ps of uncertainty, the macros' 50 ps setup, the early branch of the macro clocks (50
-ps in the plan, 25.0 to 48.7 ps at the macros in release 2.0's layout, by the clock report, with
+ps in the plan, 41.5 to 64.7 ps at the macros in release 2.0's layout, by the clock report, with
 the write register itself clocked about 40 ps early) and about 95 ps
 for the write register's clock-to-output and the inverter behind it. That leaves about 860 ps, or
 1.1 mm of repeated wire at 0.75 ps/um with the 5% late derate, nearly three times the die width of
@@ -182,11 +182,11 @@ clock-to-output and 115 ps for the merge gates, which leaves about 790 ps, or 1.
      - Stations between the ends
    * - write register to macro
      - about 1,100
-     - 521
+     - 519
      - none
    * - bank station to cell register
      - about 1,000
-     - 373
+     - 375
      - none
 
 So every segment crosses in one cycle from the register at one end to the register or macro at
@@ -203,40 +203,40 @@ two banks that share a check and descriptor channel have a gate each there. The 
 their cells, and the read chain masks every station but the one that loaded last (P8), so the chain's
 links are and-or gates, still kept as nets of their own.
 
-The figures of this section come from run 24, release 2.0's routed layout (final DEF SHA-256
-87a478774eae). ``make bus-summary`` (scripts/bus_summary.tcl) measures them on the same wires and in
+The figures of this section come from run 26, release 2.0's routed layout (final DEF SHA-256
+f1bfd199e67f). ``make bus-summary`` (scripts/bus_summary.tcl) measures them on the same wires and in
 the same timing sessions as ``make bus-plan``, whose table follows. The layers' use in the global
 route is the router's own report at the route stage.
 
 Timing
-  The worst setup slack at SS is 321.6 ps on the write bus (to bank 3's data B macro), 479.3 ps on
-  the read chain from bank 0's station, the farthest from the cell register, and 729.4 ps from a
-  macro up to its station. The other buses have at least 344.9 ps. The worst hold slack at FF is
-  23.8 ps on the read chain from bank 3's station to the cell register beside it, 26.9 ps on the
-  write bus and 14.8 ps among the other buses, from the register port's address pins to its
-  request register. Paths that start or end at a macro rest on the macros' typical timing views, so
+  The worst setup slack at SS is 293.1 ps on the write bus (to bank 3's data B macro), 501.4 ps on
+  the read chain from bank 0's station, the farthest from the cell register, and 758.8 ps from a
+  macro up to its station. The buses of the bus plan's "other" group have at least 343.2 ps. The
+  worst hold slack at FF is 20.3 ps on the read chain from bank 3's station to the cell register
+  beside it, 26.2 ps on the write bus and 15.0 ps among the other buses, from the register port's
+  address pins to its request register. Paths that start or end at a macro rest on the macros' typical timing views, so
   their slacks are estimates.
 
 Repeaters and gates
   Every write bit passes its bank's gate (a NOR2 of the bit's inverted trunk and the inverted
-  select) and, besides it, 2.24 buffers and inverters, 2,292 cells counted once, most of them
-  BUFx3 (713), BUFx2 (399), BUFx4 (291) and BUFx8 (200), and 355 of the delay cells HB1 to HB4 that
-  hold repair may use. The longest wire between two cells of a write bit is 109 to 157 um in each
-  segment, inside the planned spacing. Over the 725 write bits longer than 300 um, the delay from
-  the register's output to the macro pin is 1.09 ps/um at the median and 0.79 to 1.82 ps/um in all,
-  against 0.64 to 0.75 in the plan. The slowest per um, bit 187 to bank 3's data A macro, runs 315
-  um in 572 ps through two BUFx2, four inverters and its gate at 293 um; the longest, bit 15 to the
-  same macro, runs 521 um in 461 ps (0.88 ps/um) through three buffers and its gate at 383 um. The
-  321.6 ps of slack leaves this as it is.
+  select) and, besides it, 2.12 buffers and inverters, 2,002 cells counted once, most of them
+  BUFx3 (334), BUFx2 (303), BUFx10 (183), BUFx8 (181), BUFx6f (176), BUFx4 (160) and BUFx12f (159),
+  and 121 of the delay cells HB1 to HB4 that hold repair may use. The longest wire between two cells
+  of a write bit is 109 to 155 um in each segment, inside the planned spacing. Over the 723 write
+  bits longer than 300 um, the delay from the register's output to the macro pin is 1.01 ps/um at
+  the median and 0.73 to 1.76 ps/um in all, against 0.64 to 0.75 in the plan. The slowest per um,
+  bit 187 to bank 3's data A macro, runs 318 um in 560 ps through two BUFx2, four inverters and its
+  gate at 294 um; the longest, bit 15 to the same macro, runs 519 um in 458 ps (0.88 ps/um) through
+  three buffers and its gate at 380 um. The 293.1 ps of slack leaves this as it is.
 
-  The read chain from the stations passes 1.42 buffers and inverters a bit, 2,284 cells counted
-  once, mostly INVx1 (1,037), BUFx2 (548) and BUFx4 (465), and 45 delay cells. The wires from a
-  macro up to its station carry no repeater, and a bit runs up to 187 um from the macro pin to its
+  The read chain from the stations passes 1.38 buffers and inverters a bit, 2,236 cells counted
+  once, mostly INVx1 (1,022), BUFx2 (524) and BUFx4 (437), and 23 delay cells. The wires from a
+  macro up to its station carry no repeater, and a bit runs up to 186 um from the macro pin to its
   station.
 
 Layers
-  The trunks are where the plan put them. The write bus has 57% of its wire on M4 and M6, and the
-  read chain from the stations 80%.
+  The trunks are where the plan put them. The write bus has 60% of its wire on M4 and M6, and the
+  read chain from the stations 81%.
 
   .. list-table::
      :header-rows: 1
@@ -248,25 +248,25 @@ Layers
        - M5
        - M6
        - M7
-     * - write bus (567 mm)
-       - 9%
+     * - write bus (566 mm)
+       - 7%
        - 6%
-       - 25%
+       - 27%
        - 17%
-       - 32%
+       - 33%
        - 10%
      * - read chain, station to cell register (366 mm)
        - 9%
        - 5%
-       - 42%
-       - 5%
-       - 39%
+       - 41%
+       - 4%
+       - 40%
        - 0%
      * - read chain, macro to station (250 mm)
        - 0%
        - 12%
        - 2%
-       - 68%
+       - 67%
        - 6%
        - 12%
 
@@ -274,12 +274,12 @@ Layers
     wide and has about 381 M3, 277 M5 and 141 M7 tracks clear of the straps and the reserved M7
     tracks, some 800 in all, against the 1,046 signal pins of the two data macros that face it. The
     vertical wire therefore spills over the macros, which block only M1 to M4, onto M5 and M7: the
-    write bus runs 41 mm over the macros and 39 mm in the channels, and the read chain from the
-    macros up to the stations 101 mm over the macros (77 mm of it on M5) and 59 mm in the channels.
+    write bus runs 42 mm over the macros and 39 mm in the channels, and the read chain from the
+    macros up to the stations 100 mm over the macros (76 mm of it on M5) and 60 mm in the channels.
     Over the eight data macros 86% of the M5 tracks and 64% of the M7 tracks stay free.
-  * M2 carries 9% of the write bus and of the read chain from the stations, all of it in the strip,
-    in pieces of 2 to 10 um for half of it. The extracted wire of single-load bus nets of 40 um or
-    more reads 0.208 fF/um and 21.5 ohm/um on M4 and 0.234 fF/um and 14.9 ohm/um on M6 at the
+  * M2 carries 7% of the write bus and 9% of the read chain from the stations, all of it in the
+    strip, in pieces of 2 to 10 um for half of it. The extracted wire of single-load bus nets of 40 um
+    or more reads 0.212 fF/um and 21.6 ohm/um on M4 and 0.239 fF/um and 14.9 ohm/um on M6 at the
     median, close to the rules above.
 
 The wire and repeater figures of the plan are a hand calculation from the kit's rules and Liberty,

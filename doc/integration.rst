@@ -10,8 +10,9 @@ Release 2.0 is a new base with the ingress pause of release 1.3 in its sources a
 and area of the layout recovered (plan, Power). Its pins keep release 1.2's edges and orders, and
 some groups lie up to about 2 um from their places in release 1.3 (pin table); the outline is
 release 1.2's, 405.108 by 172.530 um, and the timing models changed. Unless a figure
-names another run, it comes from run 24 (``runs/24_release_2_0_record.rst``), whose final DEF has the
-SHA-256 ``87a478774eae``, or from the own checks and views of that layout. Release 1.3 was the
+names another run, it comes from run 26 (``runs/26_macro_clock_lead.rst``), whose final DEF has the
+SHA-256 ``f1bfd199e67f``, or from the own checks and views of that layout. Run 24's layout
+(``87a478774eae``), release 2.0's first candidate, differed in the macro clock branch alone. Release 1.3 was the
 metal-only ECO on release 1.2's layout (run 18, ``7b9834653536``); release 1.2's base had
 ``877918febf07``, release 1.1 (run 13) ``51c6254d4b6b`` and release 1.0 (run 11) ``9b73df4c71b7``.
 
@@ -85,7 +86,7 @@ flops (``SDFHx1``) have only an inverted output, so every flop inverts, and a pa
 chain. Counting the flops and the inverters between them, every chain passes an even number of
 inversions, so a bit leaves ``scan_out`` with the value it entered ``scan_in``. The chains are
 stitched again along the clock tree once it stands, so their order follows the tree's leaves, not
-the floorplan. These figures come from ``make scan-shift`` on run 24's final layout, which traced
+the floorplan. These figures come from ``make scan-shift`` on run 26's final layout, which traced
 all 16 chains in its netlist and shifted bits through each without error.
 
 Spare cells
@@ -108,17 +109,17 @@ Power and static drop
      - Value
      - Source
    * - Power at the workload, total
-     - 81.6 mW
-     - run 24, sign-off ``power``, ``test=workload``, mode ``func``, TT
+     - 82.0 mW
+     - run 26, sign-off ``power``, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
      - 64.4 mW
-     - run 24, as above
+     - run 26, as above
    * - Static drop, VDD
      - 1.42% (10.0 mV), at ``u_qstate0.u_ram``
-     - run 24, sign-off ``ir``
+     - run 26, sign-off ``ir``
    * - Static drop, VSS
      - 1.30% (9.1 mV), at ``u_bank0.u_desc.u_ram``
-     - run 24, sign-off ``ir``
+     - run 26, sign-off ``ir``
 
 Each macro's power is its typical-only Liberty power at the workload, raised to at least the
 requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro, as the plan's power grid
@@ -144,22 +145,22 @@ port budgets count.
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 231.0
-     - 315.8
-     - 312.9
+     - 221.4
+     - 313.4
+     - 313.2
    * - TT
-     - 175.2
-     - 238.0
-     - 234.2
+     - 167.2
+     - 234.4
+     - 234.0
    * - FF
-     - 142.6
-     - 196.0
-     - 189.4
+     - 135.1
+     - 192.4
+     - 188.9
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
-``clock_arrival_core_clk_func`` of run 24. The earliest arrivals are at the macro clock pins, which
-the plan puts on a branch 30 to 70 ps ahead of the register mean (25.0 to 48.7 ps at SS in run 24;
-two of bank 3's macros miss the window, see the README). The ingress beat and write registers are
+``clock_arrival_core_clk_func`` of run 26. The earliest arrivals are at the macro clock pins, which
+the plan puts on a branch 30 to 70 ps ahead of the register mean (41.5 to 64.7 ps at SS in run 26,
+all 24 in the window). The ingress beat and write registers are
 clocked about 40 ps ahead of the mean as well, so the seg_data inputs need few hold cells.
 
 Hand-off views
@@ -243,34 +244,36 @@ notes of release 1.3 advised at ``seg_dest`` is no longer needed. The SS listing
 ::
 
     Port                 Edge  Figure                    Model   Layout   Diff.
-    seg_class            rise  setup                    -138.9   -134.6    -4.3
-    seg_dest[1]          fall  setup                     158.6    162.8    -4.2
-    seg_ready            rise  clock to output, late     676.6    670.9    +5.6
-    lnk_dest[0]          rise  setup                      51.0     55.3    -4.3
-    lnk_dest[4]          fall  setup                      68.5     72.7    -4.2
-    lnk_ready            rise  clock to output, late     657.2    651.3    +5.9
-    frm_credit           rise  setup                    -119.2   -114.9    -4.3
-    frm_class            rise  clock to output, late     600.3    594.7    +5.6
-    frm_dest[4]          fall  clock to output, late     634.0    628.0    +6.0
-    sch_grant_queue[0]   rise  setup                    -142.5   -138.2    -4.3
-    sch_grant_valid      rise  setup                      24.5     28.8    -4.3
-    sch_age[0]           rise  clock to output, late     474.4    468.8    +5.6
-    sch_nonempty[204]    rise  clock to output, late     588.7    583.3    +5.4
-    reg_addr[0]          rise  setup                    -149.2   -148.7    -0.5
-    reg_req              rise  setup                     -85.3    -84.6    -0.7
-    reg_ack              rise  clock to output, late     549.8    544.6    +5.2
-    scan_in[0]           rise  setup                     -45.7    -43.6    -2.1
-    scan_in[1]           rise  setup                     -10.0     -8.6    -1.4
-    scan_out[0]          rise  clock to output, late     517.9    512.9    +5.0
-    scan_out[12]         rise  clock to output, late     726.1    721.1    +5.1
-    clk                  rise  insertion, earliest       249.9    245.5    +4.4
-    clk                  rise  insertion, latest         365.6    360.6    +5.0
+    seg_class            rise  setup                    -122.1   -117.8    -4.3
+    seg_valid            rise  setup                     199.1    203.4    -4.3
+    seg_ready            rise  clock to output, late     653.5    647.5    +5.9
+    seg_ready            fall  clock to output, late     655.8    650.2    +5.6
+    lnk_dest[0]          rise  setup                      37.8     42.1    -4.3
+    lnk_dest[4]          rise  setup                      88.0     92.3    -4.3
+    lnk_ready            rise  clock to output, late     663.2    657.3    +5.9
+    frm_credit           rise  setup                     -78.0    -73.7    -4.3
+    frm_class            rise  clock to output, late     605.9    600.3    +5.6
+    frm_dest[4]          fall  clock to output, late     620.6    614.7    +5.9
+    sch_grant_queue[0]   rise  setup                    -115.8   -111.5    -4.3
+    sch_grant_valid      rise  setup                      18.0     22.3    -4.3
+    sch_age[0]           rise  clock to output, late     477.7    472.1    +5.6
+    sch_nonempty[144]    rise  clock to output, late     588.6    583.1    +5.5
+    reg_addr[0]          rise  setup                    -140.7   -141.1    +0.3
+    reg_req              rise  setup                    -103.0   -101.3    -1.7
+    reg_ack              rise  clock to output, late     538.9    534.0    +4.8
+    reg_rdata[8]         rise  clock to output, late     548.6    543.6    +5.1
+    scan_in[0]           rise  setup                     -63.0    -61.2    -1.8
+    scan_in[1]           rise  setup                     -10.3     -8.6    -1.7
+    scan_out[0]          rise  clock to output, late     487.6    482.6    +5.0
+    scan_out[12]         rise  clock to output, late     720.7    715.5    +5.2
+    clk                  rise  insertion, earliest       240.8    236.4    +4.5
+    clk                  rise  insertion, latest         363.1    358.1    +5.0
 
     Over every port         Edges  Mean |d|  Largest d  at
-    setup                     676       4.0       -4.3  sch_grant_queue[3] rise
-    hold                      676       4.6       +5.0  seg_data[72] rise
+    setup                     676       4.0       -4.3  seg_data[107] fall
+    hold                      676       4.6       +5.0  seg_data[159] rise
     clock to output, late    1348       5.5       +6.0  frm_tag[6] fall
-    clock to output, early   1348       4.1       +4.3  sch_nonempty[125] fall
+    clock to output, early   1348       4.1       +4.3  sch_nonempty[236] fall
     84 port figures are untimed on both sides.
 
 For each interface the table gives the first port in name order and the port with the largest
@@ -293,8 +296,8 @@ We draw these points from it for the top level:
   by the 1 ns maximum delay alone. The model still gives it a setup arc to ``clk``, which is no
   requirement of the block.
 
-Only the SS model was compared. The TT and FF models come from the same script in sessions of their
-own and were not compared with the layout.
+The TT and FF models were compared in the same way, each in a session of its own; their largest
+differences are 5.3 ps (TT) and 4.2 ps (FF), by the same causes.
 
 Top level
 ---------

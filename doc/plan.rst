@@ -474,7 +474,13 @@ Clock
   registers' mean late arrival at SS, extracted; the clock report lists each pin's lead and fails
   outside the window. The branch is chosen on placement estimates, which overstate the clock wire
   to a descriptor macro 40 um down the row by 19 to 30 ps, so the branch aims those macros 24 ps
-  later.
+  later. It aims at the register mean that the ingress branch below will leave, about 6 ps under
+  the mean before it. Each gate tries the nets up its own path, directly or through a buffer; a gate
+  that ends more than 10 ps from the aimed lead then tries the tree's nets within 150 um, the other
+  gates' branch nets among them, and then its own path again through a chain of two buffers. The
+  chain reaches the tree's upper levels within the slew limit: bank 3's data macros, in the die's
+  east, found no nearer feed than 34 ps early on one buffer or none, and ended under the window in
+  release 2.0's first candidate (runs/24 and 26).
 * The three ingress gates, of the two beat registers and the write register, are fed together from a
   net of the tree, or through branch buffers of their own, so that their registers are clocked
   about 40 ps before the register mean at SS, within the 55 ps that sign-off allows port registers.
@@ -698,4 +704,6 @@ extraction, was tried and not kept: it gave more hold cells, 2,136 against 1,652
 measure is measured on the routed layout. With all five kept measures, run 24's layout draws 17.18
 mW less macros, 70.9% of release 1.3's; P8 gave far more than its estimate, about 3.4 mW in the
 trials, since the clearing edge had driven the whole read chain, its buffers and the egress
-register's inputs on every read (runs/23).
+register's inputs on every read (runs/23). The macro clock branch of run 26, which brought bank 3's data macros into
+their window, costs 0.35 mW of that (17.53 mW, 72.3%), mostly in setup repair buffers, and saves 290
+hold cells.

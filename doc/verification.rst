@@ -416,7 +416,8 @@ equivalence and the ``rtl`` check pass. The control survivor is now number 110, 
 of entry 4's descriptor error bit in the in-flight table held at 1 (``rtl/voq_queue_ctrl.sv`` line
 473). Since that register went behind a clock gate (power measure P3), the mutant makes it load in
 more cycles, which no run of the bench shows at a port, and the bench is locked for this release,
-so no case was added for it. Run 24 did not report release 1.3's survivor 93 among its survivors.
+so no case was added for it. Run 24 did not report release 1.3's survivor 93 among its survivors. Run
+26, on the same RTL with the new macro clock branch, gave the same results.
 
 Weaknesses
 ----------

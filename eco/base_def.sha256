@@ -1,1 +1,1 @@
-87a478774eae6b243fb8cba4847dd6d3c2b31470e137954f19b40e4f879cec53  final DEF of the released base, written by make eco-base-record
+f1bfd199e67fc5eb2dd5ecb6bdc568fd1d958e17d2c65348655f8ee2ddba66fe  final DEF of the released base, written by make eco-base-record

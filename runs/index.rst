@@ -269,3 +269,13 @@ taps and fill.
      - 0
      - 37,870
      - 5,821
+   * - `26 macro clock lead, recorded <26_macro_clock_lead.rst>`_
+     - bfb058c
+     - sign-off --record, SIGNOFF PASS; every own check passed
+     - +87.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 37,737
+     - 5,863

@@ -8,25 +8,23 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 2.0 is commit a92a949, with one own check open, so it is not signed off in
-full.** `make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty
-`build/`, gave SIGNOFF PASS for `voq_slice` (31 groups, `record` and `goals` among them; run 25), and
-every own check of `make signoff` passed but the clock report: two of bank 3's macro clock pins lie
-25.0 and 29.2 ps before the register mean at SS, below the plan's window of 30 to 70 ps. The miss
-stands in `signoff/pending`, with a control mutant that the locked bench does not kill. Later
-commits change notes, the pending list, and the base's DEF hash with the wording of the rule that
-writes it, for the next ECO. Release 2.0 is a full-mask
+**Status: release 2.0's candidate is the commit that records run 26, with a new macro clock
+branch; its release run on a clean clone had not ended when it was committed.** `make signoff
+SIGNOFF_FLAGS=--record` on the tree of commit bfb058c, from an empty `build/`, gave SIGNOFF PASS for `voq_slice` (30 groups,
+`goals` among them) and every own check of `make signoff` passed (run 26). Release 2.0 is a full-mask
 revision that recovers power and area: power less macros at the workload fell from release 1.3's
-24.23 mW to 17.18 mW (70.9%), standard-cell area from 6,125 to 5,821 um2 and hold cells from 2,120
-to 1,308, with the ingress pause of release 1.3 now in the sources. Unless a row names another run,
-the figures below come from run 24 on the tree of commit 3c43f18, whose layout run 25 rebuilt from
-commit a92a949 byte for byte (final DEF 87a478774eae).
+24.23 mW to 17.53 mW (72.3%), standard-cell area from 6,125 to 5,863 um2 and hold cells from 2,120
+to 1,018, with the ingress pause of release 1.3 now in the sources. Its first candidate, commit
+a92a949 (runs 24 and 25), passed the sign-off command but left two macro clock pins under the plan's
+window; run 26's clock branch brings all 24 into it. Unless a row names another run, the figures
+below come from run 26 (final DEF f1bfd199e67f).
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | How to rebuild it |
 |---|---|---|---|---|
-| 2.0 | a92a949 | power and area recovery on a new base, pause in the sources | SIGNOFF PASS, run 25; own clock report open | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
+| 2.0 | the commit that records run 26 | power and area recovery on a new base, pause in the sources | SIGNOFF PASS and every own check in run 26 (`--record`); the release run is pending | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
+| 2.0, first candidate | a92a949 | as above, with two macro clock pins under the plan's window | SIGNOFF PASS, run 25; own clock report failed, so not released | the same on that commit |
 | 1.3 | 2b7880e | CONTROL.ingress_pause and ingress_busy, a metal-only ECO on release 1.2 | SIGNOFF PASS, run 19 | the same on that commit; it builds 1.2's base, applies `eco/ingress_pause.patch` to a copy and runs the ECO stage |
 | 1.2 | c81ec9e | base with 504 spare cells and a taller die | SIGNOFF PASS, run 17 | `make signoff SIGNOFF_FLAGS=--release` on that commit |
 | 1.1 | 439f06d | the global route without excess where detailed routing starts | SIGNOFF PASS, run 14 | `make signoff SIGNOFF_FLAGS=--release` on that commit |
@@ -38,36 +36,36 @@ Each checkout builds from its own files and the installed tools; `build/` must s
 
 | Target | Specification or goal | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | +73.5 ps (`func`), +603.4 ps (`shift`) | 24 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.4 ps (FF) | 24 |
-| Port budgets (segmenter 450 ps, framer 550, scheduler 600, link and register port 500) | as written in the SDC | sdc and slack checks pass; port registers within 45.2 ps of the register mean, against sign-off's 55.5 | 24 |
-| Ingress and egress throughput | 230 Gb/s each way | 230.4 and 230.4 Gb/s | 24, testbench `workload` |
-| Grant to first egress beat, without contention | at most 10 cycles | 8 cycles: RTL, final netlist, and the final netlist with SDF delays at SS and FF | 24, `latency` in bench, gatesim and `make latency-sdf` |
-| Last ingress beat to non-empty status, without contention | at most 7 cycles | 5 cycles, as above | 24 |
-| Modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF | 24 |
-| Full scan | 16 chains | 16 chains of 466 or 467 flops, the 36 spare flops among them, shift simulation clean | 24, `make scan-shift` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, slack >= 0 | +87.8 ps (`func`), +601.7 ps (`shift`) | 26 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.9 ps (FF) | 26 |
+| Port budgets (segmenter 450 ps, framer 550, scheduler 600, link and register port 500) | as written in the SDC | sdc and slack checks pass; port registers within 40.5 ps of the register mean, against sign-off's 55.5 | 26 |
+| Ingress and egress throughput | 230 Gb/s each way | 230.4 and 230.4 Gb/s | 26, testbench `workload` |
+| Grant to first egress beat, without contention | at most 10 cycles | 8 cycles: RTL, final netlist, and the final netlist with SDF delays at SS and FF | 26, `latency` in bench, gatesim and `make latency-sdf` |
+| Last ingress beat to non-empty status, without contention | at most 7 cycles | 5 cycles, as above | 26 |
+| Modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF | 26 |
+| Full scan | 16 chains | 16 chains of 466 or 467 flops, the 36 spare flops among them, shift simulation clean | 26, `make scan-shift` |
 | Clock gating | on macros and wide registers | every macro clock pin and the wide registers gated; free-running flops 362, against 1,763 in release 1.3, with 82 clock gates against 50 | RTL |
-| Macro clock branch (plan) | every macro clock pin 30 to 70 ps before the register mean at SS | 22 of 24 in the window (35.3 to 48.7 ps); bank 3's data macros 25.0 and 29.2 ps: **open** | 24, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps (sign-off bar) | 30.7 ps | 24 |
-| SLVT share | at most 25% of cells | 1.55% | 24, `make slvt-share` |
-| Static IR drop per rail | at most 3% | VDD 1.42%, VSS 1.30% | 24 |
-| Die area | at most 70,000 um2 | 69,893 um2 | 24 |
-| Power less macros at the workload (`func`, TT), goal of release 2.0 | at most 90% of release 1.3's 24.229 mW, 21.806 mW | 17.177 mW, 70.9% | 24, sign-off goal `power_less_macros_mw` |
-| Total power at the workload | estimate | 81.62 mW, 64.45 mW of it in macros (release 1.3: 88.48) | 24 |
-| Standard-cell area, goal of release 2.0 | at most release 1.3's 6,125 um2 | 5,821 um2 | 24, sign-off goal `cell_area_um2` |
-| Hold cells, goal of release 2.0 | at most 1,500 | 1,308: seg_data 443, macro 297, scan 19, other 549 | 24, `make hold-cells` |
-| Global-route excesses where detailed routing starts (flow rule) | 0 | 0 at the route stage and in both ECO rounds | 24, `make route-start` |
-| M6 over the queue-state pair where detailed routing starts | at most release 1.2's 5.7 nets a gcell | 5.41 | 24, `make strip-usage` |
-| Spare cells (plan) | 1 to 2% of the logic cells, a cluster within 52.3 um of every point of the strip | 504 cells, 1.67% of 30,123 synthesised cells, the same 18 cluster centres | 24, plan Spare cells |
-| Timing model against the layout | within 10 ps at every port | 6.0 ps at SS, 5.3 at TT, 4.2 at FF (functional mode) | 24, `make views-compare` |
-| DRC and LVS | kit deck, no class beyond a stock block's | DRC and LVS clean | 24 |
-| Size | about 48,000 cells planned | 30,123 synthesised, 37,870 placed with 504 spare cells, without taps and fill | 24 |
+| Macro clock branch (plan) | every macro clock pin 30 to 70 ps before the register mean at SS | 24 of 24 in the window, 41.5 to 64.7 ps (run 24: 22 of 24, bank 3's data macros at 25.0 and 29.2 ps) | 26, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps (sign-off bar) | 30.2 ps | 26 |
+| SLVT share | at most 25% of cells | 4.09% | 26, `make slvt-share` |
+| Static IR drop per rail | at most 3% | VDD 1.42%, VSS 1.30% | 26 |
+| Die area | at most 70,000 um2 | 69,893 um2 | 26 |
+| Power less macros at the workload (`func`, TT), goal of release 2.0 | at most 90% of release 1.3's 24.229 mW, 21.806 mW | 17.527 mW, 72.3% (run 24: 17.177) | 26, sign-off goal `power_less_macros_mw` |
+| Total power at the workload | estimate | 81.97 mW, 64.44 mW of it in macros (release 1.3: 88.48) | 26 |
+| Standard-cell area, goal of release 2.0 | at most release 1.3's 6,125 um2 | 5,863 um2 | 26, sign-off goal `cell_area_um2` |
+| Hold cells, goal of release 2.0 | at most 1,500 | 1,018: seg_data 494, macro 93, scan 18, other 413 | 26, `make hold-cells` |
+| Global-route excesses where detailed routing starts (flow rule) | 0 | 0 at the route stage and in both ECO rounds | 26, `make route-start` |
+| M6 over the queue-state pair where detailed routing starts | at most release 1.2's 5.7 nets a gcell | 5.30 | 26, `make strip-usage` |
+| Spare cells (plan) | 1 to 2% of the logic cells, a cluster within 52.3 um of every point of the strip | 504 cells, 1.67% of 30,123 synthesised cells, the same 18 cluster centres | 26, plan Spare cells |
+| Timing model against the layout | within 10 ps at every port | 6.0 ps at SS, 5.3 at TT, 4.2 at FF (functional mode) | 26, `make views-compare` |
+| DRC and LVS | kit deck, no class beyond a stock block's | DRC and LVS clean | 26 |
+| Size | about 48,000 cells planned | 30,123 synthesised, 37,737 placed with 504 spare cells, without taps and fill | 26 |
 
 ## What is closed and what is open
 
-Closed in run 24 unless another run is named:
+Closed in run 26 unless another run is named:
 
-* Power recovery (plan, Power; runs/21 to 24). The baseline of release 1.3 was measured by group and
+* Power recovery (plan, Power; runs/21 to 24, and 26). The baseline of release 1.3 was measured by group and
   the hold cells by cause (runs/21). Five measures were kept: the placer keeps none of its own repair
   passes (P1), the write bus is gated by bank (P2), free-running registers that load in some cycles
   sit behind clock gates (P3), the ingress beat and write registers are clocked early from one feed
@@ -86,15 +84,20 @@ Closed in run 24 unless another run is named:
 * Bench 15 of 15 runs on the RTL and gate-level runs on the synthesised and final netlists; equivalence, mutants 30 of
   30 and 19 of 20, DRC, LVS, drop, the global route without excess, the grid, scan, the four-state
   reset run, the table bound and the delay-annotated latency.
-* Hand-off views renewed from run 24's layout: LEF, Liberty at SS, TT and FF, the pin table, the bus
-  plan table and `doc/layout.png`.
+* The macro clock window: every macro clock pin lies 41.5 to 64.7 ps before the register mean at SS,
+  within the plan's 30 to 70 (runs/26). The macro branch now aims at the mean that the ingress
+  branch leaves, and a gate that its own path leaves more than 10 ps from the aim may take another
+  gate's branch net or a chain of two buffers from higher up the tree. Bank 3's data macros, 25.0
+  and 29.2 ps in run 24, are at 59.4 and 62.8; the macro share of the hold cells fell from 297 to 93.
+  Each stage now states the congestion markers after each global route, since a route that leaves
+  none is otherwise silent and the route-start check cannot decide (`make route-start-silent-fault`).
+* Hand-off views renewed from run 26's layout: LEF, Liberty at SS, TT and FF, the pin table, the bus
+  plan table, the bus plan's notes, the integration notes and `doc/layout.png`.
 
 Open:
 
-* The macro clock window: bank 3's data macros are clocked 25.0 and 29.2 ps before the register
-  mean at SS, against the plan's 30 ps (`signoff/pending`, runs/24). Moving the ingress registers
-  40 ps early lowered the mean by about 6 ps; three tries to feed these two macros earlier did not
-  reach the window. Hold repair pads their inputs instead: the macro share of the hold cells is 297.
+* Release 2.0's release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the commit
+  that records run 26, had not ended when that commit was made.
 * A control mutant survives that the locked bench cannot kill: the in-flight table's descriptor
   error bit of entry 4 with its load condition held at 1 (`rtl/voq_queue_ctrl.sv:473`). Behind its
   gate (P3) the bit then loads in more cycles, and no run shows a difference at a port. The bench is
@@ -102,9 +105,9 @@ Open:
 
 Weaknesses found along the way, which no check fails:
 
-* The hold slack at FF is +5.4 ps, at the register port's inputs (`reg_wdata[8]` to its request
-  register), against +9.4 ps in the flow's own extraction; input hold rests on the 5% OCV of the
-  capture clock path.
+* The hold slack at FF is +9.9 ps, on a scan path inside the ingress (`u_ingress.cell_id[7]` to
+  `cell_id[0]`), against +10.4 ps in the flow's own extraction; run 24 had +5.4 ps at the register
+  port's inputs. Input hold rests on the 5% OCV of the capture clock path.
 * The zero-excess start is still fragile: across the trials of runs/23 every change of the strip
   left zero to fourteen gcell edges over capacity somewhere, and the kept layout reached none with 10%
   rather than 15% of M4 held back for the detailed router.
@@ -120,13 +123,16 @@ Weaknesses found along the way, which no check fails:
   specification's 70,000 um2, and the aspect ratio is 2.35 against "about 2.5".
 * The macro branch aims at the descriptor macros 24 ps later than at the others, a correction for the
   placement estimate measured in two runs; a layout change that moves those wires can move it.
+* The macro branch works on placement estimates and a forecast of the ingress branch. In run 26 the
+  extracted leads came out about 10 ps larger than aimed, and the largest, bank 3's check macro at
+  64.7 ps, lies 5.3 ps inside the window's far edge.
 * The run `full` runs by hand only, since sign-off takes twelve runs at most; its steps run inside
   `pause`.
 * The macros' timing views are typical only, so macro paths, power and drop are estimates.
 * CI's equivalence check of the placed netlist takes an x of the RTL as any value (`golden_x:
   dont_care`), since the five-entry table reads x at indices 5 to 7, which its bound excludes.
 * The `rtl` check rests some compare points on random cycles rather than proof.
-* The planned 48,000 cells was an estimate; the design has 30,123 cells after synthesis and 37,870
+* The planned 48,000 cells was an estimate; the design has 30,123 cells after synthesis and 37,737
   after layout with the spares, and nothing was padded.
 * Sign-off's `utilisation_pct` reads 97% because it takes the core as the rows alone; the macro row
   and channels carry no rows. Against the core less its margin the layout fills about 49%.
@@ -193,5 +199,6 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 | `make model` | the Murphi models, outside CI |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the bench, coverage and mutants in a
-lane beside the other steps, at 8 and 7 threads, 11 steps in all; on a clean clone of commit
-66685ce, `.ci/run` passed 11 of 11 in 13.4 minutes, beside the release run.
+lane beside the other steps, at 8 and 7 threads, 12 steps in all. On a clean clone of commit
+66685ce, before the route-start check's second bad input was added, `.ci/run` passed 11 of 11 in
+13.4 minutes, beside release 2.0's first release run.
