@@ -252,7 +252,8 @@ plan than in the code. The plan now states them.
        stands at the east end (runs/12). The plan says so (Long buses).
      - ``make route-start`` in ``make signoff``: every detailed route of the route and ECO stages
        starts from a global route without excess; ``make route-start-fault`` in CI fails on release
-       1.0's route log
+       1.0's route log, and ``make route-start-silent-fault`` on a log whose routes say nothing of
+       excesses (runs/26)
 
 Release 1.2: spare cells and the taller die
 -------------------------------------------
