@@ -279,3 +279,13 @@ taps and fill.
      - 0
      - 37,737
      - 5,863
+   * - `27 release 2.0 <27_release_2_0.rst>`_
+     - 9590a68
+     - sign-off --release, clean clone, SIGNOFF PASS; every own check passed
+     - +87.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 37,737
+     - 5,863

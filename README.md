@@ -8,22 +8,23 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 2.0's candidate is the commit that records run 26, with a new macro clock
-branch; its release run on a clean clone had not ended when it was committed.** `make signoff
-SIGNOFF_FLAGS=--record` on the tree of commit bfb058c, from an empty `build/`, gave SIGNOFF PASS for `voq_slice` (30 groups,
-`goals` among them) and every own check of `make signoff` passed (run 26). Release 2.0 is a full-mask
-revision that recovers power and area: power less macros at the workload fell from release 1.3's
-24.23 mW to 17.53 mW (72.3%), standard-cell area from 6,125 to 5,863 um2 and hold cells from 2,120
-to 1,018, with the ingress pause of release 1.3 now in the sources. Its first candidate, commit
-a92a949 (runs 24 and 25), passed the sign-off command but left two macro clock pins under the plan's
-window; run 26's clock branch brings all 24 into it. Unless a row names another run, the figures
-below come from run 26 (final DEF f1bfd199e67f).
+**Status: release 2.0 is commit 9590a68, signed off.** `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of that commit, with an empty `build/`, gave SIGNOFF PASS for `voq_slice` (31 groups,
+`record` and `goals` among them; run 27), every own check of `make signoff` passed, and the flow
+rebuilt run 26's final DEF (f1bfd199e67f) byte for byte. Release 2.0 is a full-mask revision that
+recovers power and area: power less macros at the workload fell from release 1.3's 24.23 mW to
+17.53 mW (72.3%), standard-cell area from 6,125 to 5,863 um2 and hold cells from 2,120 to 1,018,
+with the ingress pause of release 1.3 now in the sources. Its first candidate, commit a92a949 (runs
+24 and 25), passed the sign-off command but left two macro clock pins under the plan's window; the
+macro clock branch of run 26 brings all 24 into it. Unless a row names another run, the figures
+below come from run 26 on the tree of commit bfb058c, whose layout run 27 rebuilt. Later commits
+change notes and records only.
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | How to rebuild it |
 |---|---|---|---|---|
-| 2.0 | the commit that records run 26 | power and area recovery on a new base, pause in the sources | SIGNOFF PASS and every own check in run 26 (`--record`); the release run is pending | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
+| 2.0 | 9590a68 | power and area recovery on a new base, pause in the sources | SIGNOFF PASS and every own check, run 27 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 2.0, first candidate | a92a949 | as above, with two macro clock pins under the plan's window | SIGNOFF PASS, run 25; own clock report failed, so not released | the same on that commit |
 | 1.3 | 2b7880e | CONTROL.ingress_pause and ingress_busy, a metal-only ECO on release 1.2 | SIGNOFF PASS, run 19 | the same on that commit; it builds 1.2's base, applies `eco/ingress_pause.patch` to a copy and runs the ECO stage |
 | 1.2 | c81ec9e | base with 504 spare cells and a taller die | SIGNOFF PASS, run 17 | `make signoff SIGNOFF_FLAGS=--release` on that commit |
@@ -96,8 +97,6 @@ Closed in run 26 unless another run is named:
 
 Open:
 
-* Release 2.0's release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of the commit
-  that records run 26, had not ended when that commit was made.
 * A control mutant survives that the locked bench cannot kill: the in-flight table's descriptor
   error bit of entry 4 with its load condition held at 1 (`rtl/voq_queue_ctrl.sv:473`). Behind its
   gate (P3) the bit then loads in more cycles, and no run shows a difference at a port. The bench is
@@ -200,5 +199,5 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 
 The test command is `make ci`, which `.ci/run` calls. It runs the bench, coverage and mutants in a
 lane beside the other steps, at 8 and 7 threads, 12 steps in all. On a clean clone of commit
-66685ce, before the route-start check's second bad input was added, `.ci/run` passed 11 of 11 in
-13.4 minutes, beside release 2.0's first release run.
+d0d66bc, which differs from release 2.0 in a row of the review table only, `.ci/run` with an empty
+environment and `HOME` passed 12 of 12 in 12.0 minutes (runs/27).
