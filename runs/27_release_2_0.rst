@@ -25,7 +25,7 @@ hold cells and the timing model comparison (6.0, 5.3 and 4.2 ps at SS, TT and FF
 commit 9590a68. The bus-plan table of this run differs from run 26's in its header only (the time
 and the commit it names), and is committed.
 
-CI, ``.ci/run`` with an empty environment and ``HOME``, passed 12 steps of 12 in 718 s on a clean
+CI, ``.ci/run`` with an empty environment and ``HOME``, passed 12 steps of 12 in 715 s by its own count on a clean
 clone of commit d0d66bc, which differs from 9590a68 in a row of the review table only; it ran after
 this release run, not beside it. The new step, ``route-start-silent-fault``, rejected its bad input
 as it must.

@@ -66,8 +66,8 @@ Each checkout builds from its own files and the installed tools; `build/` must s
 
 Closed in run 26 unless another run is named:
 
-* Power recovery (plan, Power; runs/21 to 24, and 26). The baseline of release 1.3 was measured by group and
-  the hold cells by cause (runs/21). Five measures were kept: the placer keeps none of its own repair
+* Power recovery (plan, Power; runs/21 to 24, and 26). The baseline of release 1.3 was measured by
+  group and the hold cells by cause (runs/21). Five measures were kept: the placer keeps none of its own repair
   passes (P1), the write bus is gated by bank (P2), free-running registers that load in some cycles
   sit behind clock gates (P3), the ingress beat and write registers are clocked early from one feed
   (P6), and the read stations hold their cells while the read chain masks all but the last loaded
