@@ -205,7 +205,7 @@ signoff/$(FLOW_DESIGN).power.toml: $(FINAL_DIR)/$(FLOW_DESIGN).odb $(FINISH_MACR
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. An ECO's layout passes its own
 # configuration, output folder and make call for the checks, and the base's power sources.
 SIGNOFF_CHECKS ?= scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start \
-	hold-cells views-compare
+	hold-cells views-compare worst-paths
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 SIGNOFF_OUT ?= build/signoff/$(FLOW_DESIGN)

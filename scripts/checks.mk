@@ -356,3 +356,19 @@ route-start-fault:
 route-start-silent-fault:
 	$(call checks_expect_failure,$(ROUTE_START_DIR)/silent_fault.log,\
 		python3 scripts/route_start.py $(route_start_patterns) $(route_start_statement) $(ROUTE_START_SILENT_LOG),says neither its excesses)
+
+# WORST PATHS
+# The worst setup path at SS and hold path at FF of each mode, and the worst setup endpoints by group,
+# quoted from the sign-off run's own timing reports.
+.PHONY: worst-paths worst-paths-fault
+WORST_PATHS_OUT ?= $(SIGNOFF_OUT)
+
+worst-paths:
+	python3 scripts/worst_paths.py $(WORST_PATHS_OUT)
+
+# The bad inputs are a run folder without reports and a setup report whose path lost its slack line.
+worst-paths-fault:
+	$(call checks_expect_failure,$(CHECKS_BUILD)/worst_paths/missing.log,\
+		python3 scripts/worst_paths.py $(CHECKS_BUILD)/worst_paths/no_run --modes func,No such file)
+	$(call checks_expect_failure,$(CHECKS_BUILD)/worst_paths/no_slack.log,\
+		python3 scripts/worst_paths.py tests/cases/worst_paths_no_slack --modes func,a path without a slack line)

@@ -42,6 +42,7 @@ base_lane() {
     step base route-start-silent-fault make route-start-silent-fault
     step base metal-eco-fault make metal-eco-fault
     step base eco-base-check-fault make eco-base-check-fault
+    step base worst-paths-fault make worst-paths-fault
 }
 
 rm -f $LANE_DIR/base.result $LANE_DIR/function.result
@@ -54,7 +55,7 @@ echo "=== the function lane's output follows ($LANE_DIR/function.log)"
 cat $LANE_DIR/function.log
 
 # A step that wrote no result did not run to its end, and counts as failed.
-expected=12
+expected=13
 passed=$(cat $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null | grep -c '^passed ')
 failed=$((expected - passed))
 grep -h '^failed ' $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null
