@@ -707,3 +707,45 @@ trials, since the clearing edge had driven the whole read chain, its buffers and
 register's inputs on every read (runs/23). The macro clock branch of run 26, which brought bank 3's data macros into
 their window, costs 0.35 mW of that (17.53 mW, 72.3%), mostly in setup repair buffers, and saves 290
 hold cells.
+
+Speed grade
+-----------
+
+A chip that clocks the slice at 1.0 GHz gets 512 bits every 2 ns, 256 Gb/s each way, and the latencies
+keep their cycle counts. ``make speed-grade`` times the final layout at another period
+(``SPEED_PERIOD``, 1,000 ps by default) on sign-off's extracted parasitics, one corner a session. It
+derives the constraints in the build folder from the committed ones, with the functional period and
+every port budget at the same share of the period, and stops unless the committed constraints give
+sign-off's worst slacks within 1 ps on the same layout.
+
+Release 2.0's layout meets 1.0 GHz at SS with +8.0 ps and at FF with +9.9 ps of hold, and no endpoint
+fails (run record Speed grade at 1.0 GHz). The limit is a register to a clock gate, the read gates
+of the queue-state pair on the macro branch, so the layout would time at about 992 ps. What a 1.0 GHz
+grade gives up is room: 40 endpoints keep less than the 70 ps that a spare-cell change at full reach
+costs (Spare cells), and the macro figures rest on a typical view. No group needs a new pipeline
+register or another floorplan, so both latency bounds keep their room.
+
+.. list-table:: At 1.111 and 1.000 ns (``make speed-grade``, release 2.0's layout)
+   :header-rows: 1
+
+   * - Figure
+     - 1.111 ns
+     - 1.000 ns
+   * - Setup WNS at SS (ps)
+     - +87.7
+     - +8.0
+   * - Failing setup endpoints at SS
+     - 0
+     - 0
+   * - Setup endpoints under 70 ps at SS
+     - 0
+     - 40
+   * - Hold WNS at FF (ps)
+     - +9.9
+     - +9.9
+   * - Worst group at SS, slack (ps)
+     - input ``seg_``, +87.7
+     - clock gates of ``u_qstate*``, +8.0
+   * - Macro clock to output and setup, of the cycle (estimate)
+     - 26.1%
+     - 29.0%

@@ -289,3 +289,14 @@ taps and fill.
      - 0
      - 37,737
      - 5,863
+   * - `28 speed grade at 1.0 GHz <28_speed_grade.rst>`_
+     - 9590a68 (layout)
+     - timing study at 1.000 ns on release 2.0's final layout with sign-off's parasitics, SS and FF;
+       no endpoint fails
+     - +8.0
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - n/a
+     - 37,737
+     - 5,863

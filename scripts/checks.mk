@@ -372,3 +372,66 @@ worst-paths-fault:
 		python3 scripts/worst_paths.py $(CHECKS_BUILD)/worst_paths/no_run --modes func,No such file)
 	$(call checks_expect_failure,$(CHECKS_BUILD)/worst_paths/no_slack.log,\
 		python3 scripts/worst_paths.py tests/cases/worst_paths_no_slack --modes func,a path without a slack line)
+
+# SPEED GRADE STUDY
+# The final layout timed at another period, with each port budget at the same share of it, on
+# sign-off's extracted parasitics. The committed constraints are timed too, and their worst slacks
+# must come within 1 ps of sign-off's own, or the study stops. It needs a sign-off run of the layout.
+.PHONY: speed-grade speed-grade-fault
+
+SPEED_PERIOD ?= 1000
+SPEED_DIR ?= $(CHECKS_BUILD)/speed_grade
+SPEED_LAYOUT ?= $(CHECKS_LAYOUTS)/final/voq_slice.odb
+SPEED_SIGNOFF ?= $(SIGNOFF_OUT)
+SPEED_SPEF_SS ?= $(SPEED_SIGNOFF)/parasitics/SS.spef
+SPEED_SPEF_FF ?= $(SPEED_SIGNOFF)/parasitics/FF.spef
+SPEED_SDC := constraints/voq_slice.sdc
+SPEED_STUDY_SDC = $(SPEED_DIR)/voq_slice_$(SPEED_PERIOD).sdc
+SPEED_INPUTS = $(SPEED_LAYOUT) $(SPEED_SPEF_SS) $(SPEED_SPEF_FF) $(SPEED_SIGNOFF)/timing/func/SS/sta.tsv \
+	$(SPEED_SIGNOFF)/timing/func/FF/sta.tsv
+speed_tables = python3 scripts/speed_grade.py tables $(1)/speed_grade.rst --study $(1)/study \
+	--reference $(1)/committed --signoff $(SPEED_SIGNOFF) --command "make speed-grade SPEED_PERIOD=$(SPEED_PERIOD)"
+
+# One session: $(1) constraints, $(2) corner, $(3) folder.
+define speed_session
+	CHECK_LAYOUT=$(SPEED_LAYOUT) CHECK_CORNER=$(2) SPEED_SPEF=$(SPEED_SPEF_$(2)) SPEED_SDC=$(1) \
+		CHECK_OUT=$(3)/$(2) $(CHECK_LAYOUT_TOOL) scripts/speed_grade.tcl > $(3)/$(2).log 2>&1 || \
+		{ tail -20 $(3)/$(2).log; exit 1; }
+	@grep "^period\|^setup:\|^hold:" $(3)/$(2).log
+endef
+
+speed-grade:
+	@for input in $(SPEED_INPUTS); do \
+		test -f $$input || { echo "speed grade: no input $$input"; exit 1; }; \
+	done
+	@rm -rf $(SPEED_DIR)/committed $(SPEED_DIR)/study $(SPEED_DIR)/speed_grade.rst
+	@mkdir -p $(SPEED_DIR)/committed $(SPEED_DIR)/study
+	python3 scripts/speed_grade.py sdc $(SPEED_SDC) $(SPEED_STUDY_SDC) --period $(SPEED_PERIOD)
+	$(call speed_session,$(SPEED_SDC),SS,$(SPEED_DIR)/committed)
+	$(call speed_session,$(SPEED_SDC),FF,$(SPEED_DIR)/committed)
+	$(call speed_session,$(SPEED_STUDY_SDC),SS,$(SPEED_DIR)/study)
+	$(call speed_session,$(SPEED_STUDY_SDC),FF,$(SPEED_DIR)/study)
+	$(call speed_tables,$(SPEED_DIR))
+
+# The bad inputs are constraints with the functional branch twice, a missing parasitics file, a study
+# whose worst-path report is empty, and a committed timing 5 ps away from sign-off's. The last two
+# copy the folders of the last speed-grade run.
+speed-grade-fault:
+	@rm -rf $(SPEED_DIR)/fault
+	@mkdir -p $(SPEED_DIR)/fault
+	cat $(SPEED_SDC) $(SPEED_SDC) > $(SPEED_DIR)/fault/twice.sdc
+	$(call checks_expect_failure,$(SPEED_DIR)/fault/twice.log,\
+		python3 scripts/speed_grade.py sdc $(SPEED_DIR)/fault/twice.sdc $(SPEED_DIR)/fault/study.sdc \
+		--period $(SPEED_PERIOD),found 2 times)
+	$(call checks_expect_failure,$(SPEED_DIR)/fault/missing.log,\
+		$(MAKE) --no-print-directory speed-grade SPEED_DIR=$(SPEED_DIR)/fault/missing \
+		SPEED_SPEF_FF=$(SPEED_DIR)/fault/none.spef,no input)
+	cp -r $(SPEED_DIR)/committed $(SPEED_DIR)/study $(SPEED_DIR)/fault/
+	: > $(SPEED_DIR)/fault/study/SS/setup_worst.rpt
+	$(call checks_expect_failure,$(SPEED_DIR)/fault/empty.log,\
+		$(call speed_tables,$(SPEED_DIR)/fault),empty report sections)
+	cp $(SPEED_DIR)/study/SS/setup_worst.rpt $(SPEED_DIR)/fault/study/SS/
+	awk -F'\t' -v OFS='\t' '$$1 == "setup_wns" { $$2 += 5 } 1' $(SPEED_DIR)/committed/SS/summary.tsv \
+		> $(SPEED_DIR)/fault/committed/SS/summary.tsv
+	$(call checks_expect_failure,$(SPEED_DIR)/fault/apart.log,\
+		$(call speed_tables,$(SPEED_DIR)/fault),ps from sign-off)
