@@ -99,8 +99,9 @@ Checks
 * Grants: a grant that holds a credit has its cell sent within 26 cycles, as above.
 * Registers: every read against the model. A counter read includes every event seen at the ports 16
   cycles or more before it, and none seen 4 cycles or more after it, and is exact after 16 cycles
-  without a transfer. ``GRANT_EMPTY``, ``CELLS_FLUSHED`` and ``DESC_PARITY`` count events that the
-  ports do not show, so under traffic they are held to a 63-cycle window.
+  without a transfer. ``GRANT_EMPTY`` and ``CELLS_FLUSHED`` count events that the ports do not show,
+  so under traffic they are held to a 63-cycle window. ``DESC_PARITY`` counts when the cell is sent,
+  with the window of the other egress counters.
 * Framer: occupancy never exceeds the depth written to ``CREDITS``.
 * Flush: ``lnk_ready`` is 0 two edges after a down event and is sampled 1 within 32 cycles.
 * Conservation at the end of every run, before and after draining every queue, and after every
@@ -164,7 +165,11 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
    * - ``ecc``
      - Single and double errors at word edges and random bits, a single error at each of the 512
        data bits and a double error at each even bit, descriptor parity for a cell into an empty queue
-       and for a cell behind another, and armed errors under traffic.
+       and for a cell behind another, and armed errors under traffic. In 144 more cases a bad
+       descriptor becomes the head behind a dequeued cell and waits 1 to 8 slots for its own grant,
+       on R and W edges, while its queue takes a cell 0 to 8 edges after the earliest descriptor
+       read and other queues are granted in every slot. Every third case flushes another destination
+       with a bad head of its own, and ``DESC_PARITY`` is read while the head waits.
      -
    * - ``regs``
      - Every address after reset, writes to every address, ``CONTROL`` above 12, ``CREDITS`` and

@@ -33,9 +33,8 @@ package voq_ref_model;
   localparam int QUIET_EDGES = 16;           // edges without a transfer after which counters are exact
   localparam int PAUSE_DELAY = 2;            // a CONTROL write's effect to the first seg_ready sample that follows it
 
-  // GRANT_EMPTY counts at the launch, CELLS_FLUSHED at the flush's end and DESC_PARITY at a
-  // dequeue's descriptor read, none of which the model sees, so their reads under traffic are held
-  // to a longer window.
+  // GRANT_EMPTY counts at the launch and CELLS_FLUSHED at the flush's end, neither of which the
+  // model sees, so their reads under traffic are held to a longer window.
   localparam int COUNTER_LAG = 64;
 
   // REGISTER ADDRESSES
@@ -51,6 +50,7 @@ package voq_ref_model;
   localparam logic [7:0] ADDRESS_DROP_DOWN = 8'h0A;
   localparam logic [7:0] ADDRESS_DROP_FRAMING = 8'h0B;
   localparam logic [7:0] ADDRESS_GRANT_EMPTY = 8'h0C;
+  localparam logic [7:0] ADDRESS_ECC_CORRECTED = 8'h0D;
   localparam logic [7:0] ADDRESS_CELLS_FLUSHED = 8'h0F;
   localparam logic [7:0] ADDRESS_DESC_PARITY = 8'h10;
   localparam logic [7:0] ADDRESS_DOWN0 = 8'h14;
@@ -473,8 +473,6 @@ package voq_ref_model;
         queue_emptied(queue_id, fall_deadline);
       end else begin
         cells[queue_id][0].descriptor_read = 1;
-        if (cells[queue_id][0].parity_flip)
-          counter[COUNT_DESC_PARITY]++;
         load_age(queue_id, current_edge);
       end
       return head;
@@ -612,8 +610,11 @@ package voq_ref_model;
           counter[COUNT_ECC_CORRECTED]++;
         end
       end
-      if (queued_cell.parity_flip && queued_cell.descriptor_read)
+      // A bad descriptor counts when its cell is sent, never when it is read or flushed.
+      if (queued_cell.parity_flip && queued_cell.descriptor_read) begin
         expected_error = 1;
+        counter[COUNT_DESC_PARITY]++;
+      end
       counter[COUNT_CELLS_OUT]++;
       frames_checked++;
       if (frame.dest !== queued_cell.dest || frame.traffic_class !== queued_cell.traffic_class)
@@ -776,9 +777,9 @@ package voq_ref_model;
 
     function int counter_window(logic [7:0] address);
       case (int'(address) - int'(ADDRESS_CELLS_IN))
-        COUNT_GRANT_EMPTY, COUNT_CELLS_FLUSHED, COUNT_DESC_PARITY: return COUNTER_LAG - 1;
+        COUNT_GRANT_EMPTY, COUNT_CELLS_FLUSHED: return COUNTER_LAG - 1;
         // egress counts are made at beat 1, one edge after the beat 0 that the rule counts from
-        COUNT_CELLS_OUT, COUNT_ECC_CORRECTED, COUNT_ECC_UNCORRECTABLE: return COUNTER_INCLUDED + 1;
+        COUNT_CELLS_OUT, COUNT_ECC_CORRECTED, COUNT_ECC_UNCORRECTABLE, COUNT_DESC_PARITY: return COUNTER_INCLUDED + 1;
         default: return COUNTER_INCLUDED;
       endcase
     endfunction

@@ -1703,6 +1703,127 @@ module voq_tb;
   endtask
 
   // ECC
+  // A cell with wrong descriptor parity and one data bit error, behind the cells of its queue.
+  task automatic push_parity_cell(int queue_id);
+    wait_ingress_idle();
+    write_register(ADDRESS_ECC_INJECT, 32'h8000_0400 | 32'(random_range(0, 511)));
+    push_cell(queue_id >> 1, queue_id & 1);
+    wait_ingress_idle();
+  endtask
+
+  // A read that the monitor checks, taken at the given edge or later, without waiting for it.
+  function automatic void read_at(logic [7:0] address, int at_edge);
+    register_issue_id++;
+    register_items.push_back('{write: 0, address: address, data: '0, at_edge: at_edge, id: register_issue_id});
+  endfunction
+
+  // The grant at the base edge dequeues the head of the queue, so the bad cell behind it becomes the
+  // head and has its descriptor read. The bad head then waits wait_slots slots for its own grant,
+  // while its queue takes a cell offset edges after the earliest edge of that read, other queues are
+  // granted in every slot and take cells, and another destination may be flushed. Which entry of the
+  // in-flight table each queue takes is not seen at the ports, so the cases vary the phase, the
+  // queues and the neighbours.
+  task automatic parity_wait_case(int number, int offset, int wait_slots, bit grant_on_r, bit flush);
+    int queue_id;
+    int flush_queue;
+    int others [5];
+    int old_cells [5];
+    int base;
+    int head_read;
+    int next_other;
+    bit third;
+    queue_id = (number * 37 + 5) % NUM_QUEUES;
+    flush_queue = 2 * (((queue_id >> 1) + 77) % NUM_DEST);
+    for (int k = 0; k < 5; k++) begin
+      others[k] = 2 * (((queue_id >> 1) + 13 * (k + 1)) % NUM_DEST) + random_range(0, 1);
+      old_cells[k] = random_range(2, 3);
+    end
+    third = random_percent(50);
+
+    // heads first, then the cells behind them
+    push_cell(queue_id >> 1, queue_id & 1);
+    foreach (others[k])
+      push_cell(others[k] >> 1, others[k] & 1);
+    if (flush)
+      push_cell(flush_queue >> 1, 0);
+    push_parity_cell(queue_id);
+    if (third) begin
+      if (random_percent(50))
+        push_parity_cell(queue_id);
+      else
+        push_cell(queue_id >> 1, queue_id & 1);
+    end
+    foreach (others[k]) begin
+      for (int c = 1; c < old_cells[k]; c++) begin
+        if (c == 1 && random_percent(40))
+          push_parity_cell(others[k]);
+        else
+          push_cell(others[k] >> 1, others[k] & 1);
+      end
+    end
+    if (flush) begin
+      push_parity_cell(flush_queue);
+      push_cell(flush_queue >> 1, 0);
+    end
+    wait_ingress_idle();
+
+    // grants, one a slot
+    base = phase_edge(now_edge() + 20, grant_on_r);
+    head_read = base + 5;
+    if (flush)
+      push_grant(flush_queue, base - 10);
+    next_other = 0;
+    for (int slot = -3; slot <= wait_slots + 2; slot++) begin
+      int chosen;
+      chosen = -1;
+      if (slot == 0 || slot == wait_slots) begin
+        chosen = queue_id;
+      end else if (slot == wait_slots + 1 && third && random_percent(50)) begin
+        chosen = queue_id;
+      end else if (random_percent(85)) begin
+        for (int k = 0; k < 5 && chosen < 0; k++) begin
+          int index;
+          index = (next_other + k) % 5;
+          if (old_cells[index] > 0) begin
+            chosen = others[index];
+            old_cells[index]--;
+            next_other = index + 1;
+          end
+        end
+      end
+      if (chosen >= 0)
+        push_grant(chosen, base + 2 * slot);
+    end
+
+    // cells at full rate, one of them for the waiting queue offset edges after the earliest read
+    for (int j = 0; j < 12; j++) begin
+      int beat_one;
+      int choice;
+      beat_one = head_read + offset + 2 * (j - 4);
+      choice = random_range(0, 9);
+      if (j == 4 || choice < 3)
+        push_cell(queue_id >> 1, queue_id & 1, beat_one);
+      else if (choice < 7)
+        push_cell(others[choice - 3] >> 1, others[choice - 3] & 1, beat_one);
+      else
+        push_cell(((queue_id >> 1) + 100 + j) % NUM_DEST, random_range(0, 1), beat_one);
+    end
+
+    // a flush of another destination, and a read of DESC_PARITY while the bad head waits
+    if (flush)
+      push_link(flush_queue >> 1, 0, base + random_range(-2, 12));
+    read_at(ADDRESS_DESC_PARITY, head_read + random_range(0, 2 * wait_slots));
+
+    wait_until_edge(base + 2 * wait_slots + 30);
+    wait_grants_idle();
+    wait_links_idle();
+    if (flush) begin
+      push_link(flush_queue >> 1, 1);
+      wait_links_idle();
+    end
+    drain_all();
+  endtask
+
   task automatic test_ecc();
     int bits [$];
     int iteration;
@@ -1772,6 +1893,19 @@ module voq_tb;
         check_register(ADDRESS_ECC_INJECT);
       end
     end
+
+    // Descriptor parity on a waiting head. Its queue's next cell comes 0 to 8 edges after the
+    // earliest descriptor read, and its own grant 1 to 8 slots after the first, on R and W edges.
+    for (int number = 0; number < 144; number++) begin
+      parity_wait_case(number, number % 9, 1 + (number / 9) % 8, 1'(number / 72), number % 3 == 0);
+      if (number % 8 == 7) begin
+        wait_quiet();
+        check_register(ADDRESS_DESC_PARITY);
+        check_register(ADDRESS_CELLS_FLUSHED);
+        check_register(ADDRESS_ECC_CORRECTED);
+      end
+    end
+    check_conservation("after the waiting heads");
 
     // an armed error under traffic
     set_traffic_all();
