@@ -300,3 +300,13 @@ taps and fill.
      - n/a
      - 37,737
      - 5,863
+   * - `29 worst paths in make signoff <29_worst_paths.rst>`_
+     - 64ff8e5
+     - make signoff, clean clone, SIGNOFF PASS; every own check passed, worst paths quoted
+     - +87.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 37,737
+     - 5,863
