@@ -169,13 +169,19 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
        descriptor becomes the head behind a dequeued cell and waits 1 to 8 slots for its own grant,
        on R and W edges, while its queue takes a cell 0 to 8 edges after the earliest descriptor
        read and other queues are granted in every slot. Every third case flushes another destination
-       with a bad head of its own, and ``DESC_PARITY`` is read while the head waits.
+       with a bad head of its own, and ``DESC_PARITY`` is read while the head waits. In 256 cases a
+       queue of one cell takes beat 1 of a new cell from 3 edges before to 4 after its grant, while
+       another queue's bad head is granted one or two slots later, behind 0 to 3 grants to other
+       queues, with and without a cell for one more queue in every slot, on R and W edges. The new
+       cell must leave without ``frm_error``, and ``DESC_PARITY`` is read after each case.
      -
    * - ``regs``
      - Every address after reset, writes to every address, ``CONTROL`` above 12, ``CREDITS`` and
        ``ECC_INJECT`` read back, ``TIME`` back to back, ``DOWN0`` to ``DOWN3`` around events, counters
        read on the edges around their increments, the credit count held at 63, and requests back to back
-       under traffic.
+       under traffic. An armed ``ECC_INJECT`` read back after writes of ``CONTROL``, ``CREDITS``, ``ID``
+       and an unused address, once without and once with bit 10 set in them, and the next cell, the
+       second of its queue, sent with exactly the armed error.
      - R17
    * - ``resets``
      - A reset in traffic with two destinations down and cells held in the framer, then the replay of
@@ -252,6 +258,67 @@ Both simulators pass the twelve runs with the checker on the present RTL. The fo
 fails the workload, ``samequeue`` and ``mixed`` runs in Verilator with the same report. With the
 bound lowered to three in a scratch copy of the checker, the workload reports four live entries at
 edge 623, so the bound of four is reached.
+
+Clock-gated load conditions
+---------------------------
+
+Power measure P3 of release 2.0 put registers that load in some cycles behind clock gates, and many
+of those gates open for more than one register's load condition: an in-flight table entry's gate
+opens for every step and stage that points at the entry, and the register port's setting gate for
+every write. A load condition held at 1 then loads only in the extra cycles in which the gate opens,
+which a bench can miss. Sign-off's control mutant 110 was such a case in release 2.0.
+
+For release 2.1 we held each such condition at 1, for one register and one generate index at a time,
+in a copy of the RTL in a build folder, and ran the twelve runs of the bench on each variant. The
+copy and its scripts are not part of the repository. The variants cover every entry of the in-flight
+table, all 256 bits of the non-empty bitmap and age counters, the 128 down bits, the flush sequence
+and the register port's settings, 1,757 in all, and 12 reset selects of gated registers besides. The
+unchanged copy passed the twelve runs with the sign-off bench's logs, and mutant 110's variant
+survived, as in sign-off. No variant was found that cannot change a stored value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Caught
+     - Survived
+   * - release 2.0
+     - 1,748 of 1,757
+     - 9
+   * - with the waiting-head cases of ``ecc``
+     - 1,754 of 1,757
+     - 3
+   * - release 2.1, with the refill and register cases
+     - the 9 above, run again
+     - none of them
+
+The survivors, the port behaviour that shows them and the case that now catches each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register and condition held at 1
+     - Seen at the ports
+     - Case
+   * - In-flight entry 3 or 4, descriptor error bit, descriptor write (mutant 110 is entry 4)
+     - a cell with a good descriptor leaves with ``frm_error``, or a bad one without it, and
+       ``DESC_PARITY`` is off by one
+     - ``ecc``, a bad head waiting 1 to 8 slots
+   * - In-flight entries 0 to 4, descriptor error bit, full write
+     - a cell that entered an empty queue leaves with ``frm_error`` and counts in ``DESC_PARITY``,
+       which the Errors section of the interface specification rules out
+     - ``ecc``, a queue refilled around its last cell's grant next to another queue's bad head
+   * - ``ECC_INJECT`` armed, cleared by a taken injection
+     - a write of another address clears ``armed``, and the next cell is stored without the error
+     - ``regs``, writes of other addresses while armed
+   * - ``ECC_INJECT`` parity, written by a write of its address
+     - bit 10 of a write of another address sets the descriptor parity fault
+     - ``regs``, as above with bit 10 set in the other writes
+
+The 1,748 variants that the release 2.0 bench caught were not run again on the final bench, which
+adds cases and removes none. Several of them were caught by one run only: entries 0 to 2's descriptor error bit at the descriptor write and the whole descriptor error
+bit by ``ecc``, ``splice_wait`` by ``flush``, the reset of ``ingress_pause`` by ``pause``, and the
+double-error setting of ``ECC_INJECT`` by ``regs``.
 
 Latency with delays
 -------------------
@@ -424,6 +491,14 @@ more cycles, which no run of the bench shows at a port, and the bench is locked 
 so no case was added for it. Run 24 did not report release 1.3's survivor 93 among its survivors. Run
 26, on the same RTL with the new macro clock branch, gave the same results.
 
+For release 2.1 the bench gained the cases of Clock-gated load conditions, with no change to the RTL.
+Sign-off's function groups (``signoff run signoff/voq_slice.toml --only
+lock,design,bench,coverage,mutants -j 4``) on the tree of commit 6b8330b with those cases added pass:
+the twelve runs on the RTL, 644 of 644 lines and 303 of 303 branches, and mutants 30 of 30 and 20 of
+20 in control logic, with mutant 110 caught by ``ecc``. The twelve runs take 4.4 s together, ``ecc``
+the longest at 1.0 s. The in-flight table checker passes the twelve runs of the same bench in both
+simulators (``make table-bound`` on commit 6b8330b).
+
 Weaknesses
 ----------
 
@@ -437,10 +512,13 @@ Weaknesses
 * After a reset while paused the slice took the held cell at ``f+5`` in every case; the other allowed
   outcome, the cell waiting until the pause clears, is accepted by the bench but never occurs.
 
-* Release 2.0's survivor is not caught by the locked bench. With the load condition of entry 4's
-  descriptor error bit held at 1, the bit loads on every edge on which its entry's gate opens, and
-  no run shows a difference at a port. Whether any input sequence can show one was not analysed. In
-  release 1.3 the survivor was bank 1's station gate held open, which changed power only.
+* Release 2.0's bench caught control mutant 110 with seeds 2, 4 and 11 of ``ecc`` but not with the
+  seed that sign-off uses, so its catch rested on the seed. The release 2.1 cases are directed and
+  catch it with seeds 1 to 13.
+* An armed ``ECC_INJECT`` always inverts a data bit as well as the descriptor parity, as the
+  specification defines it, so every parity case also counts a corrected word.
+* Which in-flight table entry a case reaches is not seen at the ports. That the waiting-head cases
+  reach all five rests on copies of the RTL with the fault in each entry in turn, run by hand.
 * The table checker does not run in sign-off's bench, coverage, mutants or gate-level runs, only in
   ``make table-bound``.
 * The summary of a destination with an open grant is not checked until 16 cycles after the grant is

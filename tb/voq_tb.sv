@@ -1824,6 +1824,75 @@ module voq_tb;
     drain_all();
   endtask
 
+  // Queue A holds one cell, and queue B holds a bad descriptor as its head. Leading grants to other
+  // queues come one a slot, then the grant of A, then that of B in the next slot or, with a filler
+  // grant between, the one after. A new cell for A has its beat 1 taken offset edges after the
+  // grant of A, while cells for one more queue may come in every other slot. That new cell entered
+  // an empty queue or became the head behind a good one, so it must leave without frm_error.
+  task automatic refill_case(int number, int leading, bit background, bit filler, int offset, bit grant_on_r);
+    int dest;
+    int queue_a;
+    int queue_b;
+    int queue_filler;
+    int queue_background;
+    int leads [3];
+    int base;
+    int background_cells;
+    dest = (number * 19 + 2) % NUM_DEST;
+    queue_a = 2 * dest + (number & 1);
+    queue_b = 2 * ((dest + 16) % NUM_DEST) + ((number >> 1) & 1);
+    foreach (leads[k])
+      leads[k] = 2 * ((dest + 32 + 16 * k) % NUM_DEST) + ((number + k) & 1);
+    queue_filler = 2 * ((dest + 80) % NUM_DEST) + 1;
+    queue_background = 2 * ((dest + 96) % NUM_DEST);
+
+    // B's bad cell behind a good one, one cell for A and for each other granted queue
+    push_cell(queue_b >> 1, queue_b & 1);
+    wait_ingress_idle();
+    write_register(ADDRESS_ECC_INJECT, 32'h8000_0400 | 32'(number % 512));
+    push_cell(queue_b >> 1, queue_b & 1);
+    push_cell(queue_a >> 1, queue_a & 1);
+    for (int k = 0; k < leading; k++)
+      push_cell(leads[k] >> 1, leads[k] & 1);
+    if (filler)
+      push_cell(queue_filler >> 1, queue_filler & 1);
+    wait_ingress_idle();
+    wait_edges(10);
+
+    // B's bad cell becomes its head
+    push_grant(queue_b);
+    wait_grants_idle();
+
+    // grants one a slot
+    base = phase_edge(now_edge() + 30, grant_on_r);
+    for (int k = 0; k < leading; k++)
+      push_grant(leads[k], base - 2 * (leading - k));
+    push_grant(queue_a, base);
+    if (filler)
+      push_grant(queue_filler, base + 2);
+    push_grant(queue_b, base + (filler ? 4 : 2));
+
+    // the new cell for A, and cells for another queue in the slots around it
+    background_cells = 0;
+    for (int j = -8; j <= 4; j++) begin
+      if (j == 0) begin
+        push_cell(queue_a >> 1, queue_a & 1, base + offset);
+      end else if (background) begin
+        push_cell(queue_background >> 1, queue_background & 1, base + offset + 2 * j);
+        background_cells++;
+      end
+    end
+
+    // the new cell leaves on a later grant
+    wait_until_edge(base + 40);
+    push_grant(queue_a);
+    for (int c = 0; c < background_cells; c++)
+      push_grant(queue_background);
+    wait_grants_idle();
+    wait_quiet();
+    check_register(ADDRESS_DESC_PARITY);
+  endtask
+
   task automatic test_ecc();
     int bits [$];
     int iteration;
@@ -1907,6 +1976,14 @@ module voq_tb;
     end
     check_conservation("after the waiting heads");
 
+    // A queue emptied and refilled from 3 edges before to 4 after its grant, while another queue's
+    // bad head leaves one or two slots later, behind 0 to 3 other grants.
+    for (int number = 0; number < 256; number++)
+      refill_case(number, (number / 8) % 4, (number / 32) % 2 == 1, (number / 64) % 2 == 1, number % 8 - 3,
+                  number >= 128);
+    check_register(ADDRESS_ECC_CORRECTED);
+    check_conservation("after the refilled queues");
+
     // an armed error under traffic
     set_traffic_all();
     traffic_gap_percent = 30;
@@ -1926,6 +2003,50 @@ module voq_tb;
   endtask
 
   // REGISTERS
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string when);
+    int value;
+    read_field(address, 32'hFFFF_FFFF, value);
+    if (32'(value) !== expected)
+      report_error($sformatf("read of %h %s returned %h, expected %h", address, when, value, expected));
+  endtask
+
+  // An armed ECC_INJECT keeps every field through writes of CONTROL, CREDITS, a read-only and an
+  // unused address, each with extra_bits in bits that those registers do not use. The next queued
+  // cell, the second of its queue, then takes exactly the armed error.
+  task automatic inject_kept_case(logic [31:0] inject, logic [31:0] extra_bits, int queue_id);
+    logic [7:0] addresses [4];
+    logic [31:0] values [4];
+    int corrected;
+    int parity_errors;
+    addresses = '{ADDRESS_CONTROL, ADDRESS_CREDITS, ADDRESS_ID, 8'h07};
+    values = '{32'(AGE_SHIFT_RESET) | extra_bits, 32'(framer_depth) | extra_bits, 32'hFFFF_FBFF | extra_bits,
+               32'hFFFF_FBFF | extra_bits};
+    wait_quiet();
+    read_field(ADDRESS_ECC_CORRECTED, 32'hFFFF_FFFF, corrected);
+    read_field(ADDRESS_DESC_PARITY, 32'hFFFF_FFFF, parity_errors);
+    push_cell(queue_id >> 1, queue_id & 1);
+    wait_ingress_idle();
+    write_register(ADDRESS_ECC_INJECT, inject);
+    expect_register(ADDRESS_ECC_INJECT, inject, "after its write");
+    foreach (addresses[i]) begin
+      write_register(addresses[i], values[i]);
+      expect_register(ADDRESS_ECC_INJECT, inject, $sformatf("after a write of %h to %h", values[i], addresses[i]));
+    end
+    expect_register(ADDRESS_CONTROL, 32'(AGE_SHIFT_RESET), "after the write with unused bits");
+
+    push_cell(queue_id >> 1, queue_id & 1);
+    wait_ingress_idle();
+    wait_edges(10);
+    push_grant(queue_id);
+    push_grant(queue_id);
+    wait_grants_idle();
+    wait_quiet();
+    expect_register(ADDRESS_ECC_INJECT, inject & 32'h7FFF_FFFF, "after the injection was taken");
+    expect_register(ADDRESS_ECC_CORRECTED, 32'(corrected + 1), "after the injected cell was sent");
+    expect_register(ADDRESS_DESC_PARITY, 32'(parity_errors), "after the injected cell was sent");
+    check_register(ADDRESS_CREDITS);
+  endtask
+
   task automatic test_regs();
     int edge_dests [8] = '{0, 31, 32, 63, 64, 95, 96, 127};
     wait_reset_done();
@@ -1963,6 +2084,10 @@ module voq_tb;
     end
     write_register(ADDRESS_ECC_INJECT, 0);
     configure_credits(8, 2);
+
+    // an armed injection through writes of other addresses, then with bit 10 in those writes
+    inject_kept_case(32'h8000_0005, 32'h0, 2 * 45);
+    inject_kept_case(32'h8000_0007, 32'h0000_0400, 2 * 46 + 1);
 
     // TIME against the edge that takes the request, back to back
     for (int i = 0; i < 12; i++)
