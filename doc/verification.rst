@@ -496,8 +496,9 @@ Sign-off's function groups (``signoff run signoff/voq_slice.toml --only
 lock,design,bench,coverage,mutants -j 4``) on the tree of commit 6b8330b with those cases added pass:
 the twelve runs on the RTL, 644 of 644 lines and 303 of 303 branches, and mutants 30 of 30 and 20 of
 20 in control logic, with mutant 110 caught by ``ecc``. The twelve runs take 4.4 s together, ``ecc``
-the longest at 1.0 s. The in-flight table checker passes the twelve runs of the same bench in both
-simulators (``make table-bound`` on commit 6b8330b).
+the longest at 1.0 s. The in-flight table checker passed the twelve runs in both simulators
+with the waiting-head cases (``make table-bound`` on commit 6b8330b, before the refill and register
+cases).
 
 Weaknesses
 ----------

@@ -46,11 +46,11 @@ The new step quotes sign-off's own reports of the run, ``timing/MODE/SS/setup.rp
       out of macros                                    0           -
 
 The worst setup path is the segmenter's ``seg_valid`` into the ingress ready register, through the
-input buffer, its load-slew buffer and twelve AND, OR and XNOR stages; the worst register to register
-endpoints are the read clock gates of the queue-state pair, from the slot phase register. Mode
-``shift`` has its worst setup on the ``rst_n`` bound, +601.7 ps, and its shift paths above 6.4 ns.
-The worst hold path in both modes is the scan path from ``u_ingress.cell_id[7]`` to ``cell_id[0]``
-at FF, +9.9 ps.
+input buffer, its load-slew buffer and ten stages of AND, OR, XNOR and inverter cells. The worst
+register to register endpoints are the read clock gates of the queue-state pair, from the slot phase
+register. Mode ``shift`` has its worst setup on the ``rst_n`` bound, +601.7 ps, and its shift paths
+above 6.4 ns. The worst hold path in both modes is the scan path from ``u_ingress.cell_id[7]`` to
+``cell_id[0]`` at FF, +9.9 ps.
 
 ``make worst-paths-fault`` (a CI step from this commit) stops the script on a run folder without
 reports and on a setup report whose path lost its slack line (``tests/cases/worst_paths_no_slack``).

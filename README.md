@@ -8,22 +8,22 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 2.0 is commit 9590a68, signed off.** `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of that commit, with an empty `build/`, gave SIGNOFF PASS for `voq_slice` (31 groups,
-`record` and `goals` among them; run 27), every own check of `make signoff` passed, and the flow
-rebuilt run 26's final DEF (f1bfd199e67f) byte for byte. Release 2.0 is a full-mask revision that
-recovers power and area: power less macros at the workload fell from release 1.3's 24.23 mW to
-17.53 mW (72.3%), standard-cell area from 6,125 to 5,863 um2 and hold cells from 2,120 to 1,018,
-with the ingress pause of release 1.3 now in the sources. Its first candidate, commit a92a949 (runs
-24 and 25), passed the sign-off command but left two macro clock pins under the plan's window; the
-macro clock branch of run 26 brings all 24 into it. Unless a row names another run, the figures
-below come from run 26 on the tree of commit bfb058c, whose layout run 27 rebuilt. Later commits
-change notes and records only.
+**Status: release 2.1's candidate is the commit that carries this line; its release run on a
+clean clone had not ended when it was committed.** Release 2.0 (commit 9590a68, run 27) is signed off
+with SIGNOFF PASS and every own check. Release 2.1 is release 2.0's layout with a stronger testbench.
+It changes no RTL, constraint or flow script, so the flow rebuilds release 2.0's final DEF
+(f1bfd199e67f) byte for byte (run 29). It adds bench cases that catch every clock-gated load
+condition held at 1, control mutant 110 among them (control mutants 20 of 20, and `signoff/pending`
+is gone), quotes the worst paths of every sign-off run in `make signoff`, and records a timing study
+of the layout at 1.0 GHz, which it meets with +8.0 ps (runs/28). Unless a row names another run,
+the figures below come from run 26 on the tree of commit bfb058c, whose layout runs 27 and 29
+rebuilt.
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | How to rebuild it |
 |---|---|---|---|---|
+| 2.1, candidate | this commit | release 2.0's layout; bench cases for clock-gated loads, worst paths in `make signoff`, speed-grade study | release run 30 not ended at this commit | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 2.0 | 9590a68 | power and area recovery on a new base, pause in the sources | SIGNOFF PASS and every own check, run 27 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 2.0, first candidate | a92a949 | as above, with two macro clock pins under the plan's window | SIGNOFF PASS, run 25; own clock report failed, so not released | the same on that commit |
 | 1.3 | 2b7880e | CONTROL.ingress_pause and ingress_busy, a metal-only ECO on release 1.2 | SIGNOFF PASS, run 19 | the same on that commit; it builds 1.2's base, applies `eco/ingress_pause.patch` to a copy and runs the ECO stage |
@@ -60,11 +60,46 @@ Each checkout builds from its own files and the installed tools; `build/` must s
 | Spare cells (plan) | 1 to 2% of the logic cells, a cluster within 52.3 um of every point of the strip | 504 cells, 1.67% of 30,123 synthesised cells, the same 18 cluster centres | 26, plan Spare cells |
 | Timing model against the layout | within 10 ps at every port | 6.0 ps at SS, 5.3 at TT, 4.2 at FF (functional mode) | 26, `make views-compare` |
 | DRC and LVS | kit deck, no class beyond a stock block's | DRC and LVS clean | 26 |
+| Speed grade study, not a target: setup at SS at 1.000 ns, budgets scaled with the period | slack >= 0 | +8.0 ps, no failing endpoint of 18,630; 40 under 70 ps; hold +9.9 ps at FF | 28, `make speed-grade` |
 | Size | about 48,000 cells planned | 30,123 synthesised, 37,737 placed with 504 spare cells, without taps and fill | 26 |
+
+## Worst paths
+
+`make signoff` quotes the worst paths from sign-off's own timing reports (`make worst-paths`). In
+run 29, on release 2.0's layout:
+
+| Check | Slack | Path | Largest steps |
+|---|---|---|---|
+| Setup at SS, `func` | +87.8 ps | `seg_valid` (450 ps budget) to `u_ingress.seg_ready` | the load-slew buffer after the input buffer 53.3 ps, an AND3 56.8 ps, three OR stages 43 to 47 ps |
+| Setup at SS, worst register to register | +122.9 ps | `u_timebase.write_phase` to the read clock gate of `u_qstate1` | |
+| Hold at FF, both modes | +9.9 ps | scan path `u_ingress.cell_id[7]` to `cell_id[0]` | the launching flop's clock to output, 29.4 ps |
+| Setup at SS, `shift` | +601.7 ps | `rst_n` to the first synchroniser stage, the 1 ns bound | |
+
+Of the 20 worst setup endpoints in `func`, 16 are inputs (segmenter 4, scheduler 5, link monitor 7)
+and 4 are register to register (the queue-state pair's read gates, the egress error flag and a
+register port counter); none is an output or a macro pin (runs/29).
 
 ## What is closed and what is open
 
-Closed in run 26 unless another run is named:
+Closed in release 2.1:
+
+* Control mutant 110 is caught. The `ecc` run holds a bad descriptor as a queue's head for 1 to 8
+  slots while its queue and others are enqueued, granted and flushed around it, and the reference
+  model now counts `DESC_PARITY` when the cell is sent, as the interface specification says, not
+  at the descriptor read. Sign-off's function groups give control mutants 20 of 20 and 100% of
+  lines and branches (doc/verification.rst, Clock-gated load conditions).
+* Every other register behind a clock gate that opens for more than its own load condition was
+  tried with that condition held at 1, one register and index at a time, against the bench. Of
+  1,757 variants, release 2.0's bench let 9 survive; the new cases in `ecc` and `regs` catch all 9,
+  and the unchanged RTL passes (doc/verification.rst, Clock-gated load conditions).
+* `make signoff` prints the worst setup path at SS and hold path at FF of each mode and the 20
+  worst setup endpoints by group, and stops on a missing or unreadable report; `make
+  worst-paths-fault`, a CI step, shows it stop on two bad inputs.
+* The speed-grade study (runs/28, plan, Speed grade): release 2.0's layout meets 1.0 GHz at SS with
+  +8.0 ps and no failing endpoint, so no group needs a fix. The thinnest groups and what would give
+  them margin are listed there.
+
+Closed in release 2.0, run 26 unless another run is named:
 
 * Power recovery (plan, Power; runs/21 to 24, and 26). The baseline of release 1.3 was measured by
   group and the hold cells by cause (runs/21). Five measures were kept: the placer keeps none of its own repair
@@ -82,7 +117,7 @@ Closed in run 26 unless another run is named:
   its pin where its nearest cell stands far in, the cause of release 1.3's miss at `seg_dest[4]`
   (runs/20), and `make views-compare` compares all three corners in `make signoff`. The integration
   notes no longer advise extra hold margin there.
-* Bench 15 of 15 runs on the RTL and gate-level runs on the synthesised and final netlists; equivalence, mutants 30 of
+* Bench 15 of 15 items on the RTL and gate-level runs on the synthesised and final netlists; equivalence, mutants 30 of
   30 and 19 of 20, DRC, LVS, drop, the global route without excess, the grid, scan, the four-state
   reset run, the table bound and the delay-annotated latency.
 * The macro clock window: every macro clock pin lies 41.5 to 64.7 ps before the register mean at SS,
@@ -95,14 +130,20 @@ Closed in run 26 unless another run is named:
 * Hand-off views renewed from run 26's layout: LEF, Liberty at SS, TT and FF, the pin table, the bus
   plan table, the bus plan's notes, the integration notes and `doc/layout.png`.
 
-Open:
-
-* A control mutant survives that the locked bench cannot kill: the in-flight table's descriptor
-  error bit of entry 4 with its load condition held at 1 (`rtl/voq_queue_ctrl.sv:473`). Behind its
-  gate (P3) the bit then loads in more cycles, and no run shows a difference at a port. The bench is
-  locked for this release, so no case was added; the item stands in `signoff/pending`.
+Open: nothing; `signoff/pending` is gone.
 
 Weaknesses found along the way, which no check fails:
+
+* The speed-grade margin is thin: at 1.0 ns the queue-state pair's read clock gates keep 8.0 ps and
+  40 endpoints less than the 70 ps that a spare-cell change at full reach costs. The study's timer
+  reads up to 38 ps harsher than sign-off's at some endpoints (outputs and cells with
+  state-dependent arcs); a hand run in sign-off's timer gave +11.9 ps. Power and drop at 1.0 GHz were
+  not estimated.
+* The bench cannot inject a descriptor parity error alone: an armed `ECC_INJECT` always inverts a
+  data bit as well, as the specification defines it.
+* Which in-flight table entry a case reaches is not seen at the ports. That the new cases reach all
+  five rests on copies of the RTL with the fault in each entry, run by hand.
+* Several gated-load variants are caught by one run only (doc/verification.rst).
 
 * The hold slack at FF is +9.9 ps, on a scan path inside the ingress (`u_ingress.cell_id[7]` to
   `cell_id[0]`), against +10.4 ps in the flow's own extraction; run 24 had +5.4 ps at the register
@@ -186,9 +227,11 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks: testbench with coverage and mutants, the table-bound check and its bad inputs, the flow through placement, equivalence of the placed netlist, the early constraint check, the floorplan check with its bad input, and the bad inputs of the route-start check, the ECO stage and the base check |
+| `make ci` | the landing checks: testbench with coverage and mutants, the table-bound check and its bad inputs, the flow through placement, equivalence of the placed netlist, the early constraint check, the floorplan check with its bad input, and the bad inputs of the route-start check, the ECO stage, the base check and the worst-paths step |
 | `make eco` | the layout through detailed routing and the timing ECO rounds |
-| `make signoff` | the layout to GDS, its views, the sign-off command with `signoff/voq_slice.toml`, and the own checks (scan shift, four-state reset, SLVT share, bus plan, clock report, table bound, delay-annotated latency, route start, hold cells, timing model comparison); with an ECO open (`ECO_NAME`), the ECO's layout and configuration instead |
+| `make signoff` | the layout to GDS, its views, the sign-off command with `signoff/voq_slice.toml`, and the own checks (scan shift, four-state reset, SLVT share, bus plan, clock report, table bound, delay-annotated latency, route start, hold cells, timing model comparison, worst paths); with an ECO open (`ECO_NAME`), the ECO's layout and configuration instead |
+| `make worst-paths` | the worst paths and setup endpoints of the last sign-off run |
+| `make speed-grade` | the final layout timed at `SPEED_PERIOD` (1,000 ps) with the port budgets scaled, after a sign-off run |
 | `make views`, `make views-commit` | the hand-off views, and their committed copies |
 | `make views-compare` | each corner's timing model against the routed layout's timing |
 | `make hold-cells` | the hold cells of the final layout by share, at most 1,500 |
@@ -198,6 +241,6 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 | `make model` | the Murphi models, outside CI |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the bench, coverage and mutants in a
-lane beside the other steps, at 8 and 7 threads, 12 steps in all. On a clean clone of commit
-d0d66bc, which differs from release 2.0 in a row of the review table only, `.ci/run` with an empty
-environment and `HOME` passed 12 of 12 in 12.0 minutes (runs/27).
+lane beside the other steps, at 8 and 7 threads, 13 steps in all. Release 2.0's CI, 12 steps then,
+passed 12 of 12 in 12.0 minutes on a clean clone of commit d0d66bc with an empty environment and
+`HOME` (runs/27); the 13-step CI had not run when this was committed.
