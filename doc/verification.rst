@@ -520,6 +520,12 @@ Weaknesses
   specification defines it, so every parity case also counts a corrected word.
 * Which in-flight table entry a case reaches is not seen at the ports. That the waiting-head cases
   reach all five rests on copies of the RTL with the fault in each entry in turn, run by hand.
+* The refill cases reach entry 4 at 16 of their 256 points, and their beat offsets of 3 edges before
+  to 4 after the grant leave one or two edges of room on each side of the window in which the fault
+  shows. A change of the pipeline's timing can move those points.
+* The bench's general check of an ``ECC_INJECT`` read applies only while the slice is idle; the
+  register cases compare their own reads, since the general check skipped the first read after a
+  ``CONTROL`` write.
 * The table checker does not run in sign-off's bench, coverage, mutants or gate-level runs, only in
   ``make table-bound``.
 * The summary of a destination with an open grant is not checked until 16 cycles after the grant is
