@@ -498,7 +498,10 @@ the twelve runs on the RTL, 644 of 644 lines and 303 of 303 branches, and mutant
 20 in control logic, with mutant 110 caught by ``ecc``. The twelve runs take 4.4 s together, ``ecc``
 the longest at 1.0 s. The in-flight table checker passed the twelve runs in both simulators
 with the waiting-head cases (``make table-bound`` on commit 6b8330b, before the refill and register
-cases).
+cases). Release 2.1's run 30, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+ad98b74, repeated all of this on the final bench: the twelve runs on the RTL and in ``gatesim`` on the
+synthesised and final netlists, the same coverage, mutants 30 of 30 and 20 of 20, the seven faults of
+the pause, and ``make table-bound`` in both simulators.
 
 Weaknesses
 ----------

@@ -310,3 +310,13 @@ taps and fill.
      - 0
      - 37,737
      - 5,863
+   * - `30 release 2.1 <30_release_2_1.rst>`_
+     - ad98b74
+     - sign-off --release, clean clone, SIGNOFF PASS; every own check passed
+     - +87.8
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 37,737
+     - 5,863

@@ -8,22 +8,23 @@ It is one flat ASAP7 block at 900 MHz.
 
 ![Routed layout: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 2.1's candidate is the commit that carries this line; its release run on a
-clean clone had not ended when it was committed.** Release 2.0 (commit 9590a68, run 27) is signed off
-with SIGNOFF PASS and every own check. Release 2.1 is release 2.0's layout with a stronger testbench.
-It changes no RTL, constraint or flow script, so the flow rebuilds release 2.0's final DEF
-(f1bfd199e67f) byte for byte (run 29). It adds bench cases that catch every clock-gated load
-condition held at 1, control mutant 110 among them (control mutants 20 of 20, and `signoff/pending`
-is gone), quotes the worst paths of every sign-off run in `make signoff`, and records a timing study
-of the layout at 1.0 GHz, which it meets with +8.0 ps (runs/28). Unless a row names another run,
-the figures below come from run 26 on the tree of commit bfb058c, whose layout runs 27 and 29
-rebuilt.
+**Status: release 2.1 is commit ad98b74, signed off.** `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of that commit, with an empty `build/`, gave SIGNOFF PASS for `voq_slice` (31 groups,
+`record` and `goals` among them; run 30), every own check of `make signoff` passed, and the flow
+rebuilt release 2.0's final DEF (f1bfd199e67f) byte for byte. Release 2.1 is release 2.0's layout
+with a stronger testbench and changes no RTL, constraint or flow script. It adds bench cases that
+catch every clock-gated load condition held at 1, control mutant 110 among them (control mutants 20
+of 20, and `signoff/pending` is gone), quotes the worst paths of every sign-off run in `make
+signoff`, and records a timing study of the layout at 1.0 GHz, which it meets with +8.0 ps
+(runs/28). Unless a row names another run, the figures below come from run 26 on the tree of commit
+bfb058c, whose layout runs 27, 29 and 30 rebuilt; run 30 gave the same figures. Later commits change
+notes and records only.
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | How to rebuild it |
 |---|---|---|---|---|
-| 2.1, candidate | this commit | release 2.0's layout; bench cases for clock-gated loads, worst paths in `make signoff`, speed-grade study | release run 30 not ended at this commit | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
+| 2.1 | ad98b74 | release 2.0's layout; bench cases for clock-gated loads, worst paths in `make signoff`, speed-grade study | SIGNOFF PASS and every own check, run 30 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 2.0 | 9590a68 | power and area recovery on a new base, pause in the sources | SIGNOFF PASS and every own check, run 27 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 2.0, first candidate | a92a949 | as above, with two macro clock pins under the plan's window | SIGNOFF PASS, run 25; own clock report failed, so not released | the same on that commit |
 | 1.3 | 2b7880e | CONTROL.ingress_pause and ingress_busy, a metal-only ECO on release 1.2 | SIGNOFF PASS, run 19 | the same on that commit; it builds 1.2's base, applies `eco/ingress_pause.patch` to a copy and runs the ECO stage |
@@ -66,7 +67,7 @@ Each checkout builds from its own files and the installed tools; `build/` must s
 ## Worst paths
 
 `make signoff` quotes the worst paths from sign-off's own timing reports (`make worst-paths`). In
-run 29, on release 2.0's layout:
+runs 29 and 30, on release 2.0's layout:
 
 | Check | Slack | Path | Largest steps |
 |---|---|---|---|
