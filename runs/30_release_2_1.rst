@@ -68,3 +68,8 @@ Figures against run 27 (release 2.0):
    * - Twelve runs together on the RTL (s)
      - 3.4
      - 4.4
+
+CI, ``.ci/run`` with an empty ``HOME``, passed 13 steps of 13 in 1,049 s by its own count on a clean
+clone of commit 827bfaa, which differs from ad98b74 in notes only; it ran after this release run, not
+beside it. The new step, ``worst-paths-fault``, rejected both bad inputs as it must. The bench lane
+set the time: the four-state and Verilator runs of ``table-bound`` in the other lane took 528 s.

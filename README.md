@@ -242,6 +242,6 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 | `make model` | the Murphi models, outside CI |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the bench, coverage and mutants in a
-lane beside the other steps, at 8 and 7 threads, 13 steps in all. Release 2.0's CI, 12 steps then,
-passed 12 of 12 in 12.0 minutes on a clean clone of commit d0d66bc with an empty environment and
-`HOME` (runs/27); the 13-step CI had not run when this was committed.
+lane beside the other steps, at 8 and 7 threads, 13 steps in all. On a clean clone of commit
+827bfaa, which differs from release 2.1 in notes only, `.ci/run` with an empty `HOME` passed 13 of 13
+in 1,049 s by its own count, 17.5 minutes (runs/30).
