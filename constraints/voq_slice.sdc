@@ -3,9 +3,27 @@ if {$mode ni {func shift}} {
     error "VOQ_MODE is '$mode', expected func or shift"
 }
 
+# SPEED GRADE
+# One layout serves the 900 MHz grade and the 1.0 GHz grade. Each functional port budget keeps its
+# share of the period, since the segmenter, framer, scheduler, link monitor and register host run on
+# the same clock as the slice. Uncertainty and derates do not shrink with the period.
+if {![info exists ::env(VOQ_GRADE)]} {
+    error "VOQ_GRADE is not set, expected 900mhz or 1ghz"
+}
+set grade $::env(VOQ_GRADE)
+if {$grade eq "900mhz"} {
+    set functional_period 1111
+    set functional_budgets {seg_ 450 lnk_ 500 frm_ 550 sch_ 600 reg_ 500 scan_ 500}
+} elseif {$grade eq "1ghz"} {
+    set functional_period 1000
+    set functional_budgets {seg_ 405 lnk_ 450 frm_ 495 sch_ 540 reg_ 450 scan_ 450}
+} else {
+    error "VOQ_GRADE is '$grade', expected 900mhz or 1ghz"
+}
+
 # CLOCK
 if {$mode eq "func"} {
-    set period 1111
+    set period $functional_period
 } else {
     set period 10000
 }
@@ -43,7 +61,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 if {$mode eq "func"} {
-    set budgets {seg_ 450 lnk_ 500 frm_ 550 sch_ 600 reg_ 500 scan_ 500}
+    set budgets $functional_budgets
 } else {
     set budgets {seg_ 3000 lnk_ 3000 frm_ 3000 sch_ 3000 reg_ 3000 scan_ 3000}
 }

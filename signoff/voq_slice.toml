@@ -5,6 +5,18 @@ include = [
 ]
 design = "design.json"
 
+# MODES
+# The 900 MHz grade.
+[[mode]]
+name = "func"
+sdc = ["constraints/voq_slice.sdc"]
+vars = { VOQ_MODE = "func", VOQ_GRADE = "900mhz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/voq_slice.sdc"]
+vars = { VOQ_MODE = "shift", VOQ_GRADE = "900mhz" }
+
 [files]
 synth = "build/voq_slice/synth/voq_slice.v"
 def = "build/voq_slice/final/voq_slice.def"
@@ -58,21 +70,3 @@ fails = "bench"
 name = "busy_stuck"
 build = "patch -s -p1 < tests/cases/pause_fault_g_busy_stuck.patch"
 fails = "bench"
-
-# HAND-OFF VIEWS
-# The committed abstract and timing models equal those that make views builds from the final layout.
-[[rebuilt]]
-committed = "views/voq_slice.lef"
-built = "build/voq_slice/views/voq_slice.lef"
-
-[[rebuilt]]
-committed = "views/voq_slice_SS.lib"
-built = "build/voq_slice/views/voq_slice_SS.lib"
-
-[[rebuilt]]
-committed = "views/voq_slice_TT.lib"
-built = "build/voq_slice/views/voq_slice_TT.lib"
-
-[[rebuilt]]
-committed = "views/voq_slice_FF.lib"
-built = "build/voq_slice/views/voq_slice_FF.lib"

@@ -17,4 +17,8 @@ set_dont_use $dont_use_cells
 # The layout is timed with the functional mode's constraints. Each stage then frees scan_en, so the
 # shift paths are timed too.
 set ::env(VOQ_MODE) func
+
+# The layout is implemented against the 1.0 GHz grade, so the 900 MHz grade gains margin on the same
+# layout.
+set ::env(VOQ_GRADE) 1ghz
 set sdc_file constraints/$design.sdc
