@@ -45,6 +45,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*}
 # twice the delay of a BUFx2 at the fast corner (34 against 16 ps) for the area of a BUFx4.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# SETUP RESERVE
+# Setup repair aims at this slack in picoseconds at SS and 1.0 GHz, the time that a metal-only change
+# through the spare cells may spend on any path (plan, Spare cells).
+set setup_reserve 70
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7

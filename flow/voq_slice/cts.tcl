@@ -572,7 +572,7 @@ apply_settings
 estimate_parasitics -placement
 
 repair_hold 5
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_reserve
 detailed_placement
 check_placement
 

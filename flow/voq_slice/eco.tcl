@@ -19,7 +19,7 @@ proc net_pins {net} {
 # second round repairs those on their routed wires. Sign-off read slews up to 4% above the flow's
 # extraction there, so slew and capacitance are repaired to 10% inside their limits.
 proc eco_round {round {repairs {design hold setup}}} {
-    global block dbu platform_dir routing_adjustments build_dir min_routing_layer max_routing_layer
+    global block dbu platform_dir routing_adjustments build_dir min_routing_layer max_routing_layer setup_reserve
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     puts "eco round $round"
     report_worst_slack -max
@@ -50,7 +50,7 @@ proc eco_round {round {repairs {design hold setup}}} {
         repair_hold 2
     }
     if {"setup" in $repairs} {
-        repair_timing -setup
+        repair_timing -setup -setup_margin $setup_reserve
     }
 
     # Cells that the repair left alone stay where they are while the new and resized ones are

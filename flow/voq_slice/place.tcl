@@ -86,7 +86,7 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_reserve
 detailed_placement
 check_placement
 

@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_hold 5
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_reserve
 
 # PORT STUBS
 # An input's first cell stands beside its pin, so that the port net is a short stub. The timing model
