@@ -53,7 +53,7 @@ $(FLOW_BUILD)/$(1)/$(FLOW_DESIGN).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rule,$(stage))))
 
-.PHONY: synth $(FLOW_STAGES) check-floorplan check-floorplan-fault flow-force
+.PHONY: synth $(FLOW_STAGES) check-floorplan check-floorplan-fault cts-lead-fault flow-force
 synth: $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage)/$(FLOW_DESIGN).odb))
 
@@ -68,4 +68,22 @@ check-floorplan-fault:
 		cat $(FLOW_BUILD)/floorplan_fault.txt; echo "the floorplan check passed a faulty floorplan"; exit 1; \
 	else \
 		cat $(FLOW_BUILD)/floorplan_fault.txt; echo "the floorplan check rejected the faulty floorplan, as it must"; \
+	fi
+
+# INGRESS BRANCH CAP
+# The clock tree stage must stop when the ingress branch leads the register mean by more than its cap.
+# It runs on a copy of the placed database in a folder of its own, so a stage that wrongly passes
+# writes nothing into the flow's folders.
+CTS_FAULT_BUILD := $(FLOW_BUILD)/fault/cts_lead
+
+cts-lead-fault: $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb
+	@rm -rf $(CTS_FAULT_BUILD) && mkdir -p $(CTS_FAULT_BUILD)/place
+	@cp $< $(CTS_FAULT_BUILD)/place/
+	@if FLOW_BUILD=$(CTS_FAULT_BUILD) CTS_CASE=tests/cases/ingress_lead_over_cap.tcl \
+			STAGE_SCRIPT=$(FLOW_SCRIPTS)/cts.tcl $(LAYOUT) > $(CTS_FAULT_BUILD)/log.txt 2>&1; then \
+		echo "the clock tree stage passed an ingress lead over its cap"; exit 1; \
+	elif grep -q "over the cap of" $(CTS_FAULT_BUILD)/log.txt; then \
+		grep "over the cap of" $(CTS_FAULT_BUILD)/log.txt; echo "the clock tree stage stopped on the lead, as it must"; \
+	else \
+		tail -20 $(CTS_FAULT_BUILD)/log.txt; echo "the clock tree stage stopped for another reason"; exit 1; \
 	fi

@@ -372,13 +372,19 @@ global_connect
 # them. Each beat gate is therefore fed from a net of the tree, up its path or driven within 150 um of
 # it, directly or through a branch buffer of its own, whose clock reaches its registers nearest 35 ps
 # before the register mean at SS. The write gate then aims 5 ps before the earlier of the beat
-# registers' clocks, so that the write register, which captures from both, adds no skew to pad. The
-# input budget leaves over 500 ps for the lead, and sign-off allows port registers 55 ps from the
-# mean. Unless the write registers end no more than 3 ps after the earlier beat registers and no more
-# than 50 ps before the mean, all three stay on their leaves: in a trial where only the second beat's
-# gate moved, 46 ps early, the write register's hold padding grew to 2,700 cells.
-set ingress_lead_limit 50.0
+# registers' clocks, so that the write register, which captures from both, adds no skew to pad. Unless
+# the write registers end no more than 3 ps after the earlier beat registers, all three stay on their
+# leaves: in a trial where only the second beat's gate moved, 46 ps early, the write register's hold
+# padding grew to 2,700 cells.
+#
+# Sign-off allows port registers 5% of the period from the mean, 50 ps at 1.0 GHz. Its extracted lead
+# read about 5 ps more than this script's placement estimate in runs 24 and 26, so the lead on the
+# estimate is capped at 40 ps, and the stage stops on a lead over the cap.
+set ingress_lead_limit 40.0
 set ingress_write_late 3.0
+if {[info exists ::env(CTS_CASE)] && $::env(CTS_CASE) ne ""} {
+    source $::env(CTS_CASE)
+}
 
 proc gate_register_arrival {gate} {
     set arrivals {}
@@ -513,7 +519,11 @@ set arrivals [lmap gate $gates {gate_register_arrival $gate}]
 set earliest_beat [tcl::mathfunc::min {*}[lrange $arrivals 0 end-1]]
 set write_arrival [lindex $arrivals end]
 set most_lead [expr {$register_mean - [tcl::mathfunc::min {*}$arrivals]}]
-if {$write_arrival > $earliest_beat + $ingress_write_late || $most_lead > $ingress_lead_limit} {
+if {$most_lead > $ingress_lead_limit} {
+    error [format "ingress branch: registers clocked %.1f ps before the register mean, over the cap of %.1f ps" \
+        $most_lead $ingress_lead_limit]
+}
+if {$write_arrival > $earliest_beat + $ingress_write_late} {
     foreach gate $gates leaf $leaves {
         set term [$gate findITerm CLK]
         set feed [$term getNet]
@@ -533,8 +543,8 @@ if {$write_arrival > $earliest_beat + $ingress_write_late || $most_lead > $ingre
             remove_unloaded $net
         }
     }
-    set how [format "left on their leaves, since the moves put the write registers %.1f ps after the earlier beat registers and the earliest %.1f ps before the mean" \
-        [expr {$write_arrival - $earliest_beat}] $most_lead]
+    set how [format "left on their leaves, since the moves put the write registers %.1f ps after the earlier beat registers" \
+        [expr {$write_arrival - $earliest_beat}]]
 } else {
     # A leaf that is removed may take an unloaded net above it along, so each is found again by name.
     set names [lmap leaf $leaves {$leaf getName}]
