@@ -17,10 +17,15 @@ name = "shift"
 sdc = ["constraints/voq_slice.sdc"]
 vars = { VOQ_MODE = "shift", VOQ_GRADE = "900mhz" }
 
+# LAYOUT
+# A trial layout in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/voq_slice"
+
 [files]
-synth = "build/voq_slice/synth/voq_slice.v"
-def = "build/voq_slice/final/voq_slice.def"
-gds = "build/voq_slice/final/voq_slice.gds"
+synth = "$layout/synth/voq_slice.v"
+def = "$layout/final/voq_slice.def"
+gds = "$layout/final/voq_slice.gds"
 
 # TARGETS OF THE POWER RECOVERY
 # Release 1.3, the ECO on release 1.2's layout, drew 24.229 mW less macros at the workload (runs/21)

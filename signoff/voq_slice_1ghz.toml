@@ -16,10 +16,15 @@ name = "shift"
 sdc = ["constraints/voq_slice.sdc"]
 vars = { VOQ_MODE = "shift", VOQ_GRADE = "1ghz" }
 
+# LAYOUT
+# A trial layout in another folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/voq_slice"
+
 [files]
-synth = "build/voq_slice/synth/voq_slice.v"
-def = "build/voq_slice/final/voq_slice.def"
-gds = "build/voq_slice/final/voq_slice.gds"
+synth = "$layout/synth/voq_slice.v"
+def = "$layout/final/voq_slice.def"
+gds = "$layout/final/voq_slice.gds"
 
 # SPARE-CELL RESERVE
 # Every functional path keeps 70 ps at SS, the time that a metal-only change through the spare cells
