@@ -26,6 +26,7 @@ set modules [lsearch -all -inline -not $sources *_pkg.sv]
 read_rtl -top $design {*}$packages {*}$modules
 
 set ::env(VOQ_MODE) func
+set ::env(VOQ_GRADE) 1ghz
 read_sdc -read_dir /opt/signoff constraints/$design.sdc
 
 synthesize -stages $out_dir/stages
