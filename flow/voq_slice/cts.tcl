@@ -24,8 +24,10 @@ estimate_parasitics -placement
 # and at the buffer stays within the tree's own limit of 52 ps. A net far up the tree may be far away, and its wire slow:
 # with a BUFx4 alone, five gates found no feed in the window in run 06 and stayed on their leaves, 4 to
 # 11 ps before the mean (extracted, SS). The placement estimates here came within 3 ps of the extracted
-# register mean of that run.
-set macro_lead 50.0
+# register mean of that run. The extracted leads came out about 10 ps larger than the estimates in
+# run 26, and 44 to 73 ps for an aim of 50 ps in trial 31a, so the branch aims 4 ps short of the
+# window's centre. An aim of 42 ps gave 31 to 55 ps and 1,599 hold cells (trial 31b).
+set macro_lead 46.0
 
 # The placement estimates came within 7 ps of the extracted arrival at most macro clock pins, but
 # overstated the wire from a gate in the strip to a descriptor macro's clock pin, 40 um down the macro
