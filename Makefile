@@ -4,14 +4,29 @@
 SHELL := /bin/bash
 DESIGN := voq_slice
 CONFIG := signoff/$(DESIGN).toml
+CONFIG_1GHZ := signoff/$(DESIGN)_1ghz.toml
 SIGNOFF_THREADS ?= 8
+
+# SPEED GRADES
+# The one layout is signed off at two grades, each as a level of its own. The constraints take the
+# grade from VOQ_GRADE, so every rule that reads them names its grade. The layout is built at the
+# grade that the flow's setup sets.
+GRADES := 900mhz 1ghz
+grade_level_900mhz := $(DESIGN)
+grade_level_1ghz := $(DESIGN)_1ghz
+grade_period_ns_900mhz := 1.111
+grade_period_ns_1ghz := 1.0
+LAYOUT_GRADE := $(shell sed -n 's/^set ::env(VOQ_GRADE) \([0-9a-z]*\)$$/\1/p' flow/$(DESIGN)/setup.tcl)
+ifeq ($(filter $(LAYOUT_GRADE),$(GRADES)),)
+$(error flow/$(DESIGN)/setup.tcl sets no grade of $(GRADES) for the layout)
+endif
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/finish.mk
 include tools/equiv.mk
 
-.PHONY: all ci signoff signoff-function signoff-early signoff-full
+.PHONY: all ci signoff signoff-function signoff-early signoff-function-1ghz signoff-early-1ghz signoff-full
 
 all: groute
 
@@ -25,6 +40,15 @@ signoff-function:
 
 signoff-early: $(FLOW_BUILD)/place/$(DESIGN).odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_THREADS) --out build/signoff/early
+
+# The 1.0 GHz level's bench runs at its own period. Coverage and mutants do not depend on the period,
+# so the first level's runs serve both.
+signoff-function-1ghz:
+	signoff run $(CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/function_1ghz
+
+signoff-early-1ghz: $(FLOW_BUILD)/place/$(DESIGN).odb
+	signoff run $(CONFIG_1GHZ) --early $(FLOW_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_THREADS) \
+		--out build/signoff/early_1ghz
 
 include scripts/checks.mk
 include model/model.mk

@@ -49,32 +49,39 @@ $(FINAL_DIR)/$(FLOW_DESIGN).gds: $(FINAL_DIR)/$(FLOW_DESIGN).def $(FINAL_DIR)/$(
 # made from them by a script that orders the abstract's pins, heads every file with its source and
 # writes the constraints for integration. VIEWS_FROM may name another folder that holds a final
 # layout, and VIEWS_DIR another output folder.
+# One GDS, netlist, abstract, SPEF and timing model per corner serve both grades. The models are
+# written with the constraints of the layout's grade, and integration gets the constraints of each
+# grade in a file of its own.
 VIEWS_CORNERS := SS TT FF
 VIEWS_FROM ?= $(FINAL_DIR)
 VIEWS_COMMITTED := views
+VIEWS_GRADE := $(LAYOUT_GRADE)
 views_layout := $(VIEWS_FROM)/$(FLOW_DESIGN).odb
 views_inputs := $(views_layout) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/abstract.tcl \
 	$(FLOW_SCRIPTS)/config.tcl constraints/$(FLOW_DESIGN).sdc tools/finish.mk
 views_raw_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(corner).lib)
 views_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib)
+views_raw_sdcs := $(foreach grade,$(GRADES),$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(grade).sdc)
+views_sdcs := $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(grade).sdc)
+views_session = VIEWS_GRADE=$(VIEWS_GRADE) VIEWS_SDC_GRADES="$(GRADES)" VIEWS_DATABASE=$(views_layout) \
+	$(FINISH_LAYOUT) $(FLOW_SCRIPTS)/views.tcl
 
 $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_%.lib: $(views_inputs)
 	@mkdir -p $(@D)
 	@echo "views $*: $(VIEWS_DIR)/log_$*.txt"
-	@VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DATABASE=$(views_layout) \
-		$(FINISH_LAYOUT) $(FLOW_SCRIPTS)/views.tcl > $(VIEWS_DIR)/log_$*.txt 2>&1 || \
+	@VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(views_session) > $(VIEWS_DIR)/log_$*.txt 2>&1 || \
 		{ grep -v RCX-0572 $(VIEWS_DIR)/log_$*.txt | tail -30; exit 1; }
 	@grep "^worst slack\|^abstract" $(VIEWS_DIR)/log_$*.txt
 
 $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_%.lib ;
 
-$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef $(VIEWS_DIR)/raw/$(FLOW_DESIGN).sdc: $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_SS.lib ;
+$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef $(views_raw_sdcs): $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_SS.lib ;
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).sdc $(views_libs) &: $(views_raw_libs) \
-		$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef $(VIEWS_DIR)/raw/$(FLOW_DESIGN).sdc $(VIEWS_FROM)/$(FLOW_DESIGN).def \
+$(VIEWS_DIR)/$(FLOW_DESIGN).lef $(views_sdcs) $(views_libs) &: $(views_raw_libs) \
+		$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef $(views_raw_sdcs) $(VIEWS_FROM)/$(FLOW_DESIGN).def \
 		scripts/hand_off_views.py
 	python3 scripts/hand_off_views.py --raw $(VIEWS_DIR)/raw --layout $(VIEWS_FROM)/$(FLOW_DESIGN).def \
-		--out $(VIEWS_DIR)
+		--model-grade $(VIEWS_GRADE) --grades $(GRADES) --out $(VIEWS_DIR)
 
 $(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(VIEWS_FROM)/$(FLOW_DESIGN).gds
 	cp $< $@
@@ -100,8 +107,8 @@ VIEWS_ABSTRACT_FAULTS := abstract_reserved_track:"M7 metal over a reserved track
 views-abstract-fault: $(views_inputs)
 	@for fault in $(VIEWS_ABSTRACT_FAULTS); do \
 		case=$${fault%%:*}; message=$${fault#*:}; folder=$(VIEWS_DIR)/fault/$$case; mkdir -p $$folder; \
-		if VIEWS_CASE=tests/cases/$$case.tcl VIEWS_CORNER=SS VIEWS_DIR=$$folder VIEWS_DATABASE=$(views_layout) \
-				$(FINISH_LAYOUT) $(FLOW_SCRIPTS)/views.tcl > $$folder/log.txt 2>&1; then \
+		if VIEWS_CASE=tests/cases/$$case.tcl VIEWS_CORNER=SS VIEWS_DIR=$$folder $(views_session) \
+				> $$folder/log.txt 2>&1; then \
 			echo "$$case: the views passed a bad layout"; exit 1; \
 		elif grep -q "$$message" $$folder/log.txt; then \
 			grep "$$message" $$folder/log.txt; echo "$$case: the views stopped, as they must"; \
@@ -132,17 +139,21 @@ pin-table-fault:
 # ports with the hand-off constraints, and the routed layout as sign-off times it. The comparison
 # fails where one side times a port figure that the other does not, or where the two differ by more
 # than the script's bound.
+# Both sides take the constraints of the grade that the models were written at, so that each side
+# sees the constraints that the models came from. The figures count from the clock edge with every
+# port delay at 0, so the period and the port budgets of a grade do not enter them, and the models
+# serve the other grade alike.
 VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
 views_compare_inputs := $(views_libs) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).spef) \
-	$(VIEWS_DIR)/$(FLOW_DESIGN).sdc scripts/timing_model_compare.tcl
+	$(VIEWS_DIR)/$(FLOW_DESIGN)_$(VIEWS_GRADE).sdc scripts/timing_model_compare.tcl
 
 # $(1) is the output folder, $(2) a test case that changes the layout, $(3) the corner.
 views_compare = mkdir -p $(1) && \
 	COMPARE_SIDE=layout COMPARE_OUT=$(1) COMPARE_CASE=$(2) COMPARE_CORNER=$(3) COMPARE_LAYOUT=$(views_layout) \
-		COMPARE_PARASITICS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).spef \
+		COMPARE_PARASITICS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).spef COMPARE_GRADE=$(VIEWS_GRADE) \
 		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/layout.log 2>&1 && \
 	COMPARE_SIDE=model COMPARE_OUT=$(1) COMPARE_CORNER=$(3) COMPARE_MODEL=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).lib \
-		COMPARE_CONSTRAINTS=$(VIEWS_DIR)/$(FLOW_DESIGN).sdc \
+		COMPARE_CONSTRAINTS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(VIEWS_GRADE).sdc \
 		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/model.log 2>&1
 
 # Each corner's model against the layout at that corner. The models are of the functional mode, the
@@ -185,36 +196,45 @@ picture:
 final: $(FINAL_DIR)/$(FLOW_DESIGN).odb
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
 views: $(views_libs) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).spef) \
-	$(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.lef .sdc .gds .v)
+	$(views_sdcs) $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.lef .gds .v)
 
 # POWER SOURCES
-# The bump positions come from the final DEF and the macro figures from the power estimate. The
-# result is committed, so a change shows in the next commit.
-FINISH_MACRO_POWER := build/checks/power/macro_mw.toml
+# The bump positions come from the final DEF and the macro figures from the power estimate at each
+# grade, one file per level. The results are committed, so a change shows in the next commit.
+finish_macro_power = build/checks/power/$(1)/macro_mw.toml
 
-$(FINISH_MACRO_POWER): build/checks/power/workload.saif
-	$(MAKE) --no-print-directory power-estimate
+define finish_power_rules
+$(call finish_macro_power,$(1)): build/checks/power/$(1)/workload.saif
+	$$(MAKE) --no-print-directory power-estimate-$(1)
 
-signoff/$(FLOW_DESIGN).power.toml: $(FINAL_DIR)/$(FLOW_DESIGN).odb $(FINISH_MACRO_POWER) scripts/bump_sources.py
-	python3 scripts/bump_sources.py $(FINAL_DIR)/$(FLOW_DESIGN).def $(FINISH_MACRO_POWER) $@
+signoff/$(grade_level_$(1)).power.toml: $(FINAL_DIR)/$(FLOW_DESIGN).odb $(call finish_macro_power,$(1)) \
+		scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(FINAL_DIR)/$(FLOW_DESIGN).def $(call finish_macro_power,$(1)) $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call finish_power_rules,$(grade))))
 
 # SIGN-OFF
-# Every stage is rebuilt as far as its inputs changed, then the sign-off command and the project's own
-# checks run. All of them run even after a failure, and the target fails if any of them failed. The
-# sign-off command has a line of its own, so that make -n does not start it.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. An ECO's layout passes its own
-# configuration, output folder and make call for the checks, and the base's power sources.
+# Every stage is rebuilt as far as its inputs changed, then the sign-off command for each level and the
+# project's own checks run. All of them run even after a failure, and the target fails if any of them
+# failed. Each sign-off command has a line of its own, so that make -n does not start it. The levels
+# run one after the other, since one run takes up to 36 GB of memory.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and applies to both levels. An ECO's
+# layout passes its own configurations, output folders and make call for the checks, and the base's
+# power sources.
 SIGNOFF_CHECKS ?= scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start \
-	hold-cells views-compare worst-paths
+	hold-cells views-compare worst-paths spare-reach
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 SIGNOFF_OUT ?= build/signoff/$(FLOW_DESIGN)
-SIGNOFF_POWER ?= signoff/$(FLOW_DESIGN).power.toml
+SIGNOFF_OUT_1GHZ ?= build/signoff/$(FLOW_DESIGN)_1ghz
+SIGNOFF_POWER ?= $(foreach grade,$(GRADES),signoff/$(grade_level_$(grade)).power.toml)
 SIGNOFF_CHECK_MAKE ?= $(MAKE) --no-print-directory
 
 signoff-layout: $(FINAL_DIR)/$(FLOW_DESIGN).gds $(SIGNOFF_POWER)
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
+	signoff run $(CONFIG_1GHZ) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1GHZ) || \
+		echo sign-off-1ghz >> $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \
 		$(SIGNOFF_CHECK_MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); \
 	done

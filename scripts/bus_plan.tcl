@@ -684,7 +684,8 @@ dict for {key segment} $segments {
 }
 
 # RESULT
-# The segments go to a file that the hold session and the table read.
+# The segments go to a file that the other sessions and the table read, and their setup slacks at this
+# session's grade to a file of their own, as the other grade's session writes them.
 set level_names [dict create]
 foreach layer [$tech getLayers] {
     if {[$layer getRoutingLevel] > 0} {
@@ -692,8 +693,10 @@ foreach layer [$tech getLayers] {
     }
 }
 set channel [open [check_output segments_ss.tcl] w]
+set layout_hash [lindex [exec sha256sum $layout] 0]
 puts $channel [list layout [file normalize $layout]]
-puts $channel [list layout_hash [lindex [exec sha256sum $layout] 0]]
+puts $channel [list layout_hash $layout_hash]
+puts $channel [list grade $grade]
 puts $channel [list spef [file normalize $spef]]
 puts $channel [list min_length_um $min_length_um]
 puts $channel [list min_bits $min_bits]
@@ -704,10 +707,17 @@ puts $channel [list rows $rows]
 puts $channel [list short $short]
 close $channel
 
+set channel [open [check_output setup_ss_$grade.tcl] w]
+puts $channel [list layout [file normalize $layout]]
+puts $channel [list layout_hash $layout_hash]
+puts $channel [list grade $grade]
+puts $channel [list setup [lmap record $rows {dict with record {list $bus $from $to $setup}}]]
+close $channel
+
 foreach record $rows {
     dict with record {
-        puts [format "%-18s %-32s %-32s %4d bits %6.1f um %6.1f um longest, repeaters %s, setup %7.1f ps" \
-            $bus $from $to $bits $mean $longest $repeaters $setup]
+        puts [format "%-18s %-32s %-32s %4d bits %6.1f um %6.1f um longest, repeaters %s, setup %7.1f ps at %s" \
+            $bus $from $to $bits $mean $longest $repeaters $setup $grade]
     }
 }
 puts "segments: [llength $rows] over $min_length_um um, [llength $short] shorter"

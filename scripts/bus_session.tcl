@@ -4,10 +4,12 @@ set_thread_count 4
 
 # SESSION
 # Each corner is timed in a session of its own with its own libraries, as sign-off times them. The
-# buses are timed in the functional mode with scan_en held at 0, and the port delays count from the
-# built tree.
+# buses are timed in the functional mode of one grade with scan_en held at 0, and the port delays
+# count from the built tree.
+set grade $::env(CHECK_GRADE)
+
 proc open_bus_session {corner} {
-    global liberty_files design sdc_file
+    global liberty_files design sdc_file grade
     foreach file $liberty_files($corner) {
         read_liberty $file
     }
@@ -22,6 +24,7 @@ proc open_bus_session {corner} {
     }
 
     set ::env(VOQ_MODE) func
+    set ::env(VOQ_GRADE) $grade
     set sdc_file constraints/$design.sdc
     set ::clock_tree_built 1
     apply_settings

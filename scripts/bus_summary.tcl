@@ -1,29 +1,40 @@
 source scripts/bus_plan.tcl
 
-# HOLD RESULTS
-# The hold session of the bus plan gives each segment's hold slack. It must come from the same layout.
-if {![info exists ::env(BUS_HOLD)]} {
-    error "BUS_HOLD names no hold results of the bus plan"
-}
-set hold_path $::env(BUS_HOLD)
-if {![file exists $hold_path]} {
-    error "no hold results in $hold_path: the bus plan's hold session has not run"
-}
-set channel [open $hold_path]
-set hold_data [read $channel]
-close $channel
-if {[dict get $hold_data layout_hash] ne [lindex [exec sha256sum $layout] 0]} {
-    error "the hold results in $hold_path were measured on another layout than $layout"
-}
-set hold [dict create]
-foreach result [dict get $hold_data hold] {
-    lassign $result bus from to slack
-    dict set hold [list $bus $from $to] $slack
-}
-foreach row $rows {
-    if {![dict exists $hold [list [dict get $row bus] [dict get $row from] [dict get $row to]]]} {
-        error "the hold results in $hold_path have no segment [dict get $row from] to [dict get $row to]"
+# SLACK RESULTS
+# The sessions of the bus plan give each segment's setup slack at each grade and its hold slack. They
+# must come from the same layout.
+set results_dir $::env(BUS_RESULTS)
+set grades $::env(BUS_GRADES)
+
+proc segment_results {name check} {
+    global results_dir layout rows
+    set path [file join $results_dir $name]
+    if {![file exists $path]} {
+        error "no $check results in $path: that session of the bus plan has not run"
     }
+    set channel [open $path]
+    set data [read $channel]
+    close $channel
+    if {[dict get $data layout_hash] ne [lindex [exec sha256sum $layout] 0]} {
+        error "the $check results in $path were measured on another layout than $layout"
+    }
+    set slacks [dict create]
+    foreach result [dict get $data $check] {
+        lassign $result bus from to slack
+        dict set slacks [list $bus $from $to] $slack
+    }
+    foreach row $rows {
+        if {![dict exists $slacks [list [dict get $row bus] [dict get $row from] [dict get $row to]]]} {
+            error "the $check results in $path have no segment [dict get $row from] to [dict get $row to]"
+        }
+    }
+    return $slacks
+}
+
+set hold [segment_results hold_ff.tcl hold]
+set setup_slacks [dict create]
+foreach each_grade $grades {
+    dict set setup_slacks $each_grade [segment_results setup_ss_$each_grade.tcl setup]
 }
 
 # GROUPS
@@ -150,7 +161,10 @@ foreach {group title} $group_titles {
     set by_layer [dict create]
     set by_area [dict create strip 0.0 channel 0.0 macro 0.0]
     set by_place [dict create]
-    set worst_setup {1e30}
+    set worst_setup [dict create]
+    foreach each_grade $grades {
+        dict set worst_setup $each_grade {1e30}
+    }
     set worst_hold {1e30}
     set longest {0}
     set runs {}
@@ -160,8 +174,11 @@ foreach {group title} $group_titles {
         set planned [expr {$planned + [dict get $row planned] * $count}]
         set repeaters [expr {$repeaters + [dict get $row repeaters_mean] * $count}]
         set ends [list [dict get $row from] [dict get $row to]]
-        if {[dict get $row setup] < [lindex $worst_setup 0]} {
-            set worst_setup [list [dict get $row setup] {*}$ends]
+        foreach each_grade $grades {
+            set setup_slack [dict get $setup_slacks $each_grade [list [dict get $row bus] {*}$ends]]
+            if {$setup_slack < [lindex [dict get $worst_setup $each_grade] 0]} {
+                dict set worst_setup $each_grade [list $setup_slack {*}$ends]
+            }
         }
         set hold_slack [dict get $hold [list [dict get $row bus] {*}$ends]]
         if {$hold_slack < [lindex $worst_hold 0]} {
@@ -214,8 +231,10 @@ foreach {group title} $group_titles {
     }
     lassign $longest value from to
     say "longest bit: [format %.0f $value] um, $from to $to"
-    lassign $worst_setup value from to
-    say "worst setup at SS: [format %.1f $value] ps, $from to $to"
+    foreach each_grade $grades {
+        lassign [dict get $worst_setup $each_grade] value from to
+        say "worst setup at SS, $each_grade: [format %.1f $value] ps, $from to $to"
+    }
     lassign $worst_hold value from to
     say "worst hold at FF: [format %.1f $value] ps, $from to $to"
     say "repeaters per bit: planned [format %.2f [expr {$planned / $bits}]], other\
@@ -264,11 +283,12 @@ foreach {group title} $group_titles {
 # The delay per um of the long write bits, from the write register's output to the macro pin, against
 # the plan's 0.64 to 0.75 ps/um. The slowest bit per um and the longest bit are given cell by cell.
 proc describe_bit {label bit} {
+    global grade
     set length [dict get $bit length]
     set delay [dict get $bit delay]
     say "$label: [dict get $bit start] to [dict get $bit end], [format %.0f $length] um in\
         [format %.0f $delay] ps ([format %.2f [expr {$delay / $length}]] ps/um), setup slack\
-        [format %.1f [dict get $bit slack]] ps"
+        [format %.1f [dict get $bit slack]] ps at $grade"
     set parts {}
     foreach cell [dict get $bit cells] {
         lassign $cell name master offset repeater

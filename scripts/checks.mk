@@ -95,34 +95,53 @@ slvt-share-fault:
 
 # POWER ESTIMATE
 # The workload runs first on the RTL to find its measured window, then on the netlist, whose
-# activity in that window is written for the power report.
+# activity in that window is written for the power report. Each grade has its own folder, with the
+# bench at the grade's period.
 POWER_DIR := $(CHECKS_BUILD)/power
+POWER_ESTIMATES := $(addprefix power-estimate-,$(GRADES))
 
-$(POWER_DIR)/window.txt: $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) tb/bench.f $(shell cat tb/bench.f)
+$(POWER_DIR)/%/window.txt: $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) tb/bench.f $(shell cat tb/bench.f)
+	@test -n "$(grade_period_ns_$*)" || { echo "no period for the grade '$*'"; exit 1; }
 	@mkdir -p $(@D)
 	-$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(CHECKS_RTL) -f tb/bench.f +test=workload \
-		> $(@D)/workload_rtl.log 2>&1
+		+period_ns=$(grade_period_ns_$*) > $(@D)/workload_rtl.log 2>&1
 	@grep -h "^BENCH\|^summary" $(@D)/workload_rtl.log || true
-	python3 scripts/workload_window.py $(@D)/workload_rtl.log $@
+	python3 scripts/workload_window.py $(@D)/workload_rtl.log $@ --period-ns $(grade_period_ns_$*)
 
-$(POWER_DIR)/workload.saif: $(POWER_DIR)/window.txt $(CHECKS_BUILD)/cells/cells.v $(POWER_NETLIST)
+$(POWER_DIR)/%/workload.saif: $(POWER_DIR)/%/window.txt $(CHECKS_BUILD)/cells/cells.v $(POWER_NETLIST)
 	@$(call checks_clock_gates,$(POWER_NETLIST),$(@D)/clock_gates.v)
 	-$(call check_simulate,voq_tb) $(CHECKS_BUILD)/cells/cells.v $(@D)/clock_gates.v $(CHECKS_MACRO_MODELS) \
-		$(POWER_NETLIST) -f tb/bench.f +test=workload \
+		$(POWER_NETLIST) -f tb/bench.f +test=workload +period_ns=$(grade_period_ns_$*) \
 		$(call check_activity,$@.new,$(word 1,$(file <$<)),$(word 2,$(file <$<))) \
 		> $(@D)/workload_netlist.log 2>&1
 	python3 scripts/workload_window.py $(@D)/workload_netlist.log $(@D)/window_netlist.txt \
-		$(@D)/workload_rtl.log
+		--period-ns $(grade_period_ns_$*) --reference $(@D)/workload_rtl.log
 	mv $@.new $@
 
-power-estimate: $(POWER_DIR)/workload.saif
-	CHECK_NETLIST=$(POWER_NETLIST) CHECK_ACTIVITY=$< CHECK_OUT=$(POWER_DIR) \
+.PHONY: $(POWER_ESTIMATES)
+power-estimate: $(POWER_ESTIMATES)
+
+$(POWER_ESTIMATES): power-estimate-%: $(POWER_DIR)/%/workload.saif
+	CHECK_NETLIST=$(POWER_NETLIST) CHECK_ACTIVITY=$< CHECK_GRADE=$* CHECK_OUT=$(POWER_DIR)/$* \
 		$(CHECK_LAYOUT_TOOL) scripts/power_estimate.tcl
+
+# Power less macros of a placed or routed layout at each grade, with the workload's activity of the
+# synthesized netlist, for trials before sign-off.
+POWER_STAGE_LAYOUT ?= $(call checks_latest,cts place)
+POWER_STAGES := $(addprefix power-stage-,$(GRADES))
+
+.PHONY: power-stage $(POWER_STAGES)
+power-stage: $(POWER_STAGES)
+
+$(POWER_STAGES): power-stage-%: $(POWER_DIR)/%/workload.saif
+	@test -n "$(POWER_STAGE_LAYOUT)" || { echo "no placed layout under $(CHECKS_LAYOUTS)"; exit 1; }
+	CHECK_LAYOUT=$(POWER_STAGE_LAYOUT) CHECK_ACTIVITY=$< CHECK_GRADE=$* CHECK_OUT=$(POWER_DIR)/$*/stage \
+		$(CHECK_LAYOUT_TOOL) scripts/power_stage.tcl
 
 # Activity written for the RTL's hierarchy does not fit the flat netlist.
 power-estimate-fault:
 	$(call checks_expect_failure,$(POWER_DIR)/fault.log,\
-		CHECK_NETLIST=$(POWER_NETLIST) CHECK_ACTIVITY=tests/cases/power_rtl_activity.saif \
+		CHECK_NETLIST=$(POWER_NETLIST) CHECK_ACTIVITY=tests/cases/power_rtl_activity.saif CHECK_GRADE=$(LAYOUT_GRADE) \
 		CHECK_OUT=$(POWER_DIR)/fault $(CHECK_LAYOUT_TOOL) scripts/power_estimate.tcl,macro pins have no activity)
 
 # SCAN SHIFT
@@ -157,32 +176,42 @@ scan-shift-fault: $(CHECKS_BUILD)/cells/cells.v
 		bits left the chains wrong)
 
 # BUS PLAN
-# The table is a generated document, committed with its generator. It needs a routed layout. Setup is
-# timed at SS and hold at FF, each in a session of its own, and a third step writes the table.
+# The table is a generated document, committed with its generator. It needs a routed layout. The
+# segments are traced and timed for setup at SS with the layout's grade, then timed for setup at SS
+# with each other grade and for hold at FF, each in a session of its own, and a last step writes the
+# table.
 BUS_DIR := $(CHECKS_BUILD)/bus_plan
 BUS_PLAN := doc/bus_plan_table.rst
+BUS_OTHER_GRADES := $(filter-out $(LAYOUT_GRADE),$(GRADES))
+bus_session = CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL)
 
 bus-plan:
 	@test -n "$(BUS_LAYOUT)" || { echo "no routed layout under $(CHECKS_LAYOUTS), so the bus plan cannot be measured"; exit 1; }
-	@rm -f $(BUS_DIR)/segments_ss.tcl $(BUS_DIR)/hold_ff.tcl $(BUS_DIR)/bus_plan.rst
-	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL) scripts/bus_plan.tcl
-	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL) scripts/bus_hold.tcl
-	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) tclsh scripts/bus_table.tcl
+	@rm -f $(BUS_DIR)/segments_ss.tcl $(BUS_DIR)/setup_ss_*.tcl $(BUS_DIR)/hold_ff.tcl $(BUS_DIR)/bus_plan.rst
+	CHECK_GRADE=$(LAYOUT_GRADE) $(bus_session) scripts/bus_plan.tcl
+	for grade in $(BUS_OTHER_GRADES); do \
+		CHECK_GRADE=$$grade CHECK_CORNER=SS $(bus_session) scripts/bus_slack.tcl || exit 1; \
+	done
+	CHECK_GRADE=$(LAYOUT_GRADE) CHECK_CORNER=FF $(bus_session) scripts/bus_slack.tcl
+	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) BUS_GRADES="$(GRADES)" tclsh scripts/bus_table.tcl
 	cp $(BUS_DIR)/bus_plan.rst $(BUS_PLAN)
 
 bus-plan-fault:
 	$(call checks_expect_failure,$(BUS_DIR)/fault.log,\
 		CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR)/fault CHECK_CASE=tests/cases/bus_plan_cut.tcl \
-		$(CHECK_LAYOUT_TOOL) scripts/bus_plan.tcl,cannot be traced)
+		CHECK_GRADE=$(LAYOUT_GRADE) $(CHECK_LAYOUT_TOOL) scripts/bus_plan.tcl,cannot be traced)
 
 # The figures that the bus plan's notes quote, measured again on the layout of the table. It takes the
-# hold slacks from the last bus-plan run, which must have been on the same layout.
+# setup slacks of every grade and the hold slacks from the last bus-plan run, which must have been on
+# the same layout.
 bus-summary:
 	@test -n "$(BUS_LAYOUT)" || { echo "no routed layout under $(CHECKS_LAYOUTS), so the bus plan cannot be measured"; exit 1; }
-	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR)/summary BUS_HOLD=$(BUS_DIR)/hold_ff.tcl \
-		$(CHECK_LAYOUT_TOOL) scripts/bus_summary.tcl
+	CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR)/summary CHECK_GRADE=$(LAYOUT_GRADE) BUS_RESULTS=$(BUS_DIR) \
+		BUS_GRADES="$(GRADES)" $(CHECK_LAYOUT_TOOL) scripts/bus_summary.tcl
 
 # CLOCK REPORT
+# The tree is timed with the flow's own settings, at the layout's grade. Its arrivals and slews do not
+# depend on the period, so one run serves both grades.
 CLOCK_DIR := $(CHECKS_BUILD)/clock
 
 clock-report:
@@ -202,7 +231,8 @@ clock-report-window-fault:
 # IN-FLIGHT TABLE BOUND
 # The bench's runs with a checker bound into the queue-state pipeline, which holds its in-flight table
 # to the specification's bound. The sign-off bench may not look inside the design, so these runs stand
-# beside it, in the four-state simulator and in Verilator, which sign-off builds the bench with.
+# beside it, in the four-state simulator and in Verilator, which sign-off builds the bench with. The
+# RTL runs without delays, so the bench's own period serves both grades.
 .PHONY: table-bound table-bound-fault
 
 TABLE_DIR := $(CHECKS_BUILD)/table_bound
@@ -250,7 +280,8 @@ table-bound-fault:
 
 # LATENCY WITH DELAYS
 # The latency run on the final netlist with the SDF of its routed layout, the max delays at SS and the
-# min delays at FF for hold. SDF_LAYOUT_DIR may name another folder with a final database and netlist.
+# min delays at FF for hold, at the period of each grade. SDF_LAYOUT_DIR may name another folder with a
+# final database and netlist.
 .PHONY: latency-sdf latency-sdf-corner latency-sdf-fault
 
 SDF_LAYOUT_DIR ?= $(CHECKS_LAYOUTS)/final
@@ -259,12 +290,14 @@ SDF_MACROS := $(basename $(notdir $(wildcard macros/fake*.sv)))
 SDF_DELAYS_SS := max
 SDF_DELAYS_FF := min
 SDF_CORNER ?= SS
+SDF_GRADE ?=
 SDF_OUT ?= $(SDF_DIR)
 SDF_CASE ?=
 
-# One corner into SDF_OUT, with a test case SDF_CASE that changes the layout's timing before the SDF
-# is written.
+# One grade and corner into SDF_OUT, with a test case SDF_CASE that changes the layout's timing before
+# the SDF is written.
 latency-sdf-corner:
+	@test -n "$(grade_period_ns_$(SDF_GRADE))" || { echo "SDF_GRADE '$(SDF_GRADE)' is none of $(GRADES)"; exit 1; }
 	@test -f $(SDF_LAYOUT_DIR)/voq_slice.odb -a -f $(SDF_LAYOUT_DIR)/voq_slice.v || \
 		{ echo "no final layout and netlist in $(SDF_LAYOUT_DIR)"; exit 1; }
 	@mkdir -p $(SDF_OUT)
@@ -272,15 +305,16 @@ latency-sdf-corner:
 		violations_$(SDF_CORNER).txt)
 	python3 scripts/timed_cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(SDF_OUT)/cells.v \
 		--netlist $(SDF_LAYOUT_DIR)/voq_slice.v --macros $(SDF_MACROS)
-	CHECK_LAYOUT=$(SDF_LAYOUT_DIR)/voq_slice.odb CHECK_CORNER=$(SDF_CORNER) CHECK_OUT=$(SDF_OUT) CHECK_CASE=$(SDF_CASE) \
-		$(CHECK_LAYOUT_TOOL) scripts/write_sdf.tcl > $(SDF_OUT)/sdf_$(SDF_CORNER).log 2>&1 || \
+	CHECK_LAYOUT=$(SDF_LAYOUT_DIR)/voq_slice.odb CHECK_CORNER=$(SDF_CORNER) CHECK_GRADE=$(SDF_GRADE) CHECK_OUT=$(SDF_OUT) \
+		CHECK_CASE=$(SDF_CASE) $(CHECK_LAYOUT_TOOL) scripts/write_sdf.tcl > $(SDF_OUT)/sdf_$(SDF_CORNER).log 2>&1 || \
 		{ tail -20 $(SDF_OUT)/sdf_$(SDF_CORNER).log; exit 1; }
 	@grep "^parasitics\|^worst slack\|^test case" $(SDF_OUT)/sdf_$(SDF_CORNER).log
 	$(call check_simulate_sdf,voq_tb,$(SDF_DELAYS_$(SDF_CORNER)),$(SDF_OUT)/voq_slice_$(SDF_CORNER).sdf,\
 		$(SDF_OUT)/violations_$(SDF_CORNER).txt) $(SDF_OUT)/cells.v $(addprefix macros/,$(addsuffix .sv,$(SDF_MACROS))) \
-		$(SDF_LAYOUT_DIR)/voq_slice.v -f tb/bench.f +test=latency > $(SDF_OUT)/latency_$(SDF_CORNER).log 2>&1; \
-		echo $$? > $(SDF_OUT)/status_$(SDF_CORNER).txt
-	@python3 scripts/latency_sdf.py --label "$(SDF_CORNER) $(SDF_DELAYS_$(SDF_CORNER))" \
+		$(SDF_LAYOUT_DIR)/voq_slice.v -f tb/bench.f +test=latency +period_ns=$(grade_period_ns_$(SDF_GRADE)) \
+		> $(SDF_OUT)/latency_$(SDF_CORNER).log 2>&1; echo $$? > $(SDF_OUT)/status_$(SDF_CORNER).txt
+	@python3 scripts/latency_sdf.py --label "$(SDF_GRADE) $(SDF_CORNER) $(SDF_DELAYS_$(SDF_CORNER))" \
+		--period-ns $(grade_period_ns_$(SDF_GRADE)) \
 		--log $(SDF_OUT)/latency_$(SDF_CORNER).log --status $$(cat $(SDF_OUT)/status_$(SDF_CORNER).txt) \
 		--sdf $(SDF_OUT)/voq_slice_$(SDF_CORNER).sdf --netlist $(SDF_LAYOUT_DIR)/voq_slice.v \
 		--models $(SDF_OUT)/cells.v --macros $(SDF_MACROS) $(check_sdf_summary) || \
@@ -288,16 +322,18 @@ latency-sdf-corner:
 
 latency-sdf:
 	@failed=; \
-	for corner in SS FF; do \
-		$(MAKE) --no-print-directory latency-sdf-corner SDF_CORNER=$$corner SDF_OUT=$(SDF_DIR) SDF_CASE= || \
-			failed="$$failed $$corner"; \
+	for grade in $(GRADES); do \
+		for corner in SS FF; do \
+			$(MAKE) --no-print-directory latency-sdf-corner SDF_GRADE=$$grade SDF_CORNER=$$corner \
+				SDF_OUT=$(SDF_DIR)/$$grade SDF_CASE= || failed="$$failed $$grade/$$corner"; \
+		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "latency-sdf failed at$$failed"; exit 1; fi
 
 # The setup time of one flop that toggles on every edge is raised in the SS delays to most of a period.
 latency-sdf-fault:
 	$(call checks_expect_failure,$(SDF_DIR)/fault/run.log,\
-		$(MAKE) --no-print-directory latency-sdf-corner SDF_CORNER=SS SDF_OUT=$(SDF_DIR)/fault \
+		$(MAKE) --no-print-directory latency-sdf-corner SDF_GRADE=$(LAYOUT_GRADE) SDF_CORNER=SS SDF_OUT=$(SDF_DIR)/fault \
 		SDF_CASE=tests/cases/latency_sdf_late_stamp.tcl,timing check violations)
 
 # STRIP USAGE
@@ -314,6 +350,24 @@ strip-usage:
 		$(CHECK_LAYOUT_TOOL) scripts/strip_usage.tcl > $(STRIP_USAGE_DIR)/log.txt 2>&1 || \
 		{ tail -20 $(STRIP_USAGE_DIR)/log.txt; exit 1; }
 	@cat $(STRIP_USAGE_DIR)/usage.txt
+
+# SPARE REACH
+# What a metal-only change through the spare cells costs, from the final layout's extracted wire and
+# the kit's SS tables, and the leg that the setup reserve of 70 ps buys (plan, Spare cells). The bad
+# input is a missing parasitics file.
+.PHONY: spare-reach spare-reach-fault
+SPARE_REACH_DIR := $(CHECKS_BUILD)/spare_reach
+SPARE_REACH_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SPARE_REACH_DEF ?= $(CHECKS_LAYOUTS)/final/voq_slice.def
+
+spare-reach:
+	@mkdir -p $(SPARE_REACH_DIR)
+	python3 scripts/spare_reach.py $(SPARE_REACH_SPEF) $(SPARE_REACH_DEF) > $(SPARE_REACH_DIR)/spare_reach.txt
+	@cat $(SPARE_REACH_DIR)/spare_reach.txt
+
+spare-reach-fault:
+	$(call checks_expect_failure,$(SPARE_REACH_DIR)/fault.log,\
+		python3 scripts/spare_reach.py $(SPARE_REACH_DIR)/none.spef $(SPARE_REACH_DEF),no input)
 
 # HOLD CELLS
 # The final layout has at most 1,500 hold buffers, the plan's bound, and the count by share is
@@ -359,9 +413,9 @@ route-start-silent-fault:
 
 # WORST PATHS
 # The worst setup path at SS and hold path at FF of each mode, and the worst setup endpoints by group,
-# quoted from the sign-off run's own timing reports.
+# quoted from the own timing reports of each level's sign-off run.
 .PHONY: worst-paths worst-paths-fault
-WORST_PATHS_OUT ?= $(SIGNOFF_OUT)
+WORST_PATHS_OUT ?= $(SIGNOFF_OUT) $(SIGNOFF_OUT_1GHZ)
 
 worst-paths:
 	python3 scripts/worst_paths.py $(WORST_PATHS_OUT)
@@ -372,66 +426,3 @@ worst-paths-fault:
 		python3 scripts/worst_paths.py $(CHECKS_BUILD)/worst_paths/no_run --modes func,No such file)
 	$(call checks_expect_failure,$(CHECKS_BUILD)/worst_paths/no_slack.log,\
 		python3 scripts/worst_paths.py tests/cases/worst_paths_no_slack --modes func,a path without a slack line)
-
-# SPEED GRADE STUDY
-# The final layout timed at another period, with each port budget at the same share of it, on
-# sign-off's extracted parasitics. The committed constraints are timed too, and their worst slacks
-# must come within 1 ps of sign-off's own, or the study stops. It needs a sign-off run of the layout.
-.PHONY: speed-grade speed-grade-fault
-
-SPEED_PERIOD ?= 1000
-SPEED_DIR ?= $(CHECKS_BUILD)/speed_grade
-SPEED_LAYOUT ?= $(CHECKS_LAYOUTS)/final/voq_slice.odb
-SPEED_SIGNOFF ?= $(SIGNOFF_OUT)
-SPEED_SPEF_SS ?= $(SPEED_SIGNOFF)/parasitics/SS.spef
-SPEED_SPEF_FF ?= $(SPEED_SIGNOFF)/parasitics/FF.spef
-SPEED_SDC := constraints/voq_slice.sdc
-SPEED_STUDY_SDC = $(SPEED_DIR)/voq_slice_$(SPEED_PERIOD).sdc
-SPEED_INPUTS = $(SPEED_LAYOUT) $(SPEED_SPEF_SS) $(SPEED_SPEF_FF) $(SPEED_SIGNOFF)/timing/func/SS/sta.tsv \
-	$(SPEED_SIGNOFF)/timing/func/FF/sta.tsv
-speed_tables = python3 scripts/speed_grade.py tables $(1)/speed_grade.rst --study $(1)/study \
-	--reference $(1)/committed --signoff $(SPEED_SIGNOFF) --command "make speed-grade SPEED_PERIOD=$(SPEED_PERIOD)"
-
-# One session: $(1) constraints, $(2) corner, $(3) folder.
-define speed_session
-	CHECK_LAYOUT=$(SPEED_LAYOUT) CHECK_CORNER=$(2) SPEED_SPEF=$(SPEED_SPEF_$(2)) SPEED_SDC=$(1) \
-		CHECK_OUT=$(3)/$(2) $(CHECK_LAYOUT_TOOL) scripts/speed_grade.tcl > $(3)/$(2).log 2>&1 || \
-		{ tail -20 $(3)/$(2).log; exit 1; }
-	@grep "^period\|^setup:\|^hold:" $(3)/$(2).log
-endef
-
-speed-grade:
-	@for input in $(SPEED_INPUTS); do \
-		test -f $$input || { echo "speed grade: no input $$input"; exit 1; }; \
-	done
-	@rm -rf $(SPEED_DIR)/committed $(SPEED_DIR)/study $(SPEED_DIR)/speed_grade.rst
-	@mkdir -p $(SPEED_DIR)/committed $(SPEED_DIR)/study
-	python3 scripts/speed_grade.py sdc $(SPEED_SDC) $(SPEED_STUDY_SDC) --period $(SPEED_PERIOD)
-	$(call speed_session,$(SPEED_SDC),SS,$(SPEED_DIR)/committed)
-	$(call speed_session,$(SPEED_SDC),FF,$(SPEED_DIR)/committed)
-	$(call speed_session,$(SPEED_STUDY_SDC),SS,$(SPEED_DIR)/study)
-	$(call speed_session,$(SPEED_STUDY_SDC),FF,$(SPEED_DIR)/study)
-	$(call speed_tables,$(SPEED_DIR))
-
-# The bad inputs are constraints with the functional branch twice, a missing parasitics file, a study
-# whose worst-path report is empty, and a committed timing 5 ps away from sign-off's. The last two
-# copy the folders of the last speed-grade run.
-speed-grade-fault:
-	@rm -rf $(SPEED_DIR)/fault
-	@mkdir -p $(SPEED_DIR)/fault
-	cat $(SPEED_SDC) $(SPEED_SDC) > $(SPEED_DIR)/fault/twice.sdc
-	$(call checks_expect_failure,$(SPEED_DIR)/fault/twice.log,\
-		python3 scripts/speed_grade.py sdc $(SPEED_DIR)/fault/twice.sdc $(SPEED_DIR)/fault/study.sdc \
-		--period $(SPEED_PERIOD),found 2 times)
-	$(call checks_expect_failure,$(SPEED_DIR)/fault/missing.log,\
-		$(MAKE) --no-print-directory speed-grade SPEED_DIR=$(SPEED_DIR)/fault/missing \
-		SPEED_SPEF_FF=$(SPEED_DIR)/fault/none.spef,no input)
-	cp -r $(SPEED_DIR)/committed $(SPEED_DIR)/study $(SPEED_DIR)/fault/
-	: > $(SPEED_DIR)/fault/study/SS/setup_worst.rpt
-	$(call checks_expect_failure,$(SPEED_DIR)/fault/empty.log,\
-		$(call speed_tables,$(SPEED_DIR)/fault),empty report sections)
-	cp $(SPEED_DIR)/study/SS/setup_worst.rpt $(SPEED_DIR)/fault/study/SS/
-	awk -F'\t' -v OFS='\t' '$$1 == "setup_wns" { $$2 += 5 } 1' $(SPEED_DIR)/committed/SS/summary.tsv \
-		> $(SPEED_DIR)/fault/committed/SS/summary.tsv
-	$(call checks_expect_failure,$(SPEED_DIR)/fault/apart.log,\
-		$(call speed_tables,$(SPEED_DIR)/fault),ps from sign-off)

@@ -30,12 +30,17 @@ function_lane() {
     step function function make signoff-function SIGNOFF_THREADS=$FUNCTION_THREADS
 }
 
+# The 1.0 GHz level's bench takes about as long as the first level's, near 520 s. The base lane ends
+# about 350 s before the function lane, so the second level's steps go to the base lane, and CI takes
+# about 22 minutes rather than the 26 that the function lane would take with them.
 base_lane() {
     step base table-bound make table-bound
     step base table-bound-fault make table-bound-fault
+    step base function-1ghz make signoff-function-1ghz SIGNOFF_THREADS=$BASE_THREADS
     step base place make place
     step base equivalence make equiv-place
     step base early make signoff-early SIGNOFF_THREADS=$BASE_THREADS
+    step base early-1ghz make signoff-early-1ghz SIGNOFF_THREADS=$BASE_THREADS
     step base floorplan make check-floorplan
     step base floorplan-fault make check-floorplan-fault
     step base route-start-fault make route-start-fault
@@ -55,7 +60,7 @@ echo "=== the function lane's output follows ($LANE_DIR/function.log)"
 cat $LANE_DIR/function.log
 
 # A step that wrote no result did not run to its end, and counts as failed.
-expected=13
+expected=15
 passed=$(cat $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null | grep -c '^passed ')
 failed=$((expected - passed))
 grep -h '^failed ' $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null

@@ -82,7 +82,8 @@ def read_summary(lines, patterns, failures):
 
 def main():
     parser = argparse.ArgumentParser(description="judge one latency run with delays")
-    parser.add_argument("--label", required=True, help="corner and delay set, for the report")
+    parser.add_argument("--label", required=True, help="grade, corner and delay set, for the report")
+    parser.add_argument("--period-ns", type=float, required=True, help="the period the bench must run at")
     parser.add_argument("--log", required=True)
     parser.add_argument("--status", type=int, required=True, help="exit status of the simulator")
     parser.add_argument("--sdf", required=True)
@@ -104,6 +105,11 @@ def main():
         failures.append(f"the simulator ended with status {args.status}")
 
     # BENCH RESULT AND FIGURES
+    periods = re.findall(r"^test \w+, seed \d+, period ([\d.]+) ns", "\n".join(lines), re.M)
+    if len(periods) != 1:
+        failures.append(f"the bench stated {len(periods)} periods, expected one")
+    elif abs(float(periods[0]) - args.period_ns) > 0.0005:
+        failures.append(f"the bench ran at {periods[0]} ns, not at {args.period_ns} ns")
     results = [line for line in lines if line.startswith("BENCH ")]
     if results != ["BENCH PASS"]:
         failures.append(f"the bench did not pass: {results if results else 'no result line'}")

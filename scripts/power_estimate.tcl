@@ -21,7 +21,9 @@ foreach file [list $netlist $activity] {
 }
 read_verilog $netlist
 link_design $design
+set grade $::env(CHECK_GRADE)
 set ::env(VOQ_MODE) func
+set ::env(VOQ_GRADE) $grade
 read_sdc constraints/$design.sdc
 
 # ACTIVITY
@@ -49,9 +51,17 @@ if {[llength $missing]} {
 report_power
 
 # ESTIMATES
-# Figures for IR analysis in the specification, in mW: 4 for a 256x256 macro, 1.5 for any other.
-set estimate_mw(fakeram7_256x256) 4.0
-set default_estimate_mw 1.5
+# Figures for IR analysis in the specification, in mW: 4 for a 256x256 macro, 1.5 for any other, at
+# 900 MHz. At 1.0 GHz they scale with the clock.
+set estimates {
+    900mhz {fakeram7_256x256 4.0 other 1.5}
+    1ghz {fakeram7_256x256 4.44 other 1.67}
+}
+if {![dict exists $estimates $grade]} {
+    error "no macro estimates for the grade '$grade'"
+}
+set estimate_mw(fakeram7_256x256) [dict get $estimates $grade fakeram7_256x256]
+set default_estimate_mw [dict get $estimates $grade other]
 
 # MACRO POWER
 set corner [sta::cmd_corner]
@@ -77,13 +87,13 @@ foreach pair [lsort -index 0 $named] {
 
 set report [open [file join $::env(CHECK_OUT) macro_power.txt] w]
 set design_total [lindex [sta::design_power $corner] 3]
-puts $report [format "design power at the typical corner: %.2f mW" [expr {1000.0 * $design_total}]]
+puts $report [format "design power at the typical corner, %s grade: %.2f mW" $grade [expr {1000.0 * $design_total}]]
 puts $report ""
 puts $report [format "%-28s %-20s %10s %10s %s" instance macro liberty_mw estimate_mw above]
 foreach row $rows {
     lassign $row macro master power_mw estimate
     set above [expr {$power_mw > $estimate ? "yes" : ""}]
-    puts $report [format "%-28s %-20s %10.3f %10.1f %s" $macro $master $power_mw $estimate $above]
+    puts $report [format "%-28s %-20s %10.3f %10.2f %s" $macro $master $power_mw $estimate $above]
 }
 
 # MACRO_MW
@@ -94,6 +104,9 @@ puts $report ""
 puts $report [format "%-20s %6s %10s %10s %10s %10s %14s" macro count min_mw max_mw estimate_mw macro_mw \
     busiest_short]
 set toml [open [file join $::env(CHECK_OUT) macro_mw.toml] w]
+puts $toml "grade = \"$grade\""
+puts $toml "estimate_mw.fakeram7_256x256 = $estimate_mw(fakeram7_256x256)"
+puts $toml "estimate_mw.other = $default_estimate_mw"
 puts $toml {[power]}
 foreach master [lsort [array names by_master]] {
     set powers [lsort -real $by_master($master)]
@@ -101,7 +114,7 @@ foreach master [lsort [array names by_master]] {
     set most [lindex $powers end]
     set added [expr {max(0.0, $estimate_of($master) - $least)}]
     set busiest_short [expr {max(0.0, $estimate_of($master) - $most)}]
-    puts $report [format "%-20s %6d %10.3f %10.3f %10.1f %10.3f %14.3f" $master [llength $powers] $least \
+    puts $report [format "%-20s %6d %10.3f %10.3f %10.2f %10.3f %14.3f" $master [llength $powers] $least \
         $most $estimate_of($master) $added $busiest_short]
     puts $toml [format "macro_mw.%s = %.3f" $master $added]
 }

@@ -18,7 +18,9 @@ foreach file [list $layout $activity] {
     }
 }
 read_db $layout
+set grade $::env(CHECK_GRADE)
 set ::env(VOQ_MODE) func
+set ::env(VOQ_GRADE) $grade
 read_sdc constraints/$design.sdc
 if {[llength [get_cells -quiet clkbuf_*]]} {
     set_propagated_clock [all_clocks]
@@ -62,8 +64,8 @@ foreach inst [get_cells *] {
 }
 file mkdir $::env(CHECK_OUT)
 set channel [open [file join $::env(CHECK_OUT) power_stage.txt] w]
-set line [format "power less macros %.3f mW, macros %.3f mW (Liberty only), %s, %s" \
-    [expr {1000.0 * $logic}] [expr {1000.0 * $macros}] $wires $layout]
+set line [format "power less macros %.3f mW, macros %.3f mW (Liberty only), %s grade, %s, %s" \
+    [expr {1000.0 * $logic}] [expr {1000.0 * $macros}] $grade $wires $layout]
 puts $channel $line
 close $channel
 puts $line

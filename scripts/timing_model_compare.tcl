@@ -25,7 +25,7 @@ proc require {path} {
 
 # LAYOUT SIDE
 # The routed layout is timed at the corner with its extracted parasitics and the functional
-# constraints, as sign-off times it. The kit's file names differ by corner only.
+# constraints of the models' grade, as sign-off times it. The kit's file names differ by corner only.
 foreach file $liberty_files(SS) {
     read_liberty [string map [list _SS_ _${corner}_] $file]
 }
@@ -33,6 +33,7 @@ if {$side eq "layout"} {
     read_db [require $::env(COMPARE_LAYOUT)]
     read_spef [require $::env(COMPARE_PARASITICS)]
     set ::env(VOQ_MODE) func
+    set ::env(VOQ_GRADE) $::env(COMPARE_GRADE)
     set ::clock_tree_built 1
     read_sdc constraints/$design.sdc
 }

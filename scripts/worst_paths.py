@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Quote the worst paths and the worst setup endpoints of a sign-off run.
+"""Quote the worst paths and the worst setup endpoints of sign-off runs.
 
-usage: worst_paths.py SIGNOFF_OUT [--modes func shift] [--endpoints 20] [--steps 5]
+usage: worst_paths.py SIGNOFF_OUT [SIGNOFF_OUT ...] [--modes func shift] [--endpoints 20] [--steps 5]
+
+Each SIGNOFF_OUT is the output folder of one level's run, and is quoted in turn.
 
 For each mode, from SIGNOFF_OUT/timing/MODE/SS/setup.rpt and SIGNOFF_OUT/timing/MODE/FF/hold.rpt as the
 sign-off command writes them, the path with the least slack is quoted: start and end points, path
@@ -191,25 +193,18 @@ def classify(endpoint, startpoint, macros, ports):
     return "register to register", endpoint.split(".")[0].split("/")[0]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("out", help="the sign-off run's output folder")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--endpoints", type=int, default=20)
-    parser.add_argument("--steps", type=int, default=5)
-    arguments = parser.parse_args()
-
+def quote_run(out, arguments):
     for mode in arguments.modes:
         worst_setup = None
         for corner, kind in (("SS", "setup"), ("FF", "hold")):
-            report = f"{arguments.out}/timing/{mode}/{corner}/{kind}.rpt"
+            report = f"{out}/timing/{mode}/{corner}/{kind}.rpt"
             slack, block = min(paths(report), key=lambda item: item[0])
             if kind == "setup":
                 worst_setup = slack
             print(f"worst {kind} path, mode {mode}, {corner}, from {report}")
             print("\n".join(summary(block, report, arguments.steps)))
 
-        table = f"{arguments.out}/timing/{mode}/SS/sta.tsv"
+        table = f"{out}/timing/{mode}/SS/sta.tsv"
         slacks, macros, ports = endpoint_table(table)
         if abs(slacks[0][0] - worst_setup) > 0.0001:
             fail(f"{table}: the worst endpoint slack {slacks[0][0]:.4f} ns is not the worst path's {worst_setup:.4f} ns")
@@ -230,6 +225,19 @@ def main():
         print(f"  {'slack':>10}  endpoint  (start point)")
         for slack, endpoint, startpoint in worst:
             print(f"  {slack * 1000:+7.1f} ps  {endpoint}  ({startpoint})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("outs", nargs="+", help="the output folder of each level's sign-off run")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--endpoints", type=int, default=20)
+    parser.add_argument("--steps", type=int, default=5)
+    arguments = parser.parse_args()
+
+    for out in arguments.outs:
+        print(f"== sign-off run {out}")
+        quote_run(out, arguments)
 
 
 if __name__ == "__main__":

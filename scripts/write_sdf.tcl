@@ -22,10 +22,12 @@ if {![clock_tree_built]} {
 }
 
 # PARASITICS AND CONSTRAINTS
-# Delays come from the extracted wires and the functional constraints. The slews at the inputs depend
-# on the constraints' driving cells, and the clock is propagated through the built tree.
+# Delays come from the extracted wires and the functional constraints of the grade whose period the
+# run takes. The slews at the inputs depend on the constraints' driving cells, and the clock is
+# propagated through the built tree.
 puts "parasitics: [load_parasitics $layout]"
 set ::env(VOQ_MODE) func
+set ::env(VOQ_GRADE) $::env(CHECK_GRADE)
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_propagated_clock [all_clocks]

@@ -1,5 +1,6 @@
 include = [
     "signoff/voq_slice_1ghz.limits.toml",
+    "signoff/voq_slice_1ghz.power.toml",
     "signoff/voq_slice.common.toml",
 ]
 design = "design_1ghz.json"

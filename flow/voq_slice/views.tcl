@@ -7,6 +7,11 @@ set corner $::env(VIEWS_CORNER)
 if {$corner ni {SS TT FF}} {
     error "VIEWS_CORNER is '$corner', expected SS, TT or FF"
 }
+
+# The timing models are written at the layout's grade, and the constraints for integration at every
+# grade.
+set grade $::env(VIEWS_GRADE)
+set hand_off_grades $::env(VIEWS_SDC_GRADES)
 set views_dir $::env(VIEWS_DIR)
 set raw_dir $views_dir/raw
 file mkdir $raw_dir
@@ -50,6 +55,7 @@ foreach line $lines {
 close $channel
 
 set ::env(VOQ_MODE) func
+set ::env(VOQ_GRADE) $grade
 set ::clock_tree_built 1
 read_sdc $raw_dir/${design}_$corner.input.sdc
 set_propagated_clock [all_clocks]
@@ -60,10 +66,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # The slow corner's session also writes the abstract and the constraints for integration. Those name
-# the driving cells, so the functional constraints are read again in full and written with every
-# name resolved.
+# the driving cells, so the functional constraints are read again in full for each grade and written
+# with every name resolved. Each read replaces the clock and the port delays of the one before.
 if {$corner eq "SS"} {
     source flow/voq_slice/abstract.tcl
-    read_sdc constraints/$design.sdc
-    write_sdc $raw_dir/$design.sdc
+    foreach hand_off_grade $hand_off_grades {
+        set ::env(VOQ_GRADE) $hand_off_grade
+        read_sdc constraints/$design.sdc
+        write_sdc $raw_dir/${design}_$hand_off_grade.sdc
+    }
 }
