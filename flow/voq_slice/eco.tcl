@@ -18,7 +18,7 @@ proc net_pins {net} {
 # a31486b four of them drove their wires to 325 to 334 ps against a limit of 320 ps at sign-off. A
 # second round repairs those on their routed wires. Sign-off read slews up to 4% above the flow's
 # extraction there, so slew and capacitance are repaired to 10% inside their limits.
-proc eco_round {round {repairs {design hold setup}}} {
+proc eco_round {round {repairs {design hold setup}} {design_margin 10}} {
     global block dbu platform_dir routing_adjustments build_dir min_routing_layer max_routing_layer setup_reserve
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     puts "eco round $round"
@@ -44,7 +44,7 @@ proc eco_round {round {repairs {design hold setup}}} {
     guard_macro_row {M2 M4 M6} [expr {round(27.0 * $dbu)}] [expr {round(10.0 * $dbu)}]
     global_route -start_incremental
     if {"design" in $repairs} {
-        repair_design -slew_margin 10 -cap_margin 10
+        repair_design -slew_margin $design_margin -cap_margin $design_margin
     }
     if {"hold" in $repairs} {
         repair_hold 2
@@ -103,18 +103,18 @@ proc eco_round {round {repairs {design hold setup}}} {
     global_connect
 }
 
-# A third and a fourth round run only while slew, capacitance or fanout violations remain on the
-# routed wires: in the first trial of release 2.0, a hold cell of the second round drove its routed
-# wire to 412 ps against the limit of 320 ps. They repair slew and capacitance alone, since new hold
-# cells would again be timed on estimated wires until routed.
+# A third round repairs slew and capacitance alone, to 20% inside their limits, and a fourth runs
+# only while violations remain on the routed wires. In the first trial of release 2.0, a hold cell of
+# the second round drove its routed wire to 412 ps against the limit of 320 ps. In run 31 a hold cell
+# drove the 87 um wire to the output reg_rdata[27] at 285 ps in this extraction,
+# and sign-off's own extraction gave the wire 30% more capacitance and read 342 ps. New hold cells
+# are not added here, since they would again be timed on estimated wires until routed.
 eco_round 1
 eco_round 2
-foreach round {3 4} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] == 0} {
-        break
-    }
-    eco_round $round design
+eco_round 3 design 20
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+    eco_round 4 design 20
 }
 check_supplies
 save_stage eco
