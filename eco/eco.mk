@@ -2,10 +2,10 @@
 # The base layout is built from the sources as they stand. An ECO's RTL and bench changes are a patch
 # that make applies to a copy of the sources, and its layout is a script on the base's final database
 # that wires spare cells. The ECO's results go to build/voq_slice_eco, as the base's go to
-# build/voq_slice, and its own sign-off configuration judges them. A change names its patch and
-# script with ECO_NAME (eco/NAME.patch, eco/NAME.tcl) and brings signoff/voq_slice_eco.toml with its
-# [frozen] table. No ECO is open on the current base, so ECO_NAME is empty and make signoff signs off
-# the base.
+# build/voq_slice, and its own sign-off configurations judge them, one for each speed grade. A change
+# names its patch and script with ECO_NAME (eco/NAME.patch, eco/NAME.tcl) and brings
+# signoff/voq_slice_eco.toml and signoff/voq_slice_1ghz_eco.toml with their [frozen] tables. No ECO
+# is open on the current base, so ECO_NAME is empty and make signoff signs off the base.
 ECO_NAME ?=
 ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_CHANGE := eco/$(ECO_NAME).tcl
@@ -14,6 +14,7 @@ ECO_BUILD := build/$(FLOW_DESIGN)_eco
 ECO_BASE := build/$(FLOW_DESIGN)/final/$(FLOW_DESIGN).odb
 ECO_BASE_DEF ?= build/$(FLOW_DESIGN)/final/$(FLOW_DESIGN).def
 ECO_CONFIG := signoff/$(FLOW_DESIGN)_eco.toml
+ECO_CONFIG_1GHZ := signoff/$(FLOW_DESIGN)_1ghz_eco.toml
 
 # PATCHED SOURCES
 # The copy holds every source that synthesis, the bench and the project's checks read, and is made
@@ -108,7 +109,7 @@ eco-base-check-fault: $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb
 # with its own configuration. The project's checks run in the patched copy, on the ECO's layout, and
 # the base's check runs beside them.
 eco_make = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) \
-	FINISH_SOURCE=$(ECO_BUILD)/metal_eco/$(FLOW_DESIGN).odb CONFIG=$(ECO_CONFIG)
+	FINISH_SOURCE=$(ECO_BUILD)/metal_eco/$(FLOW_DESIGN).odb CONFIG=$(ECO_CONFIG) CONFIG_1GHZ=$(ECO_CONFIG_1GHZ)
 eco_checks_make = CHECK_GIT_DIR=$(CURDIR) $(MAKE) --no-print-directory -C $(ECO_SOURCE) FLOW_BUILD=build/$(FLOW_DESIGN) \
 	CHECKS_LAYOUTS=$(CURDIR)/$(ECO_BUILD) ROUTE_START_STAGES=metal_eco ECO_BASE_DEF=$(CURDIR)/$(ECO_BASE_DEF)
 
@@ -136,7 +137,8 @@ eco-function: eco-source
 		--out build/signoff/function_eco
 
 signoff: metal-eco eco-synth
-	$(eco_make) SIGNOFF_OUT=build/signoff/$(FLOW_DESIGN)_eco SIGNOFF_POWER= \
+	$(eco_make) SIGNOFF_OUT=build/signoff/$(FLOW_DESIGN)_eco SIGNOFF_OUT_1GHZ=build/signoff/$(FLOW_DESIGN)_1ghz_eco \
+		SIGNOFF_POWER= \
 		SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) eco-base-check" SIGNOFF_CHECK_MAKE="$(eco_checks_make)" signoff-layout
 else
 signoff: signoff-base
