@@ -43,6 +43,7 @@ base_lane() {
     step base early-1ghz make signoff-early-1ghz SIGNOFF_THREADS=$BASE_THREADS
     step base floorplan make check-floorplan
     step base floorplan-fault make check-floorplan-fault
+    step base cts-lead-fault make cts-lead-fault
     step base route-start-fault make route-start-fault
     step base route-start-silent-fault make route-start-silent-fault
     step base metal-eco-fault make metal-eco-fault
@@ -60,7 +61,7 @@ echo "=== the function lane's output follows ($LANE_DIR/function.log)"
 cat $LANE_DIR/function.log
 
 # A step that wrote no result did not run to its end, and counts as failed.
-expected=15
+expected=16
 passed=$(cat $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null | grep -c '^passed ')
 failed=$((expected - passed))
 grep -h '^failed ' $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null
