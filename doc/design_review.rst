@@ -467,3 +467,58 @@ that RTL.
      - The stations' clearing gates go; the net area is measured on the layout.
      - sign-off ``goals`` (``cell_area_um2``)
 
+
+Release 3.0: the 1.0 GHz grade
+------------------------------
+
+The plan's Speed grade section was given, with the requirements and the layout's run records, to one
+reader who had no part in it. The reader recomputed its budgets and reported the four faults below.
+The plan carries the fixes (Clock, Spare cells, Speed grade). The grade needed no change of RTL, so
+no RTL change was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The clock script keeps the moved ingress gates while their lead on its placement estimate is
+       at most 50 ps, sized for 55.6 ps at 900 MHz. Sign-off's extracted lead reads about 5 ps more
+       (runs 24 and 26), so a branch placed 48 ps early passes the flow and fails the 1.0 GHz grade's
+       50 ps.
+     - serious
+     - The cap on the estimate is 40 ps, and the clock tree stage stops on a lead over it. The hold
+       cells that the smaller lead costs are counted in the run record.
+     - sign-off ``clocks`` (port registers) at both levels on the release layout; ``make
+       cts-lead-fault``, which aims the beat gates 48 ps early and must see the stage stop
+   * - W2
+     - The 70 ps reserve was priced at the platform's 0.17 fF/um. The routed layout extracts 0.212
+       fF/um on M4, so two 56 um legs from gates of size 1 cost about 105 ps, and an endpoint closed
+       at +70 ps falls to about -35 ps after such a change.
+     - serious
+     - The reserve stays 70 ps. The plan's price is recomputed from the extracted RC of the release
+       layout and the kit's SS tables (``scripts/spare_reach.py``) and states the reach that 70 ps
+       buys; a change beyond it takes the cluster's buffer on a leg, a nearer spare, or a new
+       closure.
+     - the plan's Spare cells table; the goal ``setup_slack_func_SS_ns`` of at least 0.070 ns in
+       ``signoff/voq_slice_1ghz.toml``
+   * - W3
+     - A port path at 900 MHz gains the period's growth less its budget's, 51 ps for ``sch_`` and 66
+       ps for ``seg_``, not 111 ps. A scheduler input at +72.1 ps at 1.0 GHz is +123 ps at 900 MHz,
+       not +138.
+     - minor
+     - The plan gives the gain per interface. The least margin of a port path at 900 MHz is 70 + 51
+       = 121 ps.
+     - both levels' slack reports on one layout, quoted per interface in the release record
+   * - W4
+     - Sign-off runs the workload at the SDC's period, so the 1.0 GHz level measures release 2.0's
+       17.53 mW less macros as about 19.47 mW. A bound of 21.806 mW copied to that level would stand
+       for about 19.6 mW at 900 MHz.
+     - minor
+     - ``voq_slice`` keeps the 900 MHz goals. ``voq_slice_1ghz`` takes the bound scaled by the clock,
+       24.23 mW less macros at 1.0 GHz, and the same cell area.
+     - the ``goals`` group of each level

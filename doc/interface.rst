@@ -1,10 +1,11 @@
 Interface of voq_slice
 ======================
 
-The slice has one clock, ``clk`` (``core_clk``, 1.111 ns), and one reset input, ``rst_n``. Every
-port is sampled or driven by a register on the rising edge of ``clk``. Below, "edge t" is a rising
-edge of ``clk``, and a transfer on a valid/ready interface happens at the edge where both are 1.
-Counts of cycles are counts of edges from the edge that takes a transfer.
+The slice has one clock, ``clk`` (``core_clk``, 1.111 ns, or 1.000 ns in the 1.0 GHz grade), and one
+reset input, ``rst_n``. Every port is sampled or driven by a register on the rising edge of ``clk``.
+Below, "edge t" is a rising edge of ``clk``, and a transfer on a valid/ready interface happens at the
+edge where both are 1. Counts of cycles are counts of edges from the edge that takes a transfer, so
+every bound below holds at both grades.
 
 Every bound below counts cycles from the edge that takes a transfer to the edge at which the
 neighbour samples the result. A "change after edge t" is seen by the neighbour at edge ``t+1``.

@@ -346,7 +346,11 @@ raises the setup time of bit 0 of the stamp counter to 900 ps. The bench passes 
 and the run must fail on its timing checks alone.
 
 On the final layout built from the tree to which the run was added (41,196 instances, 20 of them
-macros) both corners pass, and the target takes 49 s.
+macros) both corners pass, and the target takes 49 s. From release 3.0 the target runs both corners
+at each grade, the bench at 1.111 ns and at 1.0 ns with the same SDF, and each corner fails if the
+bench ran at another period. On release 3.0's layout (runs/31, 39,979 instances) all four runs give
+8 and 5 cycles with no violation of 321,358 timing checks. The table below gives the figures of the
+layout to which the target was first added.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +408,10 @@ Where the specification leaves a point open we apply the reading below.
 
 Results
 -------
+
+The 1.0 GHz level, ``voq_slice_1ghz``, runs the same bench with ``+period_ns=1.0``. Its figures
+differ only in throughput, 256.0 Gb/s each way against the level's goal of 256, and its window in
+nanoseconds; latency is 8 and 5 cycles (runs/31).
 
 The figures below come from the sign-off run
 ``signoff run signoff/voq_slice.toml --only lock,design,bench,coverage,mutants --out build/tb-rerun/signoff -j 4``
