@@ -107,10 +107,9 @@ neighbours on both sides at the minimum spacing, as inside a bus.
 
 The flow's estimates (the kit's ``set_layer_rc`` values) are within 20% of these, at 20.3 and 11.9
 ohm/um and 0.189 and 0.176 fF/um. The extraction of the routed layout that the comparison below
-names gives 0.212 and 0.239 fF/um, close to the rules, and 21.6 and 14.9 ohm/um, as the median over
-the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 399 and 655
-nets.
-There the vias and the short jogs on other layers add resistance.
+names gives 0.213 and 0.231 fF/um, close to the rules, and 21.8 and 15.2 ohm/um, as the median over
+the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 512 and 603
+nets. There the vias and the short jogs on other layers add resistance.
 
 The repeater is BUFx4_ASAP7_75t_L, the cell of the write bus's branch repeaters up to release 1.3 and
 a size that repair takes on the trunks. Its SS Liberty
@@ -163,35 +162,40 @@ as well.
 Stations
 --------
 
-A station is needed only where a segment cannot cross in one cycle. The write bus has the 1,111 ps
-period less 35 ps of uncertainty, the macros' 50 ps setup, the early branch of the macro clocks (50
-ps in the plan, 41.5 to 64.7 ps at the macros in release 2.0's layout, by the clock report, with
-the write register itself clocked about 40 ps early) and about 95 ps
-for the write register's clock-to-output and the inverter behind it. That leaves about 860 ps, or
-1.1 mm of repeated wire at 0.75 ps/um with the 5% late derate, nearly three times the die width of
-405 um. The read chain from the station to the cell register has the period less 35 ps of
-uncertainty, 16 ps of setup, about 35 ps of skew to the cell register, 120 ps for the station's
-clock-to-output and 115 ps for the merge gates, which leaves about 790 ps, or 1.0 mm.
+A station is needed only where a segment cannot cross in one cycle. The layout is built for the
+1.0 GHz grade, so the reach is taken at its 1,000 ps period, and the 900 MHz grade adds 111 ps to
+every segment. The write bus has the period less 35 ps of uncertainty, the macros' 50 ps setup, the
+early branch of the macro clocks (aimed 46 ps before the register mean, 42.0 to 67.0 ps at the macro
+clock pins in run 31, by the clock report) and about 95 ps for the write register's clock-to-output
+and the inverter behind it. At 1.0 GHz that leaves about 750 ps, or 950 um of repeated wire at
+0.75 ps/um with the 5% late derate, more than twice the die width of 405 um. The read chain from
+the station to the cell register has the period less 35 ps of uncertainty, 16 ps of setup, about
+35 ps of skew to the cell register, 120 ps for the station's clock-to-output and 115 ps for the
+merge gates, which leaves about 680 ps at 1.0 GHz, or 860 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - Reach in one cycle (um)
-     - Longest routed bit (um)
+     - Reach in one cycle at 1.0 GHz (um)
+     - Reach in one cycle at 900 MHz (um)
+     - Longest routed bit, run 31 (um)
      - Stations between the ends
    * - write register to macro
+     - about 950
      - about 1,100
-     - 519
+     - 497
      - none
    * - bank station to cell register
+     - about 860
      - about 1,000
-     - 375
+     - 380
      - none
 
-So every segment crosses in one cycle from the register at one end to the register or macro at
-the other, and the bus plan adds no station. The grant pipeline has room for one more station on
-each path, as the slice plan's section on pipelines and latency shows, and it stays unused.
+So every segment crosses in one cycle at either grade from the register at one end to the register
+or macro at the other, and the bus plan adds no station. The grant pipeline has room for one more
+station on each path, as the slice plan's section on pipelines and latency shows, and it stays
+unused.
 
 Plan against the routed layout
 ------------------------------
@@ -203,40 +207,104 @@ two banks that share a check and descriptor channel have a gate each there. The 
 their cells, and the read chain masks every station but the one that loaded last (P8), so the chain's
 links are and-or gates, still kept as nets of their own.
 
-The figures of this section come from run 26, release 2.0's routed layout (final DEF SHA-256
-f1bfd199e67f). ``make bus-summary`` (scripts/bus_summary.tcl) measures them on the same wires and in
-the same timing sessions as ``make bus-plan``, whose table follows. The layers' use in the global
-route is the router's own report at the route stage.
+The figures of this section come from run 31, on trial 31d's layout, which is release 3.0's (final
+DEF SHA-256 e0b6876b5c6c). ``make bus-summary`` (scripts/bus_summary.tcl) measures them on the same
+wires and in the same timing sessions as ``make bus-plan``, whose table follows. Setup is timed at
+SS with the constraints of each grade and hold at FF, which does not depend on the grade.
 
 Timing
-  The worst setup slack at SS is 293.1 ps on the write bus (to bank 3's data B macro), 501.4 ps on
-  the read chain from bank 0's station, the farthest from the cell register, and 758.8 ps from a
-  macro up to its station. The buses of the bus plan's "other" group have at least 343.2 ps. The
-  worst hold slack at FF is 20.3 ps on the read chain from bank 3's station to the cell register
-  beside it, 26.2 ps on the write bus and 15.0 ps among the other buses, from the register port's
-  address pins to its request register. Paths that start or end at a macro rest on the macros' typical timing views, so
-  their slacks are estimates.
+  The worst slack of each bus is given below. Every path inside the block gains exactly the 111 ps of
+  the longer period at 900 MHz. A path from or to a port gains the period's growth less its budget's,
+  66 ps at the segmenter's inputs, 61 ps at the register port and 56 ps at the framer's outputs.
+  Paths that start or end at a macro rest on the macros' typical timing views, so their slacks are
+  estimates.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Bus
+       - Setup at SS, 900 MHz (ps)
+       - Setup at SS, 1.0 GHz (ps)
+       - Worst setup path
+       - Hold at FF (ps)
+       - Worst hold path
+     * - write bus
+       - 346.0
+       - 235.0
+       - write register to bank 3's data B macro
+       - 29.2
+       - write register's check bits to bank 1's check macro
+     * - read chain, station to cell register
+       - 450.9
+       - 339.9
+       - from bank 0's station, the farthest from the cell register
+       - 29.2
+       - from bank 3's station, beside the cell register
+     * - read chain, macro to station
+       - 713.8
+       - 602.8
+       - bank 0's data A macro to its station
+       - 138.4
+       - bank 3's data B macro to its station
+     * - bank address
+       - 522.5
+       - 411.5
+       - dequeue cell address to bank 0's data A macro
+       - 56.2
+       - dequeue head to bank 2's descriptor macro
+     * - descriptor read
+       - 366.7
+       - 255.7
+       - bank 1's descriptor macro to the dequeue error flag
+       - 198.0
+       - bank 3's descriptor macro to a dequeue step
+     * - queue-state and link read address
+       - 528.2
+       - 417.2
+       - flush destination to ``u_qstate0``
+       - 37.8
+       - free-list head to ``u_link0``
+     * - queue-state and link read data
+       - 487.3
+       - 376.3
+       - ``u_link0`` to the splice head
+       - 162.9
+       - ``u_qstate1`` to a dequeue step
+     * - queue-state and link write
+       - 572.7
+       - 461.7
+       - entry stamp to ``u_qstate0``
+       - 45.9
+       - free-list tail to ``u_link0``
+     * - other buses
+       - 242.0
+       - 186.0
+       - ``frm_stamp`` register to its outputs
+       - 13.8
+       - ``seg_data`` inputs to the first beat register
 
 Repeaters and gates
   Every write bit passes its bank's gate (a NOR2 of the bit's inverted trunk and the inverted
-  select) and, besides it, 2.12 buffers and inverters, 2,002 cells counted once, most of them
-  BUFx3 (334), BUFx2 (303), BUFx10 (183), BUFx8 (181), BUFx6f (176), BUFx4 (160) and BUFx12f (159),
-  and 121 of the delay cells HB1 to HB4 that hold repair may use. The longest wire between two cells
-  of a write bit is 109 to 155 um in each segment, inside the planned spacing. Over the 723 write
-  bits longer than 300 um, the delay from the register's output to the macro pin is 1.01 ps/um at
-  the median and 0.73 to 1.76 ps/um in all, against 0.64 to 0.75 in the plan. The slowest per um,
-  bit 187 to bank 3's data A macro, runs 318 um in 560 ps through two BUFx2, four inverters and its
-  gate at 294 um; the longest, bit 15 to the same macro, runs 519 um in 458 ps (0.88 ps/um) through
-  three buffers and its gate at 380 um. The 293.1 ps of slack leaves this as it is.
+  select) and, besides it, 2.23 buffers and inverters, 2,208 cells counted once. Counted over both
+  threshold voltages, most of them are BUFx12f (407), BUFx2 (364), INVx2 (273), BUFx3 (255) and INVx1
+  (235), and 4 are delay cells (HB1xp67). The longest wire between two cells of a write bit is 106 to
+  156 um in each segment, inside the planned spacing. Over the 620 write bits longer than 300 um,
+  the delay from the register's output to the macro pin is 1.05 ps/um at the median and 0.65 to
+  1.55 ps/um in all, against 0.64 to 0.75 in the plan. The slower half of these bits carries more
+  small inverters, 0.9 INVx1 or INVx2 a bit against 0.6 in the faster half. The slowest per um, bit
+  430 to bank 3's data B macro, runs 333 um in 516 ps through two BUFx2, a BUFx3, two inverters and
+  its gate at 284 um. The longest, bit 271 to the same macro, runs 497 um in 362 ps (0.73 ps/um)
+  through three buffers and its gate at 366 um. The 235.0 ps of slack at 1.0 GHz leaves this as it
+  is.
 
-  The read chain from the stations passes 1.38 buffers and inverters a bit, 2,236 cells counted
-  once, mostly INVx1 (1,022), BUFx2 (524) and BUFx4 (437), and 23 delay cells. The wires from a
-  macro up to its station carry no repeater, and a bit runs up to 186 um from the macro pin to its
-  station.
+  The read chain from the stations passes 1.60 buffers and inverters a bit, 2,513 cells counted
+  once, mostly INVx1 (1,453), BUFx4 (463), INVx2 (230) and BUFx2 (218), and no delay cell. The wires
+  from a macro up to its station carry no repeater, and a bit runs up to 187 um from the macro pin
+  to its station.
 
 Layers
-  The trunks are where the plan put them. The write bus has 60% of its wire on M4 and M6, and the
-  read chain from the stations 81%.
+  The trunks are where the plan put them. The write bus has 55% of its wire on M4 and M6, and the
+  read chain from the stations 78%.
 
   .. list-table::
      :header-rows: 1
@@ -248,39 +316,39 @@ Layers
        - M5
        - M6
        - M7
-     * - write bus (566 mm)
+     * - write bus (536 mm)
+       - 10%
        - 7%
-       - 6%
        - 27%
        - 17%
-       - 33%
-       - 10%
-     * - read chain, station to cell register (366 mm)
-       - 9%
+       - 28%
+       - 11%
+     * - read chain, station to cell register (358 mm)
+       - 11%
        - 5%
-       - 41%
-       - 4%
-       - 40%
-       - 0%
+       - 42%
+       - 5%
+       - 36%
+       - 1%
      * - read chain, macro to station (250 mm)
        - 0%
        - 12%
        - 2%
-       - 67%
+       - 66%
        - 6%
-       - 12%
+       - 14%
 
   * The vertical runs were planned on M3 and M5, down the channels. A station channel is 14 um
     wide and has about 381 M3, 277 M5 and 141 M7 tracks clear of the straps and the reserved M7
     tracks, some 800 in all, against the 1,046 signal pins of the two data macros that face it. The
-    vertical wire therefore spills over the macros, which block only M1 to M4, onto M5 and M7: the
-    write bus runs 42 mm over the macros and 39 mm in the channels, and the read chain from the
-    macros up to the stations 100 mm over the macros (76 mm of it on M5) and 60 mm in the channels.
+    vertical wire therefore spills over the macros, which block only M1 to M4, onto M5 and M7. The
+    write bus runs 44 mm over the macros and 37 mm in the channels, and the read chain from the
+    macros up to the stations 100 mm over the macros (74 mm of it on M5) and 60 mm in the channels.
     Over the eight data macros 86% of the M5 tracks and 64% of the M7 tracks stay free.
-  * M2 carries 7% of the write bus and 9% of the read chain from the stations, all of it in the
-    strip, in pieces of 2 to 10 um for half of it. The extracted wire of single-load bus nets of 40 um
-    or more reads 0.212 fF/um and 21.6 ohm/um on M4 and 0.239 fF/um and 14.9 ohm/um on M6 at the
-    median, close to the rules above.
+  * M2 carries 10% of the write bus and 11% of the read chain from the stations, all of it in the
+    strip, and two thirds of it in pieces shorter than 10 um. The extracted wire of single-load bus
+    nets of 40 um or more reads 0.213 fF/um and 21.8 ohm/um on M4 and 0.231 fF/um and 15.2 ohm/um on
+    M6 at the median, close to the rules above.
 
 The wire and repeater figures of the plan are a hand calculation from the kit's rules and Liberty,
 not a simulation of a repeated line. The slacks come from the project's own timing sessions, which

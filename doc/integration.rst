@@ -2,19 +2,119 @@ Integration notes
 =================
 
 The chip carries four ``voq_slice`` blocks, one for each 200G ingress pipe. Each block is flat, runs
-on one clock (``core_clk``, 900 MHz) and has one reset input. These notes say what the neighbours and
-the top level must do, and what the hand-off views hold. The port behaviour itself is in the
-interface specification.
+on one clock (``core_clk``) and has one reset input. From release 3.0 one layout serves two speed
+grades, 900 MHz and 1.0 GHz, and the chip clocks the block at one of them. These notes say what the
+neighbours and the top level must do, and what the hand-off views hold. The port behaviour itself is
+in the interface specification.
 
-Release 2.0 is a new base with the ingress pause of release 1.3 in its sources and with the power
-and area of the layout recovered (plan, Power). Its pins keep release 1.2's edges and orders, and
-some groups lie up to about 2 um from their places in release 1.3 (pin table); the outline is
-release 1.2's, 405.108 by 172.530 um, and the timing models changed. Unless a figure
-names another run, it comes from run 26 (``runs/26_macro_clock_lead.rst``), whose final DEF has the
-SHA-256 ``f1bfd199e67f``, or from the own checks and views of that layout. Run 24's layout
-(``87a478774eae``), release 2.0's first candidate, differed in the macro clock branch alone. Release 1.3 was the
-metal-only ECO on release 1.2's layout (run 18, ``7b9834653536``); release 1.2's base had
-``877918febf07``, release 1.1 (run 13) ``51c6254d4b6b`` and release 1.0 (run 11) ``9b73df4c71b7``.
+Release 3.0 keeps the RTL, the outline (405.108 by 172.530 um) and the pin edges and orders of
+release 2.1. Its layout is new. It was implemented against the 1.0 GHz constraints, with setup
+repair aimed at a reserve of 70 ps at SS, so the 900 MHz grade has more margin than in release 2.x.
+The scheduler's pins lie 5.472 um west and the link monitor's 0.192 um south of their places in
+release 2.x (pin table), and the timing models changed. Unless a figure names another run, it comes
+from run 31 on trial 31d's layout, whose final DEF has the SHA-256 ``e0b6876b5c6c``, or from the own
+checks and views of that layout. A few figures come from a whole sign-off run of the 1.0 GHz level
+on trial 31c's layout, which differs from 31d's in two resized cells and has the same clock tree,
+and they say so.
+
+Earlier layouts had these final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Run
+     - Final DEF SHA-256
+   * - 2.0 and 2.1
+     - 26, rebuilt in runs 27, 29 and 30
+     - ``f1bfd199e67f``
+   * - 2.0, first candidate
+     - 24
+     - ``87a478774eae``
+   * - 1.3, metal-only ECO on release 1.2's layout
+     - 18
+     - ``7b9834653536``
+   * - 1.2
+     - 16, rebuilt in run 17
+     - ``877918febf07``
+   * - 1.1
+     - 13
+     - ``51c6254d4b6b``
+   * - 1.0
+     - 11
+     - ``9b73df4c71b7``
+
+Speed grades
+------------
+
+The grades differ only in the functional period and the port budgets, and each budget keeps its
+share of the period. The shift mode, the uncertainty (35 ps setup, 8 ps hold), the 5% derates, the
+10% derate on the SRAM macros and the 1 ns bound on ``rst_n`` are the same in both. Sign-off judges
+each grade on the same layout as a level of its own (``voq_slice`` and ``voq_slice_1ghz``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz
+     - 1.0 GHz
+   * - Functional period
+     - 1.111 ns
+     - 1.000 ns
+   * - Budget of ``seg_``
+     - 450 ps
+     - 405 ps
+   * - Budget of ``frm_``
+     - 550 ps
+     - 495 ps
+   * - Budget of ``sch_``
+     - 600 ps
+     - 540 ps
+   * - Budget of ``lnk_``, ``reg_`` and ``scan_``
+     - 500 ps
+     - 450 ps
+   * - Throughput, each way
+     - 230.4 Gb/s
+     - 256.0 Gb/s
+   * - Grant to first egress beat
+     - 8 cycles, 8.9 ns
+     - 8 cycles, 8.0 ns
+   * - Last ingress beat to non-empty status
+     - 5 cycles, 5.6 ns
+     - 5 cycles, 5.0 ns
+
+The throughput and the latencies were measured in the testbench at each grade's period, on the RTL
+(sign-off ``bench``, runs ``workload`` and ``latency``) and on the final netlist with the layout's
+delays at SS and FF (``make latency-sdf``). The latencies keep their cycle counts at both grades.
+
+A chip picks its grade as follows:
+
+* It reads the grade's constraints, ``voq_slice_900mhz.sdc`` or ``voq_slice_1ghz.sdc`` (Hand-off
+  views), or sets ``VOQ_GRADE`` to ``900mhz`` or ``1ghz`` where it sources the block's own
+  constraints.
+* It clocks all four slices and their neighbours (segmenter, framer, scheduler, link monitor and
+  register host) at that grade's period. The neighbours share the slice's clock, and the budgets
+  above assume it.
+* It takes the same GDS, netlist, abstract and timing models for either grade.
+
+On run 31's layout the grades keep these margins in the functional mode (sign-off ``slack`` of each
+level). Release 2.x's layout had +87.8 ps of setup slack at 900 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz
+     - 1.0 GHz
+   * - Worst setup slack at SS
+     - +177.8 ps, ``sch_grant_valid`` to ``u_grant.slot_queue``
+     - +114.5 ps, ``seg_dest[0]`` to ``u_ingress.drop_early``
+   * - Worst hold slack at FF
+     - +4.2 ps, ``seg_len[2]`` to ``u_ingress.cell_len[2]``
+     - +4.2 ps, the same path
+
+The hold figures do not depend on the grade, since the grades differ in the period and the late port
+budgets only.
 
 Neighbours
 ----------
@@ -80,14 +180,16 @@ must keep this property.
 Scan
 ----
 
-Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with
-``scan_en`` at 1. Each chain holds 466 or 467 flops, 7,458 in all, the 36 spare flops among them. The scan
-flops (``SDFHx1``) have only an inverted output, so every flop inverts, and a pattern must give each flop the polarity of the inversions ahead of it on its
-chain. Counting the flops and the inverters between them, every chain passes an even number of
-inversions, so a bit leaves ``scan_out`` with the value it entered ``scan_in``. The chains are
-stitched again along the clock tree once it stands, so their order follows the tree's leaves, not
-the floorplan. These figures come from ``make scan-shift`` on run 26's final layout, which traced
-all 16 chains in its netlist and shifted bits through each without error.
+Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with ``scan_en``
+at 1. Each chain holds 466 or 467 flops, 7,458 in all, the 36 spare flops among them. The scan flops
+(``SDFHx1``) have only an inverted output, so every flop inverts, and a pattern must give each flop
+the polarity of the inversions ahead of it on its chain. Counting the flops and the inverters
+between them, the chains of ``scan_in[7]`` and ``scan_in[13]`` pass an odd number of inversions, so
+a bit leaves their ``scan_out`` inverted. The other 14 chains pass an even number, and a bit leaves
+them with the value it entered ``scan_in``. The chains are stitched again along the clock tree once
+it stands, so their order and their inversions follow the tree's leaves, not the floorplan, and can
+change with every new layout. These figures come from ``make scan-shift`` on run 31's final layout,
+which traced all 16 chains in its netlist and shifted bits through each without error.
 
 Spare cells
 -----------
@@ -102,32 +204,48 @@ in the functional mode.
 Power and static drop
 ---------------------
 
+Sign-off runs the workload at each level's own period, so each grade has its own power figures. The
+static drop was analysed at 1.0 GHz, where the power is higher.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 900 MHz
+     - 1.0 GHz
      - Source
    * - Power at the workload, total
-     - 82.0 mW
-     - run 26, sign-off ``power``, ``test=workload``, mode ``func``, TT
+     - 82.4 mW
+     - 91.5 mW
+     - sign-off ``power`` of each level, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
      - 64.4 mW
-     - run 26, as above
+     - 71.6 mW
+     - as above
+   * - without the macros
+     - 17.9 mW
+     - 19.9 mW
+     - as above
    * - Static drop, VDD
-     - 1.42% (10.0 mV), at ``u_qstate0.u_ram``
-     - run 26, sign-off ``ir``
+     - not run
+     - 1.56% (10.9 mV), at ``u_qstate0.u_ram``
+     - sign-off ``ir`` of ``voq_slice_1ghz`` on trial 31c's layout
    * - Static drop, VSS
-     - 1.30% (9.1 mV), at ``u_bank0.u_desc.u_ram``
-     - run 26, sign-off ``ir``
+     - not run
+     - 1.44% (10.1 mV), at ``u_bank0.u_desc.u_ram``
+     - as above
 
 Each macro's power is its typical-only Liberty power at the workload, raised to at least the
-requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro, as the plan's power grid
-section describes, so the power and drop figures are estimates. The drop is judged as that of a
-flat level against the whole 3% limit of each rail, with ideal supplies at the bumps of
-``signoff/voq_slice.power.toml``: 24 bumps a rail, each feeding the three M9 straps of its rail under
-its pad, 72 points a rail. The top level counts its own drop, from the supply
-to those bumps, separately and on top of the block's.
+requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro at 900 MHz, and to the same
+figures scaled with the clock, 4.44 and 1.67 mW, at 1.0 GHz, as the plan's power grid section
+describes. Sign-off adds to every macro of a kind the difference between that figure and the Liberty
+power of the least busy macro of the kind, which is 0.129 mW at both grades (``make power-estimate``
+of each grade). The busiest data macro draws 2.18 mW by its Liberty at 900 MHz and 2.40 mW at
+1.0 GHz. The power and drop figures are therefore estimates. The drop is judged as that of a flat level
+against the whole 3% limit of each rail, with ideal supplies at the bumps of
+``signoff/voq_slice_1ghz.power.toml``: 24 bumps a rail, each feeding the three M9 straps of its rail
+under its pad, 72 points a rail. The top level counts its own drop, from the supply to those bumps,
+separately and on top of the block's.
 
 Clock
 -----
@@ -135,7 +253,7 @@ Clock
 The clock pin is at the centre of the south edge. The timing models give the clock insertion delay
 from the clock pin, as the earliest and the latest arrival at any register or macro clock pin, without
 derates. Sign-off gives the mean arrival at the port registers, with the 5% derates, from which the
-port budgets count.
+port budgets count. The clock tree does not depend on the grade, so these figures serve both.
 
 .. list-table::
    :header-rows: 1
@@ -145,31 +263,64 @@ port budgets count.
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 221.4
-     - 313.4
-     - 313.2
+     - 226.0
+     - 319.4
+     - 322.6
    * - TT
-     - 167.2
-     - 234.4
-     - 234.0
+     - 170.2
+     - 242.0
+     - 240.6
    * - FF
-     - 135.1
-     - 192.4
-     - 188.9
+     - 137.8
+     - 199.2
+     - 193.5
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
-``clock_arrival_core_clk_func`` of run 26. The earliest arrivals are at the macro clock pins, which
-the plan puts on a branch 30 to 70 ps ahead of the register mean (41.5 to 64.7 ps at SS in run 26,
-all 24 in the window). The ingress beat and write registers are
-clocked about 40 ps ahead of the mean as well, so the seg_data inputs need few hold cells.
+``clock_arrival_core_clk_func`` of the 1.0 GHz level on trial 31c's layout. The earliest arrivals
+are at the macro clock pins, which the plan puts on a branch 30 to 70 ps ahead of the register mean
+and aims 46 ps ahead. In run 31 all 24 lie in that window at SS, 42.0 to 67.0 ps ahead (``make
+clock-report``). The bank macros lead by 42.0 to 57.7 ps, and the link and queue-state register
+files by 57.5 to 67.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pins
+     - Pins
+     - Lead on the register mean at SS (ps)
+   * - data macros, ``u_bank*.u_data_a`` and ``u_data_b``
+     - 8
+     - 48.8 to 57.7
+   * - check macros, ``u_bank*.u_check``
+     - 4
+     - 46.8 to 54.9
+   * - descriptor macros, ``u_bank*.u_desc``
+     - 4
+     - 42.0 to 52.1
+   * - link files, ``u_link*`` (``rclk`` and ``wclk``)
+     - 4
+     - 61.7 to 67.0
+   * - queue-state files, ``u_qstate*`` (``rclk`` and ``wclk``)
+     - 4
+     - 57.5 to 61.4
+
+Sign-off allows the port registers 5% of the period from the register mean, 55.6 ps at 900 MHz and
+50 ps at 1.0 GHz. On trial 31c's layout every port register lies within 31.2 ps of the mean at SS,
+and the earliest are the scheduler's age registers (sign-off ``clocks``). The ingress beat and write
+registers stayed on their leaves of the tree, since moving them onto an early feed would have
+clocked the write register 6.7 ps after the earlier beat register. The segmenter's port registers
+are clocked from 16.8 ps before to 13.7 ps after the register mean at SS (``make clock-report``).
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final layout into ``build/voq_slice/views/``. Each corner's
-timing model is written in a session of its own, from the functional constraints without their
-``set_driving_cell`` lines, since the clock port's driving cell would otherwise be counted into every
-arc of the model.
+``make views`` builds the views from the final layout into ``build/voq_slice/views/``. One GDS, one
+netlist, one abstract, and parasitics and a timing model for each corner serve both grades. Each
+grade has a constraints file of its own. Each corner's timing model is written in a session of its
+own, from the 1.0 GHz grade's functional constraints without their ``set_driving_cell`` lines, since
+the clock port's driving cell would otherwise be counted into every arc of the model. The models'
+figures count from the clock edge with every port delay at 0, so the period and the port budgets do
+not enter them, and they serve the 900 MHz grade alike.
 
 .. list-table::
    :header-rows: 1
@@ -188,21 +339,22 @@ arc of the model.
      - committed as ``views/voq_slice.lef``
    * - Timing models
      - ``voq_slice_SS.lib``, ``voq_slice_TT.lib``, ``voq_slice_FF.lib``
-     - committed as ``views/voq_slice_{SS,TT,FF}.lib``
+     - written with the 1.0 GHz constraints, for both grades; committed as
+       ``views/voq_slice_{SS,TT,FF}.lib``
    * - Parasitics
      - ``voq_slice_SS.spef``, ``voq_slice_TT.spef``, ``voq_slice_FF.spef``
      - the kit has one set of extraction rules, so the three differ only in name
    * - Constraints
-     - ``voq_slice.sdc``
-     - functional mode, standalone, in ps and fF
+     - ``voq_slice_900mhz.sdc``, ``voq_slice_1ghz.sdc``
+     - functional mode of each grade, stand-alone, in ps and fF
 
-The abstract and the models carry at their head the generator and the SHA-256 of the final layout's
-DEF that they were made from. They contain no date or path, and three builds from run 06's layout into
-different folders gave identical files. ``make views-commit`` copies them into ``views/`` and renews
-the pin table below. Sign-off's ``rebuilt`` check compares the committed views with the built ones,
-so after every new final layout the views are committed again. The committed views are those of run
-16's layout. On run 06's layout a run of that check alone, against one of the three builds, found
-all four equal.
+The abstract, the models and the constraints carry at their head the generator and the SHA-256 of
+the final layout's DEF that they were made from. They contain no date or path. Three builds of the
+abstract and the models from run 06's layout into different folders gave identical files, and a run
+of sign-off's ``rebuilt`` check alone against one of them found all four equal. ``make
+views-commit`` copies the abstract and the models into ``views/`` and renews the pin table below.
+Sign-off's ``rebuilt`` check compares the committed views with the built ones, so after every new
+final layout the views are committed again. The views in ``views/`` are those of run 31's layout.
 
 The abstract lists its pins by interface (``seg_``, ``lnk_``, ``frm_``, ``sch_``, ``reg_``, ``scan_``),
 then ``clk`` and ``rst_n``, then the supplies, each group in name and bit order, which is also its order
@@ -210,11 +362,12 @@ along its edge. ``VDD`` and ``VSS`` are the M9 straps. M9 has no obstruction, si
 of the block's M9 metal. M7 is obstructed except on the reserved tracks, and every other layer that
 the block uses is obstructed over the whole block.
 
-The constraints name the clock and its uncertainty, the derates, the functional mode's case
+Each grade's constraints name the clock and its uncertainty, the derates, the functional mode's case
 analysis, each interface's port budgets, the driving cell of every input, the load of every output
-and the reset's bound. They source no other file. Each budget counts from the mean arrival of the
-clock at the block's registers, as in the table above. The derates on the SRAM macros name their
-Liberty cells, so they apply only where the block is timed flat with the SRAM views loaded.
+and the reset's bound. The two files differ only in the period and the budgets, and they source no
+other file. Each budget counts from the mean arrival of the clock at the block's registers, as in
+the table above. The derates on the SRAM macros name their Liberty cells, so they apply only where
+the block is timed flat with the SRAM views loaded.
 
 Pins
 ----
@@ -226,54 +379,53 @@ Timing model against the layout
 
 ``make views-compare`` times each corner's model (SS, TT and FF) as the top level will, inside a
 shell of the block's ports with the hand-off constraints, and the routed layout at the same corner as
-sign-off times it, and compares the two at every port. The models are of the functional mode, the
-only one that a top level times against them. It fails where one side times a port that the other
-does not, or where a figure differs by more than 10 ps, and it runs in ``make signoff``. ``make
-views-compare-fault`` weakens the layout's clock root buffer after the model was written, and the
-comparison then fails by 68 ps. On release 2.0's layout every port lies within 6.0 ps at SS, 5.3 ps
-at TT and 4.2 ps at FF.
+sign-off times it, and compares the two at every port. Both sides take the 1.0 GHz constraints, from
+which the models were written. The models are of the functional mode, the only one that a top level
+times against them. It fails where one side times a port that the other does not, or where a figure
+differs by more than 10 ps, and it runs in ``make signoff``. ``make views-compare-fault`` weakens the
+layout's clock root buffer after the model was written, and the comparison then fails. On run 31's
+layout every port lies within 6.1 ps at SS, 5.4 ps at TT and 4.3 ps at FF.
 
 Releases 1.2 and 1.3 failed this comparison at ``seg_dest[4]``, by +11.2 ps of setup and -8.8 ps of
 hold (runs/20). Repair had taken out that input's port buffer, and its only load stood 105 um in, at
 the end of 83 um of M2 whose resistance shielded the top's driving cell from most of the lumped
 21.9 fF that the model gives the pin. From release 2.0 the route stage puts a kept buffer at the pin
-of any input whose nearest cell stands more than 15 um from it. In release 2.0's layout no input
-beside a row had its nearest cell that far at the route stage, so none got one. The 9 ps of extra hold margin that the
-notes of release 1.3 advised at ``seg_dest`` is no longer needed. The SS listing:
+of any input whose nearest cell stands more than 15 um from it. In the layouts of release 2.0 and of
+run 31 no input beside a row had its nearest cell that far at the route stage, so none got one. The
+9 ps of extra hold margin that the notes of release 1.3 advised at ``seg_dest`` is no longer needed.
+The SS listing:
 
 ::
 
     Port                 Edge  Figure                    Model   Layout   Diff.
-    seg_class            rise  setup                    -122.1   -117.8    -4.3
-    seg_valid            rise  setup                     199.1    203.4    -4.3
-    seg_ready            rise  clock to output, late     653.5    647.5    +5.9
-    seg_ready            fall  clock to output, late     655.8    650.2    +5.6
-    lnk_dest[0]          rise  setup                      37.8     42.1    -4.3
-    lnk_dest[4]          rise  setup                      88.0     92.3    -4.3
-    lnk_ready            rise  clock to output, late     663.2    657.3    +5.9
-    frm_credit           rise  setup                     -78.0    -73.7    -4.3
-    frm_class            rise  clock to output, late     605.9    600.3    +5.6
-    frm_dest[4]          fall  clock to output, late     620.6    614.7    +5.9
-    sch_grant_queue[0]   rise  setup                    -115.8   -111.5    -4.3
-    sch_grant_valid      rise  setup                      18.0     22.3    -4.3
-    sch_age[0]           rise  clock to output, late     477.7    472.1    +5.6
-    sch_nonempty[144]    rise  clock to output, late     588.6    583.1    +5.5
-    reg_addr[0]          rise  setup                    -140.7   -141.1    +0.3
-    reg_req              rise  setup                    -103.0   -101.3    -1.7
-    reg_ack              rise  clock to output, late     538.9    534.0    +4.8
-    reg_rdata[8]         rise  clock to output, late     548.6    543.6    +5.1
-    scan_in[0]           rise  setup                     -63.0    -61.2    -1.8
-    scan_in[1]           rise  setup                     -10.3     -8.6    -1.7
-    scan_out[0]          rise  clock to output, late     487.6    482.6    +5.0
-    scan_out[12]         rise  clock to output, late     720.7    715.5    +5.2
-    clk                  rise  insertion, earliest       240.8    236.4    +4.5
-    clk                  rise  insertion, latest         363.1    358.1    +5.0
+    seg_class            rise  setup                    -156.1   -151.7    -4.4
+    seg_dest[0]          rise  setup                     100.5    104.9    -4.4
+    seg_ready            rise  clock to output, late     692.0    686.1    +6.0
+    lnk_dest[0]          rise  setup                       8.2     12.3    -4.1
+    lnk_up               fall  setup                      28.2     32.6    -4.4
+    lnk_ready            rise  clock to output, late     612.7    606.7    +6.0
+    frm_credit           rise  setup                     -98.8    -94.4    -4.4
+    frm_class            rise  clock to output, late     592.1    586.4    +5.7
+    frm_data[13]         rise  clock to output, late     629.4    623.8    +5.7
+    sch_grant_queue[0]   rise  setup                    -149.5   -145.0    -4.4
+    sch_grant_valid      rise  setup                     -47.4    -43.0    -4.4
+    sch_age[0]           rise  clock to output, late     532.8    527.0    +5.8
+    sch_nonempty[81]     rise  clock to output, late     585.1    579.4    +5.7
+    reg_addr[0]          rise  setup                    -152.6   -152.4    -0.2
+    reg_addr[3]          rise  setup                    -117.8   -117.6    -0.2
+    reg_ack              rise  clock to output, late     590.5    585.4    +5.1
+    scan_in[0]           rise  setup                     -46.8    -44.7    -2.1
+    scan_in[3]           rise  setup                     -27.7    -25.1    -2.6
+    scan_out[0]          rise  clock to output, late     608.7    603.7    +5.0
+    scan_out[12]         rise  clock to output, late     654.0    648.8    +5.2
+    clk                  rise  insertion, earliest       245.5    240.9    +4.6
+    clk                  rise  insertion, latest         369.8    364.7    +5.1
 
     Over every port         Edges  Mean |d|  Largest d  at
-    setup                     676       4.0       -4.3  seg_data[107] fall
-    hold                      676       4.6       +5.0  seg_data[159] rise
-    clock to output, late    1348       5.5       +6.0  frm_tag[6] fall
-    clock to output, early   1348       4.1       +4.3  sch_nonempty[236] fall
+    setup                     676       4.1       -4.5  seg_data[244] rise
+    hold                      676       4.8       +5.1  seg_data[193] rise
+    clock to output, late    1348       5.7       +6.1  frm_data[1] fall
+    clock to output, early   1348       4.3       +4.5  sch_age[20] fall
     84 port figures are untimed on both sides.
 
 For each interface the table gives the first port in name order and the port with the largest
@@ -288,16 +440,17 @@ We draw these points from it for the top level:
   the model without derates sees clock to output about 5% early.
 * The model presents the clock input as one lumped capacitance. The clock port's driving cell is
   therefore about 5 ps slower in front of the model than in front of the routed wire, which makes the
-  model up to 6.0 ps late at the outputs and 5.0 ps pessimistic for hold, and within 4.3 ps of the
+  model up to 6.1 ps late at the outputs and 5.1 ps pessimistic for hold, and within 4.5 ps of the
   layout for setup at the inputs (SS).
 * An output's model carries the capacitance of its wire inside the block, which the top level's
   timer adds to the load.
+* The figures do not depend on the grade, so the comparison holds for the 900 MHz grade as well.
 * ``rst_n`` is left out of the comparison. It is asynchronous, and the hand-off constraints bound it
   by the 1 ns maximum delay alone. The model still gives it a setup arc to ``clk``, which is no
   requirement of the block.
 
-The TT and FF models were compared in the same way, each in a session of its own; their largest
-differences are 5.3 ps (TT) and 4.2 ps (FF), by the same causes.
+The TT and FF models were compared in the same way, each in a session of its own. Their largest
+differences are 5.4 ps (TT) and 4.3 ps (FF), by the same causes.
 
 Top level
 ---------
