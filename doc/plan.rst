@@ -5,7 +5,8 @@ Huckaback-VOQ slice plan
 64-byte cells from the packet segmenter as two 256-bit beats, stamps each with a 16-bit arrival
 time, keeps them in 256 linked-list queues (128 destinations times two classes) over a shared buffer
 of 1,024 cells, and sends a queue's head cell to the fabric cell framer when the scheduler grants
-that queue. It is one flat block in ASAP7 at 900 MHz (1.111 ns) with 20 SRAM macros.
+that queue. It is one flat block in ASAP7 with 20 SRAM macros, signed off at 900 MHz (1.111 ns)
+and, from release 3.0, as a 1.0 GHz grade of the same layout.
 
 The port behaviour is specified in the interface specification. This note gives the structure, the
 pipelines and their hazards, clocking and reset, the floorplan and the budgets behind them.
@@ -202,8 +203,9 @@ Age
 Clocks, reset and modes
 -----------------------
 
-* One clock, ``core_clk``, on port ``clk``. Mode ``func`` runs at 1.111 ns. Mode ``shift`` runs at
-  10 ns with ``scan_en`` held at 1. Uncertainty is 35 ps for setup and 8 ps for hold, with 5%
+* One clock, ``core_clk``, on port ``clk``. Mode ``func`` runs at 1.111 ns in the 900 MHz grade and
+  at 1.000 ns in the 1.0 GHz grade, which the layout is implemented against (Speed grade). Mode
+  ``shift`` runs at 10 ns with ``scan_en`` held at 1 in both grades. Uncertainty is 35 ps for setup and 8 ps for hold, with 5%
   derates early and late, and 10% on the macros, whose timing view is typical only.
 * ``rst_n`` passes a four-flop chain in ``voq_reset_sync`` that is not scanned. The core reset is
   the third stage. The port reset, which clears the ready and acknowledge flops, asserts one edge
@@ -474,7 +476,8 @@ Clock
   registers' mean late arrival at SS, extracted; the clock report lists each pin's lead and fails
   outside the window. The branch is chosen on placement estimates, which overstate the clock wire
   to a descriptor macro 40 um down the row by 19 to 30 ps, so the branch aims those macros 24 ps
-  later. It aims at the register mean that the ingress branch below will leave, about 6 ps under
+  later. The extracted leads come out about 10 ps larger than the estimates, so the branch aims 46
+  ps before the mean (runs/31). It aims at the register mean that the ingress branch below will leave, about 6 ps under
   the mean before it. Each gate tries the nets up its own path, directly or through a buffer; a gate
   that ends more than 10 ps from the aimed lead then tries the tree's nets within 150 um, the other
   gates' branch nets among them, and then its own path again through a chain of two buffers. The
@@ -482,11 +485,13 @@ Clock
   east, found no nearer feed than 34 ps early on one buffer or none, and ended under the window in
   release 2.0's first candidate (runs/24 and 26).
 * The three ingress gates, of the two beat registers and the write register, are fed together from a
-  net of the tree, or through branch buffers of their own, so that their registers are clocked
-  about 40 ps before the register mean at SS, within the 55 ps that sign-off allows port registers.
-  The seg_data inputs then need few hold cells, and the write register captures no later than the
-  beat registers it loads from (Power, P6). Where the three cannot be moved together they stay on
-  their leaves.
+  net of the tree, or through branch buffers of their own, aimed 35 ps before the register mean at
+  SS. The seg_data inputs then need fewer hold cells, and the write register captures no later than
+  the beat registers it loads from (Power, P6). Sign-off allows port registers 5% of the period from
+  the mean, 50 ps at 1.0 GHz, and its extracted lead reads about 5 ps over the placement estimate,
+  so the lead on the estimate is capped at 40 ps and the clock tree stage stops over the cap. Where
+  the three cannot be moved together, with the write register no later than the beat registers,
+  they stay on their leaves.
 * Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and nothing else may. From release
   2.0 the layout has at most 1,500 hold cells; runs/21 gives their causes.
 * Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar.
@@ -577,11 +582,59 @@ chain: an ECO changes no clock wire and no chain.
 Every point of the strip lies within 22.4 um east-west and 29.9 um north-south of a cluster centre,
 52.3 um together, and a cluster's cells lie within 3.5 um of its centre. An ECO takes a spare only
 within 56 um of the point where the change needs it, and stops with the name of the nearest spare
-otherwise. At the full reach a change adds two legs of up to 56 um of wire, about 9.5 fF each at the
-platform's 0.17 fF an um: the driver of the change carries the way to the spare, and the spare the
-way back. Into 9.5 fF the kit's SS tables give a NAND2x1 about 55 ps, against about 20 ps into a short
-wire, and a BUFx4 about 38 ps; both legs at full reach from gates of size 1 cost about 70 ps. A change
-on a path with less slack than that puts the cluster's buffer on a leg or takes a nearer spare. The
+otherwise. At the full reach a change adds two legs of up to 56 um of wire. The driver of the change carries
+the way to the spare, and the spare the way back. Until release 3.0 the plan priced this at the
+platform's estimate of 0.17 fF an um, about 70 ps. The price now comes from the extracted wire of
+the release layout. ``make spare-reach`` (``scripts/spare_reach.py``) fits each layer's capacitance
+and resistance per um to the nets' extracted totals at SS against their routed lengths, and times
+the legs with the kit's SS tables, rise and fall apart, with the wire's own delay and the slower
+edges that it leaves. Nets of 20 to 60 um run 58% on M4 and M5, so a leg is priced on M4. On
+release 3.0's layout M4 extracts 0.189 fF and 18.0 ohm an um, and M6, the costliest layer, 0.209 fF
+and 11.9 ohm. A 56 um leg on M4 with one input pin (0.55 fF, the median of the cluster's inputs)
+loads its driver with 11.1 fF.
+
+.. list-table:: Delay that two legs of equal length on M4 add at SS, against the same gates without
+   wire (``make spare-reach``, run 31)
+   :header-rows: 1
+
+   * - Leg
+     - ``NAND2x1``
+     - ``NOR3x1``
+     - ``NOR3x1``, ``BUFx4`` on the way back
+   * - 16 um
+     - 42 ps
+     - 45 ps
+     - 68 ps
+   * - 24 um
+     - 63 ps
+     - 67 ps
+     - 84 ps
+   * - 28 um
+     - 74 ps
+     - 79 ps
+     - 93 ps
+   * - 40 um
+     - 105 ps
+     - 112 ps
+     - 117 ps
+   * - 56 um
+     - 150 ps
+     - 160 ps
+     - 150 ps
+
+``NOR3x1`` is the slowest gate of size 1 in a cluster. Of the 150 ps of a ``NAND2x1`` pair at full
+reach, 108 ps is the two drivers' delay into the larger load, 12 ps the wires' own delay and 30 ps
+the slower edges at the spare and at the gate that the change reaches. The reserve stays 70 ps, and
+it buys legs of 25 um from any gate of size 1 (27 um from ``NAND2x1``), or 23 um where a leg runs
+on M6. The farthest points of the strip lie 52.3 um from a cluster centre, so the reserve covers a
+change at full reach only near a cluster.
+
+A change whose legs are longer takes the nearest spare of its kind within that reach, if there is
+one. Otherwise its path must have the table's figure in slack, which the ECO's own sign-off checks;
+on release 3.0's layout the worst functional path at 1.0 GHz keeps 114.5 ps (Speed grade), which
+buys legs of about 40 um. The cluster's ``BUFx4`` on the way back costs 34 ps with no wire and gains
+only on legs over about 44 um, so it brings no change at full reach within the reserve. A change that
+no nearer spare and no slack can carry is a new closure of the base, not a metal-only ECO. The
 clusters hold none of the kit's delay cells, so an ECO mends a hold miss with a buffer or a pair of
 inverters of the cluster, or a farther spare's wire.
 
@@ -711,41 +764,66 @@ hold cells.
 Speed grade
 -----------
 
-A chip that clocks the slice at 1.0 GHz gets 512 bits every 2 ns, 256 Gb/s each way, and the latencies
-keep their cycle counts. ``make speed-grade`` times the final layout at another period
-(``SPEED_PERIOD``, 1,000 ps by default) on sign-off's extracted parasitics, one corner a session. It
-derives the constraints in the build folder from the committed ones, with the functional period and
-every port budget at the same share of the period, and stops unless the committed constraints give
-sign-off's worst slacks within 1 ps on the same layout.
+A chip variant clocks the four slices at 1.0 GHz. The slice then takes and sends one cell every two
+cycles, 256 Gb/s each way, and both latencies keep their cycle counts. One layout serves both grades:
+one GDS, netlist, abstract and set of timing models, signed off at 900 MHz as ``voq_slice`` and at
+1.0 GHz as ``voq_slice_1ghz``. Each level has its own limits and design file, and the constraints
+take the grade from ``VOQ_GRADE``.
 
-Release 2.0's layout meets 1.0 GHz at SS with +8.0 ps and at FF with +9.9 ps of hold, and no endpoint
-fails (run record Speed grade at 1.0 GHz). The limit is a register to a clock gate, the read gates
-of the queue-state pair on the macro branch, so the layout would time at about 992 ps. What a 1.0 GHz
-grade gives up is room: 40 endpoints keep less than the 70 ps that a spare-cell change at full reach
-costs (Spare cells), and the macro figures rest on a typical view. No group needs a new pipeline
-register or another floorplan, so both latency bounds keep their room.
+* At 1.0 GHz ``func`` runs at 1.000 ns. Every port budget keeps its share of the period, because the
+  segmenter, framer, scheduler, link monitor and register host move to the same clock: ``seg_`` 405
+  ps, ``frm_`` 495, ``sch_`` 540, and ``lnk_``, ``reg_`` and ``scan_`` 450. ``shift`` stays at 10 ns
+  with 3 ns budgets. The uncertainty, the 5% derates, the macros' 10% and the ``rst_n`` bound of 1 ns
+  do not shrink with the period.
+* The layout is implemented against the 1.0 GHz constraints. Placement, the clock tree stage, the
+  route stage and the ECO rounds repair setup towards the reserve of 70 ps at SS, the time that a
+  metal-only change may spend (Spare cells), so every functional path at 1.0 GHz keeps at least
+  70 ps. Hold does not depend on the period.
+* At 900 MHz a register path then keeps at least 70 + 111 = 181 ps. A port path gains the period's
+  growth less its budget's: 66 ps for ``seg_``, 61 for ``lnk_``, ``reg_`` and ``scan_``, 56 for
+  ``frm_`` and 51 for ``sch_``, so at least 121 ps. The ``rst_n`` bound gains nothing.
+* Port registers must lie within 5% of the period of the register mean at SS, 50 ps at 1.0 GHz
+  against 55.6 at 900 MHz. The ingress branch's cap (Clock) keeps its extracted lead under that.
+* Power follows the clock, since sign-off runs the workload at the level's period. The macro
+  estimates for drop grow with the access rate to 4.44 mW for a 256x256 macro and 1.67 mW for each
+  other. ``voq_slice`` keeps release 2.0's goals at 900 MHz, 21.806 mW less macros and 6,125 um2 of
+  cells. ``voq_slice_1ghz`` takes 21.806 x 1.111 = 24.23 mW less macros and the same cell area.
 
-.. list-table:: At 1.111 and 1.000 ns (``make speed-grade``, release 2.0's layout)
+Release 2.0's layout, repaired against 1.111 ns, met 1.0 GHz with +8.0 ps, and 40 endpoints kept
+less than the reserve (run record Speed grade at 1.0 GHz). Repair stops at zero slack, so paths with
+a little slack at 900 MHz had been left as synthesis mapped them. Repaired against 1.0 ns with the
+reserve, the same RTL meets it with room in every group (runs/31).
+
+.. list-table:: Release 3.0's layout, sign-off at SS unless named (runs/31)
    :header-rows: 1
 
    * - Figure
-     - 1.111 ns
-     - 1.000 ns
-   * - Setup WNS at SS (ps)
-     - +87.7
-     - +8.0
-   * - Failing setup endpoints at SS
-     - 0
-     - 0
-   * - Setup endpoints under 70 ps at SS
-     - 0
-     - 40
+     - 900 MHz
+     - 1.0 GHz
+   * - Functional setup WNS (ps)
+     - +177.8
+     - +114.5
+   * - Worst group
+     - input ``sch_``, +177.8
+     - input ``seg_``, +114.5
    * - Hold WNS at FF (ps)
-     - +9.9
-     - +9.9
-   * - Worst group at SS, slack (ps)
-     - input ``seg_``, +87.7
-     - clock gates of ``u_qstate*``, +8.0
+     - +4.2
+     - +4.2
+   * - Port registers from the register mean (ps)
+     - 31.2 of 55.6
+     - 31.2 of 50.0
+   * - Power less macros at the workload, TT (mW)
+     - 17.926 of 21.806
+     - 19.905 of 24.23
+   * - Throughput each way (Gb/s)
+     - 230.4
+     - 256.0
    * - Macro clock to output and setup, of the cycle (estimate)
      - 26.1%
      - 29.0%
+
+The layout spent for this 10.2% of its cells in SLVT (4.1% in release 2.0) and 154 um2 more cells,
+6,017 um2 against the cap of 6,125. The worst functional path at 1.0 GHz keeps 114.5 ps, and the
+least of a register path 123.8 ps, so a change there may take legs of about 40 um before it needs a
+nearer spare (Spare cells). Hold at FF fell from +9.9 to +4.2 ps, on a ``seg_len`` input, since the
+ingress branch stays on its leaves in this layout (Clock, runs/31).

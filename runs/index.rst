@@ -320,3 +320,13 @@ taps and fill.
      - 0
      - 37,737
      - 5,863
+   * - `31 the 1.0 GHz grade with the spare-cell reserve <31_speed_grade_closure.rst>`_
+     - 50cb162 (layout), 2b5af68 (record)
+     - trials 31a to 31d to GDS; sign-off of 31c's layout at 1.0 GHz; both levels recorded on 31d's
+     - +114.5 at 1.0 GHz, +177.8 at 900 MHz (sign-off)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 39,959
+     - 6,017
