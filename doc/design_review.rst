@@ -471,8 +471,9 @@ that RTL.
 Release 3.0: the 1.0 GHz grade
 ------------------------------
 
-The plan's Speed grade section was given, with the requirements and the layout's run records, to one
-reader who had no part in it. The reader recomputed its budgets and reported the four faults below.
+The plan's Speed grade section was reviewed, with the requirements and the run records of release
+2.0's layout, by a reader who had no part in it. The review recomputed its budgets and found the four
+faults below.
 The plan carries the fixes (Clock, Spare cells, Speed grade). The grade needed no change of RTL, so
 no RTL change was reviewed.
 
@@ -493,19 +494,20 @@ no RTL change was reviewed.
      - serious
      - The cap on the estimate is 40 ps, and the clock tree stage stops on a lead over it. The hold
        cells that the smaller lead costs are counted in the run record.
-     - sign-off ``clocks`` (port registers) at both levels on the release layout; ``make
-       cts-lead-fault``, which aims the beat gates 48 ps early and must see the stage stop
+     - sign-off ``clocks`` (port registers) at both levels in the release run (runs/32); ``make
+       cts-lead-fault``, which aims the beat gates 48 ps early and must see the stage stop (runs/31)
    * - W2
      - The 70 ps reserve was priced at the platform's 0.17 fF/um. The routed layout extracts 0.212
        fF/um on M4, so two 56 um legs from gates of size 1 cost about 105 ps, and an endpoint closed
        at +70 ps falls to about -35 ps after such a change.
      - serious
-     - The reserve stays 70 ps. The plan's price is recomputed from the extracted RC of the release
-       layout and the kit's SS tables (``scripts/spare_reach.py``) and states the reach that 70 ps
-       buys; a change beyond it takes the cluster's buffer on a leg, a nearer spare, or a new
-       closure.
-     - the plan's Spare cells table; the goal ``setup_slack_func_SS_ns`` of at least 0.070 ns in
-       ``signoff/voq_slice_1ghz.toml``
+     - The reserve stays 70 ps. The plan's cost of a change is computed from the extracted wire of the
+       release layout and the kit's SS tables (``scripts/spare_reach.py``): 70 ps covers legs of 25
+       um. The fit over all nets gives 0.189 fF/um on M4, and bus bits at minimum spacing about 0.213
+       (bus plan). A longer change takes a nearer spare, a path with the slack it needs, or a new
+       closure; the cluster's buffer on a leg helps only beyond 44 um.
+     - ``make spare-reach`` (runs/31) and the plan's Spare cells table; the goal
+       ``setup_slack_func_SS_ns`` of at least 0.070 ns in ``signoff/voq_slice_1ghz.toml``
    * - W3
      - A port path at 900 MHz gains the period's growth less its budget's, 51 ps for ``sch_`` and 66
        ps for ``seg_``, not 111 ps. A scheduler input at +72.1 ps at 1.0 GHz is +123 ps at 900 MHz,
@@ -514,6 +516,7 @@ no RTL change was reviewed.
      - The plan gives the gain per interface. The least margin of a port path at 900 MHz is 70 + 51
        = 121 ps.
      - both levels' slack reports on one layout, quoted per interface in the release record
+       (runs/32)
    * - W4
      - Sign-off runs the workload at the SDC's period, so the 1.0 GHz level measures release 2.0's
        17.53 mW less macros as about 19.47 mW. A bound of 21.806 mW copied to that level would stand

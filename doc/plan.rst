@@ -205,8 +205,9 @@ Clocks, reset and modes
 
 * One clock, ``core_clk``, on port ``clk``. Mode ``func`` runs at 1.111 ns in the 900 MHz grade and
   at 1.000 ns in the 1.0 GHz grade, which the layout is implemented against (Speed grade). Mode
-  ``shift`` runs at 10 ns with ``scan_en`` held at 1 in both grades. Uncertainty is 35 ps for setup and 8 ps for hold, with 5%
-  derates early and late, and 10% on the macros, whose timing view is typical only.
+  ``shift`` runs at 10 ns with ``scan_en`` held at 1 in both grades. Uncertainty is 35 ps for setup
+  and 8 ps for hold, with 5% derates early and late, and 10% on the macros, whose timing view is
+  typical only.
 * ``rst_n`` passes a four-flop chain in ``voq_reset_sync`` that is not scanned. The core reset is
   the third stage. The port reset, which clears the ready and acknowledge flops, asserts one edge
   before the core reset and releases one edge after it. Every flop has a synchronous reset or none,
@@ -470,15 +471,15 @@ Clock
 
 * The clock enters at the south centre. The tree is built with wire resistance estimated on M5 and
   BUFx4 to BUFx12 buffers, with a skew bound of 30 ps.
-* The macro clock gates hang on a branch that arrives about 50 ps before the register tree, so the
-  macros' 50 ps input hold is met with few buffers. A macro read path gains the same 50 ps and a
-  macro write path pays it. Every macro clock pin lies within the window of 30 to 70 ps before the
-  registers' mean late arrival at SS, extracted; the clock report lists each pin's lead and fails
-  outside the window. The branch is chosen on placement estimates, which overstate the clock wire
-  to a descriptor macro 40 um down the row by 19 to 30 ps, so the branch aims those macros 24 ps
+* The macro clock gates hang on a branch that arrives 30 to 70 ps before the register tree, so the
+  macros' 50 ps input hold is met with few buffers. A macro read path gains that lead and a macro
+  write path pays it. Every macro clock pin lies within the window of 30 to 70 ps before the
+  registers' mean late arrival at SS, extracted, and the clock report lists each pin's lead and
+  fails outside the window. The branch is chosen on placement estimates, which overstate the clock
+  wire to a descriptor macro 40 um down the row by 19 to 30 ps, so the branch aims those macros 24 ps
   later. The extracted leads come out about 10 ps larger than the estimates, so the branch aims 46
-  ps before the mean (runs/31). It aims at the register mean that the ingress branch below will leave, about 6 ps under
-  the mean before it. Each gate tries the nets up its own path, directly or through a buffer; a gate
+  ps before the mean (runs/31). It aims at the register mean that the ingress branch below will
+  leave, about 6 ps under the mean before it. Each gate tries the nets up its own path, directly or through a buffer; a gate
   that ends more than 10 ps from the aimed lead then tries the tree's nets within 150 um, the other
   gates' branch nets among them, and then its own path again through a chain of two buffers. The
   chain reaches the tree's upper levels within the slew limit: bank 3's data macros, in the die's
@@ -491,7 +492,7 @@ Clock
   the mean, 50 ps at 1.0 GHz, and its extracted lead reads about 5 ps over the placement estimate,
   so the lead on the estimate is capped at 40 ps and the clock tree stage stops over the cap. Where
   the three cannot be moved together, with the write register no later than the beat registers,
-  they stay on their leaves.
+  they stay on their leaves, as in release 3.0's layout (runs/31).
 * Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and nothing else may. From release
   2.0 the layout has at most 1,500 hold cells; runs/21 gives their causes.
 * Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar.
@@ -572,26 +573,28 @@ them, so the logic stands as it would without them. A cluster covers about 3 by 
      - 4
      - each ties up to 16 inputs low
 
-The 18 clusters hold 504 cells, 1.67% of the 30,123 synthesised cells of release 2.0 (1.65% of the 30,546 of release 1.2). Gate inputs are tied low, and
-gates and tie nets stand under dont_touch so that repair leaves them. The flops take D from a tie cell,
-their clock from the clock port's net before the tree is built, and the scan enable of the nearest
-scan flop, so the tree builder balances them with the other registers and the chains take them in when
-they are stitched along the tree. A used spare flop therefore keeps its clock and its place in its
-chain: an ECO changes no clock wire and no chain.
+The 18 clusters hold 504 cells, 1.66% of the 30,371 synthesised cells of release 3.0 (1.65% of the
+30,546 of release 1.2). Gate inputs are tied low, and gates and tie nets stand under dont_touch so
+that repair leaves them. The flops take D from a tie cell, their clock from the clock port's net
+before the tree is built, and the scan enable of the nearest scan flop, so the tree builder balances
+them with the other registers and the chains take them in when they are stitched along the tree. A
+used spare flop therefore keeps its clock and its place in its chain: an ECO changes no clock wire
+and no chain.
 
 Every point of the strip lies within 22.4 um east-west and 29.9 um north-south of a cluster centre,
 52.3 um together, and a cluster's cells lie within 3.5 um of its centre. An ECO takes a spare only
 within 56 um of the point where the change needs it, and stops with the name of the nearest spare
-otherwise. At the full reach a change adds two legs of up to 56 um of wire. The driver of the change carries
-the way to the spare, and the spare the way back. Until release 3.0 the plan priced this at the
-platform's estimate of 0.17 fF an um, about 70 ps. The price now comes from the extracted wire of
-the release layout. ``make spare-reach`` (``scripts/spare_reach.py``) fits each layer's capacitance
-and resistance per um to the nets' extracted totals at SS against their routed lengths, and times
-the legs with the kit's SS tables, rise and fall apart, with the wire's own delay and the slower
-edges that it leaves. Nets of 20 to 60 um run 58% on M4 and M5, so a leg is priced on M4. On
-release 3.0's layout M4 extracts 0.189 fF and 18.0 ohm an um, and M6, the costliest layer, 0.209 fF
-and 11.9 ohm. A 56 um leg on M4 with one input pin (0.55 fF, the median of the cluster's inputs)
-loads its driver with 11.1 fF.
+otherwise. At the full reach a change adds two legs of up to 56 um of wire. The driver of the change
+drives the wire to the spare, and the spare drives the wire back. Until release 3.0 the plan costed
+this at the platform's estimate of 0.17 fF an um, about 70 ps. The cost is now computed from the
+extracted wire of the release layout. ``make spare-reach`` (``scripts/spare_reach.py``) fits each
+layer's capacitance and resistance per um to the nets' extracted totals at SS against their routed
+lengths, and times the legs with the kit's SS tables, rise and fall apart, with the wire's own delay
+and the slower edges that it leaves. Nets of 20 to 60 um run 58% on M4 and M5, so a leg is computed
+on M4. On release 3.0's layout M4 extracts 0.189 fF and 18.0 ohm an um over all nets, and M6, the
+costliest layer, 0.209 fF and 11.9 ohm. Bus bits that run beside each other at minimum spacing read
+more, about 0.213 fF an um on M4 (bus plan). A 56 um leg on M4 with one input pin (0.55 fF, the
+median of the cluster's inputs) loads its driver with 11.1 fF.
 
 .. list-table:: Delay that two legs of equal length on M4 add at SS, against the same gates without
    wire (``make spare-reach``, run 31)
@@ -624,18 +627,18 @@ loads its driver with 11.1 fF.
 
 ``NOR3x1`` is the slowest gate of size 1 in a cluster. Of the 150 ps of a ``NAND2x1`` pair at full
 reach, 108 ps is the two drivers' delay into the larger load, 12 ps the wires' own delay and 30 ps
-the slower edges at the spare and at the gate that the change reaches. The reserve stays 70 ps, and
-it buys legs of 25 um from any gate of size 1 (27 um from ``NAND2x1``), or 23 um where a leg runs
-on M6. The farthest points of the strip lie 52.3 um from a cluster centre, so the reserve covers a
-change at full reach only near a cluster.
+the slower edges at the spare and at the gate that the change reaches. The reserve stays 70 ps,
+which covers legs of 25 um from any gate of size 1 (27 um from ``NAND2x1``), or 23 um where a leg
+runs on M6. The farthest points of the strip lie 52.3 um from a cluster centre, so the reserve covers
+a change at full reach only near a cluster.
 
 A change whose legs are longer takes the nearest spare of its kind within that reach, if there is
-one. Otherwise its path must have the table's figure in slack, which the ECO's own sign-off checks;
-on release 3.0's layout the worst functional path at 1.0 GHz keeps 114.5 ps (Speed grade), which
-buys legs of about 40 um. The cluster's ``BUFx4`` on the way back costs 34 ps with no wire and gains
-only on legs over about 44 um, so it brings no change at full reach within the reserve. A change that
-no nearer spare and no slack can carry is a new closure of the base, not a metal-only ECO. The
-clusters hold none of the kit's delay cells, so an ECO mends a hold miss with a buffer or a pair of
+one. Otherwise its path must have the table's figure in slack, which the ECO's sign-off checks. On
+release 3.0's layout the worst functional path at 1.0 GHz keeps 114.5 ps (Speed grade), which covers
+legs of about 40 um. The cluster's ``BUFx4`` on the way back costs 34 ps with no wire and is faster
+only on legs over about 44 um, and neither arrangement meets 70 ps at that length. A change that no
+nearer spare and no slack can carry is a new closure of the base, not a metal-only ECO. The clusters
+hold none of the kit's delay cells, so an ECO mends a hold miss with a buffer or a pair of
 inverters of the cluster, or a farther spare's wire.
 
 A change is made as follows. Its RTL and bench changes are a patch in eco/ that make applies to a copy
@@ -777,13 +780,13 @@ take the grade from ``VOQ_GRADE``.
   do not shrink with the period.
 * The layout is implemented against the 1.0 GHz constraints. Placement, the clock tree stage, the
   route stage and the ECO rounds repair setup towards the reserve of 70 ps at SS, the time that a
-  metal-only change may spend (Spare cells), so every functional path at 1.0 GHz keeps at least
-  70 ps. Hold does not depend on the period.
+  metal-only change may spend (Spare cells). The 1.0 GHz level's goal ``setup_slack_func_SS_ns``
+  holds every functional path to at least 70 ps. Hold does not depend on the period.
 * At 900 MHz a register path then keeps at least 70 + 111 = 181 ps. A port path gains the period's
   growth less its budget's: 66 ps for ``seg_``, 61 for ``lnk_``, ``reg_`` and ``scan_``, 56 for
   ``frm_`` and 51 for ``sch_``, so at least 121 ps. The ``rst_n`` bound gains nothing.
 * Port registers must lie within 5% of the period of the register mean at SS, 50 ps at 1.0 GHz
-  against 55.6 at 900 MHz. The ingress branch's cap (Clock) keeps its extracted lead under that.
+  against 55.6 at 900 MHz. The cap on the ingress branch (Clock) keeps the extracted lead below that.
 * Power follows the clock, since sign-off runs the workload at the level's period. The macro
   estimates for drop grow with the access rate to 4.44 mW for a 256x256 macro and 1.67 mW for each
   other. ``voq_slice`` keeps release 2.0's goals at 900 MHz, 21.806 mW less macros and 6,125 um2 of
@@ -818,7 +821,7 @@ reserve, the same RTL meets it with room in every group (runs/31).
    * - Throughput each way (Gb/s)
      - 230.4
      - 256.0
-   * - Macro clock to output and setup, of the cycle (estimate)
+   * - Macro clock to output and setup, of the cycle (estimate, runs/28)
      - 26.1%
      - 29.0%
 

@@ -5,7 +5,8 @@ Release 2.0's layout met 1.0 GHz with +8.0 ps of setup slack at SS, and 40 endpo
 the 70 ps that the base reserves for a metal-only change (runs/28). We made 1.0 GHz a sign-off level
 of its own, ``voq_slice_1ghz``, and implemented the layout against its constraints, with setup repair
 in every stage aimed at the reserve (``repair_timing -setup_margin``, 70 ps). The RTL did not change.
-The 900 MHz level, ``voq_slice``, is signed off on the same layout.
+The 900 MHz level, ``voq_slice``, is judged on the same layout. Run 31 recorded both levels on the
+candidate; the release run judges both with every group (runs/32).
 
 Four trials were laid out in folders of their own, each with ``make gds FLOW_BUILD=<folder>`` at 8
 threads, on the tree of the commit named in the table. Each took under 3 minutes from synthesis to
@@ -27,23 +28,24 @@ Trials
    * - 31a
      - bceaed3
      - constraints and repair at 1.0 GHz with the 70 ps reserve
-     - setup +94.9 ps at SS and 1.0 GHz in sign-off's ``slack``; ``clocks`` and ``electrical`` pass;
-       1,076 hold cells; the clock report fails: bank 0's check macro 72.6 ps before the register
-       mean, over the plan's window of 30 to 70 ps
+     - Setup +94.9 ps at SS and 1.0 GHz in sign-off's ``slack``. ``clocks`` and ``electrical``
+       pass. 1,076 hold cells. The clock report fails at bank 0's check macro, 72.6 ps before the
+       register mean, over the plan's window of 30 to 70 ps.
    * - 31b
      - 1b91c65 and an aim of 42 ps
      - macro branch aimed 42 ps before the mean, not 50
-     - macro leads 31.2 to 54.5 ps; 1,599 hold cells (seg_data 1,072, macros 106), over the bound
-       of 1,500; cell area 6,070 um2
+     - Macro leads 31.2 to 54.5 ps. 1,599 hold cells (seg_data 1,072, macros 106), over the bound
+       of 1,500. Cell area 6,070 um2.
    * - 31c
      - b148f4b
      - macro branch aimed 46 ps before the mean
-     - macro leads 42.0 to 67.0 ps; 1,090 hold cells; a whole sign-off run of the 1.0 GHz level failed
-       ``electrical`` on one pin, below, and ``rebuilt``, since no views had been built yet
+     - Macro leads 42.0 to 67.0 ps. 1,090 hold cells. A whole sign-off run of the 1.0 GHz level
+       failed ``electrical`` on one pin (below), and ``rebuilt`` and ``record``, since no views and
+       no recorded row existed yet.
    * - 31d
      - 50cb162
      - a third ECO round repairs slew and capacitance to 20% inside their limits
-     - two cells resized; the layout of release 3.0
+     - Two cells resized. The layout of release 3.0.
 
 The flow's own figures at the end of the ECO stage, on its extraction:
 
@@ -149,7 +151,7 @@ the floorplan or of the clock.
      - ``u_flush.wait_count[1]`` to ``u_qstate0.u_rgate.u_icg/ENA``, 17 cells, 13 of them SLVT. The
        shared decode net that cost 82 ps with 25 loads on an OR3x2 costs 65 ps with 20 loads on an
        SLVT OR3x2, and the OA332x2 with 11 loads left the path. The gate stays on the macro branch,
-       whose early clock is the macros' hold window.
+       since its early clock meets the macros' input hold.
    * - inputs ``seg_``
      - +21.7
      - +114.5
@@ -163,8 +165,8 @@ the floorplan or of the clock.
    * - ``u_age``
      - +36.8
      - +148.1
-     - ``next_group[1]`` to ``sch_age[9]``, 20 cells, 12 SLVT; the group decode's load now hangs on a
-       buffer of its own (BUFx3, 44 loads, 65.4 ps).
+     - ``next_group[1]`` to ``sch_age[9]``, 20 cells, 12 SLVT. The group decode now drives its 44
+       loads through a separate BUFx3 (65.4 ps).
    * - out of macros
      - +43.2
      - +135.5
@@ -199,7 +201,8 @@ pins.
 Sign-off
 --------
 
-Three sign-off runs judged the candidates, at 8 or 4 threads. The whole run of the 1.0 GHz level on
+Four sign-off runs judged the candidates, at 8 or 4 threads: 31a's timing groups, a whole run of
+the 1.0 GHz level on 31c, and a record run of each level on 31d. The whole run of the 1.0 GHz level on
 31c's layout, before the third ECO round, ended::
 
     FAIL  electrical   11 of 13 items passed, 1838 s
@@ -220,11 +223,13 @@ bench,size,placement,routing,power,slack,constrained,exceptions,goals`` for each
     figures: ... power_mw=82.365 period_ns=1.111 setup_slack_ns=0.17779 hold_slack_ns=0.004242 ... power_less_macros_mw=17.926
     figures: ... power_mw=91.507 period_ns=1 setup_slack_ns=0.11449 hold_slack_ns=0.004242 ... power_less_macros_mw=19.905
 
-Every own check of ``make signoff`` but ``worst-paths``, which needs whole runs, passed on 31d's
-layout in ``build/``: scan shift, four-state reset, SLVT share (10.17%), bus plan and its summary,
-clock report (42.0 to 67.0 ps), table bound, latency with SDF at both grades (8 and 5 cycles, no
-timing-check violation), route start, hold cells (1,090), views-compare (6.1, 5.4 and 4.3 ps) and
-spare reach.
+The project's checks of ``make signoff`` but ``worst-paths``, which needs whole runs, passed on
+31d's layout in ``build/``: scan shift, four-state reset, SLVT share (10.17%), bus plan and its
+summary, clock report (42.0 to 67.0 ps), table bound, latency with SDF at both grades (8 and 5
+cycles at SS and FF, no violation of 321,358 timing checks on 39,979 instances), route start, hold
+cells (1,090), views-compare (6.1, 5.4 and 4.3 ps) and spare reach. ``make eco-base-check-fault``
+and ``make metal-eco-fault`` rejected their bad inputs on the placed layout, which all four trials
+share.
 
 .. list-table:: Release 2.0's layout (runs/26 to 30) against 31d
    :header-rows: 1
@@ -243,7 +248,7 @@ spare reach.
      - +4.2
    * - Port registers from the mean at SS (ps)
      - 40.5
-     - 31.2
+     - 31.2 (31c)
    * - Power less macros, 900 MHz and 1.0 GHz (mW)
      - 17.527, not measured
      - 17.926, 19.905
@@ -263,15 +268,19 @@ spare reach.
      - 6.0, 5.3, 4.2
      - 6.1, 5.4, 4.3
 
-Hold at FF fell to +4.2 ps, on the input ``seg_len[2]``: with the ingress branch on its leaves the
-capture register is clocked 34.8 ps after the reference register, and the input buffer and one hold
-cell carry the path. The release run (runs/32) judges the same layout with every group.
+Hold at FF fell to +4.2 ps, on the input ``seg_len[2]``. With the ingress branch on its leaves, the
+capture register is clocked 34.8 ps after the register that the input budget counts from, and the
+input buffer and one hold cell carry the path. The release run (runs/32) judges the same layout with
+every group.
 
 Not checked
 -----------
 
 * Trial 31b was not judged by sign-off. Before the release run, 31d was judged only by the groups
   of the record runs and the own checks; its layout differs from 31c's in two resized cells.
-* The study's own timer and its substitution of the constraints are retired; the 1.0 GHz figures here
-  are sign-off's own.
+* The figures of trials 31a to 31d are sign-off's. The release 2.0 column of the group table comes
+  from the retired study's timer, which read +8.0 ps where sign-off's timer read +11.9 ps.
+* On 31d, sign-off's ``electrical``, ``clocks``, ``drc``, ``lvs``, ``ir`` and ``equiv`` groups ran
+  only in the release run, so until then the repaired pin at ``reg_rdata[27]`` rested on the flow's
+  extraction. The 900 MHz level ran whole only in the release run.
 * Figures into and out of the macros rest on their typical view with a 10% derate, and are estimates.

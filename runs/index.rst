@@ -325,7 +325,7 @@ taps and fill.
      - trials 31a to 31d to GDS; sign-off of 31c's layout at 1.0 GHz; both levels recorded on 31d's
      - +114.5 at 1.0 GHz, +177.8 at 900 MHz (sign-off)
      - 0
-     - +4.2 (FF)
+     - +4.2 (FF, sign-off)
      - 0
      - 0
      - 39,959
