@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# Runs the landing checks in two lanes side by side and counts them.
+# Runs the landing checks in three lanes side by side and counts them.
 set -u
 cd "$(dirname "$0")/.."
 
 # The bench, coverage and mutants take longest and share nothing with the layout steps but the
-# sources, so they run in a lane of their own. The thread counts are fixed, 15 in all, so that runs
-# repeat.
-BASE_THREADS=${CI_BASE_THREADS:-7}
+# sources, so they run in a lane of their own. The 1.0 GHz level's bench spends most of its time
+# compiling the bench on one core, so it runs in a third lane on two threads. The thread counts are
+# fixed, 15 in all, so that runs repeat.
+BASE_THREADS=${CI_BASE_THREADS:-5}
 FUNCTION_THREADS=${CI_FUNCTION_THREADS:-8}
+GRADE_THREADS=${CI_GRADE_THREADS:-2}
 LANE_DIR=build/ci
 mkdir -p $LANE_DIR
 
@@ -30,13 +32,15 @@ function_lane() {
     step function function make signoff-function SIGNOFF_THREADS=$FUNCTION_THREADS
 }
 
-# The 1.0 GHz level's bench takes about as long as the first level's, near 520 s. The base lane ends
-# about 350 s before the function lane, so the second level's steps go to the base lane, and CI takes
-# about 22 minutes rather than the 26 that the function lane would take with them.
+# The 1.0 GHz level's bench took 531 s in the base lane, which would then have ended after the
+# function lane.
+grade_lane() {
+    step grade function-1ghz make signoff-function-1ghz SIGNOFF_THREADS=$GRADE_THREADS
+}
+
 base_lane() {
     step base table-bound make table-bound
     step base table-bound-fault make table-bound-fault
-    step base function-1ghz make signoff-function-1ghz SIGNOFF_THREADS=$BASE_THREADS
     step base place make place
     step base equivalence make equiv-place
     step base early make signoff-early SIGNOFF_THREADS=$BASE_THREADS
@@ -51,19 +55,25 @@ base_lane() {
     step base worst-paths-fault make worst-paths-fault
 }
 
-rm -f $LANE_DIR/base.result $LANE_DIR/function.result
+rm -f $LANE_DIR/base.result $LANE_DIR/function.result $LANE_DIR/grade.result
 start=$SECONDS
 function_lane > $LANE_DIR/function.log 2>&1 &
 function_pid=$!
+grade_lane > $LANE_DIR/grade.log 2>&1 &
+grade_pid=$!
 base_lane
 wait $function_pid
-echo "=== the function lane's output follows ($LANE_DIR/function.log)"
-cat $LANE_DIR/function.log
+wait $grade_pid
+for lane in function grade; do
+    echo "=== the $lane lane's output follows ($LANE_DIR/$lane.log)"
+    cat $LANE_DIR/$lane.log
+done
 
 # A step that wrote no result did not run to its end, and counts as failed.
 expected=16
-passed=$(cat $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null | grep -c '^passed ')
+results="$LANE_DIR/base.result $LANE_DIR/function.result $LANE_DIR/grade.result"
+passed=$(cat $results 2>/dev/null | grep -c '^passed ')
 failed=$((expected - passed))
-grep -h '^failed ' $LANE_DIR/base.result $LANE_DIR/function.result 2>/dev/null
+grep -h '^failed ' $results 2>/dev/null
 echo "ci: $passed passed, $failed failed, $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
