@@ -12,10 +12,8 @@ release 2.1. Its layout is new. It was implemented against the 1.0 GHz constrain
 repair aimed at a reserve of 70 ps at SS, so the 900 MHz grade has more margin than in release 2.x.
 The scheduler's pins lie 5.472 um west and the link monitor's 0.192 um south of their places in
 release 2.x (pin table), and the timing models changed. Unless a figure names another run, it comes
-from run 31 on trial 31d's layout, whose final DEF has the SHA-256 ``e0b6876b5c6c``, or from the own
-checks and views of that layout. A few figures come from a whole sign-off run of the 1.0 GHz level
-on trial 31c's layout, which differs from 31d's in two resized cells and has the same clock tree,
-and they say so.
+from run 32, the release run, on the layout whose final DEF has the SHA-256 ``e0b6876b5c6c``
+(run 31's trial 31d, rebuilt byte for byte), or from the project's checks and views of that layout.
 
 Earlier layouts had these final DEFs:
 
@@ -227,11 +225,11 @@ static drop was analysed at 1.0 GHz, where the power is higher.
      - 19.9 mW
      - as above
    * - Static drop, VDD
-     - not run
+     - 1.40% (9.8 mV), at ``u_qstate0.u_ram``
      - 1.56% (10.9 mV), at ``u_qstate0.u_ram``
-     - sign-off ``ir`` of ``voq_slice_1ghz`` on trial 31c's layout
+     - sign-off ``ir`` of each level
    * - Static drop, VSS
-     - not run
+     - 1.30% (9.1 mV), at ``u_bank0.u_desc.u_ram``
      - 1.44% (10.1 mV), at ``u_bank0.u_desc.u_ram``
      - as above
 
@@ -243,7 +241,7 @@ power of the least busy macro of the kind, which is 0.129 mW at both grades (``m
 of each grade). The busiest data macro draws 2.18 mW by its Liberty at 900 MHz and 2.40 mW at
 1.0 GHz. The power and drop figures are therefore estimates. The drop is judged as that of a flat level
 against the whole 3% limit of each rail, with ideal supplies at the bumps of
-``signoff/voq_slice_1ghz.power.toml``: 24 bumps a rail, each feeding the three M9 straps of its rail
+each level's power file (``signoff/voq_slice.power.toml``, ``signoff/voq_slice_1ghz.power.toml``): 24 bumps a rail, each feeding the three M9 straps of its rail
 under its pad, 72 points a rail. The top level counts its own drop, from the supply to those bumps,
 separately and on top of the block's.
 
@@ -276,7 +274,7 @@ port budgets count. The clock tree does not depend on the grade, so these figure
      - 193.5
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
-``clock_arrival_core_clk_func`` of the 1.0 GHz level on trial 31c's layout. The earliest arrivals
+``clock_arrival_core_clk_func`` of the 1.0 GHz level. The earliest arrivals
 are at the macro clock pins, which the plan puts on a branch 30 to 70 ps ahead of the register mean
 and aims 46 ps ahead. In run 31 all 24 lie in that window at SS, 42.0 to 67.0 ps ahead (``make
 clock-report``). The bank macros lead by 42.0 to 57.7 ps, and the link and queue-state register
@@ -305,7 +303,7 @@ files by 57.5 to 67.0 ps.
      - 57.5 to 61.4
 
 Sign-off allows the port registers 5% of the period from the register mean, 55.6 ps at 900 MHz and
-50 ps at 1.0 GHz. On trial 31c's layout every port register lies within 31.2 ps of the mean at SS,
+50 ps at 1.0 GHz. Every port register lies within 31.2 ps of the mean at SS,
 and the earliest are the scheduler's age registers (sign-off ``clocks``). The ingress beat and write
 registers stayed on their leaves of the tree, since moving them onto an early feed would have
 clocked the write register 6.7 ps after the earlier beat register. The segmenter's port registers

@@ -281,6 +281,6 @@ Not checked
 * The figures of trials 31a to 31d are sign-off's. The release 2.0 column of the group table comes
   from the retired study's timer, which read +8.0 ps where sign-off's timer read +11.9 ps.
 * On 31d, sign-off's ``electrical``, ``clocks``, ``drc``, ``lvs``, ``ir`` and ``equiv`` groups ran
-  only in the release run, so until then the repaired pin at ``reg_rdata[27]`` rested on the flow's
-  extraction. The 900 MHz level ran whole only in the release run.
+  only in the release run (runs/32), where they passed at both levels, the repaired pin at
+  ``reg_rdata[27]`` among them. The 900 MHz level ran whole only there.
 * Figures into and out of the macros rest on their typical view with a 10% derate, and are estimates.

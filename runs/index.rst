@@ -330,3 +330,13 @@ taps and fill.
      - 0
      - 39,959
      - 6,017
+   * - `32 release 3.0 <32_release_3_0.rst>`_
+     - 918c3e0
+     - sign-off --release of both levels, clean clone, SIGNOFF PASS twice; every project check passed
+     - +114.5 at 1.0 GHz, +177.8 at 900 MHz (sign-off)
+     - 0
+     - +4.2 (FF, sign-off)
+     - 0
+     - 0
+     - 39,959
+     - 6,017
