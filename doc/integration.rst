@@ -239,10 +239,10 @@ figures scaled with the clock, 4.44 and 1.67 mW, at 1.0 GHz, as the plan's power
 describes. Sign-off adds to every macro of a kind the difference between that figure and the Liberty
 power of the least busy macro of the kind, which is 0.129 mW at both grades (``make power-estimate``
 of each grade). The busiest data macro draws 2.18 mW by its Liberty at 900 MHz and 2.40 mW at
-1.0 GHz. The power and drop figures are therefore estimates. The drop is judged as that of a flat level
-against the whole 3% limit of each rail, with ideal supplies at the bumps of
-each level's power file (``signoff/voq_slice.power.toml``, ``signoff/voq_slice_1ghz.power.toml``): 24 bumps a rail, each feeding the three M9 straps of its rail
-under its pad, 72 points a rail. The top level counts its own drop, from the supply to those bumps,
+1.0 GHz. The power and drop figures are therefore estimates. The drop is judged as that of a flat
+level against the whole 3% limit of each rail, with ideal supplies at the bumps of each level's power
+file (``signoff/voq_slice.power.toml``, ``signoff/voq_slice_1ghz.power.toml``). Each rail has 24
+bumps, each feeding the three M9 straps of its rail under its pad, 72 points a rail. The top level counts its own drop, from the supply to those bumps,
 separately and on top of the block's.
 
 Clock

@@ -153,7 +153,8 @@ Worst paths, quoted by ``make worst-paths`` from this run's reports:
      - ``seg_len[2]`` to ``u_ingress.cell_len[2]``, through the input buffer and one hold cell
 
 CI, ``.ci/run`` with an empty ``HOME`` on a clean clone of commit e4ecb38, which differs from
-918c3e0 in notes and in the CI script's lanes, passed 16 steps of 16 in 1,282 s by its own count. It
-ran beside this run's sign-off of the 1.0 GHz level, so its time is longer than on idle cores. The
-function lane set it (1,282 s, against 1,049 s on idle cores in run 30); the second level's bench
-took 630 s in its own lane and its early check 155 s in the base lane.
+918c3e0 in notes and in the CI script's lanes, ran twice. Beside this run's sign-off of the 1.0 GHz
+level it passed 16 steps of 16 in 1,282 s by its own count. On otherwise idle cores, after this run,
+it passed 16 of 16 in 1,248 s. The function lane of ``voq_slice`` set the time both times (1,282 and
+1,248 s, against 1,049 s in run 30, when two lanes shared the cores). The second level's bench took
+646 s in its own lane and its early check 161 s in the base lane, where ``cts-lead-fault`` took 43 s.

@@ -135,8 +135,10 @@ Weaknesses found along the way, which no check fails:
   elsewhere would show only at sign-off.
 * The egress SEC-DED check still runs through full adders used as XOR gates (FAx1, 137 and 89 ps on
   the `frm_error` path); repair cannot size them, and the path keeps +134.4 ps at 1.0 GHz.
-* The second level adds its bench (630 s on two threads in a lane of its own) and its early check
-  (155 s) to CI. {{CIWEAK}}
+* CI passes its aim of 20 minutes by 48 s. The second level adds its bench (646 s on two threads in a
+  lane of its own) and its early check (161 s in the base lane). The function lane of `voq_slice` sets
+  the time, 1,248 s against 1,049 s in run 30, since the other lanes now share more of the cores. The
+  step to move would be `table-bound` (584 s of the base lane), which `make signoff` runs as well.
 * The zero-excess start is still fragile: across the trials of runs/23 every change of the strip
   left zero to fourteen gcell edges over capacity somewhere, and the kept layout reached none with 10%
   rather than 15% of M4 held back for the detailed router.
@@ -236,5 +238,4 @@ the project needs. Only its SIGNOFF PASS counts as signed off. Results go to `bu
 The test command is `make ci`, which `.ci/run` calls. It runs 16 steps in three lanes side by side:
 the bench, coverage and mutants of `voq_slice` at 8 threads, the bench of `voq_slice_1ghz` at 2, and
 the other steps at 5. On a clean clone of commit e4ecb38, `.ci/run` with an empty `HOME` passed 16 of
-16 in 1,282 s by its own count, 21.4 minutes, while the release run's sign-off of the second level
-ran beside it (runs/32). {{CI}}
+16 in 1,248 s by its own count, 20.8 minutes, on otherwise idle cores (runs/32).
