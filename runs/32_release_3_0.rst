@@ -157,4 +157,4 @@ CI, ``.ci/run`` with an empty ``HOME`` on a clean clone of commit e4ecb38, which
 level it passed 16 steps of 16 in 1,282 s by its own count. On otherwise idle cores, after this run,
 it passed 16 of 16 in 1,248 s. The function lane of ``voq_slice`` set the time both times (1,282 and
 1,248 s, against 1,049 s in run 30, when two lanes shared the cores). The second level's bench took
-646 s in its own lane and its early check 161 s in the base lane, where ``cts-lead-fault`` took 43 s.
+646 s in its own lane and its early check 161 s in the base lane, where ``cts-lead-fault`` took 40 s.
