@@ -120,7 +120,8 @@ proc repair_hold {margin} {
 # The global router reports the gcell edges that a route leaves over capacity, and says nothing of a
 # route that leaves none unless an earlier route's congestion markers remain. After each global route,
 # the flow states what the database holds: no congestion marker at all means that no global route of
-# this layout has left an excess. The route-start check reads the statement.
+# this layout has left an excess, or, where the route stage routes again in full and clears the
+# markers first, that the full route left none. The route-start check reads the statement.
 proc report_route_markers {} {
     set category [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$category eq "NULL" || [$category getMarkerCount] == 0} {

@@ -381,8 +381,12 @@ global_connect
 #
 # Sign-off allows port registers 5% of the period from the mean, 50 ps at 1.0 GHz. Its extracted lead
 # read about 5 ps more than this script's placement estimate in runs 24 and 26, so the lead on the
-# estimate is capped at 40 ps, and the stage stops on a lead over the cap.
+# estimate is capped at 40 ps, and the stage stops on a lead over the cap. No gate takes a feed that
+# would put its registers over the cap: at the outline of release 4.0 the write gate's nearest feed
+# clocked them 50.4 ps before the mean, 10 ps beyond its aim, and in another trial a beat gate's
+# 43.7 ps (runs/33).
 set ingress_lead_limit 40.0
+set ingress_floor_lead $ingress_lead_limit
 set ingress_write_late 3.0
 if {[info exists ::env(CTS_CASE)] && $::env(CTS_CASE) ne ""} {
     source $::env(CTS_CASE)
@@ -413,8 +417,8 @@ proc gate_register_arrival {gate} {
 }
 
 # Feeds a gate from the net that brings its registers' clock nearest the target, and returns the
-# buffer it added, if any.
-proc feed_gate {gate target index} {
+# buffer it added, if any. A feed that clocks the registers before the floor is not taken.
+proc feed_gate {gate target index {floor -inf}} {
     global branch_masters macro_slew_limit
     set block [ord::get_db_block]
     set clock_term [$gate findITerm CLK]
@@ -464,8 +468,9 @@ proc feed_gate {gate target index} {
             if {$way ne "direct"} {
                 set slew [expr {max($slew, [pin_slew $buffer_input])}]
             }
-            set error [expr {abs([gate_register_arrival $gate] - $target)}]
-            if {$slew <= $macro_slew_limit && $error < $best_error} {
+            set arrival [gate_register_arrival $gate]
+            set error [expr {abs($arrival - $target)}]
+            if {$slew <= $macro_slew_limit && $arrival >= $floor && $error < $best_error} {
                 set best [list $net $way $fraction]
                 set best_error $error
             }
@@ -503,7 +508,8 @@ set start [lmap gate $gates {gate_register_arrival $gate}]
 set added {}
 set index 0
 foreach gate [lrange $gates 0 end-1] {
-    set buffer [feed_gate $gate [expr {$register_mean - $ingress_lead}] [incr index]]
+    set buffer [feed_gate $gate [expr {$register_mean - $ingress_lead}] [incr index] \
+        [expr {$register_mean - $ingress_floor_lead}]]
     if {$buffer ne ""} {
         lappend added $buffer
     }
@@ -511,7 +517,8 @@ foreach gate [lrange $gates 0 end-1] {
 estimate_parasitics -placement
 set beat_arrivals [lmap gate [lrange $gates 0 end-1] {gate_register_arrival $gate}]
 set earliest_beat [tcl::mathfunc::min {*}$beat_arrivals]
-set buffer [feed_gate [lindex $gates end] [expr {$earliest_beat - $ingress_write_aim}] [incr index]]
+set buffer [feed_gate [lindex $gates end] [expr {$earliest_beat - $ingress_write_aim}] [incr index] \
+    [expr {$register_mean - $ingress_floor_lead}]]
 if {$buffer ne ""} {
     lappend added $buffer
 }
@@ -521,6 +528,11 @@ set arrivals [lmap gate $gates {gate_register_arrival $gate}]
 set earliest_beat [tcl::mathfunc::min {*}[lrange $arrivals 0 end-1]]
 set write_arrival [lindex $arrivals end]
 set most_lead [expr {$register_mean - [tcl::mathfunc::min {*}$arrivals]}]
+foreach gate $gates begin $start arrival $arrivals {
+    puts [format "%s: registers clocked from %.1f to %.1f ps, %.1f ps before the register mean %.1f, fed from %s" \
+        [$gate getName] $begin $arrival [expr {$register_mean - $arrival}] $register_mean \
+        [[[$gate findITerm CLK] getNet] getName]]
+}
 if {$most_lead > $ingress_lead_limit} {
     error [format "ingress branch: registers clocked %.1f ps before the register mean, over the cap of %.1f ps" \
         $most_lead $ingress_lead_limit]

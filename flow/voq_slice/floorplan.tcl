@@ -48,11 +48,25 @@ if {[dict size $macros] != 20} {
 # channel beside it, which gives its orientation, since the pins of a macro are on its west edge in R0.
 set site_width [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.270 * $dbu)}]
-set channel_width [dict create station [expr {round(14.0 * $dbu)}] shared [expr {round(7.0 * $dbu)}]]
 set row_plan {
-    data_a0 station data_b0 stack0 shared stack1 data_a1 station data_b1
-    data_a2 station data_b2 stack2 shared stack3 data_a3 station data_b3
+    data_a0 station0 data_b0 stack0 shared01 stack1 data_a1 station1 data_b1
+    data_a2 station2 data_b2 stack2 shared23 stack3 data_a3 station3 data_b3
 }
+
+# OUTLINE
+# The specification wants the die about 2.5 times as wide as it is tall and at most 70,000 um2. The
+# taller the die, the more east-west tracks the logic strip keeps, so the core is the tallest that a die
+# aspect of at least 2.45 allows within that area on the site grid and the rows: 618 rows and 7,629
+# sites, a die of 414.13 by 169.02 um (plan, Outline at 2.5:1).
+set core_rows 618
+set core_sites 7629
+
+# CHANNELS
+# A station channel is 14.0 um wide and a shared channel 7.0 um at the least. The core is wider than
+# the macro row at those widths, and the added width goes to the channels named here, in the shares
+# given, on the site grid; the last one named takes what rounding leaves.
+set channel_base [dict create station [expr {round(14.0 * $dbu)}] shared [expr {round(7.0 * $dbu)}]]
+set added_shares {station1 0.5 station2 0.5}
 
 proc snap_up {value grid} {
     expr {(($value + $grid - 1) / $grid) * $grid}
@@ -63,71 +77,121 @@ proc master_size {inst} {
     list [$master getWidth] [$master getHeight]
 }
 
+proc channel_kind {item} {
+    regexp {^(station|shared)} $item -> kind
+    return [expr {[info exists kind] ? $kind : ""}]
+}
+
 # The die leaves a margin of 1.08 um around the core, which keeps the rails inside it and the rows on
 # the M1 to M3 tracks.
 set margin [expr {round(1.08 * $dbu)}]
-set placements {}
-set pockets {}
-set x $margin
-for {set i 0} {$i < [llength $row_plan]} {incr i} {
-    set item [lindex $row_plan $i]
-    if {[dict exists $channel_width $item]} {
-        set x [snap_up [expr {$x + [dict get $channel_width $item]}] $site_width]
-        continue
-    }
+set stack_gap [expr {round(0.288 * $dbu)}]
 
-    set east [lindex $row_plan [expr {$i + 1}]]
-    set west [lindex $row_plan [expr {$i - 1}]]
-    if {[dict exists $channel_width $east]} {
-        set orient MY
-    } elseif {$i > 0 && [dict exists $channel_width $west]} {
-        set orient R0
-    } else {
-        error "$item has no channel beside it"
-    }
-
-    if {[string match stack* $item]} {
-        # The check macro stands on the descriptor macro, both flush with the channel side, with six M4
-        # tracks between them so that the pins at their facing corners can be reached.
-        set bank [string index $item end]
-        set check [dict get $macros check$bank]
-        set desc [dict get $macros desc$bank]
-        lassign [master_size $check] check_width check_height
-        lassign [master_size $desc] desc_width desc_height
-        set stack_gap [expr {round(0.288 * $dbu)}]
-        set width [expr {max($check_width, $desc_width)}]
-        if {$orient eq "MY"} {
-            lappend placements $desc [expr {$x + $width - $desc_width}] $margin MY
-            lappend placements $check [expr {$x + $width - $check_width}] [expr {$margin + $desc_height + $stack_gap}] MY
-            set pocket [list $x $margin [expr {$x + $width - $desc_width}] [expr {$margin + $desc_height}]]
-        } else {
-            lappend placements $desc $x $margin R0
-            lappend placements $check $x [expr {$margin + $desc_height + $stack_gap}] R0
-            set pocket [list [expr {$x + $desc_width}] $margin [expr {$x + $width}] [expr {$margin + $desc_height}]]
+# Places the row from the west edge of the core with the given channel widths and returns the
+# placements, the pockets beside the descriptor macros and the east end of the row.
+proc place_row {widths} {
+    global row_plan macros margin site_width stack_gap
+    set placements {}
+    set pockets {}
+    set x $margin
+    for {set i 0} {$i < [llength $row_plan]} {incr i} {
+        set item [lindex $row_plan $i]
+        if {[dict exists $widths $item]} {
+            set x [snap_up [expr {$x + [dict get $widths $item]}] $site_width]
+            continue
         }
-        lappend pockets $pocket
-    } else {
-        set inst [dict get $macros $item]
-        set width [lindex [master_size $inst] 0]
-        lappend placements $inst $x $margin $orient
+
+        set east [lindex $row_plan [expr {$i + 1}]]
+        set west [lindex $row_plan [expr {$i - 1}]]
+        if {[dict exists $widths $east]} {
+            set orient MY
+        } elseif {$i > 0 && [dict exists $widths $west]} {
+            set orient R0
+        } else {
+            error "$item has no channel beside it"
+        }
+
+        if {[string match stack* $item]} {
+            # The check macro stands on the descriptor macro, both flush with the channel side, with six
+            # M4 tracks between them so that the pins at their facing corners can be reached.
+            set bank [string index $item end]
+            set check [dict get $macros check$bank]
+            set desc [dict get $macros desc$bank]
+            lassign [master_size $check] check_width check_height
+            lassign [master_size $desc] desc_width desc_height
+            set width [expr {max($check_width, $desc_width)}]
+            if {$orient eq "MY"} {
+                lappend placements $desc [expr {$x + $width - $desc_width}] $margin MY
+                lappend placements $check [expr {$x + $width - $check_width}] [expr {$margin + $desc_height + $stack_gap}] MY
+                set pocket [list $x $margin [expr {$x + $width - $desc_width}] [expr {$margin + $desc_height}]]
+            } else {
+                lappend placements $desc $x $margin R0
+                lappend placements $check $x [expr {$margin + $desc_height + $stack_gap}] R0
+                set pocket [list [expr {$x + $desc_width}] $margin [expr {$x + $width}] [expr {$margin + $desc_height}]]
+            }
+            lappend pockets $pocket
+        } else {
+            set inst [dict get $macros $item]
+            set width [lindex [master_size $inst] 0]
+            lappend placements $inst $x $margin $orient
+        }
+        # Macros back to back touch, since a gap under the spacing rule between their obstructions is a
+        # violation. A channel starts the next macro on the site grid.
+        set x [expr {$x + $width}]
     }
-    # Macros back to back touch, since a gap under the spacing rule between their obstructions is a
-    # violation. A channel starts the next macro on the site grid.
-    set x [expr {$x + $width}]
+    list $placements $pockets $x
+}
+
+# The row at the least widths sets the width to add. Each named channel gets its share in whole sites,
+# so every macro after it moves by whole sites and stays on its grid, and the row then ends within one
+# site of the core's east edge.
+set core_right [expr {$margin + $core_sites * $site_width}]
+set channel_width [dict create]
+foreach item $row_plan {
+    set kind [channel_kind $item]
+    if {$kind ne ""} {
+        dict set channel_width $item [dict get $channel_base $kind]
+    }
+}
+lassign [place_row $channel_width] placements pockets row_end
+set added [expr {(($core_right - $row_end) / $site_width) * $site_width}]
+if {$added < 0} {
+    error "the macro row at the least channel widths is [expr {double($row_end - $core_right) / $dbu}] um wider than the core"
+}
+set left $added
+set names [dict keys $added_shares]
+foreach item $names {
+    if {![dict exists $channel_width $item]} {
+        error "$item is no channel of the row"
+    }
+    if {$item eq [lindex $names end]} {
+        set share $left
+    } else {
+        set share [expr {int([dict get $added_shares $item] * $added / $site_width) * $site_width}]
+    }
+    dict incr channel_width $item $share
+    incr left -$share
+}
+lassign [place_row $channel_width] placements pockets row_end
+if {$row_end > $core_right || $core_right - $row_end >= $site_width} {
+    error "the macro row ends at [expr {double($row_end) / $dbu}] um, not within a site of the core's edge"
+}
+dict for {item width} $channel_width {
+    puts [format "channel %-9s %.3f um" $item [expr {double($width) / $dbu}]]
 }
 set row_top [expr {$margin + max([lindex [master_size [dict get $macros data_a0]] 1],
     [lindex [master_size [dict get $macros check0]] 1] + [lindex [master_size [dict get $macros desc0]] 1] + $stack_gap)}]
 
-# OUTLINE
-# The core is exactly as wide as the macro row, so every macro is flush with the core or another macro.
-# Its height was the trial outline's 165 um, rounded up to whole rows. Release 1.2 adds 19 rows
-# (5.13 um), the most that the specification's die area of 70,000 um2 allows, so that the bus rows
-# that the register files' height gives up have room under the files (run record Room over the
-# queue-state pair).
-set core_right [snap_up $x $site_width]
-set core_top [expr {$margin + [snap_up [expr {round(170.2 * $dbu)}] $row_height]}]
+set core_top [expr {$margin + $core_rows * $row_height}]
 set core [list $margin $margin $core_right $core_top]
 set die [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]]
+set die_width [expr {double([lindex $die 2]) / $dbu}]
+set die_height [expr {double([lindex $die 3]) / $dbu}]
+puts [format "die %.3f by %.3f um, aspect %.4f, %.0f um2" $die_width $die_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
+if {$die_width / $die_height < 2.45 || $die_width * $die_height > 70000.0} {
+    error "the die is not at least 2.45 times as wide as it is tall within 70,000 um2"
+}
 initialize_floorplan -die_area [lmap value $die {expr {double($value) / $dbu}}] \
     -core_area [lmap value $core {expr {double($value) / $dbu}}] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
@@ -141,8 +205,9 @@ apply_settings
 # before detailed routing clustered there (35); 10 um of passage above brought them to 20, and 20 um,
 # which pushed the pair into the buses under it, to 58 (runs/08).
 set centre [expr {$margin + (($core_right - $margin) / 2 / $site_width) * $site_width}]
-set pair_offset [expr {round(78.0 * $dbu)}]
-foreach {pair middle} [list link [expr {$centre - $pair_offset}] qstate [expr {$centre + $pair_offset}]] {
+set pair_offsets {link -78.0 qstate 78.0}
+dict for {pair offset} $pair_offsets {
+    set middle [expr {$centre + round($offset * $dbu)}]
     set west [dict get $macros ${pair}0]
     set east [dict get $macros ${pair}1]
     lassign [master_size $west] width height
@@ -193,12 +258,12 @@ foreach pocket $pockets {
 }
 set channels {}
 for {set i 0} {$i < [llength $row_plan]} {incr i} {
-    if {[lindex $row_plan $i] ni {station shared}} {
+    if {[channel_kind [lindex $row_plan $i]] eq ""} {
         continue
     }
     set west [lindex $row_plan [expr {$i - 1}]]
     set east [lindex $row_plan [expr {$i + 1}]]
-    if {[lindex $row_plan $i] eq "shared"} {
+    if {[channel_kind [lindex $row_plan $i]] eq "shared"} {
         set west check[string index $west end]
         set east check[string index $east end]
     }

@@ -74,6 +74,20 @@ puts "port stubs: $stubs inputs"
 detailed_placement
 global_route -end_incremental
 report_route_markers
+
+# The incremental update reroutes the nets that the repair touched and those around any congestion
+# they leave. At the outline of release 4.0 it left one gcell edge one track over its adjusted
+# capacity at the mouth of bank 2's station channel, where a full route of the same netlist, as at
+# the start of this stage, left none (runs/33). Where the update leaves an excess, the route is
+# therefore done again in full, from the congestion markers of this route alone.
+set category [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$category ne "NULL" && [$category getMarkerCount] > 0} {
+    puts "the incremental route left [$category getMarkerCount] congestion markers: routing again in full"
+    odb::dbMarkerCategory_destroy $category
+    global_route -congestion_report_file $build_dir/route/congestion_full.rpt -allow_congestion -verbose \
+        -critical_nets_percentage 0
+    report_route_markers
+}
 save_stage groute_cts
 
 # DETAILED ROUTE
