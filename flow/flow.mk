@@ -53,7 +53,7 @@ $(FLOW_BUILD)/$(1)/$(FLOW_DESIGN).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rule,$(stage))))
 
-.PHONY: synth $(FLOW_STAGES) check-floorplan check-floorplan-fault cts-lead-fault flow-force
+.PHONY: synth $(FLOW_STAGES) check-floorplan check-floorplan-fault check-floorplan-outline-fault cts-lead-fault flow-force
 synth: $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage)/$(FLOW_DESIGN).odb))
 
@@ -68,6 +68,19 @@ check-floorplan-fault:
 		cat $(FLOW_BUILD)/floorplan_fault.txt; echo "the floorplan check passed a faulty floorplan"; exit 1; \
 	else \
 		cat $(FLOW_BUILD)/floorplan_fault.txt; echo "the floorplan check rejected the faulty floorplan, as it must"; \
+	fi
+
+# The check must also reject release 3.0's floorplan, whose die is 2.35 times as wide as it is tall,
+# on the outline.
+check-floorplan-fault: check-floorplan-outline-fault
+check-floorplan-outline-fault:
+	@mkdir -p $(FLOW_BUILD)
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_outline_r30.def > $(FLOW_BUILD)/floorplan_outline.txt 2>&1; then \
+		cat $(FLOW_BUILD)/floorplan_outline.txt; echo "the floorplan check passed release 3.0's outline"; exit 1; \
+	elif grep -q "^FAIL outline: aspect" $(FLOW_BUILD)/floorplan_outline.txt; then \
+		grep "^FAIL outline" $(FLOW_BUILD)/floorplan_outline.txt; echo "the floorplan check rejected release 3.0's outline, as it must"; \
+	else \
+		cat $(FLOW_BUILD)/floorplan_outline.txt; echo "the floorplan check failed release 3.0's floorplan, but not on its outline"; exit 1; \
 	fi
 
 # INGRESS BRANCH CAP

@@ -7,8 +7,15 @@ import sys
 # TARGETS
 UTILISATION_PCT = (45.0, 55.0)
 HALO_UM = 1.08
+# The specification's outline: about 2.5 times as wide as tall, at most 70,000 um2; the plan takes an
+# aspect of at least 2.45 (plan, Outline at 2.5:1).
+ASPECT_LEAST = 2.45
+DIE_AREA_UM2 = 70000.0
+# The least channel widths, and the planned widths of the channels that take the added width: bank 1's
+# and bank 2's station channels (plan, Outline at 2.5:1).
 STATION_UM = 14.0
 SHARED_UM = 7.0
+WIDENED_UM = {4: 18.482, 6: 18.536}
 CHAINS = 16
 ROUTING_LAYERS = ("M2", "M7")
 RESERVED_EVERY = 3
@@ -183,6 +190,15 @@ def check_design(design, sizes, types):
     margin = core[0] - die[0]
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
 
+    # Outline
+    width = um(die[2] - die[0], units)
+    height = um(die[3] - die[1], units)
+    print(f"die {width:.3f} by {height:.3f} um, aspect {width / height:.4f}, {width * height:.0f} um2")
+    if width / height < ASPECT_LEAST:
+        fail(f"outline: aspect {width / height:.4f}, expected at least {ASPECT_LEAST}")
+    if width * height > DIE_AREA_UM2:
+        fail(f"outline: die area {width * height:.0f} um2, expected at most {DIE_AREA_UM2:.0f}")
+
     macros = {}
     cells = {}
     for name, component in design["components"].items():
@@ -239,7 +255,7 @@ def check_design(design, sizes, types):
         fail(f"macro row: {len(columns)} columns, expected {len(ROW_GAPS) + 1}")
     else:
         for index, (gap, kind) in enumerate(zip(gaps, ROW_GAPS)):
-            least = {"station": STATION_UM, "shared": SHARED_UM, None: 0.0}[kind]
+            least = WIDENED_UM.get(index, {"station": STATION_UM, "shared": SHARED_UM, None: 0.0}[kind])
             if gap < least - 1e-6 or gap > least + 0.1:
                 fail(f"macro row: gap {index} is {gap:.3f} um, expected {least} um ({kind or 'back to back'})")
 
