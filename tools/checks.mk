@@ -39,13 +39,17 @@ CHECK_LAYOUT_TOOL := laypnr -no_splash -exit
 # Lines of the layout tool's stage logs that scripts/route_start.py reads: the end of any command,
 # the end of a global route, the start of detailed routing, the count of gcell edges over their
 # adjusted capacity, the warning that a route stored no such excess, any message of the global router,
-# and the one message of it that says nothing of excesses (the start of an incremental reroute). The
+# and the messages of it that say nothing of excesses: the start of an incremental reroute, and the
+# set-up, resource, iteration, congestion-table and summary lines of a full route, which the route
+# stage runs again where an incremental update leaves an excess. An iteration's overflow line is not
+# the route's result: a route that ends over capacity says so in the excess line. The
 # bad input of route-start-fault is an excerpt of such a log; that of route-start-silent-fault is a
 # route stage's log from the clock-lead trial of 2026-12-26, whose routes left no excess and which the
 # flow's statement of the markers did not yet follow.
 route_start_patterns = --command '^\[INFO LPN-0001\] [a-z_]+:' --global '^\[INFO LPN-0001\] global_route:' \
 	--detailed '^\[INFO DRT-0194\]' --excess '^\[INFO GRT-9010\] ([0-9]+) gcell edges' \
 	--clean '^\[WARNING GRT-1279\] This global route stored no congestion markers' \
-	--message '^\[[A-Z]+ GRT-[0-9]+\]' --known '^\[INFO GRT-0752\] Incremental routing'
+	--message '^\[[A-Z]+ GRT-[0-9]+\]' --known '^\[INFO GRT-0752\] Incremental routing' \
+	--known '^\[INFO GRT-(0001|0002|0003|0004|0014|0018|0019|0020|0021|0022|0023|0053|0088|0096|0101|0102|0111|0303|9011|9038)\] '
 ROUTE_START_FAULT_LOG := tools/cases/route_start_excess.log
 ROUTE_START_SILENT_LOG := tools/cases/route_start_silent.log
