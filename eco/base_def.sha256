@@ -1,1 +1,1 @@
-e0b6876b5c6cf1c6a1ea40f3e0afbe7d030e07cacdede0a3ae1aca4bfdbb5bcd  final DEF of the released base, written by make eco-base-record
+6868ab988b0615f68e85bb98fdb51cdde109a17546dcb31d1d6ce8b0c333a46d  final DEF of the released base, written by make eco-base-record
