@@ -525,3 +525,65 @@ no RTL change was reviewed.
      - ``voq_slice`` keeps the 900 MHz goals. ``voq_slice_1ghz`` takes the bound scaled by the clock,
        24.23 mW less macros at 1.0 GHz, and the same cell area.
      - the ``goals`` group of each level
+
+
+Release 4.0: the outline at 2.5:1
+---------------------------------
+
+The plan's section on the outline at 2.5:1 was reviewed, with the requirements and the project's
+floorplan, grid and spare-cell sections and the run record of the room over the queue-state pair, by
+a reader who had no part in it. The review recomputed the outline and found the four faults below.
+The plan carries the fixes (Floorplan, Register files, Power grid, Spare cells). No RTL changed, so
+no RTL change was reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - 611 rows leave a strip of 80.7 um, one row under release 1.1's, where 14 layouts of run 15 met
+       neither zero global-route excess nor at most 5.7 nets a cell on M6 over the queue-state pair;
+       only the 19 added rows did. The added width gives M6 over a file no track.
+     - serious
+     - The outline is the tallest that an aspect of at least 2.45 and 70,000 um2 allow, 618 rows
+       (414.13 by 169.02 um, strip 82.5 um); outline and file placement were judged at global route
+       before other work, each trial kept in the run record; neither congestion target is traded for
+       the aspect, and three failed floorplans would have kept release 3.0's outline.
+     - runs/33: eight trials at 618 rows with the route stage's congestion report and ``make
+       strip-usage`` each; the kept layout starts detailed routing with no excess and 5.31 nets a
+       cell over the queue-state pair; the release run's ``make route-start`` and ``make
+       strip-usage`` (runs/34)
+   * - O2
+     - Rows of 6.35 um at each end of the macro row would put a cell at (3.7, 2.2) um about 122 um
+       from the nearest spare cluster, against the plan's 52.3 um and the ECO's 56 um, and the spare
+       script finds free rows only above the macro row.
+     - serious
+     - No rows beside the macro row; the added width goes into the station channels of banks 1 and
+       2.
+     - the floorplan check (channel widths, keep-outs) on the release layout, and the plan's spare
+       coverage recomputed on it: 22.9 um east-west and 29.0 um north-south, 51.9 um together
+   * - O3
+     - Seven bank macros and every register file are off the site grid, since the macro widths are
+       not whole sites. Forcing every macro onto the grid puts stack 0 0.014 um from data 0B, under
+       the 0.018 um spacing, and the floorplan check, which accepts gaps up to 0.1 um, would pass it
+       to DRC. The check also held the channels to 14.0 and 7.0 um, so either width option failed CI
+       unchanged.
+     - minor
+     - The plan states the script's rules (a macro after a channel on the site grid, macros back to
+       back abutting exactly), and the floorplan check holds the new channel widths: 18.482 and 18.536
+       um for banks 1 and 2, 14.0 and 7.0 um for the others.
+     - ``make check-floorplan`` with its bad inputs (``make check-floorplan-fault``), and DRC on the
+       release layout (runs/34)
+   * - O4
+     - The outline arithmetic was loose: 612 rows exceed 70,000 um2 only at exactly 2.5 (at 2.497
+       they fit), the aspect band allows up to 618 rows, and 611 rows on the site grid give 69,827
+       um2, not 69,830.
+     - minor
+     - The plan gives the figures on the site grid and the range of 611 to 618 rows.
+     - the floorplan check's aspect and die-area figures on the release layout (2.4502, 69,996 um2),
+       and its rejection of release 3.0's outline (aspect 2.348)

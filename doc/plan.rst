@@ -340,7 +340,7 @@ A stack is the check macro on top of the descriptor macro, 84 um together, the h
 macro. Only R0 and MY are used, because R90 would turn the macros' M4 supply stripes parallel to the
 M5 grid.
 
-.. list-table:: Row width
+.. list-table:: Row width, release 4.0
    :header-rows: 1
 
    * - Item
@@ -352,24 +352,48 @@ M5 grid.
    * - stack (``fakeram_256x64`` over ``fakeram7_256x32``)
      - 4
      - 4 x 16.72 = 66.9
-   * - station channel
-     - 4
-     - 4 x 14 = 56
+   * - station channels of banks 0 and 3
+     - 2
+     - 2 x 14.0 = 28.0
+   * - station channels of banks 1 and 2
+     - 2
+     - 18.482 + 18.536 = 37.0
    * - shared channel
      - 2
      - 2 x 7 = 14
-   * - row
+   * - row, with each channel's snap to the site grid
      -
-     - 402.9
+     - 411.95, within a site of the core's 411.966
 
 The channels carry no rows, so no cell or tap stands in them. They hold the macros' pin escapes and
 the drops of the buses, and an early layout in which repair had moved logic into a station channel
 overflowed there. Without rows, the kit's tap rule has no short row beside a macro to fail on.
 
-The core is as wide as the row, 402.9 um. It was 165.2 um tall up to release 1.1, 2.44 times as wide as
-it is tall. Release 1.2 adds 19 rows, 5.13 um, for the bus rows that the register files give up (see
-Register files below), which makes the core 170.4 um tall, 2.36 times as wide, and the die 405.1 by
-172.5 um, 69,893 um2, against the specification's 70,000.
+Up to release 3.0 the core was as wide as the row at the least channel widths, 402.9 um. It was 165.2
+um tall up to release 1.1, 2.44 times as wide as it is tall. Release 1.2 added 19 rows, 5.13 um, for
+the bus rows that the register files give up (see Register files below), which made the die 405.1 by
+172.5 um, aspect 2.35, 69,893 um2.
+
+Outline (release 4.0)
+  The specification sets the outline at about 2.5 times as wide as it is tall, at most 70,000 um2.
+  On the 0.054 um site grid and the 0.27 um rows, with the 1.08 um margin, a die aspect of at least
+  2.45 within that area allows 611 to 618 rows (611 rows: 417.80 by 167.13 um, 69,827 um2, aspect
+  2.50; 612 rows exceed the area only at exactly 2.5). The taller the die, the more east-west tracks
+  the logic strip keeps, so the core is the tallest, 618 rows by 7,629 sites (411.966 by 166.860 um):
+  a die of 414.126 by 169.020 um, aspect 2.4502, 69,996 um2, with a strip of 82.5 um above the macro
+  row, 13 rows under release 3.0's. At 618 rows the area and the aspect leave this one width. The
+  core is 9.07 um wider than the macro row at the least channel widths (14.0 um for a station
+  channel, 7.0 um for a shared one), and the floorplan gives the whole sites of that, 9.018 um, to
+  the station channels of banks 1 and 2, about half each: their mouths carry the centre logic's
+  wires, the write drops and the read chain's links, and carried the most wires in release 3.0's
+  global route. No rows stand beside the macro row, since cells there would lie over 100 um from
+  every spare cluster and outside the rows that the spare script fills. The floorplan script keeps
+  its rules: a macro after a channel starts on the site grid, macros back to back abut exactly (their
+  widths are not whole sites: 33.25 um is 615.74 sites), and the bank macros take R0 and MY only. It
+  stops unless the row ends within a site of the core's edge and the die keeps an aspect of at least
+  2.45 within 70,000 um2. The floorplan check holds the outline and the channel widths on the placed
+  layout (``make check-floorplan``) and rejects release 3.0's outline (``make
+  check-floorplan-fault``). The trials are in runs/33.
 
 .. list-table:: Area at RTL freeze (run 04)
    :header-rows: 1
@@ -411,7 +435,12 @@ Register files
   quarter of their density, and the rest of the strip takes the rows given up. Where detailed routing
   starts, M6 over the queue-state pair then carries 5.7 nets a global-routing cell of 9 tracks, against
   7.1 in release 1.1, and over the link pair 3.9 against 6.9 (run record Room over the queue-state
-  pair).
+  pair). The bound of 5.7 is the room that the plan keeps over the pair for metal-only changes. At
+  release 4.0's outline, 13 rows shorter, the same placement of the files and the band gives 5.31 and
+  4.06 (runs/33). Of the 304 nets that crossed the queue-state pair's column on M6 at the files'
+  height in release 3.0's global route, 121 were on the files' own pins: the east file's pins face
+  east, away from the queue control. Taking rows out of the band lowers M6 over the pair and crowds
+  the foot of the strip at bank 2's station channel; putting more in raises it to the bound.
 
 Pins
   Every interface keeps its plan's edge, ordered by name and then bit.
@@ -436,7 +465,8 @@ Pins
        - ``reg_``, ``clk``, ``rst_n``, ``scan_``, over the two centre macros
 
 M7 reservation
-  One M7 track in three is kept free for the top level across the whole block, 2,110 of 6,330 tracks.
+  One M7 track in three is kept free for the top level across the whole block, 2,157 of 6,471 tracks
+  at release 4.0's width (2,110 of 6,330 before).
   The router sees them as M7 obstructions on the track grid, which a script finds by query. The
   block's own M7 power straps sit on the two tracks after a reserved one.
 
@@ -529,6 +559,13 @@ pad. A single 6 um strap for each rail brought the drop to 1.69% and 1.33% (run 
 deck's 2 um maximum M9 width (M9.W.5); the three 1.8 um straps, 1 um or more apart as M9.S.8 wants,
 gave 1.91% and 1.32% with M9.W.5 clean (run 07).
 
+The grid's straps count from the core's west edge, so on release 4.0's wider die they are drawn again
+on the same 50 um grid: nine VDD bump columns and eight VSS ones, and the bump feed points come from
+the final DEF (``scripts/bump_sources.py``). The east VDD column, centred 410.58 um from the die's west
+edge, keeps two of its three straps, since the third would lie 0.9 um beyond the core; its bumps feed
+150 points in all, against 144 on release 3.0's die. The drop map at that column is read in the
+release record (runs/34).
+
 Each macro is taken at the requirements' power, 4 mW for a 256x256 macro and 1.5 mW for each other.
 The sign-off configuration adds to every macro of a kind the difference between that figure and the
 Liberty power of the least busy macro of the kind at the workload, so that every macro reaches the
@@ -539,9 +576,10 @@ Spare cells
 -----------
 
 From release 1.2 the base layout carries spare cells, so that a functional change after hand-off can
-be made in metal alone. They stand in 18 clusters, nine columns 44.8 um apart across the strip, one row
-midway between the macro row and the register files (y 106.6 um) and one midway between the files and
-the north edge (y 166.4 um), so that no cluster stands at a file's pin edge. A script places them once
+be made in metal alone. They stand in 18 clusters, nine columns across the strip, 45.8 um apart on
+release 4.0's die (44.8 um before), one row midway between the macro row and the register files (y
+104.9 um; 106.6 um before) and one midway between the files and the north edge (y 162.9 um; 166.4 um
+before), so that no cluster stands at a file's pin edge. A script places them once
 the logic is placed, at the free sites nearest each centre, with one free site between cells, and fixes
 them, so the logic stands as it would without them. A cluster covers about 3 by 4 um.
 
@@ -581,8 +619,9 @@ them with the other registers and the chains take them in when they are stitched
 used spare flop therefore keeps its clock and its place in its chain: an ECO changes no clock wire
 and no chain.
 
-Every point of the strip lies within 22.4 um east-west and 29.9 um north-south of a cluster centre,
-52.3 um together, and a cluster's cells lie within 3.5 um of its centre. An ECO takes a spare only
+Every point of the strip lies within 22.9 um east-west and 29.0 um north-south of a cluster centre,
+51.9 um together on release 4.0's die (22.4 and 29.9 um, 52.3 um together, before), and a cluster's
+cells lie within 3.5 um of its centre. An ECO takes a spare only
 within 56 um of the point where the change needs it, and stops with the name of the nearest spare
 otherwise. At the full reach a change adds two legs of up to 56 um of wire. The driver of the change
 drives the wire to the spare, and the spare drives the wire back. Until release 3.0 the plan costed
@@ -590,14 +629,14 @@ this at the platform's estimate of 0.17 fF an um, about 70 ps. The cost is now c
 extracted wire of the release layout. ``make spare-reach`` (``scripts/spare_reach.py``) fits each
 layer's capacitance and resistance per um to the nets' extracted totals at SS against their routed
 lengths, and times the legs with the kit's SS tables, rise and fall apart, with the wire's own delay
-and the slower edges that it leaves. Nets of 20 to 60 um run 58% on M4 and M5, so a leg is computed
-on M4. On release 3.0's layout M4 extracts 0.189 fF and 18.0 ohm an um over all nets, and M6, the
-costliest layer, 0.209 fF and 11.9 ohm. Bus bits that run beside each other at minimum spacing read
+and the slower edges that it leaves. Nets of 20 to 60 um run 56% on M4 and M5, so a leg is computed
+on M4. On release 4.0's layout M4 extracts 0.188 fF and 18.0 ohm an um over all nets, and M6, the
+costliest layer, 0.206 fF and 11.9 ohm (release 3.0: 0.189 fF and 18.0 ohm, 0.209 fF and 11.9 ohm). Bus bits that run beside each other at minimum spacing read
 more, about 0.213 fF an um on M4 (bus plan). A 56 um leg on M4 with one input pin (0.55 fF, the
 median of the cluster's inputs) loads its driver with 11.1 fF.
 
 .. list-table:: Delay that two legs of equal length on M4 add at SS, against the same gates without
-   wire (``make spare-reach``, run 31)
+   wire (``make spare-reach`` on release 4.0's layout, run 33)
    :header-rows: 1
 
    * - Leg
@@ -606,31 +645,32 @@ median of the cluster's inputs) loads its driver with 11.1 fF.
      - ``NOR3x1``, ``BUFx4`` on the way back
    * - 16 um
      - 42 ps
-     - 45 ps
-     - 68 ps
+     - 44 ps
+     - 66 ps
    * - 24 um
      - 63 ps
      - 67 ps
-     - 84 ps
+     - 83 ps
    * - 28 um
      - 74 ps
-     - 79 ps
-     - 93 ps
+     - 78 ps
+     - 91 ps
    * - 40 um
-     - 105 ps
-     - 112 ps
-     - 117 ps
+     - 104 ps
+     - 111 ps
+     - 114 ps
    * - 56 um
-     - 150 ps
-     - 160 ps
-     - 150 ps
+     - 149 ps
+     - 158 ps
+     - 147 ps
 
-``NOR3x1`` is the slowest gate of size 1 in a cluster. Of the 150 ps of a ``NAND2x1`` pair at full
-reach, 108 ps is the two drivers' delay into the larger load, 12 ps the wires' own delay and 30 ps
-the slower edges at the spare and at the gate that the change reaches. The reserve stays 70 ps,
-which covers legs of 25 um from any gate of size 1 (27 um from ``NAND2x1``), or 23 um where a leg
-runs on M6. The farthest points of the strip lie 52.3 um from a cluster centre, so the reserve covers
-a change at full reach only near a cluster.
+``NOR3x1`` is the slowest gate of size 1 in a cluster. Of the 149 ps of a ``NAND2x1`` pair at full
+reach, 107 ps is the two drivers' delay into the larger load, 12 ps the wires' own delay and 30 ps
+the slower edges at the spare and at the gate that the change reaches (release 3.0's layout gave
+150, 108, 12 and 30 ps). The reserve stays 70 ps, which covers legs of 25 um from any gate of size 1
+(27 um from ``NAND2x1``), or 23 um where a leg runs on M6, on release 4.0's layout as on release
+3.0's. The farthest points of the strip lie 51.9 um from a cluster centre, so the reserve covers a
+change at full reach only near a cluster.
 
 A change whose legs are longer takes the nearest spare of its kind within that reach, if there is
 one. Otherwise its path must have the table's figure in slack, which the ECO's sign-off checks. On
