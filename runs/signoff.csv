@@ -5,37 +5,37 @@ voq_slice,bench_ingress_gbps,230.4
 voq_slice,bench_ingress_to_status_cycles,5
 voq_slice,bench_window_end_ns,18903.7
 voq_slice,bench_window_start_ns,1127.7
-voq_slice,cell_area_um2,6017.02
-voq_slice,core_area_um2,34705.9
-voq_slice,die_area_um2,69893.3
+voq_slice,cell_area_um2,6049.48
+voq_slice,core_area_um2,34036.6
+voq_slice,die_area_um2,69995.6
 voq_slice,excepted_endpoints,4
 voq_slice,exceptions,4
-voq_slice,hold_slack_ns,0.004242
+voq_slice,hold_slack_ns,0.006259
 voq_slice,max_delays_ns,1
 voq_slice,period_ns,1.111
-voq_slice,power_less_macros_mw,17.9263
-voq_slice,power_mw,82.3651
-voq_slice,setup_slack_ns,0.177794
+voq_slice,power_less_macros_mw,18.073
+voq_slice,power_mw,82.5031
+voq_slice,setup_slack_ns,0.176779
 voq_slice,synth_cells,30371
 voq_slice,timed_endpoints,37260
-voq_slice,wire_length_um,1.14297e+06
+voq_slice,wire_length_um,1.14078e+06
 voq_slice_1ghz,bench_egress_gbps,256
 voq_slice_1ghz,bench_grant_to_egress_cycles,8
 voq_slice_1ghz,bench_ingress_gbps,256
 voq_slice_1ghz,bench_ingress_to_status_cycles,5
 voq_slice_1ghz,bench_window_end_ns,17015
 voq_slice_1ghz,bench_window_start_ns,1015
-voq_slice_1ghz,cell_area_um2,6017.02
-voq_slice_1ghz,core_area_um2,34705.9
-voq_slice_1ghz,die_area_um2,69893.3
+voq_slice_1ghz,cell_area_um2,6049.48
+voq_slice_1ghz,core_area_um2,34036.6
+voq_slice_1ghz,die_area_um2,69995.6
 voq_slice_1ghz,excepted_endpoints,4
 voq_slice_1ghz,exceptions,4
-voq_slice_1ghz,hold_slack_ns,0.004242
+voq_slice_1ghz,hold_slack_ns,0.006259
 voq_slice_1ghz,max_delays_ns,1
 voq_slice_1ghz,period_ns,1
-voq_slice_1ghz,power_less_macros_mw,19.9049
-voq_slice_1ghz,power_mw,91.5066
-voq_slice_1ghz,setup_slack_ns,0.114487
+voq_slice_1ghz,power_less_macros_mw,20.0669
+voq_slice_1ghz,power_mw,91.6589
+voq_slice_1ghz,setup_slack_ns,0.123197
 voq_slice_1ghz,synth_cells,30371
 voq_slice_1ghz,timed_endpoints,37260
-voq_slice_1ghz,wire_length_um,1.14297e+06
+voq_slice_1ghz,wire_length_um,1.14078e+06
