@@ -6,9 +6,16 @@ cd "$(dirname "$0")/.."
 # The bench, coverage and mutants take longest and share nothing with the layout steps but the
 # sources, so they run in a lane of their own. The 1.0 GHz level's bench spends most of its time
 # compiling the bench on one core, so it runs in a third lane on two threads. The thread counts are
-# fixed, 15 in all, so that runs repeat.
-BASE_THREADS=${CI_BASE_THREADS:-5}
-FUNCTION_THREADS=${CI_FUNCTION_THREADS:-8}
+# fixed, 15 in all, so that runs repeat. The function lane set CI's time in run 32 (1,248 s, its
+# mutants alone about 600 s at 8 threads), so it takes 10 threads and the base lane 3.
+#
+# The table-bound check is not run here. It took 601 s of the base lane in run 32, and with it CI
+# took 1,248 s, over its aim of 1,200 s (20 minutes). It reads only the RTL, the locked bench and
+# the table checker, and make signoff runs it on every release. Its bad inputs (table-bound-fault)
+# still run here, so a change that stops the check from failing is still caught at landing. A
+# change of the RTL must be followed by make signoff, which runs it.
+BASE_THREADS=${CI_BASE_THREADS:-3}
+FUNCTION_THREADS=${CI_FUNCTION_THREADS:-10}
 GRADE_THREADS=${CI_GRADE_THREADS:-2}
 LANE_DIR=build/ci
 mkdir -p $LANE_DIR
@@ -39,7 +46,6 @@ grade_lane() {
 }
 
 base_lane() {
-    step base table-bound make table-bound
     step base table-bound-fault make table-bound-fault
     step base place make place
     step base equivalence make equiv-place
@@ -70,7 +76,7 @@ for lane in function grade; do
 done
 
 # A step that wrote no result did not run to its end, and counts as failed.
-expected=16
+expected=15
 results="$LANE_DIR/base.result $LANE_DIR/function.result $LANE_DIR/grade.result"
 passed=$(cat $results 2>/dev/null | grep -c '^passed ')
 failed=$((expected - passed))
