@@ -81,7 +81,7 @@ Wire and repeater at SS
 -----------------------
 
 The kit has one set of extraction rules, so a wire has the same resistance and capacitance at every
-corner, and only the cells slow down at SS. We take both from the extraction rules that the layout
+corner, and only the cells slow down at SS. Both come from the extraction rules that the layout
 flow and its checks use: the resistance from the layer's RESOVER table, and the capacitance from the
 table of a wire between the layers below and above it (M3 and M5 for M4, M5 and M7 for M6), with
 neighbours on both sides at the minimum spacing, as inside a bus.
@@ -107,8 +107,8 @@ neighbours on both sides at the minimum spacing, as inside a bus.
 
 The flow's estimates (the kit's ``set_layer_rc`` values) are within 20% of these, at 20.3 and 11.9
 ohm/um and 0.189 and 0.176 fF/um. The extraction of the routed layout that the comparison below
-names gives 0.213 and 0.231 fF/um, close to the rules, and 21.8 and 15.2 ohm/um, as the median over
-the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 512 and 603
+names gives 0.215 and 0.234 fF/um, close to the rules, and 22.1 and 15.3 ohm/um, as the median over
+the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 544 and 633
 nets. There the vias and the short jogs on other layers add resistance.
 
 The repeater is BUFx4_ASAP7_75t_L, the cell of the write bus's branch repeaters up to release 1.3 and
@@ -165,10 +165,10 @@ Stations
 A station is needed only where a segment cannot cross in one cycle. The layout is built for the
 1.0 GHz grade, so the reach is taken at its 1,000 ps period, and the 900 MHz grade adds 111 ps to
 every segment. The write bus has the period less 35 ps of uncertainty, the macros' 50 ps setup, the
-early branch of the macro clocks (aimed 46 ps before the register mean, 42.0 to 67.0 ps at the macro
-clock pins in run 31, by the clock report) and about 95 ps for the write register's clock-to-output
+early branch of the macro clocks (aimed 46 ps before the register mean, 39.4 to 66.2 ps at the macro
+clock pins on release 4.0's layout, by the clock report) and about 95 ps for the write register's clock-to-output
 and the inverter behind it. At 1.0 GHz that leaves about 750 ps, or 950 um of repeated wire at
-0.75 ps/um with the 5% late derate, more than twice the die width of 405 um. The read chain from
+0.75 ps/um with the 5% late derate, more than twice the die width of 414 um. The read chain from
 the station to the cell register has the period less 35 ps of uncertainty, 16 ps of setup, about
 35 ps of skew to the cell register, 120 ps for the station's clock-to-output and 115 ps for the
 merge gates, which leaves about 680 ps at 1.0 GHz, or 860 um.
@@ -179,17 +179,17 @@ merge gates, which leaves about 680 ps at 1.0 GHz, or 860 um.
    * - Segment
      - Reach in one cycle at 1.0 GHz (um)
      - Reach in one cycle at 900 MHz (um)
-     - Longest routed bit, run 31 (um)
+     - Longest routed bit, release 4.0 (um)
      - Stations between the ends
    * - write register to macro
      - about 950
      - about 1,100
-     - 497
+     - 505
      - none
    * - bank station to cell register
      - about 860
      - about 1,000
-     - 380
+     - 388
      - none
 
 So every segment crosses in one cycle at either grade from the register at one end to the register
@@ -207,10 +207,11 @@ two banks that share a check and descriptor channel have a gate each there. The 
 their cells, and the read chain masks every station but the one that loaded last (P8), so the chain's
 links are and-or gates, still kept as nets of their own.
 
-The figures of this section come from run 31, on trial 31d's layout, which is release 3.0's (final
-DEF SHA-256 e0b6876b5c6c). ``make bus-summary`` (scripts/bus_summary.tcl) measures them on the same
-wires and in the same timing sessions as ``make bus-plan``, whose table follows. Setup is timed at
-SS with the constraints of each grade and hold at FF, which does not depend on the grade.
+The figures of this section come from release 4.0's layout, the kept trial A8 of run 33 (final DEF
+SHA-256 6868ab988b06), which the release run rebuilt byte for byte (run 34). ``make bus-summary``
+(scripts/bus_summary.tcl) measures them on the same wires and in the same timing sessions as ``make
+bus-plan``, whose table follows. Setup is timed at SS with the constraints of each grade and hold at
+FF, which does not depend on the grade.
 
 Timing
   The worst slack of each bus is given below. Every path inside the block gains exactly the 111 ps of
@@ -229,81 +230,81 @@ Timing
        - Hold at FF (ps)
        - Worst hold path
      * - write bus
-       - 346.0
-       - 235.0
-       - write register to bank 3's data B macro
-       - 29.2
+       - 333.5
+       - 222.5
+       - write register to bank 3's data A macro
+       - 27.9
        - write register's check bits to bank 1's check macro
      * - read chain, station to cell register
-       - 450.9
-       - 339.9
+       - 355.9
+       - 244.9
        - from bank 0's station, the farthest from the cell register
-       - 29.2
+       - 22.4
        - from bank 3's station, beside the cell register
      * - read chain, macro to station
-       - 713.8
-       - 602.8
+       - 748.7
+       - 637.7
        - bank 0's data A macro to its station
-       - 138.4
-       - bank 3's data B macro to its station
+       - 128.5
+       - bank 3's check macro to its station
      * - bank address
-       - 522.5
-       - 411.5
-       - dequeue cell address to bank 0's data A macro
-       - 56.2
+       - 469.9
+       - 358.9
+       - dequeue cell address to bank 1's data B macro
+       - 50.3
        - dequeue head to bank 2's descriptor macro
      * - descriptor read
-       - 366.7
-       - 255.7
+       - 318.1
+       - 207.1
        - bank 1's descriptor macro to the dequeue error flag
-       - 198.0
+       - 209.6
        - bank 3's descriptor macro to a dequeue step
      * - queue-state and link read address
-       - 528.2
-       - 417.2
+       - 535.5
+       - 424.5
        - flush destination to ``u_qstate0``
-       - 37.8
-       - free-list head to ``u_link0``
+       - 50.9
+       - enqueue queue of ingress to ``u_qstate1``
      * - queue-state and link read data
-       - 487.3
-       - 376.3
+       - 482.9
+       - 371.9
        - ``u_link0`` to the splice head
-       - 162.9
-       - ``u_qstate1`` to a dequeue step
+       - 210.0
+       - ``u_link0`` to the free-list head
      * - queue-state and link write
-       - 572.7
-       - 461.7
-       - entry stamp to ``u_qstate0``
-       - 45.9
+       - 724.3
+       - 613.3
        - free-list tail to ``u_link0``
+       - 44.4
+       - enqueue tail to ``u_link1``
      * - other buses
-       - 242.0
-       - 186.0
+       - 250.2
+       - 194.2
        - ``frm_stamp`` register to its outputs
-       - 13.8
+       - 23.0
        - ``seg_data`` inputs to the first beat register
 
 Repeaters and gates
   Every write bit passes its bank's gate (a NOR2 of the bit's inverted trunk and the inverted
-  select) and, besides it, 2.23 buffers and inverters, 2,208 cells counted once. Counted over both
-  threshold voltages, most of them are BUFx12f (407), BUFx2 (364), INVx2 (273), BUFx3 (255) and INVx1
-  (235), and 4 are delay cells (HB1xp67). The longest wire between two cells of a write bit is 106 to
-  156 um in each segment, inside the planned spacing. Over the 620 write bits longer than 300 um,
-  the delay from the register's output to the macro pin is 1.05 ps/um at the median and 0.65 to
-  1.55 ps/um in all, against 0.64 to 0.75 in the plan. The slower half of these bits carries more
-  small inverters, 0.9 INVx1 or INVx2 a bit against 0.6 in the faster half. The slowest per um, bit
-  430 to bank 3's data B macro, runs 333 um in 516 ps through two BUFx2, a BUFx3, two inverters and
-  its gate at 284 um. The longest, bit 271 to the same macro, runs 497 um in 362 ps (0.73 ps/um)
-  through three buffers and its gate at 366 um. The 235.0 ps of slack at 1.0 GHz leaves this as it
-  is.
+  select) and, besides it, 2.37 buffers and inverters, 2,340 cells counted once. Counted over both
+  threshold voltages, most of them are BUFx12f (490), BUFx2 (389), INVx2 (349), BUFx3 (276) and INVx1
+  (220), and 23 are delay cells (HB1xp67). The longest wire between two cells of a write bit is 102 to
+  153 um in each segment, inside the planned spacing. Over the 647 write bits longer than 300 um,
+  the delay from the register's output to the macro pin is 1.05 ps/um at the median and 0.74 to
+  1.56 ps/um in all, against 0.64 to 0.75 in the plan. The slower half of these bits carries more
+  small inverters, 1.2 INVx1 or INVx2 a bit against 0.7 in the faster half. The slowest per um, bit
+  213 to bank 3's data A macro, runs 316 um in 494 ps through three BUFx2, a BUFx4 and its gate at
+  269 um. The longest, bit 16 to the same macro, runs 505 um in 437 ps (0.87 ps/um) through an
+  INVx11, an INVx5, a BUFx2, two INVx2, its gate at 361 um and a BUFx2 behind it. The 222.5 ps of
+  slack at 1.0 GHz leaves this as it is.
 
-  The read chain from the stations passes 1.60 buffers and inverters a bit, 2,513 cells counted
-  once, mostly INVx1 (1,453), BUFx4 (463), INVx2 (230) and BUFx2 (218), and no delay cell. The wires
-  from a macro up to its station carry no repeater, and a bit runs up to 187 um from the macro pin
-  to its station.
+  The read chain from the stations passes 1.91 buffers and inverters a bit, 2,768 cells counted
+  once, mostly INVx1 (1,749), BUFx4 (321), INVx2 (191) and BUFx2 (111), and 57 delay cells (HB1xp67).
+  The wires from a macro up to its station carry no repeater, and a bit runs up to 181 um from the
+  macro pin to its station.
 
 Layers
-  The trunks are where the plan put them. The write bus has 55% of its wire on M4 and M6, and the
+  The trunks are where the plan put them. The write bus has 56% of its wire on M4 and M6, and the
   read chain from the stations 78%.
 
   .. list-table::
@@ -316,38 +317,40 @@ Layers
        - M5
        - M6
        - M7
-     * - write bus (536 mm)
+     * - write bus (545 mm)
        - 10%
-       - 7%
-       - 27%
+       - 6%
+       - 26%
        - 17%
-       - 28%
+       - 30%
        - 11%
-     * - read chain, station to cell register (358 mm)
-       - 11%
+     * - read chain, station to cell register (366 mm)
+       - 13%
        - 5%
-       - 42%
-       - 5%
-       - 36%
-       - 1%
-     * - read chain, macro to station (250 mm)
+       - 43%
+       - 4%
+       - 34%
+       - 0%
+     * - read chain, macro to station (245 mm)
        - 0%
        - 12%
        - 2%
-       - 66%
+       - 67%
        - 6%
        - 14%
 
-  * The vertical runs were planned on M3 and M5, down the channels. A station channel is 14 um
-    wide and has about 381 M3, 277 M5 and 141 M7 tracks clear of the straps and the reserved M7
-    tracks, some 800 in all, against the 1,046 signal pins of the two data macros that face it. The
-    vertical wire therefore spills over the macros, which block only M1 to M4, onto M5 and M7. The
-    write bus runs 44 mm over the macros and 37 mm in the channels, and the read chain from the
-    macros up to the stations 100 mm over the macros (74 mm of it on M5) and 60 mm in the channels.
-    Over the eight data macros 86% of the M5 tracks and 64% of the M7 tracks stay free.
-  * M2 carries 10% of the write bus and 11% of the read chain from the stations, all of it in the
+  * The vertical runs were planned on M3 and M5, down the channels. Bank 0's and bank 3's station
+    channels are 14.0 um wide and have about 381 M3, 277 M5 and 141 M7 tracks clear of the straps and
+    the reserved M7 tracks, some 800 in all, against the 1,046 signal pins of the two data macros
+    that face each. From release 4.0 the station channels of banks 1 and 2 are 18.5 um wide (plan,
+    Outline (release 4.0)) and have about 502 M3, 363 M5 and 185 M7 tracks, some 1,050 in all. The
+    vertical wire still spills over the macros, which block only M1 to M4, onto M5 and M7. The write
+    bus runs 43 mm over the macros and 38 mm in the channels, and the read chain from the macros up
+    to the stations 96 mm over the macros (72 mm of it on M5) and 64 mm in the channels. Over the
+    eight data macros 86% of the M5 tracks and 64% of the M7 tracks stay free.
+  * M2 carries 10% of the write bus and 13% of the read chain from the stations, all of it in the
     strip, and two thirds of it in pieces shorter than 10 um. The extracted wire of single-load bus
-    nets of 40 um or more reads 0.213 fF/um and 21.8 ohm/um on M4 and 0.231 fF/um and 15.2 ohm/um on
+    nets of 40 um or more reads 0.215 fF/um and 22.1 ohm/um on M4 and 0.234 fF/um and 15.3 ohm/um on
     M6 at the median, close to the rules above.
 
 The wire and repeater figures of the plan are a hand calculation from the kit's rules and Liberty,

@@ -413,8 +413,8 @@ At RTL freeze the macros alone filled 41.6% of the core, so the outline follows 
 and the 50% target: the row fixes the width, and a height of 165 um leaves the logic strip of 81 um
 above the row for about 6,000 um2 of cells, repeaters and the tree. The planned 48,000 cells were an
 estimate before synthesis. Synthesis gives about 31,000 cells, and layout brings this to about 43,000
-with repeaters, hold buffers and the tree, before taps and fill. We correct the planned size to these
-figures and pad nothing. In release 1.2 the core is 68,642 um2, of which the macros fill 40.3%, and
+with repeaters, hold buffers and the tree, before taps and fill. The planned size is corrected to these
+figures, and nothing is padded. In release 1.2 the core is 68,642 um2, of which the macros fill 40.3%, and
 the strip above the row is 86 um tall.
 
 Logic strip

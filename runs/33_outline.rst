@@ -2,7 +2,7 @@
 =======================
 
 Release 4.0 takes the die back to the specification's shape: about 2.5 times as wide as it is tall,
-at most 70,000 um2 (plan, Outline at 2.5:1). Every release since 1.2 had a die of 405.1 by 172.5 um,
+at most 70,000 um2 (plan, Outline (release 4.0)). Every release since 1.2 had a die of 405.1 by 172.5 um,
 aspect 2.35. The RTL, the locked bench and both levels' limits stay as they were for release 3.0.
 
 Outline
