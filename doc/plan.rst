@@ -392,8 +392,9 @@ Outline (release 4.0)
   widths are not whole sites: 33.25 um is 615.74 sites), and the bank macros take R0 and MY only. It
   stops unless the row ends within a site of the core's edge and the die keeps an aspect of at least
   2.45 within 70,000 um2. The floorplan check holds the outline and the channel widths on the placed
-  layout (``make check-floorplan``) and rejects release 3.0's outline (``make
-  check-floorplan-fault``). The trials are in runs/33.
+  layout (``make check-floorplan``, in CI) and on the final layout (``make check-floorplan-final``,
+  in ``make signoff``), and rejects release 3.0's outline in both (``make check-floorplan-fault``).
+  The trials are in runs/33.
 
 .. list-table:: Area at RTL freeze (run 04)
    :header-rows: 1

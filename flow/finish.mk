@@ -222,7 +222,7 @@ $(foreach grade,$(GRADES),$(eval $(call finish_power_rules,$(grade))))
 # layout passes its own configurations, output folders and make call for the checks, and the base's
 # power sources.
 SIGNOFF_CHECKS ?= scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start \
-	hold-cells views-compare worst-paths spare-reach
+	hold-cells views-compare worst-paths spare-reach check-floorplan-final check-floorplan-fault
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 SIGNOFF_OUT ?= build/signoff/$(FLOW_DESIGN)

@@ -53,13 +53,20 @@ $(FLOW_BUILD)/$(1)/$(FLOW_DESIGN).odb: $(FLOW_BUILD)/$(1)/inputs.sha256
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage_rule,$(stage))))
 
-.PHONY: synth $(FLOW_STAGES) check-floorplan check-floorplan-fault check-floorplan-outline-fault cts-lead-fault flow-force
+.PHONY: synth $(FLOW_STAGES) check-floorplan check-floorplan-final check-floorplan-fault check-floorplan-outline-fault cts-lead-fault flow-force
 synth: $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_BUILD)/$(stage)/$(FLOW_DESIGN).odb))
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/place/$(FLOW_DESIGN).def
+
+# The same check on the final layout, which make signoff runs: the outline, the channel widths, the
+# macros, the pins, the reserved M7 tracks and the scan chains, with fill cells left out of the
+# utilisation and M1 taken as the router's pin access.
+check-floorplan-final:
+	@test -f $(FLOW_BUILD)/final/$(FLOW_DESIGN).def || { echo "no final layout in $(FLOW_BUILD)/final"; exit 1; }
+	python3 scripts/check_floorplan.py --final $(FLOW_BUILD)/final/$(FLOW_DESIGN).def
 
 # The check must reject the faulty floorplan kept among the test cases.
 check-floorplan-fault:
@@ -71,17 +78,20 @@ check-floorplan-fault:
 	fi
 
 # The check must also reject release 3.0's floorplan, whose die is 2.35 times as wide as it is tall,
-# on the outline.
+# on the outline, both as it checks a placed layout and as it checks a final one.
 check-floorplan-fault: check-floorplan-outline-fault
 check-floorplan-outline-fault:
 	@mkdir -p $(FLOW_BUILD)
-	@if python3 scripts/check_floorplan.py tests/cases/floorplan_outline_r30.def > $(FLOW_BUILD)/floorplan_outline.txt 2>&1; then \
-		cat $(FLOW_BUILD)/floorplan_outline.txt; echo "the floorplan check passed release 3.0's outline"; exit 1; \
-	elif grep -q "^FAIL outline: aspect" $(FLOW_BUILD)/floorplan_outline.txt; then \
-		grep "^FAIL outline" $(FLOW_BUILD)/floorplan_outline.txt; echo "the floorplan check rejected release 3.0's outline, as it must"; \
-	else \
-		cat $(FLOW_BUILD)/floorplan_outline.txt; echo "the floorplan check failed release 3.0's floorplan, but not on its outline"; exit 1; \
-	fi
+	@for mode in placed final; do \
+		flag=$$( [ $$mode = final ] && echo --final ); out=$(FLOW_BUILD)/floorplan_outline_$$mode.txt; \
+		if python3 scripts/check_floorplan.py $$flag tests/cases/floorplan_outline_r30.def > $$out 2>&1; then \
+			cat $$out; echo "the floorplan check ($$mode) passed release 3.0's outline"; exit 1; \
+		elif grep -q "^FAIL outline: aspect" $$out; then \
+			grep "^FAIL outline" $$out; echo "the floorplan check ($$mode) rejected release 3.0's outline, as it must"; \
+		else \
+			cat $$out; echo "the floorplan check ($$mode) failed release 3.0's floorplan, but not on its outline"; exit 1; \
+		fi; \
+	done
 
 # INGRESS BRANCH CAP
 # The clock tree stage must stop when the ingress branch leads the register mean by more than its cap.

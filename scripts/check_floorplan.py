@@ -8,11 +8,11 @@ import sys
 UTILISATION_PCT = (45.0, 55.0)
 HALO_UM = 1.08
 # The specification's outline: about 2.5 times as wide as tall, at most 70,000 um2; the plan takes an
-# aspect of at least 2.45 (plan, Outline at 2.5:1).
+# aspect of at least 2.45 (plan, Outline (release 4.0)).
 ASPECT_LEAST = 2.45
 DIE_AREA_UM2 = 70000.0
 # The least channel widths, and the planned widths of the channels that take the added width: bank 1's
-# and bank 2's station channels (plan, Outline at 2.5:1).
+# and bank 2's station channels (plan, Outline (release 4.0)).
 STATION_UM = 14.0
 SHARED_UM = 7.0
 WIDENED_UM = {4: 18.482, 6: 18.536}
@@ -35,6 +35,11 @@ PIN_EDGES = {
 # The macro row from west to east, as gaps between its columns: a station channel, a shared channel,
 # or none where two macros stand back to back.
 ROW_GAPS = ["station", None, "shared", None, "station", None, "station", None, "shared", None, "station"]
+
+# The final layout (--final) holds fill and decap cells in every free site of the rows, and the router
+# reaches the cells' pins on M1. Its utilisation leaves those cells out, and M1 counts as pin access.
+FILL_MASTER = re.compile(r"(FILLER|DECAP)")
+final_layout = False
 
 failures = []
 
@@ -216,7 +221,7 @@ def check_design(design, sizes, types):
 
     # Utilisation
     area = sum(sizes[component[0]][0] * sizes[component[0]][1] for component in design["components"].values()
-               if component[0] in sizes)
+               if component[0] in sizes and not (final_layout and FILL_MASTER.match(component[0])))
     core_area = um(core[2] - core[0], units) * um(core[3] - core[1], units)
     utilisation = 100.0 * area / core_area
     print(f"utilisation {utilisation:.1f}% of {core_area:.0f} um2")
@@ -296,7 +301,7 @@ def check_design(design, sizes, types):
             fail(f"pin {name}: on {layer}")
 
     # Routing layers and the reserved M7 tracks
-    low = int(ROUTING_LAYERS[0][1:])
+    low = 1 if final_layout else int(ROUTING_LAYERS[0][1:])
     high = int(ROUTING_LAYERS[1][1:])
     for name, (terms, layers) in design["nets"].items():
         for layer in layers:
@@ -423,11 +428,18 @@ def check_chains(design):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py DEF")
+    global final_layout
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--final"]:
+        final_layout = True
+        arguments = arguments[1:]
+    if len(arguments) != 1:
+        sys.exit("usage: check_floorplan.py [--final] DEF")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     sizes, types = read_sizes()
-    design = read_def(sys.argv[1])
+    design = read_def(arguments[0])
+    if final_layout:
+        print("final layout: fill and decap cells are left out of the utilisation, and M1 counts as pin access")
     check_settings(root)
     check_design(design, sizes, types)
     check_chains(design)
