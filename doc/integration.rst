@@ -7,13 +7,22 @@ grades, 900 MHz and 1.0 GHz, and the chip clocks the block at one of them. These
 neighbours and the top level must do, and what the hand-off views hold. The port behaviour itself is
 in the interface specification.
 
-Release 3.0 keeps the RTL, the outline (405.108 by 172.530 um) and the pin edges and orders of
-release 2.1. Its layout is new. It was implemented against the 1.0 GHz constraints, with setup
-repair aimed at a reserve of 70 ps at SS, so the 900 MHz grade has more margin than in release 2.x.
-The scheduler's pins lie 5.472 um west and the link monitor's 0.192 um south of their places in
-release 2.x (pin table), and the timing models changed. Unless a figure names another run, it comes
-from run 32, the release run, on the layout whose final DEF has the SHA-256 ``e0b6876b5c6c``
-(run 31's trial 31d, rebuilt byte for byte), or from the project's checks and views of that layout.
+Release 4.0 keeps the RTL of release 2.1, the two grades of release 3.0 and the pin edges and
+orders, and has a new outline: 414.126 by 169.020 um, 2.450 times as wide as it is tall (release 3.0:
+405.108 by 172.530 um, 2.35). Its layout is new, implemented as release 3.0's against the 1.0 GHz
+constraints with setup repair aimed at a reserve of 70 ps at SS. Against release 3.0 (pin table):
+
+* the framer's pins stand on the new east edge, 9.018 um further east, at the same heights;
+* the link monitor's pins lie 1.440 um south, and the segmenter's stay where they were;
+* the scheduler's pins lie 2.112 um east, and the register port's, the scan pins, ``clk`` and
+  ``rst_n`` 4.3 to 5.2 um east, since the south and north pin groups follow the macro row's wider
+  channels;
+* VDD has 26 M9 straps, two of them in the east column, and VSS keeps 24;
+* the block has 2,157 reserved M7 tracks across its width (2,110).
+
+The timing models changed with the layout. Unless a figure names another run, it comes from run 34,
+the release run, on the layout whose final DEF has the SHA-256 ``6868ab988b06`` (run 33's trial A8,
+rebuilt byte for byte), or from the project's checks and views of that layout.
 
 Earlier layouts had these final DEFs:
 
@@ -23,6 +32,9 @@ Earlier layouts had these final DEFs:
    * - Release
      - Run
      - Final DEF SHA-256
+   * - 3.0
+     - 31, rebuilt in run 32
+     - ``e0b6876b5c6c``
    * - 2.0 and 2.1
      - 26, rebuilt in runs 27, 29 and 30
      - ``f1bfd199e67f``
@@ -95,8 +107,9 @@ A chip picks its grade as follows:
   above assume it.
 * It takes the same GDS, netlist, abstract and timing models for either grade.
 
-On run 31's layout the grades keep these margins in the functional mode (sign-off ``slack`` of each
-level). Release 2.x's layout had +87.8 ps of setup slack at 900 MHz.
+On release 4.0's layout the grades keep these margins in the functional mode (sign-off ``slack`` of
+each level, run 34). Release 3.0's layout had +114.5 and +177.8 ps of setup slack and +4.2 ps of hold
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +118,14 @@ level). Release 2.x's layout had +87.8 ps of setup slack at 900 MHz.
      - 900 MHz
      - 1.0 GHz
    * - Worst setup slack at SS
-     - +177.8 ps, ``sch_grant_valid`` to ``u_grant.slot_queue``
-     - +114.5 ps, ``seg_dest[0]`` to ``u_ingress.drop_early``
+     - +176.8 ps, ``sch_grant_valid`` to ``u_grant.slot_queue``
+     - +123.2 ps, ``u_flush.wait_count[1]`` to the read clock gate of ``u_qstate1``
+   * - Worst setup slack at SS from an input
+     - +176.8 ps, ``sch_grant_valid``
+     - +125.8 ps, ``seg_`` and ``sch_``
    * - Worst hold slack at FF
-     - +4.2 ps, ``seg_len[2]`` to ``u_ingress.cell_len[2]``
-     - +4.2 ps, the same path
+     - +6.3 ps, the scan link between two spare flops
+     - +6.3 ps, the same path
 
 The hold figures do not depend on the grade, since the grades differ in the period and the late port
 budgets only.
@@ -182,12 +198,13 @@ Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 
 at 1. Each chain holds 466 or 467 flops, 7,458 in all, the 36 spare flops among them. The scan flops
 (``SDFHx1``) have only an inverted output, so every flop inverts, and a pattern must give each flop
 the polarity of the inversions ahead of it on its chain. Counting the flops and the inverters
-between them, the chains of ``scan_in[7]`` and ``scan_in[13]`` pass an odd number of inversions, so
-a bit leaves their ``scan_out`` inverted. The other 14 chains pass an even number, and a bit leaves
-them with the value it entered ``scan_in``. The chains are stitched again along the clock tree once
-it stands, so their order and their inversions follow the tree's leaves, not the floorplan, and can
-change with every new layout. These figures come from ``make scan-shift`` on run 31's final layout,
-which traced all 16 chains in its netlist and shifted bits through each without error.
+between them, the chains of ``scan_in[7]``, ``scan_in[12]`` and ``scan_in[14]`` pass an odd number
+of inversions, so a bit leaves their ``scan_out`` inverted. The other 13 chains pass an even number,
+and a bit leaves them with the value it entered ``scan_in``. The chains are stitched again along the
+clock tree once it stands, so their order and their inversions follow the tree's leaves, not the
+floorplan, and can change with every new layout. These figures come from ``make scan-shift`` on
+release 4.0's final layout, which traced all 16 chains in its netlist and shifted bits through each
+without error.
 
 Spare cells
 -----------
@@ -213,24 +230,24 @@ static drop was analysed at 1.0 GHz, where the power is higher.
      - 1.0 GHz
      - Source
    * - Power at the workload, total
-     - 82.4 mW
-     - 91.5 mW
+     - 82.5 mW
+     - 91.7 mW
      - sign-off ``power`` of each level, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
      - 64.4 mW
      - 71.6 mW
      - as above
    * - without the macros
-     - 17.9 mW
-     - 19.9 mW
+     - 18.1 mW
+     - 20.1 mW
      - as above
    * - Static drop, VDD
-     - 1.40% (9.8 mV), at ``u_qstate0.u_ram``
-     - 1.56% (10.9 mV), at ``u_qstate0.u_ram``
+     - 1.36% (9.5 mV), at ``u_qstate0.u_ram``
+     - 1.51% (10.6 mV), at ``u_qstate0.u_ram``
      - sign-off ``ir`` of each level
    * - Static drop, VSS
-     - 1.30% (9.1 mV), at ``u_bank0.u_desc.u_ram``
-     - 1.44% (10.1 mV), at ``u_bank0.u_desc.u_ram``
+     - 1.29% (9.0 mV), at ``u_qstate0.u_ram``
+     - 1.44% (10.1 mV), at ``u_qstate0.u_ram``
      - as above
 
 Each macro's power is its typical-only Liberty power at the workload, raised to at least the
@@ -241,9 +258,12 @@ power of the least busy macro of the kind, which is 0.129 mW at both grades (``m
 of each grade). The busiest data macro draws 2.18 mW by its Liberty at 900 MHz and 2.40 mW at
 1.0 GHz. The power and drop figures are therefore estimates. The drop is judged as that of a flat
 level against the whole 3% limit of each rail, with ideal supplies at the bumps of each level's power
-file (``signoff/voq_slice.power.toml``, ``signoff/voq_slice_1ghz.power.toml``). Each rail has 24
-bumps, each feeding the three M9 straps of its rail under its pad, 72 points a rail. The top level counts its own drop, from the supply to those bumps,
-separately and on top of the block's.
+file (``signoff/voq_slice.power.toml``, ``signoff/voq_slice_1ghz.power.toml``). The bumps stand on
+the 50 um grid, VSS 25 um east and north of VDD, each feeding the M9 straps of its rail under its
+pad: 27 VDD bumps feed 78 points and 24 VSS bumps 72. The east VDD column, 410.58 um from the west
+edge, keeps two of its three straps, since the third would lie beyond the core; under it the drop
+stays at about a quarter of the die's worst (runs/34). The top level counts its own drop, from the
+supply to those bumps, separately and on top of the block's.
 
 Clock
 -----
@@ -261,24 +281,24 @@ port budgets count. The clock tree does not depend on the grade, so these figure
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 226.0
-     - 319.4
-     - 322.6
+     - 224.8
+     - 314.9
+     - 313.8
    * - TT
-     - 170.2
-     - 242.0
-     - 240.6
+     - 170.1
+     - 239.8
+     - 235.0
    * - FF
-     - 137.8
-     - 199.2
-     - 193.5
+     - 138.0
+     - 196.6
+     - 190.1
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
 ``clock_arrival_core_clk_func`` of the 1.0 GHz level. The earliest arrivals
 are at the macro clock pins, which the plan puts on a branch 30 to 70 ps ahead of the register mean
-and aims 46 ps ahead. In run 31 all 24 lie in that window at SS, 42.0 to 67.0 ps ahead (``make
-clock-report``). The bank macros lead by 42.0 to 57.7 ps, and the link and queue-state register
-files by 57.5 to 67.0 ps.
+and aims 46 ps ahead. In run 34 all 24 lie in that window at SS, 39.4 to 66.2 ps ahead (``make
+clock-report``). The bank macros lead by 39.4 to 62.5 ps, and the link and queue-state register
+files by 52.2 to 66.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -288,26 +308,26 @@ files by 57.5 to 67.0 ps.
      - Lead on the register mean at SS (ps)
    * - data macros, ``u_bank*.u_data_a`` and ``u_data_b``
      - 8
-     - 48.8 to 57.7
+     - 42.3 to 62.5
    * - check macros, ``u_bank*.u_check``
      - 4
-     - 46.8 to 54.9
+     - 44.9 to 58.9
    * - descriptor macros, ``u_bank*.u_desc``
      - 4
-     - 42.0 to 52.1
+     - 39.4 to 55.0
    * - link files, ``u_link*`` (``rclk`` and ``wclk``)
      - 4
-     - 61.7 to 67.0
+     - 61.3 to 66.2
    * - queue-state files, ``u_qstate*`` (``rclk`` and ``wclk``)
      - 4
-     - 57.5 to 61.4
+     - 52.2 to 59.7
 
 Sign-off allows the port registers 5% of the period from the register mean, 55.6 ps at 900 MHz and
-50 ps at 1.0 GHz. Every port register lies within 31.2 ps of the mean at SS,
-and the earliest are the scheduler's age registers (sign-off ``clocks``). The ingress beat and write
-registers stayed on their leaves of the tree, since moving them onto an early feed would have
-clocked the write register 6.7 ps after the earlier beat register. The segmenter's port registers
-are clocked from 16.8 ps before to 13.7 ps after the register mean at SS (``make clock-report``).
+50 ps at 1.0 GHz. Every port register lies within 11.6 ps of the mean at SS (sign-off ``clocks``;
+12.3 ps at FF). The ingress beat and write registers stayed on their leaves of the tree, since no
+feed within the ingress branch's cap of 40 ps would have clocked the write registers within 3 ps of
+the beat registers (run 33). The segmenter's port registers are clocked from 11.2 ps before to 5.3
+ps after the register mean at SS (``make clock-report``).
 
 Hand-off views
 --------------
@@ -352,7 +372,8 @@ abstract and the models from run 06's layout into different folders gave identic
 of sign-off's ``rebuilt`` check alone against one of them found all four equal. ``make
 views-commit`` copies the abstract and the models into ``views/`` and renews the pin table below.
 Sign-off's ``rebuilt`` check compares the committed views with the built ones, so after every new
-final layout the views are committed again. The views in ``views/`` are those of run 31's layout.
+final layout the views are committed again. The views in ``views/`` are those of release 4.0's
+layout, and sign-off's ``rebuilt`` check of run 34 found them equal to the views that run rebuilt.
 
 The abstract lists its pins by interface (``seg_``, ``lnk_``, ``frm_``, ``sch_``, ``reg_``, ``scan_``),
 then ``clk`` and ``rst_n``, then the supplies, each group in name and bit order, which is also its order
@@ -381,49 +402,52 @@ sign-off times it, and compares the two at every port. Both sides take the 1.0 G
 which the models were written. The models are of the functional mode, the only one that a top level
 times against them. It fails where one side times a port that the other does not, or where a figure
 differs by more than 10 ps, and it runs in ``make signoff``. ``make views-compare-fault`` weakens the
-layout's clock root buffer after the model was written, and the comparison then fails. On run 31's
-layout every port lies within 6.1 ps at SS, 5.4 ps at TT and 4.3 ps at FF.
+layout's clock root buffer after the model was written, and the comparison then fails. On release
+4.0's layout every port lies within 5.9 ps at SS, 4.9 ps at TT and 4.0 ps at FF.
 
 Releases 1.2 and 1.3 failed this comparison at ``seg_dest[4]``, by +11.2 ps of setup and -8.8 ps of
 hold (runs/20). Repair had taken out that input's port buffer, and its only load stood 105 um in, at
 the end of 83 um of M2 whose resistance shielded the top's driving cell from most of the lumped
 21.9 fF that the model gives the pin. From release 2.0 the route stage puts a kept buffer at the pin
-of any input whose nearest cell stands more than 15 um from it. In the layouts of release 2.0 and of
-run 31 no input beside a row had its nearest cell that far at the route stage, so none got one. The
+of any input whose nearest cell stands more than 15 um from it. In the layouts of release 2.0, of
+run 31 and of release 4.0 no input beside a row had its nearest cell that far at the route stage, so
+none got one (release 4.0's route log: ``port stubs: 0 inputs``). The
 9 ps of extra hold margin that the notes of release 1.3 advised at ``seg_dest`` is no longer needed.
 The SS listing:
 
 ::
 
     Port                 Edge  Figure                    Model   Layout   Diff.
-    seg_class            rise  setup                    -156.1   -151.7    -4.4
-    seg_dest[0]          rise  setup                     100.5    104.9    -4.4
-    seg_ready            rise  clock to output, late     692.0    686.1    +6.0
-    lnk_dest[0]          rise  setup                       8.2     12.3    -4.1
-    lnk_up               fall  setup                      28.2     32.6    -4.4
-    lnk_ready            rise  clock to output, late     612.7    606.7    +6.0
-    frm_credit           rise  setup                     -98.8    -94.4    -4.4
-    frm_class            rise  clock to output, late     592.1    586.4    +5.7
-    frm_data[13]         rise  clock to output, late     629.4    623.8    +5.7
-    sch_grant_queue[0]   rise  setup                    -149.5   -145.0    -4.4
-    sch_grant_valid      rise  setup                     -47.4    -43.0    -4.4
-    sch_age[0]           rise  clock to output, late     532.8    527.0    +5.8
-    sch_nonempty[81]     rise  clock to output, late     585.1    579.4    +5.7
-    reg_addr[0]          rise  setup                    -152.6   -152.4    -0.2
-    reg_addr[3]          rise  setup                    -117.8   -117.6    -0.2
-    reg_ack              rise  clock to output, late     590.5    585.4    +5.1
-    scan_in[0]           rise  setup                     -46.8    -44.7    -2.1
-    scan_in[3]           rise  setup                     -27.7    -25.1    -2.6
-    scan_out[0]          rise  clock to output, late     608.7    603.7    +5.0
-    scan_out[12]         rise  clock to output, late     654.0    648.8    +5.2
-    clk                  rise  insertion, earliest       245.5    240.9    +4.6
-    clk                  rise  insertion, latest         369.8    364.7    +5.1
-
+    seg_class            rise  setup                    -125.9   -121.7    -4.1
+    seg_dest[3]          rise  setup                      97.4    101.5    -4.1
+    seg_ready            rise  clock to output, late     709.3    703.3    +5.9
+    seg_ready            fall  clock to output, late     709.6    704.1    +5.5
+    lnk_dest[0]          rise  setup                     -14.2    -10.1    -4.1
+    lnk_dest[1]          rise  setup                      10.6     14.6    -4.1
+    lnk_ready            rise  clock to output, late     626.4    621.1    +5.3
+    frm_credit           rise  setup                     -95.6    -91.4    -4.1
+    frm_class            rise  clock to output, late     587.4    582.1    +5.3
+    frm_dest[6]          fall  clock to output, late     631.5    625.9    +5.6
+    sch_grant_queue[0]   rise  setup                    -150.1   -145.9    -4.1
+    sch_grant_valid      fall  setup                     -40.3    -36.2    -4.1
+    sch_age[0]           rise  clock to output, late     512.4    506.8    +5.6
+    sch_nonempty[127]    rise  clock to output, late     571.4    566.2    +5.2
+    reg_addr[0]          rise  setup                    -154.6   -154.0    -0.6
+    reg_req              rise  setup                     -91.0    -90.2    -0.8
+    reg_ack              rise  clock to output, late     530.8    526.0    +4.9
+    reg_rdata[30]        rise  clock to output, late     570.0    565.7    +4.3
+    scan_in[0]           rise  setup                     -88.0    -86.3    -1.6
+    scan_in[1]           rise  setup                     -38.4    -38.1    -0.4
+    scan_out[0]          rise  clock to output, late     662.0    657.2    +4.8
+    scan_out[15]         rise  clock to output, late     663.7    659.1    +4.6
+    clk                  rise  insertion, earliest       242.4    238.0    +4.3
+    clk                  rise  insertion, latest         362.6    357.8    +4.8
+    
     Over every port         Edges  Mean |d|  Largest d  at
-    setup                     676       4.1       -4.5  seg_data[244] rise
-    hold                      676       4.8       +5.1  seg_data[193] rise
-    clock to output, late    1348       5.7       +6.1  frm_data[1] fall
-    clock to output, early   1348       4.3       +4.5  sch_age[20] fall
+    setup                     676       3.8       -4.2  seg_data[21] rise
+    hold                      676       4.5       +4.8  seg_data[236] rise
+    clock to output, late    1348       5.3       +5.9  seg_ready rise
+    clock to output, early   1348       4.0       +4.2  lnk_ready fall
     84 port figures are untimed on both sides.
 
 For each interface the table gives the first port in name order and the port with the largest
@@ -431,15 +455,15 @@ layout figure. Times count from the clock edge at the input of the clock port's 
 every port delay at 0, and setup and hold leave out the clock uncertainty. The 84 untimed figures
 are those of ``scan_en``, held at 0 in the functional mode, and of the unread ``reg_wdata[30:11]``.
 
-We draw these points from it for the top level:
+The top level takes these points from it:
 
 * The model's setup and hold carry the block's derates. Its clock to output and clock tree figures
   carry none, and the top level's 5% derate on delays brings them to the layout's. A top that times
   the model without derates sees clock to output about 5% early.
 * The model presents the clock input as one lumped capacitance. The clock port's driving cell is
-  therefore about 5 ps slower in front of the model than in front of the routed wire, which makes the
-  model up to 6.1 ps late at the outputs and 5.1 ps pessimistic for hold, and within 4.5 ps of the
-  layout for setup at the inputs (SS).
+  therefore about 4 to 5 ps slower in front of the model than in front of the routed wire, which
+  makes the model up to 5.9 ps late at the outputs and 4.8 ps pessimistic for hold, and within 4.2
+  ps of the layout for setup at the inputs (SS).
 * An output's model carries the capacitance of its wire inside the block, which the top level's
   timer adds to the load.
 * The figures do not depend on the grade, so the comparison holds for the 900 MHz grade as well.
@@ -448,7 +472,7 @@ We draw these points from it for the top level:
   requirement of the block.
 
 The TT and FF models were compared in the same way, each in a session of its own. Their largest
-differences are 5.4 ps (TT) and 4.3 ps (FF), by the same causes.
+differences are 4.9 ps (TT) and 4.0 ps (FF), by the same causes.
 
 Top level
 ---------

@@ -563,8 +563,8 @@ gave 1.91% and 1.32% with M9.W.5 clean (run 07).
 The grid's straps count from the core's west edge, so on release 4.0's wider die they are drawn again
 on the same 50 um grid: nine VDD bump columns and eight VSS ones, and the bump feed points come from
 the final DEF (``scripts/bump_sources.py``). The east VDD column, centred 410.58 um from the die's west
-edge, keeps two of its three straps, since the third would lie 0.9 um beyond the core; its bumps feed
-150 points in all, against 144 on release 3.0's die. The drop map at that column is read in the
+edge, keeps two of its three straps, since the third would lie 0.9 um beyond the core. The 27 VDD
+bumps feed 78 points and the 24 VSS bumps 72, 150 in all, against 144 on release 3.0's die. The drop map at that column is read in the
 release record (runs/34).
 
 Each macro is taken at the requirements' power, 4 mW for a 256x256 macro and 1.5 mW for each other.

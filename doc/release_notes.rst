@@ -29,7 +29,11 @@ Release 4.0
   ps for an aim of 46 ps; the largest, ``u_link0``'s read port, lies 3.8 ps inside the window's far
   edge (run 33).
 * The ingress branch stays on its leaves in this layout: no feed within the 40 ps cap brings the
-  write registers within 3 ps of the beat registers. The hold slack at FF is +6.3 ps (run 33).
+  write registers within 3 ps of the beat registers. The hold slack at FF is +6.3 ps, on the scan
+  link between two spare flops, ``spare_2_1_1`` to ``spare_2_1_2`` (run 34).
+
+* Sign-off's DRC deck ran on the windows that sign-off draws, 143 of the die's 714 in run 34, and
+  found no violation there; the other windows were not checked in that run.
 
 Release 3.0
 -----------

@@ -340,3 +340,23 @@ taps and fill.
      - 0
      - 39,959
      - 6,017
+   * - `33 the outline at 2.5:1 <33_outline.rst>`_
+     - dd53398, 48752b5, d73d20b
+     - trials A1 to A8 to the route stage at 618 rows; A8 to GDS and sign-off groups of both levels
+     - +108.9 at 1.0 GHz (flow, route stage, A8)
+     - 0
+     - n/a
+     - 0 after the full reroute (A8)
+     - n/a
+     - 40,312
+     - 6,049
+   * - `34 release 4.0 <34_release_4_0.rst>`_
+     - 6bf10b1
+     - sign-off --release of both levels, clean clone, SIGNOFF PASS twice; every project check passed
+     - +123.2 at 1.0 GHz, +176.8 at 900 MHz (sign-off)
+     - 0
+     - +6.3 (FF, sign-off)
+     - 0
+     - 0
+     - 40,312
+     - 6,049
