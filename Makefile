@@ -2,23 +2,39 @@
 # Every result is rebuilt from committed files. Results go to build/.
 
 SHELL := /bin/bash
-DESIGN := voq_slice
-CONFIG := signoff/$(DESIGN).toml
-CONFIG_1GHZ := signoff/$(DESIGN)_1ghz.toml
 SIGNOFF_THREADS ?= 8
 
+# PARTS
+# The base part, voq_slice, has 128 destinations and the derivative, voq_slice_d64, has 64. Each has
+# its own layout, and a make call builds the part that LEVEL names. make signoff takes both.
+LEVEL ?= voq_slice
+LEVELS := voq_slice voq_slice_d64
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is '$(LEVEL)', expected one of $(LEVELS))
+endif
+DESIGN := $(LEVEL)
+CONFIG := signoff/$(DESIGN).toml
+CONFIG_1GHZ := signoff/$(DESIGN)_1ghz.toml
+
 # SPEED GRADES
-# The one layout is signed off at two grades, each as a level of its own. The constraints take the
-# grade from VOQ_GRADE, so every rule that reads them names its grade. The layout is built at the
-# grade that the flow's setup sets.
+# The base's layout is signed off at two grades, each as a level of its own, and the derivative's at
+# 900 MHz. The constraints take the grade from VOQ_GRADE, so every rule that reads them names its
+# grade. Each layout is built at the grade that its settings name.
+ifeq ($(LEVEL),voq_slice)
 GRADES := 900mhz 1ghz
 grade_level_900mhz := $(DESIGN)
 grade_level_1ghz := $(DESIGN)_1ghz
+LAYOUT_SETTINGS := flow/voq_slice/config.tcl
+else
+GRADES := 900mhz
+grade_level_900mhz := $(DESIGN)
+LAYOUT_SETTINGS := flow/$(DESIGN)/config.tcl
+endif
 grade_period_ns_900mhz := 1.111
 grade_period_ns_1ghz := 1.0
-LAYOUT_GRADE := $(shell sed -n 's/^set ::env(VOQ_GRADE) \([0-9a-z]*\)$$/\1/p' flow/$(DESIGN)/setup.tcl)
+LAYOUT_GRADE := $(shell sed -n 's/^set layout_grade \([0-9a-z]*\)$$/\1/p' $(LAYOUT_SETTINGS))
 ifeq ($(filter $(LAYOUT_GRADE),$(GRADES)),)
-$(error flow/$(DESIGN)/setup.tcl sets no grade of $(GRADES) for the layout)
+$(error $(LAYOUT_SETTINGS) sets no grade of $(GRADES) for the layout)
 endif
 
 include tools/tools.mk

@@ -37,8 +37,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have only a typical view, so their delays carry twice the derate of the cells.
-set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64}]
+# The SRAM macros have only a typical view, so their delays carry twice the derate of the cells. The
+# patterns take the register files of either part.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64 */fakeram7_256x32 */fakeregfile_*x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

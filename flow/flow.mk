@@ -4,19 +4,33 @@ endif
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-FLOW_DESIGN := voq_slice
+# LEVEL
+# Both parts are built by the scripts of flow/voq_slice. The derivative's settings, in a file of its
+# own, replace the base's where the parts differ, and the scripts read the level from VOQ_LEVEL.
+LEVEL ?= voq_slice
+FLOW_DESIGN := $(LEVEL)
+export VOQ_LEVEL := $(LEVEL)
+FLOW_LEVEL_SETTINGS := $(if $(filter-out voq_slice,$(LEVEL)),flow/$(LEVEL)/config.tcl)
+
 # The stage scripts take their results folder from FLOW_BUILD, so an ECO's layout can have a folder of its
 # own.
 FLOW_BUILD := build/$(FLOW_DESIGN)
 export FLOW_BUILD
-FLOW_SCRIPTS := flow/$(FLOW_DESIGN)
+FLOW_SCRIPTS := flow/voq_slice
 FLOW_STAGES := floorplan pdn scan place groute cts route eco
-FLOW_COMMON := $(FLOW_SCRIPTS)/config.tcl $(FLOW_SCRIPTS)/setup.tcl flow/lib/stage.tcl \
-	constraints/$(FLOW_DESIGN).sdc tools/tools.mk tools/layout_stage.tcl
+FLOW_COMMON := $(FLOW_SCRIPTS)/config.tcl $(FLOW_LEVEL_SETTINGS) $(FLOW_SCRIPTS)/setup.tcl flow/lib/stage.tcl \
+	constraints/voq_slice.sdc tools/tools.mk tools/layout_stage.tcl
+
+# SOURCES
+# Each level reads its own body of the queue-state wrapper.
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+ifneq ($(FLOW_LEVEL_SETTINGS),)
+FLOW_RTL := $(sort $(filter-out rtl/voq_qstate_rf.sv,$(FLOW_RTL)) $(wildcard rtl/d64/*.sv))
+endif
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, the previous stage's result included.
-synth_inputs := $(sort $(wildcard rtl/*.sv)) constraints/$(FLOW_DESIGN).sdc $(FLOW_SCRIPTS)/config.tcl \
+synth_inputs := $(FLOW_RTL) constraints/voq_slice.sdc $(FLOW_SCRIPTS)/config.tcl $(FLOW_LEVEL_SETTINGS) \
 	tools/synth.tcl tools/tools.mk
 floorplan_inputs := $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_COMMON)
 pdn_inputs := $(FLOW_BUILD)/floorplan/$(FLOW_DESIGN).odb $(FLOW_SCRIPTS)/pdn.tcl flow/lib/bus.tcl $(FLOW_COMMON)

@@ -302,7 +302,7 @@ proc station_groups {pattern} {
         }
         set macro ""
         dict for {name candidate} $macro_of {
-            if {[regexp "^u_bank$bank\\W+u_${role}\\W+u_ram\$" $name]} {
+            if {[regexp "^${::slice_prefix}u_bank$bank\\W+u_${role}\\W+u_ram\$" $name]} {
                 set macro $candidate
             }
         }

@@ -1,14 +1,53 @@
 set design voq_slice
-# Results go to build/voq_slice, or to the folder that FLOW_BUILD names, such as an ECO's.
-set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
+# SOURCES
+# The queue-state wrapper has one body for each level, and each level reads its own.
+set rtl_files [lsort [glob rtl/*.sv]]
+
+# MACROS
+set sram_masters {fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+set queue_state_master fakeregfile_128x64
+
+# Instance names of the layout start with this prefix, which is empty where the slice is the top.
+set slice_prefix ""
+
+# OUTLINE
+# The specification wants the die about 2.5 times as wide as it is tall and at most 70,000 um2. The
+# taller the die, the more east-west tracks the logic strip keeps, so the core is the tallest that a die
+# aspect of at least 2.45 allows within that area on the site grid and the rows: 618 rows and 7,629
+# sites, a die of 414.13 by 169.02 um (plan, Outline at 2.5:1). The added width goes to the channels
+# named, in the shares given.
+set core_rows 618
+set core_sites 7629
+set die_area_limit 70000.0
+set added_shares {station1 0.5 station2 0.5}
+
+# The link pair stands west of the centre and the queue-state pair east of it.
+set pair_offsets {link -78.0 qstate 78.0}
+
+# TIMING
+# The layout is implemented against the 1.0 GHz grade, so the 900 MHz grade gains margin on the same
+# layout. Setup repair aims at this slack in picoseconds at SS, the time that a metal-only change
+# through the spare cells may spend on any path (plan, Spare cells).
+set layout_grade 1ghz
+set setup_reserve 70
+
+# DERIVATIVE
+# The 64-destination part is built by the same scripts from the settings of its own file, which
+# replace those above where the parts differ.
+if {[info exists ::env(VOQ_LEVEL)] && $::env(VOQ_LEVEL) ne $design} {
+    source flow/$::env(VOQ_LEVEL)/config.tcl
+}
+
+# Results go to build/DESIGN, or to the folder that FLOW_BUILD names, such as an ECO's.
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
+
 # LIBRARIES
 # LVT comes first, so flops and clock buffers are LVT. SLVT is allowed for up to a quarter of the cells.
 set vt_flavours {LVT SLVT}
-set sram_masters {fakeram7_256x256 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 
 foreach corner {SS FF} {
     set files {}
@@ -44,11 +83,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*}
 # of all else. Their delay tables rise with load and slew at SS, TT and FF alike, and HB4xp67 gives
 # twice the delay of a BUFx2 at the fast corner (34 against 16 ps) for the area of a BUFx4.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
-# SETUP RESERVE
-# Setup repair aims at this slack in picoseconds at SS and 1.0 GHz, the time that a metal-only change
-# through the spare cells may spend on any path (plan, Spare cells).
-set setup_reserve 70
 
 # ROUTING
 set min_routing_layer M2

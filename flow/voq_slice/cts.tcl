@@ -139,8 +139,8 @@ proc nearby_clock_nets {gate reach count skip target {patterns {clknet_*}}} {
 # where two of bank 3's macros ended 25.0 and 29.2 ps before the mean. The macro branch therefore aims
 # at the mean that the ingress branch is expected to leave. If the ingress gates stay on their leaves,
 # the macros end about 6 ps earlier than aimed, still inside the window.
-set ingress_beat_gates {u_ingress.u_first_gate.u_icg u_ingress.u_second_gate.u_icg}
-set ingress_write_gate u_ingress.u_write_gate.u_icg
+set ingress_beat_gates [list ${slice_prefix}u_ingress.u_first_gate.u_icg ${slice_prefix}u_ingress.u_second_gate.u_icg]
+set ingress_write_gate ${slice_prefix}u_ingress.u_write_gate.u_icg
 set ingress_lead 35.0
 set ingress_write_aim 5.0
 

@@ -11,14 +11,14 @@ set dbu [$block getDbUnitsPerMicron]
 # MACROS BY ROLE
 # Flat synthesis may escape the hierarchical names or change the divider, so the role comes from the
 # name pattern and is held against the master.
-set role_master {
+set role_master [subst {
     data_a fakeram7_256x256
     data_b fakeram7_256x256
     check fakeram_256x64
     desc fakeram7_256x32
     link fakeregfile_128x64
-    qstate fakeregfile_128x64
-}
+    qstate $queue_state_master
+}]
 set macros [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -53,20 +53,12 @@ set row_plan {
     data_a2 station2 data_b2 stack2 shared23 stack3 data_a3 station3 data_b3
 }
 
-# OUTLINE
-# The specification wants the die about 2.5 times as wide as it is tall and at most 70,000 um2. The
-# taller the die, the more east-west tracks the logic strip keeps, so the core is the tallest that a die
-# aspect of at least 2.45 allows within that area on the site grid and the rows: 618 rows and 7,629
-# sites, a die of 414.13 by 169.02 um (plan, Outline at 2.5:1).
-set core_rows 618
-set core_sites 7629
-
 # CHANNELS
-# A station channel is 14.0 um wide and a shared channel 7.0 um at the least. The core is wider than
-# the macro row at those widths, and the added width goes to the channels named here, in the shares
-# given, on the site grid; the last one named takes what rounding leaves.
+# A station channel is 14.0 um wide and a shared channel 7.0 um at the least. The core, whose rows and
+# sites the settings give, is wider than the macro row at those widths, and the added width goes to the
+# channels that the settings name, in their shares, on the site grid; the last one named takes what
+# rounding leaves.
 set channel_base [dict create station [expr {round(14.0 * $dbu)}] shared [expr {round(7.0 * $dbu)}]]
-set added_shares {station1 0.5 station2 0.5}
 
 proc snap_up {value grid} {
     expr {(($value + $grid - 1) / $grid) * $grid}
@@ -189,8 +181,8 @@ set die_width [expr {double([lindex $die 2]) / $dbu}]
 set die_height [expr {double([lindex $die 3]) / $dbu}]
 puts [format "die %.3f by %.3f um, aspect %.4f, %.0f um2" $die_width $die_height \
     [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
-if {$die_width / $die_height < 2.45 || $die_width * $die_height > 70000.0} {
-    error "the die is not at least 2.45 times as wide as it is tall within 70,000 um2"
+if {$die_width / $die_height < 2.45 || $die_width * $die_height > $die_area_limit} {
+    error "the die is not at least 2.45 times as wide as it is tall within $die_area_limit um2"
 }
 initialize_floorplan -die_area [lmap value $die {expr {double($value) / $dbu}}] \
     -core_area [lmap value $core {expr {double($value) / $dbu}}] -site asap7sc7p5t
@@ -205,7 +197,6 @@ apply_settings
 # before detailed routing clustered there (35); 10 um of passage above brought them to 20, and 20 um,
 # which pushed the pair into the buses under it, to 58 (runs/08).
 set centre [expr {$margin + (($core_right - $margin) / 2 / $site_width) * $site_width}]
-set pair_offsets {link -78.0 qstate 78.0}
 dict for {pair offset} $pair_offsets {
     set middle [expr {$centre + round($offset * $dbu)}]
     set west [dict get $macros ${pair}0]

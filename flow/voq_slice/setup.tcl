@@ -18,7 +18,7 @@ set_dont_use $dont_use_cells
 # shift paths are timed too.
 set ::env(VOQ_MODE) func
 
-# The layout is implemented against the 1.0 GHz grade, so the 900 MHz grade gains margin on the same
-# layout.
-set ::env(VOQ_GRADE) 1ghz
-set sdc_file constraints/$design.sdc
+# Both parts share the constraints, and each layout is implemented against the grade that its settings
+# name.
+set ::env(VOQ_GRADE) $layout_grade
+set sdc_file constraints/voq_slice.sdc
