@@ -20,14 +20,14 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-set sources [lsort [glob rtl/*.sv]]
+set sources $rtl_files
 set packages [lsearch -all -inline $sources *_pkg.sv]
 set modules [lsearch -all -inline -not $sources *_pkg.sv]
 read_rtl -top $design {*}$packages {*}$modules
 
 set ::env(VOQ_MODE) func
-set ::env(VOQ_GRADE) 1ghz
-read_sdc -read_dir /opt/signoff constraints/$design.sdc
+set ::env(VOQ_GRADE) $layout_grade
+read_sdc -read_dir /opt/signoff constraints/voq_slice.sdc
 
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/$design.v
