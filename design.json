@@ -9,6 +9,7 @@
     "rtl/voq_freelist.sv",
     "rtl/voq_grant.sv",
     "rtl/voq_ingress.sv",
+    "rtl/voq_qstate_rf.sv",
     "rtl/voq_queue_ctrl.sv",
     "rtl/voq_read_chain.sv",
     "rtl/voq_regs.sv",

@@ -1,6 +1,8 @@
 // Per-queue age counters and the age summary stream to the scheduler.
 module voq_age #(
-  parameter int NUM_DEST = 128
+  parameter int NUM_DEST = 128,
+  localparam int QUEUE_BITS = $clog2(NUM_DEST) + 1,
+  localparam int GROUP_BITS = $clog2(NUM_DEST / 16)
 ) (
   input logic clk,
   input logic reset,
@@ -9,12 +11,12 @@ module voq_age #(
   input logic [3:0] age_shift,
   input logic [15:0] time_count,
   input logic reload_valid,
-  input logic [7:0] reload_queue,
+  input logic [QUEUE_BITS-1:0] reload_queue,
   input logic [15:0] reload_stamp,
   input logic [2*NUM_DEST-1:0] nonempty,
   input logic [NUM_DEST/16-1:0] nonempty_loaded,
   output logic sch_age_valid,
-  output logic [2:0] sch_age_group,
+  output logic [GROUP_BITS-1:0] sch_age_group,
   output logic [63:0] sch_age
 );
 
@@ -27,11 +29,11 @@ module voq_age #(
   logic tick_ahead;
   logic [3:0] reload_start;
   logic reload_pending;
-  logic [7:0] reload_target;
+  logic [QUEUE_BITS-1:0] reload_target;
   logic [3:0] reload_age;
   logic [3:0] age [QUEUES];
   logic [QUEUES-1:0] occupied;
-  logic [2:0] next_group;
+  logic [GROUP_BITS-1:0] next_group;
   logic [63:0] summary;
 
   // RELOAD VALUE
@@ -66,7 +68,7 @@ module voq_age #(
     logic group_clock;
     logic [3:0] group_age [32];
 
-    assign group_enable = age_tick || (reload_pending && reload_target[7:5] == 3'(g));
+    assign group_enable = age_tick || (reload_pending && reload_target[QUEUE_BITS-1:5] == GROUP_BITS'(g));
 
     voq_clock_gate u_gate (
       .clk(clk),
@@ -77,7 +79,7 @@ module voq_age #(
 
     always_ff @(posedge group_clock) begin
       for (int i = 0; i < 32; i++) begin
-        if (reload_pending && reload_target == 8'(32 * g + i)) begin
+        if (reload_pending && reload_target == QUEUE_BITS'(32 * g + i)) begin
           group_age[i] <= (reload_age == 4'd15) ? 4'd15 : reload_age + 4'(age_tick);
         end else if (age_tick && group_age[i] != 4'd15) begin
           group_age[i] <= group_age[i] + 4'd1;
@@ -115,7 +117,7 @@ module voq_age #(
   end
 
   always_comb begin
-    logic [7:0] queue;
+    logic [QUEUE_BITS-1:0] queue;
     logic [3:0] queue_age [2];
     logic [3:0] oldest;
     for (int d = 0; d < 16; d++) begin
@@ -141,10 +143,10 @@ module voq_age #(
   always_ff @(posedge clk) begin
     if (reset) begin
       sch_age_valid <= 1'b0;
-      next_group <= 3'd0;
+      next_group <= GROUP_BITS'(0);
     end else begin
       sch_age_valid <= 1'b1;
-      next_group <= (next_group == 3'(GROUPS - 1)) ? 3'd0 : next_group + 3'd1;
+      next_group <= (next_group == GROUP_BITS'(GROUPS - 1)) ? GROUP_BITS'(0) : next_group + GROUP_BITS'(1);
     end
   end
 

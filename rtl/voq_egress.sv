@@ -1,5 +1,8 @@
 // Egress: cell register, SEC-DED correction and the two beats toward the framer.
-module voq_egress (
+module voq_egress #(
+  parameter int NUM_DEST = 128,
+  localparam int DEST_BITS = $clog2(NUM_DEST)
+) (
   input logic clk,
   input logic reset,
   input logic port_reset,
@@ -7,7 +10,7 @@ module voq_egress (
   input logic cell_valid,
   input logic [511:0] cell_data,
   input logic [63:0] cell_check,
-  input logic [6:0] cell_dest,
+  input logic [DEST_BITS-1:0] cell_dest,
   input logic cell_class,
   input logic [6:0] cell_len,
   input logic [7:0] cell_tag,
@@ -16,7 +19,7 @@ module voq_egress (
   output logic frm_valid,
   output logic [255:0] frm_data,
   output logic frm_last,
-  output logic [6:0] frm_dest,
+  output logic [DEST_BITS-1:0] frm_dest,
   output logic frm_class,
   output logic [6:0] frm_len,
   output logic [7:0] frm_tag,
@@ -31,7 +34,7 @@ module voq_egress (
   logic cell_clock;
   logic [511:0] stored_data;
   logic [63:0] stored_check;
-  logic [6:0] stored_dest;
+  logic [DEST_BITS-1:0] stored_dest;
   logic stored_class;
   logic [6:0] stored_len;
   logic [7:0] stored_tag;

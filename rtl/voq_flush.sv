@@ -1,21 +1,23 @@
 // Link monitor port, destination-down table and flush sequencing.
 module voq_flush #(
-  parameter int NUM_DEST = 128
+  parameter int NUM_DEST = 128,
+  localparam int DEST_BITS = $clog2(NUM_DEST),
+  localparam int QUEUE_BITS = DEST_BITS + 1
 ) (
-  input  logic                clk,
-  input  logic                reset,
-  input  logic                port_reset,
-  input  logic                scan_en,
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  port_reset,
+  input  logic                  scan_en,
 
-  input  logic                lnk_valid,
-  output logic                lnk_ready,
-  input  logic [6:0]          lnk_dest,
-  input  logic                lnk_up,
+  input  logic                  lnk_valid,
+  output logic                  lnk_ready,
+  input  logic [DEST_BITS-1:0]  lnk_dest,
+  input  logic                  lnk_up,
 
-  input  logic                write_phase,
-  output logic [NUM_DEST-1:0] down,
-  output logic                flush_valid,   // a flush step takes the coming R slot
-  output logic [7:0]          flush_queue
+  input  logic                  write_phase,
+  output logic [NUM_DEST-1:0]   down,
+  output logic                  flush_valid,   // a flush step takes the coming R slot
+  output logic [QUEUE_BITS-1:0] flush_queue
 );
 
   localparam int WAIT_EDGES = 4;
@@ -24,7 +26,7 @@ module voq_flush #(
   logic       start;
   logic       busy;
   logic       busy_next;
-  logic [6:0] flush_dest;
+  logic [DEST_BITS-1:0] flush_dest;
   logic [2:0] wait_count;
   logic       step_class;
   logic       step_last;
@@ -51,7 +53,7 @@ module voq_flush #(
       down <= '0;
     end else begin
       for (int d = 0; d < NUM_DEST; d++) begin
-        if (lnk_dest == 7'(d)) begin
+        if (lnk_dest == DEST_BITS'(d)) begin
           down[d] <= !lnk_up;
         end
       end
@@ -84,7 +86,7 @@ module voq_flush #(
 
   always_ff @(posedge sequence_clock) begin
     if (reset || start) begin
-      flush_dest  <= start ? lnk_dest : 7'd0;
+      flush_dest  <= start ? lnk_dest : DEST_BITS'(0);
       wait_count  <= '0;
       step_class  <= 1'b0;
       step_last   <= 1'b0;

@@ -1,27 +1,30 @@
 // Grant buffer, dequeue launch and framer credit count.
-module voq_grant (
-  input  logic       clk,
-  input  logic       reset,
-  input  logic       port_reset,
+module voq_grant #(
+  parameter int NUM_DEST = 128,
+  localparam int QUEUE_BITS = $clog2(NUM_DEST) + 1
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  port_reset,
 
-  input  logic       sch_grant_valid,
-  output logic       sch_grant_ready,
-  input  logic [7:0] sch_grant_queue,
+  input  logic                  sch_grant_valid,
+  output logic                  sch_grant_ready,
+  input  logic [QUEUE_BITS-1:0] sch_grant_queue,
 
-  input  logic       write_phase,
-  input  logic       flush_valid,      // the coming R slot belongs to a flush step
-  output logic       launch_valid,
-  output logic [7:0] launch_queue,
-  input  logic       grant_empty,      // a launched grant found its queue empty
+  input  logic                  write_phase,
+  input  logic                  flush_valid,      // the coming R slot belongs to a flush step
+  output logic                  launch_valid,
+  output logic [QUEUE_BITS-1:0] launch_queue,
+  input  logic                  grant_empty,      // a launched grant found its queue empty
 
-  input  logic       frm_credit,
-  input  logic       credits_write,
-  input  logic [5:0] credits_value,
-  output logic [5:0] credits
+  input  logic                  frm_credit,
+  input  logic                  credits_write,
+  input  logic [5:0]            credits_value,
+  output logic [5:0]            credits
 );
 
   // GRANT BUFFER
-  logic [7:0] slot_queue [2];
+  logic [QUEUE_BITS-1:0] slot_queue [2];
   logic [1:0] slot_count;
   logic       take;
   logic [1:0] slot_count_next;

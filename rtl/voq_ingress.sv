@@ -1,52 +1,55 @@
 // Segmenter port, cell framing, down-destination drop and the bank write register.
 module voq_ingress #(
-  parameter int NUM_DEST = 128
+  parameter int NUM_DEST = 128,
+  localparam int DEST_BITS = $clog2(NUM_DEST),
+  localparam int QUEUE_BITS = DEST_BITS + 1,
+  localparam int DEST_CODES = 2 ** DEST_BITS  // values of a destination field
 ) (
-  input  logic                clk,
-  input  logic                reset,
-  input  logic                port_reset,
-  input  logic                scan_en,
-  input  logic                ingress_pause,
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  port_reset,
+  input  logic                  scan_en,
+  input  logic                  ingress_pause,
 
-  input  logic                seg_valid,
-  output logic                seg_ready,
-  input  logic [255:0]        seg_data,
-  input  logic                seg_last,
-  input  logic [6:0]          seg_dest,
-  input  logic                seg_class,
-  input  logic [6:0]          seg_len,
-  input  logic [7:0]          seg_tag,
+  input  logic                  seg_valid,
+  output logic                  seg_ready,
+  input  logic [255:0]          seg_data,
+  input  logic                  seg_last,
+  input  logic [DEST_BITS-1:0]  seg_dest,
+  input  logic                  seg_class,
+  input  logic [6:0]            seg_len,
+  input  logic [7:0]            seg_tag,
 
-  input  logic [NUM_DEST-1:0] down,
-  input  logic [15:0]         time_count,
-  input  logic                write_phase,
+  input  logic [NUM_DEST-1:0]   down,
+  input  logic [15:0]           time_count,
+  input  logic                  write_phase,
 
-  output logic                alloc_take,
-  input  logic [9:0]          alloc_cell,
-  input  logic                alloc_ready_next,
+  output logic                  alloc_take,
+  input  logic [9:0]            alloc_cell,
+  input  logic                  alloc_ready_next,
 
-  input  logic                inject_armed,
-  input  logic [8:0]          inject_bit,
-  input  logic                inject_double,
-  input  logic                inject_parity,
-  output logic                inject_taken,
+  input  logic                  inject_armed,
+  input  logic [8:0]            inject_bit,
+  input  logic                  inject_double,
+  input  logic                  inject_parity,
+  output logic                  inject_taken,
 
   // WRITE BUS, SAMPLED AT A W EDGE
-  output logic [3:0]          write_enable,
-  output logic                write_load,
-  output logic [3:0]          write_target,
-  output logic [7:0]          write_index,
-  output logic [511:0]        write_data,
-  output logic [63:0]         write_check,
-  output logic [31:0]         write_desc,
-  output logic                enqueue_valid,
-  output logic [7:0]          enqueue_queue,
-  output logic [9:0]          enqueue_cell,
+  output logic [3:0]            write_enable,
+  output logic                  write_load,
+  output logic [3:0]            write_target,
+  output logic [7:0]            write_index,
+  output logic [511:0]          write_data,
+  output logic [63:0]           write_check,
+  output logic [31:0]           write_desc,
+  output logic                  enqueue_valid,
+  output logic [QUEUE_BITS-1:0] enqueue_queue,
+  output logic [9:0]            enqueue_cell,
 
-  output logic                ingress_busy,
-  output logic                cells_in,
-  output logic                drop_down,
-  output logic                drop_framing
+  output logic                  ingress_busy,
+  output logic                  cells_in,
+  output logic                  drop_down,
+  output logic                  drop_framing
 );
 
   // FRAMING
@@ -59,14 +62,14 @@ module voq_ingress #(
   logic         beat_second;
   logic         beat_extra;
   logic         drop_late;
-  logic [127:0] down_all;
-  logic [6:0]   cell_dest;
+  logic [DEST_CODES-1:0] down_all;
+  logic [DEST_BITS-1:0] cell_dest;
   logic         cell_class;
   logic [6:0]   cell_len;
   logic [7:0]   cell_tag;
 
   // Destinations above NUM_DEST have no queues and count as down.
-  assign down_all = ~(128'(~down));
+  assign down_all = ~(DEST_CODES'(~down));
 
   assign take        = seg_valid && seg_ready;
   assign beat_first  = take && !in_cell && !discarding && !seg_last;

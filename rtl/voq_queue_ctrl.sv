@@ -1,6 +1,10 @@
 // Queue-state pipeline for enqueue, dequeue and flush steps, with the in-flight table.
 module voq_queue_ctrl #(
-  parameter int NUM_DEST = 128
+  parameter int NUM_DEST = 128,
+  localparam int DEST_BITS = $clog2(NUM_DEST),
+  localparam int QUEUE_BITS = DEST_BITS + 1,
+  localparam int QUEUE_CODES = 2 ** QUEUE_BITS,  // values of a queue id
+  localparam int GROUP_BITS = $clog2(NUM_DEST / 16)
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -9,21 +13,21 @@ module voq_queue_ctrl #(
 
   // REQUESTS, ONE FOR EACH EDGE
   input  logic                  enqueue_valid,     // W phase
-  input  logic [7:0]            enqueue_queue,
+  input  logic [QUEUE_BITS-1:0] enqueue_queue,
   input  logic [9:0]            enqueue_cell,
   input  logic [30:0]           enqueue_desc,      // tag, length, stamp
   input  logic                  launch_valid,      // R phase
-  input  logic [7:0]            launch_queue,
+  input  logic [QUEUE_BITS-1:0] launch_queue,
   input  logic                  flush_valid,       // R phase, instead of a launch
-  input  logic [7:0]            flush_queue,
+  input  logic [QUEUE_BITS-1:0] flush_queue,
 
   // QUEUE-STATE MEMORY, REGISTER FILE = CLASS, WORD = DESTINATION
   output logic [1:0]            state_ren,
-  output logic [6:0]            state_raddr,
+  output logic [DEST_BITS-1:0]  state_raddr,
   input  logic [63:0]           state_rdata0,
   input  logic [63:0]           state_rdata1,
   output logic [1:0]            state_wen,
-  output logic [6:0]            state_waddr,
+  output logic [DEST_BITS-1:0]  state_waddr,
   output logic [63:0]           state_wdata,
   output logic [63:0]           state_wmask,
 
@@ -53,7 +57,7 @@ module voq_queue_ctrl #(
 
   // EGRESS SIDEBAND, SAMPLED AT G5
   output logic                  egress_valid,
-  output logic [6:0]            egress_dest,
+  output logic [DEST_BITS-1:0]  egress_dest,
   output logic                  egress_class,
   output logic [6:0]            egress_len,
   output logic [7:0]            egress_tag,
@@ -63,7 +67,7 @@ module voq_queue_ctrl #(
   output logic                  grant_empty,
   output logic [10:0]           cells_flushed,
   output logic                  reload_valid,
-  output logic [7:0]            reload_queue,
+  output logic [QUEUE_BITS-1:0] reload_queue,
   output logic [15:0]           reload_stamp,
   output logic [2*NUM_DEST-1:0] nonempty,
   output logic [NUM_DEST/16-1:0] nonempty_loaded  // group loaded on the last edge
@@ -85,7 +89,7 @@ module voq_queue_ctrl #(
   // IN-FLIGHT TABLE
   // The timers run on the free clock. Each entry's fields sit behind their own gate.
   logic [2:0]  entry_timer      [ENTRIES];
-  logic [7:0]  entry_queue      [ENTRIES];
+  logic [QUEUE_BITS-1:0] entry_queue      [ENTRIES];
   logic [9:0]  entry_head       [ENTRIES];
   logic [9:0]  entry_tail       [ENTRIES];
   logic [10:0] entry_count      [ENTRIES];
@@ -95,11 +99,11 @@ module voq_queue_ctrl #(
   logic        entry_desc_error [ENTRIES];
 
   // READ REQUEST
-  logic [255:0] nonempty_all;
+  logic [QUEUE_CODES-1:0] nonempty_all;
   logic         read_valid;
-  logic [7:0]   read_queue;
+  logic [QUEUE_BITS-1:0] read_queue;
 
-  assign nonempty_all = 256'(nonempty);
+  assign nonempty_all = QUEUE_CODES'(nonempty);
   assign read_valid   = enqueue_valid || launch_valid || flush_valid;
 
   always_comb begin
@@ -130,13 +134,13 @@ module voq_queue_ctrl #(
     state_ren[read_queue[0]] = read_valid && nonempty_all[read_queue] && !read_covered;
   end
 
-  assign state_raddr = read_queue[7:1];
+  assign state_raddr = read_queue[QUEUE_BITS-1:1];
 
   // STEP REGISTER, ONE EDGE AFTER THE READ
   logic        step_valid;
   logic        step_enqueue;
   logic        step_flush;
-  logic [7:0]  step_queue;
+  logic [QUEUE_BITS-1:0] step_queue;
   logic [9:0]  step_cell;
   logic [15:0] step_stamp;
   logic [6:0]  step_length;
@@ -273,7 +277,7 @@ module voq_queue_ctrl #(
   // Stage n holds the step between edges Gn and Gn+1. Steps enter at R edges, so in
   // a W-phase cycle stages 3 and 5 are busy, and in an R-phase cycle stages 2, 4 and 6.
   logic                  deq2_valid;
-  logic [7:0]            deq2_queue;
+  logic [QUEUE_BITS-1:0] deq2_queue;
   logic [9:0]            deq2_cell;
   logic                  deq2_left;
   logic [INDEX_BITS-1:0] deq2_index;
@@ -284,7 +288,7 @@ module voq_queue_ctrl #(
   logic                  deq2_desc_error;
 
   logic                  deq3_valid;
-  logic [7:0]            deq3_queue;
+  logic [QUEUE_BITS-1:0] deq3_queue;
   logic                  deq3_left;
   logic [INDEX_BITS-1:0] deq3_index;
   logic                  deq3_late;
@@ -295,7 +299,7 @@ module voq_queue_ctrl #(
   logic                  deq3_desc_error;
 
   logic                  deq4_valid;
-  logic [7:0]            deq4_queue;
+  logic [QUEUE_BITS-1:0] deq4_queue;
   logic                  deq4_left;
   logic [INDEX_BITS-1:0] deq4_index;
   logic                  deq4_cancel;
@@ -306,14 +310,14 @@ module voq_queue_ctrl #(
   logic                  deq4_desc_error;
 
   logic                  deq5_valid;
-  logic [7:0]            deq5_queue;
+  logic [QUEUE_BITS-1:0] deq5_queue;
   logic                  deq5_left;
   logic [INDEX_BITS-1:0] deq5_index;
   logic                  deq5_cancel;
   logic [1:0]            deq5_bank;
 
   logic                  deq6_valid;
-  logic [7:0]            deq6_queue;
+  logic [QUEUE_BITS-1:0] deq6_queue;
   logic [INDEX_BITS-1:0] deq6_index;
 
   // DESCRIPTOR READ RESULT, IN THE CYCLE AFTER G5
@@ -433,7 +437,7 @@ module voq_queue_ctrl #(
     logic        desc_here;
     logic        entry_enable;
     logic        entry_clock;
-    logic [7:0]  queue;
+    logic [QUEUE_BITS-1:0] queue;
     logic [9:0]  head;
     logic [9:0]  tail;
     logic [10:0] count;
@@ -498,7 +502,7 @@ module voq_queue_ctrl #(
     logic        group_clock;
     logic [31:0] group_bits;
 
-    assign group_enable[g] = reset || (step_queue[7:5] == 3'(g) && (enqueue_first || dequeue_found || flush_found));
+    assign group_enable[g] = reset || (step_queue[QUEUE_BITS-1:5] == GROUP_BITS'(g) && (enqueue_first || dequeue_found || flush_found));
 
     voq_clock_gate u_gate (
       .clk(clk),
@@ -511,7 +515,7 @@ module voq_queue_ctrl #(
       for (int i = 0; i < 32; i++) begin
         if (reset) begin
           group_bits[i] <= 1'b0;
-        end else if (step_queue == 8'(32 * g + i)) begin
+        end else if (step_queue == QUEUE_BITS'(32 * g + i)) begin
           if (enqueue_first) begin
             group_bits[i] <= 1'b1;
           end else if ((dequeue_found && !dequeue_left) || flush_found) begin
@@ -657,7 +661,7 @@ module voq_queue_ctrl #(
 
   // EGRESS
   assign egress_valid      = deq4_valid;
-  assign egress_dest       = deq4_queue[7:1];
+  assign egress_dest       = deq4_queue[QUEUE_BITS-1:1];
   assign egress_class      = deq4_queue[0];
   assign egress_len        = deq4_length;
   assign egress_tag        = deq4_tag;
@@ -702,7 +706,7 @@ module voq_queue_ctrl #(
   // ENQUEUE LINK AND STATE WRITE
   logic                  enq3_valid;
   logic                  enq3_link;
-  logic [7:0]            enq3_queue;
+  logic [QUEUE_BITS-1:0] enq3_queue;
   logic [INDEX_BITS-1:0] enq3_index;
   logic [9:0]            enq3_tail;
   logic [9:0]            enq3_cell;
@@ -739,7 +743,7 @@ module voq_queue_ctrl #(
   // Every write stores the entry's current word, so steps finishing out of order
   // never undo a younger step of the same queue.
   logic                  write_valid;
-  logic [7:0]            write_queue;
+  logic [QUEUE_BITS-1:0] write_queue;
   logic [INDEX_BITS-1:0] write_index;
 
   assign write_valid = write_phase ? enq3_valid : deq6_valid;
@@ -751,7 +755,7 @@ module voq_queue_ctrl #(
     state_wen[write_queue[0]] = write_valid;
   end
 
-  assign state_waddr = write_queue[7:1];
+  assign state_waddr = write_queue[QUEUE_BITS-1:1];
   assign state_wmask = '1;
   assign state_wdata = {1'b0, entry_desc_error[write_index], entry_tag[write_index],
                         entry_length[write_index], entry_stamp[write_index],

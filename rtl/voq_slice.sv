@@ -1,6 +1,9 @@
 // Virtual output queue manager and cell buffer of one ingress pipe.
 module voq_slice #(
-  parameter int NUM_DEST = 128
+  parameter int NUM_DEST = 128,
+  localparam int DEST_BITS = $clog2(NUM_DEST),
+  localparam int QUEUE_BITS = DEST_BITS + 1,         // {dest, class}
+  localparam int GROUP_BITS = $clog2(NUM_DEST / 16)   // age groups of 16 destinations
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -10,7 +13,7 @@ module voq_slice #(
   output logic                    seg_ready,
   input  logic [255:0]            seg_data,
   input  logic                    seg_last,
-  input  logic [6:0]              seg_dest,
+  input  logic [DEST_BITS-1:0]    seg_dest,
   input  logic                    seg_class,
   input  logic [6:0]              seg_len,
   input  logic [7:0]              seg_tag,
@@ -18,23 +21,23 @@ module voq_slice #(
   // LINK MONITOR
   input  logic                    lnk_valid,
   output logic                    lnk_ready,
-  input  logic [6:0]              lnk_dest,
+  input  logic [DEST_BITS-1:0]    lnk_dest,
   input  logic                    lnk_up,
 
   // SCHEDULER
   input  logic                    sch_grant_valid,
   output logic                    sch_grant_ready,
-  input  logic [7:0]              sch_grant_queue,
+  input  logic [QUEUE_BITS-1:0]   sch_grant_queue,
   output logic [2*NUM_DEST-1:0]   sch_nonempty,
   output logic                    sch_age_valid,
-  output logic [2:0]              sch_age_group,
+  output logic [GROUP_BITS-1:0]   sch_age_group,
   output logic [63:0]             sch_age,
 
   // FRAMER
   output logic                    frm_valid,
   output logic [255:0]            frm_data,
   output logic                    frm_last,
-  output logic [6:0]              frm_dest,
+  output logic [DEST_BITS-1:0]    frm_dest,
   output logic                    frm_class,
   output logic [6:0]              frm_len,
   output logic [7:0]              frm_tag,
@@ -107,6 +110,7 @@ module voq_slice #(
   logic [3:0]  uncorrectable_words;
   logic [10:0] cells_flushed;
 
+  // The register map keeps the four DOWN words at every size, so the words past NUM_DEST read 0.
   assign down_report = 128'(down);
 
   voq_regs u_regs (
@@ -158,7 +162,7 @@ module voq_slice #(
   logic [63:0]  write_check;
   logic [31:0]  write_desc;
   logic         enqueue_valid;
-  logic [7:0]   enqueue_queue;
+  logic [QUEUE_BITS-1:0] enqueue_queue;
   logic [9:0]   enqueue_cell;
 
   voq_ingress #(.NUM_DEST(NUM_DEST)) u_ingress (
@@ -204,7 +208,7 @@ module voq_slice #(
 
   // LINK MONITOR AND FLUSH
   logic       flush_valid;
-  logic [7:0] flush_queue;
+  logic [QUEUE_BITS-1:0] flush_queue;
 
   voq_flush #(.NUM_DEST(NUM_DEST)) u_flush (
     .clk         (clk),
@@ -223,9 +227,9 @@ module voq_slice #(
 
   // GRANTS AND CREDITS
   logic       launch_valid;
-  logic [7:0] launch_queue;
+  logic [QUEUE_BITS-1:0] launch_queue;
 
-  voq_grant u_grant (
+  voq_grant #(.NUM_DEST(NUM_DEST)) u_grant (
     .clk             (clk),
     .reset           (core_reset),
     .port_reset      (port_reset),
@@ -322,11 +326,11 @@ module voq_slice #(
 
   // QUEUE STATE
   logic [1:0]   state_ren;
-  logic [6:0]   state_raddr;
+  logic [DEST_BITS-1:0] state_raddr;
   logic [63:0]  state_rdata0;
   logic [63:0]  state_rdata1;
   logic [1:0]   state_wen;
-  logic [6:0]   state_waddr;
+  logic [DEST_BITS-1:0] state_waddr;
   logic [63:0]  state_wdata;
   logic [63:0]  state_wmask;
   logic [3:0]   read_enable;
@@ -335,14 +339,14 @@ module voq_slice #(
   logic [7:0]   desc_read_index;
   logic [31:0]  desc_read_data [4];
   logic         egress_valid;
-  logic [6:0]   egress_dest;
+  logic [DEST_BITS-1:0] egress_dest;
   logic         egress_class;
   logic [6:0]   egress_len;
   logic [7:0]   egress_tag;
   logic [15:0]  egress_stamp;
   logic         egress_desc_error;
   logic         reload_valid;
-  logic [7:0]   reload_queue;
+  logic [QUEUE_BITS-1:0] reload_queue;
   logic [15:0]  reload_stamp;
   logic [2*NUM_DEST-1:0] nonempty;
   logic [NUM_DEST/16-1:0] nonempty_loaded;
@@ -406,7 +410,7 @@ module voq_slice #(
 
   assign sch_nonempty = nonempty;
 
-  voq_rf_128x64 u_qstate0 (
+  voq_qstate_rf u_qstate0 (
     .clk     (clk),
     .scan_en (scan_en),
     .ren     (state_ren[0]),
@@ -418,7 +422,7 @@ module voq_slice #(
     .wmask   (state_wmask)
   );
 
-  voq_rf_128x64 u_qstate1 (
+  voq_qstate_rf u_qstate1 (
     .clk     (clk),
     .scan_en (scan_en),
     .ren     (state_ren[1]),
@@ -539,7 +543,7 @@ module voq_slice #(
     .cell_check      (cell_check)
   );
 
-  voq_egress u_egress (
+  voq_egress #(.NUM_DEST(NUM_DEST)) u_egress (
     .clk                 (clk),
     .reset               (core_reset),
     .port_reset          (port_reset),
