@@ -109,3 +109,60 @@ equiv-place-fault: $(EQUIV_LAYOUT) $(EQUIV_DIR)/reference/reference.v $(EQUIV_DI
 		0) echo "the check proved a netlist with a changed gate"; exit 1;; \
 		*) echo "the check stopped for another reason than the changed gate (exit $$(cat $(EQUIV_DIR)/fault/status))"; exit 1;; \
 	esac
+
+# RELEASE 4.0 NETLIST AGAINST THE RTL
+# At NUM_DEST = 128 the RTL must elaborate to the logic that release 4.0 signed off. Release 4.0's
+# sources are taken from its commit and synthesized by its own script in a folder of their own, and
+# that netlist is proved equal to the present RTL. The scan outputs are tied low on both sides, so no
+# port is removed and scan_en is left free.
+EQUIV_RELEASE_COMMIT := 6bf10b1
+EQUIV_RELEASE_DIR := build/equiv_release
+EQUIV_RELEASE_TOP := voq_slice
+EQUIV_RELEASE_RTL := $(EQUIV_RTL)
+
+# The checker refuses a path through a symbolic link, so the hints name the real folder.
+define equiv_release_job
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/release.v', 'inputs/reference.v.boxes']
+verilog_design1_top: '$(EQUIV_RELEASE_TOP)'
+verilog_design2_top: '$(EQUIV_RELEASE_TOP)'
+liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBERTY)))]
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+no_guess: true
+clock: ['clk']
+hints: ['$(realpath $(EQUIV_RELEASE_DIR))/release/synth/stages']
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+.PHONY: equiv-release
+
+$(EQUIV_RELEASE_DIR):
+	mkdir -p $@
+
+# Make expands the recipe, and so writes the job, once the folder exists and before the first line
+# runs. Only exit 0 is a proof.
+equiv-release: | $(EQUIV_RELEASE_DIR)
+	$(file >$(EQUIV_RELEASE_DIR)/job.yaml,$(equiv_release_job))
+	@test -n "$(strip $(EQUIV_LIBERTY))" || { echo "no libraries from $(FLOW_SCRIPTS)/config.tcl"; exit 1; }
+	@rm -rf $(EQUIV_RELEASE_DIR)/source $(EQUIV_RELEASE_DIR)/release $(EQUIV_RELEASE_DIR)/run
+	@mkdir -p $(EQUIV_RELEASE_DIR)/source $(EQUIV_RELEASE_DIR)/run/inputs
+	git archive $(EQUIV_RELEASE_COMMIT) rtl constraints tools flow | tar -x -C $(EQUIV_RELEASE_DIR)/source
+	cd $(EQUIV_RELEASE_DIR)/source && FLOW_BUILD=$(realpath $(EQUIV_RELEASE_DIR))/release gatesyn tools/synth.tcl \
+		> ../synth.log 2>&1 || { tail -20 ../synth.log; exit 1; }
+	cp $(EQUIV_RELEASE_DIR)/release/synth/$(EQUIV_RELEASE_TOP).v $(EQUIV_RELEASE_DIR)/run/inputs/release.v
+	@sha256sum $(EQUIV_RELEASE_DIR)/run/inputs/release.v
+	gatesyn ref --top $(EQUIV_RELEASE_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) --threads $(EQUIV_THREADS) \
+		--findings $(EQUIV_RELEASE_DIR)/findings.txt -o $(EQUIV_RELEASE_DIR)/run/inputs/reference.v \
+		$(filter %_pkg.sv,$(EQUIV_RELEASE_RTL)) $(filter-out %_pkg.sv,$(EQUIV_RELEASE_RTL)) \
+		> $(EQUIV_RELEASE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_RELEASE_DIR)/reference.log; exit 1; }
+	cp $(EQUIV_RELEASE_DIR)/job.yaml $(EQUIV_RELEASE_DIR)/run/job.yaml
+	cd "$$(realpath $(EQUIV_RELEASE_DIR)/run)" && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@grep -h "Verdict\|Found difference" $(EQUIV_RELEASE_DIR)/run/run.log || tail -20 $(EQUIV_RELEASE_DIR)/run/run.log
+	@test "$$(cat $(EQUIV_RELEASE_DIR)/run/status)" = 0 || \
+		{ echo "the RTL is not proved equal to release $(EQUIV_RELEASE_COMMIT) (exit $$(cat $(EQUIV_RELEASE_DIR)/run/status))"; exit 1; }
