@@ -51,20 +51,43 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF GROUPS
+# The results of a level other than the base go to folders with its suffix.
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function$(LEVEL_SUFFIX)
 
 signoff-early: $(FLOW_BUILD)/place/$(DESIGN).odb
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_THREADS) --out build/signoff/early
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_THREADS) --out build/signoff/early$(LEVEL_SUFFIX)
 
 # The 1.0 GHz level's bench runs at its own period. Coverage and mutants do not depend on the period,
-# so the first level's runs serve both.
+# so the first level's runs serve both. The derivative has no such grade.
+ifneq ($(filter 1ghz,$(GRADES)),)
 signoff-function-1ghz:
 	signoff run $(CONFIG_1GHZ) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/function_1ghz
 
 signoff-early-1ghz: $(FLOW_BUILD)/place/$(DESIGN).odb
 	signoff run $(CONFIG_1GHZ) --early $(FLOW_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_THREADS) \
 		--out build/signoff/early_1ghz
+else
+signoff-function-1ghz signoff-early-1ghz:
+	@echo "$(DESIGN) has no 1.0 GHz grade: its grades are $(GRADES)"; exit 1
+endif
+
+# SIGN-OFF
+# make signoff signs off both parts, one after the other, since one sign-off run takes up to 36 GB of
+# memory: the base as it stands (an open ECO's layout, else the base layout, eco/eco.mk), then the
+# derivative in its own folder, whatever folder the call names for the base. The derivative runs even
+# when the base fails, and the target fails if either failed. At the derivative's level, make signoff
+# signs off the derivative alone.
+ifeq ($(LEVEL),voq_slice)
+signoff:
+	@failed=; \
+	$(MAKE) --no-print-directory signoff-current || failed="$$failed voq_slice"; \
+	$(MAKE) --no-print-directory LEVEL=voq_slice_d64 FLOW_BUILD=build/voq_slice_d64 signoff || \
+		failed="$$failed voq_slice_d64"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed at$$failed"; exit 1; fi
+else
+signoff: signoff-layout
+endif
 
 include scripts/checks.mk
 include model/model.mk

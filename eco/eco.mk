@@ -6,6 +6,9 @@
 # names its patch and script with ECO_NAME (eco/NAME.patch, eco/NAME.tcl) and brings
 # signoff/voq_slice_eco.toml and signoff/voq_slice_1ghz_eco.toml with their [frozen] tables. No ECO
 # is open on the current base, so ECO_NAME is empty and make signoff signs off the base.
+# The rules serve the base alone. An ECO is made on a released layout, whose final DEF hash
+# eco/base_def.sha256 holds, and the derivative has no released layout yet.
+ifeq ($(LEVEL),voq_slice)
 ECO_NAME ?=
 ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_CHANGE := eco/$(ECO_NAME).tcl
@@ -114,9 +117,9 @@ eco_checks_make = CHECK_GIT_DIR=$(CURDIR) $(MAKE) --no-print-directory -C $(ECO_
 	CHECKS_LAYOUTS=$(CURDIR)/$(ECO_BUILD) ROUTE_START_STAGES=metal_eco ECO_BASE_DEF=$(CURDIR)/$(ECO_BASE_DEF)
 
 .PHONY: eco-source eco-synth metal-eco metal-eco-fault eco-base-check eco-base-record eco-base-check-fault \
-	eco-final eco-views eco-views-commit eco-picture eco-function signoff signoff-base
-# make signoff signs off the current release: the ECO's layout while one is open, else the base.
-# make signoff-base signs off the base layout with its own configuration.
+	eco-final eco-views eco-views-commit eco-picture eco-function signoff-current signoff-base
+# make signoff-current signs off the base's current release: the ECO's layout while one is open, else the
+# base. make signoff-base signs off the base layout with its own configuration.
 ifneq ($(ECO_NAME),)
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_BUILD)/synth/$(FLOW_DESIGN).v
@@ -136,12 +139,12 @@ eco-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 		--out build/signoff/function_eco
 
-signoff: metal-eco eco-synth
+signoff-current: metal-eco eco-synth
 	$(eco_make) SIGNOFF_OUT=build/signoff/$(FLOW_DESIGN)_eco SIGNOFF_OUT_1GHZ=build/signoff/$(FLOW_DESIGN)_1ghz_eco \
 		SIGNOFF_POWER= \
 		SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) eco-base-check" SIGNOFF_CHECK_MAKE="$(eco_checks_make)" signoff-layout
 else
-signoff: signoff-base
+signoff-current: signoff-base
 
 eco-source eco-synth metal-eco eco-final eco-views eco-views-commit eco-picture eco-function: eco-none
 endif
@@ -152,3 +155,11 @@ signoff-base:
 .PHONY: eco-none
 eco-none:
 	@echo "no ECO is open: name its patch and script with ECO_NAME"; exit 1
+else
+ECO_TARGETS := eco-source eco-synth metal-eco metal-eco-fault eco-base-check eco-base-record eco-base-check-fault \
+	eco-final eco-views eco-views-commit eco-picture eco-function signoff-current signoff-base
+
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "$@ serves the base alone: make $@"; exit 1
+endif

@@ -12,7 +12,8 @@ FINISH_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FINISH_FROM := $(if $(filter eco,$(FLOW_STAGES))$(wildcard $(FLOW_BUILD)/eco/$(FLOW_DESIGN).odb),eco,route)
 FINISH_SOURCE ?= $(FLOW_BUILD)/$(FINISH_FROM)/$(FLOW_DESIGN).odb
 
-final_inputs := $(FINISH_SOURCE) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/config.tcl tools/finish.mk
+final_inputs := $(strip $(FINISH_SOURCE) $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/config.tcl $(FLOW_LEVEL_SETTINGS) \
+	tools/finish.mk)
 $(eval $(call flow_hash_rule,final))
 
 $(FINAL_DIR)/$(FLOW_DESIGN).odb: $(FINAL_DIR)/inputs.sha256
@@ -58,7 +59,7 @@ VIEWS_COMMITTED := views
 VIEWS_GRADE := $(LAYOUT_GRADE)
 views_layout := $(VIEWS_FROM)/$(FLOW_DESIGN).odb
 views_inputs := $(views_layout) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/abstract.tcl \
-	$(FLOW_SCRIPTS)/config.tcl constraints/$(FLOW_DESIGN).sdc tools/finish.mk
+	$(FLOW_SCRIPTS)/config.tcl $(FLOW_LEVEL_SETTINGS) constraints/voq_slice.sdc tools/finish.mk
 views_raw_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(corner).lib)
 views_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib)
 views_raw_sdcs := $(foreach grade,$(GRADES),$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(grade).sdc)
@@ -118,9 +119,9 @@ views-abstract-fault: $(views_inputs)
 	done
 
 # PIN TABLE
-# The integration notes include the table, which is generated from the committed abstract.
+# The integration notes include the table of each part, which is generated from its committed abstract.
 pin-table:
-	python3 scripts/pin_table.py $(VIEWS_COMMITTED)/$(FLOW_DESIGN).lef doc/pin_table.rst
+	python3 scripts/pin_table.py $(VIEWS_COMMITTED)/$(FLOW_DESIGN).lef doc/pin_table$(LEVEL_SUFFIX).rst
 
 # The generator must refuse an abstract whose pins are out of order along their edge.
 pin-table-fault:
@@ -182,12 +183,12 @@ views-compare-fault: $(views_compare_inputs)
 	fi
 
 # LAYOUT PICTURE
-# The README's picture is committed, and this rule draws it again from the latest DEF.
+# The README's picture of each part is committed, and this rule draws it again from the latest DEF.
 PICTURE_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,$(FLOW_BUILD)/$(stage)/$(FLOW_DESIGN).def)))
 
 picture:
 	@test -n "$(PICTURE_DEF)" || { echo "no DEF under $(FLOW_BUILD) to draw"; exit 1; }
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/layout$(LEVEL_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -threads 1 -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_log.txt 2>&1 || \
 		{ tail -20 $(FLOW_BUILD)/picture_log.txt; exit 1; }
 
@@ -201,10 +202,11 @@ views: $(views_libs) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIG
 # POWER SOURCES
 # The bump positions come from the final DEF and the macro figures from the power estimate at each
 # grade, one file per level. The results are committed, so a change shows in the next commit.
-finish_macro_power = build/checks/power/$(1)/macro_mw.toml
+finish_power_dir = build/checks$(LEVEL_SUFFIX)/power/$(1)
+finish_macro_power = $(finish_power_dir)/macro_mw.toml
 
 define finish_power_rules
-$(call finish_macro_power,$(1)): build/checks/power/$(1)/workload.saif
+$(call finish_macro_power,$(1)): $(finish_power_dir)/workload.saif
 	$$(MAKE) --no-print-directory power-estimate-$(1)
 
 signoff/$(grade_level_$(1)).power.toml: $(FINAL_DIR)/$(FLOW_DESIGN).odb $(call finish_macro_power,$(1)) \
@@ -214,27 +216,43 @@ endef
 $(foreach grade,$(GRADES),$(eval $(call finish_power_rules,$(grade))))
 
 # SIGN-OFF
-# Every stage is rebuilt as far as its inputs changed, then the sign-off command for each level and the
-# project's own checks run. All of them run even after a failure, and the target fails if any of them
-# failed. Each sign-off command has a line of its own, so that make -n does not start it. The levels
-# run one after the other, since one run takes up to 36 GB of memory.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and applies to both levels. An ECO's
+# Every stage is rebuilt as far as its inputs changed, then the sign-off command for each level of the
+# layout's grades and the project's own checks run. All of them run even after a failure, and the
+# target fails if any of them failed. Each sign-off command has a line of its own, so that make -n does
+# not start it. The levels run one after the other, since one run takes up to 36 GB of memory.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and applies to every level. An ECO's
 # layout passes its own configurations, output folders and make call for the checks, and the base's
 # power sources.
-SIGNOFF_CHECKS ?= scan-shift reset-x slvt-share bus-plan clock-report table-bound latency-sdf route-start \
-	hold-cells views-compare worst-paths spare-reach check-floorplan-final check-floorplan-fault
+# The in-flight table check runs at the base level only, whose runs hold the table of either part
+# (scripts/checks.mk).
+SIGNOFF_CHECKS ?= $(filter-out $(if $(LEVEL_SUFFIX),table-bound),scan-shift reset-x slvt-share bus-plan \
+	clock-report table-bound latency-sdf route-start hold-cells views-compare worst-paths spare-reach \
+	check-floorplan-final check-floorplan-fault)
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
-SIGNOFF_OUT ?= build/signoff/$(FLOW_DESIGN)
-SIGNOFF_OUT_1GHZ ?= build/signoff/$(FLOW_DESIGN)_1ghz
+SIGNOFF_OUT ?= build/signoff/$(grade_level_900mhz)
+SIGNOFF_OUT_1GHZ ?= build/signoff/$(grade_level_1ghz)
 SIGNOFF_POWER ?= $(foreach grade,$(GRADES),signoff/$(grade_level_$(grade)).power.toml)
 SIGNOFF_CHECK_MAKE ?= $(MAKE) --no-print-directory
 
+# The configuration, the output folder and the name in the list of failures of each grade's level.
+signoff_config_900mhz = $(CONFIG)
+signoff_out_900mhz = $(SIGNOFF_OUT)
+signoff_name_900mhz := sign-off
+signoff_config_1ghz = $(CONFIG_1GHZ)
+signoff_out_1ghz = $(SIGNOFF_OUT_1GHZ)
+signoff_name_1ghz := sign-off-1ghz
+SIGNOFF_OUTS = $(foreach grade,$(GRADES),$(signoff_out_$(grade)))
+
+define signoff_level
+	signoff run $(signoff_config_$(1)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(signoff_out_$(1)) || \
+		echo $(signoff_name_$(1)) >> $(SIGNOFF_FAILED)
+
+endef
+
 signoff-layout: $(FINAL_DIR)/$(FLOW_DESIGN).gds $(SIGNOFF_POWER)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo sign-off >> $(SIGNOFF_FAILED)
-	signoff run $(CONFIG_1GHZ) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1GHZ) || \
-		echo sign-off-1ghz >> $(SIGNOFF_FAILED)
+	$(foreach grade,$(GRADES),$(call signoff_level,$(grade)))
 	@for check in $(SIGNOFF_CHECKS); do \
 		$(SIGNOFF_CHECK_MAKE) $$check || echo $$check >> $(SIGNOFF_FAILED); \
 	done

@@ -12,6 +12,11 @@ FLOW_DESIGN := $(LEVEL)
 export VOQ_LEVEL := $(LEVEL)
 FLOW_LEVEL_SETTINGS := $(if $(filter-out voq_slice,$(LEVEL)),flow/$(LEVEL)/config.tcl)
 
+# A result or committed file that is not named after its level takes the level's suffix, _d64 for the
+# derivative and none for the base: build/checks_d64 beside build/checks, doc/pin_table_d64.rst
+# beside doc/pin_table.rst.
+LEVEL_SUFFIX := $(patsubst voq_slice%,%,$(LEVEL))
+
 # The stage scripts take their results folder from FLOW_BUILD, so an ECO's layout can have a folder of its
 # own.
 FLOW_BUILD := build/$(FLOW_DESIGN)
@@ -83,6 +88,7 @@ check-floorplan-final:
 	python3 scripts/check_floorplan.py --final $(FLOW_BUILD)/final/$(FLOW_DESIGN).def
 
 # The check must reject the faulty floorplan kept among the test cases.
+ifeq ($(LEVEL),voq_slice)
 check-floorplan-fault:
 	@mkdir -p $(FLOW_BUILD)
 	@if python3 scripts/check_floorplan.py tests/cases/floorplan_fault.def > $(FLOW_BUILD)/floorplan_fault.txt 2>&1; then \
@@ -106,6 +112,25 @@ check-floorplan-outline-fault:
 			cat $$out; echo "the floorplan check ($$mode) failed release 3.0's floorplan, but not on its outline"; exit 1; \
 		fi; \
 	done
+else
+# The derivative's check must reject its placed floorplan with the die and rows 280 sites wider, a die
+# of 69,438 um2, which the base's limit of 70,000 um2 would pass. The copy keeps the macros, two rows
+# and the M7 tracks, so it fails on its cells, pins and chains too, and the check must name the die
+# area among its failures, as it checks a placed layout and as it checks a final one.
+check-floorplan-fault: check-floorplan-outline-fault
+check-floorplan-outline-fault:
+	@mkdir -p $(FLOW_BUILD)
+	@for mode in placed final; do \
+		flag=$$( [ $$mode = final ] && echo --final ); out=$(FLOW_BUILD)/floorplan_wide_die_$$mode.txt; \
+		if python3 scripts/check_floorplan.py $$flag tests/cases/floorplan_wide_die_d64.def > $$out 2>&1; then \
+			cat $$out; echo "the floorplan check ($$mode) passed a die over its area"; exit 1; \
+		elif grep -q "^FAIL outline: die area" $$out; then \
+			grep "^level\|^FAIL outline" $$out; echo "the floorplan check ($$mode) rejected the die over its area, as it must"; \
+		else \
+			cat $$out; echo "the floorplan check ($$mode) failed the wide die, but not on its area"; exit 1; \
+		fi; \
+	done
+endif
 
 # INGRESS BRANCH CAP
 # The clock tree stage must stop when the ingress branch leads the register mean by more than its cap.

@@ -529,7 +529,9 @@ set buses {
 }
 set titles [dict create]
 
+# The patterns name the slice's instances, which carry the level's prefix.
 proc query_pins {kind pattern} {
+    set pattern $::slice_prefix$pattern
     if {$kind in {pins outputs}} {
         return [get_pins -quiet $pattern]
     }

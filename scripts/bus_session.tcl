@@ -25,7 +25,7 @@ proc open_bus_session {corner} {
 
     set ::env(VOQ_MODE) func
     set ::env(VOQ_GRADE) $grade
-    set sdc_file constraints/$design.sdc
+    set sdc_file constraints/voq_slice.sdc
     set ::clock_tree_built 1
     apply_settings
     set_case_analysis 0 [get_ports scan_en]

@@ -36,10 +36,42 @@ PIN_EDGES = {
 # or none where two macros stand back to back.
 ROW_GAPS = ["station", None, "shared", None, "station", None, "station", None, "shared", None, "station"]
 
+# DERIVATIVE
+# The 64-destination part has its outline set for 50% utilisation within the locked 69,000 um2 (plan,
+# Derivative with 64 destinations). Its channels take the width that its own settings add, and its
+# queue-state files are the smaller register file. Every other target is the base's.
+LEVELS = ("voq_slice", "voq_slice_d64")
+DERIVATIVE_UTILISATION_PCT = (49.0, 51.0)
+DERIVATIVE_DIE_AREA_UM2 = 69000.0
+DERIVATIVE_MACROS = {
+    "fakeram7_256x256": 8,
+    "fakeram_256x64": 4,
+    "fakeram7_256x32": 4,
+    "fakeregfile_128x64": 2,
+    "fakeregfile_64x64": 2,
+}
+DERIVATIVE_FILES = {"link": "fakeregfile_128x64", "qstate": "fakeregfile_64x64"}
+
+# The floorplan script's row, west to east, and the gap of the row that each channel is.
+ROW_PLAN = ["data_a0", "station0", "data_b0", "stack0", "shared01", "stack1", "data_a1", "station1", "data_b1",
+            "data_a2", "station2", "data_b2", "stack2", "shared23", "stack3", "data_a3", "station3", "data_b3"]
+CHANNEL_GAPS = {"station0": 0, "shared01": 2, "station1": 4, "station2": 6, "shared23": 8, "station3": 10}
+ROW_MASTERS = {"data_a": "fakeram7_256x256", "data_b": "fakeram7_256x256", "check": "fakeram_256x64",
+               "desc": "fakeram7_256x32"}
+SITE_UM = 0.054
+
 # The final layout (--final) holds fill and decap cells in every free site of the rows, and the router
 # reaches the cells' pins on M1. Its utilisation leaves those cells out, and M1 counts as pin access.
 FILL_MASTER = re.compile(r"(FILLER|DECAP)")
 final_layout = False
+level = "voq_slice"
+targets = {
+    "utilisation": UTILISATION_PCT,
+    "die_area": DIE_AREA_UM2,
+    "widened": WIDENED_UM,
+    "macros": None,
+    "prefix": "",
+}
 
 failures = []
 
@@ -49,18 +81,27 @@ def fail(message):
 
 
 # SETTINGS
+# A value is a word, a quoted word or a braced list. The derivative's file replaces the base's settings
+# where the parts differ.
 def read_settings(path):
     settings = {}
     with open(path) as text:
         for line in text:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                settings[match.group(1)] = match.group(2).strip('{}"')
+    return settings
+
+
+def level_settings(root):
+    settings = read_settings(os.path.join(root, "flow/voq_slice/config.tcl"))
+    if level != "voq_slice":
+        settings.update(read_settings(os.path.join(root, f"flow/{level}/config.tcl")))
     return settings
 
 
 def check_settings(root):
-    config = read_settings(os.path.join(root, "flow/voq_slice/config.tcl"))
+    config = level_settings(root)
     layers = (config.get("min_routing_layer"), config.get("max_routing_layer"))
     if layers != ROUTING_LAYERS:
         fail(f"settings: signal routing layers are {layers[0]}-{layers[1]}, expected M2-M7")
@@ -102,6 +143,8 @@ def read_def(path):
     text = open(path).read()
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "specials": [], "tracks": {}}
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    name = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    design["design"] = name.group(1) if name else ""
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
 
@@ -182,6 +225,72 @@ def box_of(component, sizes, units):
     return (x, y, x + round(width * units), y + round(height * units))
 
 
+# DERIVATIVE CHANNELS
+# The floorplan script lays the row out at the least channel widths, gives the core's spare width in
+# whole sites to the channels that the settings name, in their shares, and the last one named takes
+# what rounding leaves. The same arithmetic gives the widths that the layout must show.
+def planned_channels(config, sizes, design):
+    units = design["units"]
+    site = round(SITE_UM * units)
+    margin = design["rows"][0] - design["die"][0] if "rows" in design else 0
+    least = {"station": round(STATION_UM * units), "shared": round(SHARED_UM * units)}
+    widths = {item: least[re.match(r"station|shared", item).group(0)] for item in CHANNEL_GAPS}
+
+    def width_of(role):
+        return round(sizes[ROW_MASTERS[role]][0] * units)
+
+    def row_end():
+        x = margin
+        for item in ROW_PLAN:
+            if item in widths:
+                x = (x + widths[item] + site - 1) // site * site
+            elif item.startswith("stack"):
+                x += max(width_of("check"), width_of("desc"))
+            else:
+                x += width_of(item[:-1])
+        return x
+
+    added = (margin + int(config["core_sites"]) * site - row_end()) // site * site
+    if added < 0:
+        fail(f"settings: the macro row at the least channel widths is wider than {config['core_sites']} sites")
+        return {}
+    shares = config["added_shares"].split()
+    names = shares[0::2]
+    left = added
+    for name, share in zip(names, shares[1::2]):
+        if name not in widths:
+            fail(f"settings: {name} is no channel of the row")
+            return {}
+        part = left if name == names[-1] else int(float(share) * added / site) * site
+        widths[name] += part
+        left -= part
+    return {CHANNEL_GAPS[name]: widths[name] / units for name in names}
+
+
+# The derivative's macros by master, and each register file by its role.
+def check_macro_set(macros):
+    counts = {}
+    for component in macros.values():
+        counts[component[0]] = counts.get(component[0], 0) + 1
+    if counts != targets["macros"]:
+        found = ", ".join(f"{count} {master}" for master, count in sorted(counts.items()))
+        expected = ", ".join(f"{count} {master}" for master, count in targets["macros"].items())
+        fail(f"macros: {found}, expected {expected}")
+    prefix = re.escape(targets["prefix"])
+    bank = re.compile(prefix + r"u_bank\\?\[?[0-3]\\?\]?\W+u_(data_a|data_b|check|desc)\W+u_ram$")
+    table = re.compile(prefix + r"u_(link|qstate)\\?\[?[01]\\?\]?\W+u_ram$")
+    for name, component in sorted(macros.items()):
+        match = bank.match(name)
+        expected = ROW_MASTERS[match.group(1)] if match else None
+        match = table.match(name)
+        if match:
+            expected = DERIVATIVE_FILES[match.group(1)]
+        if expected is None:
+            fail(f"macro {name}: no place in the floorplan")
+        elif component[0] != expected:
+            fail(f"macro {name}: a {component[0]}, expected {expected}")
+
+
 # CHECKS
 def check_design(design, sizes, types):
     units = design["units"]
@@ -201,8 +310,8 @@ def check_design(design, sizes, types):
     print(f"die {width:.3f} by {height:.3f} um, aspect {width / height:.4f}, {width * height:.0f} um2")
     if width / height < ASPECT_LEAST:
         fail(f"outline: aspect {width / height:.4f}, expected at least {ASPECT_LEAST}")
-    if width * height > DIE_AREA_UM2:
-        fail(f"outline: die area {width * height:.0f} um2, expected at most {DIE_AREA_UM2:.0f}")
+    if width * height > targets["die_area"]:
+        fail(f"outline: die area {width * height:.0f} um2, expected at most {targets['die_area']:.0f}")
 
     macros = {}
     cells = {}
@@ -225,10 +334,13 @@ def check_design(design, sizes, types):
     core_area = um(core[2] - core[0], units) * um(core[3] - core[1], units)
     utilisation = 100.0 * area / core_area
     print(f"utilisation {utilisation:.1f}% of {core_area:.0f} um2")
-    if not UTILISATION_PCT[0] <= utilisation <= UTILISATION_PCT[1]:
-        fail(f"utilisation: {utilisation:.1f}%, expected {UTILISATION_PCT[0]} to {UTILISATION_PCT[1]}%")
+    low, high = targets["utilisation"]
+    if not low <= utilisation <= high:
+        fail(f"utilisation: {utilisation:.1f}%, expected {low} to {high}%")
 
     # Macros
+    if targets["macros"]:
+        check_macro_set(macros)
     boxes = {}
     for name, component in macros.items():
         if component[3] not in MACRO_ORIENTATIONS:
@@ -260,7 +372,7 @@ def check_design(design, sizes, types):
         fail(f"macro row: {len(columns)} columns, expected {len(ROW_GAPS) + 1}")
     else:
         for index, (gap, kind) in enumerate(zip(gaps, ROW_GAPS)):
-            least = WIDENED_UM.get(index, {"station": STATION_UM, "shared": SHARED_UM, None: 0.0}[kind])
+            least = targets["widened"].get(index, {"station": STATION_UM, "shared": SHARED_UM, None: 0.0}[kind])
             if gap < least - 1e-6 or gap > least + 0.1:
                 fail(f"macro row: gap {index} is {gap:.3f} um, expected {least} um ({kind or 'back to back'})")
 
@@ -428,16 +540,33 @@ def check_chains(design):
 
 
 def main():
-    global final_layout
+    global final_layout, level
     arguments = sys.argv[1:]
-    if arguments[:1] == ["--final"]:
-        final_layout = True
-        arguments = arguments[1:]
-    if len(arguments) != 1:
-        sys.exit("usage: check_floorplan.py [--final] DEF")
+    # The level is the one named, else the one that VOQ_LEVEL names, else the layout's design.
+    named = None
+    while arguments[:1] in (["--final"], ["--level"]):
+        if arguments[0] == "--final":
+            final_layout = True
+            arguments = arguments[1:]
+        else:
+            named = arguments[1] if len(arguments) > 1 else ""
+            arguments = arguments[2:]
+    if len(arguments) != 1 or named == "":
+        sys.exit("usage: check_floorplan.py [--final] [--level LEVEL] DEF")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     sizes, types = read_sizes()
     design = read_def(arguments[0])
+    level = named or os.environ.get("VOQ_LEVEL") or design["design"]
+    if level not in LEVELS:
+        sys.exit(f"level {level} is none of {', '.join(LEVELS)}")
+    if design["design"] != level:
+        fail(f"design: the layout is of {design['design']}, not of {level}")
+    if level != "voq_slice":
+        config = level_settings(root)
+        targets.update(utilisation=DERIVATIVE_UTILISATION_PCT, die_area=DERIVATIVE_DIE_AREA_UM2,
+                       widened=planned_channels(config, sizes, design), macros=DERIVATIVE_MACROS,
+                       prefix=config.get("slice_prefix", ""))
+        print(f"level {level}")
     if final_layout:
         print("final layout: fill and decap cells are left out of the utilisation, and M1 counts as pin access")
     check_settings(root)

@@ -4,21 +4,31 @@ endif
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks$(LEVEL_SUFFIX)
 CHECKS_LAYOUTS ?= $(FLOW_BUILD)
-CHECKS_MACRO_MODELS := $(sort $(wildcard macros/*.sv))
-CHECKS_RTL := $(sort $(wildcard rtl/*.sv))
+CHECKS_RTL := $(FLOW_RTL)
+
+# MODELS AND DEFINES
+# Each level simulates the models of its own macros beside the clock gate's. The bench and the
+# checks' own benches take the level's defines from its design file, which names the derivative's
+# size.
+CHECKS_MACROS := $(shell echo 'source $(FLOW_SCRIPTS)/config.tcl; puts $$sram_masters' | \
+	FLOW_HOME=$(FLOW_HOME) VOQ_LEVEL=$(LEVEL) tclsh)
+CHECKS_MACRO_MODELS := $(sort macros/ICGx1_ASAP7_75t_L.sv $(addprefix macros/,$(addsuffix .sv,$(CHECKS_MACROS))))
+CHECKS_DESIGN_FILE := design$(LEVEL_SUFFIX).json
+CHECKS_DEFINES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"].get("defines", []))' \
+	$(CHECKS_DESIGN_FILE))
 
 # LAYOUT STAGES
 # A check takes the latest of its stages that exists, unless its variable names a database.
-checks_latest = $(firstword $(foreach stage,$(1),$(wildcard $(CHECKS_LAYOUTS)/$(stage)/voq_slice.odb)))
+checks_latest = $(firstword $(foreach stage,$(1),$(wildcard $(CHECKS_LAYOUTS)/$(stage)/$(FLOW_DESIGN).odb)))
 SLVT_LAYOUT ?= $(call checks_latest,final route cts groute place)
 SCAN_LAYOUT ?= $(call checks_latest,final route cts groute place)
 BUS_LAYOUT ?= $(call checks_latest,final eco route)
 CLOCK_LAYOUT ?= $(call checks_latest,final route cts)
 SCAN_NETLIST ?=
-POWER_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
-RESET_X_NETLIST ?= $(CHECKS_LAYOUTS)/synth/voq_slice.v
+POWER_NETLIST ?= $(CHECKS_LAYOUTS)/synth/$(FLOW_DESIGN).v
+RESET_X_NETLIST ?= $(CHECKS_LAYOUTS)/synth/$(FLOW_DESIGN).v
 
 .PHONY: checks reset-x reset-x-fault slvt-share slvt-share-fault power-estimate power-estimate-fault \
 	scan-shift scan-shift-fault bus-plan bus-plan-fault bus-summary clock-report clock-report-fault \
@@ -72,14 +82,15 @@ reset-x: $(CHECKS_BUILD)/cells/cells.v
 		> $(RESET_X_DIR)/netlist.log 2>&1 || { tail -30 $(RESET_X_DIR)/netlist.log; exit 1; }
 	@grep "^reset-x" $(RESET_X_DIR)/netlist.log
 
-# The RTL with one reset taken out, from the patch among the test cases.
+# The RTL with one reset taken out, from the patch among the test cases. The run reads the copies of
+# the level's own files.
 reset-x-fault:
 	@rm -rf $(RESET_X_DIR)/fault
 	@mkdir -p $(RESET_X_DIR)/fault
 	@cp -r rtl $(RESET_X_DIR)/fault/
 	patch -s -p1 -d $(RESET_X_DIR)/fault < tests/cases/reset_x_lost_reset.patch
 	$(call checks_expect_failure,$(RESET_X_DIR)/fault/run.log,\
-		$(call check_simulate,reset_x_tb) $(CHECKS_MACRO_MODELS) $(RESET_X_DIR)/fault/rtl/*.sv \
+		$(call check_simulate,reset_x_tb) $(CHECKS_MACRO_MODELS) $(addprefix $(RESET_X_DIR)/fault/,$(CHECKS_RTL)) \
 		tests/reset_x_tb.sv,control outputs unknown after reset)
 
 # SLVT SHARE
@@ -152,18 +163,18 @@ SCAN_DIR := $(CHECKS_BUILD)/scan
 define checks_scan_shift
 	@mkdir -p $(1)
 	$(if $(and $(SCAN_NETLIST),$(if $(2),,yes)),\
-		cp $(SCAN_NETLIST) $(1)/voq_slice.v,\
-		CHECK_LAYOUT=$(SCAN_LAYOUT) CHECK_OUT=$(1) CHECK_NETLIST_NAME=voq_slice.v CHECK_CASE=$(2) \
+		cp $(SCAN_NETLIST) $(1)/$(FLOW_DESIGN).v,\
+		CHECK_LAYOUT=$(SCAN_LAYOUT) CHECK_OUT=$(1) CHECK_NETLIST_NAME=$(FLOW_DESIGN).v CHECK_CASE=$(2) \
 		$(CHECK_LAYOUT_TOOL) scripts/write_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; })
-	@$(call checks_clock_gates,$(1)/voq_slice.v,$(1)/clock_gates.v)
-	python3 scripts/scan_chains.py $(1)/voq_slice.v --models $(CHECKS_BUILD)/cells/cells.v \
+	@$(call checks_clock_gates,$(1)/$(FLOW_DESIGN).v,$(1)/clock_gates.v)
+	python3 scripts/scan_chains.py $(1)/$(FLOW_DESIGN).v --models $(CHECKS_BUILD)/cells/cells.v \
 		$(1)/clock_gates.v $(CHECKS_MACRO_MODELS) --table $(1)/chains.txt --plusargs $(1)/chains.f
 endef
 
 scan-shift: $(CHECKS_BUILD)/cells/cells.v
 	$(call checks_scan_shift,$(SCAN_DIR),)
 	$(call check_simulate,scan_shift_tb) $< $(SCAN_DIR)/clock_gates.v $(CHECKS_MACRO_MODELS) \
-		$(SCAN_DIR)/voq_slice.v tests/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f \
+		$(SCAN_DIR)/$(FLOW_DESIGN).v tests/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f \
 		> $(SCAN_DIR)/shift.log 2>&1 || { tail -30 $(SCAN_DIR)/shift.log; exit 1; }
 	@grep "^chain\|PASS" $(SCAN_DIR)/shift.log
 
@@ -172,7 +183,7 @@ scan-shift-fault: $(CHECKS_BUILD)/cells/cells.v
 	$(call checks_scan_shift,$(SCAN_DIR)/fault,tests/cases/scan_chain_broken.tcl)
 	$(call checks_expect_failure,$(SCAN_DIR)/fault/shift.log,\
 		$(call check_simulate,scan_shift_tb) $< $(SCAN_DIR)/fault/clock_gates.v $(CHECKS_MACRO_MODELS) \
-		$(SCAN_DIR)/fault/voq_slice.v tests/scan_shift_tb.sv -f $(SCAN_DIR)/fault/chains.f,\
+		$(SCAN_DIR)/fault/$(FLOW_DESIGN).v tests/scan_shift_tb.sv -f $(SCAN_DIR)/fault/chains.f,\
 		bits left the chains wrong)
 
 # BUS PLAN
@@ -181,7 +192,7 @@ scan-shift-fault: $(CHECKS_BUILD)/cells/cells.v
 # with each other grade and for hold at FF, each in a session of its own, and a last step writes the
 # table.
 BUS_DIR := $(CHECKS_BUILD)/bus_plan
-BUS_PLAN := doc/bus_plan_table.rst
+BUS_PLAN := doc/bus_plan_table$(LEVEL_SUFFIX).rst
 BUS_OTHER_GRADES := $(filter-out $(LAYOUT_GRADE),$(GRADES))
 bus_session = CHECK_LAYOUT=$(BUS_LAYOUT) CHECK_OUT=$(BUS_DIR) $(CHECK_LAYOUT_TOOL)
 
@@ -233,6 +244,9 @@ clock-report-window-fault:
 # to the specification's bound. The sign-off bench may not look inside the design, so these runs stand
 # beside it, in the four-state simulator and in Verilator, which sign-off builds the bench with. The
 # RTL runs without delays, so the bench's own period serves both grades.
+# The check runs at the base level only. The in-flight table, its entries and their timers do not
+# depend on the number of destinations, so the base's runs hold the derivative's table too, and a
+# second set of runs would cost as much time again.
 .PHONY: table-bound table-bound-fault
 
 TABLE_DIR := $(CHECKS_BUILD)/table_bound
@@ -245,6 +259,7 @@ define table_judge
 		{ grep "^MISMATCH\|^BENCH\|rror" $(1) | head -10; echo "$(2): failed, see $(1)"; exit 1; }
 endef
 
+ifeq ($(LEVEL),voq_slice)
 table-bound:
 	@test -n "$(TABLE_RUNS)" || { echo "no runs found in design.json"; exit 1; }
 	@rm -rf $(TABLE_DIR)/four_state $(TABLE_DIR)/verilator
@@ -277,6 +292,10 @@ table-bound-fault:
 	$(call checks_expect_failure,$(TABLE_DIR)/fault/table_life_long/run.log,\
 		$(call check_simulate,voq_tb) $(CHECKS_MACRO_MODELS) $(TABLE_DIR)/fault/table_life_long/rtl/*.sv \
 		$(TABLE_BENCH) +test=workload,live entries in the in-flight table)
+else
+table-bound table-bound-fault:
+	@echo "$@ runs at the base level only, whose runs hold the table of either part: make $@"; exit 1
+endif
 
 # LATENCY WITH DELAYS
 # The latency run on the final netlist with the SDF of its routed layout, the max delays at SS and the
@@ -286,7 +305,7 @@ table-bound-fault:
 
 SDF_LAYOUT_DIR ?= $(CHECKS_LAYOUTS)/final
 SDF_DIR := $(CHECKS_BUILD)/latency_sdf
-SDF_MACROS := $(basename $(notdir $(wildcard macros/fake*.sv)))
+SDF_MACROS := $(basename $(notdir $(filter macros/fake%,$(CHECKS_MACRO_MODELS))))
 SDF_DELAYS_SS := max
 SDF_DELAYS_FF := min
 SDF_CORNER ?= SS
@@ -298,25 +317,25 @@ SDF_CASE ?=
 # the SDF is written.
 latency-sdf-corner:
 	@test -n "$(grade_period_ns_$(SDF_GRADE))" || { echo "SDF_GRADE '$(SDF_GRADE)' is none of $(GRADES)"; exit 1; }
-	@test -f $(SDF_LAYOUT_DIR)/voq_slice.odb -a -f $(SDF_LAYOUT_DIR)/voq_slice.v || \
+	@test -f $(SDF_LAYOUT_DIR)/$(FLOW_DESIGN).odb -a -f $(SDF_LAYOUT_DIR)/$(FLOW_DESIGN).v || \
 		{ echo "no final layout and netlist in $(SDF_LAYOUT_DIR)"; exit 1; }
 	@mkdir -p $(SDF_OUT)
-	@rm -f $(addprefix $(SDF_OUT)/,voq_slice_$(SDF_CORNER).sdf latency_$(SDF_CORNER).log status_$(SDF_CORNER).txt \
+	@rm -f $(addprefix $(SDF_OUT)/,$(FLOW_DESIGN)_$(SDF_CORNER).sdf latency_$(SDF_CORNER).log status_$(SDF_CORNER).txt \
 		violations_$(SDF_CORNER).txt)
 	python3 scripts/timed_cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(SDF_OUT)/cells.v \
-		--netlist $(SDF_LAYOUT_DIR)/voq_slice.v --macros $(SDF_MACROS)
-	CHECK_LAYOUT=$(SDF_LAYOUT_DIR)/voq_slice.odb CHECK_CORNER=$(SDF_CORNER) CHECK_GRADE=$(SDF_GRADE) CHECK_OUT=$(SDF_OUT) \
+		--netlist $(SDF_LAYOUT_DIR)/$(FLOW_DESIGN).v --macros $(SDF_MACROS)
+	CHECK_LAYOUT=$(SDF_LAYOUT_DIR)/$(FLOW_DESIGN).odb CHECK_CORNER=$(SDF_CORNER) CHECK_GRADE=$(SDF_GRADE) CHECK_OUT=$(SDF_OUT) \
 		CHECK_CASE=$(SDF_CASE) $(CHECK_LAYOUT_TOOL) scripts/write_sdf.tcl > $(SDF_OUT)/sdf_$(SDF_CORNER).log 2>&1 || \
 		{ tail -20 $(SDF_OUT)/sdf_$(SDF_CORNER).log; exit 1; }
 	@grep "^parasitics\|^worst slack\|^test case" $(SDF_OUT)/sdf_$(SDF_CORNER).log
-	$(call check_simulate_sdf,voq_tb,$(SDF_DELAYS_$(SDF_CORNER)),$(SDF_OUT)/voq_slice_$(SDF_CORNER).sdf,\
+	$(call check_simulate_sdf,voq_tb,$(SDF_DELAYS_$(SDF_CORNER)),$(SDF_OUT)/$(FLOW_DESIGN)_$(SDF_CORNER).sdf,\
 		$(SDF_OUT)/violations_$(SDF_CORNER).txt) $(SDF_OUT)/cells.v $(addprefix macros/,$(addsuffix .sv,$(SDF_MACROS))) \
-		$(SDF_LAYOUT_DIR)/voq_slice.v -f tb/bench.f +test=latency +period_ns=$(grade_period_ns_$(SDF_GRADE)) \
+		$(SDF_LAYOUT_DIR)/$(FLOW_DESIGN).v -f tb/bench.f +test=latency +period_ns=$(grade_period_ns_$(SDF_GRADE)) \
 		> $(SDF_OUT)/latency_$(SDF_CORNER).log 2>&1; echo $$? > $(SDF_OUT)/status_$(SDF_CORNER).txt
 	@python3 scripts/latency_sdf.py --label "$(SDF_GRADE) $(SDF_CORNER) $(SDF_DELAYS_$(SDF_CORNER))" \
 		--period-ns $(grade_period_ns_$(SDF_GRADE)) \
 		--log $(SDF_OUT)/latency_$(SDF_CORNER).log --status $$(cat $(SDF_OUT)/status_$(SDF_CORNER).txt) \
-		--sdf $(SDF_OUT)/voq_slice_$(SDF_CORNER).sdf --netlist $(SDF_LAYOUT_DIR)/voq_slice.v \
+		--sdf $(SDF_OUT)/$(FLOW_DESIGN)_$(SDF_CORNER).sdf --netlist $(SDF_LAYOUT_DIR)/$(FLOW_DESIGN).v \
 		--models $(SDF_OUT)/cells.v --macros $(SDF_MACROS) $(check_sdf_summary) || \
 		{ head -4 $(SDF_OUT)/violations_$(SDF_CORNER).txt 2>/dev/null; exit 1; }
 
@@ -346,7 +365,7 @@ STRIP_USAGE_DIR := $(CHECKS_BUILD)/strip_usage
 
 strip-usage:
 	@mkdir -p $(STRIP_USAGE_DIR)
-	USAGE_DATABASE=$(CHECKS_LAYOUTS)/groute_cts/voq_slice.odb USAGE_OUT=$(STRIP_USAGE_DIR)/usage.txt \
+	USAGE_DATABASE=$(CHECKS_LAYOUTS)/groute_cts/$(FLOW_DESIGN).odb USAGE_OUT=$(STRIP_USAGE_DIR)/usage.txt \
 		$(CHECK_LAYOUT_TOOL) scripts/strip_usage.tcl > $(STRIP_USAGE_DIR)/log.txt 2>&1 || \
 		{ tail -20 $(STRIP_USAGE_DIR)/log.txt; exit 1; }
 	@cat $(STRIP_USAGE_DIR)/usage.txt
@@ -358,7 +377,7 @@ strip-usage:
 .PHONY: spare-reach spare-reach-fault
 SPARE_REACH_DIR := $(CHECKS_BUILD)/spare_reach
 SPARE_REACH_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-SPARE_REACH_DEF ?= $(CHECKS_LAYOUTS)/final/voq_slice.def
+SPARE_REACH_DEF ?= $(CHECKS_LAYOUTS)/final/$(FLOW_DESIGN).def
 
 spare-reach:
 	@mkdir -p $(SPARE_REACH_DIR)
@@ -374,14 +393,14 @@ spare-reach-fault:
 # printed with it. The bad input is the clock-tree stage's layout held to a bound of 100.
 .PHONY: hold-cells hold-cells-fault
 HOLD_CELLS_MAX ?= 1500
-HOLD_CELLS_DEF ?= $(CHECKS_LAYOUTS)/final/voq_slice.def
+HOLD_CELLS_DEF ?= $(CHECKS_LAYOUTS)/final/$(FLOW_DESIGN).def
 
 hold-cells:
 	python3 scripts/hold_shares.py --max $(HOLD_CELLS_MAX) $(HOLD_CELLS_DEF)
 
 hold-cells-fault:
 	$(call checks_expect_failure,$(CHECKS_BUILD)/hold_cells/fault.log,\
-		python3 scripts/hold_shares.py --max 100 $(CHECKS_LAYOUTS)/cts/voq_slice.def,more than 100)
+		python3 scripts/hold_shares.py --max 100 $(CHECKS_LAYOUTS)/cts/$(FLOW_DESIGN).def,more than 100)
 
 # ROUTE START
 # Every detailed route of the route and ECO stages starts from a global route in which no gcell edge
@@ -415,7 +434,7 @@ route-start-silent-fault:
 # The worst setup path at SS and hold path at FF of each mode, and the worst setup endpoints by group,
 # quoted from the own timing reports of each level's sign-off run.
 .PHONY: worst-paths worst-paths-fault
-WORST_PATHS_OUT ?= $(SIGNOFF_OUT) $(SIGNOFF_OUT_1GHZ)
+WORST_PATHS_OUT ?= $(SIGNOFF_OUTS)
 
 worst-paths:
 	python3 scripts/worst_paths.py $(WORST_PATHS_OUT)

@@ -6,7 +6,8 @@ import re
 import sys
 import textwrap
 
-DESIGN = "voq_slice"
+# The level, and so the top cell of every view, is the one that the build names.
+DESIGN = os.environ.get("VOQ_LEVEL", "voq_slice")
 CORNERS = ("SS", "TT", "FF")
 
 # PORT GROUPS

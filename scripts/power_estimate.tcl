@@ -24,7 +24,7 @@ link_design $design
 set grade $::env(CHECK_GRADE)
 set ::env(VOQ_MODE) func
 set ::env(VOQ_GRADE) $grade
-read_sdc constraints/$design.sdc
+read_sdc constraints/voq_slice.sdc
 
 # ACTIVITY
 # The workload's activity is read for the whole netlist. Every macro pin must have it, since the

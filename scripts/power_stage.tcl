@@ -21,7 +21,7 @@ read_db $layout
 set grade $::env(CHECK_GRADE)
 set ::env(VOQ_MODE) func
 set ::env(VOQ_GRADE) $grade
-read_sdc constraints/$design.sdc
+read_sdc constraints/voq_slice.sdc
 if {[llength [get_cells -quiet clkbuf_*]]} {
     set_propagated_clock [all_clocks]
 }

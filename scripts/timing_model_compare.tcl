@@ -35,7 +35,7 @@ if {$side eq "layout"} {
     set ::env(VOQ_MODE) func
     set ::env(VOQ_GRADE) $::env(COMPARE_GRADE)
     set ::clock_tree_built 1
-    read_sdc constraints/$design.sdc
+    read_sdc constraints/voq_slice.sdc
 }
 
 # MODEL SIDE

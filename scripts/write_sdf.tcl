@@ -29,7 +29,7 @@ puts "parasitics: [load_parasitics $layout]"
 set ::env(VOQ_MODE) func
 set ::env(VOQ_GRADE) $::env(CHECK_GRADE)
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc constraints/voq_slice.sdc
 set_propagated_clock [all_clocks]
 
 # A test case may change the delays before they are written, to show that the run then fails.

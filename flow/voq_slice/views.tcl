@@ -43,7 +43,7 @@ read_spef $views_dir/${design}_$corner.spef
 # The timing model counts the driving cell of the clock port into every arc, so the views are made
 # from the functional constraints without their set_driving_cell lines. The port delays count from
 # the built tree, which the parasitics above already load.
-set channel [open constraints/$design.sdc]
+set channel [open constraints/voq_slice.sdc]
 set lines [split [read $channel] \n]
 close $channel
 set channel [open $raw_dir/${design}_$corner.input.sdc w]
@@ -72,7 +72,7 @@ if {$corner eq "SS"} {
     source flow/voq_slice/abstract.tcl
     foreach hand_off_grade $hand_off_grades {
         set ::env(VOQ_GRADE) $hand_off_grade
-        read_sdc constraints/$design.sdc
+        read_sdc constraints/voq_slice.sdc
         write_sdc $raw_dir/${design}_$hand_off_grade.sdc
     }
 }

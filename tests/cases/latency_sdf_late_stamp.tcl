@@ -3,7 +3,7 @@
 # still counts, so the run must fail on its timing checks alone.
 set flops {}
 foreach cell [get_cells *] {
-    if {[string match {u_timebase.time_count\[0\]*} [get_full_name $cell]]} {
+    if {[string match "${::slice_prefix}u_timebase.time_count\\\[0\\\]*" [get_full_name $cell]]} {
         lappend flops $cell
     }
 }
