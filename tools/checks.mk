@@ -1,6 +1,7 @@
 # SIMULATOR
-# Four-state simulation. $(1) is the top module. Design files without a time unit take the bench's.
-check_simulate = poppy sim --timescale 1ns/1ps --seed 1 --top $(1)
+# Four-state simulation. $(1) is the top module. Design files without a time unit take the bench's, and
+# every run takes the level's defines.
+check_simulate = poppy sim --timescale 1ns/1ps --seed 1 --top $(1)$(foreach define,$(CHECKS_DEFINES), +define+$(define))
 
 # Activity of the bench's dut written as SAIF: $(1) file, $(2) start and $(3) end of the window in ps.
 # The run is cut at the end of the window.
