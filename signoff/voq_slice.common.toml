@@ -34,22 +34,3 @@ reason = "rst_n is asynchronous and enters only the four-flop reset synchroniser
 what = "unread_input"
 names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
 reason = "no register has bits 30 to 11; the register port is 32 bits wide for the whole chip's register map"
-
-# HAND-OFF VIEWS
-# Both grades hand over one abstract and one set of timing models. The committed files equal those
-# that make views builds from the final layout.
-[[rebuilt]]
-committed = "views/voq_slice.lef"
-built = "build/voq_slice/views/voq_slice.lef"
-
-[[rebuilt]]
-committed = "views/voq_slice_SS.lib"
-built = "build/voq_slice/views/voq_slice_SS.lib"
-
-[[rebuilt]]
-committed = "views/voq_slice_TT.lib"
-built = "build/voq_slice/views/voq_slice_TT.lib"
-
-[[rebuilt]]
-committed = "views/voq_slice_FF.lib"
-built = "build/voq_slice/views/voq_slice_FF.lib"

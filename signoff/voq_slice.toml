@@ -2,6 +2,7 @@ include = [
     "signoff/voq_slice.limits.toml",
     "signoff/voq_slice.power.toml",
     "signoff/voq_slice.common.toml",
+    "signoff/voq_slice.views.toml",
 ]
 design = "design.json"
 

@@ -2,6 +2,7 @@ include = [
     "signoff/voq_slice_1ghz.limits.toml",
     "signoff/voq_slice_1ghz.power.toml",
     "signoff/voq_slice.common.toml",
+    "signoff/voq_slice.views.toml",
 ]
 design = "design_1ghz.json"
 
