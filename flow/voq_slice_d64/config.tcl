@@ -10,8 +10,8 @@ set queue_state_master fakeregfile_64x64
 set slice_prefix u_slice.
 
 # OUTLINE
-set core_rows 610
-set core_sites 7531
+set core_rows 604
+set core_sites 7462
 set die_area_limit 69000.0
 set added_shares {station1 0.5 station2 0.5}
 set pair_offsets {link -78.0 qstate 78.0}
