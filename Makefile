@@ -90,5 +90,6 @@ signoff: signoff-layout
 endif
 
 include scripts/checks.mk
+include tests/bench_faults.mk
 include model/model.mk
 include eco/eco.mk

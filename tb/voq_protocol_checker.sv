@@ -17,12 +17,12 @@ module voq_protocol_checker
   input logic         lnk_ready,
   input logic         sch_grant_valid,
   input logic         sch_grant_ready,
-  input logic [255:0] sch_nonempty,
+  input logic [NUM_QUEUES-1:0] sch_nonempty,
   input logic         sch_age_valid,
-  input logic [2:0]   sch_age_group,
+  input logic [GROUP_BITS-1:0] sch_age_group,
   input logic         frm_valid,
   input logic         frm_last,
-  input logic [6:0]   frm_dest,
+  input logic [DEST_BITS-1:0] frm_dest,
   input logic         frm_class,
   input logic [6:0]   frm_len,
   input logic [7:0]   frm_tag,
@@ -46,10 +46,10 @@ module voq_protocol_checker
   logic inside_cell = 0;
   logic beat_zero_seen = 0;
   int beat_zero_edge = 0;
-  logic [39:0] beat_zero_sideband = '0;
+  logic [DEST_BITS+32:0] beat_zero_sideband = '0;
   logic ack_seen = 0;
   logic age_sequence = 0;
-  logic [2:0] previous_group = '0;
+  logic [GROUP_BITS-1:0] previous_group = '0;
 
   function automatic bit in_window(int edge_number, int from_offset, int to_offset);
     return started && edge_number >= reset_edge + from_offset && edge_number <= release_edge + to_offset;
@@ -148,9 +148,9 @@ module voq_protocol_checker
         if (!sch_age_valid) begin
           report_error("sch_age_valid 0 outside reset");
         end else if (!age_sequence) begin
-          if (sch_age_group != 3'd0)
+          if (sch_age_group != '0)
             report_error($sformatf("first age group after reset is %0d, not 0", sch_age_group));
-        end else if (sch_age_group != previous_group + 3'd1) begin
+        end else if (int'(sch_age_group) != (int'(previous_group) + 1) % NUM_GROUPS) begin
           report_error($sformatf("age group %0d follows group %0d", sch_age_group, previous_group));
         end
         age_sequence = sch_age_valid;

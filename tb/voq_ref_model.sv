@@ -6,8 +6,18 @@
 package voq_ref_model;
 
   // SIZES
+  // The base has 128 destinations. The derivative's bench gives VOQ_NUM_DEST=64.
+`ifdef VOQ_NUM_DEST
+  localparam int NUM_DEST = `VOQ_NUM_DEST;
+`else
   localparam int NUM_DEST = 128;
+`endif
+  localparam int DEST_BITS = $clog2(NUM_DEST);
+  localparam int QUEUE_BITS = DEST_BITS + 1;
   localparam int NUM_QUEUES = 2 * NUM_DEST;
+  localparam int NUM_GROUPS = NUM_DEST / 16;          // age groups of 16 destinations
+  localparam int GROUP_BITS = $clog2(NUM_GROUPS);
+  localparam int NUM_DOWN = NUM_DEST / 32;            // DOWN registers of 32 destinations
   localparam int NUM_CELLS = 1024;
   localparam int CREDIT_MAX = 63;
   localparam int AGE_SHIFT_MAX = 12;
@@ -138,7 +148,7 @@ package voq_ref_model;
   // TRANSACTIONS
   typedef struct {
     logic [511:0] data;
-    logic [6:0] dest;
+    logic [DEST_BITS-1:0] dest;
     logic traffic_class;
     logic [6:0] length;
     logic [7:0] tag;
@@ -179,7 +189,7 @@ package voq_ref_model;
 
   typedef struct {
     logic [511:0] data;
-    logic [6:0] dest;
+    logic [DEST_BITS-1:0] dest;
     logic traffic_class;
     logic [6:0] length;
     logic [7:0] tag;
@@ -367,7 +377,7 @@ package voq_ref_model;
       recheck(queue_id >> 1, edge_number + YOUNG_LIMIT + 1);
     endfunction
 
-    function void ingress_beat(int edge_number, logic [255:0] data, logic last, logic [6:0] dest,
+    function void ingress_beat(int edge_number, logic [255:0] data, logic last, logic [DEST_BITS-1:0] dest,
                                logic traffic_class, logic [6:0] length, logic [7:0] tag);
       case (ingress_state)
         0: begin
@@ -757,13 +767,14 @@ package voq_ref_model;
           kind = allocated_since_reset ? CHECK_NONE : CHECK_EXACT;
           return NUM_CELLS;
         end
-        ADDRESS_DOWN0, ADDRESS_DOWN0 + 1, ADDRESS_DOWN0 + 2, ADDRESS_DOWN0 + 3:
-          return down[32 * (int'(address) - int'(ADDRESS_DOWN0)) +: 32];
         default: begin
           if (address >= ADDRESS_CELLS_IN && address <= ADDRESS_DESC_PARITY) begin
             kind = CHECK_COUNTER;
             return counter[(int'(address) - int'(ADDRESS_CELLS_IN))][31:0];
           end
+          // A part with fewer destinations has fewer DOWN registers, and the rest are unused addresses.
+          if (address >= ADDRESS_DOWN0 && int'(address) < int'(ADDRESS_DOWN0) + NUM_DOWN)
+            return down[32 * (int'(address) - int'(ADDRESS_DOWN0)) +: 32];
           return 0;
         end
       endcase

@@ -14,7 +14,7 @@ module voq_tb;
   typedef struct {
     logic [255:0] data;
     logic last;
-    logic [6:0] dest;
+    logic [DEST_BITS-1:0] dest;
     logic traffic_class;
     logic [6:0] length;
     logic [7:0] tag;
@@ -76,25 +76,25 @@ module voq_tb;
   logic         seg_ready;
   logic [255:0] seg_data = '0;
   logic         seg_last = 0;
-  logic [6:0]   seg_dest = '0;
+  logic [DEST_BITS-1:0] seg_dest = '0;
   logic         seg_class = 0;
   logic [6:0]   seg_len = '0;
   logic [7:0]   seg_tag = '0;
   logic         lnk_valid = 0;
   logic         lnk_ready;
-  logic [6:0]   lnk_dest = '0;
+  logic [DEST_BITS-1:0] lnk_dest = '0;
   logic         lnk_up = 0;
   logic         sch_grant_valid = 0;
   logic         sch_grant_ready;
-  logic [7:0]   sch_grant_queue = '0;
-  logic [255:0] sch_nonempty;
+  logic [QUEUE_BITS-1:0] sch_grant_queue = '0;
+  logic [NUM_QUEUES-1:0] sch_nonempty;
   logic         sch_age_valid;
-  logic [2:0]   sch_age_group;
+  logic [GROUP_BITS-1:0] sch_age_group;
   logic [63:0]  sch_age;
   logic         frm_valid;
   logic [255:0] frm_data;
   logic         frm_last;
-  logic [6:0]   frm_dest;
+  logic [DEST_BITS-1:0] frm_dest;
   logic         frm_class;
   logic [6:0]   frm_len;
   logic [7:0]   frm_tag;
@@ -115,7 +115,16 @@ module voq_tb;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // DEVICE UNDER TEST
+  // The define that sets the size also chooses the top of the derivative, which has 64 destinations.
+`ifdef VOQ_NUM_DEST
+  initial
+    if (NUM_DEST != 64)
+      finish_failed($sformatf("bench: VOQ_NUM_DEST is %0d, and voq_slice_d64 has 64 destinations", NUM_DEST));
+
+  voq_slice_d64 dut (
+`else
   voq_slice dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .seg_valid       (seg_valid),
@@ -307,15 +316,15 @@ module voq_tb;
   logic         seg_valid_next = 0;
   logic [255:0] seg_data_next = '0;
   logic         seg_last_next = 0;
-  logic [6:0]   seg_dest_next = '0;
+  logic [DEST_BITS-1:0] seg_dest_next = '0;
   logic         seg_class_next = 0;
   logic [6:0]   seg_len_next = '0;
   logic [7:0]   seg_tag_next = '0;
   logic         lnk_valid_next = 0;
-  logic [6:0]   lnk_dest_next = '0;
+  logic [DEST_BITS-1:0] lnk_dest_next = '0;
   logic         lnk_up_next = 0;
   logic         grant_valid_next = 0;
-  logic [7:0]   grant_queue_next = '0;
+  logic [QUEUE_BITS-1:0] grant_queue_next = '0;
   logic         reg_req_next = 0;
   logic         reg_write_next = 0;
   logic [7:0]   reg_addr_next = '0;
@@ -340,14 +349,39 @@ module voq_tb;
     return reset_started && edge_number >= reset_edge + 3 && edge_number <= release_edge + 2;
   endfunction
 
+  // DESTINATIONS BY SIZE
+  // The cases name destinations for 128. Their offsets and ranges scale with the size in integer
+  // arithmetic, so every value at 128 stays.
+  function automatic int scaled(int destinations);
+    return destinations * NUM_DEST / 128;
+  endfunction
+
+  // A case whose queues coincide no longer tests what it says, so the run stops.
+  function automatic void require_distinct(string what, string unit, int numbers [$]);
+    foreach (numbers[i])
+      for (int j = 0; j < i; j++)
+        if (numbers[i] == numbers[j])
+          finish_failed($sformatf("bench: the %ss that %s names coincide, %0d twice", unit, what, numbers[i]));
+  endfunction
+
+  // A port drops the upper bits of a number out of range, which would fold it onto another queue.
+  function automatic bit drivable(string port, int value, int limit);
+    if (value >= 0 && value < limit)
+      return 1;
+    finish_failed($sformatf("bench: %0d driven on %s, which takes 0 to %0d", value, port, limit - 1));
+    return 0;
+  endfunction
+
   // TRAFFIC GENERATION
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic void push_beat(logic last, int dest, int traffic_class, int at_edge, int gap,
                                     int expected_edge = 0);
     beat_item_t item;
+    if (!drivable("seg_dest", dest, NUM_DEST))
+      return;
     item.data = random_beat();
     item.last = last;
-    item.dest = 7'(dest);
+    item.dest = DEST_BITS'(dest);
     item.traffic_class = 1'(traffic_class);
     item.length = 7'(random_word());
     item.tag = 8'(random_word());
@@ -397,10 +431,14 @@ module voq_tb;
   endfunction
 
   function automatic void push_grant(int queue_id, int at_edge = 0, int gap = 0);
+    if (!drivable("sch_grant_queue", queue_id, NUM_QUEUES))
+      return;
     grant_items.push_back('{queue_id: queue_id, at_edge: at_edge, gap: gap});
   endfunction
 
   function automatic void push_link(int dest, bit up, int at_edge = 0);
+    if (!drivable("lnk_dest", dest, NUM_DEST))
+      return;
     link_items.push_back('{dest: dest, up: up, at_edge: at_edge});
     link_truth_down[dest] = !up;
     if (!up)
@@ -470,7 +508,7 @@ module voq_tb;
           if (traffic_dests[i] == (queue_id >> 1))
             busy = 1;
       foreach (ingress_items[i])
-        if (ingress_items[i].dest == 7'(queue_id >> 1))
+        if (ingress_items[i].dest == DEST_BITS'(queue_id >> 1))
           busy = 1;
       if (model.ingress_state != 0 && int'(model.partial.dest) == (queue_id >> 1))
         busy = 1;
@@ -502,7 +540,7 @@ module voq_tb;
     if (t < grant_last_take + item.gap || t + 1 < item.at_edge)
       return;
     grant_valid_next = 1;
-    grant_queue_next = 8'(item.queue_id);
+    grant_queue_next = QUEUE_BITS'(item.queue_id);
     grant_current_queue = item.queue_id;
     grant_presenting = 1;
   endfunction
@@ -532,7 +570,7 @@ module voq_tb;
         return;
     end
     lnk_valid_next = 1;
-    lnk_dest_next = 7'(item.dest);
+    lnk_dest_next = DEST_BITS'(item.dest);
     lnk_up_next = item.up;
     link_presenting = 1;
   endfunction
@@ -693,7 +731,7 @@ module voq_tb;
 
       // INGRESS
       if (seg_valid && seg_ready) begin
-        logic [7:0] queue_id;
+        logic [QUEUE_BITS-1:0] queue_id;
         int size_before;
         ingress_beats++;
         last_activity_edge = t;
@@ -960,7 +998,7 @@ module voq_tb;
   endfunction
 
   function automatic void check_status(int t);
-    logic [255:0] difference;
+    logic [NUM_QUEUES-1:0] difference;
     difference = sch_nonempty ^ model.nonempty;
     // ingress to status
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -1425,6 +1463,7 @@ module voq_tb;
       int grant_edge;
       queue_id = (iteration * 53 + 7) % NUM_QUEUES;
       other = (queue_id + 101) % NUM_QUEUES;
+      require_distinct("a dequeue between two dequeues of one queue", "queue", {queue_id, other});
       iteration++;
       for (int c = 0; c < 3; c++)
         push_cell(queue_id >> 1, queue_id & 1);
@@ -1454,14 +1493,15 @@ module voq_tb;
     auto_grant_only_queue = -1;
     wait_edges(3000);
     traffic_dests.push_back(22);
-    traffic_dests.push_back(86);
+    traffic_dests.push_back(scaled(86));
+    require_distinct("full rate through one destination and two more", "destination", traffic_dests);
     wait_edges(3000);
 
     // Full rate over twelve queues, granted in every slot in random order, so a queue is often read
     // again while its last dequeue or enqueue is still in flight.
     traffic_dests.delete();
     for (int d = 0; d < 6; d++)
-      traffic_dests.push_back(100 + d);
+      traffic_dests.push_back(scaled(100) + d);
     wait_edges(4000);
     traffic_on = 0;
     finish_run();
@@ -1495,8 +1535,9 @@ module voq_tb;
     check_conservation("after the flush of a full buffer");
 
     // pop of the last free cell against a splice
-    for (int d = 64; d < NUM_DEST; d++)
+    for (int d = scaled(64); d < NUM_DEST; d++)
       fillers.push_back(d);
+    require_distinct("the splice against the last free cell", "destination", {fillers, dest});
     for (int i = 0; i < NUM_CELLS - 1 - 8; i++)
       push_cell(pick(fillers), random_range(0, 1));
     for (int offset = -10; offset <= 30; offset++) begin
@@ -1649,9 +1690,9 @@ module voq_tb;
     set_traffic_all();
     link_dests.delete();
     stable_dests.delete();
-    for (int d = 0; d < 16; d++)
+    for (int d = 0; d < scaled(16); d++)
       link_dests.push_back(d);
-    for (int d = 16; d < NUM_DEST; d++)
+    for (int d = scaled(16); d < NUM_DEST; d++)
       stable_dests.push_back(d);
     traffic_gap_percent = 20;
     traffic_gap_max = 3;
@@ -1717,6 +1758,11 @@ module voq_tb;
     register_items.push_back('{write: 0, address: address, data: '0, at_edge: at_edge, id: register_issue_id});
   endfunction
 
+  // Destinations of the background cells of a parity wait case
+  function automatic int background_dest(int queue_id, int number);
+    return ((queue_id >> 1) + scaled(100) + number) % NUM_DEST;
+  endfunction
+
   // The grant at the base edge dequeues the head of the queue, so the bad cell behind it becomes the
   // head and has its descriptor read. The bad head then waits wait_slots slots for its own grant,
   // while its queue takes a cell offset edges after the earliest edge of that read, other queues are
@@ -1732,13 +1778,24 @@ module voq_tb;
     int head_read;
     int next_other;
     bit third;
+    int named [$];
     queue_id = (number * 37 + 5) % NUM_QUEUES;
-    flush_queue = 2 * (((queue_id >> 1) + 77) % NUM_DEST);
+    flush_queue = 2 * (((queue_id >> 1) + scaled(77)) % NUM_DEST);
     for (int k = 0; k < 5; k++) begin
-      others[k] = 2 * (((queue_id >> 1) + 13 * (k + 1)) % NUM_DEST) + random_range(0, 1);
+      others[k] = 2 * (((queue_id >> 1) + scaled(13 * (k + 1))) % NUM_DEST) + random_range(0, 1);
       old_cells[k] = random_range(2, 3);
     end
     third = random_percent(50);
+
+    // A flush or a background cell takes either queue of its destination.
+    named = {queue_id};
+    foreach (others[k])
+      named.push_back(others[k]);
+    if (flush)
+      named = {named, flush_queue, flush_queue + 1};
+    for (int j = 0; j < 12; j++)
+      named = {named, 2 * background_dest(queue_id, j), 2 * background_dest(queue_id, j) + 1};
+    require_distinct($sformatf("parity wait case %0d", number), "queue", named);
 
     // heads first, then the cells behind them
     push_cell(queue_id >> 1, queue_id & 1);
@@ -1806,7 +1863,7 @@ module voq_tb;
       else if (choice < 7)
         push_cell(others[choice - 3] >> 1, others[choice - 3] & 1, beat_one);
       else
-        push_cell(((queue_id >> 1) + 100 + j) % NUM_DEST, random_range(0, 1), beat_one);
+        push_cell(background_dest(queue_id, j), random_range(0, 1), beat_one);
     end
 
     // a flush of another destination, and a read of DESC_PARITY while the bad head waits
@@ -1838,13 +1895,22 @@ module voq_tb;
     int leads [3];
     int base;
     int background_cells;
+    int named [$];
     dest = (number * 19 + 2) % NUM_DEST;
     queue_a = 2 * dest + (number & 1);
-    queue_b = 2 * ((dest + 16) % NUM_DEST) + ((number >> 1) & 1);
+    queue_b = 2 * ((dest + scaled(16)) % NUM_DEST) + ((number >> 1) & 1);
     foreach (leads[k])
-      leads[k] = 2 * ((dest + 32 + 16 * k) % NUM_DEST) + ((number + k) & 1);
-    queue_filler = 2 * ((dest + 80) % NUM_DEST) + 1;
-    queue_background = 2 * ((dest + 96) % NUM_DEST);
+      leads[k] = 2 * ((dest + scaled(32 + 16 * k)) % NUM_DEST) + ((number + k) & 1);
+    queue_filler = 2 * ((dest + scaled(80)) % NUM_DEST) + 1;
+    queue_background = 2 * ((dest + scaled(96)) % NUM_DEST);
+    named = {queue_a, queue_b};
+    for (int k = 0; k < leading; k++)
+      named.push_back(leads[k]);
+    if (filler)
+      named.push_back(queue_filler);
+    if (background)
+      named.push_back(queue_background);
+    require_distinct($sformatf("refill case %0d", number), "queue", named);
 
     // B's bad cell behind a good one, one cell for A and for each other granted queue
     push_cell(queue_b >> 1, queue_b & 1);
@@ -2048,7 +2114,7 @@ module voq_tb;
   endtask
 
   task automatic test_regs();
-    int edge_dests [8] = '{0, 31, 32, 63, 64, 95, 96, 127};
+    int edge_dests [$] = '{0, 31, 32, 63, 64, 95, 96, 127};
     wait_reset_done();
     wait_edges(COUNTER_LAG + 8);
 
@@ -2094,6 +2160,9 @@ module voq_tb;
       check_register(ADDRESS_TIME);
 
     // down bits, read on the edges around the event
+    foreach (edge_dests[i])
+      edge_dests[i] = scaled(edge_dests[i]);
+    require_distinct("the down bit steps", "destination", edge_dests);
     foreach (edge_dests[i]) begin
       int dest;
       int event_edge;
@@ -2163,13 +2232,13 @@ module voq_tb;
   // RESETS
   task automatic traffic_everywhere(int gap_percent);
     set_traffic_all();
-    for (int d = 0; d < 8; d++)
+    for (int d = 0; d < scaled(8); d++)
       void'(traffic_dests.pop_back());
     link_dests.delete();
     stable_dests.delete();
-    for (int d = 0; d < 12; d++)
+    for (int d = 0; d < scaled(12); d++)
       link_dests.push_back(d);
-    for (int d = 12; d < NUM_DEST; d++)
+    for (int d = scaled(12); d < NUM_DEST; d++)
       stable_dests.push_back(d);
     traffic_gap_percent = gap_percent;
     traffic_gap_max = 3;
@@ -2212,8 +2281,9 @@ module voq_tb;
 
     // mid-traffic reset with destinations down and cells held in the framer
     note("mid-traffic reset");
+    require_distinct("the mid-traffic reset", "destination", {5, scaled(77)});
     push_link(5, 0);
-    push_link(77, 0);
+    push_link(scaled(77), 0);
     wait_links_idle();
     traffic_everywhere(10);
     wait_edges(1500);
@@ -2288,15 +2358,20 @@ module voq_tb;
     for (int kind = 0; kind < 5; kind++) begin
       for (int phase = 0; phase <= 6; phase++) begin
         int handshake_edge;
-        push_cell(60 + phase, kind & 1);
+        int dest;
+        int other_dest;
+        dest = scaled(60) + phase;
+        other_dest = kind == 3 ? scaled(70) + phase : dest + 1;
+        require_distinct("a reset at each phase", "destination", {dest, other_dest});
+        push_cell(dest, kind & 1);
         wait_ingress_idle();
         wait_edges(12);
         handshake_edge = now_edge() + 20;
         case (kind)
-          0: push_cell(61 + phase, 0, handshake_edge + 1);
-          1: push_cell(61 + phase, 1, handshake_edge);
-          2: push_grant(2 * (60 + phase) + (kind & 1), handshake_edge);
-          3: push_link(70 + phase, 0, handshake_edge);
+          0: push_cell(other_dest, 0, handshake_edge + 1);
+          1: push_cell(other_dest, 1, handshake_edge);
+          2: push_grant(2 * dest + (kind & 1), handshake_edge);
+          3: push_link(other_dest, 0, handshake_edge);
           default: ;
         endcase
         fork
@@ -2310,7 +2385,7 @@ module voq_tb;
         recover_credits(8);
         wait_grants_idle();
         if (kind == 3) begin
-          push_link(70 + phase, 1);
+          push_link(other_dest, 1);
           wait_links_idle();
         end
       end
@@ -2323,11 +2398,11 @@ module voq_tb;
       if (link_truth_down[d])
         push_link(d, 1);
     wait_links_idle();
-    push_cell(90, 0);
+    push_cell(scaled(90), 0);
     wait_ingress_idle();
     wait_edges(12);
     egress_latency_last = -1;
-    push_grant(180);
+    push_grant(2 * scaled(90));
     wait_grants_idle();
     latency = egress_latency_last;
     if (latency < 0)
@@ -2335,11 +2410,11 @@ module voq_tb;
     cuts_before = framer_cut_cells;
     for (int shift = -2; shift <= 3; shift++) begin
       int grant_edge;
-      push_cell(90, 0);
+      push_cell(scaled(90), 0);
       wait_ingress_idle();
       wait_edges(12);
       grant_edge = now_edge() + 10;
-      push_grant(180, grant_edge);
+      push_grant(2 * scaled(90), grant_edge);
       apply_reset(4, 0.5, grant_edge + latency - 3 + shift);
       wait_reset_done();
       wait_links_idle();
@@ -2382,7 +2457,7 @@ module voq_tb;
       // grants to flushed queues
       for (int i = 0; i < 6; i++) begin
         int dest;
-        dest = 100 + i;
+        dest = scaled(100) + i;
         push_cell(dest, 0);
         push_cell(dest, 1);
         wait_ingress_idle();
@@ -2398,16 +2473,16 @@ module voq_tb;
 
       // more grants than credits
       for (int i = 0; i < 6; i++) begin
-        push_cell(110 + i, 0);
-        push_cell(110 + i, 0);
+        push_cell(scaled(110) + i, 0);
+        push_cell(scaled(110) + i, 0);
       end
       wait_ingress_idle();
       wait_edges(10);
       framer_hold = 6;
       for (int i = 0; i < 6; i++) begin
-        push_grant(2 * (110 + i));
-        push_grant(2 * (110 + i));
-        push_grant(2 * (110 + i));
+        push_grant(2 * (scaled(110) + i));
+        push_grant(2 * (scaled(110) + i));
+        push_grant(2 * (scaled(110) + i));
       end
       wait_grants_idle();
       wait_quiet();
@@ -2554,7 +2629,7 @@ module voq_tb;
     foreach (shifts[i]) begin
       write_register(ADDRESS_CONTROL, 32'(shifts[i]));
       traffic_dests.delete();
-      for (int d = 0; d < 32; d++)
+      for (int d = 0; d < scaled(32); d++)
         traffic_dests.push_back(4 * d + i);
       traffic_class_choice = 2;
       traffic_gap_percent = 60;
@@ -2712,7 +2787,7 @@ module voq_tb;
     note("reset while paused");
     write_register(ADDRESS_CONTROL, CONTROL_INGRESS_PAUSE | 32'd6);
     beats_before = ingress_beats;
-    push_cell(70, 1);
+    push_cell(scaled(70), 1);
     wait_edges(40);
     if (ingress_beats != beats_before)
       report_error("a cell was taken while ingress_pause was 1");
@@ -2725,7 +2800,7 @@ module voq_tb;
     configure_credits(16, 2);
     wait_planned_beats(now_edge() + 40, "cell offered before a reset while paused");
     wait_edges(10);
-    push_grant(141);
+    push_grant(2 * scaled(70) + 1);
     wait_grants_idle();
     if (frames_since_reset != 1)
       report_error($sformatf("%0d cells sent after a reset while paused, 1 expected", frames_since_reset));

@@ -3,6 +3,17 @@
 // Four-state check that no control output of voq_slice is unknown after a reset of minimum length.
 module reset_x_tb;
 
+  // SIZE
+  // The derivative gives VOQ_NUM_DEST=64 and has its own top.
+`ifdef VOQ_NUM_DEST
+  localparam int NUM_DEST = `VOQ_NUM_DEST;
+`else
+  localparam int NUM_DEST = 128;
+`endif
+  localparam int DEST_BITS = $clog2(NUM_DEST);
+  localparam int QUEUE_BITS = DEST_BITS + 1;
+  localparam int GROUP_BITS = $clog2(NUM_DEST / 16);
+
   // SETTINGS
   localparam int EDGES_BEFORE_RESET = 3;
   localparam int RESET_EDGES = 4;          // the specification's minimum
@@ -26,25 +37,25 @@ module reset_x_tb;
   logic         seg_ready;
   logic [255:0] seg_data;
   logic         seg_last;
-  logic [6:0]   seg_dest;
+  logic [DEST_BITS-1:0] seg_dest;
   logic         seg_class;
   logic [6:0]   seg_len;
   logic [7:0]   seg_tag;
   logic         lnk_valid;
   logic         lnk_ready;
-  logic [6:0]   lnk_dest;
+  logic [DEST_BITS-1:0] lnk_dest;
   logic         lnk_up;
   logic         sch_grant_valid;
   logic         sch_grant_ready;
-  logic [7:0]   sch_grant_queue;
-  logic [255:0] sch_nonempty;
+  logic [QUEUE_BITS-1:0] sch_grant_queue;
+  logic [2*NUM_DEST-1:0] sch_nonempty;
   logic         sch_age_valid;
-  logic [2:0]   sch_age_group;
+  logic [GROUP_BITS-1:0] sch_age_group;
   logic [63:0]  sch_age;
   logic         frm_valid;
   logic [255:0] frm_data;
   logic         frm_last;
-  logic [6:0]   frm_dest;
+  logic [DEST_BITS-1:0] frm_dest;
   logic         frm_class;
   logic [6:0]   frm_len;
   logic [7:0]   frm_tag;
@@ -61,7 +72,11 @@ module reset_x_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+`ifdef VOQ_NUM_DEST
+  voq_slice_d64 dut (.*);
+`else
   voq_slice dut (.*);
+`endif
 
   // EDGE COUNT
   int edge_count = 0;
@@ -112,7 +127,7 @@ module reset_x_tb;
       if ($isunknown(seg_ready)) report_unknown("seg_ready", 256'(seg_ready));
       if ($isunknown(lnk_ready)) report_unknown("lnk_ready", 256'(lnk_ready));
       if ($isunknown(sch_grant_ready)) report_unknown("sch_grant_ready", 256'(sch_grant_ready));
-      if ($isunknown(sch_nonempty)) report_unknown("sch_nonempty", sch_nonempty);
+      if ($isunknown(sch_nonempty)) report_unknown("sch_nonempty", 256'(sch_nonempty));
       if ($isunknown(sch_age_valid)) report_unknown("sch_age_valid", 256'(sch_age_valid));
       if ($isunknown(frm_valid)) report_unknown("frm_valid", 256'(frm_valid));
       if ($isunknown(frm_last)) report_unknown("frm_last", 256'(frm_last));
@@ -152,7 +167,7 @@ module reset_x_tb;
         seg_last = second_beat;
         seg_data = {8{$urandom()}};
         if (!second_beat) begin
-          seg_dest = 7'($urandom_range(15));
+          seg_dest = DEST_BITS'($urandom_range(15));
           seg_class = 1'($urandom());
           seg_len = 7'($urandom_range(64, 1));
           seg_tag = 8'($urandom());
@@ -177,7 +192,7 @@ module reset_x_tb;
       end
       if (sch_grant_valid !== 1'b1) begin
         sch_grant_valid = ($urandom_range(99) < 30);
-        sch_grant_queue = 8'($urandom_range(31));
+        sch_grant_queue = QUEUE_BITS'($urandom_range(31));
       end
     end
   end
@@ -191,7 +206,7 @@ module reset_x_tb;
       end
       if (lnk_valid !== 1'b1) begin
         lnk_valid = ($urandom_range(99) < 3);
-        lnk_dest = 7'($urandom_range(15));
+        lnk_dest = DEST_BITS'($urandom_range(15));
         lnk_up = ($urandom_range(3) != 0);
       end
     end

@@ -3,6 +3,17 @@
 // Scan shift through every chain of a voq_slice netlist.
 module scan_shift_tb;
 
+  // SIZE
+  // The derivative gives VOQ_NUM_DEST=64 and has its own top.
+`ifdef VOQ_NUM_DEST
+  localparam int NUM_DEST = `VOQ_NUM_DEST;
+`else
+  localparam int NUM_DEST = 128;
+`endif
+  localparam int DEST_BITS = $clog2(NUM_DEST);
+  localparam int QUEUE_BITS = DEST_BITS + 1;
+  localparam int GROUP_BITS = $clog2(NUM_DEST / 16);
+
   // SETTINGS
   localparam int CHAINS = 16;
   localparam int EXTRA_BITS = 256;     // checked at each output beyond its chain length
@@ -26,25 +37,25 @@ module scan_shift_tb;
   logic         seg_ready;
   logic [255:0] seg_data = '0;
   logic         seg_last = 1'b0;
-  logic [6:0]   seg_dest = '0;
+  logic [DEST_BITS-1:0] seg_dest = '0;
   logic         seg_class = 1'b0;
   logic [6:0]   seg_len = '0;
   logic [7:0]   seg_tag = '0;
   logic         lnk_valid = 1'b0;
   logic         lnk_ready;
-  logic [6:0]   lnk_dest = '0;
+  logic [DEST_BITS-1:0] lnk_dest = '0;
   logic         lnk_up = 1'b0;
   logic         sch_grant_valid = 1'b0;
   logic         sch_grant_ready;
-  logic [7:0]   sch_grant_queue = '0;
-  logic [255:0] sch_nonempty;
+  logic [QUEUE_BITS-1:0] sch_grant_queue = '0;
+  logic [2*NUM_DEST-1:0] sch_nonempty;
   logic         sch_age_valid;
-  logic [2:0]   sch_age_group;
+  logic [GROUP_BITS-1:0] sch_age_group;
   logic [63:0]  sch_age;
   logic         frm_valid;
   logic [255:0] frm_data;
   logic         frm_last;
-  logic [6:0]   frm_dest;
+  logic [DEST_BITS-1:0] frm_dest;
   logic         frm_class;
   logic [6:0]   frm_len;
   logic [7:0]   frm_tag;
@@ -61,7 +72,11 @@ module scan_shift_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+`ifdef VOQ_NUM_DEST
+  voq_slice_d64 dut (.*);
+`else
   voq_slice dut (.*);
+`endif
 
   // CHAINS
   // Lengths and inversions come from the trace of the netlist, one plusarg each.
