@@ -35,6 +35,11 @@ set pair_offsets {link -78.0 qstate 78.0}
 set layout_grade 1ghz
 set setup_reserve 70
 
+# CLOCK TREE
+# The placement estimate overstates the clock wire to each descriptor macro, so the macro branch aims
+# those macros this many picoseconds later (flow/voq_slice/cts.tcl).
+set desc_clock_error 24.0
+
 # DERIVATIVE
 # The 64-destination part is built by the same scripts from the settings of its own file, which
 # replace those above where the parts differ.

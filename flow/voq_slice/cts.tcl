@@ -31,8 +31,8 @@ set macro_lead 46.0
 
 # The placement estimates came within 7 ps of the extracted arrival at most macro clock pins, but
 # overstated the wire from a gate in the strip to a descriptor macro's clock pin, 40 um down the macro
-# row, by 19 to 30 ps (runs/08). The branch aims those macros 24 ps later.
-set macro_estimate_error {{u_bank\d\.u_desc\.} 24.0}
+# row, by 19 to 30 ps (runs/08). The branch aims those macros later by the settings' figure.
+set macro_estimate_error [list {u_bank\d\.u_desc\.} $desc_clock_error]
 set macro_window {30.0 70.0}
 set macro_search_band 10.0
 set macro_slew_limit 52.0

@@ -20,3 +20,8 @@ set pair_offsets {link -78.0 qstate 78.0}
 # The part has one grade, 900 MHz, and keeps the base's spare-cell reserve at it.
 set layout_grade 900mhz
 set setup_reserve 70
+
+# CLOCK TREE
+# On the first layout the descriptor macros' extracted leads came 2 to 12 ps under their estimates
+# corrected by the base's 24 ps, 6.4 ps under on average (runs/37).
+set desc_clock_error 17.6
