@@ -6,10 +6,10 @@ include tools/checks.mk
 endif
 
 # PLACED NETLIST AGAINST THE RTL
-EQUIV_DIR := build/equiv
+EQUIV_DIR := build/equiv$(LEVEL_SUFFIX)
 EQUIV_LAYOUT := $(FLOW_BUILD)/place/$(FLOW_DESIGN).odb
 EQUIV_STAGES := $(FLOW_BUILD)/synth/stages
-EQUIV_RTL := $(sort $(wildcard rtl/*.sv))
+EQUIV_RTL := $(FLOW_RTL)
 EQUIV_THREADS := 4
 EQUIV_WALL_S := 300
 EQUIV_FAULT_CASE := tests/cases/equiv_gate_changed.tcl
@@ -118,7 +118,7 @@ equiv-place-fault: $(EQUIV_LAYOUT) $(EQUIV_DIR)/reference/reference.v $(EQUIV_DI
 EQUIV_RELEASE_COMMIT := 6bf10b1
 EQUIV_RELEASE_DIR := build/equiv_release
 EQUIV_RELEASE_TOP := voq_slice
-EQUIV_RELEASE_RTL := $(EQUIV_RTL)
+EQUIV_RELEASE_RTL := $(sort $(wildcard rtl/*.sv))
 
 # The checker refuses a path through a symbolic link, so the hints name the real folder.
 define equiv_release_job
@@ -147,6 +147,10 @@ $(EQUIV_RELEASE_DIR):
 
 # Make expands the recipe, and so writes the job, once the folder exists and before the first line
 # runs. Only exit 0 is a proof.
+ifneq ($(LEVEL_SUFFIX),)
+equiv-release:
+	@echo "release $(EQUIV_RELEASE_COMMIT) is of the base part: run equiv-release without LEVEL"; exit 1
+else
 equiv-release: | $(EQUIV_RELEASE_DIR)
 	$(file >$(EQUIV_RELEASE_DIR)/job.yaml,$(equiv_release_job))
 	@test -n "$(strip $(EQUIV_LIBERTY))" || { echo "no libraries from $(FLOW_SCRIPTS)/config.tcl"; exit 1; }
@@ -166,3 +170,4 @@ equiv-release: | $(EQUIV_RELEASE_DIR)
 	@grep -h "Verdict\|Found difference" $(EQUIV_RELEASE_DIR)/run/run.log || tail -20 $(EQUIV_RELEASE_DIR)/run/run.log
 	@test "$$(cat $(EQUIV_RELEASE_DIR)/run/status)" = 0 || \
 		{ echo "the RTL is not proved equal to release $(EQUIV_RELEASE_COMMIT) (exit $$(cat $(EQUIV_RELEASE_DIR)/run/status))"; exit 1; }
+endif
