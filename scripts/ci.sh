@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks in three lanes side by side and counts them.
+# Runs the landing checks in four lanes side by side and counts them.
 set -u
 cd "$(dirname "$0")/.."
 
