@@ -587,3 +587,87 @@ no RTL change was reviewed.
      - The plan gives the figures on the site grid and the range of 611 to 618 rows.
      - the floorplan check's aspect and die-area figures on the release layout (2.4502, 69,996 um2),
        and its rejection of release 3.0's outline (aspect 2.348)
+
+
+Release 5.0: the derivative with 64 destinations
+------------------------------------------------
+
+The plan's section on the derivative with 64 destinations was reviewed, with the requirements and the
+derivative's locked limits, by a reader who had no part in it. The review worked the derivative's
+cases through the plan and the bench, recomputed its budgets against the kit's macro sizes, and found
+the five faults below. The plan carries the fixes (Derivative with 64 destinations), and the bench
+the fix of D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At 64 the queue-state files need another wrapper, and the obvious code is a generate ``if`` on
+       ``NUM_DEST`` in ``voq_slice``. A generate block is a scope even without a name (``genblk1``), so
+       at 128 both queue-state macros and their nets gain a level in their names. Equivalence still
+       holds, but the netlist names and the final DEF change, release 4.0's DEF (``6868ab988b06``) no
+       longer rebuilds, and the ECO base hash no longer matches.
+     - serious
+     - No generate block in the base's elaboration. ``u_qstate0`` and ``u_qstate1`` instantiate
+       ``voq_qstate_rf``, which two files define, and each level's file list names one:
+       ``rtl/voq_qstate_rf.sv`` (128x64) for the base, ``rtl/d64/voq_qstate_rf.sv``
+       (``fakeregfile_64x64``) for the derivative. Should the base's layout not rebuild byte for
+       byte, the run record gives the cause, the ECO base hash is renewed with its fault case, and
+       both base levels pass sign-off again.
+     - the base's final DEF hash in the job's first run and in the release run; ``make
+       eco-base-check-fault`` in CI
+   * - D2
+     - Sign-off allows up to 1.5 times ``cells`` in synthesised cells, so the derivative's 70,000 lets
+       105,000 pass, about four times the estimate of 26,000.
+     - minor
+     - None needed. The setting follows the base's rule of twice the cells planned after layout
+       (96,000 for 48,000, 70,000 for 35,000), since synthesis settings alone move the count by half,
+       and the ceiling catches only a gross error. The plan's own size check is the first synthesis
+       at 64 against its estimate, and the plan is corrected to it. The plan says so.
+     - the first synthesis at 64, recorded against the plan's estimate
+   * - D3
+     - With a ceiling of 68,500 um2 the largest core at aspect 2.45 was 611 rows by 7,550 sites
+       (67,258 um2), which at 50% holds 6,042 um2 of cells and taps, 242 um2 over the estimate of
+       5,800 and not the 500 that the plan claimed. A first synthesis at 6,200 um2 would need 68,818
+       um2 at 50%, over a locked ceiling that a correction of the plan cannot raise.
+     - minor
+     - The locked ceiling is 69,000 um2. The largest core at aspect 2.45 within it is 613 rows by
+       7,568 sites, which holds up to 6,232 um2 of cells and taps at 50%. The plan gives this
+       arithmetic, and above 6,232 um2 the die area is a listed miss with its figure and cause. The
+       outline is set from the first synthesis at 50%, and the floorplan check holds it.
+     - the floorplan check of the derivative (utilisation, aspect, die area) on its placed and final
+       layouts, with a bad input
+   * - D4
+     - At 64, the third leading grant of the ``ecc`` run's refill case,
+       ``2*((d+64) mod 64) + ((n+2)&1)``, is the case's own queue in all 64 cases with three leading
+       grants, and its filler queue equals its second queue in 64 more, so 112 of 256 cases no longer
+       test what they say. The parity-wait case's other destination ``d+77`` becomes ``d+13``, the
+       destination of its first other queue. The ``regs`` run's edge destinations 64, 95, 96 and 127
+       go out on a 6-bit port as 0, 31, 32 and 63, which are already down, so four steps check
+       nothing. Every case still passes.
+     - minor
+     - Offsets and ranges scale with ``NUM_DEST``/128 in integer arithmetic, so every value at 128
+       stays. The bench stops with an error when the queues that a case names coincide, or when it
+       drives a destination of ``NUM_DEST`` or more.
+     - the bench at 64, with each of the two stops seen to fire once on a case written to break it;
+       mutants at the derivative level in CI
+   * - D5
+     - The clock-pin slew bar is stated at TT only. A tree built to 60 ps at TT can read 70 to 80 ps
+       at SS, and the requirements ask that a clock-path transition limit in the constraints be
+       measured at every corner and mode, with the tree built to it at SS.
+     - minor (wording)
+     - None in the design. The 60 ps at TT is sign-off's clock-slew bar, and the constraints set no
+       clock-path transition limit, so that requirement does not apply. The plan says so, and that a
+       clock-path limit, if one is added, is measured at every corner and mode and met at SS.
+     - sign-off's clock-pin slew on the derivative's release layout
+
+Over a register file the M6 density under even spreading does not depend on the file's height, and
+only the free height beside the file helps. The review noted this without a fault: the queue-state
+pair gets about 52 um beside it (release 1.2's condition), the link pair about 47 um (release 1.1's,
+where 14 layouts missed), so the first trials report both pairs.

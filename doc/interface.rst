@@ -1,5 +1,5 @@
-Interface of voq_slice
-======================
+Interface of voq_slice and voq_slice_d64
+========================================
 
 The slice has one clock, ``clk`` (``core_clk``, 1.111 ns, or 1.000 ns in the 1.0 GHz grade), and one
 reset input, ``rst_n``. Every port is sampled or driven by a register on the rising edge of ``clk``.
@@ -10,8 +10,61 @@ every bound below holds at both grades.
 Every bound below counts cycles from the edge that takes a transfer to the edge at which the
 neighbour samples the result. A "change after edge t" is seen by the neighbour at edge ``t+1``.
 
-The queue id is ``{dest[6:0], class}``, so queue ``q`` is destination ``q >> 1``, class ``q & 1``.
-``NUM_DEST`` is 128 in this release, which gives 256 queues. The buffer holds 1,024 cells of 64 bytes.
+The slice is built in two parts from the same sources. ``voq_slice`` serves 128 destinations, as in
+every release. From release 5.0 a second part, ``voq_slice_d64``, serves a fabric of 64 destinations.
+Below, "the slice" is either part, ``NUM_DEST`` is its number of destinations and ``DEST_BITS`` is
+``$clog2(NUM_DEST)``. The queue id is ``{dest[DEST_BITS-1:0], class}``, so queue ``q`` is destination
+``q >> 1``, class ``q & 1``, and the slice has ``2 * NUM_DEST`` queues. The buffer holds 1,024 cells
+of 64 bytes in both parts.
+
+Parts
+-----
+
+At the ports the two parts differ only in the sizes of the table below. They have the same clock,
+reset, timing and handshakes, the same latencies (grant to first egress beat at most 10 cycles, last
+ingress beat to non-empty status at most 7, both without contention), the same throughput of one
+cell in and one cell out every two cycles, and the same registers but for the number of down
+registers (Registers). ``voq_slice_d64`` has one grade, that of 900 MHz, with ``core_clk`` at
+1.111 ns. Every statement of this specification holds for both parts with the sizes of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Function of ``NUM_DEST``
+     - ``voq_slice``
+     - ``voq_slice_d64``
+   * - destinations
+     - ``NUM_DEST``
+     - 128
+     - 64
+   * - queues, and bits of ``sch_nonempty``
+     - ``2 * NUM_DEST``
+     - 256
+     - 128
+   * - bits of ``seg_dest``, ``lnk_dest`` and ``frm_dest``
+     - ``DEST_BITS``
+     - 7
+     - 6
+   * - bits of ``sch_grant_queue``
+     - ``DEST_BITS + 1``
+     - 8
+     - 7
+   * - age groups per sweep
+     - ``NUM_DEST / 16``
+     - 8
+     - 4
+   * - bits of ``sch_age_group``
+     - ``$clog2(NUM_DEST / 16)``
+     - 3
+     - 2
+   * - down registers
+     - ``NUM_DEST / 32``
+     - 4, ``DOWN0`` to ``DOWN3``
+     - 2, ``DOWN0`` and ``DOWN1``
+
+``sch_age`` is 64 bits in both parts. Every value of a destination or queue field names a destination
+or queue that the part has, so no port can carry an index beyond the part's tables.
 
 Ports
 -----
@@ -49,7 +102,7 @@ Ports
      - last beat of a cell
    * - ``seg_dest``
      - in
-     - 7
+     - ``DEST_BITS``
      - destination, sampled with beat 0
    * - ``seg_class``
      - in
@@ -73,7 +126,7 @@ Ports
      - the slice takes the event
    * - ``lnk_dest``
      - in
-     - 7
+     - ``DEST_BITS``
      - destination of the event
    * - ``lnk_up``
      - in
@@ -89,11 +142,11 @@ Ports
      - the slice takes the grant
    * - ``sch_grant_queue``
      - in
-     - 8
+     - ``DEST_BITS + 1``
      - granted queue
    * - ``sch_nonempty``
      - out
-     - 256
+     - ``2 * NUM_DEST``
      - one bit a queue, 1 while the queue holds cells
    * - ``sch_age_valid``
      - out
@@ -101,7 +154,7 @@ Ports
      - ``sch_age_group`` and ``sch_age`` are valid
    * - ``sch_age_group``
      - out
-     - 3
+     - ``$clog2(NUM_DEST / 16)``
      - group ``g`` of 16 destinations, ``16g`` to ``16g+15``
    * - ``sch_age``
      - out
@@ -121,7 +174,7 @@ Ports
      - last beat of a cell
    * - ``frm_dest``, ``frm_class``
      - out
-     - 7, 1
+     - ``DEST_BITS``, 1
      - queue of the cell
    * - ``frm_len``, ``frm_tag``
      - out
@@ -339,8 +392,8 @@ flushed or has become empty and taken a new head from an enqueue since the deque
 
 The summary of a destination is 0 when neither of its queues holds a cell, else one plus the larger
 age of its non-empty queues, at most 15. ``sch_age_valid`` is sampled 1 from edge ``f+4`` after a
-reset, the first group is group 0, and the groups follow in the order 0, 1, ..., 7, 0, one a
-cycle.
+reset, the first group is group 0, and the groups follow in the order 0, 1, ..., ``NUM_DEST/16 - 1``,
+0, one a cycle: 0 to 7 in ``voq_slice`` and 0 to 3 in ``voq_slice_d64``.
 
 The summary is computed from the slice's own view of each queue, which lags the ports by one edge
 and more around dequeues, new cells and flushes:
@@ -459,7 +512,12 @@ at edge ``f+3``.
      - ``DOWN0`` to ``DOWN3``
      - RO
      - 0
-     - down bits of destinations 32k to 32k+31
+     - down bits of destinations 32k to 32k+31, ``DOWN0`` and ``DOWN1`` only in ``voq_slice_d64``
+
+There is one down register for every 32 destinations, ``NUM_DEST / 32`` in all. ``voq_slice`` has
+``DOWN0`` to ``DOWN3`` at 0x14 to 0x17. ``voq_slice_d64`` has ``DOWN0`` and ``DOWN1`` at 0x14 and
+0x15, and 0x16 and 0x17 are unused addresses there: a read returns 0, and a write is acknowledged and
+ignored, as at every unused address.
 
 A read returns the value that the register holds at the edge after the one that takes the request.
 For ``TIME`` this is the count sampled at that edge, before its increment.

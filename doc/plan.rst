@@ -6,7 +6,9 @@ Huckaback-VOQ slice plan
 time, keeps them in 256 linked-list queues (128 destinations times two classes) over a shared buffer
 of 1,024 cells, and sends a queue's head cell to the fabric cell framer when the scheduler grants
 that queue. It is one flat block in ASAP7 with 20 SRAM macros, signed off at 900 MHz (1.111 ns)
-and, from release 3.0, as a 1.0 GHz grade of the same layout.
+and, from release 3.0, as a 1.0 GHz grade of the same layout. From release 5.0 the same sources also
+build a part for 64 destinations, ``voq_slice_d64``, with a layout of its own (Derivative with 64
+destinations).
 
 The port behaviour is specified in the interface specification. This note gives the structure, the
 pipelines and their hazards, clocking and reset, the floorplan and the budgets behind them.
@@ -14,7 +16,8 @@ pipelines and their hazards, clocking and reset, the floorplan and the budgets b
 Sizes
 -----
 
-* ``NUM_DEST`` is 128, so the queue id is 8 bits, ``{dest, class}``.
+* ``NUM_DEST`` is 128 in ``voq_slice``, so the queue id is 8 bits, ``{dest, class}``. The derivative
+  ``voq_slice_d64`` has 64, and a queue id of 7 bits.
 * The cell id is 10 bits, ``{bank[1:0], index[7:0]}``. Bank ``b`` holds cells ``256b`` to
   ``256b+255``.
 * One cell in and one cell out every two cycles gives 512 bits per 2.222 ns, which is 230.4 Gb/s
@@ -56,8 +59,8 @@ Units
    * - ``voq_secded_enc``, ``voq_secded_dec``
      - (72,64) Hsiao code, eight of each per cell path
    * - wrappers
-     - ``voq_sram_data``, ``voq_sram_check``, ``voq_sram_desc``, ``voq_rf_128x64``,
-       ``voq_clock_gate``, ``voq_reset_sync``
+     - ``voq_sram_data``, ``voq_sram_check``, ``voq_sram_desc``, ``voq_rf_128x64`` (links),
+       ``voq_qstate_rf`` (queue state, one file per size), ``voq_clock_gate``, ``voq_reset_sync``
 
 Memories
 --------
@@ -871,3 +874,228 @@ The layout spent for this 10.2% of its cells in SLVT (4.1% in release 2.0) and 1
 least of a register path 123.8 ps, so a change there may take legs of about 40 um before it needs a
 nearer spare (Spare cells). Hold at FF fell from +9.9 to +4.2 ps, on a ``seg_len`` input, since the
 ingress branch stays on its leaves in this layout (Clock, runs/31).
+
+Derivative with 64 destinations
+-------------------------------
+
+A second chip serves a fabric of 64 destinations with the same four 200G pipes. From release 5.0 its
+slice is this design at ``NUM_DEST`` = 64, the low end of the range that the specification accepts,
+with queue-state memories of that size. It is a third sign-off level, ``voq_slice_d64``, at 900 MHz,
+built from the same sources and scripts, with an outline, a layout and views of its own. The buffer,
+the banks, the slot schedule, the pipelines, the clock, the throughput (230.4 Gb/s each way) and both
+latency bounds are the base's. The base levels ``voq_slice`` and ``voq_slice_1ghz`` stay as release
+4.0 signed them off. At 128 destinations the RTL must elaborate to the same logic, and release 4.0's
+final layout (DEF SHA-256 ``6868ab988b06``) must rebuild byte for byte.
+
+The figures marked as planned below are estimates made before the first synthesis at 64. The first
+synthesis and the floorplan trials decide them, and their run records give the measured figures.
+
+Names
+  The level and the top cell are ``voq_slice_d64`` in every view (GDS, abstract, timing models,
+  netlist, parasitics and constraints), so one chip can hold both parts. The clock is ``core_clk``,
+  the modes are ``func`` and ``shift``, and the port prefixes and budgets are those of ``voq_slice``
+  at 900 MHz. The level has its own locked limits, ``signoff/voq_slice_d64.limits.toml``. The top
+  module in ``rtl/d64/voq_slice_d64.sv`` has the ports at 64 destinations and holds
+  ``voq_slice #(.NUM_DEST(64))`` as ``u_slice``, so every name in the derivative's flat netlist
+  begins with ``u_slice.``.
+
+What scales
+  Every table kept per destination or per queue takes its size from ``NUM_DEST``: the age counters,
+  the occupancy and non-empty bits, the down table and the register words that list destinations.
+  At the ports ``seg_dest``, ``lnk_dest`` and ``frm_dest`` have ``$clog2(NUM_DEST)`` bits, 6 at 64,
+  ``sch_grant_queue`` has 7 and ``sch_nonempty`` 128, and the age stream sweeps four groups of 16
+  destinations on a 2-bit ``sch_age_group``. At 64 the addresses of ``DOWN2`` and ``DOWN3`` (0x16 and
+  0x17) are unused and read 0. The interface specification gives both parts (Parts). The sources
+  write these widths as functions of ``NUM_DEST``, and at 128 the RTL must be proved equal to release
+  4.0's by the equivalence check.
+
+Memories
+  The queue state moves to two ``fakeregfile_64x64``, one per class with one word per destination,
+  and keeps its word layout (Word layouts). The other macros stay. The links hold a word for every
+  four cells, whatever the destination count, so they keep two ``fakeregfile_128x64``.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Use
+       - ``voq_slice``
+       - ``voq_slice_d64``
+     * - queue state
+       - two ``fakeregfile_128x64``
+       - two ``fakeregfile_64x64`` (1R1W, bit mask, 6-bit address, 8.36 by 28.0 um)
+     * - next-cell links
+       - two ``fakeregfile_128x64``
+       - the same
+     * - data, check and descriptor
+       - 16 macros
+       - the same
+     * - macro area, 20 macros
+       - 27,681 um2
+       - 27,587 um2
+
+Queue-state wrapper
+  ``u_qstate0`` and ``u_qstate1`` instantiate ``voq_qstate_rf``, which two files define. Each level's
+  file list names one of them. The base's list is ``rtl/*.sv``, whose ``rtl/voq_qstate_rf.sv`` is a
+  128x64 register file like the link wrapper ``voq_rf_128x64``. The derivative's list is ``rtl/*.sv``
+  without that file, with ``rtl/d64/voq_qstate_rf.sv`` (a ``fakeregfile_64x64``) and the top
+  ``rtl/d64/voq_slice_d64.sv``. The simulation model ``macros/fakeregfile_64x64.sv`` is written like
+  the 128x64 model, with the pins of the kit's abstract.
+
+  The file list chooses the wrapper because a generate block is a scope even when it has no name. A
+  generate ``if`` on ``NUM_DEST`` in ``voq_slice`` would put a level (``genblk1``) into the names of
+  both 128x64 queue-state macros and their nets. The logic would stay equal, but the base's netlist
+  names and final DEF would change, release 4.0's layout would no longer rebuild, and the ECO base
+  hash would no longer match (Design review, D1). No generate block is added to the base's
+  elaboration, and the job's first run must show release 4.0's final DEF rebuilt byte for byte. If
+  that cannot be kept, the run record gives the cause, the ECO base hash is renewed with its fault
+  case passing, and both base levels pass sign-off again.
+
+Size
+  What moves with ``NUM_DEST`` is mainly the age table (256 4-bit counters at 128 destinations, with
+  their compare and stream logic), the occupancy and non-empty bits, the down table and the port
+  registers of ``sch_nonempty``. At 64 these lose about 750 flops and 3,000 to 4,000 cells. The
+  plan's estimate is in the table below. The first synthesis at 64 is the plan's own size check. It
+  is recorded against the estimate, and this section is corrected to it.
+
+  The derivative's locked ``cells`` is 70,000, twice the 35,000 cells planned after layout, by the
+  base's rule of 96,000 for its planned 48,000. Synthesis settings alone move the count by half, so
+  the ceiling is loose on purpose and catches only a gross error (Design review, D2).
+
+Outline
+  The outline is set from the first synthesis at 64 for 50% utilisation, counted as cells, taps and
+  macros over the core (the project's own measure, which the floorplan check holds). The die aspect
+  is at least 2.45, and the die area at most 69,000 um2, the derivative's locked ceiling. On the
+  0.054 um sites and 0.27 um rows with the 1.08 um margin, the largest core at aspect 2.45 within
+  that ceiling is 613 rows by 7,568 sites (408.67 by 165.51 um), in a die of 410.83 by 167.67 um,
+  68,884 um2. Half of that core, less the 27,587 um2 of macros, holds up to 6,232 um2 of cells and
+  taps (Design review, D3). A first synthesis that needs more makes the die area a listed miss, with
+  its figure and cause.
+
+  On the planned 5,800 um2, 50% gives 610 rows by 7,531 sites (table below). The core is then 3.8 um
+  wider than the macro row at its least channel widths (402.9 um), and the strip above the row is
+  about 80.3 um tall. A first synthesis well under the estimate leaves the width to the macro row,
+  and the aspect then rises above 2.45.
+
+Register files
+  A strip of about 80 um is release 1.1's height. That layout routed without excess but left 7.1 M6
+  nets a 9-track cell over the 128x64 queue-state pair and 6.9 over the link pair. Over a file the M6
+  density under even spreading does not depend on the file's height, and only the free height beside
+  the file helps. The 64x64 queue-state files are 5.6 um shorter, 28.0 um against 33.6, which leaves
+  about 52 um of the strip beside them. That is release 1.2's condition, which met both route
+  targets, and ``sch_nonempty`` has 128 fewer north pins and port registers. The link files stay
+  33.6 um tall with about 47 um beside them, release 1.1's condition, and the 512-bit buses do not
+  change, so at 64 destinations the link pair is the harder one. The first trials report both pairs.
+
+Route targets
+  The targets are the base's: zero global-route excess where detailed routing starts, and M6 over
+  each register-file pair at most 5.7 nets a 9-track global-routing cell, the room that the plan
+  keeps for metal-only changes over the pairs. The outline and the files' placement are judged at
+  global route before any other layout work, and each trial is kept in a run record. The levers
+  are:
+
+  * the queue-state pair's east-west position (a shorter pair east of bank 3's station channel is
+    crossed by the read chain alone)
+  * the files' height in the strip, and their arrangement
+  * the density of the bus band at the files' height
+  * where the few microns of added width go
+
+  If three different, well-founded floorplans miss either target within the ceiling, the derivative
+  takes the smallest outline at an aspect of at least 2.45 that meets both, at most release 4.0's
+  414.1 by 169.0 um. The die area then stays a listed miss with its figure and cause, and the rest of
+  the job goes on.
+
+.. list-table:: Planned figures of ``voq_slice_d64``, estimates before the first synthesis at 64
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+   * - cells after synthesis
+     - about 26,000
+   * - cells after layout
+     - about 35,000
+   * - standard cells and taps
+     - about 5,800 um2
+   * - core at 50% utilisation
+     - 610 rows by 7,531 sites, 406.67 by 164.70 um
+   * - die
+     - 408.83 by 166.86 um, aspect 2.450, 68,218 um2
+   * - core width beyond the macro row at its least channel widths
+     - 3.8 um
+   * - logic strip above the macro row
+     - about 80.3 um
+   * - free height beside the queue-state pair and the link pair
+     - about 52 um and 47 um
+   * - global-route excess where detailed routing starts
+     - target 0, measured in the first trials
+   * - M6 over the queue-state pair and the link pair, nets a 9-track cell
+     - target at most 5.7 each, measured in the first trials
+
+The derivative's timing, clock and power targets are those of ``voq_slice`` at 900 MHz, with the
+reserve for metal-only changes and the base's 900 MHz power and area bounds.
+
+.. list-table:: Targets of ``voq_slice_d64``
+   :header-rows: 1
+
+   * - Target
+     - Bound
+   * - Setup at SS (0.63 V, 100 C, 5% OCV, 35 ps uncertainty), 1.111 ns
+     - slack at least 0 in ``func`` and ``shift``
+   * - Functional setup slack at SS, the spare-cell reserve
+     - at least 70 ps at 900 MHz
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack at least 0
+   * - Port registers from the register mean at SS
+     - within sign-off's 5% of the period, 55.6 ps
+   * - Macro clock pins before the register mean at SS
+     - 30 to 70 ps
+   * - Clock-pin slew at TT
+     - at most 60 ps, sign-off's clock-slew bar
+   * - Hold cells
+     - at most 1,500
+   * - SLVT share
+     - at most 25% of cells
+   * - Static drop per rail
+     - at most 3%, with the base's bump grid and macro power (4 mW for a 256x256 macro, 1.5 mW for
+       each other)
+   * - Power less macros at the workload, ``func``, TT
+     - at most 21.806 mW
+   * - Standard-cell area
+     - at most 6,125 um2
+   * - Spare cells
+     - 1 to 2% of the synthesised cells, no point of the strip farther than 52.3 um from a cluster
+       centre
+   * - Throughput each way, and latencies without contention
+     - 230 Gb/s, grant to first egress beat at most 10 cycles, last ingress beat to status at most 7
+   * - Outline
+     - 50% utilisation, die aspect at least 2.45, die area at most 69,000 um2
+   * - Route start
+     - zero global-route excess, M6 over each register-file pair at most 5.7 nets a 9-track cell
+   * - M7
+     - one track in three kept free for the top level
+
+The 60 ps clock-pin slew at TT is sign-off's bar. The design's constraints set no transition limit on
+clock paths, so the requirement to measure such a limit at every corner and mode does not arise. The
+clock tree stage builds the tree to a limit of 52 ps of its own, which is a setting of that stage and
+not one of the design's constraints. If a clock-path limit is added to the constraints, it is
+measured at every corner and mode on the final layout, and the tree is built to meet it at SS (Design
+review, D5).
+
+Verification
+  The bench takes the size from the define ``VOQ_NUM_DEST``. Without it the bench compiles at 128 and
+  instantiates ``voq_slice``. The derivative level gives ``VOQ_NUM_DEST=64``, and the bench then
+  instantiates ``voq_slice_d64``. Either is instantiated as ``dut``, with no parameter override. At 128
+  every case and check of release 4.0's bench stays as it is. At 64 each case takes destinations
+  chosen for that size: offsets and ranges scale with ``NUM_DEST``/128 in integer arithmetic, so
+  every value at 128 stays. A modulo alone is not enough, because at 64 ``dest + 64`` folds onto a
+  case's own queue and ``dest + 77`` onto the destination of another of its queues. The bench
+  therefore stops with an error when the queues that a case names coincide, or when it drives a
+  destination of ``NUM_DEST`` or more (Design review, D4). At 64 the workload must give 230 Gb/s each
+  way and the latency run at most 10 and 7 cycles. The derivative level runs the bench group,
+  mutants included, in CI. The Murphi models do not depend on the size.
+
+Views
+  ``voq_slice_d64`` has its own GDS, abstract, timing models at SS, TT and FF, netlist, parasitics
+  and constraints. Its models are compared with its layout within 10 ps at every port
+  (``views-compare``), and it has its own pin table, a bus plan with slack per segment at SS, the
+  latencies measured on the final netlist with the layout's delays, and a section in the integration
+  notes.

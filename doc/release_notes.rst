@@ -5,6 +5,44 @@ What each release changed is in the README's table of releases and in its run re
 lists the weaknesses that are known and that no check fails, newest release first. A figure names
 the run that made it.
 
+Release 5.0
+-----------
+
+The bench's weaknesses below were found by its author when the bench took the derivative's size
+(Verification, Two sizes and Weaknesses). No check fails on them at sign-off's seeds. The last two
+items come from the derivative's layout so far.
+
+* The reference model's age summary has two flaws, inherited from release 4.0, at both sizes. When a
+  write of ``age_shift`` takes effect between a new head's grant or beat 1 edge and the slice's
+  reload, 4 to 6 edges later, the model reloads with the old shift at the earlier edge and the slice
+  with the new one. The specification does not say on which edge a reload happens. When beat 1 comes
+  on the same edge as its destination's down event, on a tick edge, the model's flush shadow ticks
+  the just-loaded age on the load edge, which the queue's own age skips, so the model is one too high.
+  Seeds 2 to 9 in Verilator failed 1 of 96 runs at 128 and 4 of 96 at 64. The four-state simulator
+  failed ``mixed`` seed 7 at 128 and four runs at 64, ``pause`` with seed 1 among them. Sign-off's
+  runs (seed 1, Verilator) pass at both sizes. The model was left as it is, because the checks at 128
+  must not change in this release.
+* The two simulators do not run the same stimulus, at 128 too, so the four-state runs
+  (``make table-bound``, the fault targets) are a different test from sign-off's. A comment in the
+  reference model says the opposite.
+* At 64 the scaling halves some random ranges (link destinations 12 to 6 in ``resets`` and
+  ``mixed``, 16 to 8 in ``flush``, destinations without traffic 8 to 4). ``resets`` sees 73 flushes
+  against 321 at 128 and 1 cut cell against 2, the least that its check takes, and ``mixed`` 34
+  flushes against 40.
+* ``samequeue``'s queue offset of +101 and the destinations below 64 that cases name literally are
+  not scaled, on purpose.
+* The bench's queue stop covers only the queues that a case names, not the random background
+  traffic, and checks nothing in the resets at each phase around a grant or a register access. The
+  range stop acts when ``push_beat``, ``push_link`` or ``push_grant`` queues an item, not at the port.
+  Every drive goes through these three.
+* The RTL keeps four ``DOWN`` words at both sizes. At 64 the upper two are tied to zero, so 0x16 and
+  0x17 read 0 as unused addresses do.
+* M6 over the derivative's queue-state pair reads 5.52 to 5.63 nets a 9-track cell where detailed
+  routing starts, against the bound of 5.7, depending on the clock tree (runs/36).
+* The derivative's descriptor macros needed a clock correction of their own, 17.6 ps against the
+  base's 24 ps, after its first layout read bank 0's descriptor macro 28.4 ps ahead of the register
+  mean, under the window of 30 ps.
+
 Release 4.0
 -----------
 

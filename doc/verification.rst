@@ -1,11 +1,12 @@
 Verification
 ============
 
-We check ``voq_slice`` at its ports against a reference model written from the interface
-specification (Interface of voq_slice). The testbench drives the segmenter, link monitor, scheduler
-and register port, plays the framer, and compares every cell that leaves the slice with the model. A
-run goes on after a mismatch and ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL``
-and an error.
+We check ``voq_slice`` and, from release 5.0, ``voq_slice_d64`` at their ports against a reference
+model written from the interface specification (Interface of voq_slice and voq_slice_d64). The
+testbench drives the segmenter, link monitor, scheduler and register port, plays the framer, and
+compares every cell that leaves the slice with the model. A run goes on after a mismatch and ends with
+``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and an error. One bench serves both parts, at
+the size that a define chooses (Two sizes).
 
 Testbench
 ---------
@@ -88,7 +89,7 @@ Checks
 * Every cell: destination, class, data, stamp, length, tag and ``frm_error``, in grant order.
 * Protocol: ``seg_ready`` never falls between beat 0 and beat 1, egress beats are consecutive with
   equal sideband, ``reg_ack`` lasts one cycle, ``reg_rdata`` is 0 without it, and
-  the age groups follow 0 to 7 one a cycle.
+  the age groups follow 0 to 7 one a cycle (0 to 3 at 64 destinations).
 * Reset: no ready or acknowledge output is 1 from edge e+3 to f+4, so no handshake completes while the
   logic behind it is in reset. ``frm_valid`` and ``frm_last`` are 0 from e+3, the other port reset
   values hold from e+4 to f+3, and a cut cell is allowed only when its beat 0 was sampled at e+2.
@@ -128,7 +129,8 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
      - What it covers
      - Review findings
    * - ``workload``
-     - Both ways at full rate over all 256 queues for 16,000 cycles, with a backlog of about 300 cells.
+     - Both ways at full rate over all queues (256, or 128 at 64 destinations) for 16,000 cycles,
+       with a backlog of about 300 cells.
        Prints ``FIGURE ingress_gbps`` and ``FIGURE egress_gbps`` from the beats taken and sent in the
        window, which must reach 230, and the window's start and end for the power activity.
      - S3
@@ -174,15 +176,16 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
        another queue's bad head is granted one or two slots later, behind 0 to 3 grants to other
        queues, with and without a cell for one more queue in every slot, on R and W edges. The new
        cell must leave without ``frm_error``, and ``DESC_PARITY`` is read after each case.
-     -
+     - D4
    * - ``regs``
      - Every address after reset, writes to every address, ``CONTROL`` above 12, ``CREDITS`` and
-       ``ECC_INJECT`` read back, ``TIME`` back to back, ``DOWN0`` to ``DOWN3`` around events, counters
-       read on the edges around their increments, the credit count held at 63, and requests back to back
-       under traffic. An armed ``ECC_INJECT`` read back after writes of ``CONTROL``, ``CREDITS``, ``ID``
-       and an unused address, once without and once with bit 10 set in them, and the next cell, the
-       second of its queue, sent with exactly the armed error.
-     - R17
+       ``ECC_INJECT`` read back, ``TIME`` back to back, ``DOWN0`` to ``DOWN3`` around events
+       (``DOWN0`` and ``DOWN1`` at 64 destinations, where 0x16 and 0x17 are unused addresses that
+       read 0), counters read on the edges around their increments, the credit count held at 63, and
+       requests back to back under traffic. An armed ``ECC_INJECT`` read back after writes of
+       ``CONTROL``, ``CREDITS``, ``ID`` and an unused address, once without and once with bit 10 set
+       in them, and the next cell, the second of its queue, sent with exactly the armed error.
+     - R17, D4
    * - ``resets``
      - A reset in traffic with two destinations down and cells held in the framer, then the replay of
        the down table and the credits returned after reset. A reset with credits held, and one with none.
@@ -219,6 +222,110 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
        steps of ``full``. Every edge of every run checks that ``seg_ready`` is 0 between cells from
        ``w+2`` of a pause and 1 again from ``w+2`` of its end while the buffer has room.
      - U1, U2, U3, U4
+
+Two sizes
+---------
+
+From release 5.0 the bench, the reference model and the project's reset and scan tests
+(``tests/reset_x_tb.sv``, ``tests/scan_shift_tb.sv``) take the number of destinations from the define
+``VOQ_NUM_DEST``, and compile at 128 when it is not given. The derivative's design file,
+``design_d64.json``, gives ``VOQ_NUM_DEST=64``, so sign-off and the project's simulations at that
+level compile at 64. The bench then instantiates ``voq_slice_d64`` in place of ``voq_slice``, as
+``dut`` in both cases and with no parameter override. The port widths, the number of queues, the
+age groups and the down registers follow from the size as the interface specification gives them
+(Interface of voq_slice and voq_slice_d64, Parts).
+
+At 128 nothing that the bench drives or checks has changed. The full port trace of each of the
+twelve runs, written with ``+trace`` in Verilator built as sign-off builds it, is identical before
+and after the change.
+
+The cases name destinations for 128. Every offset and range of destinations goes through
+``scaled(d) = d * NUM_DEST / 128`` in integer arithmetic, so every value at 128 stays and each is
+halved at 64. A modulo alone would fold a case's queues onto each other at 64: ``dest + 64`` lands on
+the case's own queue, and ``dest + 77`` on the destination of another of its queues (Design review,
+D4). Two kinds of value are not scaled, on purpose:
+
+* ``samequeue``'s queue offset of +101, taken modulo the number of queues. It cannot fold at 64, and
+  being odd it keeps the other class.
+* Destinations below 64 that a case names literally, such as 5 in the mid-traffic reset and 22 in
+  ``samequeue``. They are valid on both parts.
+
+Two stops end a run with ``BENCH FAIL`` and the stop's message where a case would test less than it
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Stop
+     - Fails the run when
+     - Cases
+   * - ``require_distinct``
+     - the queues, or the destinations, that a case names coincide
+     - the refill and parity-wait cases of ``ecc``, ``samequeue``, the splice against the last free
+       cell in ``flush``, the down-bit steps of ``regs``, the mid-traffic reset and the resets at each
+       phase in ``resets``
+   * - ``drivable``
+     - ``push_beat``, ``push_link`` or ``push_grant`` queues a destination of ``NUM_DEST`` or more
+       for ``seg_dest`` or ``lnk_dest``, or a queue of ``2 * NUM_DEST`` or more for
+       ``sch_grant_queue``
+     - every drive of those ports, since every drive goes through these three functions
+
+``make bench-faults`` applies each bad case below to a copy of the bench and runs its run in the
+four-state simulator at the size of the level that ``LEVEL`` names. A case passes when its run fails
+with the stop's message. Each of the four does so at both sizes, and CI runs them at both. With the
+stops taken out, all four runs print ``BENCH PASS``: the port folds the value onto one that the part
+has, and the case tests less than it says without failing, as review row D4 found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Bad case
+     - Change
+     - Run
+   * - ``tests/cases/bench_queues_coincide.patch``
+     - a parity-wait case flushes the destination of its first other queue, the fold of ``dest + 77``
+       at 64
+     - ``ecc``
+   * - ``tests/cases/bench_segment_dest_out_of_range.patch``
+     - cells to a destination ``NUM_DEST`` higher
+     - ``latency``
+   * - ``tests/cases/bench_link_dest_out_of_range.patch``
+     - the last down-bit step at destination 128 before scaling
+     - ``regs``
+   * - ``tests/cases/bench_grant_queue_out_of_range.patch``
+     - grants to a queue ``2 * NUM_DEST`` higher
+     - ``latency``
+
+At 64 the twelve runs pass with sign-off's seed, in Verilator built as sign-off builds it. The
+figures are those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``voq_slice``
+     - ``voq_slice_d64``
+     - Limit
+   * - ``ingress_gbps``, ``egress_gbps``
+     - 230.4
+     - 230.4
+     - at least 230
+   * - ``grant_to_egress_cycles``
+     - 8
+     - 8
+     - 10
+   * - ``ingress_to_status_cycles``
+     - 5
+     - 5
+     - 7
+
+Coverage and mutants at 64 run in CI's lane of the derivative, and this note has no figures of them
+yet. The four-state reset test passes at 64 on the RTL with no control output unknown, and fails as it
+must on ``tests/cases/reset_x_lost_reset.patch`` at 64, with 59 control outputs unknown. The in-flight
+table check runs at 128 only, since the table's depth and rules do not depend on the number of
+destinations.
 
 In-flight table
 ---------------
@@ -411,7 +518,9 @@ Results
 
 The 1.0 GHz level, ``voq_slice_1ghz``, runs the same bench with ``+period_ns=1.0``. Its figures
 differ only in throughput, 256.0 Gb/s each way against the level's goal of 256, and its window in
-nanoseconds; latency is 8 and 5 cycles (runs/31).
+nanoseconds; latency is 8 and 5 cycles (runs/31). The derivative level, ``voq_slice_d64``, runs the
+twelve runs at 64 destinations, with the figures given under Two sizes. The rest of this section is of
+``voq_slice``.
 
 The figures below come from the sign-off run
 ``signoff run signoff/voq_slice.toml --only lock,design,bench,coverage,mutants --out build/tb-rerun/signoff -j 4``
@@ -549,3 +658,38 @@ Weaknesses
   power-up state can hold, reads x in the RTL. With the stricter setting the check found no register
   relation within 900 s. Sign-off's ``rtl`` check, which compares the final netlist with the RTL by
   proof and over random cycles, passed in runs 09 and 10.
+
+From release 5.0 the bench's author found the following. No check fails on them at sign-off's seeds.
+
+* The reference model's age summary has two flaws, inherited from release 4.0, at both sizes. Seed
+  sweeps with seeds 2 to 9 in Verilator failed 1 of 96 runs at 128 (``pause``, seed 8) and 4 of 96
+  at 64 (``resets`` seed 3, ``pause`` seed 4, ``mixed`` seeds 6 and 7). In the four-state simulator
+  ``mixed`` seed 7 failed at 128, and at 64 ``mixed`` seed 6, ``resets`` seed 3 and ``pause`` seeds 1
+  and 7. The two causes:
+
+  * A write of ``age_shift`` that takes effect between a new head's grant or beat 1 edge and the
+    slice's reload, 4 to 6 edges later. The model reloads with the old shift at the earlier edge, the
+    slice with the new one. The specification does not say on which edge a reload happens.
+  * Beat 1 on the same edge as its destination's down event, on a tick edge. The model's flush shadow
+    ticks the just-loaded age on the load edge, which the queue's own age skips, so the model is one
+    too high.
+
+  The model was left as it is, because the checks at 128 must not change in this release. Sign-off's
+  runs (seed 1) pass at both sizes. No check runs ``pause`` in the four-state simulator at 64, where
+  it fails with seed 1.
+* The two simulators do not run the same stimulus. The traces of Verilator and of the four-state
+  simulator differ from their first lines, at 128 too, so the four-state runs (``make table-bound``,
+  the fault targets) are a different test from sign-off's. A comment in the reference model says that
+  its own generator keeps runs equal across simulators; it is wrong.
+* At 64 the scaling halves some random ranges: the link destinations from 12 to 6 in ``resets`` and
+  ``mixed`` and from 16 to 8 in ``flush``, and the destinations without traffic from 8 to 4.
+  ``resets`` sees 73 flushes against 321 at 128 and cuts 1 cell between its beats against 2 (the
+  check asks for at least 1), and ``mixed`` sees 34 flushes against 40.
+* Two kinds of value are not scaled, on purpose: ``samequeue``'s queue offset of +101 and the
+  destinations below 64 that cases name literally (Two sizes).
+* The queue stop covers only the queues that a case names, not the random background traffic, and
+  in the resets at each phase around a grant and around a register access (kinds 2 and 4) it checks
+  nothing. The range stop acts when ``push_beat``, ``push_link`` or ``push_grant`` queues an item,
+  not at the port. Every drive goes through these three functions.
+* The RTL keeps four ``DOWN`` words at both sizes. At 64 the upper two are tied to zero, so 0x16 and
+  0x17 read 0 as unused addresses do.
