@@ -5,18 +5,20 @@ cd "$(dirname "$0")/.."
 
 # The benches, coverage and mutants take longest and share nothing with the layout steps but the
 # sources, so each part's run has a lane of its own. The 1.0 GHz level's bench spends most of its time
-# compiling the bench on one core, so it runs in a third lane. The thread counts are fixed, 15 in all,
-# so that runs repeat. Until release 4.0 the base's function lane had 10 threads and set CI's time;
-# release 5.0 adds the derivative's function lane, and the two share 11 threads.
+# compiling the bench on one core, so it runs in a lane of its own. The thread counts are fixed, 15 in
+# all, so that runs repeat. Until release 4.0 the base's function lane had 10 threads and set CI's time.
+# Release 5.0 adds the derivative's function lane. With 6 and 5 threads both function lanes took
+# about 1,340 s, while the base lane ended after 766 s and the grade lane after 650 s (runs/37), so
+# the function lanes now take 6 threads each and the base lane 2.
 #
 # The table-bound check is not run here. It took 601 s of the base lane in run 32, and with it CI
 # took 1,248 s, over its aim of 1,200 s (20 minutes). It reads only the RTL, the bench and the table
 # checker, and make signoff runs it on every release. Its bad inputs (table-bound-fault) still run
 # here, so a change that stops the check from failing is still caught at landing. A change of the RTL
 # must be followed by make signoff, which runs it.
-BASE_THREADS=${CI_BASE_THREADS:-3}
+BASE_THREADS=${CI_BASE_THREADS:-2}
 FUNCTION_THREADS=${CI_FUNCTION_THREADS:-6}
-DERIVATIVE_THREADS=${CI_DERIVATIVE_THREADS:-5}
+DERIVATIVE_THREADS=${CI_DERIVATIVE_THREADS:-6}
 GRADE_THREADS=${CI_GRADE_THREADS:-1}
 LANE_DIR=build/ci
 mkdir -p $LANE_DIR
