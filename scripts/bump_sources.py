@@ -159,7 +159,8 @@ def main():
     note = (f"The specification's estimates{scaled} are {estimates['fakeram7_256x256']:g} mW for a 256x256 macro "
             f"and {estimates['other']:g} mW for any other. The Liberty views already give each instance some "
             "power in the workload, so each figure is the estimate less the Liberty power of the least active "
-            "instance of that macro at the typical corner.")
+            "instance of that macro at the typical corner. A macro whose least active instance draws the estimate by "
+            "its Liberty power alone has no figure.")
     lines += ["# " + line for line in textwrap.wrap(note, 98)]
     for master in sorted(macros):
         lines.append(f"macro_mw.{master} = {macros[master]}")

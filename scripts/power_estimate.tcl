@@ -99,7 +99,9 @@ foreach row $rows {
 # MACRO_MW
 # One figure is added to every instance of a macro. It is taken from the instance with the least
 # Liberty power, so that every instance reaches at least the estimate, and instances with more
-# activity then stand above it. What the busiest instance lacks is listed beside it.
+# activity then stand above it. What the busiest instance lacks is listed beside it. A macro whose
+# least active instance already draws the estimate gets no figure, since sign-off takes only figures
+# above zero; the 64x64 register files of the derivative draw 2.3 mW by their Liberty power alone.
 puts $report ""
 puts $report [format "%-20s %6s %10s %10s %10s %10s %14s" macro count min_mw max_mw estimate_mw macro_mw \
     busiest_short]
@@ -116,7 +118,9 @@ foreach master [lsort [array names by_master]] {
     set busiest_short [expr {max(0.0, $estimate_of($master) - $most)}]
     puts $report [format "%-20s %6d %10.3f %10.3f %10.2f %10.3f %14.3f" $master [llength $powers] $least \
         $most $estimate_of($master) $added $busiest_short]
-    puts $toml [format "macro_mw.%s = %.3f" $master $added]
+    if {[format %.3f $added] > 0.0} {
+        puts $toml [format "macro_mw.%s = %.3f" $master $added]
+    }
 }
 close $toml
 close $report
