@@ -620,7 +620,8 @@ the fix of D4.
        (``fakeregfile_64x64``) for the derivative. Should the base's layout not rebuild byte for
        byte, the run record gives the cause, the ECO base hash is renewed with its fault case, and
        both base levels pass sign-off again.
-     - the base's final DEF hash in the job's first run and in the release run; ``make
+     - runs/35: the base's netlist and final DEF (``6868ab988b06``) rebuilt byte for byte from an empty
+       folder, the ECO base check passing, and ``make equiv-release``; the release run; ``make
        eco-base-check-fault`` in CI
    * - D2
      - Sign-off allows up to 1.5 times ``cells`` in synthesised cells, so the derivative's 70,000 lets
@@ -630,7 +631,8 @@ the fix of D4.
        (96,000 for 48,000, 70,000 for 35,000), since synthesis settings alone move the count by half,
        and the ceiling catches only a gross error. The plan's own size check is the first synthesis
        at 64 against its estimate, and the plan is corrected to it. The plan says so.
-     - the first synthesis at 64, recorded against the plan's estimate
+     - runs/36: the first synthesis at 64, 25,797 cells against about 26,000, and the plan
+       corrected to it
    * - D3
      - With a ceiling of 68,500 um2 the largest core at aspect 2.45 was 611 rows by 7,550 sites
        (67,258 um2), which at 50% holds 6,042 um2 of cells and taps, 242 um2 over the estimate of
@@ -641,8 +643,8 @@ the fix of D4.
        7,568 sites, which holds up to 6,232 um2 of cells and taps at 50%. The plan gives this
        arithmetic, and above 6,232 um2 the die area is a listed miss with its figure and cause. The
        outline is set from the first synthesis at 50%, and the floorplan check holds it.
-     - the floorplan check of the derivative (utilisation, aspect, die area) on its placed and final
-       layouts, with a bad input
+     - the floorplan check of the derivative on its placed and final layouts (50.0%, aspect 2.452,
+       66,940 um2, runs/36 and 37), and its bad input of a 69,438 um2 die in CI
    * - D4
      - At 64, the third leading grant of the ``ecc`` run's refill case,
        ``2*((d+64) mod 64) + ((n+2)&1)``, is the case's own queue in all 64 cases with three leading
@@ -655,8 +657,8 @@ the fix of D4.
      - Offsets and ranges scale with ``NUM_DEST``/128 in integer arithmetic, so every value at 128
        stays. The bench stops with an error when the queues that a case names coincide, or when it
        drives a destination of ``NUM_DEST`` or more.
-     - the bench at 64, with each of the two stops seen to fire once on a case written to break it;
-       mutants at the derivative level in CI
+     - the bench at 64 (runs/37), ``make bench-faults`` at both sizes in CI, each stop firing on its
+       bad case; coverage and mutants of the derivative level in CI
    * - D5
      - The clock-pin slew bar is stated at TT only. A tree built to 60 ps at TT can read 70 to 80 ps
        at SS, and the requirements ask that a clock-path transition limit in the constraints be
@@ -665,7 +667,8 @@ the fix of D4.
      - None in the design. The 60 ps at TT is sign-off's clock-slew bar, and the constraints set no
        clock-path transition limit, so that requirement does not apply. The plan says so, and that a
        clock-path limit, if one is added, is measured at every corner and mode and met at SS.
-     - sign-off's clock-pin slew on the derivative's release layout
+     - sign-off's ``clocks`` group on the derivative (clock-pin slew 31.4 ps at TT in run 37a) and on
+       its release layout
 
 Over a register file the M6 density under even spreading does not depend on the file's height, and
 only the free height beside the file helps. The review noted this without a fault: the queue-state

@@ -1004,31 +1004,45 @@ Route targets
   414.1 by 169.0 um. The die area then stays a listed miss with its figure and cause, and the rest of
   the job goes on.
 
-.. list-table:: Planned figures of ``voq_slice_d64``, estimates before the first synthesis at 64
+.. list-table:: Planned and measured figures of ``voq_slice_d64``
    :header-rows: 1
 
    * - Figure
-     - Plan
+     - Plan, before the first synthesis at 64
+     - Measured
    * - cells after synthesis
      - about 26,000
+     - 25,797, with 6,568 flops (runs/36)
    * - cells after layout
      - about 35,000
+     - 34,072 (runs/37)
    * - standard cells and taps
      - about 5,800 um2
+     - 5,254 um2: 5,158.2 of cells and 95.6 of taps (runs/37)
    * - core at 50% utilisation
      - 610 rows by 7,531 sites, 406.67 by 164.70 um
+     - 604 rows by 7,462 sites, 402.95 by 163.08 um (runs/36)
    * - die
      - 408.83 by 166.86 um, aspect 2.450, 68,218 um2
+     - 405.11 by 165.24 um, aspect 2.452, 66,940 um2
    * - core width beyond the macro row at its least channel widths
      - 3.8 um
+     - 0.04 um: the macro row sets the width
    * - logic strip above the macro row
      - about 80.3 um
-   * - free height beside the queue-state pair and the link pair
-     - about 52 um and 47 um
+     - 78.8 um
    * - global-route excess where detailed routing starts
-     - target 0, measured in the first trials
+     - 0
+     - 0 (runs/37)
    * - M6 over the queue-state pair and the link pair, nets a 9-track cell
-     - target at most 5.7 each, measured in the first trials
+     - at most 5.7 each
+     - 5.63 and 4.49 (runs/37)
+
+The first synthesis came 858 flops and 4,574 cells under the base, more than the 750 flops and
+3,000 to 4,000 cells that the plan expected, and the cells and taps of the layout came 550 um2 under
+the estimate. At 50% the core is then narrower than the plan's 7,531 sites: the macro row at its
+least channels sets the width, 7,462 sites, and an aspect of at least 2.45 then allows 604 rows at
+most. Every other outline that was tried is in runs/36.
 
 The derivative's timing, clock and power targets are those of ``voq_slice`` at 900 MHz, with the
 reserve for metal-only changes and the base's 900 MHz power and area bounds.

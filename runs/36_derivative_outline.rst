@@ -32,7 +32,7 @@ First synthesis
      - 4,498.6
    * - Cells and taps after layout (um2)
      - about 5,800
-     - 5,282 (trial A1, final layout, utilisation less macros)
+     - 5,287 (trial A1: 5,191.7 of cells and 95.6 of taps)
      - 6,049.5 of cells
 
 The count falls by 4,574 cells against the base, more than the plan's 3,000 to 4,000. The area of
