@@ -67,7 +67,9 @@ over the 1.5 mW estimate, so their figure came out 0.000, which sign-off refuses
 the goal on power less macros could not be judged. The estimate now leaves out a macro whose Liberty
 power alone reaches the estimate (commit 30f5d0d). The base's power files change in a comment only.
 
-Every project check of ``make signoff`` passed on this layout:
+Every other group passed, among them ``drc`` (the deck on 140 of the die's 697 windows, as sign-off
+draws them, in 2,825 s) and ``lvs``, with setup +126.2 ps and hold +10.4 ps (FF). Every project
+check of ``make signoff`` passed on this layout:
 
 .. list-table::
    :header-rows: 1

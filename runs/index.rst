@@ -360,3 +360,33 @@ taps and fill.
      - 0
      - 40,312
      - 6,049
+   * - `35 sizes from NUM_DEST <35_sizes_from_num_dest.rst>`_
+     - 54b7df0, f34d519
+     - base from an empty folder to the final layout, byte for byte release 4.0's
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 40,312
+     - 6,049
+   * - `36 the derivative's outline <36_derivative_outline.rst>`_
+     - df42694
+     - trials A0 to A5 of ``voq_slice_d64`` to the final layout at 8 threads; A1 kept
+     - +135.6 at 900 MHz (flow, A1)
+     - 0
+     - n/a
+     - 0 (A1)
+     - n/a
+     - 34,654
+     - 5,192
+   * - `37 the derivative's first sign-off <37_derivative_signoff.rst>`_
+     - f34d519, 30f5d0d
+     - sign-off of ``voq_slice_d64`` and its project checks; C1 kept
+     - +126.2 at 900 MHz (sign-off, 37b)
+     - 0
+     - +10.4 (FF, sign-off, 37b)
+     - 0
+     - 0
+     - 34,072
+     - 5,158
