@@ -39,3 +39,23 @@ voq_slice_1ghz,setup_slack_ns,0.123197
 voq_slice_1ghz,synth_cells,30371
 voq_slice_1ghz,timed_endpoints,37260
 voq_slice_1ghz,wire_length_um,1.14078e+06
+voq_slice_d64,bench_egress_gbps,230.4
+voq_slice_d64,bench_grant_to_egress_cycles,8
+voq_slice_d64,bench_ingress_gbps,230.4
+voq_slice_d64,bench_ingress_to_status_cycles,5
+voq_slice_d64,bench_window_end_ns,18903.7
+voq_slice_d64,bench_window_start_ns,1127.7
+voq_slice_d64,cell_area_um2,5158.2
+voq_slice_d64,core_area_um2,31768.4
+voq_slice_d64,die_area_um2,66940
+voq_slice_d64,excepted_endpoints,4
+voq_slice_d64,exceptions,4
+voq_slice_d64,hold_slack_ns,0.010374
+voq_slice_d64,max_delays_ns,1
+voq_slice_d64,period_ns,1.111
+voq_slice_d64,power_less_macros_mw,17.1823
+voq_slice_d64,power_mw,79.7052
+voq_slice_d64,setup_slack_ns,0.126175
+voq_slice_d64,synth_cells,25797
+voq_slice_d64,timed_endpoints,33536
+voq_slice_d64,wire_length_um,1.08842e+06
