@@ -7,8 +7,8 @@ chain brings a bank's read data up from its macros to the bank station in the st
 strip to the egress cell register at the east end. Narrower buses carry the bank addresses, the
 descriptor reads and the register-file accesses of queue control. This note plans their layers,
 repeaters and stations from the wire and the repeater at SS, and compares the plan with the routed
-layout. The table at the end is generated from the routed layout and lists every segment longer
-than 100 um.
+layout. The tables at the end, one for each part, are generated from the routed layouts and list
+every segment longer than 100 um.
 
 Planned buses
 -------------
@@ -357,7 +357,108 @@ The wire and repeater figures of the plan are a hand calculation from the kit's 
 not a simulation of a repeated line. The slacks come from the project's own timing sessions, which
 extract and time as sign-off does, and not from a sign-off report.
 
-Generated table
----------------
+Derivative with 64 destinations
+-------------------------------
+
+``voq_slice_d64`` has the base's buses and stations. Its RTL is the base's but for the destination
+count, which leaves every bus of this plan as it is, except that the queue-state files take 6-bit
+addresses. Its layout is its own, on a die of 405.1 by 165.2 um, and the station channels of all
+four banks are 14.0 um wide, where the base's banks 1 and 2 have 18.5 um. Its longest routed bits,
+510 um on the write bus and 356 um from a station to the cell register, lie well inside the reach of
+one cycle at 900 MHz (Stations), so it needs no station either. Its generated table follows the
+base's at the end of this note.
+
+The figures below come from the derivative's layout whose final DEF has the SHA-256
+``fa5549480c47``. ``make LEVEL=voq_slice_d64 bus-summary`` measured them on the same wires and in the
+same timing sessions as ``make LEVEL=voq_slice_d64 bus-plan``, which wrote the generated table from
+that layout in the ``make signoff`` of run 37b. The part has one grade, so setup is timed at SS at
+900 MHz alone, and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Setup at SS, 900 MHz (ps)
+     - Worst setup path
+     - Hold at FF (ps)
+     - Worst hold path
+   * - write bus
+     - 307.3
+     - write register to bank 3's data A macro
+     - 24.6
+     - write register's check bits to bank 1's check macro
+   * - read chain, station to cell register
+     - 452.3
+     - from bank 0's station, the farthest from the cell register
+     - 29.3
+     - from bank 3's station, beside the cell register
+   * - read chain, macro to station
+     - 748.8
+     - bank 2's data A macro to its station
+     - 116.2
+     - bank 3's check macro to its station
+   * - bank address
+     - 528.9
+     - dequeue cell address to bank 1's data B macro
+     - 48.5
+     - write index of ingress to bank 0's descriptor macro
+   * - descriptor read
+     - 302.3
+     - bank 0's descriptor macro to the dequeue error flag
+     - 222.8
+     - bank 2's descriptor macro to a dequeue step
+   * - queue-state and link read address
+     - 574.5
+     - dequeue cell address to ``u_slice.u_link1``
+     - 48.8
+     - dequeue cell address to ``u_slice.u_link0``
+   * - queue-state and link read data
+     - 515.8
+     - ``u_slice.u_link0`` to the splice head
+     - 168.1
+     - ``u_slice.u_qstate1`` to a dequeue step
+   * - queue-state and link write
+     - 728.8
+     - free-list tail to ``u_slice.u_link1``
+     - 29.6
+     - enqueue tail to ``u_slice.u_link0``
+   * - other buses
+     - 182.0
+     - ``frm_data`` register to its outputs
+     - 26.0
+     - ``reg_rdata`` register to its outputs
+
+Against the base at 900 MHz the write bus has 26.2 ps less setup slack and the other buses 68.2 ps
+less, while the read chain from the stations has 96.4 ps more. The base's layout was repaired
+against the 1.0 GHz constraints and the derivative's against those of 900 MHz, both with a reserve
+of 70 ps at SS. We have not traced how much of these differences that accounts for. Paths that
+start or end at a macro rest on the macros' typical timing views, so their slacks are estimates, as
+for the base.
+
+Every write bit passes its bank's gate and, besides it, 2.19 buffers and inverters, 2,095 cells
+counted once. Counted over both threshold voltages, most of them are BUFx3 (560), BUFx2 (529) and
+BUFx8 (234), and 98 are delay cells (HB1xp67 to HB3xp67). The longest wire between two cells of a
+write bit is 99 to 151 um in each segment. Over the 634 write bits longer than 300 um, the delay
+from the register's output to the macro pin is 1.14 ps/um at the median and 0.67 to 1.56 ps/um in
+all. The longest, bit 16 to bank 3's data A macro, runs 510 um in 498 ps. The read chain from the
+stations passes 1.82 buffers and inverters a bit, 2,627 cells counted once. Most are INVx1 (1,316),
+BUFx4 (374) and BUFx2 (351), and 236 are delay cells. The wires from a macro up to its station
+carry no repeater and run up to 177 um.
+
+The write bus has 54% of its wire on M4 and M6, and the read chain from the stations 79% (base 56%
+and 78%). Each station channel has about 800 M3, M5 and M7 tracks clear of the straps and the
+reserved M7 tracks, against the 1,046 signal pins of the two data macros that face it. The vertical
+wire spills over the macros onto M5 and M7 as on the base, 43.6 mm of the write bus and 100.7 mm of
+the read chain from the macros up to the stations. Over the eight data macros 86% of the M5 tracks
+and 64% of the M7 tracks stay free. The extracted wire of single-load bus nets of 40 um or more
+reads 0.213 fF/um and 21.8 ohm/um on M4 (386 nets) and 0.237 fF/um and 15.3 ohm/um on M6 (550 nets)
+at the median.
+
+Generated tables
+----------------
+
+The base's table comes first and the derivative's second.
 
 .. include:: bus_plan_table.rst
+
+.. include:: bus_plan_table_d64.rst

@@ -1,11 +1,15 @@
 Integration notes
 =================
 
-The chip carries four ``voq_slice`` blocks, one for each 200G ingress pipe. Each block is flat, runs
-on one clock (``core_clk``) and has one reset input. From release 3.0 one layout serves two speed
-grades, 900 MHz and 1.0 GHz, and the chip clocks the block at one of them. These notes say what the
-neighbours and the top level must do, and what the hand-off views hold. The port behaviour itself is
-in the interface specification.
+The chip carries four slices, one for each 200G ingress pipe, and may hold either part of the slice:
+``voq_slice`` for a fabric of 128 destinations or, from release 5.0, ``voq_slice_d64`` for one of 64.
+Both parts are built from the same sources, and each block is flat, runs on one clock (``core_clk``)
+and has one reset input. From release 3.0 one layout of ``voq_slice`` serves two speed grades,
+900 MHz and 1.0 GHz, and the chip clocks the block at one of them. ``voq_slice_d64`` has a layout of
+its own and one grade, 900 MHz. These notes say what the neighbours and the top level must do, and
+what the hand-off views hold. They describe ``voq_slice``, and the section on the derivative gives
+what differs for ``voq_slice_d64``. The port behaviour of both parts is in the interface
+specification.
 
 Release 4.0 keeps the RTL of release 2.1, the two grades of release 3.0 and the pin edges and
 orders, and has a new outline: 414.126 by 169.020 um, 2.450 times as wide as it is tall (release 3.0:
@@ -388,11 +392,6 @@ other file. Each budget counts from the mean arrival of the clock at the block's
 the table above. The derates on the SRAM macros name their Liberty cells, so they apply only where
 the block is timed flat with the SRAM views loaded.
 
-Pins
-----
-
-.. include:: pin_table.rst
-
 Timing model against the layout
 -------------------------------
 
@@ -479,8 +478,274 @@ Top level
 
 * One M7 track in three is left free across the whole block for buses that cross the slice. The
   block's own M7 shapes lie only on the other tracks, and the abstract leaves the reserved tracks
-  open. Their positions are in the pin table above.
+  open. Their positions are in the pin table below.
 * M8 and M9 carry power only. The block's grid expects bumps on a 50 um grid on M9, one per rail,
   with the two rails offset by 25 um, over the M9 straps of the pin table.
 * The abstract was read back by OpenROAD's LEF reader. No top-level placement or routing has used it
   yet.
+
+Derivative with 64 destinations
+-------------------------------
+
+A chip for a fabric of 64 destinations holds ``voq_slice_d64``, the same design at ``NUM_DEST`` =
+64 with two 64-word queue-state register files (``fakeregfile_64x64``) in place of the 128-word
+ones. It is built from the same sources and layout scripts as ``voq_slice``, and it has an outline,
+a layout and views of its own. Its top cell is ``voq_slice_d64`` in every view, so one library can
+hold both parts, and every instance inside it is named under ``u_slice.`` (for example
+``u_slice.u_qstate0.u_ram``). What the sections above ask of the neighbours, of software, of the
+reset and of the top level holds for it as well, with the sizes of the interface specification
+(Parts). So the scheduler receives the age summaries as four groups of 16 destinations, and software
+finds the down registers ``DOWN0`` and ``DOWN1`` alone.
+
+The figures of this section come from the derivative's layout whose final DEF has the SHA-256
+``fa5549480c47``. Sign-off's figures come from the sign-off run of ``voq_slice_d64`` on that layout
+that gave SIGNOFF PASS (runs/37, ``build/signoff/voq_slice_d64``). The clock report, the scan
+shift, the latencies with SDF and the comparison of the timing models with the layout ran in the
+``make signoff`` of run 37b on the same layout.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 405.108 by 165.240 um (66,940 um2, 2.452 times as wide as it is tall), 9.018 um narrower
+and 3.780 um lower than the base's 414.126 by 169.020 um. The pins keep the base's edges, layers and
+orders, and their positions are in the derivative's pin table at the end of these notes. Against the
+base's pin table:
+
+* west: the segmenter's pins stand at the base's heights up to ``seg_dest[5]``, and the 18 above it
+  (``seg_last`` to ``seg_valid``) one pin pitch, 0.096 um, lower. The link monitor's nine pins lie
+  5.088 to 5.184 um lower, at y 113.196 to 113.964 um, right above the segmenter's.
+* east: the framer's pins stand on the east edge, 9.018 um further west, at the base's heights up to
+  ``frm_dest[5]``, and the 34 above it (``frm_error`` to ``frm_valid``) 0.096 um lower.
+* north: the scheduler's pins stand on the north edge, 3.780 um lower. Its group is 130 pins shorter
+  and each pin lies 12.384 to 12.576 um east of its place in the base, so the group spans x 215.340
+  to 234.828 um (base 202.764 to 234.732).
+* south: the register port's pins, the scan pins, ``clk`` and ``rst_n`` lie 4.272 to 5.184 um
+  further west, around the centre of the shorter south edge. ``clk`` is at x 202.572 um.
+* VDD has 24 M9 straps, since the base's east column (x 406.180 and 410.580 um) would lie beyond
+  this die, and VSS keeps its 24. The other straps stand at the base's positions.
+* The block has 2,110 reserved M7 tracks across its width (base 2,157), at the base's pitch from
+  x 0.016 um.
+
+Six ports are narrower than the base's: ``seg_dest``, ``lnk_dest``, ``frm_dest``,
+``sch_grant_queue``, ``sch_nonempty`` and ``sch_age_group``, with the widths of the table in the
+interface specification (Parts). The block has 902 signal pins against the base's 1,035. Every other
+port has the base's width.
+
+Grade and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+``voq_slice_d64`` has one grade, 900 MHz, with a functional period of 1.111 ns. Its port budgets,
+uncertainty, derates, shift mode and reset bound are the base's at 900 MHz (Speed grades), and its
+constraints file is ``voq_slice_d64_900mhz.sdc`` (Hand-off views below). The layout was built for
+this grade alone, with setup repair aimed at a reserve of 70 ps at SS, and the sign-off run keeps
+that reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``voq_slice_d64``, 900 MHz
+     - Source
+   * - Worst setup slack at SS, functional mode
+     - +126.2 ps, ``u_slice.u_regs.drop_down_event`` to bit 31 of ``g_counter[2].count``
+     - sign-off ``slack``
+   * - Worst hold slack
+     - +10.4 ps at FF, the scan link from ``u_slice.u_freelist.spare[1][9]`` to ``spare[0][6]``
+     - as above
+   * - Throughput, each way
+     - 230.4 Gb/s
+     - sign-off ``bench``, run ``workload``
+   * - Grant to first egress beat
+     - 8 cycles, 8.9 ns
+     - sign-off ``bench``, run ``latency``, and ``make LEVEL=voq_slice_d64 latency-sdf`` at SS and FF
+   * - Last ingress beat to non-empty status
+     - 5 cycles, 5.6 ns
+     - as above
+
+Clock
+~~~~~
+
+The clock pin is at the centre of the south edge, as on the base. The figures below are read as
+those of the Clock section above: the insertion delays from the timing models
+``views/voq_slice_d64_{SS,TT,FF}.lib`` at a clock slew of 0 ps, and the mean arrival at the port
+registers from sign-off's ``clock_arrival_core_clk_func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, earliest (ps)
+     - Insertion, latest (ps)
+     - Mean arrival at the port registers (ps)
+   * - SS
+     - 223.7
+     - 316.1
+     - 315.7
+   * - TT
+     - 168.3
+     - 243.8
+     - 235.9
+   * - FF
+     - 136.5
+     - 201.7
+     - 190.4
+
+Sign-off allows the port registers 5% of the period from their mean, 55.6 ps. Every port register
+lies within 26.4 ps of the mean at SS (sign-off ``clocks``; 21.3 ps at TT and 20.3 ps at FF), where
+the base's lie within 11.6 ps.
+
+All 24 macro clock pins lie in the plan's window of 30 to 70 ps ahead of the register mean at SS,
+34.9 to 61.7 ps ahead (``make LEVEL=voq_slice_d64 clock-report``, against a mean of 333.6 ps over
+every register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pins
+     - Pins
+     - Lead on the register mean at SS (ps)
+   * - data macros, ``u_slice.u_bank*.u_data_a`` and ``u_data_b``
+     - 8
+     - 43.6 to 60.1
+   * - check macros, ``u_slice.u_bank*.u_check``
+     - 4
+     - 34.9 to 53.3
+   * - descriptor macros, ``u_slice.u_bank*.u_desc``
+     - 4
+     - 46.2 to 51.2
+   * - link files, ``u_slice.u_link*`` (``rclk`` and ``wclk``)
+     - 4
+     - 52.8 to 61.0
+   * - queue-state files, ``u_slice.u_qstate*`` (``rclk`` and ``wclk``)
+     - 4
+     - 58.7 to 61.7
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the workload at 1.111 ns and analyses the static drop at the same grade, against the
+whole 3% limit of each rail, as for the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``voq_slice_d64``, 900 MHz
+     - Source
+   * - Power at the workload, total
+     - 79.7 mW
+     - sign-off ``power``, ``test=workload``, mode ``func``, TT
+   * - of it in the 20 macros
+     - 62.5 mW
+     - as above
+   * - without the macros
+     - 17.2 mW
+     - as above
+   * - Static drop, VDD
+     - 0.97% (6.8 mV), at ``u_slice.u_qstate0.u_ram``
+     - sign-off ``ir``
+   * - Static drop, VSS
+     - 1.50% (10.5 mV), at ``u_slice.u_bank0.u_desc.u_ram``
+     - as above
+
+The macro power follows the base's rule (Power and static drop above). Sign-off adds 3.871 mW to
+each 256x256 macro and 1.371 mW to each other macro, but nothing to the two 64x64 register files,
+which draw 2.32 and 2.34 mW by their Liberty power at the workload, above the 1.5 mW estimate
+(``make LEVEL=voq_slice_d64 power-estimate``, runs/37). The power and drop figures are therefore
+estimates. The bumps stand on the base's 50 um grid (``signoff/voq_slice_d64.power.toml``). Each
+rail has 24 bumps, eight columns of three, and each bump feeds the three M9 straps of its rail under
+its pad, so VDD and VSS are fed at 72 points each. The base's east VDD column is left out, as its
+straps are. The top level counts its own drop on top of the block's, as for the base.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Scan has the base's 16 chains, with 412 or 413 flops each, 6,600 in all. Counting the flops and the
+inverters between them, the chains of ``scan_in[1]``, ``scan_in[3]``, ``scan_in[5]``, ``scan_in[7]``,
+``scan_in[9]``, ``scan_in[11]`` and ``scan_in[12]`` pass an odd number of inversions, and the other
+nine an even number (``make LEVEL=voq_slice_d64 scan-shift``, which shifted bits through all 16
+without error). The final DEF holds the base's 504 spare cells in 18 clusters, the 36 spare flops
+among them.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make LEVEL=voq_slice_d64 views`` builds the derivative's views from its final layout into
+``build/voq_slice_d64/views/``. They are made as the base's are, but the part has one grade, so the
+timing models are written with the constraints of the 900 MHz grade and there is one constraints
+file. The models' figures count from the clock edge with every port delay at 0, as the base's do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``voq_slice_d64.gds``
+     - top cell ``voq_slice_d64``; the SRAM macros are empty cells, taken by their LEF
+   * - Netlist
+     - ``voq_slice_d64.v``
+     - the final netlist in one module ``voq_slice_d64``; taps and fill cells are left out
+   * - Abstract
+     - ``voq_slice_d64.lef``
+     - committed as ``views/voq_slice_d64.lef``
+   * - Timing models
+     - ``voq_slice_d64_SS.lib``, ``voq_slice_d64_TT.lib``, ``voq_slice_d64_FF.lib``
+     - committed as ``views/voq_slice_d64_{SS,TT,FF}.lib``
+   * - Parasitics
+     - ``voq_slice_d64_SS.spef``, ``voq_slice_d64_TT.spef``, ``voq_slice_d64_FF.spef``
+     - one set of extraction rules, so the three differ only in name
+   * - Constraints
+     - ``voq_slice_d64_900mhz.sdc``
+     - functional mode, stand-alone, in ps and fF
+
+The abstract, the models and the constraints carry the final DEF's SHA-256 ``fa5549480c47`` at their
+head. The abstract and the models in ``views/`` are those of this layout, and sign-off's ``rebuilt``
+check of the passing sign-off run found them equal to the views that ``make LEVEL=voq_slice_d64
+views`` built.
+
+Timing model against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=voq_slice_d64 views-compare`` compares the derivative's models with its routed layout
+as the base's are compared, with the 900 MHz constraints on both sides. In run 37b every port lay
+within 10 ps at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, model less layout (ps)
+     - Port and figure
+     - Clock insertion, model and layout (ps)
+   * - SS
+     - +6.3
+     - ``frm_len[5]`` fall, clock to output, late
+     - 244.2 and 239.3 earliest, 367.2 and 361.7 latest
+   * - TT
+     - +5.7
+     - ``frm_data[44]`` fall, clock to output, late
+     - 179.7 and 175.2 earliest, 278.0 and 272.9 latest
+   * - FF
+     - +4.4
+     - ``frm_data[79]`` fall, clock to output, late
+     - 142.9 and 139.3 earliest, 226.6 and 222.6 latest
+
+The differences have the signs and sizes of the base's, which the section above traces to the clock
+port's driving cell in front of the model's lumped clock capacitance. At SS the model is up to 6.3 ps
+late at the outputs and 5.4 ps pessimistic for hold, and within 4.8 ps of the layout for setup at the
+inputs. As on the base, 84 port figures are untimed on both sides.
+
+No run on record has read the derivative's abstract back with OpenROAD's LEF reader, and no
+top-level placement or routing has used it.
+
+Pins
+----
+
+The pin tables are generated from the abstracts, that of ``voq_slice`` first and that of
+``voq_slice_d64`` second.
+
+.. include:: pin_table.rst
+
+.. include:: pin_table_d64.rst
