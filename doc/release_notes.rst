@@ -41,7 +41,17 @@ items come from the derivative's layout so far.
   routing starts, against the bound of 5.7, depending on the clock tree (runs/36).
 * The derivative's descriptor macros needed a clock correction of their own, 17.6 ps against the
   base's 24 ps, after its first layout read bank 0's descriptor macro 28.4 ps ahead of the register
-  mean, under the window of 30 ps.
+  mean, under the window of 30 ps (runs/37). The correction was derived from that one layout.
+* The derivative's layout takes 1,448 hold cells against the bound of 1,500 (the base takes 1,153).
+  We did not look into why it needs more.
+* The derivative's port registers lie up to 26.4 ps from the register mean at SS, inside sign-off's
+  55.6 ps but more than twice the base's 11.6 ps.
+* The derivative's worst VSS drop, 1.50%, is at bank 0's descriptor macro, where the base's is at a
+  queue-state file. Its 64x64 register files draw 2.3 mW each by their typical-only Liberty power,
+  above the specification's 1.5 mW estimate, so they carry no added figure.
+* The route figures M6 and the route start of the derivative rest on one placement at 8 threads. The
+  trials of runs/36 show that a change of the tree or of one row can move an excess of one track in
+  or out where detailed routing starts.
 
 Release 4.0
 -----------

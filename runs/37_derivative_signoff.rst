@@ -107,6 +107,56 @@ earlier measure. It was a one-off script and is not kept.
 The hold cells stand 52 under their bound, closer than the base's 1,153. The flow repairs hold on
 the derivative as on the base; we did not look further into why it needs more.
 
+37c, the power figures recorded
+-------------------------------
+
+``signoff run signoff/voq_slice_d64.toml -j 8 --record`` on the same layout with the corrected power
+file, to judge power and drop and to write the level's figures into ``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  power        3 of 3 items passed, 1978 s
+    PASS  ir           2 of 2 items passed, 2199 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS voq_slice_d64: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Power at the workload is 79.7 mW, 17.18 mW of it outside the macros (goal at most 21.806 mW), and
+the static drop is 0.97% on VDD and 1.50% on VSS. The record check is not applicable in a run that
+writes the record. The release run judges the level against these rows (runs/38).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 37a, trial A1
+     - 37c, kept layout
+     - Target
+   * - Setup, ``func`` at SS (ps)
+     - +152.9
+     - +126.2
+     - at least 70 (goal)
+   * - Hold at FF (ps)
+     - +8.0
+     - +10.4
+     - at least 0
+   * - Macro clock pins ahead of the register mean (ps)
+     - 28.4 to 61.2
+     - 34.9 to 61.7
+     - 30 to 70
+   * - Power less macros (mW)
+     - 17.17
+     - 17.18
+     - at most 21.806
+   * - Cell area (um2)
+     - 5,191.7
+     - 5,158.2
+     - at most 6,125
+   * - Static drop VDD, VSS
+     - 1.52% (VDD, provisional macro figures)
+     - 0.97%, 1.50%
+     - at most 3%
+
 CI on this state
 ----------------
 

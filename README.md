@@ -5,49 +5,51 @@ pipe. It takes 64-byte cells from the packet segmenter as two 256-bit beats, sta
 in 256 linked-list queues (128 destinations times two classes) over a shared buffer of 1,024 cells in
 20 SRAM macros, and sends a queue's head cell to the fabric cell framer when the scheduler grants it.
 It is one flat ASAP7 block with one layout and two speed grades, each a sign-off level of its own:
-`voq_slice` at 900 MHz and `voq_slice_1ghz` at 1.0 GHz.
+`voq_slice` at 900 MHz and `voq_slice_1ghz` at 1.0 GHz. From release 5.0 the same sources also give
+`voq_slice_d64`, the part for a fabric of 64 destinations (128 queues), with a layout of its own at
+900 MHz (`doc/layout_d64.png`).
 
-![Routed layout of release 4.0: the macro row along the south edge, the logic strip above it](doc/layout.png)
+![Routed layout of voq_slice, release 4.0 and 5.0: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 4.0 is commit 6bf10b1, signed off at both grades on the specification's outline.**
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of that commit, with an empty `build/`, gave
-SIGNOFF PASS for `voq_slice` and for `voq_slice_1ghz`, and every project check of `make signoff`
-passed (run 34). The die is 414.126 by 169.020 um, 2.450 times as wide as it is tall, 69,996 um2
-(final DEF SHA-256 6868ab988b06). The RTL and the locked bench are release 2.1's. The figures below
-come from run 34 unless a row names another. Later commits change notes, records, the bus-plan
-table's header and a report script that no build step runs (`scripts/drop_worst.py`).
+**Status: release 5.0's candidate is commit 14bda57; its release run (run 38) is in progress.**
+`voq_slice_d64` gave SIGNOFF PASS on its layout (die 405.108 by 165.240 um, aspect 2.452, 66,940 um2,
+final DEF SHA-256 fa5549480c47) in run 37c, and every project check of `make signoff` passed on that
+layout in run 37b. The base's layout rebuilds byte for byte from the release 5.0 sources (final DEF
+6868ab988b06, run 35), so `voq_slice` and `voq_slice_1ghz` keep release 4.0's figures (run 34); the
+release run signs off all three levels again. The derivative's figures below come from runs 37b and
+37c.
 
 ## Targets and results
 
-| Target | Specification or goal | 900 MHz | 1.0 GHz |
-|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns and 1.000 ns, slack >= 0 | +176.8 ps (`func`), +603.8 ps (`shift`) | +123.2 ps (`func`), +603.8 ps (`shift`) |
-| Spare-cell reserve, goal of the 1.0 GHz level | functional setup slack at SS >= 70 ps | | +123.2 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.3 ps (FF) | +6.3 ps (FF) |
-| Port budgets of every interface | 450 to 600 ps at 900 MHz, 405 to 540 ps at 1.0 GHz | sdc and slack pass | sdc and slack pass |
-| Port registers from the register mean at SS | 5% of the period: 55.6 ps, 50.0 ps | 11.6 ps | 11.6 ps |
-| Throughput, each way | 230 Gb/s at 900 MHz, 256 Gb/s at 1.0 GHz | 230.4 Gb/s | 256.0 Gb/s |
-| Grant to first egress beat, last ingress beat to status | at most 10 and 7 cycles | 8 and 5 cycles: RTL, and final netlist with SDF at SS and FF | the same |
-| Outline | about 2.5:1, at most 70,000 um2 | 414.126 by 169.020 um, aspect 2.450, 69,996 um2 (`make check-floorplan-final`) | one layout |
-| Macro clock pins before the register mean at SS (plan) | 30 to 70 ps | 24 of 24, 39.4 to 66.2 ps (`make clock-report`) | the same tree |
-| Ingress branch (plan) | at most 40 ps ahead on its placement estimate; the clock tree stage stops above it | on its leaves; the stage stops on a copy aimed over the cap (`make cts-lead-fault`, in CI) | the same tree |
-| Clock-pin slew at TT | at most 60 ps | 32.9 ps | 32.9 ps |
-| SLVT share | at most 25% of cells | 11.43% (`make slvt-share`) | one layout |
-| Hold cells (goal) | at most 1,500 | 1,153 (`make hold-cells`) | one layout |
-| Static IR drop per rail | at most 3% | VDD 1.36%, VSS 1.29% | VDD 1.51%, VSS 1.44% |
-| Power less macros at the workload, TT (goal) | at most 21.806 mW, 24.23 mW | 18.073 mW, total 82.50 mW | 20.067 mW, total 91.66 mW |
-| Standard-cell area (goal) | at most 6,125 um2 | 6,049.5 um2 | one layout |
-| Route start (flow rule, plan) | zero global-route excess; M6 over each register-file pair at most 5.7 nets a 9-track cell | 0 at the route stage and in each ECO round (`make route-start`); M6 5.31 and 4.06 (`make strip-usage`, run 33) | one layout |
-| Spare cells (plan) | 1 to 2% of synthesised cells, every point of the strip within 52.3 um of a cluster | 504 cells, 1.66% of 30,371, farthest point 51.9 um | one layout |
-| Timing model against the layout | within 10 ps at every port | 5.9 ps at SS, 4.9 at TT, 4.0 at FF (`make views-compare`) | the same models |
-| Pins | on their edges, in interface and bit order | every pin on its edge (`make check-floorplan-final`), in order (`make pin-table`, `doc/pin_table.rst`) | one layout |
-| Scan | 16 chains, `shift` at 100 MHz | 16 chains of 466 or 467 flops, shift simulation clean (`make scan-shift`) | one layout |
-| DRC and LVS | the kit's deck | clean | clean |
+| Target | Specification or goal | `voq_slice`, 900 MHz | `voq_slice_1ghz` | `voq_slice_d64`, 900 MHz |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns and 1.000 ns, slack >= 0 | +176.8 ps (`func`), +603.8 ps (`shift`) | +123.2 ps (`func`), +603.8 ps (`shift`) | +126.2 ps (`func`) |
+| Spare-cell reserve (goal) | functional setup slack at SS >= 70 ps at 1.0 GHz, and at 900 MHz for the derivative | | +123.2 ps | +126.2 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.3 ps (FF) | +6.3 ps (FF) | +10.4 ps (FF) |
+| Port budgets of every interface | 450 to 600 ps at 900 MHz, 405 to 540 ps at 1.0 GHz | sdc and slack pass | sdc and slack pass | sdc and slack pass |
+| Port registers from the register mean at SS | 5% of the period: 55.6 ps, 50.0 ps | 11.6 ps | 11.6 ps | 26.4 ps |
+| Throughput, each way | 230 Gb/s at 900 MHz, 256 Gb/s at 1.0 GHz | 230.4 Gb/s | 256.0 Gb/s | 230.4 Gb/s |
+| Grant to first egress beat, last ingress beat to status | at most 10 and 7 cycles | 8 and 5 cycles: RTL, and final netlist with SDF at SS and FF | the same | the same |
+| Outline | about 2.5:1; at most 70,000 um2, and 69,000 um2 at 50% for the derivative | 414.126 by 169.020 um, aspect 2.450, 69,996 um2 | one layout | 405.108 by 165.240 um, aspect 2.452, 66,940 um2, 50.0% (`make check-floorplan-final`) |
+| Macro clock pins before the register mean at SS (plan) | 30 to 70 ps | 24 of 24, 39.4 to 66.2 ps (`make clock-report`) | the same tree | 24 of 24, 34.9 to 61.7 ps |
+| Clock-pin slew at TT | at most 60 ps | 32.9 ps | 32.9 ps | 31.4 ps (run 37a) |
+| SLVT share | at most 25% of cells | 11.43% (`make slvt-share`) | one layout | 5.49% |
+| Hold cells (goal) | at most 1,500 | 1,153 (`make hold-cells`) | one layout | 1,448 |
+| Static IR drop per rail | at most 3% | VDD 1.36%, VSS 1.29% | VDD 1.51%, VSS 1.44% | VDD 0.97%, VSS 1.50% |
+| Power less macros at the workload, TT (goal) | at most 21.806 mW, 24.23 mW | 18.073 mW, total 82.50 mW | 20.067 mW, total 91.66 mW | 17.182 mW, total 79.71 mW |
+| Standard-cell area (goal) | at most 6,125 um2 | 6,049.5 um2 | one layout | 5,158.2 um2 |
+| Route start (flow rule, plan) | zero global-route excess; M6 over each register-file pair at most 5.7 nets a 9-track cell | 0 (`make route-start`); M6 5.31 and 4.06 (`make strip-usage`, run 33) | one layout | 0; M6 5.63 and 4.49 (runs/36, trial C1) |
+| Spare cells (plan) | 1 to 2% of synthesised cells, every point of the strip within 52.3 um of a cluster | 504 cells, 1.66% of 30,371, farthest point 51.9 um | one layout | 504 cells, 1.95% of 25,797, farthest point 50.5 um |
+| Timing model against the layout | within 10 ps at every port | 5.9 ps at SS, 4.9 at TT, 4.0 at FF (`make views-compare`) | the same models | 6.3, 5.7 and 4.4 ps |
+| Pins | on their edges, in interface and bit order | every pin on its edge, in order (`doc/pin_table.rst`) | one layout | the same (`doc/pin_table_d64.rst`) |
+| Scan | 16 chains, `shift` at 100 MHz | 16 chains of 466 or 467 flops, shift simulation clean (`make scan-shift`) | one layout | 16 chains of 412 or 413 flops, clean |
+| DRC and LVS | the kit's deck | clean | clean | clean |
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | How to rebuild it |
 |---|---|---|---|---|
+| 5.0 | 14bda57 (candidate) | the 64-destination part `voq_slice_d64` with its own outline and layout; the base rebuilt byte for byte | `voq_slice_d64`: SIGNOFF PASS, run 37c; release run 38 in progress | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 4.0 | 6bf10b1 | release 3.0's RTL and grades on the specification's outline, 2.45:1, with the added width in two station channels | SIGNOFF PASS at both levels and every project check, run 34 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 3.0 | 918c3e0 | the 1.0 GHz grade of the same layout, closed with a spare-cell reserve of 70 ps | SIGNOFF PASS at both levels and every project check, run 32 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 2.1 | ad98b74 | release 2.0's layout; bench cases for clock-gated loads, worst paths in `make signoff`, speed-grade study | SIGNOFF PASS and every own check, run 30 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
@@ -62,27 +64,29 @@ Each checkout builds from its own files and the installed tools; `build/` must s
 
 ## Closed and open
 
-Closed in release 4.0 (runs 33 and 34):
+Closed in release 5.0 (runs 35 to 37):
 
-* The die has the specification's shape at 2.450:1 and 69,996 um2; the 9.0 um of added width went
-  into the station channels of banks 1 and 2, where the write drops and the read chain's links meet.
-  Eight floorplans were judged at global route before the layout was built (runs/33).
-* Both grades are signed off on the one layout, with every goal, hold and clock target met. The
-  floorplan check holds the outline and the channel widths on the final layout in `make signoff`, and
-  rejects release 3.0's outline.
-* The views, pin table, integration notes, bus plan (slack per segment at both grades), bump feed
-  points, spare-cell reach and ECO base hash are renewed from the layout. Review rows O1 to O4 stand
-  in `doc/design_review.rst` with their runs.
-* CI is back under its aim of 20 minutes: 15 of 15 steps in 560 s by its own count on a clean clone
-  with an empty `HOME`. The table-bound check left CI with its reason (`scripts/ci.sh`); `make
-  signoff` runs it on every release, and its bad inputs stay in CI.
+* The RTL, the specification, the reference model and the bench take the destination count as a
+  parameter. At 128 the synthesized netlist and the final DEF are release 4.0's byte for byte, the
+  RTL is proved equal to release 4.0's netlist (`make equiv-release`), and every bench run's port
+  trace is unchanged. At 64 every bench run passes, with 230.4 Gb/s each way and 8 and 5 cycles, and
+  the bench stops on queues that coincide or on a destination that the part lacks (review D4).
+* The derivative's outline is the one at 50%: the macro row sets the width, and 604 rows are the most
+  that an aspect of 2.45 allows there. It starts detailed routing without excess; five floorplans were
+  judged, failed ones included (runs/36).
+* `voq_slice_d64` gave SIGNOFF PASS with every goal, hold and clock target met, and every project check
+  passed on its layout. Its views, pin table, bus plan, bump feed points, integration notes and
+  picture are committed. Review rows D1 to D5 stand in `doc/design_review.rst` with their runs.
+* CI gained the derivative's lanes: 23 of 23 steps passed in 1,345 s on a clean clone of 7fdcfec with
+  an empty `HOME`, beside a sign-off run on 8 threads (runs/37).
 
-Nothing is open: neither `signoff/pending` nor `tb/pending` exists. The known weaknesses, which no
-check fails, are listed by release in `doc/release_notes.rst`. The chief ones of release 4.0: the
-aspect is 2.45, the least that the plan takes, not 2.5; detailed routing starts without excess
-because the route stage routes again in full where its incremental update leaves one; the largest
-macro clock lead is 3.8 ps inside its window; hold at FF is +6.3 ps; the spare-cell reserve covers
-legs of 25 um only.
+Open: the release run of all three levels on a clean clone (run 38) has not ended. CI's time on idle
+cores was not measured with the derivative's lanes; beside a sign-off run it was 1,345 s, over the aim
+of 1,200 s. Neither `signoff/pending` nor `tb/pending` exists. The known weaknesses, which no check
+fails, are listed by release in `doc/release_notes.rst`. The chief ones of release 5.0: the
+derivative's queue-state pair reads 5.63 M6 nets a 9-track cell against the bound of 5.7; it uses
+1,448 of its 1,500 hold cells; the reference model has two age-summary flaws that show at other seeds
+than sign-off's at both sizes.
 
 ## Building
 
@@ -95,10 +99,8 @@ a chip must do are in `doc/integration.rst`; the plan, the review table and the 
 | Command | Result |
 |---|---|
 | `make ci` | the landing checks; the test command, which `.ci/run` calls |
-| `make signoff` | the layout to GDS, its views, sign-off of both levels and the project's checks |
+| `make signoff` | each part's layout to GDS, its views, sign-off of its levels and the project's checks: the base's two grades, then `voq_slice_d64` |
+| `make LEVEL=voq_slice_d64 TARGET` | any layout, view or check target for the derivative alone |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, on a clean checkout with an empty `build/` |
 
-`make ci` runs 15 steps in three lanes side by side on 15 threads (`tools/README.rst`). On a clean
-clone of commit a144045, which differs from 6bf10b1 in notes, the bus-plan table's header and the
-report script named above, `.ci/run` with an empty `HOME` passed 15 of 15 in 560 s by its own count
-(566 s with its package installs), 9.3 minutes, on otherwise idle cores (runs/34).
+`make ci` runs 23 steps in four lanes side by side on 15 threads (`tools/README.rst`).
