@@ -390,3 +390,13 @@ taps and fill.
      - 0
      - 34,072
      - 5,158
+   * - `38 release 5.0 <38_release_5_0.rst>`_
+     - 5f2dc48
+     - sign-off --release of the three levels, clean clone, the two parts side by side
+     - +126.2 at 900 MHz (``voq_slice_d64``, sign-off); the base as run 34
+     - 0
+     - +10.4 (FF, ``voq_slice_d64``, sign-off)
+     - 0
+     - 0
+     - 34,072
+     - 5,158
