@@ -59,3 +59,27 @@ The base's half:
     PASS  faults       7 of 7 items passed, 586 s
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS voq_slice: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS voq_slice_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+    SCAN-SHIFT PASS
+    latency-sdf 900mhz SS max: PASS
+    latency-sdf 900mhz FF min: PASS
+    latency-sdf 1ghz SS max: PASS
+    latency-sdf 1ghz FF min: PASS
+    route-start: every detailed route starts from a global route without excesses
+    PASS 1153 hold buffers, at most 1500
+    floorplan check: pass
+    the floorplan check (placed) rejected release 3.0's outline, as it must
+    the floorplan check (final) rejected release 3.0's outline, as it must
+    the floorplan check rejected the faulty floorplan, as it must
+    make signoff passed
+
+The base's half ended after 113 minutes, the derivative's after 49, and both ended with exit 0. All
+three levels gave SIGNOFF PASS with the release bars, and ``record`` found every figure of
+``runs/signoff.csv`` at each level: run 34's for the base, run 37c's for the derivative. Every
+project check of both halves passed, the table-bound check with the base's. The clone's tree was left
+unchanged but for the headers of the two bus-plan tables, which name the commit and time they were
+made from; both are committed as the run wrote them.
+
+The figures of release 5.0 are those of runs 34 (the base, whose layout did not change) and 37c (the
+derivative), which this run repeated. Not run here: CI on idle cores, and ``make equiv-release``,
+which ran in runs/35 on commit 8c04a4b and does not belong to ``make signoff``.

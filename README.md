@@ -11,13 +11,13 @@ It is one flat ASAP7 block with one layout and two speed grades, each a sign-off
 
 ![Routed layout of voq_slice, release 4.0 and 5.0: the macro row along the south edge, the logic strip above it](doc/layout.png)
 
-**Status: release 5.0's candidate is commit 5f2dc48; its release run (run 38) has signed off two of
-three levels and is running the third.** On a clean clone of that commit with an empty `build/`,
-`voq_slice_d64` gave SIGNOFF PASS with the release bars and every project check of its `make
-signoff` passed, and `voq_slice` gave SIGNOFF PASS; `voq_slice_1ghz` and the base's project checks
-had not ended when this was written. The base's layout is release 4.0's byte for byte (final DEF
-6868ab988b06), so its figures below are run 34's. The derivative's die is 405.108 by 165.240 um,
-aspect 2.452, 66,940 um2 (final DEF fa5549480c47); its figures come from runs 37 and 38.
+**Status: release 5.0 is commit 5f2dc48, signed off at all three levels.** The two halves of `make
+signoff SIGNOFF_FLAGS=--release` ran side by side on a clean clone of that commit with an empty
+`build/`, gave SIGNOFF PASS for `voq_slice`, `voq_slice_1ghz` and `voq_slice_d64`, and every project
+check passed (run 38). The base's layout is release 4.0's byte for byte (final DEF 6868ab988b06), so
+its figures below are run 34's, which run 38 repeated. The derivative's die is 405.108 by 165.240 um,
+aspect 2.452, 66,940 um2 (final DEF fa5549480c47); its figures come from runs 37 and 38. Later
+commits change notes, records and the bus-plan tables' headers only.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ aspect 2.452, 66,940 um2 (final DEF fa5549480c47); its figures come from runs 37
 
 | Release | Commit | What it is | Sign-off | How to rebuild it |
 |---|---|---|---|---|
-| 5.0 | 5f2dc48 (candidate) | the 64-destination part `voq_slice_d64` with its own outline and layout; the base rebuilt byte for byte | SIGNOFF PASS for `voq_slice_d64` and `voq_slice` in run 38; `voq_slice_1ghz` running | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
+| 5.0 | 5f2dc48 | the 64-destination part `voq_slice_d64` with its own outline and layout; the base rebuilt byte for byte | SIGNOFF PASS at all three levels and every project check, run 38 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 4.0 | 6bf10b1 | release 3.0's RTL and grades on the specification's outline, 2.45:1, with the added width in two station channels | SIGNOFF PASS at both levels and every project check, run 34 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 3.0 | 918c3e0 | the 1.0 GHz grade of the same layout, closed with a spare-cell reserve of 70 ps | SIGNOFF PASS at both levels and every project check, run 32 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
 | 2.1 | ad98b74 | release 2.0's layout; bench cases for clock-gated loads, worst paths in `make signoff`, speed-grade study | SIGNOFF PASS and every own check, run 30 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit |
@@ -64,7 +64,7 @@ Each checkout builds from its own files and the installed tools; `build/` must s
 
 ## Closed and open
 
-Closed in release 5.0 (runs 35 to 37):
+Closed in release 5.0 (runs 35 to 38):
 
 * The RTL, the specification, the reference model and the bench take the destination count as a
   parameter. At 128 the synthesized netlist and the final DEF are release 4.0's byte for byte, the
@@ -74,15 +74,15 @@ Closed in release 5.0 (runs 35 to 37):
 * The derivative's outline is the one at 50%: the macro row sets the width, and 604 rows are the most
   that an aspect of 2.45 allows there. It starts detailed routing without excess; five floorplans were
   judged, failed ones included (runs/36).
-* `voq_slice_d64` gave SIGNOFF PASS with every goal, hold and clock target met, and every project check
-  passed on its layout. Its views, pin table, bus plan, bump feed points, integration notes and
+* All three levels gave SIGNOFF PASS with the release bars, `voq_slice_d64` with every goal, hold
+  and clock target met, and every project check passed on both layouts (run 38). Its views, pin table, bus plan, bump feed points, integration notes and
   picture are committed. Review rows D1 to D5 stand in `doc/design_review.rst` with their runs.
 * CI gained the derivative's lanes: 23 of 23 steps passed in 1,345 s on a clean clone of 7fdcfec with
   an empty `HOME`, beside a sign-off run on 8 threads (runs/37).
 
-Open: the release run's third level, `voq_slice_1ghz`, and the base's project checks had not ended. CI's time on idle
-cores was not measured with the derivative's lanes; beside a sign-off run it was 1,345 s, over the aim
-of 1,200 s. Neither `signoff/pending` nor `tb/pending` exists. The known weaknesses, which no check
+Open: CI's time on idle cores was not measured with the derivative's lanes; beside a sign-off run it
+was 1,345 s, over the aim of 1,200 s, and the lanes' threads have been rebalanced since (runs/37).
+Neither `signoff/pending` nor `tb/pending` exists. The known weaknesses, which no check
 fails, are listed by release in `doc/release_notes.rst`. The chief ones of release 5.0: the
 derivative's queue-state pair reads 5.63 M6 nets a 9-track cell against the bound of 5.7; it uses
 1,448 of its 1,500 hold cells; the reference model has two age-summary flaws that show at other seeds
