@@ -80,8 +80,9 @@ Closed in release 5.0 (runs 35 to 38):
 * CI gained the derivative's lanes: 23 of 23 steps passed in 1,345 s on a clean clone of 7fdcfec with
   an empty `HOME`, beside a sign-off run on 8 threads (runs/37).
 
-Open: CI's time on idle cores was not measured with the derivative's lanes; beside a sign-off run it
-was 1,345 s, over the aim of 1,200 s, and the lanes' threads have been rebalanced since (runs/37).
+Open: CI is over its aim of 20 minutes. On a clean clone of commit a478def with an empty `HOME` and
+otherwise idle cores, `.ci/run` passed 23 of 23 in 1,353 s by its own count; the two function lanes
+(bench, coverage and mutants of each part, 6 threads each) set that time.
 Neither `signoff/pending` nor `tb/pending` exists. The known weaknesses, which no check
 fails, are listed by release in `doc/release_notes.rst`. The chief ones of release 5.0: the
 derivative's queue-state pair reads 5.63 M6 nets a 9-track cell against the bound of 5.7; it uses
