@@ -100,12 +100,24 @@ module voq_grant #(
     end
   end
 
+  // The count stays 0 from reset until the first write of CREDITS takes effect: a pulse sampled
+  // before that edge is lost.
+  logic credits_written;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits_written <= 1'b0;
+    end else if (credits_write) begin
+      credits_written <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 6'd0;
     end else if (credits_write) begin
       credits <= credits_value;
-    end else begin
+    end else if (credits_written) begin
       credits <= credit_sum[5:0];
     end
   end

@@ -18,8 +18,8 @@ foreach inst [$block getInsts] {
 }
 
 # CHANGE
-# The spare clusters leave every point of the logic strip within 22.4 um east-west and 29.9 um
-# north-south of a cluster centre, and a cluster's cells lie within 3.5 um of it. A spare is taken only
+# The spare clusters leave every point of the logic strip within the reach of a cluster centre that
+# the plan gives for each part, and a cluster's cells lie within 3.5 um of it. A spare is taken only
 # within 56 um of the point where the change needs it, measured east-west plus north-south (plan,
 # Spare cells).
 set eco_reach 56.0

@@ -35,8 +35,8 @@ set strap_pitch [expr {28 * 3 * double($m7_pitch) / $dbu}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset -starts_with POWER
 
-# M8 and M9 carry power only. The M9 straps lie under the bump grid of 50 um per rail, with VDD at
-# 12.78 um from the die's west edge and every 50 um from there, and VSS 25 um east of each.
+# M8 and M9 carry power only. The M9 straps lie under the bump grid of 50 um per rail, a VDD column
+# every 50 um and a VSS column 25 um east of each; the integration notes give the columns of each part.
 # The M8 straps repeat with the M6 straps, every 5.4 um a rail, because the narrow M7 straps between
 # them are the weak link of the grid: with M8 every 25 um the M7 runs reached 12.5 um, and cells right
 # under a bump already saw 41 mV of drop on VSS.
@@ -45,8 +45,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 0
 # the centre where a single strap of 6 um stood. The rule deck allows M9 at most 2 um wide (M9.W.5) and
 # wants 1 um between long M9 edges (M9.S.8); the grid generator dropped the middle strap of a rail when
 # the straps stood 3.0 or 3.8 um apart, and kept all three at 4.4. The three straps carry 5.4 um of
-# metal, against the 6 um that brought the top of the die, 28 um from the nearest VDD bump row, within
-# the drop limit; a single 1.6 um strap left 3.2% there. They span 10.6 um, within a bump's pad.
+# metal, close to the single 6 um strap that they replace. They span 10.6 um, within a bump's pad.
 # The bump feed points of the sign-off configuration are taken from the strap centres.
 foreach {net centre} {VDD 9.5 VSS 34.5} {
     foreach shift {-4.4 0.0 4.4} {

@@ -93,7 +93,7 @@ check_placement
 # SPARE CELLS
 # Clusters of spare cells stand in nine columns across the logic strip, one row under the register
 # files and one over them, so that no cluster crowds the pin edges of the files. Every point of the
-# strip then lies within 22.4 um east-west and 29.9 um north-south of a cluster centre (plan, Spare
+# strip then lies within the reach of a cluster centre that the plan gives for each part (plan, Spare
 # cells). Each cluster has two scan flops and 22 gates, in the proportions that the synthesised
 # netlist uses, with a buffer for a long wire. They take the free sites nearest their centre once the
 # logic is placed, so the logic stands as it would without them, and are fixed from then on. The
