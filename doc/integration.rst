@@ -153,9 +153,10 @@ Scheduler
 
 Framer
   Takes every beat without back-pressure and returns one ``frm_credit`` pulse for each cell it frees.
-  A cell that ends without ``frm_last`` was cut by a reset and must be dropped. After a reset of the
-  slice, software waits until the framer is empty and then writes its depth in cells into
-  ``CREDITS``; credits returned before that write are ignored.
+  Each edge at which ``frm_credit`` is sampled 1 is one pulse. A cell that ends without ``frm_last``
+  was cut by a reset and must be dropped. After a reset of the slice, software waits until the framer
+  is empty and then writes its depth in cells into ``CREDITS``; credits returned before that write are
+  lost.
 
 Software
   Writes ``CONTROL.age_shift`` (at most 12) and ``CREDITS`` after every reset. Counters wrap at 2^32 and

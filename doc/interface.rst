@@ -3,9 +3,11 @@ Interface of voq_slice and voq_slice_d64
 
 The slice has one clock, ``clk`` (``core_clk``, 1.111 ns, or 1.000 ns in the 1.0 GHz grade), and one
 reset input, ``rst_n``. Every port is sampled or driven by a register on the rising edge of ``clk``.
-Below, "edge t" is a rising edge of ``clk``, and a transfer on a valid/ready interface happens at the
-edge where both are 1. Counts of cycles are counts of edges from the edge that takes a transfer, so
-every bound below holds at both grades.
+Below, "edge t" is a rising edge of ``clk``, and a transfer on a valid/ready interface happens at
+the edge where both are 1. On these interfaces only the segmenter must hold an offer until it is
+taken. The scheduler and the link monitor may change or withdraw theirs, and only the values at the
+edge that takes the transfer count. Counts of cycles are counts of edges from the edge that takes a
+transfer, so every bound below holds at both grades.
 
 Every bound below counts cycles from the edge that takes a transfer to the edge at which the
 neighbour samples the result. A "change after edge t" is seen by the neighbour at edge ``t+1``.
@@ -95,7 +97,8 @@ Ports
    * - ``seg_data``
      - in
      - 256
-     - beat data; beat 0 holds cell bytes 0 to 31, beat 1 bytes 32 to 63
+     - beat data; beat 0 holds cell bytes 0 to 31, beat 1 bytes 32 to 63, byte ``k`` of a beat in
+       bits ``8k+7`` to ``8k``
    * - ``seg_last``
      - in
      - 1
@@ -167,7 +170,7 @@ Ports
    * - ``frm_data``
      - out
      - 256
-     - beat data, corrected
+     - beat data, corrected, in the byte order of ``seg_data``
    * - ``frm_last``
      - out
      - 1
@@ -266,7 +269,11 @@ A cell is two beats, beat 0 with ``seg_last`` 0 and beat 1 with ``seg_last`` 1. 
 consecutive cycles or with gaps. The sideband is taken with beat 0 and ignored on beat 1.
 
 * ``seg_ready`` falls only between cells, never between beat 0 and beat 1 of a cell, except in
-  reset. It is 0 between cells while the buffer has no cell to reserve for the next cell.
+  reset. It also stays 1 while an over-long cell is discarded, up to and including its beat with
+  ``seg_last`` 1. It is 0 between cells while the buffer has no cell to reserve for the next cell. A
+  cell freed by a grant can be reserved at the latest from the edge at which the framer samples its
+  beat 0, and cells freed by a flush at the latest from the edge after the one at which ``lnk_ready``
+  is sampled 1 again.
 * The slice takes at most one cell every two cycles, which the two-beat cell gives by itself, so
   ``seg_ready`` does not fall at full rate.
 * The stamp of a cell is the value of the time counter (``TIME``) as sampled at the edge that took
@@ -346,23 +353,22 @@ holds up to two grants. ``sch_grant_ready`` is 0 while both places are full.
 Credits
 -------
 
-The credit count is 0 after reset. Software writes ``CREDITS`` with the framer's depth in cells
-once the framer holds no cell and owes no credit. A credit pulse during reset or before that write
-is lost. From then on the count falls by
-one at each launch and rises by one at
-each ``frm_credit`` pulse and at each dropped grant. Two of these on one edge add up. A write of
-``CREDITS`` on an edge that also launches or returns a credit sets the written value, and the launch
-or return of that edge is lost, so software writes it only while egress is idle. The count is 6 bits
-and holds at 63.
+The credit count is 0 from reset until the first write of ``CREDITS`` takes effect. Software writes
+``CREDITS`` with the framer's depth in cells once the framer holds no cell and owes no credit. Each
+edge at which ``frm_credit`` is sampled 1 is one pulse. A pulse sampled at edge ``t`` changes the
+count at edge ``t+1``. A pulse sampled during reset or before the edge at which that write takes
+effect is lost. From then on the count falls by one at each launch and rises by one at each pulse
+and at each dropped grant. Two of these on one edge add up. A write of ``CREDITS`` on an edge that
+also launches or returns a credit sets the written value, and the launch or return of that edge is
+lost, so software writes it only while egress is idle. The count is 6 bits and holds at 63.
 
 Link events and flushes
 -----------------------
 
 * An event with ``lnk_up`` 0 marks the destination down from the edge after the one that takes it,
-  and starts a flush of both its queues. ``lnk_ready`` is sampled 0 from the second edge after the
-  event until the flush ends, and is sampled 1 again at most 32 cycles after the event was taken. A
-  second event may be taken on the edge right after the first, and its flush also ends before
-  ``lnk_ready`` is sampled 1 again.
+  and starts a flush of both its queues. ``lnk_ready`` is sampled 0 from the edge after a down event
+  until the flush ends, and is sampled 1 again at most 32 cycles after the event was taken. An up
+  event leaves ``lnk_ready`` at 1.
 * A flush removes every cell of the destination whose beat 1 was taken at or before the edge that
   took the event. These cells are freed, not sent, and count in ``CELLS_FLUSHED``. A cell of the
   destination whose beat 1 comes later is dropped at beat 1 (see Ingress), so a cell never waits
@@ -370,7 +376,8 @@ Link events and flushes
 * A grant for the destination that launched before the down event is served or dropped as in
   Grants. A grant that the slice still holds at the event, or that is taken after it and before
   ``lnk_ready`` rises, may be served or dropped; the order is free. A grant taken after
-  ``lnk_ready`` rises, while the destination is still down, is dropped.
+  ``lnk_ready`` rises is judged at its launch as in Grants, so it is dropped if it launches while the
+  destination is still down.
 * An event with ``lnk_up`` 1 marks the destination up from the edge after the one that takes it. It
   starts no flush. A down event for a destination that is already down flushes again.
 * A flush and an allocation can meet on the last free cell. Both complete, and the free list stays
@@ -405,7 +412,8 @@ and more around dequeues, new cells and flushes:
 * From a down event until 16 cycles after its flush ends, a summary may still show the destination's
   cells and ages.
 
-Outside these windows the summary sampled at edge ``t`` equals the definition above at edge ``t-1``.
+Outside these windows the summary sampled at edge ``t`` equals the definition above with the ages as
+they stand before edge ``t-1``, without that edge's tick or reload.
 
 Registers
 ---------
@@ -525,16 +533,19 @@ For ``TIME`` this is the count sampled at that edge, before its increment.
 Counters are 32 bits and wrap. A read excludes an increment made on the edge at which it samples the
 counter, which shows in the next read. A counter includes an event in every read taken 16 cycles or
 more after the edge at which the event is seen at the ports (the edge that takes beat 1 for ingress
-counters, the edge that samples beat 0 for egress and error counters, the launch of the grant for
-``GRANT_EMPTY``, the end of the flush for ``CELLS_FLUSHED``), and in no read taken 4 cycles or more
-before that edge. After 16 cycles without a transfer at any port, every counter is exact.
+counters, or the second beat 0 of an over-long cell, the edge that samples beat 0 for egress and
+error counters, the launch of the grant for ``GRANT_EMPTY``, the end of the flush for
+``CELLS_FLUSHED``), and in no read taken 4 cycles or more before that edge. After 16 cycles without
+a transfer at any port, every counter is exact.
 
 ``ECC_INJECT`` holds bits 8:0 ``bit``, bit 9 ``double``, bit 10 ``parity`` and bit 31 ``armed``.
 While ``armed`` is 1, the next cell that is queued (counted in ``CELLS_IN``) and whose beat 1 is
 taken at or after the edge at which the write takes effect is stored with cell data bit ``bit``
 inverted (bit ``b`` is byte ``b >> 3`` of the cell), with bit ``bit ^ 1`` inverted too when
 ``double`` is 1, and with its descriptor parity inverted when ``parity`` is 1. ``armed`` then
-clears. Dropped cells leave it armed. The check bits are those of the data as received.
+clears, so a read taken after the edge that takes that cell's beat 1 returns ``armed`` 0 unless a
+write has armed it again. Dropped cells leave it armed. The check bits are those of the data as
+received.
 
 Errors
 ------
