@@ -526,7 +526,9 @@ Clock
   the mean, 50 ps at 1.0 GHz, and its extracted lead reads about 5 ps over the placement estimate,
   so the lead on the estimate is capped at 40 ps and the clock tree stage stops over the cap. Where
   the three cannot be moved together, with the write register no later than the beat registers,
-  they stay on their leaves, as in release 3.0's layout (runs/31).
+  they go back on their leaves and are tried again with the beats aimed 30 and then 25 ps before the
+  mean, each gate also offered the feeds of the earlier tries; if no try holds, they stay on their
+  leaves, as in release 3.0's layout (runs/31 and 39).
 * Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and nothing else may. From release
   2.0 the layout has at most 1,500 hold cells; runs/21 gives their causes.
 * Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar.

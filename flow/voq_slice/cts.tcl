@@ -434,6 +434,12 @@ proc feed_gate {gate target index {floor -inf}} {
         lappend candidates $net
     }
     lappend candidates {*}[nearby_clock_nets $gate 150.0 8 [concat [list $leaf] $candidates] $target]
+    foreach name $::ingress_feed_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && $net ne $leaf && $net ni $candidates} {
+            lappend candidates $net
+        }
+    }
 
     set buffer [odb::dbInst_create $block [lindex $branch_masters 0] ingress_branch_$index]
     $buffer setLocation {*}[$gate getLocation]
@@ -482,6 +488,9 @@ proc feed_gate {gate target index {floor -inf}} {
     if {[$buffer_input getNet] ne "NULL"} {
         $buffer_input disconnect
     }
+    if {$net ne $leaf} {
+        lappend ::ingress_feed_nets [$net getName]
+    }
     if {$way eq "direct"} {
         $clock_term connect $net
         odb::dbInst_destroy $buffer
@@ -505,42 +514,48 @@ estimate_parasitics -placement
 set register_mean [register_mean]
 set start [lmap gate $gates {gate_register_arrival $gate}]
 
-set added {}
+# Where the write register cannot be clocked no later than the beat registers at the full lead, the
+# gates are put back on their leaves and tried again with the beats 5 and then 10 ps later. A retry
+# also offers each gate the feeds that the earlier tries took.
 set index 0
-foreach gate [lrange $gates 0 end-1] {
-    set buffer [feed_gate $gate [expr {$register_mean - $ingress_lead}] [incr index] \
+set ingress_feed_nets {}
+foreach beat_lead [list $ingress_lead [expr {$ingress_lead - 5.0}] [expr {$ingress_lead - 10.0}]] {
+    set added {}
+    foreach gate [lrange $gates 0 end-1] {
+        set buffer [feed_gate $gate [expr {$register_mean - $beat_lead}] [incr index] \
+            [expr {$register_mean - $ingress_floor_lead}]]
+        if {$buffer ne ""} {
+            lappend added $buffer
+        }
+    }
+    estimate_parasitics -placement
+    set beat_arrivals [lmap gate [lrange $gates 0 end-1] {gate_register_arrival $gate}]
+    set earliest_beat [tcl::mathfunc::min {*}$beat_arrivals]
+    set buffer [feed_gate [lindex $gates end] [expr {$earliest_beat - $ingress_write_aim}] [incr index] \
         [expr {$register_mean - $ingress_floor_lead}]]
     if {$buffer ne ""} {
         lappend added $buffer
     }
-}
-estimate_parasitics -placement
-set beat_arrivals [lmap gate [lrange $gates 0 end-1] {gate_register_arrival $gate}]
-set earliest_beat [tcl::mathfunc::min {*}$beat_arrivals]
-set buffer [feed_gate [lindex $gates end] [expr {$earliest_beat - $ingress_write_aim}] [incr index] \
-    [expr {$register_mean - $ingress_floor_lead}]]
-if {$buffer ne ""} {
-    lappend added $buffer
-}
 
-estimate_parasitics -placement
-set arrivals [lmap gate $gates {gate_register_arrival $gate}]
-set earliest_beat [tcl::mathfunc::min {*}[lrange $arrivals 0 end-1]]
-set write_arrival [lindex $arrivals end]
-set most_lead [expr {$register_mean - [tcl::mathfunc::min {*}$arrivals]}]
-foreach gate $gates begin $start arrival $arrivals {
-    puts [format "%s: registers clocked from %.1f to %.1f ps, %.1f ps before the register mean %.1f, fed from %s" \
-        [$gate getName] $begin $arrival [expr {$register_mean - $arrival}] $register_mean \
-        [[[$gate findITerm CLK] getNet] getName]]
-}
-if {$most_lead > $ingress_lead_limit} {
-    error [format "ingress branch: registers clocked %.1f ps before the register mean, over the cap of %.1f ps" \
-        $most_lead $ingress_lead_limit]
-}
-if {$write_arrival > $earliest_beat + $ingress_write_late} {
+    estimate_parasitics -placement
+    set arrivals [lmap gate $gates {gate_register_arrival $gate}]
+    set earliest_beat [tcl::mathfunc::min {*}[lrange $arrivals 0 end-1]]
+    set write_arrival [lindex $arrivals end]
+    set most_lead [expr {$register_mean - [tcl::mathfunc::min {*}$arrivals]}]
+    foreach gate $gates begin $start arrival $arrivals {
+        puts [format "%s: registers clocked from %.1f to %.1f ps, %.1f ps before the register mean %.1f, fed from %s" \
+            [$gate getName] $begin $arrival [expr {$register_mean - $arrival}] $register_mean \
+            [[[$gate findITerm CLK] getNet] getName]]
+    }
+    if {$most_lead > $ingress_lead_limit} {
+        error [format "ingress branch: registers clocked %.1f ps before the register mean, over the cap of %.1f ps" \
+            $most_lead $ingress_lead_limit]
+    }
+    if {$write_arrival <= $earliest_beat + $ingress_write_late} {
+        break
+    }
     foreach gate $gates leaf $leaves {
         set term [$gate findITerm CLK]
-        set feed [$term getNet]
         $term disconnect
         $term connect $leaf
     }
@@ -557,8 +572,12 @@ if {$write_arrival > $earliest_beat + $ingress_write_late} {
             remove_unloaded $net
         }
     }
-    set how [format "left on their leaves, since the moves put the write registers %.1f ps after the earlier beat registers" \
-        [expr {$write_arrival - $earliest_beat}]]
+    puts [format "beats aimed %.1f ps before the register mean: the write registers %.1f ps after the earlier beat registers" \
+        $beat_lead [expr {$write_arrival - $earliest_beat}]]
+    estimate_parasitics -placement
+}
+if {$write_arrival > $earliest_beat + $ingress_write_late} {
+    set how "left on their leaves"
 } else {
     # A leaf that is removed may take an unloaded net above it along, so each is found again by name.
     set names [lmap leaf $leaves {$leaf getName}]
@@ -568,7 +587,7 @@ if {$write_arrival > $earliest_beat + $ingress_write_late} {
             remove_unloaded $leaf
         }
     }
-    set how "moved"
+    set how [format "moved, the beats aimed %.1f ps before the register mean" $beat_lead]
 }
 global_connect
 estimate_parasitics -placement
