@@ -103,8 +103,8 @@ delays at SS and FF (``make latency-sdf``). The latencies keep their cycle count
 
 A chip picks its grade as follows:
 
-* It reads the grade's constraints, ``voq_slice_900mhz.sdc`` or ``voq_slice_1ghz.sdc`` (Hand-off
-  views), or sets ``VOQ_GRADE`` to ``900mhz`` or ``1ghz`` where it sources the block's own
+* It reads the grade's constraints at each corner, ``voq_slice_900mhz_SS.sdc`` and its TT and FF
+  files or ``voq_slice_1ghz_SS.sdc`` and its TT and FF files (Hand-off views), or sets ``VOQ_GRADE`` to ``900mhz`` or ``1ghz`` where it sources the block's own
   constraints.
 * It clocks all four slices and their neighbours (segmenter, framer, scheduler, link monitor and
   register host) at that grade's period. The neighbours share the slice's clock, and the budgets
@@ -339,7 +339,7 @@ Hand-off views
 
 ``make views`` builds the views from the final layout into ``build/voq_slice/views/``. One GDS, one
 netlist, one abstract, and parasitics and a timing model for each corner serve both grades. Each
-grade has a constraints file of its own. Each corner's timing model is written in a session of its
+grade has a constraints file of its own at each corner. Each corner's timing model is written in a session of its
 own, from the 1.0 GHz grade's functional constraints without their ``set_driving_cell`` lines, since
 the clock port's driving cell would otherwise be counted into every arc of the model. The models'
 figures count from the clock edge with every port delay at 0, so the period and the port budgets do
@@ -368,8 +368,8 @@ not enter them, and they serve the 900 MHz grade alike.
      - ``voq_slice_SS.spef``, ``voq_slice_TT.spef``, ``voq_slice_FF.spef``
      - the kit has one set of extraction rules, so the three differ only in name
    * - Constraints
-     - ``voq_slice_900mhz.sdc``, ``voq_slice_1ghz.sdc``
-     - functional mode of each grade, stand-alone, in ps and fF
+     - ``voq_slice_900mhz_{SS,TT,FF}.sdc``, ``voq_slice_1ghz_{SS,TT,FF}.sdc``
+     - functional mode of each grade at each corner, stand-alone, in ps and fF
 
 The abstract, the models and the constraints carry at their head the generator and the SHA-256 of
 the final layout's DEF that they were made from. They contain no date or path. Three builds of the
@@ -388,9 +388,13 @@ the block uses is obstructed over the whole block.
 
 Each grade's constraints name the clock and its uncertainty, the derates, the functional mode's case
 analysis, each interface's port budgets, the driving cell of every input, the load of every output
-and the reset's bound. The two files differ only in the period and the budgets, and they source no
-other file. Each budget counts from the mean arrival of the clock at the block's registers, as in
-the table above. The derates on the SRAM macros name their Liberty cells, so they apply only where
+and the reset's bound, and they source no other file. Each budget counts from the mean arrival of
+the clock at the block's registers, as in sign-off: every port delay names, with ``-reference_pin``,
+the clock pin of the register whose arrival lies nearest the mean at that corner, which the
+delivered netlist holds. A top level that instantiates the block prefixes the pin with the
+instance's path. The pin differs by corner, and so does the clock path that it shares with each port
+register, whose pessimism the timer removes, so each corner has its file; the files of one corner
+differ only in the period and the budgets. The derates on the SRAM macros name their Liberty cells, so they apply only where
 the block is timed flat with the SRAM views loaded.
 
 Timing model against the layout
@@ -404,6 +408,14 @@ times against them. It fails where one side times a port that the other does not
 differs by more than 10 ps, and it runs in ``make signoff``. ``make views-compare-fault`` weakens the
 layout's clock root buffer after the model was written, and the comparison then fails. On release
 4.0's layout every port lies within 5.9 ps at SS, 4.9 ps at TT and 4.0 ps at FF.
+
+The same target times the delivered constraints' budgets. At each corner it times the delivered
+netlist with that corner's parasitics and each grade's delivered constraints, and the routed layout
+with the same parasitics and the project's constraints of that grade, as sign-off times it, and
+compares every port's worst setup and hold slack. It fails where the two differ by more than 1 ps,
+where one side times a port that the other does not, or where a figure is missing.
+``make views-compare-budget-fault`` takes the reference pin out of the delivered constraints, so that
+every budget counts from the clock port, and the comparison must then fail.
 
 Releases 1.2 and 1.3 failed this comparison at ``seg_dest[4]``, by +11.2 ps of setup and -8.8 ps of
 hold (runs/20). Repair had taken out that input's port buffer, and its only load stood 105 um in, at
@@ -537,7 +549,7 @@ Grade and port budgets
 
 ``voq_slice_d64`` has one grade, 900 MHz, with a functional period of 1.111 ns. Its port budgets,
 uncertainty, derates, shift mode and reset bound are the base's at 900 MHz (Speed grades), and its
-constraints file is ``voq_slice_d64_900mhz.sdc`` (Hand-off views below). The layout was built for
+constraints files are ``voq_slice_d64_900mhz_{SS,TT,FF}.sdc`` (Hand-off views below). The layout was built for
 this grade alone, with setup repair aimed at a reserve of 70 ps at SS, and the sign-off run keeps
 that reserve.
 
@@ -674,7 +686,7 @@ Hand-off views
 ``make LEVEL=voq_slice_d64 views`` builds the derivative's views from its final layout into
 ``build/voq_slice_d64/views/``. They are made as the base's are, but the part has one grade, so the
 timing models are written with the constraints of the 900 MHz grade and there is one constraints
-file. The models' figures count from the clock edge with every port delay at 0, as the base's do.
+file at each corner. The models' figures count from the clock edge with every port delay at 0, as the base's do.
 
 .. list-table::
    :header-rows: 1
@@ -698,8 +710,8 @@ file. The models' figures count from the clock edge with every port delay at 0, 
      - ``voq_slice_d64_SS.spef``, ``voq_slice_d64_TT.spef``, ``voq_slice_d64_FF.spef``
      - one set of extraction rules, so the three differ only in name
    * - Constraints
-     - ``voq_slice_d64_900mhz.sdc``
-     - functional mode, stand-alone, in ps and fF
+     - ``voq_slice_d64_900mhz_{SS,TT,FF}.sdc``
+     - functional mode at each corner, stand-alone, in ps and fF
 
 The abstract, the models and the constraints carry the final DEF's SHA-256 ``fa5549480c47`` at their
 head. The abstract and the models in ``views/`` are those of this layout, and sign-off's ``rebuilt``

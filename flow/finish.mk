@@ -52,7 +52,8 @@ $(FINAL_DIR)/$(FLOW_DESIGN).gds: $(FINAL_DIR)/$(FLOW_DESIGN).def $(FINAL_DIR)/$(
 # layout, and VIEWS_DIR another output folder.
 # One GDS, netlist, abstract, SPEF and timing model per corner serve both grades. The models are
 # written with the constraints of the layout's grade, and integration gets the constraints of each
-# grade in a file of its own.
+# grade and corner in a file of its own, since the port budgets count from a register that each
+# corner's session chooses.
 VIEWS_CORNERS := SS TT FF
 VIEWS_FROM ?= $(FINAL_DIR)
 VIEWS_COMMITTED := views
@@ -62,8 +63,9 @@ views_inputs := $(views_layout) $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/abstra
 	$(FLOW_SCRIPTS)/config.tcl $(FLOW_LEVEL_SETTINGS) constraints/voq_slice.sdc tools/finish.mk
 views_raw_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(corner).lib)
 views_libs := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).lib)
-views_raw_sdcs := $(foreach grade,$(GRADES),$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(grade).sdc)
-views_sdcs := $(foreach grade,$(GRADES),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(grade).sdc)
+views_grade_corners := $(foreach grade,$(GRADES),$(addprefix $(grade)_,$(VIEWS_CORNERS)))
+views_raw_sdcs := $(foreach name,$(views_grade_corners),$(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(name).sdc)
+views_sdcs := $(foreach name,$(views_grade_corners),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(name).sdc)
 views_session = VIEWS_GRADE=$(VIEWS_GRADE) VIEWS_SDC_GRADES="$(GRADES)" VIEWS_DATABASE=$(views_layout) \
 	$(FINISH_LAYOUT) $(FLOW_SCRIPTS)/views.tcl
 
@@ -76,13 +78,16 @@ $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_%.lib: $(views_inputs)
 
 $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_%.lib ;
 
-$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef $(views_raw_sdcs): $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_SS.lib ;
+$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef: $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_SS.lib ;
+
+views_raw_sdc_rule = $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_$(1)_%.sdc: $(VIEWS_DIR)/raw/$(FLOW_DESIGN)_%.lib ;
+$(foreach grade,$(GRADES),$(eval $(call views_raw_sdc_rule,$(grade))))
 
 $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(views_sdcs) $(views_libs) &: $(views_raw_libs) \
 		$(VIEWS_DIR)/raw/$(FLOW_DESIGN).lef $(views_raw_sdcs) $(VIEWS_FROM)/$(FLOW_DESIGN).def \
-		scripts/hand_off_views.py
+		$(VIEWS_FROM)/$(FLOW_DESIGN).v scripts/hand_off_views.py
 	python3 scripts/hand_off_views.py --raw $(VIEWS_DIR)/raw --layout $(VIEWS_FROM)/$(FLOW_DESIGN).def \
-		--model-grade $(VIEWS_GRADE) --grades $(GRADES) --out $(VIEWS_DIR)
+		--netlist $(VIEWS_FROM)/$(FLOW_DESIGN).v --model-grade $(VIEWS_GRADE) --grades $(GRADES) --out $(VIEWS_DIR)
 
 $(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(VIEWS_FROM)/$(FLOW_DESIGN).gds
 	cp $< $@
@@ -146,7 +151,7 @@ pin-table-fault:
 # serve the other grade alike.
 VIEWS_COMPARE_DIR := $(VIEWS_DIR)/compare
 views_compare_inputs := $(views_libs) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).spef) \
-	$(VIEWS_DIR)/$(FLOW_DESIGN)_$(VIEWS_GRADE).sdc scripts/timing_model_compare.tcl
+	$(views_sdcs) $(VIEWS_DIR)/$(FLOW_DESIGN).v scripts/timing_model_compare.tcl
 
 # $(1) is the output folder, $(2) a test case that changes the layout, $(3) the corner.
 views_compare = mkdir -p $(1) && \
@@ -154,11 +159,26 @@ views_compare = mkdir -p $(1) && \
 		COMPARE_PARASITICS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).spef COMPARE_GRADE=$(VIEWS_GRADE) \
 		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/layout.log 2>&1 && \
 	COMPARE_SIDE=model COMPARE_OUT=$(1) COMPARE_CORNER=$(3) COMPARE_MODEL=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).lib \
-		COMPARE_CONSTRAINTS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(VIEWS_GRADE).sdc \
+		COMPARE_CONSTRAINTS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(VIEWS_GRADE)_$(3).sdc \
 		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/model.log 2>&1
 
-# Each corner's model against the layout at that corner. The models are of the functional mode, the
-# only one that a top level times against them.
+# DELIVERED CONSTRAINTS AGAINST THE PROJECT'S
+# The delivered netlist with its parasitics and the delivered constraints of a grade and corner, and
+# the routed layout with the same parasitics and the project's constraints at that grade, as sign-off
+# times it. The comparison fails where a port's worst setup or hold slack differs by more than the
+# script's bound, or where one side times a port that the other does not.
+# $(1) is the output folder, $(2) the delivered constraints, $(3) the corner, $(4) the grade.
+views_budgets = mkdir -p $(1) && \
+	COMPARE_SIDE=project COMPARE_OUT=$(1) COMPARE_CORNER=$(3) COMPARE_GRADE=$(4) COMPARE_LAYOUT=$(views_layout) \
+		COMPARE_PARASITICS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).spef \
+		$(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/project.log 2>&1 && \
+	COMPARE_SIDE=delivered COMPARE_OUT=$(1) COMPARE_CORNER=$(3) COMPARE_GRADE=$(4) \
+		COMPARE_NETLIST=$(VIEWS_DIR)/$(FLOW_DESIGN).v COMPARE_PARASITICS=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(3).spef \
+		COMPARE_CONSTRAINTS=$(2) $(FINISH_LAYOUT) scripts/timing_model_compare.tcl > $(1)/delivered.log 2>&1
+
+# Each corner's model against the layout at that corner, then each grade's delivered constraints at
+# that corner against the project's. The models are of the functional mode, the only one that a top
+# level times against them.
 views-compare: $(views_compare_inputs)
 	@failed=; for corner in $(VIEWS_CORNERS); do \
 		if $(call views_compare,$(VIEWS_COMPARE_DIR)/$$corner,,$$corner); then \
@@ -167,6 +187,15 @@ views-compare: $(views_compare_inputs)
 			tail -n 20 $(VIEWS_COMPARE_DIR)/$$corner/layout.log $(VIEWS_COMPARE_DIR)/$$corner/model.log; \
 			failed="$$failed $$corner"; \
 		fi; \
+		for grade in $(GRADES); do \
+			folder=$(VIEWS_COMPARE_DIR)/$$corner/budgets_$$grade; \
+			if $(call views_budgets,$$folder,$(VIEWS_DIR)/$(FLOW_DESIGN)_$${grade}_$$corner.sdc,$$corner,$$grade); then \
+				echo; cat $$folder/budgets.txt; tail -n 1 $$folder/delivered.log; echo; \
+			else \
+				tail -n 20 $$folder/project.log $$folder/delivered.log; \
+				failed="$$failed $$corner/$$grade"; \
+			fi; \
+		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views-compare failed at$$failed"; exit 1; fi
 
@@ -182,6 +211,30 @@ views-compare-fault: $(views_compare_inputs)
 		echo "the comparison stopped for another reason"; exit 1; \
 	fi
 
+# Delivered constraints whose port delays have lost their reference pin, so that every budget counts
+# from the clock port, a whole insertion delay ahead of the registers. Outputs then lose setup at SS
+# and inputs lose hold at FF.
+VIEWS_BUDGET_FAULT_DIR := $(VIEWS_COMPARE_DIR)/budget_fault
+VIEWS_BUDGET_FAULT_GRADE := $(firstword $(GRADES))
+
+views-compare-budget-fault: $(views_compare_inputs)
+	@for corner in SS FF; do \
+		folder=$(VIEWS_BUDGET_FAULT_DIR)/$$corner; mkdir -p $$folder; \
+		delivered=$(VIEWS_DIR)/$(FLOW_DESIGN)_$(VIEWS_BUDGET_FAULT_GRADE)_$$corner.sdc; \
+		sed -E -f tests/cases/hand_off_sdc_unreferenced.sed $$delivered > $$folder/unreferenced.sdc || exit 1; \
+		if cmp -s $$delivered $$folder/unreferenced.sdc; then \
+			echo "$$corner: the fault case left $$delivered as it was"; exit 1; \
+		elif $(call views_budgets,$$folder,$$folder/unreferenced.sdc,$$corner,$(VIEWS_BUDGET_FAULT_GRADE)); then \
+			cat $$folder/budgets.txt; echo "$$corner: the comparison passed constraints without the reference pin"; exit 1; \
+		elif grep -q "off the project's" $$folder/delivered.log; then \
+			sed -n '/^Interface/,/^$$/p' $$folder/delivered.log; grep "off the project's" $$folder/delivered.log; \
+			echo "$$corner: the comparison failed constraints without the reference pin, as it must"; \
+		else \
+			tail -n 20 $$folder/project.log $$folder/delivered.log; \
+			echo "$$corner: the comparison stopped for another reason"; exit 1; \
+		fi; \
+	done
+
 # LAYOUT PICTURE
 # The README's picture of each part is committed, and this rule draws it again from the latest DEF.
 PICTURE_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,$(FLOW_BUILD)/$(stage)/$(FLOW_DESIGN).def)))
@@ -193,7 +246,7 @@ picture:
 		{ tail -20 $(FLOW_BUILD)/picture_log.txt; exit 1; }
 
 .PHONY: final gds views views-commit views-abstract-fault pin-table pin-table-fault views-compare views-compare-fault \
-	picture signoff-layout
+	views-compare-budget-fault picture signoff-layout
 final: $(FINAL_DIR)/$(FLOW_DESIGN).odb
 gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
 views: $(views_libs) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(FLOW_DESIGN)_$(corner).spef) \
@@ -226,8 +279,8 @@ $(foreach grade,$(GRADES),$(eval $(call finish_power_rules,$(grade))))
 # The in-flight table check runs at the base level only, whose runs hold the table of either part
 # (scripts/checks.mk).
 SIGNOFF_CHECKS ?= $(filter-out $(if $(LEVEL_SUFFIX),table-bound),scan-shift reset-x slvt-share bus-plan \
-	clock-report table-bound latency-sdf route-start hold-cells views-compare worst-paths spare-reach \
-	check-floorplan-final check-floorplan-fault)
+	clock-report table-bound latency-sdf route-start hold-cells views-compare views-compare-budget-fault \
+	worst-paths spare-reach check-floorplan-final check-floorplan-fault)
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 SIGNOFF_OUT ?= build/signoff/$(grade_level_900mhz)

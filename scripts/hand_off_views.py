@@ -26,6 +26,9 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 LAYOUT_HASH = ""
 
+# Tcl variable of the constraints that holds the port budgets' reference pin
+REFERENCE = "mean_arrival_pin"
+
 # Written reasons for the exceptions and the mode setting that the hand-off constraints carry.
 REASONS = {
     "set_case_analysis": "The functional mode holds scan_en at 0, so the scan multiplexers and the test "
@@ -263,7 +266,7 @@ def grade_title(grade):
     return f"{value} {'GHz' if unit == 'ghz' else 'MHz'}"
 
 
-def hand_off_sdc(raw, out, geometry, size, grade):
+def hand_off_sdc(raw, out, geometry, size, grade, corner):
     clock = None
     period = None
     uncertainty = {}
@@ -274,6 +277,7 @@ def hand_off_sdc(raw, out, geometry, size, grade):
     loads = {}
     drivers = {}
     reset_lines = []
+    references = set()
     for command in sdc_commands(read_text(raw)):
         words = command.split()
         name = words[0]
@@ -301,13 +305,15 @@ def hand_off_sdc(raw, out, geometry, size, grade):
             cases.append(f"set_case_analysis {words[1]} [get_ports {single_port(command)}]")
         elif name in ("set_input_delay", "set_output_delay"):
             match = re.match(rf"{name} (\S+) -clock \[get_clocks \{{(\S+)\}}\]( -min| -max)? -add_delay"
-                             r"( -reference_pin \[get_pins \{[^}]+\}\])? \[get_ports \{([^}]+)\}\]$", command)
+                             r"( -reference_pin \[get_pins \{([^}]+)\}\])? \[get_ports \{([^}]+)\}\]$", command)
             if not match or match.group(2) != clock:
                 fail(f"unexpected port delay: {command}")
             bound = (match.group(3) or "").strip()
-            port = match.group(5)
+            port = match.group(6)
+            references.add(match.group(5))
             if port == "rst_n":
-                reset_lines.append(f"set_input_delay -clock {clock} {number(match.group(1))} [get_ports rst_n]")
+                reset_lines.append(f"set_input_delay -clock {clock} -reference_pin ${REFERENCE} "
+                                   f"{number(match.group(1))} [get_ports rst_n]")
                 continue
             delays.setdefault((name, bound), {})[port] = number(match.group(1))
         elif name == "set_load":
@@ -333,6 +339,14 @@ def hand_off_sdc(raw, out, geometry, size, grade):
     if not clock or set(uncertainty) != {"setup", "hold"} or not propagated:
         fail("the constraints lack the clock, its uncertainty or its propagation")
 
+    # Without the reference pin a budget would count from the clock port, a whole insertion delay
+    # before the registers. The constraints name one pin for every port.
+    if None in references:
+        fail(f"{raw} has a port delay without a reference pin, so it was written before the clock tree")
+    if len(references) != 1:
+        fail(f"{raw} has port delays against {len(references)} reference pins, expected one")
+    reference = references.pop()
+
     # Each grade's file must have been written with that grade's constraints.
     if abs(float(period) - grade_period_ps(grade)) > 1.0:
         fail(f"{raw} has a period of {period} ps, not that of the {grade_title(grade)} grade")
@@ -346,7 +360,8 @@ def hand_off_sdc(raw, out, geometry, size, grade):
 
     lines = ["# " + line for line in header_lines(
         "Constraints", "flow/voq_slice/views.tcl and scripts/hand_off_views.py", committed=False)]
-    lines.append(f"# Functional mode of the {grade_title(grade)} grade. Times in ps, capacitance in fF.")
+    lines.append(f"# Functional mode of the {grade_title(grade)} grade at {corner}. Times in ps, capacitance "
+                 f"in fF.")
     lines += ["", "# CLOCK", f"create_clock -name {clock} -period {period} [get_ports {clock_port}]"]
     lines.append(f"set_clock_uncertainty -setup {uncertainty['setup']} [get_clocks {clock}]")
     lines.append(f"set_clock_uncertainty -hold {uncertainty['hold']} [get_clocks {clock}]")
@@ -370,8 +385,11 @@ def hand_off_sdc(raw, out, geometry, size, grade):
         lines.append(case)
 
     lines += ["", "# PORT BUDGETS"]
-    lines += comment("Each budget counts from the mean arrival of the clock at the block's registers. The "
-                     "integration notes give that arrival at each corner.")
+    lines += comment(f"Each budget counts from the clock's arrival at the register clock pin below, the one "
+                     f"nearest the mean arrival at the block's registers at {corner}. The pin differs by corner, "
+                     f"and so does the clock path that it shares with each port's register, whose pessimism "
+                     f"the timer removes. Within a top level the pin takes the path of the block's instance.")
+    lines.append(f"set {REFERENCE} [get_pins {{{reference}}}]")
     width, height = size
     for prefix, title in INTERFACES:
         ports = [port for port in all_ports if port.startswith(prefix)]
@@ -387,7 +405,8 @@ def hand_off_sdc(raw, out, geometry, size, grade):
             for port in chosen:
                 by_value.setdefault(table[port], []).append(port)
             for value, group in sorted(by_value.items(), key=lambda item: float(item[0])):
-                lines += command_lines(f"{name} -clock {clock} {bound} {value} {port_list(group, all_ports)}")
+                lines += command_lines(f"{name} -clock {clock} -reference_pin ${REFERENCE} {bound} {value} "
+                                       f"{port_list(group, all_ports)}")
     budgeted = {port for table in delays.values() for port in table}
     unbudgeted = set(all_ports) - budgeted - {clock_port, "rst_n"}
     if unbudgeted:
@@ -409,6 +428,28 @@ def hand_off_sdc(raw, out, geometry, size, grade):
 
     lines += ["", "# RESET"] + reset_lines
     write_text(out, "\n".join(lines) + "\n")
+    return reference
+
+
+# NETLIST
+def netlist_pin(netlist, pin):
+    """The cell of the instance that holds pin, named as the constraints name it, in the netlist."""
+    match = re.fullmatch(r"(.*[^\\])/([^/]+)", pin)
+    if not match:
+        fail(f"reference pin {pin} names no instance")
+    instance = re.sub(r"\\(.)", r"\1", match.group(1))
+    terminal = match.group(2)
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", instance):
+        written = re.escape(instance) + r"\s*\("
+    else:
+        written = re.escape("\\" + instance) + r"\s+\("
+    found = re.search(r"(?m)^\s*(\S+)\s+" + written, netlist)
+    if not found:
+        fail(f"the delivered netlist has no instance {instance}, which holds the reference pin")
+    connections = netlist[found.end() : netlist.find(");", found.end())]
+    if not re.search(r"\." + re.escape(terminal) + r"\(", connections):
+        fail(f"instance {instance} of the delivered netlist has no pin {terminal}")
+    return found.group(1)
 
 
 def main():
@@ -416,6 +457,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", required=True, help="folder of the views as the layout tool wrote them")
     parser.add_argument("--layout", required=True, help="DEF of the layout the views were written from")
+    parser.add_argument("--netlist", required=True, help="netlist that is handed off with the views")
     parser.add_argument("--out", required=True)
     parser.add_argument("--model-grade", required=True, help="grade that the timing models were written at")
     parser.add_argument("--grades", nargs="+", required=True, help="grades of the constraints, such as 1ghz")
@@ -438,11 +480,16 @@ def main():
     for corner in CORNERS:
         hand_off_liberty(f"{raw}/{DESIGN}_{corner}.lib", f"{out}/{DESIGN}_{corner}.lib", corner,
                          arguments.model_grade)
+    netlist = read_text(arguments.netlist)
     for grade in arguments.grades:
-        hand_off_sdc(f"{raw}/{DESIGN}_{grade}.sdc", f"{out}/{DESIGN}_{grade}.sdc", geometry,
-                     (float(size.group(1)), float(size.group(2))), grade)
+        for corner in CORNERS:
+            name = f"{DESIGN}_{grade}_{corner}.sdc"
+            reference = hand_off_sdc(f"{raw}/{name}", f"{out}/{name}", geometry,
+                                     (float(size.group(1)), float(size.group(2))), grade, corner)
+            cell = netlist_pin(netlist, reference)
+            print(f"views: the port budgets of {grade} at {corner} count from {reference} ({cell})")
     print(f"views: {out}/{DESIGN}.lef, the Liberty files at {', '.join(CORNERS)} and the constraints of "
-          f"{', '.join(arguments.grades)}, from the layout with DEF SHA-256 {LAYOUT_HASH[:12]}")
+          f"{', '.join(arguments.grades)} at each, from the layout with DEF SHA-256 {LAYOUT_HASH[:12]}")
 
 
 if __name__ == "__main__":

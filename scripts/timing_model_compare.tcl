@@ -1,12 +1,15 @@
 source flow/voq_slice/config.tcl
 set_thread_count 4
 
-# The script runs twice. The layout side times the routed layout and writes its figures. The model
-# side times the timing model as the top level will, inside a shell of the block's ports with the
-# hand-off constraints, and prints both side by side.
+# The script runs twice for the timing model. The layout side times the routed layout and writes its
+# figures. The model side times the timing model as the top level will, inside a shell of the block's
+# ports with the hand-off constraints, and prints both side by side.
+# It runs twice more for each grade's hand-off constraints. The project side times the routed layout
+# under the project's constraints and writes each port's worst slack. The delivered side times the
+# delivered netlist with its parasitics and the delivered constraints, and compares the two.
 set side $::env(COMPARE_SIDE)
-if {$side ni {layout model}} {
-    error "COMPARE_SIDE is '$side', expected layout or model"
+if {$side ni {layout model project delivered}} {
+    error "COMPARE_SIDE is '$side', expected layout, model, project or delivered"
 }
 set corner [expr {[info exists ::env(COMPARE_CORNER)] ? $::env(COMPARE_CORNER) : "SS"}]
 if {$corner ni {SS TT FF}} {
@@ -29,7 +32,7 @@ proc require {path} {
 foreach file $liberty_files(SS) {
     read_liberty [string map [list _SS_ _${corner}_] $file]
 }
-if {$side eq "layout"} {
+if {$side in {layout project}} {
     read_db [require $::env(COMPARE_LAYOUT)]
     read_spef [require $::env(COMPARE_PARASITICS)]
     set ::env(VOQ_MODE) func
@@ -75,9 +78,178 @@ if {$side eq "model"} {
     close $channel
     read_verilog $out/shell.v
     link_design ${design}_shell
+
+    # The port budgets count from a register clock pin, which the shell does not have. They are read
+    # from the clock edge here, and every port delay but the reset's is set to 0 below.
+    set channel [open [require $::env(COMPARE_CONSTRAINTS)]]
+    set constraints [read $channel]
+    close $channel
+    set constraints [regsub -all -line {^set \w+ \[get_pins .*$} $constraints ""]
+    set constraints [regsub -all { -reference_pin \$\w+} $constraints ""]
+    set channel [open $out/shell.sdc w]
+    puts -nonewline $channel $constraints
+    close $channel
+    read_sdc $out/shell.sdc
+}
+
+# DELIVERED SIDE
+# The delivered netlist is read as an integrator reads it. A reference pin that the netlist does not
+# hold stops read_sdc.
+if {$side eq "delivered"} {
+    foreach file $lef_files {
+        read_lef $file
+    }
+    read_verilog [require $::env(COMPARE_NETLIST)]
+    link_design $design
+    read_spef [require $::env(COMPARE_PARASITICS)]
     read_sdc [require $::env(COMPARE_CONSTRAINTS)]
 }
 set_propagated_clock [all_clocks]
+
+# PORT BUDGETS
+# Each port's worst setup and hold slack under the constraints as read, with the port delays that
+# they give. The parasitics must reach the same drivers on both sides, so the count of drivers
+# without them is compared too.
+proc port_slack {port bound} {
+    global picoseconds
+    if {[get_property $port direction] eq "input"} {
+        set path_ends [find_timing_paths -from $port -path_delay $bound -group_path_count 1]
+    } else {
+        set path_ends [find_timing_paths -to $port -path_delay $bound -group_path_count 1]
+    }
+    if {![llength $path_ends]} {
+        return ""
+    }
+    tcl::mathfunc::min {*}[lmap path_end $path_ends {expr {[$path_end slack] * $picoseconds}}]
+}
+
+# The row of {port direction check delivered project difference} with the largest difference
+proc largest {rows} {
+    set worst [lindex $rows 0]
+    foreach row $rows {
+        if {abs([lindex $row 5]) > abs([lindex $worst 5])} {
+            set worst $row
+        }
+    }
+    return $worst
+}
+
+if {$side in {project delivered}} {
+    set budget_figures [dict create]
+    with_output_to_variable annotation {report_parasitic_annotation}
+    foreach kind {unannotated "partially unannotated"} {
+        if {![regexp "Found (\\d+) $kind drivers" $annotation -> count]} {
+            error "no count of $kind drivers in: $annotation"
+        }
+        dict set budget_figures [list parasitics $kind] $count
+    }
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$name ne "clk"} {
+            dict set budget_figures [list $name $direction setup] [port_slack $port max]
+            dict set budget_figures [list $name $direction hold] [port_slack $port min]
+        }
+    }
+
+    set channel [open $out/${side}_figures.tcl w]
+    puts $channel [list set ${side}_figures $budget_figures]
+    close $channel
+    puts "$side figures: [dict size $budget_figures] in $out/${side}_figures.tcl"
+    if {$side eq "project"} {
+        exit 0
+    }
+    source [require $out/project_figures.tcl]
+
+    # COMPARISON
+    set disagree {}
+    set untimed {}
+    set rows {}
+    dict for {key project} $project_figures {
+        if {![dict exists $budget_figures $key]} {
+            lappend disagree "[join $key]: not in the delivered netlist"
+            continue
+        }
+        set delivered [dict get $budget_figures $key]
+        if {[lindex $key 0] eq "parasitics"} {
+            if {$delivered != $project} {
+                lappend disagree "[lindex $key 1] drivers: $project on the layout, $delivered on the netlist"
+            }
+        } elseif {$project eq "" && $delivered eq ""} {
+            lappend untimed [join $key]
+        } elseif {$project eq "" || $delivered eq ""} {
+            lappend disagree "[join $key]: project '$project', delivered '$delivered'"
+        } else {
+            lappend rows [list {*}$key $delivered $project [expr {$delivered - $project}]]
+        }
+    }
+    foreach key [dict keys $budget_figures] {
+        if {![dict exists $project_figures $key]} {
+            lappend disagree "[join $key]: not in the layout"
+        }
+    }
+    if {![llength $rows]} {
+        error "no port is timed on both sides"
+    }
+
+    # REPORT
+    # For the inputs and the outputs of each interface, the worst slack of each check on either side
+    # and the port with the largest difference.
+    set format "%-9s %-7s %-6s %5s %10s %9s %8s  %s"
+    set lines [list [format $format Interface Ports Check Count Delivered Project Diff. at]]
+    foreach prefix {seg_ lnk_ frm_ sch_ reg_ scan_ rst_n} {
+        foreach direction {input output} {
+            foreach check {setup hold} {
+                set selected [lsearch -all -inline -glob -index 0 $rows $prefix*]
+                set selected [lsearch -all -inline -exact -index 1 $selected $direction]
+                set selected [lsearch -all -inline -exact -index 2 $selected $check]
+                if {![llength $selected]} {
+                    continue
+                }
+                set delivered [tcl::mathfunc::min {*}[lmap row $selected {lindex $row 3}]]
+                set project [tcl::mathfunc::min {*}[lmap row $selected {lindex $row 4}]]
+                set worst [largest $selected]
+                lappend lines [format $format $prefix ${direction}s $check [llength $selected] \
+                    [format %.1f $delivered] [format %.1f $project] [format %+.1f [lindex $worst 5]] \
+                    [lindex $worst 0]]
+            }
+        }
+    }
+    set worst [largest $rows]
+    lappend lines ""
+    lappend lines "Largest difference [format %+.2f [lindex $worst 5]] ps, at [lindex $worst 0] [lindex $worst 2]."
+    lappend lines "[llength $rows] port figures timed on both sides, [llength $untimed] untimed on both."
+    if {[llength $untimed]} {
+        lappend lines "Untimed: [join [lsort -dictionary -unique [lmap item $untimed {lindex $item 0}]] {, }]."
+    }
+    lappend lines "[dict get $budget_figures {parasitics unannotated}] drivers without parasitics on both sides."
+    lappend lines ""
+    lappend lines "Worst slack in ps at $corner of the $::env(COMPARE_GRADE) grade. Delivered: the delivered netlist"
+    lappend lines "with its parasitics and the delivered constraints. Project: the routed layout with the same"
+    lappend lines "parasitics and the project's functional constraints, as sign-off times it. Diff.: delivered"
+    lappend lines "less project."
+    set channel [open $out/budgets.txt w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+
+    # VERDICT
+    # The two sides read the same parasitics in the same timer, and the delivered constraints name the
+    # register that the project's choose at this corner, so only rounding can part them.
+    foreach line [lrange $disagree 0 9] {
+        puts "differs: $line"
+    }
+    if {[llength $disagree]} {
+        error "[llength $disagree] port figures or parasitic counts differ in kind between the two sides"
+    }
+    set bound 1.0
+    if {abs([lindex $worst 5]) > $bound} {
+        error "the delivered constraints time [lindex $worst 0] [lindex $worst 2] [format %+.1f [lindex $worst 5]] ps\
+            off the project's, more than $bound ps"
+    }
+    puts "port budgets: every port's worst slack within $bound ps of the project's constraints"
+    exit 0
+}
 
 # A test case may change the layout after the model was written, to show that the comparison then
 # fails.

@@ -65,14 +65,18 @@ write_timing_model -library_name ${design}_$corner $raw_dir/${design}_$corner.li
 report_worst_slack -max
 report_worst_slack -min
 
-# The slow corner's session also writes the abstract and the constraints for integration. Those name
-# the driving cells, so the functional constraints are read again in full for each grade and written
-# with every name resolved. Each read replaces the clock and the port delays of the one before.
+# The slow corner's session also writes the abstract.
 if {$corner eq "SS"} {
     source flow/voq_slice/abstract.tcl
-    foreach hand_off_grade $hand_off_grades {
-        set ::env(VOQ_GRADE) $hand_off_grade
-        read_sdc constraints/voq_slice.sdc
-        write_sdc $raw_dir/${design}_$hand_off_grade.sdc
-    }
+}
+
+# CONSTRAINTS FOR INTEGRATION
+# Each corner's session writes them for each grade. They name the driving cells, and the port budgets
+# count from the register whose clock arrives nearest the mean at this corner, as in sign-off's session
+# of the corner. So the functional constraints are read again in full and written with every name
+# resolved. Each read replaces the clock and the port delays of the one before.
+foreach hand_off_grade $hand_off_grades {
+    set ::env(VOQ_GRADE) $hand_off_grade
+    read_sdc constraints/voq_slice.sdc
+    write_sdc $raw_dir/${design}_${hand_off_grade}_$corner.sdc
 }
