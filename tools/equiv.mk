@@ -114,7 +114,8 @@ equiv-place-fault: $(EQUIV_LAYOUT) $(EQUIV_DIR)/reference/reference.v $(EQUIV_DI
 # At NUM_DEST = 128 the RTL must elaborate to the logic that release 4.0 signed off. Release 4.0's
 # sources are taken from its commit and synthesized by its own script in a folder of their own, and
 # that netlist is proved equal to the present RTL. The scan outputs are tied low on both sides, so no
-# port is removed and scan_en is left free.
+# port is removed and scan_en is left free. It applies to checkouts up to 5f2dc48 (release 5.0):
+# release 5.1 changes the credit count's logic.
 EQUIV_RELEASE_COMMIT := 6bf10b1
 EQUIV_RELEASE_DIR := build/equiv_release
 EQUIV_RELEASE_TOP := voq_slice
