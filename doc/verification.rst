@@ -19,8 +19,8 @@ Testbench
    * - ``tb/voq_ref_model.sv``
      - package with the reference model class, the common types and the bench's random numbers
    * - ``tb/voq_framer_model.sv``
-     - framer of a given depth that returns a credit a given number of edges after each cell, and
-       flags an overflow
+     - framer of a given depth that returns a credit a given number of edges after each cell, or
+       holds its credits and returns them together or one at a time, and flags an overflow
    * - ``tb/voq_protocol_checker.sv``
      - port rules that need no model, among them the reset edges
    * - ``tb/voq_tb.sv``
@@ -62,6 +62,9 @@ specification at the edge of each transfer.
   is settled by the egress and counted as the specification says.
 * The model's credit count falls at each grant and rises at each credit pulse and each dropped grant.
   A grant that finds no credit waits for one, and waiting grants take returned credits in order.
+  The count stays 0 from a reset until the first ``CREDITS`` write takes effect, and a pulse sampled
+  before that edge is lost. A ``CREDITS`` write is applied ahead of the grant and the pulse of the
+  edge at which it takes effect, since a pulse sampled at edge ``t`` changes the count at ``t+1``.
 * A register read returns what the register holds at the edge after the one that takes the request,
   and a write takes effect at that edge, for age ticks one edge later. An ``ECC_INJECT`` write arms
   the cell whose beat 1 is taken on that edge or later.
@@ -188,7 +191,9 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
      - R17, D4
    * - ``resets``
      - A reset in traffic with two destinations down and cells held in the framer, then the replay of
-       the down table and the credits returned after reset. A reset with credits held, and one with none.
+       the down table and the credits returned after reset. Four resets with credits owed by the
+       framer and a grant before the first ``CREDITS`` write (Credits owed across a reset), and one
+       with none owed.
        Six resets of the minimum length from random states with a ``TIME`` read in the first cycle after.
        ``rst_n`` falling at each of seven edges around a beat 0, a beat 1, a grant, a link event and a
        register access. A cell cut between its beats.
@@ -426,6 +431,63 @@ The 1,748 variants that the release 2.0 bench caught were not run again on the f
 adds cases and removes none. Several of them were caught by one run only: entries 0 to 2's descriptor error bit at the descriptor write and the whole descriptor error
 bit by ``ecc``, ``splice_wait`` by ``flush``, the reset of ``ingress_pause`` by ``pause``, and the
 double-error setting of ``ECC_INJECT`` by ``regs``.
+
+Credits owed across a reset
+---------------------------
+
+The ``resets`` run holds the slice to the rule of the interface specification (Credits) that the
+credit count is 0 from a reset until the first write of ``CREDITS`` takes effect. In each of four
+cases the framer holds three cells and their credits through a reset of the minimum length, with
+``rst_n`` sampled low at edge ``e`` and high at ``f = e+4``. It returns the three credits at
+``f+9``, ``f+11`` and ``f+13``, and it is empty before software writes ``CREDITS``. No destination
+is down, so no flush follows the reset. The grant and the write are taken at the edges below, and
+the bench fails the run if either is taken elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 22 42
+
+   * - Case
+     - Grant
+     - ``CREDITS`` write
+     - Checks
+   * - 0
+     - empty queue, taken at ``f+17``
+     - 8, taken at ``f+60``, in effect at ``f+61``
+     - ``CREDITS`` reads 0 at ``f+14`` and ``f+40``, ``GRANT_EMPTY`` 0 at ``f+44`` and
+       ``CELLS_OUT`` 0 at ``f+48``. No beat is sampled from the reset up to ``f+61``. When idle after
+       the write, ``CREDITS`` reads 8 and ``GRANT_EMPTY`` 1.
+   * - 1
+     - queue holding a cell whose beat 1 was taken at ``f+8``, taken at ``f+17``
+     - as in case 0
+     - as in case 0, then ``CREDITS`` 8, ``GRANT_EMPTY`` 0 and ``CELLS_OUT`` 1, the cell checked
+       by the scoreboard
+   * - 2
+     - empty queue, taken at ``f+21``, a W edge
+     - 31, taken on the grant's edge
+     - ``CREDITS`` reads 0 at ``f+14``. When idle after the write, ``CREDITS`` reads 31 and
+       ``GRANT_EMPTY`` 1.
+   * - 3
+     - empty queue, taken at ``f+20``, an R edge
+     - as in case 2
+     - as in case 2
+
+``tests/cases/credits_before_write.patch`` takes the hold out of ``rtl/voq_grant.sv``, so that the
+count takes every pulse after the reset. With the patch, ``resets`` fails with seed 1 at both sizes,
+in Verilator and in the four-state simulator, with 11 mismatches:
+``CREDITS`` reads 3 at ``f+14`` in every case and at ``f+40`` in cases 0 and 1, ``GRANT_EMPTY``
+reads 1 at ``f+44`` in case 0, and in case 1 ``CELLS_OUT`` reads 1 at ``f+48`` and two beats are
+sampled up to ``f+61``. In case 2 ``CREDITS`` reads 32 after the write. Case 3 fails only its read
+at ``f+14``, and reads 31 after the write. The other eleven runs pass with the patch, at both sizes
+in Verilator. Sign-off's bench group (``signoff run signoff/voq_slice.toml --only bench``) on a copy
+of the tree with the patch fails ``resets`` alone, with the same 11 mismatches. Sign-off's faults
+group of ``voq_slice`` plants the patch in each run (fault ``credits_before_write``) and needs the
+bench to fail on it.
+
+On the present RTL the twelve runs pass with seed 1 at both sizes, in sign-off's bench group of
+``voq_slice`` and ``voq_slice_d64`` and in Verilator built with the options of ``make table-bound``.
+In the four-state simulator they pass at 128, and at 64 all but ``pause``, which fails there on the
+age summary for the reason given under Weaknesses.
 
 Latency with delays
 -------------------

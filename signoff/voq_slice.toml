@@ -76,3 +76,11 @@ fails = "bench"
 name = "busy_stuck"
 build = "patch -s -p1 < tests/cases/pause_fault_g_busy_stuck.patch"
 fails = "bench"
+
+# FAULT OF THE CREDIT COUNT
+# The count counts credits returned before the first CREDITS write after a reset, as before release
+# 5.1, and the bench's resets run must fail on it.
+[[fault]]
+name = "credits_before_write"
+build = "patch -s -p1 < tests/cases/credits_before_write.patch"
+fails = "bench"

@@ -14,6 +14,7 @@ module voq_framer_model
   input  int   depth,              // cells the framer can hold
   input  int   hold_cycles,        // edges from beat 1 to the credit
   input  logic hold_credits,       // keep every credit until released
+  input  logic release_credit,     // return one held credit at this edge
   input  logic extra_credit,       // a pulse that frees no cell
   output logic frm_credit,
   output int   occupancy,
@@ -53,7 +54,7 @@ module voq_framer_model
     end
 
     credit_next = extra_credit;
-    if (!hold_credits && credit_due.size() > 0 && credit_due[0] <= edge_index) begin
+    if ((!hold_credits || release_credit) && credit_due.size() > 0 && credit_due[0] <= edge_index) begin
       void'(credit_due.pop_front());
       occupancy--;
       credit_next = 1;

@@ -234,6 +234,7 @@ package voq_ref_model;
     bit ingress_pause;
     bit pause_history [4];                // ingress_pause after each of the last edges
     int credits;
+    bit credits_written;                  // CREDITS written since the reset
     logic [31:0] ecc_inject;
     int time_origin;
     bit allocated_since_reset;
@@ -291,6 +292,7 @@ package voq_ref_model;
       foreach (pause_history[i])
         pause_history[i] = 0;
       credits = 0;
+      credits_written = 0;
       ecc_inject = '0;
       time_origin = edge_number;
       allocated_since_reset = 0;
@@ -666,7 +668,11 @@ package voq_ref_model;
       return count;
     endfunction
 
+    // The count stays 0 from a reset until the first write of CREDITS, so a credit returned before
+    // that write is lost. No grant launches before it, so only framer pulses meet this.
     function void return_credit(int edge_number);
+      if (!credits_written)
+        return;
       if (credits < CREDIT_MAX)
         credits++;
       settle_credits(edge_number);
@@ -735,6 +741,7 @@ package voq_ref_model;
         end
         ADDRESS_CREDITS: begin
           credits = int'(data[5:0]);
+          credits_written = 1;
           settle_credits(edge_number);
         end
         ADDRESS_ECC_INJECT: ecc_inject = data & 32'h8000_07FF;

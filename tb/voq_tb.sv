@@ -172,20 +172,22 @@ module voq_tb;
   int   framer_hold = 2;
   logic framer_hold_credits = 0;
   logic framer_extra_credit = 0;
+  logic framer_release_credit = 0;
   int   framer_occupancy;
   int   framer_cut_cells;
 
   voq_framer_model u_framer (
-    .clk          (clk),
-    .frm_valid    (frm_valid),
-    .frm_last     (frm_last),
-    .depth        (framer_depth),
-    .hold_cycles  (framer_hold),
-    .hold_credits (framer_hold_credits),
-    .extra_credit (framer_extra_credit),
-    .frm_credit   (frm_credit),
-    .occupancy    (framer_occupancy),
-    .cut_cells    (framer_cut_cells)
+    .clk            (clk),
+    .frm_valid      (frm_valid),
+    .frm_last       (frm_last),
+    .depth          (framer_depth),
+    .hold_cycles    (framer_hold),
+    .hold_credits   (framer_hold_credits),
+    .release_credit (framer_release_credit),
+    .extra_credit   (framer_extra_credit),
+    .frm_credit     (frm_credit),
+    .occupancy      (framer_occupancy),
+    .cut_cells      (framer_cut_cells)
   );
 
   // PROTOCOL CHECKS
@@ -292,6 +294,7 @@ module voq_tb;
   logic   frame_open = 0;
   frame_t frame_current;
   int egress_beats = 0;
+  int beats_at_credits_write = 0;       // egress beats up to the edge of the last CREDITS write
   int frames_received = 0;
   int frames_since_reset = 0;
   int last_frame_edge = 0;
@@ -725,6 +728,14 @@ module voq_tb;
       if (t == write_apply_edge && write_address == ADDRESS_ECC_INJECT)
         model.register_write(write_address, write_data, t);
 
+      // A credit pulse sampled at edge t changes the count at t+1. A CREDITS write that takes effect
+      // at t therefore loses the pulse sampled at t-1 and keeps the one sampled at t, and a grant
+      // taken at t launches on the written count.
+      if (t == write_apply_edge && write_address == ADDRESS_CREDITS) begin
+        model.register_write(write_address, write_data, t);
+        beats_at_credits_write = egress_beats;
+      end
+
       // PAUSE
       if (!in_reset_window(t) && reset_started)
         check_pause(t);
@@ -843,7 +854,8 @@ module voq_tb;
     model.end_of_edge(t);
 
     // A write takes effect at the edge after the one that takes it, and for age ticks one edge later.
-    if (t == write_apply_edge && !logic_in_reset(t) && write_address != ADDRESS_ECC_INJECT) begin
+    if (t == write_apply_edge && !logic_in_reset(t) && write_address != ADDRESS_ECC_INJECT
+        && write_address != ADDRESS_CREDITS) begin
       bit was_paused;
       was_paused = model.ingress_pause;
       model.register_write(write_address, write_data, t);
@@ -1191,6 +1203,15 @@ module voq_tb;
     framer_extra_credit = 1;
     @(negedge clk);
     framer_extra_credit = 0;
+  endtask
+
+  // One credit that the framer holds, returned so that the slice samples it at the given edge.
+  task automatic release_credit_at(int edge_number);
+    wait_until_edge(edge_number - 2);
+    @(negedge clk);
+    framer_release_credit = 1;
+    @(negedge clk);
+    framer_release_credit = 0;
   endtask
 
   // SLOT PHASE
@@ -2273,6 +2294,121 @@ module voq_tb;
     auto_grant_on = grants_were_on;
   endtask
 
+  // A read taken at exactly the given edge.
+  task automatic expect_register_at(logic [7:0] address, logic [31:0] expected, int at_edge, string when);
+    register_access(0, address, '0, at_edge);
+    if (register_take_edge != at_edge)
+      report_error($sformatf("bench: read of %h %s taken at %0d, planned at %0d", address, when,
+                             register_take_edge, at_edge));
+    else if (register_result !== expected)
+      report_error($sformatf("read of %h taken at %0d %s returned %h, expected %h", address, at_edge, when,
+                             register_result, expected));
+  endtask
+
+  // The framer holds three cells and their credits through a reset of the minimum length (rst_n
+  // sampled low at e and high at f = e+4) and returns the credits at f+9, f+11 and f+13, before
+  // software writes CREDITS. The count stays 0 until that write, so a grant taken before it waits:
+  // no beat leaves, GRANT_EMPTY stays 0, and after the write CREDITS holds the written value.
+  // Kind 0 grants an empty queue at f+17 and kind 1 a queue holding a cell, with the write of 8
+  // taken at f+60. Kinds 2 and 3 take a grant for an empty queue and a write of 31 on one edge, a W
+  // edge and an R edge from f+20.
+  task automatic owed_credits_case(int kind);
+    int held [$];
+    int named [$];
+    int empty_queue;
+    int cell_queue;
+    int granted_queue;
+    int first_low;
+    int f;
+    int grant_edge;
+    int write_edge;
+    int written;
+    int beats_before;
+    int hold_before;
+    string when;
+    held = {scaled(20), scaled(22), scaled(24)};
+    empty_queue = 2 * scaled(26);
+    cell_queue = 2 * scaled(28);
+    named = {held, empty_queue >> 1, cell_queue >> 1};
+    require_distinct("the owed-credit resets", "destination", named);
+
+    // No destination is down, so that no flush replays after the reset and the grant is uncontended.
+    for (int d = 0; d < NUM_DEST; d++)
+      if (link_truth_down[d])
+        push_link(d, 1);
+    wait_links_idle();
+
+    // three cells sent, their credits held
+    hold_before = framer_hold;
+    framer_hold = 2;
+    framer_hold_credits = 1;
+    for (int i = 0; i < 3; i++)
+      push_cell(held[i], 0);
+    wait_ingress_idle();
+    wait_edges(10);
+    for (int i = 0; i < 3; i++)
+      push_grant(2 * held[i]);
+    wait_grants_idle();
+    wait_edges(4);
+    if (framer_occupancy != 3)
+      report_error($sformatf("bench: the framer holds %0d cells before the reset, not 3", framer_occupancy));
+    beats_before = egress_beats;
+
+    first_low = now_edge() + 3;
+    f = first_low + 4;
+    apply_reset(4, real'(random_range(5, 95)) / 100.0, first_low);
+
+    // The slot phase counts from the end of the reset, so the edges are planned after f.
+    wait_until_edge(f + 1);
+    granted_queue = kind == 1 ? cell_queue : empty_queue;
+    grant_edge = kind < 2 ? f + 17 : phase_edge(f + 20, kind == 3);
+    write_edge = kind < 2 ? f + 60 : grant_edge;
+    written = kind < 2 ? 8 : 31;
+    note($sformatf("credits owed across a reset, kind %0d: e %0d, f %0d, credits at f+9, f+11, f+13, grant of %s at f+%0d, CREDITS = %0d taken at f+%0d",
+                   kind, first_low, f, queue_name(granted_queue), grant_edge - f, written, write_edge - f));
+    if (kind == 1)
+      push_cell(cell_queue >> 1, 0, f + 8);
+    push_grant(granted_queue, grant_edge);
+
+    // the owed credits come back before the write
+    for (int i = 0; i < 3; i++)
+      release_credit_at(f + 9 + 2 * i);
+    framer_hold_credits = 0;
+    when = "before the first CREDITS write after a reset";
+    expect_register_at(ADDRESS_CREDITS, 0, f + 14, when);
+    if (kind < 2) begin
+      wait_until_edge(grant_edge + 1);
+      if (grant_last_take != grant_edge)
+        report_error($sformatf("bench: grant planned at %0d taken at %0d", grant_edge, grant_last_take));
+      if (kind == 1 && model.open_grants[cell_queue] != 0)
+        report_error("bench: the cell was not queued 7 edges before its grant");
+      expect_register_at(ADDRESS_CREDITS, 0, f + 40, when);
+      expect_register_at(ADDRESS_GRANT_EMPTY, 0, f + 44, when);
+      expect_register_at(ADDRESS_CELLS_OUT, 0, f + 48, when);
+    end else begin
+      framer_depth = written;
+    end
+
+    register_access(1, ADDRESS_CREDITS, 32'(written), write_edge);
+    if (register_take_edge != write_edge)
+      report_error($sformatf("bench: CREDITS write planned at %0d taken at %0d", write_edge, register_take_edge));
+    if (grant_last_take != grant_edge)
+      report_error($sformatf("bench: grant planned at %0d taken at %0d", grant_edge, grant_last_take));
+    // A beat sampled up to the edge at which the write takes effect comes from an earlier launch.
+    if (beats_at_credits_write != beats_before)
+      report_error($sformatf("%0d beats sent from the reset at %0d to edge %0d, at which the write of CREDITS takes effect",
+                             beats_at_credits_write - beats_before, first_low, write_edge + 1));
+
+    // after the write
+    wait_grants_idle();
+    wait_quiet();
+    when = "after the first CREDITS write";
+    expect_register(ADDRESS_CREDITS, 32'(written), when);
+    expect_register(ADDRESS_GRANT_EMPTY, kind == 1 ? 0 : 1, when);
+    expect_register(ADDRESS_CELLS_OUT, kind == 1 ? 1 : 0, when);
+    configure_credits(8, hold_before);
+  endtask
+
   task automatic test_resets();
     int credits;
     int cuts_before;
@@ -2297,24 +2433,10 @@ module voq_tb;
     read_all_registers();
     check_conservation("after a reset in traffic");
 
-    // credits returned after reset count from 0
-    note("credits returned after reset");
-    framer_hold_credits = 1;
-    for (int i = 0; i < 8; i++)
-      push_cell(30 + i, 0);
-    wait_ingress_idle();
-    wait_edges(10);
-    for (int i = 0; i < 8; i++)
-      push_grant(2 * (30 + i));
-    wait_grants_idle();
-    apply_reset(4, 0.7);
-    wait_reset_done();
-    framer_hold_credits = 0;
-    wait_framer_empty();
-    wait_edges(COUNTER_LAG + 8);
-    read_field(ADDRESS_CREDITS, 32'h3F, credits);
-    if (credits != 8)
-      report_error($sformatf("CREDITS reads %0d after reset and 8 returned credits", credits));
+    // credits owed by the framer across a reset
+    for (int kind = 0; kind < 4; kind++)
+      owed_credits_case(kind);
+    check_conservation("after resets with credits owed");
 
     // no credit until written
     note("no credit until written");
