@@ -1,1 +1,1 @@
-6868ab988b0615f68e85bb98fdb51cdde109a17546dcb31d1d6ce8b0c333a46d  final DEF of the released base, written by make eco-base-record
+613ce0a57417a5b2969c06356c03823ed6f220027d5d5243bc3e2504bdbfebc5  final DEF of the released base, written by make eco-base-record
