@@ -400,3 +400,14 @@ taps and fill.
      - 0
      - 34,072
      - 5,158
+   * - `39 the credit count's mend and the new layouts <39_credit_mend_layouts.rst>`_
+     - 84b9f9f, 218f420
+     - both parts laid out again from synthesis, the ingress branch's retry; sign-off of the three
+       levels with release 5.0's bench and ``--record``
+     - +172.2 at 900 MHz, +121.2 at 1.0 GHz (base), +154.1 (``voq_slice_d64``), sign-off
+     - 0
+     - +9.1 (base), +1.5 (``voq_slice_d64``), FF, sign-off
+     - 0
+     - 0
+     - 40,449; 33,216
+     - 6,063; 5,162
