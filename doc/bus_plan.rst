@@ -107,8 +107,8 @@ neighbours on both sides at the minimum spacing, as inside a bus.
 
 The flow's estimates (the kit's ``set_layer_rc`` values) are within 20% of these, at 20.3 and 11.9
 ohm/um and 0.189 and 0.176 fF/um. The extraction of the routed layout that the comparison below
-names gives 0.215 and 0.234 fF/um, close to the rules, and 22.1 and 15.3 ohm/um, as the median over
-the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 544 and 633
+names gives 0.217 and 0.241 fF/um, close to the rules, and 22.0 and 15.3 ohm/um, as the median over
+the single-load bus nets that run at least 40 um and mostly (over 80%) on M4 or on M6, 514 and 620
 nets. There the vias and the short jogs on other layers add resistance.
 
 The repeater is BUFx4_ASAP7_75t_L, the cell of the write bus's branch repeaters up to release 1.3 and
@@ -165,13 +165,13 @@ Stations
 A station is needed only where a segment cannot cross in one cycle. The layout is built for the
 1.0 GHz grade, so the reach is taken at its 1,000 ps period, and the 900 MHz grade adds 111 ps to
 every segment. The write bus has the period less 35 ps of uncertainty, the macros' 50 ps setup, the
-early branch of the macro clocks (aimed 46 ps before the register mean, 39.4 to 66.2 ps at the macro
-clock pins on release 4.0's layout, by the clock report) and about 95 ps for the write register's clock-to-output
-and the inverter behind it. At 1.0 GHz that leaves about 750 ps, or 950 um of repeated wire at
-0.75 ps/um with the 5% late derate, more than twice the die width of 414 um. The read chain from
-the station to the cell register has the period less 35 ps of uncertainty, 16 ps of setup, about
-35 ps of skew to the cell register, 120 ps for the station's clock-to-output and 115 ps for the
-merge gates, which leaves about 680 ps at 1.0 GHz, or 860 um.
+early branch of the macro clocks (aimed 46 ps before the register mean, 33.5 to 61.1 ps at the macro
+clock pins on run 39's layout, by the clock report) and about 95 ps for the write register's
+clock-to-output and the inverter behind it. At 1.0 GHz that leaves about 750 ps, or 950 um of
+repeated wire at 0.75 ps/um with the 5% late derate, more than twice the die width of 414 um. The
+read chain from the station to the cell register has the period less 35 ps of uncertainty, 16 ps of
+setup, about 35 ps of skew to the cell register, 120 ps for the station's clock-to-output and 115 ps
+for the merge gates, which leaves about 680 ps at 1.0 GHz, or 860 um.
 
 .. list-table::
    :header-rows: 1
@@ -179,17 +179,17 @@ merge gates, which leaves about 680 ps at 1.0 GHz, or 860 um.
    * - Segment
      - Reach in one cycle at 1.0 GHz (um)
      - Reach in one cycle at 900 MHz (um)
-     - Longest routed bit, release 4.0 (um)
+     - Longest routed bit, run 39 (um)
      - Stations between the ends
    * - write register to macro
      - about 950
      - about 1,100
-     - 505
+     - 494
      - none
    * - bank station to cell register
      - about 860
      - about 1,000
-     - 388
+     - 379
      - none
 
 So every segment crosses in one cycle at either grade from the register at one end to the register
@@ -207,11 +207,11 @@ two banks that share a check and descriptor channel have a gate each there. The 
 their cells, and the read chain masks every station but the one that loaded last (P8), so the chain's
 links are and-or gates, still kept as nets of their own.
 
-The figures of this section come from release 4.0's layout, the kept trial A8 of run 33 (final DEF
-SHA-256 6868ab988b06), which the release run rebuilt byte for byte (run 34). ``make bus-summary``
-(scripts/bus_summary.tcl) measures them on the same wires and in the same timing sessions as ``make
-bus-plan``, whose table follows. Setup is timed at SS with the constraints of each grade and hold at
-FF, which does not depend on the grade.
+The figures of this section come from the base's layout of run 39 (final DEF SHA-256 613ce0a57417).
+``make bus-summary`` (scripts/bus_summary.tcl), run on that layout after run 39's ``make bus-plan``,
+measured them on the same wires and in the same timing sessions as ``make bus-plan``, whose table
+follows. Setup is timed at SS with the constraints of each grade and hold at FF, which does not
+depend on the grade.
 
 Timing
   The worst slack of each bus is given below. Every path inside the block gains exactly the 111 ps of
@@ -230,82 +230,82 @@ Timing
        - Hold at FF (ps)
        - Worst hold path
      * - write bus
-       - 333.5
-       - 222.5
-       - write register to bank 3's data A macro
-       - 27.9
-       - write register's check bits to bank 1's check macro
+       - 291.2
+       - 180.2
+       - write register to bank 3's data B macro
+       - 26.7
+       - write register's check bits to bank 0's check macro
      * - read chain, station to cell register
-       - 355.9
-       - 244.9
+       - 463.7
+       - 352.7
        - from bank 0's station, the farthest from the cell register
-       - 22.4
+       - 32.5
        - from bank 3's station, beside the cell register
      * - read chain, macro to station
-       - 748.7
-       - 637.7
-       - bank 0's data A macro to its station
-       - 128.5
-       - bank 3's check macro to its station
+       - 754.8
+       - 643.8
+       - bank 0's data B macro to its station
+       - 126.1
+       - bank 0's data B macro to its station
      * - bank address
-       - 469.9
-       - 358.9
-       - dequeue cell address to bank 1's data B macro
-       - 50.3
-       - dequeue head to bank 2's descriptor macro
+       - 493.9
+       - 382.9
+       - write index of ingress to bank 3's data B macro
+       - 22.4
+       - write index of ingress to bank 1's descriptor macro
      * - descriptor read
-       - 318.1
-       - 207.1
+       - 361.7
+       - 250.7
        - bank 1's descriptor macro to the dequeue error flag
-       - 209.6
-       - bank 3's descriptor macro to a dequeue step
+       - 216.7
+       - bank 2's descriptor macro to a dequeue step
      * - queue-state and link read address
-       - 535.5
-       - 424.5
-       - flush destination to ``u_qstate0``
-       - 50.9
-       - enqueue queue of ingress to ``u_qstate1``
+       - 549.9
+       - 438.9
+       - dequeue cell address to ``u_link0``
+       - 62.6
+       - enqueue queue of ingress to ``u_qstate0``
      * - queue-state and link read data
-       - 482.9
-       - 371.9
+       - 538.4
+       - 427.4
        - ``u_link0`` to the splice head
-       - 210.0
-       - ``u_link0`` to the free-list head
+       - 166.4
+       - ``u_qstate1`` to a dequeue step
      * - queue-state and link write
-       - 724.3
-       - 613.3
+       - 728.7
+       - 617.7
        - free-list tail to ``u_link0``
-       - 44.4
-       - enqueue tail to ``u_link1``
+       - 27.6
+       - enqueue tail to ``u_link0``
      * - other buses
-       - 250.2
-       - 194.2
-       - ``frm_stamp`` register to its outputs
-       - 23.0
-       - ``seg_data`` inputs to the first beat register
+       - 226.2
+       - 170.2
+       - ``frm_data`` register to its outputs
+       - 26.6
+       - ``seg_data`` inputs to the second beat register
 
 Repeaters and gates
   Every write bit passes its bank's gate (a NOR2 of the bit's inverted trunk and the inverted
-  select) and, besides it, 2.37 buffers and inverters, 2,340 cells counted once. Counted over both
-  threshold voltages, most of them are BUFx12f (490), BUFx2 (389), INVx2 (349), BUFx3 (276) and INVx1
-  (220), and 23 are delay cells (HB1xp67). The longest wire between two cells of a write bit is 102 to
-  153 um in each segment, inside the planned spacing. Over the 647 write bits longer than 300 um,
-  the delay from the register's output to the macro pin is 1.05 ps/um at the median and 0.74 to
-  1.56 ps/um in all, against 0.64 to 0.75 in the plan. The slower half of these bits carries more
-  small inverters, 1.2 INVx1 or INVx2 a bit against 0.7 in the faster half. The slowest per um, bit
-  213 to bank 3's data A macro, runs 316 um in 494 ps through three BUFx2, a BUFx4 and its gate at
-  269 um. The longest, bit 16 to the same macro, runs 505 um in 437 ps (0.87 ps/um) through an
-  INVx11, an INVx5, a BUFx2, two INVx2, its gate at 361 um and a BUFx2 behind it. The 222.5 ps of
-  slack at 1.0 GHz leaves this as it is.
+  select) and, besides it, 2.32 buffers and inverters, 2,259 cells counted once. Counted over both
+  threshold voltages, most of them are BUFx12f (555), BUFx2 (472), INVx2 (301), BUFx3 (210) and
+  INVx1 (181), and 32 are delay cells (HB1xp67 and HB2xp67). The longest wire between two cells of a
+  write bit is 97 to 145 um in each segment, inside the planned spacing. Over the 625 write bits
+  longer than 300 um, the delay from the register's output to the macro pin is 1.03 ps/um at the
+  median and 0.66 to 1.63 ps/um in all, against 0.64 to 0.75 in the plan. The slower half of these
+  bits carries more small inverters, 1.1 INVx1 or INVx2 a bit against 0.5 in the faster half. The
+  slowest per um, write register bit 408 to bank 3's data B macro, runs 326 um in 532 ps through two
+  BUFx2, two INVx1, two INVx2 and its gate at 296 um. The longest, bit 271 to the same macro, runs
+  494 um in 372 ps (0.75 ps/um) through a BUFx4, a BUFx2, a BUFx6f and its gate at 371 um. The 180.2
+  ps of slack at 1.0 GHz leaves this as it is.
 
-  The read chain from the stations passes 1.91 buffers and inverters a bit, 2,768 cells counted
-  once, mostly INVx1 (1,749), BUFx4 (321), INVx2 (191) and BUFx2 (111), and 57 delay cells (HB1xp67).
-  The wires from a macro up to its station carry no repeater, and a bit runs up to 181 um from the
-  macro pin to its station.
+  The read chain from the stations passes 1.60 buffers and inverters a bit, 2,504 cells counted
+  once, mostly INVx1 (1,481), BUFx3 (256), INVx2 (218) and BUFx2 (204), and one delay cell
+  (HB1xp67). The wires from a macro up to its station carry no repeater, and a bit runs up to 179 um
+  from the macro pin to its station.
 
 Layers
-  The trunks are where the plan put them. The write bus has 56% of its wire on M4 and M6, and the
-  read chain from the stations 78%.
+  The trunks are where the plan put them. The write bus has 61% of its wire on M4 and M6, and the
+  read chain from the stations 80%.
 
   .. list-table::
      :header-rows: 1
@@ -317,41 +317,41 @@ Layers
        - M5
        - M6
        - M7
-     * - write bus (545 mm)
-       - 10%
+     * - write bus (531.7 mm)
        - 6%
-       - 26%
+       - 7%
+       - 27%
        - 17%
-       - 30%
-       - 11%
-     * - read chain, station to cell register (366 mm)
-       - 13%
-       - 5%
-       - 43%
-       - 4%
        - 34%
+       - 9%
+     * - read chain, station to cell register (357.8 mm)
+       - 9%
+       - 5%
+       - 46%
+       - 5%
+       - 35%
+       - 1%
+     * - read chain, macro to station (242.5 mm)
        - 0%
-     * - read chain, macro to station (245 mm)
-       - 0%
-       - 12%
+       - 11%
        - 2%
-       - 67%
-       - 6%
-       - 14%
+       - 71%
+       - 5%
+       - 11%
 
   * The vertical runs were planned on M3 and M5, down the channels. Bank 0's and bank 3's station
     channels are 14.0 um wide and have about 381 M3, 277 M5 and 141 M7 tracks clear of the straps and
     the reserved M7 tracks, some 800 in all, against the 1,046 signal pins of the two data macros
-    that face each. From release 4.0 the station channels of banks 1 and 2 are 18.5 um wide (plan,
-    Outline (release 4.0)) and have about 502 M3, 363 M5 and 185 M7 tracks, some 1,050 in all. The
-    vertical wire still spills over the macros, which block only M1 to M4, onto M5 and M7. The write
-    bus runs 43 mm over the macros and 38 mm in the channels, and the read chain from the macros up
-    to the stations 96 mm over the macros (72 mm of it on M5) and 64 mm in the channels. Over the
+    that face each. The station channels of banks 1 and 2 are 18.5 um wide (plan, Outline (release
+    4.0)) and have about 502 M3, 363 M5 and 185 M7 tracks, some 1,050 in all. The vertical wire
+    still spills over the macros, which block only M1 to M4, onto M5 and M7. The write bus runs
+    34.6 mm over the macros and 44.6 mm in the channels, and the read chain from the macros up to
+    the stations 98.9 mm over the macros (77.8 mm of it on M5) and 60.3 mm in the channels. Over the
     eight data macros 86% of the M5 tracks and 64% of the M7 tracks stay free.
-  * M2 carries 10% of the write bus and 13% of the read chain from the stations, all of it in the
-    strip, and two thirds of it in pieces shorter than 10 um. The extracted wire of single-load bus
-    nets of 40 um or more reads 0.215 fF/um and 22.1 ohm/um on M4 and 0.234 fF/um and 15.3 ohm/um on
-    M6 at the median, close to the rules above.
+  * M2 carries 6% of the write bus and 9% of the read chain from the stations, all of it in the
+    strip, and three quarters of it in pieces shorter than 10 um. The extracted wire of single-load
+    bus nets of 40 um or more reads 0.217 fF/um and 22.0 ohm/um on M4 and 0.241 fF/um and 15.3
+    ohm/um on M6 at the median, close to the rules above.
 
 The wire and repeater figures of the plan are a hand calculation from the kit's rules and Liberty,
 not a simulation of a repeated line. The slacks come from the project's own timing sessions, which
@@ -364,15 +364,15 @@ Derivative with 64 destinations
 count, which leaves every bus of this plan as it is, except that the queue-state files take 6-bit
 addresses. Its layout is its own, on a die of 405.1 by 165.2 um, and the station channels of all
 four banks are 14.0 um wide, where the base's banks 1 and 2 have 18.5 um. Its longest routed bits,
-510 um on the write bus and 356 um from a station to the cell register, lie well inside the reach of
+477 um on the write bus and 362 um from a station to the cell register, lie well inside the reach of
 one cycle at 900 MHz (Stations), so it needs no station either. Its generated table follows the
 base's at the end of this note.
 
-The figures below come from the derivative's layout whose final DEF has the SHA-256
-``fa5549480c47``. ``make LEVEL=voq_slice_d64 bus-summary`` measured them on the same wires and in the
-same timing sessions as ``make LEVEL=voq_slice_d64 bus-plan``, which wrote the generated table from
-that layout in the ``make signoff`` of run 37b. The part has one grade, so setup is timed at SS at
-900 MHz alone, and hold at FF.
+The figures below come from the derivative's layout of run 39, whose final DEF has the SHA-256
+``9a4e4a4d4405``. ``make LEVEL=voq_slice_d64 bus-summary``, run on that layout after run 39's ``make
+LEVEL=voq_slice_d64 bus-plan``, which wrote the generated table, measured them on the same wires and
+in the same timing sessions. The part has one grade, so setup is timed at SS at 900 MHz alone, and
+hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -383,75 +383,75 @@ that layout in the ``make signoff`` of run 37b. The part has one grade, so setup
      - Hold at FF (ps)
      - Worst hold path
    * - write bus
-     - 307.3
+     - 320.9
      - write register to bank 3's data A macro
-     - 24.6
-     - write register's check bits to bank 1's check macro
+     - 28.3
+     - write register to bank 0's data A macro
    * - read chain, station to cell register
-     - 452.3
+     - 466.3
      - from bank 0's station, the farthest from the cell register
-     - 29.3
+     - 36.6
      - from bank 3's station, beside the cell register
    * - read chain, macro to station
-     - 748.8
-     - bank 2's data A macro to its station
-     - 116.2
+     - 747.7
+     - bank 0's data A macro to its station
+     - 121.3
      - bank 3's check macro to its station
    * - bank address
-     - 528.9
-     - dequeue cell address to bank 1's data B macro
-     - 48.5
-     - write index of ingress to bank 0's descriptor macro
+     - 553.9
+     - write index of ingress to bank 1's data B macro
+     - 54.5
+     - write index of ingress to bank 2's descriptor macro
    * - descriptor read
-     - 302.3
-     - bank 0's descriptor macro to the dequeue error flag
-     - 222.8
+     - 307.4
+     - bank 1's descriptor macro to the dequeue error flag
+     - 216.6
      - bank 2's descriptor macro to a dequeue step
    * - queue-state and link read address
-     - 574.5
+     - 542.7
      - dequeue cell address to ``u_slice.u_link1``
-     - 48.8
-     - dequeue cell address to ``u_slice.u_link0``
+     - 68.3
+     - dequeue cell address to ``u_slice.u_link1``
    * - queue-state and link read data
-     - 515.8
-     - ``u_slice.u_link0`` to the splice head
-     - 168.1
-     - ``u_slice.u_qstate1`` to a dequeue step
+     - 490.1
+     - ``u_slice.u_link0`` to a dequeue step
+     - 175.2
+     - ``u_slice.u_qstate1`` to the splice tail
    * - queue-state and link write
-     - 728.8
-     - free-list tail to ``u_slice.u_link1``
+     - 654.1
+     - free-list tail to ``u_slice.u_link0``
      - 29.6
      - enqueue tail to ``u_slice.u_link0``
    * - other buses
-     - 182.0
-     - ``frm_data`` register to its outputs
-     - 26.0
-     - ``reg_rdata`` register to its outputs
+     - 229.2
+     - ``frm_tag`` register to its outputs
+     - 11.9
+     - ``reg_addr`` inputs to the request address register
 
-Against the base at 900 MHz the write bus has 26.2 ps less setup slack and the other buses 68.2 ps
-less, while the read chain from the stations has 96.4 ps more. The base's layout was repaired
+Against the base at 900 MHz the write bus has 29.7 ps more setup slack, and the read chain from the
+stations and the other buses about the same, 2.6 and 3.0 ps more. The base's layout was repaired
 against the 1.0 GHz constraints and the derivative's against those of 900 MHz, both with a reserve
 of 70 ps at SS. We have not traced how much of these differences that accounts for. Paths that
 start or end at a macro rest on the macros' typical timing views, so their slacks are estimates, as
 for the base.
 
-Every write bit passes its bank's gate and, besides it, 2.19 buffers and inverters, 2,095 cells
-counted once. Counted over both threshold voltages, most of them are BUFx3 (560), BUFx2 (529) and
-BUFx8 (234), and 98 are delay cells (HB1xp67 to HB3xp67). The longest wire between two cells of a
-write bit is 99 to 151 um in each segment. Over the 634 write bits longer than 300 um, the delay
-from the register's output to the macro pin is 1.14 ps/um at the median and 0.67 to 1.56 ps/um in
-all. The longest, bit 16 to bank 3's data A macro, runs 510 um in 498 ps. The read chain from the
-stations passes 1.82 buffers and inverters a bit, 2,627 cells counted once. Most are INVx1 (1,316),
-BUFx4 (374) and BUFx2 (351), and 236 are delay cells. The wires from a macro up to its station
-carry no repeater and run up to 177 um.
+Every write bit passes its bank's gate and, besides it, 2.18 buffers and inverters, 2,112 cells
+counted once. Counted over both threshold voltages, most of them are BUFx2 (442), BUFx3 (384),
+BUFx12f (274) and BUFx4 (243), and 118 are delay cells (HB1xp67 to HB3xp67). The longest wire
+between two cells of a write bit is 100 to 150 um in each segment. Over the 583 write bits longer
+than 300 um, the delay from the register's output to the macro pin is 1.08 ps/um at the median and
+0.64 to 1.53 ps/um in all. The longest, bit 271 to bank 3's data B macro, runs 477 um in 537 ps.
+The read chain from the stations passes 1.57 buffers and inverters a bit, 2,447 cells counted once.
+Most are INVx1 (1,280), BUFx4 (425) and BUFx2 (316), and 89 are delay cells. The wires from a macro
+up to its station carry no repeater and run up to 177 um.
 
-The write bus has 54% of its wire on M4 and M6, and the read chain from the stations 79% (base 56%
-and 78%). Each station channel has about 800 M3, M5 and M7 tracks clear of the straps and the
+The write bus has 56% of its wire on M4 and M6, and the read chain from the stations 80% (base 61%
+and 80%). Each station channel has about 800 M3, M5 and M7 tracks clear of the straps and the
 reserved M7 tracks, against the 1,046 signal pins of the two data macros that face it. The vertical
-wire spills over the macros onto M5 and M7 as on the base, 43.6 mm of the write bus and 100.7 mm of
+wire spills over the macros onto M5 and M7 as on the base, 42.6 mm of the write bus and 100.7 mm of
 the read chain from the macros up to the stations. Over the eight data macros 86% of the M5 tracks
 and 64% of the M7 tracks stay free. The extracted wire of single-load bus nets of 40 um or more
-reads 0.213 fF/um and 21.8 ohm/um on M4 (386 nets) and 0.237 fF/um and 15.3 ohm/um on M6 (550 nets)
+reads 0.214 fF/um and 22.0 ohm/um on M4 (393 nets) and 0.240 fF/um and 15.2 ohm/um on M6 (577 nets)
 at the median.
 
 Generated tables

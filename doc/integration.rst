@@ -11,52 +11,19 @@ what the hand-off views hold. They describe ``voq_slice``, and the section on th
 what differs for ``voq_slice_d64``. The port behaviour of both parts is in the interface
 specification.
 
-Release 4.0 keeps the RTL of release 2.1, the two grades of release 3.0 and the pin edges and
-orders, and has a new outline: 414.126 by 169.020 um, 2.450 times as wide as it is tall (release 3.0:
-405.108 by 172.530 um, 2.35). Its layout is new, implemented as release 3.0's against the 1.0 GHz
-constraints with setup repair aimed at a reserve of 70 ps at SS. Against release 3.0 (pin table):
+Release 5.1 changes the RTL in one register: the credit count stays 0 from reset until the first
+write of ``CREDITS``. Both parts were laid out again with release 5.0's floorplans and scripts, so
+the outlines, the pin edges and orders, the power grids and the reserved M7 tracks are those of
+release 5.0. Against release 5.0's pin tables:
 
-* the framer's pins stand on the new east edge, 9.018 um further east, at the same heights;
-* the link monitor's pins lie 1.440 um south, and the segmenter's stay where they were;
-* the scheduler's pins lie 2.112 um east, and the register port's, the scan pins, ``clk`` and
-  ``rst_n`` 4.3 to 5.2 um east, since the south and north pin groups follow the macro row's wider
-  channels;
-* VDD has 26 M9 straps, two of them in the east column, and VSS keeps 24;
-* the block has 2,157 reserved M7 tracks across its width (2,110).
+* on ``voq_slice``, the framer's pins lie 0.960 um north, at y 87.180 to 115.788 um, and the
+  scheduler's 4.224 um east, at x 206.988 to 238.956 um;
+* on ``voq_slice_d64``, the scheduler's pins lie 11.808 um east, at x 227.148 to 246.636 um;
+* every other pin stands where it was.
 
-The timing models changed with the layout. Unless a figure names another run, it comes from run 34,
-the release run, on the layout whose final DEF has the SHA-256 ``6868ab988b06`` (run 33's trial A8,
-rebuilt byte for byte), or from the project's checks and views of that layout.
-
-Earlier layouts had these final DEFs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Run
-     - Final DEF SHA-256
-   * - 3.0
-     - 31, rebuilt in run 32
-     - ``e0b6876b5c6c``
-   * - 2.0 and 2.1
-     - 26, rebuilt in runs 27, 29 and 30
-     - ``f1bfd199e67f``
-   * - 2.0, first candidate
-     - 24
-     - ``87a478774eae``
-   * - 1.3, metal-only ECO on release 1.2's layout
-     - 18
-     - ``7b9834653536``
-   * - 1.2
-     - 16, rebuilt in run 17
-     - ``877918febf07``
-   * - 1.1
-     - 13
-     - ``51c6254d4b6b``
-   * - 1.0
-     - 11
-     - ``9b73df4c71b7``
+The timing models changed with the layouts. Unless a figure names another run, it comes from run 39,
+the working sign-off of release 5.1, on the layout whose final DEF has the SHA-256
+``613ce0a57417``, or from the project's checks and views of that layout.
 
 Speed grades
 ------------
@@ -111,9 +78,8 @@ A chip picks its grade as follows:
   above assume it.
 * It takes the same GDS, netlist, abstract and timing models for either grade.
 
-On release 4.0's layout the grades keep these margins in the functional mode (sign-off ``slack`` of
-each level, run 34). Release 3.0's layout had +114.5 and +177.8 ps of setup slack and +4.2 ps of hold
-slack.
+On run 39's layout the grades keep these margins in the functional mode (sign-off ``slack`` of each
+level).
 
 .. list-table::
    :header-rows: 1
@@ -122,14 +88,14 @@ slack.
      - 900 MHz
      - 1.0 GHz
    * - Worst setup slack at SS
-     - +176.8 ps, ``sch_grant_valid`` to ``u_grant.slot_queue``
-     - +123.2 ps, ``u_flush.wait_count[1]`` to the read clock gate of ``u_qstate1``
+     - +172.2 ps, ``sch_grant_valid`` to ``u_grant.slot_queue``
+     - +121.2 ps, ``sch_grant_valid`` to ``u_grant.slot_queue``
    * - Worst setup slack at SS from an input
-     - +176.8 ps, ``sch_grant_valid``
-     - +125.8 ps, ``seg_`` and ``sch_``
+     - +172.2 ps, ``sch_grant_valid``
+     - +121.2 ps, ``sch_grant_valid``
    * - Worst hold slack at FF
-     - +6.3 ps, the scan link between two spare flops
-     - +6.3 ps, the same path
+     - +9.1 ps, ``u_reset_sync.stage1`` to ``stage2``
+     - +9.1 ps, the same path
 
 The hold figures do not depend on the grade, since the grades differ in the period and the late port
 budgets only.
@@ -200,16 +166,16 @@ Scan
 ----
 
 Scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 100 MHz with ``scan_en``
-at 1. Each chain holds 466 or 467 flops, 7,458 in all, the 36 spare flops among them. The scan flops
+at 1. Each chain holds 466 or 467 flops, 7,459 in all, the 36 spare flops among them. The scan flops
 (``SDFHx1``) have only an inverted output, so every flop inverts, and a pattern must give each flop
 the polarity of the inversions ahead of it on its chain. Counting the flops and the inverters
-between them, the chains of ``scan_in[7]``, ``scan_in[12]`` and ``scan_in[14]`` pass an odd number
-of inversions, so a bit leaves their ``scan_out`` inverted. The other 13 chains pass an even number,
-and a bit leaves them with the value it entered ``scan_in``. The chains are stitched again along the
-clock tree once it stands, so their order and their inversions follow the tree's leaves, not the
-floorplan, and can change with every new layout. These figures come from ``make scan-shift`` on
-release 4.0's final layout, which traced all 16 chains in its netlist and shifted bits through each
-without error.
+between them, the chains of ``scan_in[5]``, ``scan_in[10]``, ``scan_in[13]`` and ``scan_in[14]``
+pass an odd number of inversions, so a bit leaves their ``scan_out`` inverted. The other 12 chains
+pass an even number, and a bit leaves them with the value it entered ``scan_in``. The chains are
+stitched again along the clock tree once it stands, so their order and their inversions follow the
+tree's leaves, not the floorplan, and can change with every new layout. These figures come from
+``make scan-shift`` on run 39's final layout, which traced all 16 chains in its netlist and shifted
+bits through each without error.
 
 Spare cells
 -----------
@@ -235,16 +201,16 @@ static drop was analysed at 1.0 GHz, where the power is higher.
      - 1.0 GHz
      - Source
    * - Power at the workload, total
-     - 82.5 mW
-     - 91.7 mW
+     - 82.6 mW
+     - 91.8 mW
      - sign-off ``power`` of each level, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
      - 64.4 mW
      - 71.6 mW
      - as above
    * - without the macros
-     - 18.1 mW
-     - 20.1 mW
+     - 18.2 mW
+     - 20.2 mW
      - as above
    * - Static drop, VDD
      - 1.36% (9.5 mV), at ``u_qstate0.u_ram``
@@ -260,15 +226,15 @@ requirements' 4 mW for a 256x256 macro and 1.5 mW for each other macro at 900 MH
 figures scaled with the clock, 4.44 and 1.67 mW, at 1.0 GHz, as the plan's power grid section
 describes. Sign-off adds to every macro of a kind the difference between that figure and the Liberty
 power of the least busy macro of the kind, which is 0.129 mW at both grades (``make power-estimate``
-of each grade). The busiest data macro draws 2.18 mW by its Liberty at 900 MHz and 2.40 mW at
-1.0 GHz. The power and drop figures are therefore estimates. The drop is judged as that of a flat
-level against the whole 3% limit of each rail, with ideal supplies at the bumps of each level's power
-file (``signoff/voq_slice.power.toml``, ``signoff/voq_slice_1ghz.power.toml``). The bumps stand on
-the 50 um grid, VSS 25 um east and north of VDD, each feeding the M9 straps of its rail under its
-pad: 27 VDD bumps feed 78 points and 24 VSS bumps 72. The east VDD column, 410.58 um from the west
-edge, keeps two of its three straps, since the third would lie beyond the core; under it the drop
-stays at about a quarter of the die's worst (runs/34). The top level counts its own drop, from the
-supply to those bumps, separately and on top of the block's.
+of each grade in run 39). The busiest data macro draws 2.18 mW by its Liberty at 900 MHz and 2.40 mW
+at 1.0 GHz. The power and drop figures are therefore estimates. The drop is judged as that of a flat
+level against the whole 3% limit of each rail, with ideal supplies at the bumps of each level's
+power file (``signoff/voq_slice.power.toml``, ``signoff/voq_slice_1ghz.power.toml``). The bumps
+stand on the 50 um grid, VSS 25 um east and north of VDD, each feeding the M9 straps of its rail
+under its pad: 27 VDD bumps feed 78 points and 24 VSS bumps 72. The east VDD column, 410.58 um from
+the west edge, keeps two of its three straps, since the third would lie beyond the core; under it
+the drop stays at about a quarter of the die's worst (runs/34). The top level counts its own drop,
+from the supply to those bumps, separately and on top of the block's.
 
 Clock
 -----
@@ -286,24 +252,24 @@ port budgets count. The clock tree does not depend on the grade, so these figure
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 224.8
-     - 314.9
-     - 313.8
+     - 221.1
+     - 306.0
+     - 306.4
    * - TT
-     - 170.1
-     - 239.8
-     - 235.0
+     - 166.9
+     - 231.5
+     - 228.4
    * - FF
-     - 138.0
-     - 196.6
-     - 190.1
+     - 135.1
+     - 188.6
+     - 183.9
 
 The first two columns are the models' figures at a clock slew of 0 ps, and the third is sign-off's
 ``clock_arrival_core_clk_func`` of the 1.0 GHz level. The earliest arrivals
 are at the macro clock pins, which the plan puts on a branch 30 to 70 ps ahead of the register mean
-and aims 46 ps ahead. In run 34 all 24 lie in that window at SS, 39.4 to 66.2 ps ahead (``make
-clock-report``). The bank macros lead by 39.4 to 62.5 ps, and the link and queue-state register
-files by 52.2 to 66.2 ps.
+and aims 46 ps ahead. In run 39 all 24 lie in that window at SS, 33.5 to 61.1 ps ahead (``make
+clock-report``, against a mean of 327.7 ps over every register). The bank macros lead by 33.5 to
+61.1 ps, and the link and queue-state register files by 44.0 to 60.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -313,26 +279,30 @@ files by 52.2 to 66.2 ps.
      - Lead on the register mean at SS (ps)
    * - data macros, ``u_bank*.u_data_a`` and ``u_data_b``
      - 8
-     - 42.3 to 62.5
+     - 51.7 to 61.1
    * - check macros, ``u_bank*.u_check``
      - 4
-     - 44.9 to 58.9
+     - 39.1 to 52.6
    * - descriptor macros, ``u_bank*.u_desc``
      - 4
-     - 39.4 to 55.0
+     - 33.5 to 47.3
    * - link files, ``u_link*`` (``rclk`` and ``wclk``)
      - 4
-     - 61.3 to 66.2
+     - 44.0 to 60.7
    * - queue-state files, ``u_qstate*`` (``rclk`` and ``wclk``)
      - 4
-     - 52.2 to 59.7
+     - 52.4 to 60.6
 
 Sign-off allows the port registers 5% of the period from the register mean, 55.6 ps at 900 MHz and
-50 ps at 1.0 GHz. Every port register lies within 11.6 ps of the mean at SS (sign-off ``clocks``;
-12.3 ps at FF). The ingress beat and write registers stayed on their leaves of the tree, since no
-feed within the ingress branch's cap of 40 ps would have clocked the write registers within 3 ps of
-the beat registers (run 33). The segmenter's port registers are clocked from 11.2 ps before to 5.3
-ps after the register mean at SS (``make clock-report``).
+50 ps at 1.0 GHz. Every port register lies within 26.3 ps of the mean at SS (sign-off ``clocks``;
+19.0 ps at TT and 15.3 ps at FF). The farthest are the first beat's registers
+(``u_ingress.first_data``), which the ingress branch clocks early. The clock tree stage moved the
+three ingress gates at its second try, with the beats aimed 30 ps before the register mean, since
+the first try, at 35 ps, put the write registers 6.0 ps after the earlier beat registers, over the
+3 ps allowed. On the stage's placement estimate the first beat's registers are then clocked 27.6 ps
+and the write registers 29.1 ps before the mean, and the second beat's gate, which found no earlier
+feed, 1.5 ps before it (the clock tree stage's log). The segmenter's port registers are clocked from
+27.4 ps before to 13.8 ps after the register mean at SS (``make clock-report``).
 
 Hand-off views
 --------------
@@ -377,8 +347,9 @@ abstract and the models from run 06's layout into different folders gave identic
 of sign-off's ``rebuilt`` check alone against one of them found all four equal. ``make
 views-commit`` copies the abstract and the models into ``views/`` and renews the pin table below.
 Sign-off's ``rebuilt`` check compares the committed views with the built ones, so after every new
-final layout the views are committed again. The views in ``views/`` are those of release 4.0's
-layout, and sign-off's ``rebuilt`` check of run 34 found them equal to the views that run rebuilt.
+final layout the views are committed again. The abstract and the models in ``views/`` are those of
+the layout with the final DEF ``613ce0a57417``, byte for byte the files that run 39's ``make views``
+built from it.
 
 The abstract lists its pins by interface (``seg_``, ``lnk_``, ``frm_``, ``sch_``, ``reg_``, ``scan_``),
 then ``clk`` and ``rst_n``, then the supplies, each group in name and bit order, which is also its order
@@ -406,8 +377,8 @@ sign-off times it, and compares the two at every port. Both sides take the 1.0 G
 which the models were written. The models are of the functional mode, the only one that a top level
 times against them. It fails where one side times a port that the other does not, or where a figure
 differs by more than 10 ps, and it runs in ``make signoff``. ``make views-compare-fault`` weakens the
-layout's clock root buffer after the model was written, and the comparison then fails. On release
-4.0's layout every port lies within 5.9 ps at SS, 4.9 ps at TT and 4.0 ps at FF.
+layout's clock root buffer after the model was written, and the comparison then fails. On run 39's
+layout every port lies within 5.4 ps at SS, 4.5 ps at TT and 3.7 ps at FF (``make views-compare``).
 
 The same target times the delivered constraints' budgets. At each corner it times the delivered
 netlist with that corner's parasitics and each grade's delivered constraints, and the routed layout
@@ -415,51 +386,51 @@ with the same parasitics and the project's constraints of that grade, as sign-of
 compares every port's worst setup and hold slack. It fails where the two differ by more than 1 ps,
 where one side times a port that the other does not, or where a figure is missing.
 ``make views-compare-budget-fault`` takes the reference pin out of the delivered constraints, so that
-every budget counts from the clock port, and the comparison must then fail.
+every budget counts from the clock port, and the comparison must then fail. On run 39's layout
+``make views-compare`` found every port's worst slack from the delivered constraints equal to the
+project's, at each corner and grade (largest difference +0.00 ps). It timed 2,025 port figures on
+both sides, and 43 on neither: ``scan_en``, ``rst_n``'s hold and the unread ``reg_wdata[30:11]``.
 
 Releases 1.2 and 1.3 failed this comparison at ``seg_dest[4]``, by +11.2 ps of setup and -8.8 ps of
 hold (runs/20). Repair had taken out that input's port buffer, and its only load stood 105 um in, at
 the end of 83 um of M2 whose resistance shielded the top's driving cell from most of the lumped
 21.9 fF that the model gives the pin. From release 2.0 the route stage puts a kept buffer at the pin
-of any input whose nearest cell stands more than 15 um from it. In the layouts of release 2.0, of
-run 31 and of release 4.0 no input beside a row had its nearest cell that far at the route stage, so
-none got one (release 4.0's route log: ``port stubs: 0 inputs``). The
-9 ps of extra hold margin that the notes of release 1.3 advised at ``seg_dest`` is no longer needed.
-The SS listing:
+of any input whose nearest cell stands more than 15 um from it. In run 39's layout it put one at 50
+inputs, whose nearest cells stood 15.1 to 22.3 um from their pins: 42 bits of ``seg_data``, four of
+``seg_len``, three of ``seg_tag`` and ``lnk_dest[3]`` (the route stage's log, ``port stubs: 50
+inputs``). The derivative's layout has none. The 9 ps of extra hold margin that the notes of release
+1.3 advised at ``seg_dest`` is no longer needed. The SS listing:
 
 ::
 
     Port                 Edge  Figure                    Model   Layout   Diff.
-    seg_class            rise  setup                    -125.9   -121.7    -4.1
-    seg_dest[3]          rise  setup                      97.4    101.5    -4.1
-    seg_ready            rise  clock to output, late     709.3    703.3    +5.9
-    seg_ready            fall  clock to output, late     709.6    704.1    +5.5
-    lnk_dest[0]          rise  setup                     -14.2    -10.1    -4.1
-    lnk_dest[1]          rise  setup                      10.6     14.6    -4.1
-    lnk_ready            rise  clock to output, late     626.4    621.1    +5.3
-    frm_credit           rise  setup                     -95.6    -91.4    -4.1
-    frm_class            rise  clock to output, late     587.4    582.1    +5.3
-    frm_dest[6]          fall  clock to output, late     631.5    625.9    +5.6
-    sch_grant_queue[0]   rise  setup                    -150.1   -145.9    -4.1
-    sch_grant_valid      fall  setup                     -40.3    -36.2    -4.1
-    sch_age[0]           rise  clock to output, late     512.4    506.8    +5.6
-    sch_nonempty[127]    rise  clock to output, late     571.4    566.2    +5.2
-    reg_addr[0]          rise  setup                    -154.6   -154.0    -0.6
-    reg_req              rise  setup                     -91.0    -90.2    -0.8
-    reg_ack              rise  clock to output, late     530.8    526.0    +4.9
-    reg_rdata[30]        rise  clock to output, late     570.0    565.7    +4.3
-    scan_in[0]           rise  setup                     -88.0    -86.3    -1.6
-    scan_in[1]           rise  setup                     -38.4    -38.1    -0.4
-    scan_out[0]          rise  clock to output, late     662.0    657.2    +4.8
-    scan_out[15]         rise  clock to output, late     663.7    659.1    +4.6
-    clk                  rise  insertion, earliest       242.4    238.0    +4.3
-    clk                  rise  insertion, latest         362.6    357.8    +4.8
+    seg_class            rise  setup                     -45.5    -41.7    -3.7
+    seg_dest[2]          fall  setup                      99.0    102.6    -3.6
+    seg_ready            rise  clock to output, late     639.6    634.2    +5.4
+    lnk_dest[0]          rise  setup                     -16.2    -12.6    -3.6
+    lnk_up               fall  setup                      19.9     23.5    -3.6
+    lnk_ready            rise  clock to output, late     632.3    627.4    +4.9
+    frm_credit           rise  setup                     -70.2    -66.5    -3.7
+    frm_class            rise  clock to output, late     581.4    576.4    +4.9
+    frm_data[32]         fall  clock to output, late     624.1    619.0    +5.1
+    sch_grant_queue[0]   rise  setup                     -82.0    -78.2    -3.8
+    sch_grant_valid      rise  setup                     -24.5    -20.7    -3.8
+    sch_age[0]           rise  clock to output, late     463.6    458.6    +5.0
+    sch_nonempty[220]    rise  clock to output, late     554.5    549.8    +4.7
+    reg_addr[0]          rise  setup                    -129.0   -127.1    -1.9
+    reg_req              rise  setup                     -87.4    -87.4    +0.0
+    reg_ack              rise  clock to output, late     538.8    534.8    +4.0
+    scan_in[0]           rise  setup                     -81.4    -80.5    -0.9
+    scan_in[3]           rise  setup                     -22.4    -20.9    -1.5
+    scan_out[0]          rise  clock to output, late     609.3    605.1    +4.2
+    clk                  rise  insertion, earliest       238.0    234.1    +3.9
+    clk                  rise  insertion, latest         352.5    348.2    +4.4
     
     Over every port         Edges  Mean |d|  Largest d  at
-    setup                     676       3.8       -4.2  seg_data[21] rise
-    hold                      676       4.5       +4.8  seg_data[236] rise
-    clock to output, late    1348       5.3       +5.9  seg_ready rise
-    clock to output, early   1348       4.0       +4.2  lnk_ready fall
+    setup                     676       3.4       -3.8  seg_data[159] rise
+    hold                      676       4.0       +4.4  seg_data[145] fall
+    clock to output, late    1348       4.8       +5.4  seg_ready rise
+    clock to output, early   1348       3.6       +3.8  sch_nonempty[117] fall
     84 port figures are untimed on both sides.
 
 For each interface the table gives the first port in name order and the port with the largest
@@ -473,9 +444,9 @@ The top level takes these points from it:
   carry none, and the top level's 5% derate on delays brings them to the layout's. A top that times
   the model without derates sees clock to output about 5% early.
 * The model presents the clock input as one lumped capacitance. The clock port's driving cell is
-  therefore about 4 to 5 ps slower in front of the model than in front of the routed wire, which
-  makes the model up to 5.9 ps late at the outputs and 4.8 ps pessimistic for hold, and within 4.2
-  ps of the layout for setup at the inputs (SS).
+  therefore about 4 ps slower in front of the model than in front of the routed wire, which makes
+  the model up to 5.4 ps late at the outputs and 4.4 ps pessimistic for hold, and within 3.8 ps of
+  the layout for setup at the inputs (SS).
 * An output's model carries the capacitance of its wire inside the block, which the top level's
   timer adds to the load.
 * The figures do not depend on the grade, so the comparison holds for the 900 MHz grade as well.
@@ -484,7 +455,7 @@ The top level takes these points from it:
   requirement of the block.
 
 The TT and FF models were compared in the same way, each in a session of its own. Their largest
-differences are 4.9 ps (TT) and 4.0 ps (FF), by the same causes.
+differences are 4.5 ps (TT) and 3.7 ps (FF), by the same causes.
 
 Top level
 ---------
@@ -511,10 +482,10 @@ reset and of the top level holds for it as well, with the sizes of the interface
 finds the down registers ``DOWN0`` and ``DOWN1`` alone.
 
 The figures of this section come from the derivative's layout whose final DEF has the SHA-256
-``fa5549480c47``. Sign-off's figures come from the sign-off run of ``voq_slice_d64`` on that layout
-that gave SIGNOFF PASS (runs/37, ``build/signoff/voq_slice_d64``). The clock report, the scan
-shift, the latencies with SDF and the comparison of the timing models with the layout ran in the
-``make signoff`` of run 37b on the same layout.
+``9a4e4a4d4405``. Sign-off's figures come from run 39's sign-off of ``voq_slice_d64`` on that layout
+(``build/signoff/voq_slice_d64``). The clock report, the scan shift, the latencies with SDF and the
+comparison of the timing models with the layout ran in run 39's ``make signoff`` on the same layout,
+and the comparison of the delivered budgets in ``make LEVEL=voq_slice_d64 views-compare`` on it.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -527,11 +498,11 @@ base's pin table:
 * west: the segmenter's pins stand at the base's heights up to ``seg_dest[5]``, and the 18 above it
   (``seg_last`` to ``seg_valid``) one pin pitch, 0.096 um, lower. The link monitor's nine pins lie
   5.088 to 5.184 um lower, at y 113.196 to 113.964 um, right above the segmenter's.
-* east: the framer's pins stand on the east edge, 9.018 um further west, at the base's heights up to
-  ``frm_dest[5]``, and the 34 above it (``frm_error`` to ``frm_valid``) 0.096 um lower.
+* east: the framer's pins stand on the east edge, 9.018 um further west, 0.960 um lower than the
+  base's up to ``frm_dest[5]``, and the 34 above it (``frm_error`` to ``frm_valid``) 1.056 um lower.
 * north: the scheduler's pins stand on the north edge, 3.780 um lower. Its group is 130 pins shorter
-  and each pin lies 12.384 to 12.576 um east of its place in the base, so the group spans x 215.340
-  to 234.828 um (base 202.764 to 234.732).
+  and each pin lies 19.968 to 20.160 um east of its place in the base, so the group spans x 227.148
+  to 246.636 um (base 206.988 to 238.956).
 * south: the register port's pins, the scan pins, ``clk`` and ``rst_n`` lie 4.272 to 5.184 um
   further west, around the centre of the shorter south edge. ``clk`` is at x 202.572 um.
 * VDD has 24 M9 straps, since the base's east column (x 406.180 and 410.580 um) would lie beyond
@@ -560,10 +531,10 @@ that reserve.
      - ``voq_slice_d64``, 900 MHz
      - Source
    * - Worst setup slack at SS, functional mode
-     - +126.2 ps, ``u_slice.u_regs.drop_down_event`` to bit 31 of ``g_counter[2].count``
+     - +154.1 ps, ``u_slice.u_regs.cell_in_event`` to bit 31 of ``g_counter[0].count``
      - sign-off ``slack``
    * - Worst hold slack
-     - +10.4 ps at FF, the scan link from ``u_slice.u_freelist.spare[1][9]`` to ``spare[0][6]``
+     - +1.5 ps at FF, the input ``reg_wdata[31]`` to ``u_slice.u_regs.request_arm``
      - as above
    * - Throughput, each way
      - 230.4 Gb/s
@@ -591,24 +562,25 @@ registers from sign-off's ``clock_arrival_core_clk_func``.
      - Insertion, latest (ps)
      - Mean arrival at the port registers (ps)
    * - SS
-     - 223.7
-     - 316.1
-     - 315.7
+     - 219.0
+     - 301.6
+     - 296.1
    * - TT
-     - 168.3
-     - 243.8
-     - 235.9
+     - 166.9
+     - 231.3
+     - 218.9
    * - FF
-     - 136.5
-     - 201.7
+     - 135.6
      - 190.4
+     - 175.2
 
 Sign-off allows the port registers 5% of the period from their mean, 55.6 ps. Every port register
-lies within 26.4 ps of the mean at SS (sign-off ``clocks``; 21.3 ps at TT and 20.3 ps at FF), where
-the base's lie within 11.6 ps.
+lies within 31.1 ps of the mean at SS (sign-off ``clocks``; 23.5 ps at TT and 19.6 ps at FF), where
+the base's lie within 26.3 ps. The farthest are the second beat's registers
+(``u_slice.u_ingress.second_data``).
 
 All 24 macro clock pins lie in the plan's window of 30 to 70 ps ahead of the register mean at SS,
-34.9 to 61.7 ps ahead (``make LEVEL=voq_slice_d64 clock-report``, against a mean of 333.6 ps over
+35.7 to 59.1 ps ahead (``make LEVEL=voq_slice_d64 clock-report``, against a mean of 320.7 ps over
 every register).
 
 .. list-table::
@@ -619,19 +591,19 @@ every register).
      - Lead on the register mean at SS (ps)
    * - data macros, ``u_slice.u_bank*.u_data_a`` and ``u_data_b``
      - 8
-     - 43.6 to 60.1
+     - 35.7 to 56.9
    * - check macros, ``u_slice.u_bank*.u_check``
      - 4
-     - 34.9 to 53.3
+     - 46.0 to 51.2
    * - descriptor macros, ``u_slice.u_bank*.u_desc``
      - 4
-     - 46.2 to 51.2
+     - 41.4 to 59.1
    * - link files, ``u_slice.u_link*`` (``rclk`` and ``wclk``)
      - 4
-     - 52.8 to 61.0
+     - 47.7 to 52.2
    * - queue-state files, ``u_slice.u_qstate*`` (``rclk`` and ``wclk``)
      - 4
-     - 58.7 to 61.7
+     - 51.4 to 55.0
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -646,16 +618,16 @@ whole 3% limit of each rail, as for the base.
      - ``voq_slice_d64``, 900 MHz
      - Source
    * - Power at the workload, total
-     - 79.7 mW
+     - 79.8 mW
      - sign-off ``power``, ``test=workload``, mode ``func``, TT
    * - of it in the 20 macros
      - 62.5 mW
      - as above
    * - without the macros
-     - 17.2 mW
+     - 17.3 mW
      - as above
    * - Static drop, VDD
-     - 0.97% (6.8 mV), at ``u_slice.u_qstate0.u_ram``
+     - 0.98% (6.9 mV), at ``u_slice.u_qstate0.u_ram``
      - sign-off ``ir``
    * - Static drop, VSS
      - 1.50% (10.5 mV), at ``u_slice.u_bank0.u_desc.u_ram``
@@ -664,7 +636,7 @@ whole 3% limit of each rail, as for the base.
 The macro power follows the base's rule (Power and static drop above). Sign-off adds 3.871 mW to
 each 256x256 macro and 1.371 mW to each other macro, but nothing to the two 64x64 register files,
 which draw 2.32 and 2.34 mW by their Liberty power at the workload, above the 1.5 mW estimate
-(``make LEVEL=voq_slice_d64 power-estimate``, runs/37). The power and drop figures are therefore
+(``make LEVEL=voq_slice_d64 power-estimate`` in run 39). The power and drop figures are therefore
 estimates. The bumps stand on the base's 50 um grid (``signoff/voq_slice_d64.power.toml``). Each
 rail has 24 bumps, eight columns of three, and each bump feeds the three M9 straps of its rail under
 its pad, so VDD and VSS are fed at 72 points each. The base's east VDD column is left out, as its
@@ -673,9 +645,9 @@ straps are. The top level counts its own drop on top of the block's, as for the 
 Scan and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-Scan has the base's 16 chains, with 412 or 413 flops each, 6,600 in all. Counting the flops and the
+Scan has the base's 16 chains, with 412 or 413 flops each, 6,601 in all. Counting the flops and the
 inverters between them, the chains of ``scan_in[1]``, ``scan_in[3]``, ``scan_in[5]``, ``scan_in[7]``,
-``scan_in[9]``, ``scan_in[11]`` and ``scan_in[12]`` pass an odd number of inversions, and the other
+``scan_in[8]``, ``scan_in[10]`` and ``scan_in[14]`` pass an odd number of inversions, and the other
 nine an even number (``make LEVEL=voq_slice_d64 scan-shift``, which shifted bits through all 16
 without error). The final DEF holds the base's 504 spare cells in 18 clusters, the 36 spare flops
 among them.
@@ -713,16 +685,15 @@ file at each corner. The models' figures count from the clock edge with every po
      - ``voq_slice_d64_900mhz_{SS,TT,FF}.sdc``
      - functional mode at each corner, stand-alone, in ps and fF
 
-The abstract, the models and the constraints carry the final DEF's SHA-256 ``fa5549480c47`` at their
-head. The abstract and the models in ``views/`` are those of this layout, and sign-off's ``rebuilt``
-check of the passing sign-off run found them equal to the views that ``make LEVEL=voq_slice_d64
-views`` built.
+The abstract, the models and the constraints carry the final DEF's SHA-256 ``9a4e4a4d4405`` at their
+head. The abstract and the models in ``views/`` are those of this layout, byte for byte the files
+that run 39's ``make LEVEL=voq_slice_d64 views`` built from it.
 
 Timing model against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make LEVEL=voq_slice_d64 views-compare`` compares the derivative's models with its routed layout
-as the base's are compared, with the 900 MHz constraints on both sides. In run 37b every port lay
+as the base's are compared, with the 900 MHz constraints on both sides. In run 39 every port lay
 within 10 ps at each corner.
 
 .. list-table::
@@ -733,22 +704,28 @@ within 10 ps at each corner.
      - Port and figure
      - Clock insertion, model and layout (ps)
    * - SS
-     - +6.3
-     - ``frm_len[5]`` fall, clock to output, late
-     - 244.2 and 239.3 earliest, 367.2 and 361.7 latest
+     - +6.5
+     - ``lnk_ready`` fall, clock to output, late
+     - 235.7 and 230.7 earliest, 347.6 and 341.9 latest
    * - TT
-     - +5.7
-     - ``frm_data[44]`` fall, clock to output, late
-     - 179.7 and 175.2 earliest, 278.0 and 272.9 latest
+     - +5.3
+     - ``sch_nonempty[14]`` fall, clock to output, late
+     - 175.7 and 171.6 earliest, 261.9 and 257.3 latest
    * - FF
-     - +4.4
-     - ``frm_data[79]`` fall, clock to output, late
-     - 142.9 and 139.3 earliest, 226.6 and 222.6 latest
+     - +4.2
+     - ``sch_nonempty[60]`` rise, clock to output, late
+     - 140.4 and 137.2 earliest, 212.8 and 209.2 latest
 
 The differences have the signs and sizes of the base's, which the section above traces to the clock
-port's driving cell in front of the model's lumped clock capacitance. At SS the model is up to 6.3 ps
-late at the outputs and 5.4 ps pessimistic for hold, and within 4.8 ps of the layout for setup at the
-inputs. As on the base, 84 port figures are untimed on both sides.
+port's driving cell in front of the model's lumped clock capacitance. At SS the model is up to 6.5
+ps late at the outputs and 5.6 ps pessimistic for hold, and within 4.9 ps of the layout for setup at
+the inputs. As on the base, 84 port figures are untimed on both sides.
+
+The delivered constraints' budgets are compared as the base's are. On run 39's layout ``make
+LEVEL=voq_slice_d64 views-compare`` found every port's worst slack from the delivered constraints
+equal to the project's at each corner (largest difference +0.00 ps), with 1,759 port figures timed
+on both sides and 43 on neither. Its smallest hold slacks at FF lie at the inputs: 2.0 ps at
+``reg_``, 4.4 ps at ``seg_``, 4.8 ps at ``scan_`` and 5.7 ps at ``sch_``.
 
 No run on record has read the derivative's abstract back with OpenROAD's LEF reader, and no
 top-level placement or routing has used it.

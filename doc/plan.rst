@@ -435,16 +435,18 @@ Register files
   repeater blocks of a channel. The 10 um above each pair let wires pass it; against the edge they
   all went under it and crowded the global route there (runs/08). Over the files M6 is the only
   east-west layer, since they close M2 to M4, which gives their height of the strip about a quarter
-  of the east-west tracks of the rest. From release 1.2 the bus blocks therefore take rows there at a
-  quarter of their density, and the rest of the strip takes the rows given up. Where detailed routing
-  starts, M6 over the queue-state pair then carries 5.7 nets a global-routing cell of 9 tracks, against
-  7.1 in release 1.1, and over the link pair 3.9 against 6.9 (run record Room over the queue-state
-  pair). The bound of 5.7 is the room that the plan keeps over the pair for metal-only changes. At
-  release 4.0's outline, 13 rows shorter, the same placement of the files and the band gives 5.31 and
-  4.06 (runs/33). Of the 304 nets that crossed the queue-state pair's column on M6 at the files'
-  height in release 3.0's global route, 121 were on the files' own pins: the east file's pins face
-  east, away from the queue control. Taking rows out of the band lowers M6 over the pair and crowds
-  the foot of the strip at bank 2's station channel; putting more in raises it to the bound.
+  of the east-west tracks of the rest. From release 1.2 the bus blocks therefore take rows there at
+  a quarter of their density, and the rest of the strip takes the rows given up. Where detailed
+  routing starts, M6 over the queue-state pair then carries 5.7 nets a global-routing cell of 9
+  tracks, against 7.1 in release 1.1, and over the link pair 3.9 against 6.9 (run record Room over
+  the queue-state pair). The bound of 5.7 is the room that the plan keeps over the pair for
+  metal-only changes. On the present outline, 13 rows shorter than release 3.0's, the same placement
+  of the files and the band gives 5.56 over the queue-state pair and 3.84 over the link pair where
+  detailed routing starts (``make strip-usage`` on run 39's layout). Of the 304 nets that crossed
+  the queue-state pair's column on M6 at the files' height in release 3.0's global route, 121 were
+  on the files' own pins: the east file's pins face east, away from the queue control. Taking rows
+  out of the band lowers M6 over the pair and crowds the foot of the strip at bank 2's station
+  channel; putting more in raises it to the bound.
 
 Pins
   Every interface keeps its plan's edge, ordered by name and then bit.
@@ -470,7 +472,7 @@ Pins
 
 M7 reservation
   One M7 track in three is kept free for the top level across the whole block, 2,157 of 6,471 tracks
-  at release 4.0's width (2,110 of 6,330 before).
+  on the base and 2,110 of 6,330 on the derivative (``make check-floorplan-final`` in run 39).
   The router sees them as M7 obstructions on the track grid, which a script finds by query. The
   block's own M7 power straps sit on the two tracks after a reserved one.
 
@@ -531,7 +533,8 @@ Clock
   leaves, as in release 3.0's layout (runs/31 and 39).
 * Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, and nothing else may. From release
   2.0 the layout has at most 1,500 hold cells; runs/21 gives their causes.
-* Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar.
+* Clock-pin slew is held under 60 ps at the typical corner, the sign-off bar. Run 39's layouts
+  reach 32.4 ps on the base and 34.9 ps on the derivative (sign-off ``clocks``).
 
 Power grid
 ----------
@@ -565,12 +568,12 @@ pad. A single 6 um strap for each rail brought the drop to 1.69% and 1.33% (run 
 deck's 2 um maximum M9 width (M9.W.5); the three 1.8 um straps, 1 um or more apart as M9.S.8 wants,
 gave 1.91% and 1.32% with M9.W.5 clean (run 07).
 
-The grid's straps count from the core's west edge, so on release 4.0's wider die they are drawn again
-on the same 50 um grid: nine VDD bump columns and eight VSS ones, and the bump feed points come from
-the final DEF (``scripts/bump_sources.py``). The east VDD column, centred 410.58 um from the die's west
-edge, keeps two of its three straps, since the third would lie 0.9 um beyond the core. The 27 VDD
-bumps feed 78 points and the 24 VSS bumps 72, 150 in all, against 144 on release 3.0's die. The drop map at that column is read in the
-release record (runs/34).
+The grid's straps count from the core's west edge, so on the base's die of 414.126 um they stand on
+the same 50 um grid: nine VDD bump columns and eight VSS ones, and the bump feed points come from
+the final DEF (``scripts/bump_sources.py``). The east VDD column, centred 410.58 um from the die's
+west edge, keeps two of its three straps, since the third would lie 0.9 um beyond the core. The 27
+VDD bumps feed 78 points and the 24 VSS bumps 72, 150 in all (run 39). The drop map at that column
+was read on release 4.0's layout, whose grid and bumps the base keeps (runs/34).
 
 Each macro is taken at the requirements' power, 4 mW for a 256x256 macro and 1.5 mW for each other.
 The sign-off configuration adds to every macro of a kind the difference between that figure and the
@@ -583,9 +586,9 @@ Spare cells
 
 From release 1.2 the base layout carries spare cells, so that a functional change after hand-off can
 be made in metal alone. They stand in 18 clusters, nine columns across the strip, 45.8 um apart on
-release 4.0's die (44.8 um before), one row midway between the macro row and the register files (y
-104.9 um; 106.6 um before) and one midway between the files and the north edge (y 162.9 um; 166.4 um
-before), so that no cluster stands at a file's pin edge. A script places them once
+the base's die, one row midway between the macro row and the register files (y 104.9 um) and one
+midway between the files and the north edge (y 162.9 um), so that no cluster stands at a file's pin
+edge. A script places them once
 the logic is placed, at the free sites nearest each centre, with one free site between cells, and fixes
 them, so the logic stands as it would without them. A cluster covers about 3 by 4 um.
 
@@ -626,23 +629,23 @@ used spare flop therefore keeps its clock and its place in its chain: an ECO cha
 and no chain.
 
 Every point of the strip lies within 22.9 um east-west and 29.0 um north-south of a cluster centre,
-51.9 um together on release 4.0's die (22.4 and 29.9 um, 52.3 um together, before), and a cluster's
-cells lie within 3.5 um of its centre. An ECO takes a spare only
-within 56 um of the point where the change needs it, and stops with the name of the nearest spare
-otherwise. At the full reach a change adds two legs of up to 56 um of wire. The driver of the change
-drives the wire to the spare, and the spare drives the wire back. Until release 3.0 the plan costed
-this at the platform's estimate of 0.17 fF an um, about 70 ps. The cost is now computed from the
-extracted wire of the release layout. ``make spare-reach`` (``scripts/spare_reach.py``) fits each
-layer's capacitance and resistance per um to the nets' extracted totals at SS against their routed
-lengths, and times the legs with the kit's SS tables, rise and fall apart, with the wire's own delay
-and the slower edges that it leaves. Nets of 20 to 60 um run 56% on M4 and M5, so a leg is computed
-on M4. On release 4.0's layout M4 extracts 0.188 fF and 18.0 ohm an um over all nets, and M6, the
-costliest layer, 0.206 fF and 11.9 ohm (release 3.0: 0.189 fF and 18.0 ohm, 0.209 fF and 11.9 ohm). Bus bits that run beside each other at minimum spacing read
-more, about 0.213 fF an um on M4 (bus plan). A 56 um leg on M4 with one input pin (0.55 fF, the
-median of the cluster's inputs) loads its driver with 11.1 fF.
+51.9 um together on the base's die, and a cluster's cells lie within 3.5 um of its centre. An ECO
+takes a spare only within 56 um of the point where the change needs it, and stops with the name of
+the nearest spare otherwise. At the full reach a change adds two legs of up to 56 um of wire. The
+driver of the change drives the wire to the spare, and the spare drives the wire back. Until release
+3.0 the plan costed this at the platform's estimate of 0.17 fF an um, about 70 ps. The cost is now
+computed from the extracted wire of the release layout. ``make spare-reach``
+(``scripts/spare_reach.py``) fits each layer's capacitance and resistance per um to the nets'
+extracted totals at SS against their routed lengths, and times the legs with the kit's SS tables,
+rise and fall apart, with the wire's own delay and the slower edges that it leaves. Nets of 20 to
+60 um run 61% on M4 and M5, so a leg is computed on M4. On run 39's layout M4 extracts 0.189 fF and
+18.0 ohm an um over all nets, and M6, the costliest layer, 0.211 fF and 11.9 ohm. Bus bits that run
+beside each other at minimum spacing read more, about 0.217 fF an um on M4 (bus plan). A 56 um leg
+on M4 with one input pin (0.55 fF, the median of the cluster's inputs) loads its driver with
+11.1 fF.
 
 .. list-table:: Delay that two legs of equal length on M4 add at SS, against the same gates without
-   wire (``make spare-reach`` on release 4.0's layout, run 33)
+   wire (``make spare-reach`` on run 39's layout)
    :header-rows: 1
 
    * - Leg
@@ -651,41 +654,40 @@ median of the cluster's inputs) loads its driver with 11.1 fF.
      - ``NOR3x1``, ``BUFx4`` on the way back
    * - 16 um
      - 42 ps
-     - 44 ps
-     - 66 ps
+     - 45 ps
+     - 67 ps
    * - 24 um
      - 63 ps
      - 67 ps
      - 83 ps
    * - 28 um
      - 74 ps
-     - 78 ps
+     - 79 ps
      - 91 ps
    * - 40 um
-     - 104 ps
-     - 111 ps
-     - 114 ps
+     - 105 ps
+     - 112 ps
+     - 115 ps
    * - 56 um
-     - 149 ps
-     - 158 ps
-     - 147 ps
+     - 150 ps
+     - 159 ps
+     - 148 ps
 
-``NOR3x1`` is the slowest gate of size 1 in a cluster. Of the 149 ps of a ``NAND2x1`` pair at full
-reach, 107 ps is the two drivers' delay into the larger load, 12 ps the wires' own delay and 30 ps
-the slower edges at the spare and at the gate that the change reaches (release 3.0's layout gave
-150, 108, 12 and 30 ps). The reserve stays 70 ps, which covers legs of 25 um from any gate of size 1
-(27 um from ``NAND2x1``), or 23 um where a leg runs on M6, on release 4.0's layout as on release
-3.0's. The farthest points of the strip lie 51.9 um from a cluster centre, so the reserve covers a
-change at full reach only near a cluster.
+``NOR3x1`` is the slowest gate of size 1 in a cluster. Of the 150 ps of a ``NAND2x1`` pair at full
+reach, 108 ps is the two drivers' delay into the larger load, 12 ps the wires' own delay and 30 ps
+the slower edges at the spare and at the gate that the change reaches. The reserve stays 70 ps,
+which covers legs of 25 um from any gate of size 1 (27 um from ``NAND2x1``), or 23 um where a leg
+runs on M6. The farthest points of the strip lie 51.9 um from a cluster centre, so the reserve
+covers a change at full reach only near a cluster.
 
 A change whose legs are longer takes the nearest spare of its kind within that reach, if there is
 one. Otherwise its path must have the table's figure in slack, which the ECO's sign-off checks. On
-release 3.0's layout the worst functional path at 1.0 GHz keeps 114.5 ps (Speed grade), which covers
-legs of about 40 um. The cluster's ``BUFx4`` on the way back costs 34 ps with no wire and is faster
-only on legs over about 44 um, and neither arrangement meets 70 ps at that length. A change that no
-nearer spare and no slack can carry is a new closure of the base, not a metal-only ECO. The clusters
-hold none of the kit's delay cells, so an ECO mends a hold miss with a buffer or a pair of
-inverters of the cluster, or a farther spare's wire.
+run 39's layout the worst functional path at 1.0 GHz keeps 121.2 ps (Integration notes, Speed
+grades), which covers legs of about 43 um. The cluster's ``BUFx4`` on the way back costs 33 ps with
+no wire and is faster only on legs over about 44 um, and neither arrangement meets 70 ps at that
+length. A change that no nearer spare and no slack can carry is a new closure of the base, not a
+metal-only ECO. The clusters hold none of the kit's delay cells, so an ECO mends a hold miss with a
+buffer or a pair of inverters of the cluster, or a farther spare's wire.
 
 A change is made as follows. Its RTL and bench changes are a patch in eco/ that make applies to a copy
 of the sources. The copy is synthesised on its own, which gives equivalence its reference. A script in
@@ -885,9 +887,9 @@ slice is this design at ``NUM_DEST`` = 64, the low end of the range that the spe
 with queue-state memories of that size. It is a third sign-off level, ``voq_slice_d64``, at 900 MHz,
 built from the same sources and scripts, with an outline, a layout and views of its own. The buffer,
 the banks, the slot schedule, the pipelines, the clock, the throughput (230.4 Gb/s each way) and both
-latency bounds are the base's. The base levels ``voq_slice`` and ``voq_slice_1ghz`` stay as release
-4.0 signed them off. At 128 destinations the RTL must elaborate to the same logic, and release 4.0's
-final layout (DEF SHA-256 ``6868ab988b06``) must rebuild byte for byte.
+latency bounds are the base's. The base levels ``voq_slice`` and ``voq_slice_1ghz`` keep their own
+layout, whose final DEF has the SHA-256 ``613ce0a57417`` (run 39). At 128 destinations the RTL
+elaborates to the base's logic.
 
 The figures marked as planned below are estimates made before the first synthesis at 64. The first
 synthesis and the floorplan trials decide them, and their run records give the measured figures.
@@ -908,8 +910,8 @@ What scales
   ``sch_grant_queue`` has 7 and ``sch_nonempty`` 128, and the age stream sweeps four groups of 16
   destinations on a 2-bit ``sch_age_group``. At 64 the addresses of ``DOWN2`` and ``DOWN3`` (0x16 and
   0x17) are unused and read 0. The interface specification gives both parts (Parts). The sources
-  write these widths as functions of ``NUM_DEST``, and at 128 the RTL must be proved equal to release
-  4.0's by the equivalence check.
+  write these widths as functions of ``NUM_DEST``, and at 128 release 5.0's RTL was proved equal to
+  release 4.0's by the equivalence check (runs/35).
 
 Memories
   The queue state moves to two ``fakeregfile_64x64``, one per class with one word per destination,
@@ -946,11 +948,10 @@ Queue-state wrapper
   The file list chooses the wrapper because a generate block is a scope even when it has no name. A
   generate ``if`` on ``NUM_DEST`` in ``voq_slice`` would put a level (``genblk1``) into the names of
   both 128x64 queue-state macros and their nets. The logic would stay equal, but the base's netlist
-  names and final DEF would change, release 4.0's layout would no longer rebuild, and the ECO base
+  names and final DEF would change, the base's layout would no longer rebuild, and the ECO base
   hash would no longer match (Design review, D1). No generate block is added to the base's
-  elaboration, and the job's first run must show release 4.0's final DEF rebuilt byte for byte. If
-  that cannot be kept, the run record gives the cause, the ECO base hash is renewed with its fault
-  case passing, and both base levels pass sign-off again.
+  elaboration, and release 4.0's final DEF was rebuilt byte for byte from the sources of both parts
+  (runs/35).
 
 Size
   What moves with ``NUM_DEST`` is mainly the age table (256 4-bit counters at 128 destinations, with
@@ -1014,13 +1015,13 @@ Route targets
      - Measured
    * - cells after synthesis
      - about 26,000
-     - 25,797, with 6,568 flops (runs/36)
+     - 25,824, with 6,569 flops (run 39)
    * - cells after layout
      - about 35,000
-     - 34,072 (runs/37)
+     - 33,216 (run 39)
    * - standard cells and taps
      - about 5,800 um2
-     - 5,254 um2: 5,158.2 of cells and 95.6 of taps (runs/37)
+     - 5,258 um2: 5,162.2 of cells and 95.6 of its 3,278 taps (run 39)
    * - core at 50% utilisation
      - 610 rows by 7,531 sites, 406.67 by 164.70 um
      - 604 rows by 7,462 sites, 402.95 by 163.08 um (runs/36)
@@ -1035,16 +1036,17 @@ Route targets
      - 78.8 um
    * - global-route excess where detailed routing starts
      - 0
-     - 0 (runs/37)
+     - 0 (``make route-start``, run 39)
    * - M6 over the queue-state pair and the link pair, nets a 9-track cell
      - at most 5.7 each
-     - 5.63 and 4.49 (runs/37)
+     - 5.53 and 4.79 (``make strip-usage`` on run 39's layout, whose cell over the 64x64 files
+       holds 8 tracks)
 
-The first synthesis came 858 flops and 4,574 cells under the base, more than the 750 flops and
-3,000 to 4,000 cells that the plan expected, and the cells and taps of the layout came 550 um2 under
-the estimate. At 50% the core is then narrower than the plan's 7,531 sites: the macro row at its
-least channels sets the width, 7,462 sites, and an aspect of at least 2.45 then allows 604 rows at
-most. Every other outline that was tried is in runs/36.
+Synthesis at 64 comes 858 flops and 4,677 cells under the base (run 39), more than the 750 flops and
+3,000 to 4,000 cells that the plan expected, and the cells and taps of the layout come about 540 um2
+under the estimate. At 50% the core is then narrower than the plan's 7,531 sites: the macro row at
+its least channels sets the width, 7,462 sites, and an aspect of at least 2.45 then allows 604 rows
+at most. Every other outline that was tried is in runs/36.
 
 The derivative's timing, clock and power targets are those of ``voq_slice`` at 900 MHz, with the
 reserve for metal-only changes and the base's 900 MHz power and area bounds.

@@ -5,6 +5,36 @@ What each release changed is in the README's table of releases and in its run re
 lists the weaknesses that are known and that no check fails, newest release first. A figure names
 the run that made it.
 
+Release 5.1
+-----------
+
+Both parts were laid out again for the credit count's mend. The items below come from run 39 and
+from the runs that they name; release 5.0's items stand where this list does not replace them.
+
+* The derivative's hold at FF is +1.5 ps, on the register port's ``reg_wdata[31]`` into the request
+  register (release 5.0: +10.4 ps). Sign-off counts the budgets from the register nearest the mean at
+  each corner, and at FF that register is clocked 18.1 ps before the port register. The flow's ECO
+  rounds time every corner in one session with one reference register and read +24.2 ps there, so
+  they added no hold cell.
+* The base's ingress branch holds its rule only at the second try, with the first beat's registers
+  27.6 ps ahead and the second beat's at its leaf's time, since the second beat's gate found no
+  earlier feed. The seg_data inputs keep 829 hold cells, and the base uses 1,415 of its 1,500 (release
+  4.0's layout: 1,153). The retry's offer of the earlier tries' feeds did not change this layout.
+* The port budgets count from one register's clock pin, as sign-off's helper chooses it. The timer
+  removes the pessimism of the clock path that this register shares with each port register, which a
+  register of the top level never shares: about 8 ps on ``seg_ready`` at SS on a working layout of
+  this release. The delivered constraints reproduce sign-off's timing, this credit included.
+* The delivered constraints are one file per grade and corner, so a timer that loads several corners
+  in one session cannot take one file for all, and within a top level the reference pin takes the
+  block instance's path. ``make views-compare-budget-fault`` runs at the first grade, at SS and FF.
+* The interface specification now has ``lnk_ready`` sampled 0 from the edge after a down event; the
+  bench checks it at the second edge after the event only.
+* The bench's same-edge case of a ``CREDITS`` write and a grant fails the unmended RTL on a W edge
+  only; the R-edge case fails it only on its read before the write.
+* The bounds added to the interface specification on when a freed cell can be reserved, and when
+  ``ECC_INJECT.armed`` reads 0, rest on a few directed cases each, outside the bench.
+* ``make equiv-release`` applies to checkouts up to release 5.0: the mend changes the logic.
+
 Release 5.0
 -----------
 
