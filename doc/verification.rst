@@ -184,10 +184,12 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
      - Every address after reset, writes to every address, ``CONTROL`` above 12, ``CREDITS`` and
        ``ECC_INJECT`` read back, ``TIME`` back to back, ``DOWN0`` to ``DOWN3`` around events
        (``DOWN0`` and ``DOWN1`` at 64 destinations, where 0x16 and 0x17 are unused addresses that
-       read 0), counters read on the edges around their increments, the credit count held at 63, and
-       requests back to back under traffic. An armed ``ECC_INJECT`` read back after writes of
-       ``CONTROL``, ``CREDITS``, ``ID`` and an unused address, once without and once with bit 10 set
-       in them, and the next cell, the second of its queue, sent with exactly the armed error.
+       read 0), every destination down in turn with a cell that must be dropped and then up again,
+       with every ``DOWN`` word read after each event, counters read on the edges around their
+       increments, the credit count held at 63, and requests back to back under traffic. An armed
+       ``ECC_INJECT`` read back after writes of ``CONTROL``, ``CREDITS``, ``ID`` and an unused
+       address, once without and once with bit 10 set in them, and the next cell, the second of its
+       queue, sent with exactly the armed error.
      - R17, D4
    * - ``resets``
      - A reset in traffic with two destinations down and cells held in the framer, then the replay of
@@ -221,8 +223,10 @@ Every run takes ``+test=NAME`` and an optional ``+seed=N``. A run is a few secon
        ``ingress_busy`` during an open cell, a discard and at idle. A pause taking effect with the
        segmenter idle, on a beat 0, right before one, between the beats and on a beat 1, each beat
        checked against the edge that must take it, and the end of a pause at each phase. A flush
-       across a pause, with grants for other destinations served while paused. Drain and reset as the
-       integration notes give it, with a beat 1 that comes 100 cycles after the pause: all 1,024
+       across a pause, with grants for other destinations served while paused. An over-long cell of
+       five beats whose last beat is taken at each edge from ``w-2`` to ``w+4``, with a new cell
+       offered on the edge after it. From a last beat at ``w+1`` on, the new cell waits for the end
+       of the pause. Drain and reset as the integration notes give it, with a beat 1 that comes 100 cycles after the pause: all 1,024
        cells used, ``FREE_LIST`` 1,024, cells out equal to cells in, traffic after the reset. The
        steps of ``full``. Every edge of every run checks that ``seg_ready`` is 0 between cells from
        ``w+2`` of a pause and 1 again from ``w+2`` of its end while the buffer has room.
@@ -326,8 +330,8 @@ figures are those of the base.
      - 5
      - 7
 
-Coverage and mutants at 64 run in CI's lane of the derivative, and this note has no figures of them
-yet. The four-state reset test passes at 64 on the RTL with no control output unknown, and fails as it
+Coverage and mutants at 64 run in CI's lane of the derivative. Their figures are given under Mutant
+survivors. The four-state reset test passes at 64 on the RTL with no control output unknown, and fails as it
 must on ``tests/cases/reset_x_lost_reset.patch`` at 64, with 59 control outputs unknown. The in-flight
 table check runs at 128 only, since the table's depth and rules do not depend on the number of
 destinations.
@@ -431,6 +435,122 @@ The 1,748 variants that the release 2.0 bench caught were not run again on the f
 adds cases and removes none. Several of them were caught by one run only: entries 0 to 2's descriptor error bit at the descriptor write and the whole descriptor error
 bit by ``ecc``, ``splice_wait`` by ``flush``, the reset of ``ingress_pause`` by ``pause``, and the
 double-error setting of ``ECC_INJECT`` by ``regs``.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check draws its mutants at each size separately, so a number names a different
+mutant in ``voq_slice`` and ``voq_slice_d64``. On commit 6029eed the check passed its bars at both
+sizes and left four survivors, one of ``voq_slice`` and three of ``voq_slice_d64``. Two of them
+change what is seen at the ports, and the bench now catches both, at each size where the fault
+exists. The other two change no output under any inputs, as argued below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Seen at the ports
+     - Case
+   * - ``voq_slice`` 103, ``rtl/voq_flush.sv`` line 56: the compare of ``lnk_dest`` with
+       destination 67 held at 0 in the down table
+     - a down event for 67 still flushes its queues, but bit 3 of ``DOWN2`` stays 0 and later cells
+       for 67 are queued, not dropped
+     - ``regs``, every destination down in turn with a cell for it, and every ``DOWN`` word read
+       after each event
+   * - ``voq_slice_d64`` 98, ``rtl/voq_ingress.sv`` line 118: the end of a discard held off in
+       ``discarding_next``
+     - ``seg_ready`` is 1 on the edge after the last beat of an over-long cell, even from ``w+2`` of
+       a pause or with no cell to reserve, so a new cell can start while paused
+     - ``pause``, an over-long cell whose last beat is taken at each edge from ``w-2`` to ``w+4``
+   * - ``voq_slice_d64`` 24, ``rtl/voq_queue_ctrl.sv`` line 417: ``!deq3_cancel`` held at 1 in
+       ``head_update``
+     - nothing
+     - none possible
+   * - ``voq_slice_d64`` 95, ``rtl/voq_freelist.sv`` line 133: no reset of ``pop_done``,
+       ``pop_lane`` and ``pop_file``
+     - nothing
+     - none possible
+
+Mutant 103 survived because destination 67 went down only once in the twelve runs, in a parity
+case of ``ecc`` that sends no cell to it and reads no ``DOWN`` word while it is down. The down-bit
+steps of ``regs`` name destinations 0, 31, 32, 63, 64, 95, 96 and 127, and the random link events of
+the other runs draw from 16 destinations or fewer. The compare exists only at 128.
+
+Mutant 98 shows only when a discard ends on an edge from which ``seg_ready`` must be 0 between cells,
+and no case ended a discard inside a pause or with the buffer full. With the mutant applied by hand
+at 128, the bench of commit 6029eed passes all twelve runs, so the mutant would have survived there
+too.
+
+Mutant 24 removes a cancel from the head update of a dequeue that left cells in its queue. The
+cancel is set only when the queue-state step on the edge after the dequeue's, which is an enqueue,
+finds the same queue empty. That enqueue always hits the in-flight entry that the dequeue wrote on
+the edge before, with the count one lower, so it finds the queue empty only after the dequeue took
+the last cell, and then ``deq3_left`` is 0 and holds the head update off by itself. The term is
+redundant, and no register changes.
+
+Mutant 95 lets the three registers load at the reset edges. Only at the first reset edge can they
+take a pop, since the free-list count is 0 from then on, and that pop moves only the free-list head
+one edge later. While the count is 0 the head is not used: no pop is issued, and the first cell
+returned to the empty list loads the head again. From the second reset edge on ``pop_done`` loads 0,
+and ``pop_lane`` and ``pop_file`` are used only while ``pop_done`` is 1. The check's proofs of both
+mutants reached their frame limit undecided, which is why they were reported.
+
+Each finding was checked in copies of the RTL with the mutant applied by hand, in Verilator with the
+options of sign-off's bench at optimisation level 0, running the twelve runs at both sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Mutant
+     - ``voq_slice``
+     - ``voq_slice_d64``
+     - Runs
+   * - 103, compare held at 0
+     - caught by ``regs``
+     - caught by ``regs`` (destination 33)
+     - The compare for 67 exists only at 128, so at 64 the same fault was placed on 33.
+   * - 98
+     - caught by ``pause``
+     - caught by ``pause``
+     - ``seg_ready`` 1 between cells at ``w+2``, ``w+3`` and ``w+4``, and the cell behind taken there
+   * - 24
+     - passes
+     - passes
+     - In a copy that prints the cancel, it was set 656 times in the twelve runs at 64, always for a
+       dequeue of the last cell.
+   * - 95
+     - passes
+     - passes
+     - In a copy that prints a pop on a reset edge, no reset edge of the twelve runs at 64 saw one.
+
+With these cases, sign-off's function groups (``signoff run signoff/voq_slice.toml --only
+lock,design,bench,coverage,mutants -j 2`` and the same with ``signoff/voq_slice_d64.toml``), on a copy
+of the tree of commit 6029eed with the bench and this note changed, pass at both sizes. The lock group
+did not run in that copy. The draw stayed as it was, and no new survivor appeared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``voq_slice``
+     - ``voq_slice_d64``
+   * - twelve runs
+     - pass
+     - pass
+   * - lines and branches covered
+     - 649 of 649, 307 of 307
+     - 649 of 649, 307 of 307
+   * - mutants, all modules
+     - 30 of 30, 1 of them by a hang (1 more proved equivalent, 2 set aside)
+     - 29 of 30 (2 more proved equivalent), 24 survives
+   * - mutants, control logic
+     - 20 of 20 (1 more proved equivalent), 103 by ``regs``
+     - 19 of 20, 98 by ``pause``, 95 survives
+   * - twelve runs together, by the simulator's own wall time
+     - 2.7 s
+     - 2.3 s
 
 Credits owed across a reset
 ---------------------------

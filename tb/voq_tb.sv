@@ -2201,6 +2201,25 @@ module voq_tb;
       wait_links_idle();
     end
 
+    // Every destination goes down in turn with a cell that must be dropped, and then up, each
+    // event followed by reads of every DOWN word, so an event that misses its own bit or sets
+    // another one shows.
+    for (int d = 0; d < NUM_DEST; d++) begin
+      push_link(d, 0);
+      wait_links_idle();
+      push_cell(d, d & 1);
+      wait_ingress_idle();
+      for (int a = 0; a < NUM_DOWN; a++)
+        check_register(ADDRESS_DOWN0 + 8'(a));
+    end
+    check_register(ADDRESS_DROP_DOWN);
+    for (int d = 0; d < NUM_DEST; d++) begin
+      push_link(d, 1);
+      wait_links_idle();
+      for (int a = 0; a < NUM_DOWN; a++)
+        check_register(ADDRESS_DOWN0 + 8'(a));
+    end
+
     // counter read on the edges around its increment
     for (int offset = -6; offset <= 6; offset++) begin
       int read_edge;
@@ -2960,6 +2979,43 @@ module voq_tb;
     check_pause_edges(set_edge, clear_edge, what);
   endtask
 
+  // An over-long cell of extra + 2 beats at full rate whose beat with seg_last 1 is taken at
+  // set_edge + offset, and a cell offered on the edge after it. The discard keeps seg_ready at 1 up
+  // to its last beat. From w+2 of the pause seg_ready is 0 on the edge after that beat, so the next
+  // cell waits for the clear.
+  task automatic pause_discard_case(int offset, int extra);
+    int set_edge;
+    int clear_edge;
+    int last;
+    int take;
+    int dest;
+    int traffic_class;
+    string what;
+    wait_ingress_idle();
+    set_edge = now_edge() + 24;
+    clear_edge = set_edge + 20;
+    last = set_edge + offset;
+    what = $sformatf("pause at w %0d, cleared at %0d, over-long cell of %0d beats ending at w%s%0d", set_edge,
+                     clear_edge, extra + 2, offset < 0 ? "" : "+", offset);
+    if (trace)
+      note(what);
+    plan_pause(set_edge, clear_edge);
+    dest = pick(traffic_dests);
+    traffic_class = random_range(0, 1);
+    take = last - extra - 1;
+    for (int i = 0; i <= extra; i++) begin
+      push_beat(0, dest, traffic_class, take, 0, take);
+      take++;
+    end
+    push_beat(1, dest, traffic_class, last, 0, last);
+    plan_last_edge = last;
+    plan_cell(pick(traffic_dests), random_range(0, 1), last + 1, 0);
+    control_write_at(set_edge, CONTROL_INGRESS_PAUSE | AGE_SHIFT_RESET);
+    control_write_at(clear_edge, AGE_SHIFT_RESET);
+    wait_planned_beats(clear_edge + 40, what);
+    check_pause_edges(set_edge, clear_edge, what);
+  endtask
+
   // A reset while paused, with a cell held by the pause. The reset clears ingress_pause, and a write
   // that sets it again, taken at f+3 or at f+7 after a read at f+3, closes ingress from its w+2. The
   // held cell may be taken before that edge or wait for the clear.
@@ -3292,6 +3348,10 @@ module voq_tb;
     for (int beat_one = -1; beat_one <= 3; beat_one++)
       pause_case(1, 0, 18 + beat_one, 20);
     pause_case(24, 28, 0, 20);
+
+    note("over-long cell ending at each edge around the pause");
+    for (int offset = -2; offset <= 4; offset++)
+      pause_discard_case(offset, 3);
     drain_all();
 
     pause_flush_case(-1, 0);
