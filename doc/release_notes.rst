@@ -34,6 +34,11 @@ from the runs that they name; release 5.0's items stand where this list does not
 * The bounds added to the interface specification on when a freed cell can be reserved, and when
   ``ECC_INJECT.armed`` reads 0, rest on a few directed cases each, outside the bench.
 * ``make equiv-release`` applies to checkouts up to release 5.0: the mend changes the logic.
+* The mutant checks of release 5.1's commit passed their bars with survivors: control mutant 103 at
+  128, and mutants 24, 95 and 98 at 64 (run 40). The cases that catch 103 and 98 came after the
+  release commit (ff965b2). Mutants 24 and 95 change no port behaviour and stay survivors, by the
+  argument in the verification notes, Mutant survivors; the check's proofs of both ended undecided
+  at their frame limit.
 
 Release 5.0
 -----------

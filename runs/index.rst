@@ -411,3 +411,13 @@ taps and fill.
      - 0
      - 40,449; 33,216
      - 6,063; 5,162
+   * - `40 release 5.1 <40_release_5_1.rst>`_
+     - bcbdd0d
+     - sign-off --release of the three levels, clean clone, the two parts side by side
+     - +172.2 at 900 MHz, +121.2 at 1.0 GHz (base), +154.1 (``voq_slice_d64``), sign-off
+     - 0
+     - +9.1 (base), +1.5 (``voq_slice_d64``), FF, sign-off
+     - 0
+     - 0
+     - 40,449; 33,216
+     - 6,063; 5,162
