@@ -94,9 +94,9 @@ Closed in release 5.1 (runs 39 and 40):
 * The clock tree stage tries the ingress branch again with the beats 30 and then 25 ps ahead before it
   leaves the gates on their leaves; on the base this took the hold cells from 1,495 to 1,415 (runs/39).
 
-Open: CI is over its aim of 20 minutes. On a clean clone of commit ff965b2 with an empty `HOME`,
-beside the release run's last sign-off level and checks, `.ci/run` passed 23 of 23 in 1,240 s by its own count;
-the derivative's function lane set that time. Neither `signoff/pending` nor `tb/pending`
+Open: CI is over its aim of 20 minutes. On a clean clone of commit 6087fd9 with an empty `HOME` and
+otherwise idle cores, `.ci/run` passed 23 of 23 in 1,222 s by its own count (20 min 26 s with its
+package installs); the derivative's function lane set that time. Neither `signoff/pending` nor `tb/pending`
 exists. The known weaknesses, which no check fails, are listed by release in
 `doc/release_notes.rst`. The chief ones of release 5.1: the derivative's hold at FF is +1.5 ps, on
 `reg_wdata[31]`; the base's ingress branch moves only the first beat's registers early and its
